@@ -1,0 +1,182 @@
+.. ============================================================================
+.. design_review.rst
+.. Design review findings and their coverage
+.. ============================================================================
+
+============================
+linosa-sce design review
+============================
+
+.. sectnum::
+
+Findings
+========
+
+The specification was reviewed before any design work, from the requirements
+and the specification alone, by working concrete cases through it. Findings R1
+to R11 come from that review. S1 to S6 come from a second review of the
+revised specification. The specification was fixed as each row states, and
+every row is covered by a bench run or a layout run of this project. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A line holds 12 bytes and the next window emits 8, so two lines need a
+       write in one cycle. The spill was written late, or never after a column
+       end or an input pause.
+     - high
+     - One line write per cycle, oldest line first, partial lines written
+       again in place, the column's last line finished at the column end.
+       Read and match merged into one stage, for a worst case of 12 cycles.
+     - bench run escape, latency in bench run workload
+   * - R2
+     - Three one-beat columns with m_code_tready low. Each column end closed a
+       pair, so the third column overwrote undrained lines. With ready high, a
+       closed, nearly empty pair left the next column without credit.
+     - high
+     - No pair is closed at a column end. The last line goes into a side
+       table with its byte count and last flag, the next column starts on the
+       next line, and the drain pair swaps as soon as it is empty.
+     - bench run short_columns, throughput in bench run workload
+   * - R3
+     - A column of 8 to 15 byte strings with m_len_ready low for one or two
+       cycles. Once a length was in the single-port macro, each length needed
+       a write and a read, and the west port ran at half rate.
+     - high
+     - A flop staging queue carries normal traffic, and the macro holds only
+       the overflow of a long stall (see S4).
+     - bench run length_stalls
+   * - R4
+     - One-byte strings end eight strings per window, but credit reserved
+       two, so lengths were lost under an m_len stall. A beat holding twenty
+       zero-length strings waited for more lengths than the queue held.
+     - high
+     - Credit is charged per window for its real number of string ends. A
+       window carries at most eight ends, and the rest go in ends-only
+       windows.
+     - bench run tiny_strings
+   * - R5
+     - At 26,000 synthesized cells the core is 85.5 um tall, which leaves no
+       rows beside the 84 um lookup macros for the planned cells, repeaters
+       and clock spine.
+     - high
+     - The floorplan works for cores from 84.5 to 91 um tall. No cells beside
+       the lookup macros, repeaters and spine in the pair channels and gaps,
+       buffer macros in one row, zones scaled with the core.
+     - floorplan check in CI, placement run records with congestion maps
+   * - R6
+     - A clock-gated bank with its gate closed ignored the synchronous reset
+       and kept a stale length. A ready flop still high after core_rst_n fell
+       let a beat complete that the block then dropped.
+     - medium
+     - Clock gates open while their domain is in reset. The handshake outputs
+       pass an AND gate with the raw reset.
+     - bench runs resets and handshake_resets, four-state reset check
+   * - R7
+     - Codes waited in a pair until it was full while lengths left at once. A
+       consumer that waited for codes before taking the next length could
+       deadlock the block.
+     - medium
+     - The drain pair swaps as soon as it is empty, and the two east streams
+       are specified as independent.
+     - bench run east_stalls
+   * - R8
+     - With OFFSETS at 6, a start of 7 has no entry in a 6-way select, and a
+       window needs bytes from three beats.
+     - medium
+     - The select covers eight starts and the window former holds three
+       beats. Built only if trial synthesis at 8 lies above the planned size.
+     - trial synthesis run record
+   * - R9
+     - A column whose lengths do not add up, or a core reset alone in
+       mid-column. Later columns could be paired with the wrong lengths with
+       no error.
+     - medium
+     - The sum is checked at the column end. A mismatch sets LEN_ERROR and
+       stops both west ports until a core reset.
+     - bench runs length_errors and resets
+   * - R10
+     - A table write accepted with ENABLE at 0 and the pipeline empty, but in
+       mid-column (input paused, or ENABLE cleared by cfg_rst_n alone). The
+       rest of the column used another table.
+     - medium
+     - Table access needs the encoder idle with no column open. Clearing
+       ENABLE in mid-column takes effect at the column end.
+     - bench run table_access
+   * - R11
+     - The window bus was routed over the macros on M5 and M7, which run
+       north-south.
+     - low
+     - The buses cross on M6, about 400 bits against about 1,100 free tracks,
+       with the M6 straps near 15% of the tracks.
+     - global route congestion map in the placement run record
+   * - S1
+     - The selected path ends at the column end inside a window's lookahead.
+       The next window emits nothing, so tlast fell on no beat or on an extra
+       empty one. A partial line written before a pair swap was lost.
+     - high
+     - The window whose path reaches the column end carries tlast and the next
+       one emits nothing. A partial line stays whole in the accumulator and
+       is written again in full after a swap.
+     - bench runs tiny_strings and escape
+   * - S2
+     - The host queues the next column's beats, then clears ENABLE to load a
+       new table. If waiting beats counted as an open column, IDLE never
+       rose and the table could not be loaded.
+     - medium
+     - ENABLE is applied at window issue. A column opens at its first window
+       and closes at its last. Waiting beats and lengths neither open a
+       column nor count against idle.
+     - bench runs registers and table_access
+   * - S3
+     - Back-to-back columns of escapes with partial last lines. The 31-byte
+       accumulator could not keep a partial line whole beside a finished line
+       still waiting for its write, so bytes were lost.
+     - high
+     - The accumulator holds at least two full lines and keeps the partial
+       line whole. One line is written per cycle, oldest first.
+     - bench run escape
+   * - S4
+     - Lengths of windows already issued arrive while the overflow macro is
+       being read. With macro reads first, they found no free entry and were
+       lost or reordered.
+     - high
+     - A staging queue sits in front of the overflow store. Each string end
+       reserves an entry at window issue, staging writes take priority over
+       macro reads, and window issue is held while the store holds lengths.
+     - bench run length_stalls
+   * - S5
+     - m_code_tready and m_len_ready cannot enter a flop first. A registered
+       ready advances the output register a cycle late, and a beat is sent
+       twice or lost.
+     - medium
+     - Both readies hold or advance their output registers directly. Their
+       paths are budgeted at 488 ps and 358 ps.
+     - sign-off timing of the port budgets, bench runs short_columns and
+       east_stalls
+   * - S6
+     - The length stream had no column marker and a column of empty strings
+       had no beat. The block could not find a column's last length, and the
+       consumer could not find column ends on m_len.
+     - high
+     - Bit 31 marks a column's last length on s_len and on m_len. A column of
+       empty strings is one beat with tkeep 0, and a column with no code byte
+       gives one m_code beat with tkeep 0 and tlast 1.
+     - bench runs short_columns, length_errors and cases
+
+Budgets that held
+=================
+
+The reviewers' arithmetic confirmed that every stage fits the usable time at
+SS, that the early macro clock keeps hold on the macro inputs at B0, that the
+port budgets and pin pitch fit the short edges, and that the 60 ps clock slew
+is reachable. IR drop and the instance count of the B0 ECO could not be sized
+from the specification, and are left to the first layout runs.

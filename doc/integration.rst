@@ -1,0 +1,194 @@
+.. ============================================================================
+.. integration.rst
+.. Integration notes for the chip team
+.. ============================================================================
+
+==================================
+linosa-sce integration notes
+==================================
+
+.. sectnum::
+   :depth: 2
+
+Block
+=====
+
+linosa-sce is one instance of the string encoder, a flat hard block in ASAP7
+with one level named ``linosa_sce``. Its outline is a 5:1 rectangle with the
+long edges north and south, where it abuts the decompressor slice and the DMA
+buffer. The outline and the pins are fixed at RTL freeze. The function, the
+floorplan and the budgets are given in the encoder specification, and every
+port and register in the interface specification.
+
+Pins
+====
+
+Sides and order
+---------------
+
+All signal pins are on M4 on the two short edges, grouped by interface, and
+the long edges have none. The groups are listed below from north to south on
+each edge, with a gap of two pin pitches between groups. Within a group the
+pins run from north to south in the order given, and a bus runs from its
+highest bit in the north to bit 0 in the south. The LEF abstract gives each
+pin's position.
+
+====  =====  =================================================================
+Edge  Order  Group
+====  =====  =================================================================
+West  1      register port (reg_rdata, reg_ack, reg_wdata, reg_addr, reg_we,
+             reg_req)
+West  2      register clock and reset (cfg_clk, cfg_rst_n)
+West  3      lengths in (s_len_ready, s_len_valid, s_len_data)
+West  4      core clock and reset (core_clk, core_rst_n)
+West  5      string bytes (s_str_tready, s_str_tvalid, s_str_tlast,
+             s_str_tkeep, s_str_tdata)
+West  6      scan inputs (scan_en, scan_in)
+East  1      lengths out (m_len_ready, m_len_valid, m_len_data)
+East  2      codes (m_code_tready, m_code_tvalid, m_code_tlast, m_code_tkeep,
+             m_code_tdata)
+East  3      scan outputs (scan_out)
+====  =====  =================================================================
+
+Port timing
+-----------
+
+Every port is timed against the budgets below, with a BUFx4_ASAP7_75t_R
+driving each input and a load of 4 fF on each output. The external delay
+counts from the mean clock arrival at the block's port registers. The top
+must meet these figures on its side of each port.
+
+=====================  ==========  ================  =====================
+Interface              Clock       Input delay (ps)  Output delay (ps)
+=====================  ==========  ================  =====================
+s_str                  core_clk    300               300
+s_len                  core_clk    450               450
+m_code                 core_clk    320               320
+m_len                  core_clk    450               450
+reg                    cfg_clk     2,500             2,500
+scan (shift mode)      10 ns       4,000             4,000
+=====================  ==========  ================  =====================
+
+Supply pins
+-----------
+
+The supply pins VDD and VSS are pairs of vertical M7 straps on a 10.8 um
+pitch across the full height of the core. The block routes signals on M1 to M7 and leaves M8 and M9 to the
+top.
+
+Power
+=====
+
+The static IR drop limit of 3% per rail is divided between the levels, because
+their drops add. The block keeps its own drop, from its M7 pins to its cells,
+within 1%. The top must keep its drop, from the bumps to the block's M7 pins,
+within 2%.
+
+The block's analysis assumes that the top's M8 straps of each net cross every
+M7 pin strap at least every 20 um, and it feeds the grid at those crossings.
+The top's M8 strap pitch over the block must therefore be 20 um or less for
+each net, with vias to every M7 pin strap that the straps cross.
+
+Clocks and resets
+=================
+
+The requirements on the clocks and resets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Requirement
+   * - core_clk
+     - 833 ps in functional mode and 10 ns in shift mode. The block's clock
+       tree is timed with a BUFx4_ASAP7_75t_R driving the clock pin.
+   * - cfg_clk
+     - 5 ns in functional mode and 10 ns in shift mode, asynchronous to
+       core_clk.
+   * - core_rst_n, cfg_rst_n
+     - Active low. Either may be asserted at any time and released at any
+       time, since both are synchronized inside the block. Each must be held
+       for at least 40 ns, with both clocks running. Either may be asserted
+       alone.
+   * - scan_en
+     - 0 in functional mode, 1 in shift mode.
+
+Resetting the core alone drops every column in flight, and the host must send
+the interrupted column again from its start. Resetting the cfg_clk domain
+alone clears CTRL.ENABLE. The table contents survive both resets but are
+undefined at power-up.
+
+Streams
+=======
+
+The two east streams are independent. The consumer must take m_code and
+m_len each without waiting on the other, because the block may hold one
+stream until the other has been taken. The same holds for the producer on the
+west side, which must offer s_str and s_len each without waiting for the
+other to be taken. Each stream keeps its own order, and the column markers
+(s_str_tlast, bit 31 of s_len_data, m_code_tlast and bit 31 of m_len_data)
+pair the streams by column.
+
+Table load
+==========
+
+The host loads the table for each column through the register port while the
+encoder is idle, in the steps below.
+
+#. Write 0 to CTRL to clear ENABLE.
+#. Read STATUS until IDLE is 1. The open column must end first, so the host
+   keeps sending its beats and lengths.
+#. Write 0x4 to STATUS to clear ACCESS_ERROR, in case it is set.
+#. For each of the 256 rows, write the row number to TABLE_INDEX, the row's
+   bits to TABLE_DATA0 to TABLE_DATA3, and 1 to TABLE_CMD. A row with no
+   symbol is written as 0.
+#. Read STATUS and check that ACCESS_ERROR and RESET_ERROR are 0.
+#. Write 1 to CTRL to set ENABLE.
+
+A full load takes 1,536 register writes. The table can be read back row by
+row and replica by replica with TABLE_INDEX and a write of 2 to TABLE_CMD.
+After the first full load, a column whose table differs only in some rows
+needs only those rows written.
+
+Scan
+====
+
+The block has eight scan chains on scan_in[7:0] and scan_out[7:0], with
+scan_en on the west edge. Chains 0 to 6 hold core_clk flops and chain 7 holds
+cfg_clk flops. The scan flop (SDFHx1) has an inverting output, so a chain may
+invert its data, and the table below records the inversion with each chain's
+length. Both are read from the stitched layout.
+
+=====  ========  ===========  ===========  ==================  ==============
+Chain  Clock     Input        Output       Length (flops)      Inverts
+=====  ========  ===========  ===========  ==================  ==============
+0      core_clk  scan_in[0]   scan_out[0]  to be filled        to be filled
+1      core_clk  scan_in[1]   scan_out[1]  to be filled        to be filled
+2      core_clk  scan_in[2]   scan_out[2]  to be filled        to be filled
+3      core_clk  scan_in[3]   scan_out[3]  to be filled        to be filled
+4      core_clk  scan_in[4]   scan_out[4]  to be filled        to be filled
+5      core_clk  scan_in[5]   scan_out[5]  to be filled        to be filled
+6      core_clk  scan_in[6]   scan_out[6]  to be filled        to be filled
+7      cfg_clk   scan_in[7]   scan_out[7]  to be filled        to be filled
+=====  ========  ===========  ===========  ==================  ==============
+
+Hand-off views
+==============
+
+The Makefile builds every view below from a clean checkout, for the A0 and
+the B0 databases alike. The Liberty views are written one corner at a time,
+from constraints without a driving cell on the clock ports, so that no arc
+includes a driver's delay.
+
+==================  ==========================================================
+View                Content
+==================  ==========================================================
+GDS                 the block's layout, merged with the cells and macros
+LEF                 abstract with pins, supply straps and obstructions
+Liberty             timing view at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
+                    FF (0.77 V, 0 C), one file per corner
+Netlist             the routed netlist in Verilog
+SPEF                parasitics of the routed block
+SDC                 constraints for the func and shift modes
+==================  ==========================================================

@@ -1,0 +1,395 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, streams and registers of linosa-sce
+.. ============================================================================
+
+.. |drain_delay| replace:: not yet fixed (set with the output-buffer RTL)
+
+======================================
+linosa-sce interface specification
+======================================
+
+.. sectnum::
+   :depth: 2
+
+Ports
+=====
+
+The block has signal pins on its west and east edges only. Every input port
+goes straight into a flop and every output port comes straight from a flop,
+with two exceptions. m_code_tready and m_len_ready hold or advance their
+output registers directly, as AXI4-Stream requires. The handshake outputs
+s_str_tready, s_len_ready, m_code_tvalid, m_len_valid and reg_ack pass one AND
+gate with the raw reset of their domain, so they drop as soon as that reset is
+asserted.
+
+Clocks and resets
+-----------------
+
+The clock and reset pins are on the west edge and are listed below.
+
+==========  ===  =====  ====================================================
+Port        Dir  Width  Description
+==========  ===  =====  ====================================================
+core_clk    in   1      encoder clock, 833 ps
+cfg_clk     in   1      register port clock, 5 ns, asynchronous to core_clk
+core_rst_n  in   1      core_clk domain reset, active low, asynchronous
+                        assertion
+cfg_rst_n   in   1      cfg_clk domain reset, active low, asynchronous
+                        assertion
+==========  ===  =====  ====================================================
+
+West edge
+---------
+
+The west edge carries the string bytes, the string lengths and the register
+port. The streams are on core_clk and the register port is on cfg_clk.
+
+============  ===  =====  ===================================================
+Port          Dir  Width  Description
+============  ===  =====  ===================================================
+s_str_tdata   in   64     string bytes, byte k on bits [8k+7:8k]
+s_str_tkeep   in   8      valid bytes of the beat
+s_str_tlast   in   1      last beat of the column
+s_str_tvalid  in   1      beat offered
+s_str_tready  out  1      beat taken when tvalid is also high
+s_len_data    in   32     string length [30:0], last length of the column [31]
+s_len_valid   in   1      length offered
+s_len_ready   out  1      length taken when valid is also high
+reg_req       in   1      register request
+reg_we        in   1      1 for a write, 0 for a read
+reg_addr      in   16     byte address
+reg_wdata     in   32     write data
+reg_ack       out  1      register acknowledge
+reg_rdata     out  32     read data, valid while reg_ack is high
+============  ===  =====  ===================================================
+
+East edge
+---------
+
+The east edge carries the codes and the compressed lengths, both on core_clk.
+
+=============  ===  =====  ==================================================
+Port           Dir  Width  Description
+=============  ===  =====  ==================================================
+m_code_tdata   out  128    code bytes, byte k on bits [8k+7:8k]
+m_code_tkeep   out  16     valid bytes of the beat
+m_code_tlast   out  1      last beat of the column
+m_code_tvalid  out  1      beat offered
+m_code_tready  in   1      beat taken when tvalid is also high
+m_len_data     out  32     compressed length [30:0], last of the column [31]
+m_len_valid    out  1      length offered
+m_len_ready    in   1      length taken when valid is also high
+=============  ===  =====  ==================================================
+
+Scan
+----
+
+The scan ports are listed below. scan_en must be 0 in functional operation.
+
+==========  ===  =====  ====  ===============================================
+Port        Dir  Width  Edge  Description
+==========  ===  =====  ====  ===============================================
+scan_en     in   1      west  shift enable, also the test enable of every
+                              clock gate
+scan_in     in   8      west  chain inputs, chain 7 on cfg_clk
+scan_out    out  8      east  chain outputs, tied low in the RTL and driven
+                              by the chains in the layout
+==========  ===  =====  ====  ===============================================
+
+Streams
+=======
+
+Handshake
+---------
+
+All four streams follow the AXI4-Stream valid and ready rules. A transfer
+takes place at a core_clk edge where valid and ready are both high. A sender
+does not wait for ready before it raises valid, and once valid is high it
+holds valid and every data bit stable until the transfer. The block follows
+these rules on m_code and m_len, except that m_code_tvalid and m_len_valid
+drop at once when core_rst_n is asserted. The block may raise or lower its
+ready outputs in any cycle.
+
+Byte order and tkeep
+--------------------
+
+Byte k of a beat is on bits [8k+7:8k], and an earlier byte of the string is on
+a lower lane. A column's strings follow each other with no gap, and a beat
+may hold the end of one string and the start of the next.
+
+Every s_str beat but the column's last has s_str_tkeep at 8'hFF. The last
+beat has its valid bytes in the low lanes, and its tkeep is a contiguous low
+mask from 8'h01 to 8'hFF. tkeep is 0 only on the single beat of a column whose
+strings are all empty. Any other tkeep is a host error with no defined result.
+
+Every m_code beat but the column's last carries 16 bytes, with m_code_tkeep at
+16'hFFFF. The last beat carries 1 to 16 bytes in the low lanes, with a
+contiguous low mask. A column that emits no code byte gives one beat with
+tkeep 0 and tlast 1. The next column starts on a new beat. The bytes follow
+the encoding rule of the encoder specification, section 2.1.
+
+Lengths and columns
+-------------------
+
+The fields of the two length streams are given below.
+
+==============  =======  ====================================================
+Port            Bits     Field
+==============  =======  ====================================================
+s_len_data      [30:0]   string length in bytes, 0 allowed
+s_len_data      [31]     1 on the column's last length
+m_len_data      [30:0]   compressed length in bytes
+m_len_data      [31]     1 on the column's last compressed length
+==============  =======  ====================================================
+
+Each string has one length on s_len, in string order, and one compressed
+length on m_len, in the same order. A column has at least one string. It
+ends when both its tlast beat and its last-marked length have been taken, and
+its last compressed length leaves with bit 31 set. A zero-length string has a
+compressed length of 0, and a column of empty strings gives one m_len word
+of 0 for each string. A string is at most 2^30 - 1 bytes long, so that its
+compressed length fits in 31 bits.
+
+Order and independence
+----------------------
+
+Within each stream the order is kept. Between streams the block gives no
+order.
+
+The two west streams are independent. Either may run ahead of the other, by
+whole columns if the host wishes, and the block holds the one that is ahead
+with its ready low when its buffer is full. A window is encoded only when the
+length of every string that ends in it has been taken, so the host must offer
+each west stream without waiting for the other to be taken.
+
+The two east streams are independent, and each makes progress without the
+other. A string's compressed length may leave before or after its codes. The
+consumer must take each east stream without waiting on the other, because the
+block can stop one stream until the other is taken.
+
+Throughput and latency
+----------------------
+
+With ENABLE set and neither east stream held, the block takes one s_str beat
+per cycle while the strings are 8 bytes or longer, with no bubble at a string
+boundary. Shorter strings pass at up to one string per cycle.
+
+Latency is counted from the core_clk edge that accepts the later of beat n and
+beat n+1, which supplies the seven lookahead bytes of window n, to the edge at
+which the output buffer writes the last byte of window n. A column's last beat
+has no lookahead beat, and its latency counts from its own acceptance. Without
+back-pressure the latency is 13 cycles or less. The figures below give the
+limit and the further delay to the m_code port.
+
+==================================================  =========================
+Figure                                              Cycles
+==================================================  =========================
+Write latency, limit                                13
+Drain delay, from the write to the m_code beat,     |drain_delay|
+with m_code_tready high and the buffer empty
+==================================================  =========================
+
+Back-pressure
+-------------
+
+With m_code_tready low, m_code holds its beat. Encoding goes on, and m_len
+keeps flowing, until the output buffer (512 lines of 16 bytes) is full.
+Window issue then stops, and the west ports drop ready once their buffers are
+full.
+
+With m_len_ready low, m_len holds its word. Encoding goes on, and m_code keeps
+flowing, until the staging queue and the 256-entry overflow store are full.
+Window issue then stops in the same way. After a stall that has put lengths
+into the overflow store, window issue stays stopped until the store is empty
+again, while m_len passes one length per cycle.
+
+No byte or length is lost or reordered under any pattern of back-pressure.
+
+Length errors
+-------------
+
+When a column ends and its lengths do not add up to its bytes, the block sets
+STATUS.LEN_ERROR and holds s_str_tready and s_len_ready low until a core
+reset. Columns that ended before it are delivered in full on both east
+streams. What the column in error and anything taken after it give on the
+east streams is not specified. Only a core reset clears LEN_ERROR and
+restarts the block.
+
+Registers
+=========
+
+Handshake
+---------
+
+The register port is a four-phase handshake on cfg_clk, in the steps below.
+
+#. The host drives reg_we, reg_addr and reg_wdata and raises reg_req. It holds
+   them stable until reg_ack rises.
+#. The block does the access and raises reg_ack. For a read, reg_rdata is
+   valid while reg_ack is high. For a write it has no meaning.
+#. The host drops reg_req.
+#. The block drops reg_ack. The host starts the next request only after
+   reg_ack is low.
+
+An access to a cfg_clk register is acknowledged within a few cfg_clk cycles.
+An access that needs the core is acknowledged after the round trip through the
+crossing. No access waits on traffic. reg_ack is low while cfg_rst_n is
+asserted. reg_req is read as a level, so a request still high when cfg_rst_n
+is released starts a new access.
+
+Register map
+------------
+
+reg_addr is a byte address, and the registers are 32 bits wide on 4-byte
+boundaries. Any other address reads 0 and ignores writes, and its access is
+acknowledged like any other. Bits not listed read 0 and ignore writes.
+
+=======  ============  ======  ==========  =========  ==========================
+Address  Name          Access  Reset       Reset by   Content
+=======  ============  ======  ==========  =========  ==========================
+0x0000   ID            RO      0x5CE00100  none       block identifier
+0x0004   CTRL          RW      0           cfg        [0] ENABLE
+0x0008   STATUS        mixed   0           see below  state and error bits
+0x0010   TABLE_INDEX   RW      0           cfg        [7:0] ROW, [10:8] REPLICA
+0x0014   TABLE_CMD     WO      none        none       table command, reads 0
+0x0020   TABLE_DATA0   RW      0           cfg        staging row bits [31:0]
+0x0024   TABLE_DATA1   RW      0           cfg        staging row bits [63:32]
+0x0028   TABLE_DATA2   RW      0           cfg        staging row bits [95:64]
+0x002C   TABLE_DATA3   RW      0           cfg        staging row bits [127:96]
+0x0030   COLUMNS       RO      0           core       columns ended
+0x0034   STRINGS       RO      0           core       compressed lengths made
+0x0038   BYTES_IN      RO      0           core       string bytes taken on s_str
+0x003C   BYTES_OUT     RO      0           core       code bytes written
+=======  ============  ======  ==========  =========  ==========================
+
+The bits of STATUS are given below. The core's levels (IDLE, LEN_ERROR and
+CORE_IN_RESET) reach STATUS through synchronizers, lag the core by up to
+three cfg_clk cycles, and may read 0 for up to three cfg_clk cycles after
+cfg_rst_n is released. A read of STATUS never needs the core.
+
+===  =============  ======  =========================================================
+Bit  Name           Access  Meaning
+===  =============  ======  =========================================================
+0    IDLE           RO      the encoder is idle (0 while the core is in reset)
+1    LEN_ERROR      RO      a column's lengths did not add up, cleared only by a core
+                            reset
+2    ACCESS_ERROR   W1C     a table access was refused because the encoder was not
+                            idle, cleared by writing 1 or by cfg_rst_n
+3    RESET_ERROR    W1C     an access that needed the core met a core reset, cleared
+                            by writing 1 or by cfg_rst_n
+4    CORE_IN_RESET  RO      the core is in reset
+===  =============  ======  =========================================================
+
+The encoder is idle when the core sees ENABLE at 0, no column is open, and no
+window is between the window stage and its write. While ENABLE is 1 the
+encoder is never idle. A write of 1 to an error bit in the same cycle as a new
+error of that kind leaves the bit set.
+
+The counters are 32 bits wide and wrap. They are read through the crossing,
+and each read returns one count taken in one core_clk cycle. COLUMNS counts a
+column when its last window is issued, STRINGS counts each compressed length
+as it enters the length path, BYTES_IN counts the valid bytes of each beat
+taken on s_str, and BYTES_OUT counts the code, escape and literal bytes
+written into the output buffer. During traffic they run ahead of the east
+ports. Once IDLE reads 1 and both east streams have drained, they equal the
+totals seen at the ports.
+
+Table access
+------------
+
+TABLE_CMD starts an access to the table rows, as listed below. Its write is
+acknowledged only when the core has done the access or refused it.
+
+=====  ======================================================================
+Value  Access
+=====  ======================================================================
+1      write TABLE_DATA0 to TABLE_DATA3 into row ROW of all eight replicas
+2      read row ROW of replica REPLICA into TABLE_DATA0 to TABLE_DATA3
+other  none, the write is acknowledged and ignored
+=====  ======================================================================
+
+The row's bit fields are given in the encoder specification, section 5.2. The core
+does the access only while the encoder is idle. Otherwise it refuses it,
+changes neither the table nor the staging registers, and sets ACCESS_ERROR.
+While the core is in reset, the access ends with RESET_ERROR and changes
+nothing.
+
+Requests that meet
+==================
+
+Common resources
+----------------
+
+The table below gives the outcome wherever two requests can meet on one
+register, row or port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Table access while a column is open or a window is in flight
+     - Refused with ACCESS_ERROR. The table and the encoded output are
+       unchanged.
+   * - Table access while ENABLE is 1, with or without traffic
+     - Refused with ACCESS_ERROR.
+   * - Table access just after CTRL.ENABLE was set to 1
+     - Either order is possible. The access is done before the next column's
+       first window, or it is refused. It never changes a column in progress.
+   * - CTRL.ENABLE cleared in mid-column
+     - Takes effect at the column end. The column is encoded in full once the
+       host has sent the rest of its beats and lengths. No new column starts.
+   * - Beats and lengths of the next column waiting while ENABLE is 0
+     - They open no column and do not count against idle. The west ports
+       drop ready once their buffers are full.
+   * - Counter read while the counter changes
+     - The read returns the count of one cycle, before or after the change.
+   * - Write of 1 to ACCESS_ERROR or RESET_ERROR as a new error of that kind
+       occurs
+     - The bit stays set.
+   * - Register writes while a TABLE_CMD access is in flight
+     - Cannot occur, because the host has one request open at a time.
+   * - s_str beats and s_len lengths arriving in any relative order
+     - Free. The block pairs them by position in the column.
+   * - m_code and m_len taken in any relative order
+     - Free. Each stream keeps its own order.
+
+Resets
+------
+
+The outcome of each reset at the ports is given below. The minimum reset
+length is 40 ns for each reset, with both clocks running (the encoder
+specification, section 8.4). The table contents survive both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Outcome
+   * - core_rst_n asserted in mid-transfer
+     - s_str_tready, s_len_ready, m_code_tvalid and m_len_valid drop at once.
+       Every beat, length, window, code and compressed length held in the
+       block is dropped, and a column cut on m_code gets no tlast. The
+       counters and LEN_ERROR clear. A pending register access that needs the
+       core ends with reg_rdata 0 and RESET_ERROR, and a row write that ends
+       this way may or may not have been written, in all eight replicas
+       alike. CTRL and the other cfg_clk registers keep their values.
+   * - core_rst_n released
+     - The first beat taken afterwards starts a new column, so the host
+       restarts an interrupted column from its first beat and first length.
+       An access that needs the core and starts while CORE_IN_RESET still
+       reads 1 ends with RESET_ERROR. CORE_IN_RESET falls within four cfg_clk
+       cycles of the release.
+   * - cfg_rst_n asserted in mid-transfer
+     - reg_ack drops at once and the host's request is abandoned. ENABLE
+       returns to 0, and the core finishes any open column and starts no new
+       one. A core access in flight may or may not have taken effect, and the
+       core side of the crossing returns to idle. The streams run on.
+   * - cfg_rst_n released
+     - The first request is served normally.
+   * - Both resets together
+     - Every register and queue returns to its reset state. Only the table
+       and the buffer contents survive.

@@ -1,0 +1,741 @@
+.. ============================================================================
+.. spec.rst
+.. Specification of the linosa-sce string encoder
+.. ============================================================================
+
+=================================
+linosa-sce encoder specification
+=================================
+
+.. sectnum::
+   :depth: 2
+
+Design
+======
+
+linosa-sce is one instance of the storage engine's static symbol-table string
+encoder. It takes a column of strings packed back to back on a 64-bit
+AXI4-Stream, with the string lengths on a separate 32-bit stream, and replaces
+the bytes of each string by one-byte codes from a host-loaded table of up to
+255 symbols of 1 to 8 bytes. Codes leave on a 128-bit AXI4-Stream, and the
+compressed length of each string leaves on a 32-bit stream.
+
+The block encodes one window of eight bytes in every core_clk cycle. At
+1.2 GHz that is 9.6 GB/s, and the chip's eight instances together carry
+76.8 GB/s. The block is built flat in ASAP7 as one level named
+``linosa_sce``, with 13 SRAM macros.
+
+The number of offsets matched per window (OFFSETS) sets both the throughput
+and most of the size. It is 8. The specification's requirements, section
+Function, allow 6 to 8 after trial synthesis. A smaller value is built only if
+trial synthesis at 8 lies above the planned size. The carried start offset
+then still selects over 8 values (a start at or above OFFSETS emits nothing and
+carries the start less OFFSETS), and the window former holds three beats.
+
+The ports, the register map and the outcome of every request that meets
+another are given in the linosa-sce interface specification. This document
+gives the function and the implementation.
+
+Function
+========
+
+Encoding rule
+-------------
+
+Each string is encoded on its own, from its first byte. At each position the
+block takes the longest symbol in the table that matches the bytes there and
+does not cross the string's end, and emits that symbol's code. When no symbol
+matches, not even a one-byte one, the block emits the escape code 255 followed
+by the literal byte. Codes 0 to 254 name symbols.
+
+The compressed length of a string is the number of bytes emitted for it,
+codes, escapes and literals together. A zero-length string has a compressed
+length of 0.
+
+The example below uses a table that holds ``ab`` as code 3, ``abcde`` as
+code 9 and ``c`` as code 4, and encodes the string ``abcx``.
+
+========  =============  ===================  ==========
+Position  Bytes there    Longest match        Emitted
+========  =============  ===================  ==========
+0         ``abcx``       ``ab``               03
+2         ``cx``         ``c``                04
+3         ``x``          none                 FF 78
+========  =============  ===================  ==========
+
+The compressed length of ``abcx`` is 4.
+
+Columns and strings
+-------------------
+
+A column is a run of strings that share one table. Its bytes arrive on s_str
+and end with the beat that carries tlast. Its lengths arrive on s_len, one per
+string in string order, and bit 31 marks the column's last length. A column
+holds at least one string. The column ends when both its tlast beat and its
+last-marked length have been taken. The block then checks that the lengths
+add up to the column's bytes. A mismatch sets the sticky STATUS.LEN_ERROR and
+stops both west ports until a core reset, so that later columns are never
+paired with the wrong lengths.
+
+A column in which every string is empty is sent as one s_str beat with tkeep
+0 and tlast 1. Only the last beat of a column may be partial.
+
+On the east side a column's codes end with the m_code beat that carries
+tlast, and the next column starts on a new beat. Bit 31 of m_len marks the
+column's last compressed length. A column that emits no code byte (which is
+exactly the column of empty strings) still gives one m_code beat with tkeep 0
+and tlast 1.
+
+Units
+=====
+
+The RTL has one module per file, and its parameters and common types are in
+``sce_pkg``. The units are listed below in data-flow order.
+
+===================  =================  ========================================
+Unit                 Module             Function
+===================  =================  ========================================
+Window former        sce_window_former  input skid buffer, window and limits,
+                                        window issue against credit
+String control       sce_string_ctrl    length queue, string ends, length
+                                        check, compressed lengths, m_len
+Lookup unit (eight)  sce_lookup_unit    address register, table replica,
+                                        compare of four symbols, longest match
+Prefix-jump chain    sce_jump_chain     greedy path, end offset and prefix sums
+                                        for every start, select
+Compaction crossbar  sce_compactor      up to 16 bytes per cycle into the
+                                        accumulator
+Output buffer        sce_out_buffer     two buffer pairs, line writes, side
+                                        table, drain to m_code, output credit
+Register port        sce_reg_port       request and acknowledge port,
+                                        registers, table staging, crossings
+Wrappers             sce_sram_256x128,  every macro, clock gate and
+                     sce_sram_256x64,   synchronizer cell
+                     sce_sram_256x32,
+                     sce_clock_gate,
+                     sce_sync,
+                     sce_reset_sync
+Top                  linosa_sce         connects the units
+===================  =================  ========================================
+
+Pipeline
+========
+
+Edges
+-----
+
+Edge E0 accepts beat n on the west port. In continuous traffic beat n+1,
+which supplies the seven lookahead bytes of window n, is accepted at E1. The
+table below gives the result registered at each edge for window n. The table
+read and the match share one stage, because the macro's read data is compared
+as it arrives.
+
+====  ===========  ==========================================================
+Edge  Stage        Registered result
+====  ===========  ==========================================================
+E0    Accept       beat n in the input register
+E1    Input        beat n held, beat n+1 in the skid buffer
+E2    Window       window n (15 bytes), per-offset limits, first-window and
+                   ends-only flags, column end position
+E3    Distribute   address and lookahead registers next to each lookup unit
+E4    Read         each replica samples its address (the byte at its offset)
+E5    Match        row compared as it is read, longest legal match per offset
+E6    Transport    match results registered next to the chain
+E7    Jump         path, end offset and byte prefix sums for every start
+E8    Select       carried start applied, emitted bytes, per-position counts
+E9    Compact      bytes placed in the accumulator
+E10   Write setup  line, address and write enable at the buffer macros
+E11   Write        buffer macros sample the line (a spilled byte at E12)
+====  ===========  ==========================================================
+
+The pipeline never stalls after E2. A window issued at E2 reaches the select
+stage and the write stage at a fixed depth. String control keeps a list of
+each window's string ends, delayed by that depth, and pairs it with the select
+stage's result.
+
+Latency
+-------
+
+Latency is counted from the edge that accepts the later of beat n and the
+beat that supplies its lookahead, because window n cannot be formed before
+both are held. It ends at the edge at which the output buffer writes the last
+byte of window n. The limit is 13 cycles without back-pressure (the
+specification's requirements, section Targets).
+
+In continuous traffic, and after an input pause, the later beat is accepted
+one edge before the window is registered, and the last byte of the window is
+written ten edges after that, at E12 at the latest. That is 11 cycles. A
+column's last beat needs no lookahead beat. It is accepted at E0 and still
+forms its window at E2, which gives the worst case of 12 cycles. One cycle of the limit
+is kept in reserve for a timing fix.
+
+Carried start offset
+--------------------
+
+The greedy path through a window depends on where the previous window's last
+match ended. Everything that depends on that start is computed for all eight
+starts at E7. The select at E8 is then the only one-cycle recurrence, a 3-bit
+8:1 select plus the override that forces the start to 0 at a column's first
+window. The window's per-offset limits cap each match at the end of its
+string. A path therefore stops at each string boundary and reaches the next
+string at its first byte without any override.
+
+Column end
+----------
+
+The column's last window for codes finishes the column's last line, whose
+m_code beat carries tlast. The column end position counts the bytes from the
+window's first byte to the column end. At the select stage the rule below
+decides which window is the last.
+
+- When the selected path ends exactly at the column end and that end lies in
+  the window's lookahead (position above 8), the current window is the
+  column's last. The following window, which holds the column's last beat,
+  emits nothing and carries no tlast.
+- When the column end lies in the window itself (position 8 or less) and no
+  earlier window has claimed it, the window is the column's last.
+
+Memories
+========
+
+Macros
+------
+
+Thirteen single-port macros from the ASAP7 platform's fakeram set are used,
+as listed below. Each has one read-or-write port, no write mask, a 218 ps read
+access, 50 ps setup and 50 ps hold at every corner, and a typical-only timing
+view. Sign-off therefore derates the macros by 10%, and figures that rest on
+their model are estimates.
+
+======  ===============  ===============  ======================================
+Count   Macro            Size (um)        Use
+======  ===============  ===============  ======================================
+8       fakeram_256x128  16.72 x 84.0     table replica, one per offset
+4       fakeram_256x64   16.72 x 42.0     output buffer, two pairs of 4 KB
+1       fakeram7_256x32  8.36 x 42.0      overflow store of the length path
+======  ===============  ===============  ======================================
+
+The macros' contents are not cleared by any reset. They are undefined at
+power-up, and the host writes all 256 table rows before the first column.
+
+Table row format
+----------------
+
+Row b of the table holds the one-byte symbol b and up to one symbol of each
+longer length class that starts with byte b. Byte 2 is the byte right after
+the leading byte, byte 3 the one after it, and so on. The bits of a row are
+given below.
+
+==========  ====================  ==============================================
+Bits        Symbol                Field
+==========  ====================  ==============================================
+[7:0]       one byte              code
+[8]         one byte              valid
+[16:9]      two bytes             byte 2
+[24:17]     two bytes             code
+[25]        two bytes             valid
+[33:26]     three or four bytes   byte 2
+[41:34]     three or four bytes   byte 3
+[49:42]     three or four bytes   byte 4
+[57:50]     three or four bytes   code
+[58]        three or four bytes   length (0 for 3 bytes, 1 for 4 bytes)
+[59]        three or four bytes   valid
+[67:60]     five to eight bytes   byte 2
+[75:68]     five to eight bytes   byte 3
+[83:76]     five to eight bytes   byte 4
+[91:84]     five to eight bytes   byte 5
+[99:92]     five to eight bytes   byte 6
+[107:100]   five to eight bytes   byte 7
+[115:108]   five to eight bytes   byte 8
+[123:116]   five to eight bytes   code
+[125:124]   five to eight bytes   length less 5 (0 to 3 for 5 to 8 bytes)
+[126]       five to eight bytes   valid
+[127]       none                  reserved, written 0
+==========  ====================  ==============================================
+
+The bytes beyond a shorter symbol's length in the last two fields are not
+compared. The table builder keeps at most one symbol for each leading byte and
+length class and at most 255 symbols in all, and never gives a symbol code
+255.
+
+Lookup and match
+----------------
+
+Replica i is addressed by the window byte at offset i and returns the row of
+that offset's leading byte. The lookup unit compares the
+row's four symbols against the window bytes that follow the offset, each only
+up to its own length, and keeps a symbol only if it is valid and its length is
+within the offset's limit. The longest kept symbol is the match. With none
+kept and a byte present, the match is an escape of length 1 that carries the
+literal byte. A limit of 0 means that the offset holds no byte.
+
+Host access
+-----------
+
+A table write from the register port lands in row b of all eight replicas in
+one cycle. A table read returns row b of one chosen replica. The macros serve
+the encoder and the host through one port, so a host access is done only
+while the encoder is idle and is refused otherwise. The encoder is idle when
+the core sees CTRL.ENABLE at 0, no column is open, and no window is between E2
+and its write.
+
+Output path
+===========
+
+Accumulator and line writes
+---------------------------
+
+The compaction crossbar places a window's bytes, up to 16, behind the bytes
+already in the accumulator. The accumulator holds at least two full lines of
+16 bytes and keeps the current partial line whole. The output buffer has no
+write mask, and a line is always written whole.
+
+The write stage writes one line per cycle, the oldest line with unwritten
+bytes first. A partial line is written in place with all its bytes so far and
+written again as it grows. A byte that spills into the next line is written
+at most one cycle after the rest of its window. At 16 bytes per window the
+write rate matches the worst case of a window that emits only escapes, and
+back-to-back columns of escapes lose no byte.
+
+Buffer pairs and swap
+---------------------
+
+The four 256x64 macros form two pairs. A pair stores 256 lines of 16 bytes,
+the low eight bytes of each line in one macro and the high eight in the
+other. One pair is filled by the write stage while the other is drained to
+m_code at one line per cycle. The drain pair is swapped as soon as it is
+empty and the fill pair holds at least one finished line. A partial line is
+kept whole in the accumulator until it is finished. After a swap it is
+written again in full into the new fill pair.
+
+A pair is not closed at a column end. The column's last line is finished at
+the column end even when partial, and is recorded in a side table with its
+byte count and a last flag. The next column starts on the next line. The drain
+takes m_code_tkeep and m_code_tlast from the side table. The side table's
+entries are part of the output credit, and a column end cannot find it full.
+
+The two pairs hold 512 lines (8 KB), which absorb m_code back-pressure until
+the output credit runs out.
+
+Flow control and credit
+=======================
+
+Window issue
+------------
+
+The window former issues a window only when all of the following hold:
+
+- Its lookahead beat is held, or the column ends in the window.
+- The length of every string that ends in it is queued.
+- The output buffer grants credit for one line.
+- The length path has a free entry for each string that ends in it.
+- Its column is open, or ENABLE as seen by the core is 1 and its column can
+  open.
+
+A column opens when its first window is issued and closes when its last
+window is issued. CTRL.ENABLE is applied here. Clearing it in mid-column takes
+effect at the column end, and with ENABLE at 0 and no column open no new
+column starts. Beats and lengths waiting in the input buffers or the length
+queue open no column and do not count against idle.
+
+String ends and ends-only windows
+---------------------------------
+
+A window carries at most eight string ends. When more strings end within the
+bytes of one beat, as with a run of zero-length strings, the extra ends are
+issued in windows that carry only ends, in string order. An ends-only window
+emits no byte, and its per-position counts are zero. A column of empty strings
+is issued as ends-only windows.
+
+Strings of 8 bytes or more pass at one window per cycle with no bubble at a
+string boundary. Shorter strings pass at up to one string per cycle, which is
+the rate of the length stream.
+
+Length path
+-----------
+
+String control sums, for each string, the bytes that the select stage emitted
+at the string's positions, using the per-position counts of every window that
+the string spans. A string's compressed length is pushed at a fixed delay
+after its last window, which is no earlier than the write of its last code.
+
+The compressed lengths pass through a flop FIFO, the staging queue, which
+takes up to eight lengths per cycle. In normal traffic they go from the
+staging queue to the m_len output register at one per cycle. During a long
+m_len stall the staging queue fills, and its oldest lengths move into the
+overflow store, the 256x32 macro, one per cycle. While the overflow store
+holds any length, every length passes through it in order, and window issue
+is held. A write from the staging queue into the store takes priority over a
+read from the store, because the store has one port. Every string end
+reserves its entry when its window is issued, so no length is lost and the
+select stage never waits.
+
+The m_code and m_len outputs are AXI4-Stream register slices with a skid
+register. Their ready inputs hold or advance the output registers directly.
+
+Rates
+-----
+
+The rates below follow from the window and port widths.
+
+===============================  ==================================
+Quantity                         Rate
+===============================  ==================================
+Input bytes                      8 per cycle (one beat per window)
+Output bytes, worst case         16 per cycle (escape and literal
+                                 for every byte), one m_code line
+Lengths in and out               at most 1 per cycle each
+String ends per window           at most 8
+===============================  ==================================
+
+Clocks, resets and modes
+========================
+
+Clocks and modes
+----------------
+
+Every document, constraint and sign-off configuration uses the clocks,
+resets and modes below.
+
+==========  ======  ========================================================
+Name        Kind    Value
+==========  ======  ========================================================
+core_clk    clock   833 ps (1.2 GHz), every unit except the register port
+cfg_clk     clock   5 ns (200 MHz), asynchronous to core_clk, register port
+core_rst_n  reset   active low, asserted asynchronously, released through
+                    sce_reset_sync
+cfg_rst_n   reset   active low, same scheme in the cfg_clk domain
+func        mode    both clocks at their periods, scan_en held at 0
+shift       mode    both clocks at 10 ns (100 MHz), scan_en held at 1
+==========  ======  ========================================================
+
+Reset scheme
+------------
+
+Each reset passes through a two-flop synchronizer, which asserts
+asynchronously and releases on its clock. Only these flops are asynchronous,
+and they stay out of the scan chains. Every functional flop takes a
+synchronous reset from the synchronized reset, because the ASAP7 scan
+flip-flop (SDFHx1) has no asynchronous reset. Every bank that is clock-gated
+through sce_clock_gate has its gate forced open while its domain is in reset,
+so the bank is cleared too.
+
+The handshake outputs s_str_tready, s_len_ready, m_code_tvalid, m_len_valid
+and reg_ack pass one AND gate after their flop with the raw reset of their
+domain. They therefore drop as soon as the reset is asserted, and no port
+accepts a transfer while the logic behind it is in reset. Every other input
+goes straight into a flop and every other output comes straight from a flop,
+apart from m_code_tready and m_len_ready (section 7.3).
+
+Each reset alone
+----------------
+
+A core reset alone clears every core_clk flop at the next core_clk edge. The
+input buffers, the length queue, every window in the pipeline, the
+accumulator, the buffer pointers, the side table, the length path and the
+output registers are emptied, and their data is dropped. The counters and
+STATUS.LEN_ERROR are cleared. The register port ends a pending access that
+needs the core with RESET_ERROR. CTRL.ENABLE and the other cfg_clk registers
+keep their values.
+
+A cfg reset alone clears every cfg_clk flop. CTRL.ENABLE returns to 0, which
+the core applies at the end of any open column. A core access in flight may
+or may not have taken effect, and the core side of the crossing returns to
+idle. The core keeps encoding the open column.
+
+The macros keep their contents through either reset. The outcome at the
+ports of each reset is given in the interface specification.
+
+Minimum reset length
+--------------------
+
+Each reset must be held long enough for the other domain to see it through a
+synchronizer and for a handshake in flight to be aborted on both sides. Both
+clocks run during a reset. The longest chains are derived below, with up to
+three cycles of the receiving clock for a two-flop synchronizer.
+
+=====================  =====================================================  =========
+Reset held alone       Step                                                   Time (ns)
+=====================  =====================================================  =========
+core_rst_n             the core's reset state reaches the cfg side through    15.0
+                       its synchronizer (3 cfg_clk cycles)
+core_rst_n             the cfg side ends the pending access and drops its     5.0
+                       request (1 cfg_clk cycle)
+core_rst_n             total                                                  20.0
+cfg_rst_n              the request flop clears (1 cfg_clk cycle)              5.0
+cfg_rst_n              the core sees the request drop (3 core_clk cycles)     2.5
+cfg_rst_n              the core finishes its access and drops its             2.5
+                       acknowledge (3 core_clk cycles)
+cfg_rst_n              total                                                  10.0
+=====================  =====================================================  =========
+
+Both resets must be held asserted for at least 40 ns, which is 8 cfg_clk
+cycles and 48 core_clk cycles. That covers the longer chain twice over and
+both reset synchronizers many times over.
+
+Crossings
+---------
+
+Table rows and counters cross between the clocks through a four-phase request
+and acknowledge handshake, with two-flop synchronizers in both directions and
+the data held stable by the sender. CTRL.ENABLE crosses to core_clk through
+its own synchronizer. The core's idle state, LEN_ERROR and reset state cross
+to cfg_clk as synchronized levels. A read of STATUS does not need the core.
+
+Clock gating
+------------
+
+Every register bank with an enable is clock-gated through sce_clock_gate,
+which wraps the ICGx1 cell with its test enable on scan_en.
+
+Scan
+====
+
+Full scan uses eight chains on scan_in[7:0] and scan_out[7:0]. Chains 0 to 6
+hold core_clk flops and chain 7 holds cfg_clk flops, and no chain crosses a
+domain. The reset synchronizers' flops are left out. The flops are swapped to
+SDFHx1 after the floorplan and stitched by location from west to east after
+global placement. scan_out is tied low in the RTL and is driven by the chains
+in the layout. Chain lengths are recorded in the integration notes.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 5:1 rectangle with its long edges north and south, fixed at
+RTL freeze from a starting utilization of 48% (the specification's
+requirements, section Targets). Utilization is counted as the area of the
+standard cells (the synthesized netlist with scan flops and tap cells) plus
+the macro area, over the core area. The 84 um lookup macros could not fit a
+5:1 core sized on cell area alone. The macros total 14,396 um2. The die is the
+5:1 outline, and the core sits inside it with a margin of four rows (1.08 um)
+on each side, which gives the outlines below.
+
+========================  ===============  ==============  ==============  ======
+Synthesized cells (scan)  Cell area (um2)  Core (um)       Die (um)        Sliver
+========================  ===============  ==============  ==============  ======
+26,000                    3,140            431.2 x 84.5    433.4 x 86.7    0.5
+35,000                    4,230            444.7 x 87.2    446.9 x 89.4    3.2
+48,000                    5,800            463.6 x 91.0    465.8 x 93.2    7.0
+========================  ===============  ==============  ==============  ======
+
+The sliver is the height left in the core beside a lookup macro, in um. The
+floorplan must work at the low end, where it is half a micron.
+
+Zones
+-----
+
+The zones follow the data flow from west to east. Their widths are given for
+a 430 um core and scale with the core width.
+
+=======  ===========  =======================================================
+Zone     x (um)       Content
+=======  ===========  =======================================================
+West     0 to 50      ports, skid buffers, window former, input side of
+                      string control, register port, synchronizers
+Lookup   50 to 255    four facing pairs of fakeram_256x128 (offsets 0 and 1,
+                      2 and 3, 4 and 5, 6 and 7) around 15 um channels that
+                      hold both lookup units, 4 to 6 um gaps between pairs
+Chain    255 to 330   transport registers, prefix-jump chain, compaction
+                      crossbar
+Buffer   330 to 430   two facing pairs of 256x64 macros around 8 um channels,
+                      the 256x32 macro, write, drain, m_len and m_code logic
+=======  ===========  =======================================================
+
+A lookup pair takes 48.44 um (two macros of 16.72 um and the 15 um channel).
+Four pairs with 4 um gaps take 205.8 um, which the zone holds from a core
+width of 431.6 um up. Below that the pairs are centred on the zone and reach
+a fraction of a micron into the zones beside it.
+
+Macros
+------
+
+The lookup and buffer macros sit flush south. The fakeram pins are all on the
+macro's left edge in M4, and the west macro of each pair is mirrored (MY) to
+face its partner across the channel. Each lookup unit compares next to its own
+macro, so about 21 bits per offset travel to the chain instead of 128. The
+256x32 macro sits flush north near the east edge, with its pins facing the
+m_len logic. The slivers north of the lookup macros have no rows and carry
+routing only, which avoids short rows without tap cells.
+
+Room is left beside every macro pin edge and around the select stage for the
+hold buffers of the B0 ECO. The compaction crossbar is the densest logic and
+gets a lower placement density.
+
+Pins
+----
+
+All signal pins are on M4 on the short edges, grouped by interface with a
+gap between groups. The west edge holds 205 pins (string bytes, lengths in,
+register port, clocks, resets, scan_en and scan_in) and the east edge 189
+(codes, lengths out and scan_out). At the smallest core the west pins stand
+0.336 um apart (seven M4 tracks) and the east pins 0.384 um (eight tracks).
+The north and south edges have no signal pins.
+
+Layers
+------
+
+Signals route on M1 to M7, and M8 and M9 belong to the top's power. The
+macros block M1 to M4. Over the lookup zone M5 and M7 run north-south, and
+M6 is the only east-west layer there. The window bus, the table write data
+and the match results, about 400 bits, cross the lookup zone on M6. An
+84.5 um core has 1,320 M6 tracks, and 1,131 of them remain free beside the M6
+straps. Their repeaters sit in the pair channels and the gaps, and no
+unrepeated span exceeds about 40 um.
+
+Clock tree
+==========
+
+The core_clk root is on the west edge. The tree runs as a spine along the
+strip, with its buffers in the pair channels and the gaps between pairs.
+The SRAM clock pins join it about 60 ps ahead of their own registers. That
+offset covers the macros' hold on about 1,400 macro inputs without hold
+buffers, and it gives the read path 60 ps more time. The port registers of both edges are
+balanced to one latency, because the port budgets count from the mean clock
+arrival at the port registers. cfg_clk drives a small tree in the west zone.
+The clock slew limit is 60 ps at SS, on clock nets of both steppings.
+
+Power grid
+==========
+
+Structure
+---------
+
+The grid is listed below by layer. The M7 straps are the block's VDD and
+VSS pins.
+
+=====  ===========  =========================================================
+Layer  Direction    Content
+=====  ===========  =========================================================
+M1     east-west    rails along the rows
+M2     east-west    rails along the rows
+M5     north-south  strap pairs on a 5.4 um pitch, across the macros' M4
+                    supply pins
+M6     east-west    strap pairs on a 5.4 um pitch, 12 of the 84 M6 tracks in
+                    each pitch
+M7     north-south  strap pairs on a 10.8 um pitch, the supply pins
+=====  ===========  =========================================================
+
+Every macro, the 8.36 um one included, has at least one M5 strap of each net
+across its supply pins.
+
+IR drop
+-------
+
+The static drop limit is 3% per rail (the specification's requirements,
+section Targets). The block's drop adds to the top's, so the limit is divided
+between the levels as below, at the typical supply of 0.7 V.
+
+=========================================  ========  ==========
+Share                                      Percent   mV
+=========================================  ========  ==========
+Block, from the M7 pins to the cells       1.0       7
+Top, from the bumps to the M7 pins         2.0       14
+Total                                      3.0       21
+=========================================  ========  ==========
+
+The block's own analysis feeds the grid at the points of its M7 pins where
+the top's M8 straps cross. It assumes M8 straps of each net crossing every M7
+pin strap at least every 20 um, which gives four or more feed points on each
+strap, and the top's drop held to its share at those points. Both are
+integration requirements. The macro power for the analysis is 3.0 mW for each
+256x128, 1.8 mW for each 256x64 and 0.6 mW for the 256x32, 31.8 mW in all.
+
+Budgets
+=======
+
+Usable time
+-----------
+
+The paths are planned at SS (0.63 V, 100 C) with 25 ps setup uncertainty and
+a 5% derate. The time usable by one stage, from the launching clock pin to
+the capturing data pin, is derived below.
+
+=============================================================  ==========
+Term                                                           ps
+=============================================================  ==========
+Period                                                         833
+Setup uncertainty                                              -25
+Setup of SDFHx1 at SS (estimate)                               -30
+Left for the data path after its 5% derate (778 / 1.05)        741
+=============================================================  ==========
+
+The macros' typical-only view is derated by 10%, which makes the read access
+240 ps and the macro setup and hold 55 ps each. These figures are estimates.
+
+Stages
+------
+
+The stage estimates below are compared with the usable time. The read path
+starts at the macro clock pin, which is 60 ps early, and gains those 60 ps.
+Cell delays are estimates until the first placement.
+
+============================================================  ========  ======  ======
+Path                                                          Estimate  Usable  Margin
+============================================================  ========  ======  ======
+Window register to farthest address register, 210 um on M6    200       741     541
+Macro clock to match result (estimate, macro model)           550       801     251
+Match result to chain transport, 220 um                       180       741     561
+Jump for every start offset with prefix sums                  450       741     291
+Carried start select loop                                     120       741     621
+Compaction crossbar                                           450       741     291
+============================================================  ========  ======  ======
+
+The read-and-match stage has the least margin, and it is also where the B0
+hold fixes on the SRAM read cycle will land.
+
+Hold at the macro inputs
+------------------------
+
+The macro samples its inputs 60 ps before the edge that launches their next
+values. The hold margin on a macro input is therefore the launching flop's
+clock-to-output at FF plus 60 ps, less the derated macro hold and the hold
+uncertainty. With about 35 ps of clock-to-output (SDFHx1 at FF, estimate),
+the margin is 30 ps at B0 and 35 ps at A0 (35 + 60 - 55 - 10 at B0), before
+the skew and derate of the clock branches below their common point.
+
+Port budgets
+------------
+
+The budget inside the block is the period less the external delay and the
+setup uncertainty, and an input path also loses its flop's setup. The budgets
+count from the mean clock arrival at the port registers.
+
+======================  ============  ==========  ===========================
+Interface               Clock         External    In the block (ps)
+                                      (ps)
+======================  ============  ==========  ===========================
+String bytes            core_clk      300         508
+Lengths in              core_clk      450         358
+Compressed bytes        core_clk      320         488
+Lengths out             core_clk      450         358
+Register port           cfg_clk       2,500       2,475
+Scan (shift mode)       10 ns         4,000       5,975
+======================  ============  ==========  ===========================
+
+m_code_tready and m_len_ready reach the enables of their output registers
+within the 488 ps and 358 ps of their interfaces.
+
+Size
+----
+
+The planned cell count by unit is given below. Scan, tap cells, repair
+buffers and the clock tree bring the sum to about 35,000 cells as placed,
+against the estimate of 48,000 in the specification's requirements, section
+Function. OFFSETS is at its upper bound, so if trial synthesis confirms these
+counts, the size estimate is corrected rather than padded.
+
+=========================================  ============
+Unit                                       Cells
+=========================================  ============
+Window former                              1,500
+String control                             3,500
+Lookup units (eight)                       8,000
+Prefix-jump chain                          3,500
+Compaction crossbar                        5,500
+Output buffer                              2,000
+Register port and crossings                2,500
+Synthesized total                          26,500
+=========================================  ============
