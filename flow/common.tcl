@@ -1,0 +1,71 @@
+# ==============================================================================
+# common.tcl
+# Library reading, hooks and stage output
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+proc read_lefs {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+}
+
+# From the clock tree on, the fast corner joins the slow one for hold
+proc read_libraries {} {
+  if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+      read_liberty -corner fast $lib
+    }
+  } else {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Stage database
+# ------------------------------------------------------------------------------
+proc load_stage {name} {
+  read_libraries
+  read_db [file join $::env(RESULTS_DIR) $name.odb]
+  read_sdc $::env(SDC_FILE)
+  source $::env(SET_RC_TCL)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc save_stage {name} {
+  write_db      [file join $::env(RESULTS_DIR) $name.odb]
+  write_def     [file join $::env(RESULTS_DIR) $name.def]
+  write_verilog [file join $::env(RESULTS_DIR) $name.v]
+}
+
+# ------------------------------------------------------------------------------
+# Hooks
+# ------------------------------------------------------------------------------
+# A hook holds tool-specific settings; the flow runs without it.
+proc run_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    uplevel #0 [list source $::env($name)]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Timing summary
+# ------------------------------------------------------------------------------
+proc report_stage_timing {name} {
+  set report [file join $::env(REPORTS_DIR) $name.rpt]
+  file delete $report
+  tee -file $report -append {report_worst_slack -max -digits 1}
+  tee -file $report -append {report_tns -max -digits 1}
+  tee -file $report -append {report_design_area}
+  tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}
+}
