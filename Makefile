@@ -1,0 +1,65 @@
+# ==============================================================================
+# Makefile
+# Build, check and sign-off targets of linosa_sce
+# ==============================================================================
+
+THREADS   ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+CONFIG    := signoff/linosa_sce.toml
+
+# RTL sources, as design.json lists them
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# Results that one stage hands to the next
+SYNTH_DIR     := build/fe/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/linosa_sce.v
+PNR_NETLIST   := $(SYNTH_NETLIST)
+
+.DELETE_ON_ERROR:
+.PHONY: synth equiv bench early signoff clean FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Content sums
+# ------------------------------------------------------------------------------
+# A stage depends on a sum file that is rewritten only when the content of its
+# inputs or its settings change, so an edit redoes the stage and a touch or a
+# fresh checkout does not.
+define write_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+-include tools/pnr.mk
+-include $(wildcard flow/*.mk)
+
+# The equivalence check takes the last netlist of the layout flow
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+
+include tools/synth.mk
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+early: $(PLACED_DEF)
+	@test -n "$(PLACED_DEF)" || { echo "the layout rules name no placed DEF"; exit 1; }
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "the layout rules name no routed DEF or GDS"; exit 1; }
+	signoff run $(CONFIG) -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Cleaning
+# ------------------------------------------------------------------------------
+CLEAN_DIRS += build/fe/synth build/fe/equiv build/signoff $(PNR_DIR)
+
+clean:
+	rm -rf $(CLEAN_DIRS)
