@@ -115,6 +115,7 @@ package sce_pkg;
     logic                    col_last;
     logic                    long_first;
     logic [3:0]              count;
+    logic [3:0]              last_position;
     logic [OFFSETS-1:0][3:0] position;
   } ends_t;
 

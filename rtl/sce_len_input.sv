@@ -1,0 +1,153 @@
+// ============================================================================
+// sce_len_input.sv
+// Input register and queue of string lengths
+// ============================================================================
+
+module sce_len_input
+  import sce_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // String lengths
+  input  logic [31:0] s_len_data,
+  input  logic        s_len_valid,
+  output logic        s_len_ready,
+  input  logic        stop,
+
+  // Oldest length, taken by the scanner
+  output logic        head_valid,
+  output logic [30:0] head_length,
+  output logic        head_last,
+  output logic        head_short,
+  output logic [27:0] head_beats_less,
+  input  logic        take
+);
+
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+  logic [31:0] in_data;
+  logic        in_tvalid;
+  logic        in_ready_seen;
+  logic        in_valid;
+  logic        ready;
+
+  always_ff @(posedge clk) begin
+    in_data <= s_len_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_tvalid     <= 1'b0;
+      in_ready_seen <= 1'b0;
+    end else begin
+      in_tvalid     <= s_len_valid;
+      in_ready_seen <= ready;
+    end
+  end
+
+  assign in_valid    = in_tvalid & in_ready_seen;
+  assign s_len_ready = ready;
+
+  // --------------------------------------------------------------------------
+  // Length queue
+  // --------------------------------------------------------------------------
+  logic [32:0]            held [INPUT_DEPTH];
+  logic [INPUT_DEPTH-1:0] held_valid;
+  logic [2:0]             held_count;
+  logic [2:0]             kept_count;
+  logic [2:0]             count_next;
+  logic                   pop;
+  logic                   push;
+  logic [30:5]            head_high;
+  logic                   head_select;
+  logic [6:0]             head_fast;
+  logic [32:0]            in_entry;
+
+  always_comb begin
+    held_count = 3'd0;
+    for (int slot = 0; slot < INPUT_DEPTH; slot++) begin
+      held_count = held_count + 3'(held_valid[slot]);
+    end
+  end
+
+  // Each length carries the flag of a short string, which the scanner's low
+  // five bits of arithmetic rely on
+  assign in_entry = {in_data[30:0] < 31'(LONG_STRING), in_data};
+
+  // The scanner takes straight from the input register when the queue is
+  // empty. The bits that its decisions wait for have a select flop of their
+  // own, a copy of the first valid flag, to keep its load light.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_select <= 1'b0;
+    end else begin
+      head_select <= count_next != 3'd0;
+    end
+  end
+
+  assign head_high  = held_valid[0] ? held[0][30:5] : in_entry[30:5];
+  assign head_fast  = head_select ? {held[0][32:31], held[0][4:0]} : {in_entry[32:31], in_entry[4:0]};
+  assign head_valid = held_valid[0] | in_valid;
+  assign pop        = take & held_valid[0];
+  assign push       = in_valid & ~(take & ~held_valid[0]);
+  assign kept_count = held_count - 3'(pop);
+  assign count_next = kept_count + 3'(push);
+
+  assign head_length = {head_high, head_fast[4:0]};
+  assign head_last   = head_fast[5];
+  assign head_short  = head_fast[6];
+
+  // Whole beats of the length less one, taken before the select for timing
+  assign head_beats_less = held_valid[0] ? held[0][30:3] - 28'd1 : in_data[30:3] - 28'd1;
+
+  for (genvar slot = 0; slot < INPUT_DEPTH; slot++) begin : g_held
+    logic        load;
+    logic        from_input;
+    logic        gated_clk;
+    logic [32:0] source;
+    logic [32:0] value;
+
+    assign from_input = 3'(slot) >= kept_count;
+    assign load       = from_input ? (push & 3'(slot) == kept_count) : pop;
+
+    if (slot == INPUT_DEPTH - 1) begin : g_tail
+      assign source = in_entry;
+    end else begin : g_body
+      assign source = from_input ? in_entry : held[slot+1];
+    end
+
+    sce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .rst_n     (rst_n),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= source;
+    end
+
+    assign held[slot] = value;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid[slot] <= 1'b0;
+      end else begin
+        held_valid[slot] <= 3'(slot) < count_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= ~stop & (count_next + 3'(ready) <= 3'(INPUT_DEPTH - 1));
+    end
+  end
+
+endmodule

@@ -1,0 +1,395 @@
+// ============================================================================
+// sce_len_path.sv
+// Compressed string lengths from the select stage
+// ============================================================================
+
+module sce_len_path
+  import sce_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Window issue
+  input  logic        issue,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  ends_t       offer_ends,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]  offer_count,
+  input  logic        offer_long,
+  input  logic        store_hold,
+  output logic        credit_ok,
+
+  // Select stage result at E8
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  select_t     sel,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Oldest compressed length, registered
+  output logic        head_valid,
+  output logic [30:0] head_length,
+  output logic        head_last,
+  output logic        fifo_tight,
+  input  logic        head_exit,
+
+  // Counts
+  output logic [3:0]  strings_added,
+  output logic [4:0]  bytes_out_added
+);
+
+  localparam int FIFO_BITS = $clog2(LEN_FIFO);
+  localparam int WIDE_BITS = $clog2(WIDE_DEPTH);
+
+  typedef struct packed {
+    logic                  last;
+    logic                  wide;
+    logic [SHORT_BITS-1:0] length;
+  } entry_t;
+
+  // --------------------------------------------------------------------------
+  // String ends from E2 to E8
+  // --------------------------------------------------------------------------
+  logic [SELECT_DEPTH:0] stage_valid;
+  ends_t                 stage [SELECT_DEPTH+1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[SELECT_DEPTH-1:0], issue};
+    end
+  end
+
+  for (genvar depth = 0; depth <= SELECT_DEPTH; depth++) begin : g_stage
+    logic  gated_clk;
+    logic  load;
+    ends_t source;
+    ends_t value;
+
+    if (depth == 0) begin : g_issue
+      always_comb begin
+        source               = offer_ends;
+        source.last_position = offer_ends.position[offer_ends.count[2:0] - 3'd1];
+      end
+
+      assign load = issue;
+    end else begin : g_delay
+      assign load   = stage_valid[depth-1];
+      assign source = stage[depth-1];
+    end
+
+    sce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .rst_n     (rst_n),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= source;
+    end
+
+    always_comb begin
+      stage[depth]       = value;
+      stage[depth].valid = stage_valid[depth];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lengths at E8
+  // --------------------------------------------------------------------------
+  ends_t                              ends;
+  logic [OFFSETS-1:0][4:0]            prefix;
+  logic [OFFSETS-1:0][4:0]            saved_prefix;
+  logic [3:0]                         saved_end;
+  logic [30:0]                        carried;
+  logic [OFFSETS-1:0][4:0]            at_end;
+  logic [4:0]                         before_first;
+  logic [4:0]                         window_total;
+  logic [4:0]                         after_last;
+  logic [30:0]                        first_length;
+  logic [OFFSETS-1:0][SHORT_BITS-1:0] lengths;
+  logic                               e8_clk;
+  logic                               no_end;
+
+  // An ends-only window has no bytes of its own: its ends lie in the bytes of
+  // the last window with bytes, whose prefix sums are kept
+  assign ends   = stage[SELECT_DEPTH];
+  assign prefix = ends.ends_only ? saved_prefix : sel.prefix;
+
+  // Code bytes emitted before a position of the window
+  function automatic logic [4:0] emitted_before(input logic [OFFSETS-1:0][4:0] sums, input logic [3:0] place);
+    logic [4:0] total;
+    total = '0;
+    for (int index = 1; index <= OFFSETS; index++) begin
+      if (place == 4'(index)) begin
+        total = sums[index-1];
+      end
+    end
+    return total;
+  endfunction
+
+  always_comb begin
+    for (int slot = 0; slot < OFFSETS; slot++) begin
+      at_end[slot] = emitted_before(prefix, ends.position[slot]);
+    end
+  end
+
+  // The first end of a window with bytes adds the bytes carried from earlier
+  // windows, that of an ends-only window counts from the last end before it
+  assign before_first = ends.ends_only ? emitted_before(prefix, saved_end) : 5'd0;
+  assign window_total = prefix[OFFSETS-1];
+  assign first_length = (ends.ends_only ? 31'd0 : carried) + 31'(at_end[0] - before_first);
+
+  always_comb begin
+    lengths[0] = first_length[SHORT_BITS-1:0];
+    for (int slot = 1; slot < OFFSETS; slot++) begin
+      lengths[slot] = SHORT_BITS'(at_end[slot] - at_end[slot-1]);
+    end
+  end
+
+  assign after_last = window_total - emitted_before(prefix, ends.last_position);
+
+  assign no_end = ends.count == 4'd0;
+
+  sce_clock_gate u_gate_e8 (
+    .clk       (clk),
+    .enable    (ends.valid),
+    .scan_en   (scan_en),
+    .rst_n     (rst_n),
+    .gated_clk (e8_clk)
+  );
+
+  always_ff @(posedge e8_clk) begin
+    if (!rst_n) begin
+      carried      <= '0;
+      saved_prefix <= '0;
+      saved_end    <= '0;
+    end else begin
+      carried <= no_end ? carried + 31'(window_total) : 31'(after_last);
+      if (!ends.ends_only) begin
+        saved_prefix <= sel.prefix;
+      end
+      if (!no_end) begin
+        saved_end <= ends.last_position;
+      end
+    end
+  end
+
+  assign bytes_out_added = (ends.valid & ~ends.ends_only) ? window_total : 5'd0;
+
+  // --------------------------------------------------------------------------
+  // Lengths registered at E9
+  // --------------------------------------------------------------------------
+  entry_t [OFFSETS-1:0] slot_entry;
+  logic                 new_valid;
+  logic [3:0]           new_count;
+  logic                 new_long;
+  logic [30:0]          new_long_length;
+  entry_t [OFFSETS-1:0] new_entry;
+  logic                 e9_clk;
+
+  always_comb begin
+    for (int slot = 0; slot < OFFSETS; slot++) begin
+      slot_entry[slot].last   = ends.col_last & (ends.count == 4'(slot + 1));
+      slot_entry[slot].wide   = (slot == 0) & ends.long_first;
+      slot_entry[slot].length = lengths[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      new_valid <= 1'b0;
+    end else begin
+      new_valid <= ends.valid & ~no_end;
+    end
+  end
+
+  sce_clock_gate u_gate_e9 (
+    .clk       (clk),
+    .enable    (ends.valid & ~no_end),
+    .scan_en   (scan_en),
+    .rst_n     (rst_n),
+    .gated_clk (e9_clk)
+  );
+
+  always_ff @(posedge e9_clk) begin
+    new_count       <= ends.count;
+    new_long        <= ends.long_first;
+    new_long_length <= first_length;
+    new_entry       <= slot_entry;
+  end
+
+  assign strings_added = new_valid ? new_count : 4'd0;
+
+  // --------------------------------------------------------------------------
+  // Length FIFO, up to eight writes per cycle
+  // --------------------------------------------------------------------------
+  entry_t                 fifo [LEN_FIFO];
+  logic [FIFO_BITS:0]     write_pointer;
+  logic [FIFO_BITS:0]     read_pointer;
+  logic                   fifo_valid;
+  logic                   fifo_pop;
+  entry_t [OFFSETS-1:0]   lane_entry;
+  logic [2:0]             lane_shift;
+
+  // Slot k goes to entry write_pointer + k
+  assign lane_shift = write_pointer[2:0];
+
+  always_comb begin
+    for (int lane = 0; lane < OFFSETS; lane++) begin
+      lane_entry[lane] = new_entry[3'(lane) - lane_shift];
+    end
+  end
+
+  // One clock gate per row of eight entries; a window writes at most two rows
+  for (genvar row = 0; row < LEN_FIFO / OFFSETS; row++) begin : g_fifo
+    logic [OFFSETS-1:0] load;
+    logic               gated_clk;
+    entry_t             value [OFFSETS];
+
+    for (genvar lane = 0; lane < OFFSETS; lane++) begin : g_lane
+      logic [FIFO_BITS-1:0] offset;
+
+      assign offset     = FIFO_BITS'(row * OFFSETS + lane) - write_pointer[FIFO_BITS-1:0];
+      assign load[lane] = new_valid & (offset < FIFO_BITS'(new_count));
+    end
+
+    sce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (|load),
+      .scan_en   (scan_en),
+      .rst_n     (rst_n),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      for (int lane = 0; lane < OFFSETS; lane++) begin
+        if (load[lane]) begin
+          value[lane] <= lane_entry[lane];
+        end
+      end
+    end
+
+    for (genvar lane = 0; lane < OFFSETS; lane++) begin : g_read
+      assign fifo[row * OFFSETS + lane] = value[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else begin
+      if (new_valid) begin
+        write_pointer <= write_pointer + (FIFO_BITS+1)'(new_count);
+      end
+      if (fifo_pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Long lengths
+  // --------------------------------------------------------------------------
+  logic [30:0]        long_lengths [WIDE_DEPTH];
+  logic [WIDE_BITS:0] wide_write;
+  logic [WIDE_BITS:0] wide_read;
+  logic               wide_push;
+  logic               wide_pop;
+  entry_t             head;
+
+  assign wide_push = new_valid & new_long;
+  assign head      = fifo[read_pointer[FIFO_BITS-1:0]];
+  assign wide_pop  = fifo_pop & head.wide;
+
+  for (genvar index = 0; index < WIDE_DEPTH; index++) begin : g_wide
+    logic        gated_clk;
+    logic [30:0] value;
+
+    sce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (wide_push & (wide_write[WIDE_BITS-1:0] == WIDE_BITS'(index))),
+      .scan_en   (scan_en),
+      .rst_n     (rst_n),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= new_long_length;
+    end
+
+    assign long_lengths[index] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wide_write <= '0;
+      wide_read  <= '0;
+    end else begin
+      if (wide_push) begin
+        wide_write <= wide_write + 1'b1;
+      end
+      if (wide_pop) begin
+        wide_read <= wide_read + 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Head register
+  // --------------------------------------------------------------------------
+  logic head_clk;
+
+  assign fifo_valid = write_pointer != read_pointer;
+  assign fifo_pop   = fifo_valid & (~head_valid | head_exit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= fifo_pop | (head_valid & ~head_exit);
+    end
+  end
+
+  sce_clock_gate u_gate_head (
+    .clk       (clk),
+    .enable    (fifo_pop),
+    .scan_en   (scan_en),
+    .rst_n     (rst_n),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_last   <= head.last;
+    head_length <= head.wide ? long_lengths[wide_read[WIDE_BITS-1:0]] : 31'(head.length);
+  end
+
+  // --------------------------------------------------------------------------
+  // Credit: every string end reserves its FIFO entry at window issue
+  // --------------------------------------------------------------------------
+  logic [FIFO_BITS:0] reserved;
+  logic [WIDE_BITS:0] wide_reserved;
+  logic [FIFO_BITS:0] free;
+  logic [WIDE_BITS:0] wide_free;
+
+  // Less than a window's credit left moves the FIFO's oldest lengths into the
+  // overflow store
+  assign free       = (FIFO_BITS+1)'(LEN_FIFO) - reserved;
+  assign wide_free  = (WIDE_BITS+1)'(WIDE_DEPTH) - wide_reserved;
+  assign fifo_tight = free < (FIFO_BITS+1)'(OFFSETS);
+  assign credit_ok  = ((FIFO_BITS+1)'(offer_count) <= free) & ((WIDE_BITS+1)'(offer_long) <= wide_free) & ~store_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved      <= '0;
+      wide_reserved <= '0;
+    end else begin
+      reserved      <= reserved + (issue ? (FIFO_BITS+1)'(offer_count) : '0) - (FIFO_BITS+1)'(fifo_pop);
+      wide_reserved <= wide_reserved + (WIDE_BITS+1)'(issue & offer_long) - (WIDE_BITS+1)'(wide_pop);
+    end
+  end
+
+endmodule
