@@ -46,7 +46,7 @@ include tools/synth.mk
 # Sign-off
 # ------------------------------------------------------------------------------
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
 early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "the layout rules name no placed DEF"; exit 1; }
