@@ -26,10 +26,11 @@ module sce_len_scanner
   input  logic         issue
 );
 
+  // Bit 1 alone marks the drain
   typedef enum logic [1:0] {
-    SPARE_IDLE,
-    SPARE_HELD,
-    SPARE_DRAIN
+    SPARE_IDLE  = 2'b00,
+    SPARE_HELD  = 2'b01,
+    SPARE_DRAIN = 2'b10
   } spare_state_t;
 
   // --------------------------------------------------------------------------
@@ -37,7 +38,7 @@ module sce_len_scanner
   // --------------------------------------------------------------------------
   logic [3:0]              position;
   logic                    first;
-  logic [OFFSETS-1:0][3:0] list;
+  logic [OFFSETS-1:0][2:0] list;
   logic [3:0]              list_count;
   logic [OFFSETS:1]        mask;
   logic                    long_first;
@@ -140,8 +141,11 @@ module sce_len_scanner
   logic [OFFSETS:1]        mask_beyond;
   logic                    long_added;
 
+  // A stored end is never at position 8, which closes the window
   always_comb begin
-    list_added = list;
+    for (int slot = 0; slot < OFFSETS; slot++) begin
+      list_added[slot] = {1'b0, list[slot]};
+    end
     if (into_list) begin
       list_added[list_count[2:0]] = end_position;
     end
@@ -164,7 +168,7 @@ module sce_len_scanner
     record.overflow      = spare_used;
     record.long_first    = long_first;
     record.count         = list_count;
-    record.position      = list;
+    record.position      = list_added;
     record.mask          = mask;
     record.next_end      = end_clip;
     if (place_here) begin
@@ -181,7 +185,6 @@ module sce_len_scanner
         record.overflow      = spare_used | ~into_list;
         record.long_first    = long_added;
         record.count         = list_count + 4'(into_list);
-        record.position      = list_added;
         record.mask          = mask_added;
         record.last_position = end_position;
       end
@@ -206,9 +209,14 @@ module sce_len_scanner
   );
 
   always_ff @(posedge list_clk) begin
-    for (int slot = 0; slot < OFFSETS; slot++) begin
-      if (place_next ? (slot == 0) : (list_count == 4'(slot))) begin
-        list[slot] <= place_next ? {1'b0, end_beyond} : end_position;
+    if (place_next) begin
+      list[0] <= end_beyond;
+    end else if (list_count == 4'd0) begin
+      list[0] <= end_position[2:0];
+    end
+    for (int slot = 1; slot < OFFSETS; slot++) begin
+      if (!place_next && list_count == 4'(slot)) begin
+        list[slot] <= end_position[2:0];
       end
     end
   end
@@ -291,21 +299,30 @@ module sce_len_scanner
   assign record_kept = record_count - 2'(record_pop);
   assign record_next = record_kept + 2'(record_push);
 
+  // As in the beat queue, loads are worked out for both outcomes of the issue
   for (genvar slot = 0; slot < RECORD_DEPTH; slot++) begin : g_record
     logic    load;
-    logic    from_scan;
+    logic    load_pop;
+    logic    load_hold;
     logic    gated_clk;
     record_t source;
     record_t value;
 
-    assign from_scan = 2'(slot) >= record_kept;
-    assign load      = from_scan ? (record_push & 2'(slot) == record_kept) : record_pop;
-
     if (slot == RECORD_DEPTH - 1) begin : g_tail
-      assign source = record;
+      assign load_pop  = record_push & record_valid[slot];
+      assign load_hold = record_push & ~record_valid[slot] & record_valid[slot-1];
+      assign source    = record;
     end else begin : g_body
-      assign source = from_scan ? record : records[slot+1];
+      assign load_pop  = record_valid[slot+1] | (record_push & record_valid[slot]);
+      if (slot == 0) begin : g_first
+        assign load_hold = record_push & ~record_valid[slot];
+      end else begin : g_middle
+        assign load_hold = record_push & ~record_valid[slot] & record_valid[slot-1];
+      end
+      assign source = (record_pop & record_valid[slot+1]) ? records[slot+1] : record;
     end
+
+    assign load = record_pop ? load_pop : load_hold;
 
     sce_clock_gate u_gate (
       .clk       (clk),
@@ -348,7 +365,7 @@ module sce_len_scanner
   logic                 spare_add;
   logic                 spare_take;
 
-  assign draining   = spare_state == SPARE_DRAIN;
+  assign draining   = spare_state[1];
   assign spare_add  = advance & place_here & ~into_list;
   assign spare_take = issue & draining;
 

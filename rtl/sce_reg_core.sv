@@ -42,12 +42,11 @@ module sce_reg_core
 );
 
   typedef enum logic [2:0] {
-    CORE_WAIT_LOW,
     CORE_IDLE,
     CORE_DECODE,
     CORE_READ,
     CORE_CAPTURE,
-    CORE_ACK
+    CORE_DONE
   } core_state_t;
 
   // --------------------------------------------------------------------------
@@ -105,8 +104,10 @@ module sce_reg_core
   // --------------------------------------------------------------------------
   // Request handling
   // --------------------------------------------------------------------------
-  // After a reset the handler waits for the request to be low, so that a
-  // request raised before the reset is never served half.
+  // Reset leaves the handler waiting for the request to drop. Nothing is
+  // captured in reset, so a response that the register port may still be
+  // taking stays as it is, and a request raised before the reset is never
+  // served half.
   core_state_t             state;
   logic [1:0]              request;
   logic [1:0]              counter;
@@ -124,35 +125,30 @@ module sce_reg_core
   // The acknowledge is a flop of its own, because it crosses to cfg_clk
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state    <= CORE_WAIT_LOW;
+      state    <= CORE_DONE;
       tbl_req  <= 1'b0;
       tbl_we   <= 1'b0;
       core_ack <= 1'b0;
     end else begin
       tbl_req  <= table_access;
       tbl_we   <= table_access & (request == REQUEST_WRITE);
-      core_ack <= ((state == CORE_DECODE) & ~(table_access & (request == REQUEST_READ)))
+      core_ack <= ((state == CORE_DECODE) & ~table_access)
                 | (state == CORE_CAPTURE)
                 | (core_ack & req_level);
       case (state)
-        CORE_WAIT_LOW: begin
-          if (!req_level) begin
-            state <= CORE_IDLE;
-          end
-        end
         CORE_IDLE: begin
           if (capture) begin
             state <= CORE_DECODE;
           end
         end
         CORE_DECODE: begin
-          state <= (table_access & (request == REQUEST_READ)) ? CORE_READ : CORE_ACK;
+          state <= table_access ? CORE_READ : CORE_DONE;
         end
         CORE_READ: begin
           state <= CORE_CAPTURE;
         end
         CORE_CAPTURE: begin
-          state <= CORE_ACK;
+          state <= CORE_DONE;
         end
         default: begin
           if (!req_level) begin

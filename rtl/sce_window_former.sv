@@ -111,21 +111,31 @@ module sce_window_former
   assign look       = held_valid[1] ? held[1] : in_beat;
   assign look_valid = held_valid[1] | in_valid;
 
+  // Each slot's load and source are worked out for both outcomes of the
+  // window issue, which comes late, and then picked by it
   for (genvar slot = 0; slot < INPUT_DEPTH; slot++) begin : g_held
     logic  load;
-    logic  from_input;
+    logic  load_pop;
+    logic  load_hold;
     logic  gated_clk;
     beat_t source;
     beat_t value;
 
-    assign from_input = 3'(slot) >= kept_count;
-    assign load       = from_input ? (in_valid & 3'(slot) == kept_count) : pop;
-
     if (slot == INPUT_DEPTH - 1) begin : g_tail
-      assign source = in_beat;
+      assign load_pop  = in_valid & held_valid[slot];
+      assign load_hold = in_valid & ~held_valid[slot] & held_valid[slot-1];
+      assign source    = in_beat;
     end else begin : g_body
-      assign source = from_input ? in_beat : held[slot+1];
+      assign load_pop  = held_valid[slot+1] | (in_valid & held_valid[slot]);
+      if (slot == 0) begin : g_first
+        assign load_hold = in_valid & ~held_valid[slot];
+      end else begin : g_middle
+        assign load_hold = in_valid & ~held_valid[slot] & held_valid[slot-1];
+      end
+      assign source = (pop & held_valid[slot+1]) ? held[slot+1] : in_beat;
     end
+
+    assign load = pop ? load_pop : load_hold;
 
     sce_clock_gate u_gate (
       .clk       (clk),

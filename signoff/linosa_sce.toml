@@ -102,7 +102,7 @@ reason = "request fields and staging row, held while the request is high and tak
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_core.state*", "u_window_former.idle$*", "u_window_former.len_error$*", "u_core_reset_sync.release_second*"]
+from   = ["u_reg_core.core_ack*", "u_window_former.idle$*", "u_window_former.len_error$*", "u_core_reset_sync.release_second*"]
 reason = "acknowledge, idle, length error and core reset levels, each through a two-flop synchronizer into cfg_clk"
 
 [[crossing]]
