@@ -3,7 +3,7 @@
 .. Ports, streams and registers of linosa-sce
 .. ============================================================================
 
-.. |drain_delay| replace:: not yet fixed (set with the output-buffer RTL)
+.. |drain_delay| replace:: 2 cycles
 
 ======================================
 linosa-sce interface specification
@@ -194,8 +194,9 @@ Back-pressure
 -------------
 
 With m_code_tready low, m_code holds its beat. Encoding goes on, and m_len
-keeps flowing, until the output buffer (512 lines of 16 bytes) is full.
-Window issue then stops, and the west ports drop ready once their buffers are
+keeps flowing, until the fill pair of the output buffer holds 250 of its
+256 lines (about 4 KB). The lines already handed to the drain pair are not
+counted, so the usable depth is one pair. Window issue then stops, and the west ports drop ready once their buffers are
 full.
 
 With m_len_ready low, m_len holds its word. Encoding goes on, and m_code keeps

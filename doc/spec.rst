@@ -314,8 +314,13 @@ byte count and a last flag. The next column starts on the next line. The drain
 takes m_code_tkeep and m_code_tlast from the side table. The side table's
 entries are part of the output credit, and a column end cannot find it full.
 
-The two pairs hold 512 lines (8 KB), which absorb m_code back-pressure until
-the output credit runs out.
+The drain pair is swapped at the edge that issues its last read, so it holds
+few lines in flowing traffic. Under m_code back-pressure the fill pair takes
+up to 250 lines (4 KB) before the output credit runs out. The credit keeps six
+lines in reserve, four for the compactor's accumulator and two for the
+one-cycle lag of the credit flop. The side table of column-last lines has 16
+entries, and a column end reserves one at window issue, so at most 14 columns
+can wait behind a stalled m_code.
 
 Flow control and credit
 =======================

@@ -1,0 +1,126 @@
+# ==============================================================================
+# checks.mk
+# Own checks beside sign-off: scan, reset, clocks, shares, latency
+# ==============================================================================
+
+include tools/checks.mk
+
+# ------------------------------------------------------------------------------
+# Inputs and limits
+# ------------------------------------------------------------------------------
+CHECK_DIR          ?= build/own
+CHECK_LAYOUT_DIR   ?= build/pnr
+CHECK_NETLIST      ?= $(CHECK_LAYOUT_DIR)/final.v
+CHECK_DEF          ?= $(CHECK_LAYOUT_DIR)/final.def
+CHECK_CHAINS       ?= $(CHECK_LAYOUT_DIR)/scan_chains.txt
+CHECK_SPEF         ?= build/signoff/linosa_sce/parasitics/SS.spef
+CHECK_SDC          ?= constraints/func.sdc
+CHECK_BENCH_REPORT ?= build/signoff/bench/report.json
+CHECK_RTL          ?= $(RTL_FILES)
+
+CLOCK_SLEW_LIMIT   ?= 60
+PORT_SKEW_PERCENT  ?= 5
+PORT_SKEW_PS       ?= 30
+SLVT_LIMIT         ?= 35
+HOLD_AREA_LIMIT    ?= 8
+LATENCY_LIMIT      ?= 13
+# Drain delay in cycles; empty takes the one that doc/interface.rst states
+DRAIN_CYCLES       ?=
+
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECK_CELL_LEFS = $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+CHECK_SS_LIBS = \
+  $(foreach vt,RVT LVT SLVT,\
+    $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lib/NLDM/$(macro).lib)
+
+# Prints the check's own lines; a run without its PASS line fails
+# (1 check name, 2 log)
+define check_verdict
+	status=$$?; \
+	grep -h "^$(1):\|^PASS $(1)\|^FAIL $(1)" $(2); \
+	if [ $$status -ne 0 ] || ! grep -q "^PASS $(1)" $(2); then \
+	  grep -q "^FAIL $(1)" $(2) || { tail -n 5 $(2); echo "FAIL $(1): the run did not finish, log in $(2)"; }; \
+	  exit 1; \
+	fi
+endef
+
+.PHONY: own_checks scan_flush reset_xcheck clock_check slvt_share latency
+OWN_CHECKS = scan_flush reset_xcheck clock_check slvt_share latency
+
+own_checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL own_checks: $$failed of $(words $(OWN_CHECKS)) checks failed"; exit 1; fi; \
+	echo "PASS own_checks: $(words $(OWN_CHECKS)) checks passed"
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+# The kit's cell models exist for RVT only; copies renamed for LVT and SLVT
+# serve the other flavours, since the function is the same.
+CHECK_CELL_MODELS = $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+CHECK_CELL_DIR    = $(CHECK_DIR)/cells
+
+scan_flush:
+	@test -r "$(CHECK_NETLIST)" || { echo "FAIL scan_flush: netlist '$(CHECK_NETLIST)' cannot be read"; exit 1; }
+	@test -r "$(CHECK_CHAINS)" || { echo "FAIL scan_flush: chain list '$(CHECK_CHAINS)' cannot be read"; exit 1; }
+	@test -n "$(CHECK_CELL_MODELS)" || { echo "FAIL scan_flush: no cell models in $(CHECK_PLATFORM)/verilog/stdcell"; exit 1; }
+	@rm -rf $(CHECK_CELL_DIR) && mkdir -p $(CHECK_CELL_DIR) $(CHECK_DIR)/scan_flush
+	@for model in $(CHECK_CELL_MODELS); do \
+	  for vt in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(CHECK_CELL_DIR)/$$vt.$$(basename $$model); \
+	  done; \
+	done
+	@echo "scan_flush: $(CHECK_NETLIST) with $(CHECK_CHAINS), log in $(CHECK_DIR)/scan_flush/sim.log"
+	@$(CHECK_SIM_NETLIST) --top scan_flush_tb $(CHECK_CELL_DIR)/*.v models/fakeram*.sv $(CHECK_NETLIST) \
+	  scripts/scan_flush_tb.sv +chains=$(CHECK_CHAINS) > $(CHECK_DIR)/scan_flush/sim.log 2>&1; \
+	  $(call check_verdict,scan_flush,$(CHECK_DIR)/scan_flush/sim.log)
+
+# ------------------------------------------------------------------------------
+# Reset from an unknown state
+# ------------------------------------------------------------------------------
+reset_xcheck:
+	@test -n "$(CHECK_RTL)" || { echo "FAIL reset_xcheck: no RTL files listed"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/reset_xcheck
+	@echo "reset_xcheck: four-state run of the RTL, log in $(CHECK_DIR)/reset_xcheck/sim.log"
+	@$(CHECK_SIM_RTL) --top reset_xcheck_tb $(CHECK_RTL) models/*.sv scripts/reset_xcheck_tb.sv \
+	  > $(CHECK_DIR)/reset_xcheck/sim.log 2>&1; \
+	  $(call check_verdict,reset_xcheck,$(CHECK_DIR)/reset_xcheck/sim.log)
+
+# ------------------------------------------------------------------------------
+# Clock slew and port-register skew
+# ------------------------------------------------------------------------------
+CHECK_TIMER = openroad -no_init -no_splash -exit
+
+clock_check:
+	@mkdir -p $(CHECK_DIR)/clock_check
+	@echo "clock_check: $(CHECK_DEF) with $(CHECK_SPEF), log in $(CHECK_DIR)/clock_check/timer.log"
+	@env TECH_LEF=$(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  SC_LEF=$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  ADDITIONAL_LEFS="$(filter-out %_R_1x_220121a.lef,$(CHECK_CELL_LEFS)) $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)" \
+	  LIB_FILES="$(strip $(CHECK_SS_LIBS))" LAYOUT_DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) \
+	  SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT) SKEW_PERCENT=$(PORT_SKEW_PERCENT) SKEW_PS=$(PORT_SKEW_PS) \
+	  $(CHECK_TIMER) -threads 4 scripts/clock_check.tcl > $(CHECK_DIR)/clock_check/timer.log 2>&1; \
+	  $(call check_verdict,clock_check,$(CHECK_DIR)/clock_check/timer.log)
+
+# ------------------------------------------------------------------------------
+# SLVT share and hold-buffer area
+# ------------------------------------------------------------------------------
+slvt_share:
+	@python3 scripts/slvt_share.py --netlist $(CHECK_NETLIST) $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
+	  --slvt-limit $(SLVT_LIMIT) --hold-limit $(HOLD_AREA_LIMIT)
+
+# ------------------------------------------------------------------------------
+# Latency
+# ------------------------------------------------------------------------------
+latency:
+	@python3 scripts/latency.py --report $(CHECK_BENCH_REPORT) --interface doc/interface.rst \
+	  --limit $(LATENCY_LIMIT) $(if $(DRAIN_CYCLES),--drain $(DRAIN_CYCLES))
