@@ -14,7 +14,7 @@ package sce_bench_pkg;
   // Bench limits
   // ---------------------------------------------------------------------------
   localparam int  LATENCY_LIMIT    = 13;     // input beat to output-buffer write
-  localparam int  DRAIN_CYCLES     = 3;      // output-buffer write to m_code beat
+  localparam int  DRAIN_CYCLES     = 2;      // output-buffer write to m_code beat
   localparam real WINDOW_RATE_MIN  = 0.99;
   localparam real CFG_PERIOD_NS    = 5.0;
   localparam real CFG_PHASE_NS     = 1.337;  // first cfg_clk rise
@@ -1145,9 +1145,18 @@ package sce_bench_pkg;
       return code_table;
     endfunction
 
-    // Symbol under the first free code
+    // Symbol under the first free code. Word text holds random bytes, so a sample symbol can
+    // hold the slot. That row is then cleared, and a full table gives up its lowest rows.
     function void add_free(sce_table code_table, byte_queue_t symbol);
       int code;
+      if (symbol.size() > 0 && code_table.slot_valid(symbol[0], sce_table::length_class(symbol.size()))) begin
+        code_table.clear_row(symbol[0]);
+      end
+      for (int leading = 0; leading < ROWS && code_table.symbols >= SYMBOL_LIMIT; leading++) begin
+        if (leading != symbol[0]) begin
+          code_table.clear_row(leading);
+        end
+      end
       code = code_table.free_code(0);
       if (code < 0 || !code_table.fits(symbol)) begin
         fail("the bench could not add its own symbol to the table");
@@ -1401,6 +1410,8 @@ package sce_bench_pkg;
       real         rate;
       int          earlier;
       int          held;
+      int          delivered;
+      int          waited;
       logic [31:0] value;
       code_table = word_table();
       start_run(code_table);
@@ -1449,7 +1460,26 @@ package sce_bench_pkg;
         fail($sformatf("window issue stopped with %0d lengths held behind a stalled m_len, below the %0d-entry store",
                        held, OVERFLOW_ENTRIES));
       end
+
+      // Window issue stays stopped until the full store is empty, so no beat is taken before
+      // its lengths have passed into the output register slice, which holds two of them.
+      if (ports.s_str_tvalid !== 1'b1) begin
+        fail("no beat waits on s_str when m_len is released after the long stall");
+      end
+      earlier        = str_transfers;
+      delivered      = mlen_transfers;
+      waited         = 0;
       len_ready_mode = READY_ON;
+      while (str_transfers == earlier && waited < 4000) begin
+        wait_core_edge();
+        waited++;
+      end
+      delivered = mlen_transfers - delivered;
+      note($sformatf("overflow drain: %0d compressed lengths left before the next beat was taken", delivered));
+      if (delivered < OVERFLOW_ENTRIES - 2) begin
+        fail($sformatf("s_str took a beat after %0d m_len words, before the %0d-entry overflow store was empty",
+                       delivered, OVERFLOW_ENTRIES));
+      end
       wait_drained(20000, "overflow drain");
 
       // drain with lengths in flight
@@ -1648,8 +1678,10 @@ package sce_bench_pkg;
       int          str_before;
       int          len_before;
       int          final_string;
+      int          spill;
+      bit          alone;
       string       kinds [] = '{"short sum", "short by a beat", "short by 13", "long sum", "long by 40",
-                                 "missing last marker"};
+                                 "missing last marker", "lengths end a beat early"};
       byte_queue_t text;
       code_table = word_table();
       start_run(code_table);
@@ -1660,9 +1692,11 @@ package sce_bench_pkg;
         for (int count = 0; count < 3; count++) begin
           send_column(random_column(), dut_table);
         end
-        // the last string is long, and the column ends on a beat boundary
+        // the last string is long, and the column ends on a beat boundary or spills past one
+        alone  = (kind == 6);
+        spill  = alone ? test_random.range(1, 8) : 0;
         column = word_column(test_random.range(3, 12), 4, 30, 0);
-        text   = word_text(test_random, 24 + (8 - (column.payload.size() + 24) % 8) % 8);
+        text   = word_text(test_random, 24 + (8 - (column.payload.size() + 24) % 8) % 8 + spill);
         column.add_string(text);
         final_string = column.lengths.size() - 1;
         case (kind)
@@ -1671,12 +1705,18 @@ package sce_bench_pkg;
           2:       column.lengths[final_string] = column.lengths[final_string] - 13;
           3:       column.lengths[final_string] = column.lengths[final_string] + 5;
           4:       column.lengths[final_string] = column.lengths[final_string] + 40;
-          default: column.unmarked = 1'b1;
+          5:       column.unmarked = 1'b1;
+          default: column.lengths[final_string] = column.lengths[final_string] - spill;
         endcase
         ignore_extra = 1'b1;
         send_unchecked(column);
-        for (int count = 0; count < 3; count++) begin
-          send_unchecked(word_column(test_random.range(2, 6), 4, 30, 0));
+
+        // In the last case the lengths add up at the beat boundary before the tlast beat. Its
+        // later columns wait for LEN_ERROR, so that the column's own end must raise it.
+        if (!alone) begin
+          for (int count = 0; count < 3; count++) begin
+            send_unchecked(word_column(test_random.range(2, 6), 4, 30, 0));
+          end
         end
 
         polls = 0;
@@ -1689,6 +1729,11 @@ package sce_bench_pkg;
           end
         end while (status[STATUS_LEN_ERROR] !== 1'b1);
         wait_outputs(20000, {kinds[kind], ": columns before the error"});
+        if (alone) begin
+          for (int count = 0; count < 3; count++) begin
+            send_unchecked(word_column(test_random.range(2, 6), 4, 30, 0));
+          end
+        end
 
         // west ports stopped, bit sticky
         wait_cycles(50);
