@@ -6,18 +6,28 @@
 # ------------------------------------------------------------------------------
 # Inputs and tools
 # ------------------------------------------------------------------------------
-THREADS      ?= 4
-PNR_TOOL     ?= laypnr
-VIEW_TOOL    ?= openroad
-PNR_DIR      ?= build/pnr
-PNR_NETLIST  ?= build/synth/linosa_sce.v
-PNR_SDC      ?= constraints/func.sdc
-PNR_VT       ?= R L
-PNR_TOP      ?= M7
+THREADS       ?= 4
+ROUTE_THREADS ?= $(THREADS)
+PNR_TOOL      ?= laypnr
+VIEW_TOOL     ?= openroad
+PNR_DIR       ?= build/pnr
+PNR_NETLIST   ?= build/synth/linosa_sce.v
+PNR_SDC       ?= constraints/func.sdc
+PNR_VT        ?= R L
+PNR_TOP       ?= M7
 
 FLOORPLAN_DEF  = $(PNR_DIR)/1_floorplan.def
 PLACED_DEF     = $(PNR_DIR)/2_place.def
 PLACED_NETLIST = $(PNR_DIR)/2_place.v
+ROUTED_DEF     = $(PNR_DIR)/5_route.def
+FINAL_DEF      = $(PNR_DIR)/final.def
+FINAL_GDS      = $(PNR_DIR)/final.gds
+FINAL_NETLIST  = $(PNR_DIR)/final.v
+HANDOFF_DIR   ?= build/handoff
+
+# Detailed routing waits for a global route whose worst setup slack, by the
+# tables alone, is above this floor in ps (10% of the core_clk period)
+ROUTE_SLACK_FLOOR ?= -83
 
 PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PNR_LIB      = $(PNR_PLATFORM)/lib/NLDM
@@ -45,6 +55,19 @@ PNR_FAST_LIB_FILES = \
 PNR_LEFS = \
   $(foreach vt,$(filter-out R,$(PNR_VT)),$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(PNR_MACROS),$(PNR_PLATFORM)/lef/$(macro).lef)
+
+PNR_TYPICAL_LIB_FILES = \
+  $(foreach vt,$(PNR_VT),\
+    $(PNR_LIB)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
+    $(PNR_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
+    $(PNR_LIB)/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz \
+    $(PNR_LIB)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib \
+    $(PNR_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz) \
+  $(foreach macro,$(PNR_MACROS),$(PNR_LIB)/$(macro).lib)
+
+# Cell layouts for the GDS; the macros ship an abstract only
+PNR_GDS_FILES = $(foreach vt,$(PNR_VT),$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PNR_FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Settings passed to the flow scripts
@@ -74,31 +97,53 @@ PNR_ENV = \
   PLACE_DENSITY=0.60 \
   PRE_GLOBAL_PLACE_TCL=tools/pnr_place_hook.tcl \
   POST_DETAIL_PLACE_TCL=tools/pnr_congestion_hook.tcl \
-  PRE_CTS_TCL=tools/pnr_cts_hook.tcl
+  PRE_CTS_TCL=tools/pnr_cts_hook.tcl \
+  PRE_GLOBAL_ROUTE_TCL=tools/pnr_route_hook.tcl \
+  POST_DETAIL_ROUTE_TCL=tools/pnr_routed_hook.tcl \
+  PRE_FINAL_TCL=tools/pnr_finish_hook.tcl \
+  WRITE_GDS_TCL=tools/pnr_gds_hook.tcl \
+  RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules \
+  FILL_CELLS="$(PNR_FILL_CELLS)" \
+  KLAYOUT_TECH_FILE=$(PNR_PLATFORM)/KLayout/asap7.lyt \
+  GDS_FILES="$(PNR_GDS_FILES)" \
+  GDS_ALLOW_EMPTY="fakeram.*" \
+  FINAL_DEF=$(FINAL_DEF) \
+  FINAL_GDS=$(FINAL_GDS)
 
 # --no-guess stops a stage at a constraint that matches nothing, or at any
 # other input that the tool would drop or guess. The macros have one typical
 # view, read once for each corner (STA-1140), and the kit's fast libraries
 # split the XOR and XNOR arcs by other conditions than the slow ones (STA-1122).
 # With both corners loaded, the end checks take the slow one (STA-1556).
-PNR_RUN = env $(PNR_ENV) $(PNR_TOOL) --no-guess --allow STA-1140,STA-1122,STA-1556 \
-  -no_init -no_splash -exit -threads $(THREADS)
+# PNR_RUN_WITH takes extra settings for one stage; the thread count follows,
+# apart, because it changes no result but detailed routing's.
+PNR_RUN_WITH = env $(PNR_ENV) $(1) $(PNR_TOOL) --no-guess --allow STA-1140,STA-1122,STA-1556 \
+  -no_init -no_splash -exit
+PNR_RUN = $(call PNR_RUN_WITH,) -threads $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Content hashes
 # ------------------------------------------------------------------------------
 # A stage runs again only when the hash of its inputs changes: the stamp is
 # rewritten only then, so make's time stamps follow content, not touches.
+# The hash leaves out the thread count; the route stage counts its own, and
+# its slack floor.
 PNR_FLOW_COMMON   = flow/common.tcl flow/scan.tcl
 FLOORPLAN_INPUTS  = $(PNR_FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC)
 PLACE_INPUTS      = $(PNR_FLOW_COMMON) flow/place.tcl tools/pnr_place_hook.tcl tools/pnr_congestion_hook.tcl \
                     $(PNR_DIR)/1_floorplan.odb $(PNR_SDC)
-CTS_INPUTS        = $(PNR_FLOW_COMMON) flow/cts.tcl tools/pnr_cts_hook.tcl $(PNR_DIR)/2_place.odb $(PNR_SDC)
+CTS_INPUTS        = $(PNR_FLOW_COMMON) flow/cts.tcl flow/clock.tcl tools/pnr_cts_hook.tcl $(PNR_DIR)/2_place.odb $(PNR_SDC)
+ROUTE_INPUTS      = $(PNR_FLOW_COMMON) flow/route.tcl tools/pnr_route_hook.tcl tools/pnr_routed_hook.tcl \
+                    $(PNR_DIR)/3_cts.odb $(PNR_SDC)
+FINISH_INPUTS     = $(PNR_FLOW_COMMON) flow/finish.tcl tools/pnr_finish_hook.tcl tools/pnr_gds_hook.tcl \
+                    $(PNR_DIR)/5_route.odb $(PNR_SDC) \
+                    $(PNR_GDS_FILES) $(PNR_PLATFORM)/KLayout/asap7.lyt
+HANDOFF_INPUTS    = $(PNR_FLOW_COMMON) flow/handoff.tcl tools/pnr_handoff_hook.tcl $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds constraints/func.sdc constraints/shift.sdc
 PNR_TOOL_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null)
 
 define pnr_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(PNR_RUN) $(PNR_TOOL_VERSION)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo '$(call PNR_RUN_WITH,) $(PNR_TOOL_VERSION) $(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -110,6 +155,15 @@ $(PNR_DIR)/2_place.hash: pnr_force $(PNR_DIR)/1_floorplan.odb
 
 $(PNR_DIR)/3_cts.hash: pnr_force $(PNR_DIR)/2_place.odb
 	$(call pnr_stamp,$(CTS_INPUTS))
+
+$(PNR_DIR)/5_route.hash: pnr_force $(PNR_DIR)/3_cts.odb
+	$(call pnr_stamp,$(ROUTE_INPUTS),ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(PNR_DIR)/final.hash: pnr_force $(PNR_DIR)/5_route.odb
+	$(call pnr_stamp,$(FINISH_INPUTS))
+
+$(HANDOFF_DIR)/views.hash: pnr_force $(PNR_DIR)/final.odb
+	$(call pnr_stamp,$(HANDOFF_INPUTS))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -137,13 +191,66 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/3_cts.hash
 	@$(PNR_RUN) -log $(PNR_DIR)/logs/3_cts.log flow/cts.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_DIR)/logs/3_cts.log; exit 1; }
 
+# Global route, its repair and detailed route run in one session, which
+# stops ahead of detailed routing on overflow or on a slack below the floor.
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.hash
+	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
+	@rm -f $@ $(ROUTED_DEF) $(PNR_DIR)/5_route.v $(PNR_DIR)/4_groute.odb $(PNR_DIR)/4_groute.def $(PNR_DIR)/4_groute.v
+	@echo "route: $(PNR_TOOL) flow/route.tcl, log in $(PNR_DIR)/logs/5_route.log"
+	@$(call PNR_RUN_WITH,ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR)) -threads $(ROUTE_THREADS) -log $(PNR_DIR)/logs/5_route.log flow/route.tcl > /dev/null \
+	  || { tail -n 20 $(PNR_DIR)/logs/5_route.log; exit 1; }
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.hash
+	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
+	@rm -f $@ $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+	@echo "finish: $(PNR_TOOL) flow/finish.tcl, log in $(PNR_DIR)/logs/6_finish.log"
+	@$(PNR_RUN) -log $(PNR_DIR)/logs/6_finish.log flow/finish.tcl > /dev/null \
+	  || { tail -n 20 $(PNR_DIR)/logs/6_finish.log; exit 1; }
+
 $(FLOORPLAN_DEF): $(PNR_DIR)/1_floorplan.odb
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/2_place.odb
+$(ROUTED_DEF): $(PNR_DIR)/5_route.odb
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST): $(PNR_DIR)/final.odb
 
-.PHONY: floorplan place cts check_floorplan picture pnr_force
+.PHONY: floorplan place cts route finish handoff check_floorplan picture pnr_force
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
+route: $(PNR_DIR)/5_route.odb
+finish: $(PNR_DIR)/final.odb $(PNR_DIR)/reports/final.png
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# A Liberty view and parasitics for each corner, each in a session of its own
+# and from constraints without driving cells; the abstract, the netlist, the
+# GDS and the constraints of both modes as the layout reads them.
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_VIEW_SDC = $(HANDOFF_DIR)/timing_views.sdc
+handoff_libs_slow    = $(PNR_LIB_FILES)
+handoff_libs_typical = $(PNR_TYPICAL_LIB_FILES)
+handoff_libs_fast    = $(PNR_FAST_LIB_FILES)
+HANDOFF_RUN = $(call PNR_RUN_WITH,PRE_HANDOFF_TCL=tools/pnr_handoff_hook.tcl $(2)) -threads $(THREADS) -log $(HANDOFF_DIR)/logs/$(1).log flow/handoff.tcl > /dev/null \
+  || { tail -n 20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
+
+$(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/views.hash
+	@rm -rf $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/linosa_sce*
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "handoff: $(PNR_TOOL) flow/handoff.tcl, logs in $(HANDOFF_DIR)/logs"
+	@grep -v '^ *set_driving_cell' constraints/func.sdc > $(HANDOFF_VIEW_SDC)
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call HANDOFF_RUN,timing_$(corner),LIB_FILES="$(strip $(handoff_libs_$(corner)))" FAST_LIB_FILES= \
+	    SDC_FILE=$(HANDOFF_VIEW_SDC) HANDOFF_VIEW=timing HANDOFF_OUTPUT=$(HANDOFF_DIR)/linosa_sce_$(corner));)
+	@$(call HANDOFF_RUN,abstract,FAST_LIB_FILES= HANDOFF_VIEW=abstract HANDOFF_OUTPUT=$(HANDOFF_DIR)/linosa_sce.lef)
+	@$(foreach mode,func shift,\
+	  $(call HANDOFF_RUN,constraints_$(mode),FAST_LIB_FILES= SDC_FILE=constraints/$(mode).sdc \
+	    HANDOFF_VIEW=constraints HANDOFF_OUTPUT=$(HANDOFF_DIR)/linosa_sce_$(mode).sdc);)
+	@cp $(FINAL_GDS) $(HANDOFF_DIR)/linosa_sce.gds
+	@cp $(FINAL_NETLIST) $(HANDOFF_DIR)/linosa_sce.v
+	@rm -f $(HANDOFF_VIEW_SDC)
+	@ls $(HANDOFF_DIR) > $@
+
+handoff: $(HANDOFF_DIR)/views.done
 
 # ------------------------------------------------------------------------------
 # Own checks and pictures
@@ -165,6 +272,11 @@ check_floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 # trial route on the placed cells.
 PNR_PICTURES = $(PNR_DIR)/reports/2_place.png $(PNR_DIR)/reports/2_place_congestion.png
 
+$(PNR_DIR)/reports/final.png: $(FINAL_DEF) flow/picture.tcl flow/picture_scale.py
+	@env $(PNR_VIEW_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(PNR_DIR)/reports/final_full.png \
+	  $(PNR_VIEW) flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1
+	@klayout -zz -rd source=$(PNR_DIR)/reports/final_full.png -rd target=$@ -rd width=1200 -r flow/picture_scale.py
+
 picture: $(PNR_PICTURES)
 
 $(PNR_DIR)/reports/2_place.png: $(PLACED_DEF) flow/picture.tcl flow/picture_scale.py
@@ -177,4 +289,4 @@ $(PNR_DIR)/reports/2_place_congestion.png: $(PLACED_DEF) flow/congestion_picture
 	  -rd lef_files="$(PNR_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(strip $(PNR_LEFS))" \
 	  -rd picture=$@ -rd picture_width=1200 -r flow/congestion_picture.py
 
-CLEAN_DIRS += $(PNR_DIR)
+CLEAN_DIRS += $(PNR_DIR) $(HANDOFF_DIR)

@@ -1,7 +1,17 @@
 # ==============================================================================
 # pnr_cts_hook.tcl
-# laypnr end checks of the clock tree stage
+# laypnr options and end checks of the clock tree stage
 # ==============================================================================
+
+# The tree and its repairs are timed by the tables alone, as placement is;
+# crosstalk is read again only on detailed routes.
+set_signoff_aim -coupling 1 -share 1
+
+# Tree options. Leaves are built to 50 ps, under the 60 ps clock limit,
+# because routed leaf nets behind the lookup clock gates came out slower
+# than their estimate (96 ps at one follow_e4 bank).
+set ::tool_options(clock_tree_synthesis) {-max_slew 50 -clone_clock_gates}
+set ::tool_options(repair_design)        {-case_ports}
 
 # Setup and hold are reported, not judged, while the RTL still misses timing
 check_run {placement power_grid clocked timed}
