@@ -58,6 +58,14 @@ proc run_hook {name} {
   }
 }
 
+# A hook may add options of the tool's own to a command, under its name
+proc tool_options {command} {
+  if {[info exists ::tool_options($command)]} {
+    return $::tool_options($command)
+  }
+  return {}
+}
+
 # ------------------------------------------------------------------------------
 # Timing summary
 # ------------------------------------------------------------------------------

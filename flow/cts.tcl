@@ -4,17 +4,32 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 load_stage 2_place
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 run_hook PRE_CTS_TCL
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+# LVT buffers keep the tree's insertion delay, and with it the part of the
+# derates that clock reconvergence does not take back, near 330 ps at SS.
+set clock_root_cell   BUFx12f_ASAP7_75t_L
+set clock_cells       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_lead        60
+set tap_cell          BUFx12f_ASAP7_75t_L
+set port_lead         20
+set tap_reach         60
+set hold_margin       5
 
 # ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
-# The macros leave the tree while it is built and join it afterwards a few
-# levels above their own registers, so their clock comes early. That covers
-# the macros' 50 ps hold on their inputs and shortens the read path.
+# The macros leave the tree while it is built; each joins it afterwards where
+# its clock arrives about 60 ps ahead of its own registers.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -27,92 +42,47 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
+# Nine in ten registers sit behind a clock gate. A gate that drives a wide
+# bank through a subtree of its own must stand that much earlier in the tree
+# than its registers, and its enable loses the difference (about 120 ps, up
+# to 185). The tree builder therefore copies each gate for every cluster of
+# its registers and places the copy among them, which needs the gate cells
+# that synthesis keeps out.
+unset_dont_use [get_lib_cells */ICG*]
+
 # The platform's clock wire estimate (51 ohm/um) is that of low layers; the
 # trunk runs on M5 and above.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-                     -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Both roots stand at their west pins: core_clk in the middle of the edge,
+# cfg_clk beside the register port in the north-west.
+clock_tree_synthesis \
+  -root_buf $clock_root_cell \
+  -buf_list $clock_cells \
+  {*}[tool_options clock_tree_synthesis]
 
 # ------------------------------------------------------------------------------
-# Macro clock taps
+# Macro and port register taps
 # ------------------------------------------------------------------------------
-# Each macro joins the tree two levels above the leaf of the register nearest
-# its clock pin, so that its clock arrives ahead of its registers' clock.
-set tap_levels 2
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set macro_groups [macro_tap_groups $macro_clocks $macro_lead]
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
+# Input ports are budgeted from the mean clock arrival with no least delay,
+# and a scan flop's data input needs about 30 ps of hold at FF, so a register
+# behind a port clocked at the mean needs some 60 ps of hold buffers. Clocked
+# 20 ps early, within the port skew limit, it needs about a third of that.
+# Resets (false for hold) and scan_en (held by case analysis) are left out.
+set tap_ports [get_ports {s_str_t* s_len_data* s_len_valid m_code_tready m_len_ready reg_req reg_we reg_addr* reg_wdata* scan_in*}]
+set port_groups [port_tap_groups $tap_ports $port_lead]
 
-proc clock_input {inst} {
-  foreach name {CLK A} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  return ""
-}
+place_clock_taps $macro_groups $tap_cell $tap_reach macro_clock_tap
+place_clock_taps $port_groups  $tap_cell $tap_reach port_clock_tap
 
-# Net at the root of the tree that a clock net hangs from
-proc root_net {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq "" || [clock_input $driver] eq ""} {
-      return $net
-    }
-    set net [[clock_input $driver] getNet]
-  }
-  return $net
-}
-
-set registers {}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL" && ![[$inst getMaster] isBlock]
-      && [[$inst findITerm CLK] getNet] ne "NULL"} {
-    lappend registers [list $inst [[root_net [[$inst findITerm CLK] getNet]] getName]]
-  }
-}
-
-foreach item $macro_clocks {
-  set macro   [lindex $item 0]
-  set tap     [lindex $item 1]
-  set pin_box [[$macro findITerm clk] getBBox]
-  set nearest ""
-  set best    ""
-  foreach item $registers {
-    set register [lindex $item 0]
-    if {[lindex $item 1] ne [$tap getName]} {
-      continue
-    }
-    set box      [$register getBBox]
-    set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
-    if {$best eq "" || $distance < $best} {
-      set best    $distance
-      set nearest $register
-    }
-  }
-
-  # Walk up the tree; a net behind a clock gate is never a tap
-  set net [[$nearest findITerm CLK] getNet]
-  for {set level 0} {$level < $tap_levels} {incr level} {
-    set driver [net_driver $net]
-    if {$driver eq "" || [clock_input $driver] eq ""} {
-      break
-    }
-    set net [[clock_input $driver] getNet]
-  }
-  while {[net_driver $net] ne "" && [[net_driver $net] findITerm GCLK] ne "NULL"} {
-    set net [[[net_driver $net] findITerm CLK] getNet]
-  }
-  [$macro findITerm clk] connect $net
-  puts "Clock: [$macro getName] on [$net getName], beside [$nearest getName]"
-}
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+scan_restitch $block [file join $::env(RESULTS_DIR) scan_chains.txt]
 
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
@@ -123,13 +93,50 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_taps [file join $::env(REPORTS_DIR) 3_cts_clock.rpt] $macro_clocks
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-repair_design
+# scan_en is held by case analysis in both modes, and its net would keep all
+# its 6,000 loads (slews near 400 ps) unless the hook has case ports buffered.
+repair_design {*}[tool_options repair_design]
+
+# An input that meets logic directly gets a buffer at its pin. The buffers
+# are kept from the later repairs, which may remove a buffer that timing
+# does not need.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffer_count 0
+foreach port [all_inputs] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net eq "NULL" || [get_full_name $port] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [get_full_name $port] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name port_buffer_[incr port_buffer_count] -net_name port_net_$port_buffer_count
+    foreach iterm [[$block findNet [get_full_name $port]] getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+puts "Ports: $port_buffer_count input buffers inserted"
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+report_hold_causes [file join $::env(REPORTS_DIR) 3_cts_hold.rpt]
+# The platform's hold cells give several times a small buffer's delay for its area
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 run_hook POST_CTS_TCL
@@ -137,5 +144,6 @@ run_hook POST_CTS_TCL
 global_connect
 
 estimate_parasitics -placement
+report_clock_taps [file join $::env(REPORTS_DIR) 3_cts_clock.rpt] $macro_clocks
 report_stage_timing 3_cts
 save_stage 3_cts

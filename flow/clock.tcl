@@ -1,0 +1,471 @@
+# ==============================================================================
+# clock.tcl
+# Macro clock taps and clock reports
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Netlist helpers
+# ------------------------------------------------------------------------------
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Timer name of an instance pin (the database escapes brackets)
+proc pin_name {iterm} {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc early_arrival {name} {
+  return [get_property [get_pins $name] arrival_min_rise]
+}
+
+# Nets of a clock tree below a root net, through buffers, not behind gates
+proc tree_nets {root} {
+  set nets  [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets  [$output getNet]
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Clock pins of the registers that a macro reads from and writes to
+proc macro_register_pins {macro} {
+  set cells {}
+  foreach iterm [$macro getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" || [$mterm getName] eq "clk"} {
+      continue
+    }
+    set pin [get_pins [pin_name $iterm]]
+    if {[$mterm getIoType] eq "INPUT"} {
+      set found [get_fanin -to $pin -startpoints_only -only_cells]
+    } else {
+      set found [get_fanout -from $pin -endpoints_only -only_cells]
+    }
+    foreach cell $found {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  set pins {}
+  foreach cell [dict keys $cells] {
+    set clock_pin [get_pins -quiet $cell/CLK]
+    if {$cell ne "" && $clock_pin ne ""} {
+      lappend pins [get_full_name $clock_pin]
+    }
+  }
+  return $pins
+}
+
+proc mean_late_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [late_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Early arrival, which is the fast corner's
+proc mean_early_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [early_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# ------------------------------------------------------------------------------
+# Clock taps
+# ------------------------------------------------------------------------------
+# A tap is a buffer that drives a group of clock pins, fed from the tree net
+# that brings their clock closest to an aim. Candidate nets within reach are
+# ranked by a first guess of the arrival; the guess is then corrected by the
+# first measured tap and the best few are measured in turn. A group is
+# {label pins root aim}: the pins leave their nets, and root is the net at the
+# head of the tree that may feed them.
+proc place_clock_taps {groups cell reach prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+
+  set index 0
+  foreach group $groups {
+    lassign $group label pins root target early_target
+    set xs [lmap pin $pins {[$pin getBBox] xCenter}]
+    set ys [lmap pin $pins {[$pin getBBox] yCenter}]
+    set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+    # Candidates and the point of each nearest to the group; other taps and
+    # the nets that the group leaves are no candidates
+    set candidates {}
+    foreach net [tree_nets $root] {
+      set driver [driver_iterm $net]
+      if {$driver eq "" || [string match *_clock_tap_* [[$driver getInst] getName]]} {
+        continue
+      }
+      set distance 1e9
+      foreach iterm [$net getITerms] {
+        if {[lsearch -exact $pins $iterm] >= 0} {
+          continue
+        }
+        set box  [[$iterm getInst] getBBox]
+        set away [expr {(abs([$box xCenter] - $center_x) + abs([$box yCenter] - $center_y)) / double($dbu)}]
+        if {$away < $distance} {
+          set distance $away
+          set point    [list [$box xCenter] [$box yCenter]]
+        }
+      }
+      if {$distance <= $reach} {
+        lappend candidates [list $net $distance [expr {[late_arrival [pin_name $driver]] + 0.3 * $distance}] $point]
+      }
+    }
+    if {![llength $candidates]} {
+      error "no clock net within $reach um of $label"
+    }
+
+    set master [[ord::get_db] findMaster $cell]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net    [odb::dbNet_create $block ${prefix}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setLocation [expr {$center_x - [$master getWidth] / 2}] [expr {$center_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr index
+
+    # A bank's buffer stands among its registers. A lone pin's buffer stands
+    # where it meets the tree net, so that the tree carries one more input
+    # pin and the buffer drives the way to the pin. First guess, then guesses
+    # corrected by the first measurement.
+    set best   ""
+    set offset ""
+    foreach round {1 2} {
+      set ranked [lsort -real -index 0 [lmap candidate $candidates {
+        list [expr {abs([lindex $candidate 2] + ($offset eq "" ? 0.0 : $offset) - $target)}] {*}$candidate
+      }]]
+      foreach candidate [lrange $ranked 0 [expr {$round == 1 ? 0 : 15}]] {
+        lassign $candidate error tap distance guess point
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $tap
+        if {[llength $pins] == 1} {
+          $buffer setLocation [lindex $point 0] [lindex $point 1]
+        }
+        estimate_parasitics -placement
+        set names   [lmap pin $pins {pin_name $pin}]
+        set arrival [mean_late_arrival $names]
+        set early   [mean_early_arrival $names]
+        if {$offset eq ""} {
+          set offset [expr {$arrival - $guess}]
+        }
+        set miss [expr {max(abs($arrival - $target), abs($early - $early_target))}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $tap $arrival $distance $point $early]
+        }
+      }
+    }
+    lassign $best miss tap arrival distance point early
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    if {[llength $pins] == 1} {
+      $buffer setLocation [lindex $point 0] [lindex $point 1]
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+    puts [format "Clock: %s on %s, %.0f um away, at %.1f ps (fast %.1f ps) for an aim of %.1f ps (%.1f ps)" \
+      $label [$tap getName] $distance $arrival $early $target $early_target]
+  }
+  estimate_parasitics -placement
+}
+
+# Macros: their clock about lead ahead of the mean arrival at their registers,
+# measured while the macros have no clock. At the fast corner the lead shrinks
+# with the tree's delay.
+proc macro_tap_groups {macro_clocks lead} {
+  set groups {}
+  foreach item $macro_clocks {
+    lassign $item macro root
+    set registers [macro_register_pins $macro]
+    if {![llength $registers]} {
+      error "macro [$macro getName] reaches no register"
+    }
+    set mean  [mean_late_arrival $registers]
+    set early [mean_early_arrival $registers]
+    lappend groups [list "[$macro getName] ([llength $registers] registers at [format %.1f $mean] ps)" \
+      [list [$macro findITerm clk]] $root [expr {$mean - $lead}] [expr {$early * (1.0 - $lead / $mean)}]]
+  }
+  return $groups
+}
+
+# Registers behind input ports: their clock about lead ahead of the mean of
+# their clock's registers. Ports under a false hold path or case analysis are
+# left out, and so are registers behind a clock gate, which would lose it.
+proc port_tap_groups {ports lead} {
+  set block  [ord::get_db_block]
+  set groups {}
+  set by_net {}
+  foreach port $ports {
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+      if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin [$inst findITerm CLK]
+      set net [$pin getNet]
+      set driver [driver_iterm $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      dict set by_net $net $pin 1
+    }
+  }
+  dict for {net pins} $by_net {
+    set pins [dict keys $pins]
+    # Tree head of the net and the mean of all registers below it
+    set root $net
+    while {[set driver [driver_iterm $root]] ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set root [[[$driver getInst] findITerm A] getNet]
+    }
+    set clock [get_full_name [lindex [get_property [get_pins [pin_name [lindex $pins 0]]] clocks] 0]]
+    lassign [clock_mean $clock] mean early
+    lappend groups [list "[llength $pins] port registers of [$net getName]" $pins $root [expr {$mean - $lead}] [expr {$early * (1.0 - $lead / $mean)}]]
+  }
+  return $groups
+}
+
+# Mean late and early arrival at the registers of a clock, macros and gates
+# left out
+proc clock_mean {clock} {
+  if {![info exists ::clock_means($clock)]} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+      set cell [get_full_name [get_property $pin instance]]
+      if {[get_property [get_cells $cell] is_macro] || [get_pins -quiet $cell/GCLK] ne ""} {
+        continue
+      }
+      lappend pins [get_full_name $pin]
+    }
+    set ::clock_means($clock) [list [mean_late_arrival $pins] [mean_early_arrival $pins]]
+  }
+  return $::clock_means($clock)
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains by clock
+# ------------------------------------------------------------------------------
+# Removes buffers and inverters left driving nothing; a flop whose output
+# now feeds nothing keeps it
+proc remove_dead_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set cell  [$driver getInst]
+    set input [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Chains stitched west to east jump between clock gates and leaves at almost
+# every link, and a link whose capture flop is clocked later than its launch
+# flop misses hold in shift. Each chain keeps its flops but visits them leaf
+# by leaf, leaves west to east and flops west to east within a leaf, so that
+# most links share their last clock buffer. Needs the procedures of scan.tcl.
+proc scan_restitch {block chain_file} {
+  set file   [open $chain_file r]
+  set chains {}
+  while {[gets $file line] >= 0} {
+    lassign $line index position root name
+    dict lappend chains $index [list $name $root]
+  }
+  close $file
+
+  set lines {}
+  dict for {index items} $chains {
+    set leaves {}
+    foreach item $items {
+      lassign $item name root
+      set inst [$block findInst $name]
+      set box  [$inst getBBox]
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst [$box xCenter] $root]
+    }
+    set ranked {}
+    dict for {net flops} $leaves {
+      set xs [lmap flop $flops {lindex $flop 1}]
+      lappend ranked [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [lsort -integer -index 1 $flops]]
+    }
+    set order {}
+    foreach leaf [lsort -real -index 0 $ranked] {
+      lappend order {*}[lindex $leaf 1]
+    }
+
+    # A chain must not end on a synchronizer's first stage
+    set last [expr {[llength $order] - 1}]
+    set end  $last
+    while {$end >= 0 && [is_first_stage [lindex $order $end 0] [lindex $order $end 2]]} {
+      incr end -1
+    }
+    if {$end != $last} {
+      set item  [lindex $order $end]
+      set order [lreplace $order $end $end]
+      lappend order $item
+    }
+
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set position 0
+    foreach item $order {
+      set inst [lindex $item 0]
+      set scan_input [$inst findITerm SI]
+      set old_net    [$scan_input getNet]
+      $scan_input disconnect
+      $scan_input connect $net
+      if {$old_net ne "NULL" && $old_net ne $net} {
+        remove_dead_buffers $old_net
+      }
+      set net [chain_net $block [$inst findITerm QN] "scan_chain_${index}_$position"]
+      lappend lines "$index $position [lindex $item 2] [$inst getName]"
+      incr position
+    }
+
+    # The port may stand behind a buffer that repair put in
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set old_net  [$scan_out getNet]
+    set driver   [driver_iterm $old_net]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer_input [[$driver getInst] findITerm A]
+      set old_net      [$buffer_input getNet]
+      $buffer_input disconnect
+      $buffer_input connect $net
+    } else {
+      $scan_out disconnect
+      $scan_out connect $net
+    }
+    remove_dead_buffers $old_net
+    puts "Scan: chain $index reordered by clock leaf, [llength $order] flops"
+  }
+
+  set file [open $chain_file w]
+  puts $file [join $lines \n]
+  close $file
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+# Macro clock lead over their registers, clock gates' lead over their own
+# registers, and the slowest clock pin edge
+proc report_clock_taps {file macro_clocks} {
+  set report [open $file a]
+  puts $report "=== [clock format [clock seconds] -format %T]"
+  foreach item $macro_clocks {
+    set macro [lindex $item 0]
+    set mean  [mean_late_arrival [macro_register_pins $macro]]
+    set clock [late_arrival [pin_name [$macro findITerm clk]]]
+    puts $report [format "macro %-48s clock %6.1f registers %6.1f lead %5.1f" [$macro getName] $clock $mean [expr {$mean - $clock}]]
+  }
+
+  set leads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set queue [list [$output getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} {
+          lappend queue [[$load findITerm Y] getNet]
+        } else {
+          lappend sinks [pin_name $iterm]
+        }
+      }
+    }
+    if {[llength $sinks]} {
+      lappend leads [expr {[mean_late_arrival $sinks] - [late_arrival [pin_name [$inst findITerm CLK]]]}]
+    }
+  }
+  if {[llength $leads]} {
+    puts $report [format "clock gates %d, lead over their registers mean %.1f ps, largest %.1f ps" \
+      [llength $leads] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] [tcl::mathfunc::max {*}$leads]]
+  }
+
+  set slowest 0.0
+  set where   ""
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $slowest} {
+      set slowest $slew
+      set where   [get_full_name $pin]
+    }
+  }
+  puts $report [format "slowest clock pin edge %.1f ps at %s" $slowest $where]
+  close $report
+}
+
+# Hold misses by cause: scan neighbours, macro inputs, input ports and the
+# rest. The margin is the required time less the launch clock's arrival: the
+# capture clock's lead over the launch clock plus the hold time.
+proc report_hold_causes {file} {
+  set counts  {}
+  set worst   {}
+  set margins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set end    [get_full_name [get_property $path endpoint]]
+    set start  [get_property $path startpoint]
+    set slack  [get_property $path slack]
+    set first  [lindex [get_property $path points] 0]
+    set margin [expr {[get_property $path required] - [get_property $first arrival]}]
+    if {[get_property $start is_port]} {
+      set cause "input port"
+    } elseif {[string match */SI $end]} {
+      set cause "scan neighbour"
+    } elseif {[string match *u_macro/* $end]} {
+      set cause "macro input"
+    } else {
+      set cause "register"
+    }
+    dict incr counts $cause
+    dict lappend margins $cause $margin
+    if {![dict exists $worst $cause] || $slack < [dict get $worst $cause]} {
+      dict set worst $cause $slack
+    }
+  }
+  set report [open $file a]
+  puts $report "=== [clock format [clock seconds] -format %T]"
+  dict for {cause count} $counts {
+    set values [dict get $margins $cause]
+    puts $report [format "%-16s %6d ends, worst %7.1f ps, required less launch clock %.1f ps on average" \
+      $cause $count [dict get $worst $cause] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  close $report
+}

@@ -1,0 +1,104 @@
+# ==============================================================================
+# route.tcl
+# Global route, repair on global routes and detailed route
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Port budgets follow the built tree from here on
+set ::clock_tree_built 1
+load_stage 3_cts
+set_propagated_clock [all_clocks]
+run_hook PRE_GLOBAL_ROUTE_TCL
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+# Detailed routing starts only without overflow and with the worst setup
+# slack above this floor (ps), so that a layout far from closing is mended
+# before the long step.
+set route_slack_floor $::env(ROUTE_SLACK_FLOOR)
+set hold_margin       5
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+# Signals stay on M2 to M7; M1 carries the cells' pins and rails, and M8 and
+# M9 belong to the top's supply. Clocks start at M4.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Capacity is held back a little on every layer, most on M2 and M3 for pin
+# access in the dense rows. More than that leaves the bottom of the lookup
+# channels short: there some 1,460 nets cross into the 16 um between a macro
+# pair, against 1,240 tracks at reserves of 0.2 to 0.35.
+set_global_routing_layer_adjustment M2    0.15
+set_global_routing_layer_adjustment M3    0.10
+set_global_routing_layer_adjustment M4-M7 0.05
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# Global routing stops with an error where it leaves overflow, so detailed
+# routing never starts on a congested layout.
+global_route -congestion_report_file [file join $::env(REPORTS_DIR) 4_groute_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage_timing 4_groute_before_repair
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+# The repair's buffers crowd the lookup channels, where an incremental update
+# of the routes overflowed; the repaired layout is routed again in full.
+repair_design {*}[tool_options repair_design]
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file [file join $::env(REPORTS_DIR) 4_groute_congestion.rpt]
+global_connect
+
+estimate_parasitics -global_routing
+report_stage_timing 4_groute
+run_hook POST_GLOBAL_ROUTE_TCL
+save_stage 4_groute
+
+# ------------------------------------------------------------------------------
+# Gate on slack
+# ------------------------------------------------------------------------------
+set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "Route: worst setup slack %.1f ps on global routes, floor %.1f ps" $slack $route_slack_floor]
+if {$slack < $route_slack_floor} {
+  error [format "worst setup slack %.1f ps is below the floor of %.1f ps; detailed routing is not started" $slack $route_slack_floor]
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+run_hook PRE_DETAIL_ROUTE_TCL
+detailed_route \
+  -output_drc           [file join $::env(REPORTS_DIR) 5_route_drc.rpt] \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+  -verbose              1 \
+  {*}[tool_options detailed_route]
+run_hook POST_DETAIL_ROUTE_TCL
+
+# Markers that the router leaves do not stop the stage: the database is
+# written and finished, and sign-off's routing check judges them.
+set marker_count 0
+set drc_report [open [file join $::env(REPORTS_DIR) 5_route_drc.rpt]]
+foreach line [split [read $drc_report] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr marker_count
+  }
+}
+close $drc_report
+puts "Route: $marker_count markers left by detailed routing, listed in 5_route_drc.rpt"
+
+# The database is written ahead of the extraction, which drops the router's
+# patches. The extraction rules' parasitics then give the routed timing; a
+# short that the route left costs that net's parasitics only.
+save_stage 5_route
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+report_stage_timing 5_route
