@@ -88,7 +88,9 @@ module linosa_sce
   logic                             tbl_we;
   logic [7:0]                       tbl_addr;
   logic [ROW_BITS-1:0]              tbl_wdata;
+  logic [2:0]                       tbl_replica;
   logic [OFFSETS-1:0][ROW_BITS-1:0] row_rdata;
+  logic [ROW_BITS-1:0]              read_row;
   logic                             column_done;
   logic [3:0]                       strings_added;
   logic                             beat_taken;
@@ -140,7 +142,8 @@ module linosa_sce
     .tbl_we          (tbl_we),
     .tbl_addr        (tbl_addr),
     .tbl_wdata       (tbl_wdata),
-    .row_rdata       (row_rdata),
+    .tbl_replica     (tbl_replica),
+    .read_row        (read_row),
     .column_done     (column_done),
     .strings_added   (strings_added),
     .beat_taken      (beat_taken),
@@ -223,6 +226,58 @@ module linosa_sce
       .match     (match[offset])
     );
   end
+
+  // --------------------------------------------------------------------------
+  // Table read-back chain
+  // --------------------------------------------------------------------------
+  // Each stage is placed by its own lookup unit, so that one row bus runs
+  // along the strip instead of eight into the register core. Every
+  // READ_SPAN-th stage is registered, and the core side waits for them.
+  localparam int READ_SPAN = OFFSETS / READ_STAGES;
+
+  logic [OFFSETS-1:0][ROW_BITS-1:0] read_chain;
+  logic [READ_STAGES-1:0]           read_strobe;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      read_strobe <= '0;
+    end else begin
+      read_strobe <= {read_strobe[READ_STAGES-2:0], tbl_req & ~tbl_we};
+    end
+  end
+
+  for (genvar unit = 0; unit < OFFSETS; unit++) begin : g_read
+    logic [ROW_BITS-1:0] pick;
+
+    if (unit == 0) begin : g_first
+      assign pick = row_rdata[unit];
+    end else begin : g_next
+      assign pick = (tbl_replica == 3'(unit)) ? row_rdata[unit] : read_chain[unit-1];
+    end
+
+    if (unit % READ_SPAN == READ_SPAN - 1) begin : g_register
+      logic                gated_clk;
+      logic [ROW_BITS-1:0] value;
+
+      sce_clock_gate u_gate (
+        .clk       (core_clk),
+        .enable    (read_strobe[unit / READ_SPAN]),
+        .scan_en   (scan_en),
+        .rst_n     (core_rst_sync_n),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        value <= pick;
+      end
+
+      assign read_chain[unit] = value;
+    end else begin : g_pass
+      assign read_chain[unit] = pick;
+    end
+  end
+
+  assign read_row = read_chain[OFFSETS-1];
 
   sce_jump_chain u_jump_chain (
     .clk     (core_clk),

@@ -72,24 +72,6 @@ module sce_jump_chain
   // E6 transport
   // --------------------------------------------------------------------------
 
-  // Step to the next path position; a position without a byte steps by one
-  logic [OFFSETS-1:0][MAX_SYMBOL:1] step_next;
-  logic [OFFSETS-1:0]               emit_next;
-  logic [OFFSETS-1:0]               escape_next;
-  logic [OFFSETS-1:0][7:0]          code_next;
-
-  always_comb begin
-    for (int p = 0; p < OFFSETS; p++) begin
-      step_next[p][1] = match[p].length <= 4'd1;
-      for (int k = 2; k <= MAX_SYMBOL; k++) begin
-        step_next[p][k] = match[p].length == 4'(k);
-      end
-      emit_next[p]    = match[p].length != 4'd0;
-      escape_next[p]  = match[p].escape;
-      code_next[p]    = match[p].code;
-    end
-  end
-
   // Column end inside the window, or one-hot in the lookahead
   logic                    ends_here_next;
   logic [SPAN-1:OFFSETS+1] claim_pos_next;
@@ -100,17 +82,17 @@ module sce_jump_chain
     assign claim_pos_next[e] = col_end_delay[5] & (end_pos_delay[5] == 4'(e));
   end
 
-  logic                             valid_e6;
-  logic                             clk_e6;
-  logic [OFFSETS-1:0][MAX_SYMBOL:1] step_e6;
-  logic [OFFSETS-1:0]               emit_e6;
-  logic [OFFSETS-1:0]               escape_e6;
-  logic [OFFSETS-1:0][7:0]          code_e6;
-  logic                             first_e6;
-  logic                             ends_only_e6;
-  logic                             col_end_e6;
-  logic                             ends_here_e6;
-  logic [SPAN-1:OFFSETS+1]          claim_pos_e6;
+  // The match registers sit by their macros and feed only these flops, so
+  // placement keeps them next to their compares. The step decode and the
+  // first squaring wait for E7.
+  logic                    valid_e6;
+  logic                    clk_e6;
+  match_t [OFFSETS-1:0]    match_e6;
+  logic                    first_e6;
+  logic                    ends_only_e6;
+  logic                    col_end_e6;
+  logic                    ends_here_e6;
+  logic [SPAN-1:OFFSETS+1] claim_pos_e6;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,10 +111,7 @@ module sce_jump_chain
   );
 
   always_ff @(posedge clk_e6) begin
-    step_e6      <= step_next;
-    emit_e6      <= emit_next;
-    escape_e6    <= escape_next;
-    code_e6      <= code_next;
+    match_e6     <= match;
     first_e6     <= first_delay[5];
     ends_only_e6 <= ends_only_delay[5];
     col_end_e6   <= col_end_delay[5];
@@ -144,6 +123,26 @@ module sce_jump_chain
   // E7 jump
   // --------------------------------------------------------------------------
 
+  // Step to the next path position; a position without a byte steps by one.
+  // Lengths stop at eight, so the top bit alone marks an eight.
+  logic [OFFSETS-1:0][MAX_SYMBOL:1] step;
+  logic [OFFSETS-1:0]               emit_e6;
+  logic [OFFSETS-1:0]               escape_e6;
+  logic [OFFSETS-1:0][7:0]          code_e6;
+
+  always_comb begin
+    for (int p = 0; p < OFFSETS; p++) begin
+      step[p][1] = ~match_e6[p].length[3] & (match_e6[p].length[2:1] == 2'd0);
+      for (int k = 2; k < MAX_SYMBOL; k++) begin
+        step[p][k] = ~match_e6[p].length[3] & (match_e6[p].length[2:0] == 3'(k));
+      end
+      step[p][MAX_SYMBOL] = match_e6[p].length[3];
+      emit_e6[p]   = match_e6[p].length != 4'd0;
+      escape_e6[p] = match_e6[p].escape;
+      code_e6[p]   = match_e6[p].code;
+    end
+  end
+
   // One step from every start, then three squarings cover eight steps
   reach_t step_reach;
   reach_t path;
@@ -153,27 +152,24 @@ module sce_jump_chain
     for (int s = 0; s < OFFSETS; s++) begin
       step_reach[s][s] = 1'b1;
       for (int k = 1; k <= MAX_SYMBOL; k++) begin
-        step_reach[s][s+k] = step_e6[s][k];
+        step_reach[s][s+k] = step[s][k];
       end
     end
   end
 
   assign path = square(square(square(step_reach)));
 
-  // Per start: bytes on the path, end offset less 8, lookahead claim
+  // Per start: bytes on the path and end offset one-hot. A path ends at
+  // exactly one position past the window.
   logic [OFFSETS-1:0][OFFSETS-1:0] emit_path;
   logic [OFFSETS-1:0][OFFSETS-1:0] escape_path;
-  logic [OFFSETS-1:0][2:0]         end_low;
-  logic [OFFSETS-1:0]              claim;
+  logic [OFFSETS-1:0][OFFSETS-1:0] end_hot;
 
   always_comb begin
     for (int s = 0; s < OFFSETS; s++) begin
       emit_path[s]   = path[s][OFFSETS-1:0] & emit_e6;
       escape_path[s] = path[s][OFFSETS-1:0] & escape_e6;
-      end_low[s][0]  = path[s][9] | path[s][11] | path[s][13] | path[s][15];
-      end_low[s][1]  = path[s][10] | path[s][11] | path[s][14] | path[s][15];
-      end_low[s][2]  = path[s][12] | path[s][13] | path[s][14] | path[s][15];
-      claim[s]       = |(path[s][SPAN-1:OFFSETS+1] & claim_pos_e6);
+      end_hot[s]     = path[s][SPAN-1:OFFSETS];
     end
   end
 
@@ -181,8 +177,8 @@ module sce_jump_chain
   logic                            clk_e7;
   logic [OFFSETS-1:0][OFFSETS-1:0] emit_path_e7;
   logic [OFFSETS-1:0][OFFSETS-1:0] escape_path_e7;
-  logic [OFFSETS-1:0][2:0]         end_low_e7;
-  logic [OFFSETS-1:0]              claim_e7;
+  logic [OFFSETS-1:0][OFFSETS-1:0] end_hot_e7;
+  logic [SPAN-1:OFFSETS+1]         claim_pos_e7;
   logic [OFFSETS-1:0][7:0]         code_e7;
   logic                            first_e7;
   logic                            ends_only_e7;
@@ -208,8 +204,8 @@ module sce_jump_chain
   always_ff @(posedge clk_e7) begin
     emit_path_e7   <= emit_path;
     escape_path_e7 <= escape_path;
-    end_low_e7     <= end_low;
-    claim_e7       <= claim;
+    end_hot_e7     <= end_hot;
+    claim_pos_e7   <= claim_pos_e6;
     code_e7        <= code_e6;
     first_e7       <= first_e6;
     ends_only_e7   <= ends_only_e6;
@@ -225,23 +221,50 @@ module sce_jump_chain
   // lands exactly on a column end in the lookahead claims the column's last
   // window; the next window, which holds the rest of that symbol, is then
   // not last. Windows that carry only string ends leave both unchanged.
-  logic [2:0] carry;
-  logic       claimed;
-  logic [2:0] start;
-  logic [2:0] carry_next;
-  logic       claimed_next;
+  // The start is kept one-hot, so each select below is a flat AND-OR.
+  // It is registered as its window enters E7, from the carry that the
+  // window ahead leaves, so the first-window choice is off the select.
+  logic [OFFSETS-1:0] carry;
+  logic               claimed;
+  logic [OFFSETS-1:0] start;
+  logic [OFFSETS-1:0] end_select;
+  logic               claim_select;
+  logic [OFFSETS-1:0] emit_select;
+  logic [OFFSETS-1:0] escape_select;
+  logic [OFFSETS-1:0] carry_next;
+  logic               claimed_next;
 
-  assign start        = first_e7 ? 3'd0 : carry;
-  assign carry_next   = (ends_only_e7 & ~first_e7) ? carry : end_low_e7[start];
-  assign claimed_next = ends_only_e7 ? claimed : claim_e7[start];
+  always_comb begin
+    end_select    = '0;
+    emit_select   = '0;
+    escape_select = '0;
+    for (int s = 0; s < OFFSETS; s++) begin
+      end_select    = end_select    | ({OFFSETS{start[s]}} & end_hot_e7[s]);
+      emit_select   = emit_select   | ({OFFSETS{start[s]}} & emit_path_e7[s]);
+      escape_select = escape_select | ({OFFSETS{start[s]}} & escape_path_e7[s]);
+    end
+  end
+
+  // The claim is taken from the selected end, which keeps it out of E7
+  assign claim_select = |(end_select[OFFSETS-1:1] & claim_pos_e7);
+
+  assign carry_next   = (ends_only_e7 & ~first_e7) ? carry : end_select;
+  assign claimed_next = ends_only_e7 ? claimed : claim_select;
+
+  always_ff @(posedge clk_e7) begin
+    if (!rst_n) begin
+      start <= OFFSETS'(1);
+    end else if (first_e6) begin
+      start <= OFFSETS'(1);
+    end else if (valid_e7) begin
+      start <= carry_next;
+    end else begin
+      start <= carry;
+    end
+  end
 
   // Bytes per position on the selected path: 1 for a code, 2 for an escape
-  logic [OFFSETS-1:0]      emit_select;
-  logic [OFFSETS-1:0]      escape_select;
   logic [OFFSETS-1:0][1:0] weight;
-
-  assign emit_select   = emit_path_e7[start];
-  assign escape_select = escape_path_e7[start];
 
   for (genvar p = 0; p < OFFSETS; p++) begin : g_weight
     assign weight[p] = {escape_select[p], emit_select[p] & ~escape_select[p]};
@@ -298,7 +321,7 @@ module sce_jump_chain
 
   always_ff @(posedge clk_e8) begin
     if (!rst_n) begin
-      carry   <= 3'd0;
+      carry   <= OFFSETS'(1);
       claimed <= 1'b0;
     end else begin
       carry   <= carry_next;
@@ -307,7 +330,7 @@ module sce_jump_chain
   end
 
   always_ff @(posedge clk_e8) begin
-    col_last_e8   <= claim_e7[start] | (ends_here_e7 & ~claimed);
+    col_last_e8   <= claim_select | (ends_here_e7 & ~claimed);
     prefix_e8[0]  <= 5'(weight[0]);
     prefix_e8[1]  <= 5'(sum_0_1);
     prefix_e8[2]  <= 5'(sum_0_2);

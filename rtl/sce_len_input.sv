@@ -22,6 +22,9 @@ module sce_len_input
   output logic        head_last,
   output logic        head_short,
   output logic [27:0] head_beats_less,
+  output logic        head_select,
+  output logic [5:0]  head_low_held,
+  output logic [5:0]  head_low_input,
   input  logic        take
 );
 
@@ -59,10 +62,13 @@ module sce_len_input
   logic [2:0]             held_count;
   logic [2:0]             kept_count;
   logic [2:0]             count_next;
+  logic [2:0]             count_keep;
+  logic [2:0]             count_take;
+  logic                   room_keep;
+  logic                   room_take;
   logic                   pop;
   logic                   push;
   logic [30:5]            head_high;
-  logic                   head_select;
   logic [6:0]             head_fast;
   logic [32:0]            in_entry;
 
@@ -89,19 +95,41 @@ module sce_len_input
   end
 
   assign head_high  = held_valid[0] ? held[0][30:5] : in_entry[30:5];
-  assign head_fast  = head_select ? {held[0][32:31], held[0][4:0]} : {in_entry[32:31], in_entry[4:0]};
+  assign head_fast      = head_select ? {held[0][32:31], held[0][4:0]} : {in_entry[32:31], in_entry[4:0]};
+  assign head_low_held  = {held[0][32], held[0][4:0]};
+  assign head_low_input = {in_entry[32], in_entry[4:0]};
   assign head_valid = held_valid[0] | in_valid;
   assign pop        = take & held_valid[0];
   assign push       = in_valid & ~(take & ~held_valid[0]);
   assign kept_count = held_count - 3'(pop);
-  assign count_next = kept_count + 3'(push);
+
+  // Both outcomes of the take are counted ahead, as it arrives late
+  assign count_keep = held_count + 3'(in_valid);
+  assign count_take = held_count - 3'(held_valid[0]) + 3'(in_valid & held_valid[0]);
+  assign count_next = take ? count_take : count_keep;
+  assign room_keep  = count_keep + 3'(ready) <= 3'(INPUT_DEPTH - 1);
+  assign room_take  = count_take + 3'(ready) <= 3'(INPUT_DEPTH - 1);
 
   assign head_length = {head_high, head_fast[4:0]};
   assign head_last   = head_fast[5];
   assign head_short  = head_fast[6];
 
-  // Whole beats of the length less one, taken before the select for timing
-  assign head_beats_less = held_valid[0] ? held[0][30:3] - 28'd1 : in_data[30:3] - 28'd1;
+  // Whole beats of the length less one, taken before the select for timing.
+  // Each borrow is its own reduction of the bits below, which keeps synthesis
+  // from rippling it through the whole length.
+  logic [27:0] held_beats_less;
+  logic [27:0] input_beats_less;
+
+  always_comb begin
+    for (int index = 0; index < 28; index++) begin
+      logic [27:0] below;
+      below                   = (28'(1) << index) - 1'b1;
+      held_beats_less[index]  = held[0][index+3] ^ ~(|(held[0][30:3] & below));
+      input_beats_less[index] = in_data[index+3] ^ ~(|(in_data[30:3] & below));
+    end
+  end
+
+  assign head_beats_less = held_valid[0] ? held_beats_less : input_beats_less;
 
   for (genvar slot = 0; slot < INPUT_DEPTH; slot++) begin : g_held
     logic        load;
@@ -146,7 +174,7 @@ module sce_len_input
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= ~stop & (count_next + 3'(ready) <= 3'(INPUT_DEPTH - 1));
+      ready <= ~stop & (take ? room_take : room_keep);
     end
   end
 

@@ -104,11 +104,20 @@ module sce_len_path
   logic [OFFSETS-1:0][4:0]            saved_prefix;
   logic [3:0]                         saved_end;
   logic [30:0]                        carried;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][7:0]                    carried_bytes;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:1][7:0]                    carried_successor;
+  logic [2:1]                         carried_full;
+  logic [2:0]                         carried_carry;
+  logic [8:0]                         carried_sum;
+  logic [30:0]                        first_base;
+  logic [4:0]                         first_delta;
   logic [OFFSETS-1:0][4:0]            at_end;
   logic [4:0]                         before_first;
   logic [4:0]                         window_total;
   logic [4:0]                         after_last;
-  logic [30:0]                        first_length;
+  logic [SHORT_BITS-1:0]              first_length;
   logic [OFFSETS-1:0][SHORT_BITS-1:0] lengths;
   logic                               e8_clk;
   logic                               no_end;
@@ -140,10 +149,12 @@ module sce_len_path
   // windows, that of an ends-only window counts from the last end before it
   assign before_first = ends.ends_only ? emitted_before(prefix, saved_end) : 5'd0;
   assign window_total = prefix[OFFSETS-1];
-  assign first_length = (ends.ends_only ? 31'd0 : carried) + 31'(at_end[0] - before_first);
+  assign first_base   = ends.ends_only ? 31'd0 : carried;
+  assign first_delta  = at_end[0] - before_first;
+  assign first_length = first_base[SHORT_BITS-1:0] + SHORT_BITS'(first_delta);
 
   always_comb begin
-    lengths[0] = first_length[SHORT_BITS-1:0];
+    lengths[0] = first_length;
     for (int slot = 1; slot < OFFSETS; slot++) begin
       lengths[slot] = SHORT_BITS'(at_end[slot] - at_end[slot-1]);
     end
@@ -161,13 +172,41 @@ module sce_len_path
     .gated_clk (e8_clk)
   );
 
+  // The carried count is cut into bytes. The low byte adds the window's
+  // total, and every higher byte keeps its successor and an all-ones flag
+  // ready, so that no carry runs the full width at E8.
+  assign carried          = 31'(carried_bytes);
+  assign carried_sum      = {1'b0, carried_bytes[0]} + 9'(window_total);
+  assign carried_carry[0] = carried_sum[8];
+  assign carried_carry[1] = carried_carry[0] & carried_full[1];
+  assign carried_carry[2] = carried_carry[1] & carried_full[2];
+
   always_ff @(posedge e8_clk) begin
     if (!rst_n) begin
-      carried      <= '0;
-      saved_prefix <= '0;
-      saved_end    <= '0;
+      carried_bytes     <= '0;
+      carried_successor <= {3{8'd1}};
+      carried_full      <= '0;
+      saved_prefix      <= '0;
+      saved_end         <= '0;
     end else begin
-      carried <= no_end ? carried + 31'(window_total) : 31'(after_last);
+      if (no_end) begin
+        carried_bytes[0] <= carried_sum[7:0];
+        for (int part = 1; part < 4; part++) begin
+          if (carried_carry[part-1]) begin
+            carried_bytes[part]     <= carried_successor[part];
+            carried_successor[part] <= carried_successor[part] + 1'b1;
+          end
+        end
+        for (int part = 1; part < 3; part++) begin
+          if (carried_carry[part-1]) begin
+            carried_full[part] <= carried_successor[part] == 8'hFF;
+          end
+        end
+      end else begin
+        carried_bytes     <= 32'(after_last);
+        carried_successor <= {3{8'd1}};
+        carried_full      <= '0;
+      end
       if (!ends.ends_only) begin
         saved_prefix <= sel.prefix;
       end
@@ -186,6 +225,8 @@ module sce_len_path
   logic                 new_valid;
   logic [3:0]           new_count;
   logic                 new_long;
+  logic [30:0]          new_long_base;
+  logic [4:0]           new_long_delta;
   logic [30:0]          new_long_length;
   entry_t [OFFSETS-1:0] new_entry;
   logic                 e9_clk;
@@ -217,9 +258,13 @@ module sce_len_path
   always_ff @(posedge e9_clk) begin
     new_count       <= ends.count;
     new_long        <= ends.long_first;
-    new_long_length <= first_length;
+    new_long_base   <= first_base;
+    new_long_delta  <= first_delta;
     new_entry       <= slot_entry;
   end
+
+  // The long length is added up after E9, on its way into the long store
+  assign new_long_length = new_long_base + 31'(new_long_delta);
 
   assign strings_added = new_valid ? new_count : 4'd0;
 
@@ -374,6 +419,7 @@ module sce_len_path
   logic [WIDE_BITS:0] wide_reserved;
   logic [FIFO_BITS:0] free;
   logic [WIDE_BITS:0] wide_free;
+  logic               wide_released;
 
   // Less than a window's credit left moves the FIFO's oldest lengths into the
   // overflow store
@@ -382,13 +428,17 @@ module sce_len_path
   assign fifo_tight = free < (FIFO_BITS+1)'(OFFSETS);
   assign credit_ok  = ((FIFO_BITS+1)'(offer_count) <= free) & ((WIDE_BITS+1)'(offer_long) <= wide_free) & ~store_hold;
 
+  // A long store entry is released a cycle after its pop. This keeps the FIFO
+  // read off the credit, which is only held back a cycle longer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved      <= '0;
       wide_reserved <= '0;
+      wide_released <= 1'b0;
     end else begin
       reserved      <= reserved + (issue ? (FIFO_BITS+1)'(offer_count) : '0) - (FIFO_BITS+1)'(fifo_pop);
-      wide_reserved <= wide_reserved + (WIDE_BITS+1)'(issue & offer_long) - (WIDE_BITS+1)'(wide_pop);
+      wide_reserved <= wide_reserved + (WIDE_BITS+1)'(issue & offer_long) - (WIDE_BITS+1)'(wide_released);
+      wide_released <= wide_pop;
     end
   end
 

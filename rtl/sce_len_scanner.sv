@@ -16,6 +16,9 @@ module sce_len_scanner
   input  logic         head_last,
   input  logic         head_short,
   input  logic [27:0]  head_beats_less,
+  input  logic         head_select,
+  input  logic [5:0]   head_low_held,
+  input  logic [5:0]   head_low_input,
   output logic         take,
 
   // Next window and its string ends
@@ -39,6 +42,8 @@ module sce_len_scanner
   logic [3:0]              position;
   logic                    first;
   logic [OFFSETS-1:0][2:0] list;
+  logic [2:0]              list_head;
+  logic [OFFSETS-1:1][2:0] list_tail;
   logic [3:0]              list_count;
   logic [OFFSETS:1]        mask;
   logic                    long_first;
@@ -53,7 +58,11 @@ module sce_len_scanner
   // --------------------------------------------------------------------------
   // Next string end, relative to the window being scanned
   // --------------------------------------------------------------------------
-  logic [5:0]  sum_low;
+  logic [4:0]  sum_low;
+  logic [4:0]  sum_held;
+  logic [4:0]  sum_input;
+  logic        head_in_window;
+  logic        head_next_window;
   logic        pend_near;
   logic        end_last;
   logic        end_long;
@@ -68,8 +77,66 @@ module sce_len_scanner
   // The distance less one window is the length's whole beats, less one unless
   // the position carries into them, over the sum of the low three bits
   assign beat_sum  = {1'b0, position[2:0]} + {1'b0, head_length[2:0]};
-  assign sum_low   = 6'(position) + 6'(head_length[4:0]);
+
+  // Both queue heads are summed and compared before the select, which comes
+  // from a flop and would otherwise lead the scan loop's longest path
+  assign sum_held         = 5'(position) + head_low_held[4:0];
+  assign sum_input        = 5'(position) + head_low_input[4:0];
+  assign sum_low          = head_select ? sum_held : sum_input;
   assign pend_near = pend_distance[30:4] == '0;
+
+  // Each borrow is its own reduction of the bits below, which keeps synthesis
+  // from rippling it through the whole distance
+  logic [27:0] pend_beats_less;
+
+  always_comb begin
+    for (int index = 0; index < 28; index++) begin
+      logic [27:0] below;
+      below                  = (28'(1) << index) - 1'b1;
+      pend_beats_less[index] = pend_distance[index+3] ^ ~(|(pend_distance[30:3] & below));
+    end
+  end
+
+  // The step decisions compare each head's low bits with constants picked by
+  // the position, so they do not wait on the carry of the sums above
+  logic held_in_window;
+  logic held_next_window;
+  logic held_at_start;
+  logic held_at_close;
+  logic input_in_window;
+  logic input_next_window;
+  logic input_at_start;
+  logic input_at_close;
+  logic head_at_start;
+  logic head_at_close;
+
+  always_comb begin
+    held_in_window    = 1'b0;
+    held_next_window  = 1'b0;
+    held_at_start     = 1'b0;
+    held_at_close     = 1'b0;
+    input_in_window   = 1'b0;
+    input_next_window = 1'b0;
+    input_at_start    = 1'b0;
+    input_at_close    = 1'b0;
+    for (int start = 0; start < 16; start++) begin
+      if (position == 4'(start)) begin
+        held_in_window    = (start <= 8) & ({1'b0, head_low_held[4:0]} <= 6'(8 - start));
+        held_next_window  = {1'b0, head_low_held[4:0]} < 6'(16 - start);
+        held_at_start     = head_low_held[3:0] == 4'(16 - start);
+        held_at_close     = head_low_held[3:0] == 4'(24 - start);
+        input_in_window   = (start <= 8) & ({1'b0, head_low_input[4:0]} <= 6'(8 - start));
+        input_next_window = {1'b0, head_low_input[4:0]} < 6'(16 - start);
+        input_at_start    = head_low_input[3:0] == 4'(16 - start);
+        input_at_close    = head_low_input[3:0] == 4'(24 - start);
+      end
+    end
+  end
+
+  assign head_in_window   = head_select ? head_low_held[5] & held_in_window : head_low_input[5] & input_in_window;
+  assign head_next_window = head_select ? head_low_held[5] & held_next_window : head_low_input[5] & input_next_window;
+  assign head_at_start    = head_select ? held_at_start : input_at_start;
+  assign head_at_close    = head_select ? held_at_close : input_at_close;
 
   always_comb begin
     if (pend_valid) begin
@@ -80,12 +147,12 @@ module sce_len_scanner
       end_position  = pend_distance[3:0];
       end_beyond    = pend_distance[2:0];
       end_clip      = pend_near ? {1'b0, pend_distance[3:0]} : 5'd16;
-      distance_next = {pend_distance[30:3] - 28'd1, pend_distance[2:0]};
+      distance_next = {pend_beats_less, pend_distance[2:0]};
     end else begin
       end_last      = head_last;
       end_long      = ~head_short;
-      in_window     = head_short & (sum_low <= 6'd8);
-      next_window   = head_short & (sum_low < 6'd16);
+      in_window     = head_in_window;
+      next_window   = head_next_window;
       end_position  = sum_low[3:0];
       end_beyond    = sum_low[2:0];
       end_clip      = next_window ? sum_low[4:0] : 5'd16;
@@ -118,11 +185,11 @@ module sce_len_scanner
   assign skip       = have & ~in_window & ~place_next;
 
   // Zero-length strings at a window's start are sent ahead in ends-only windows
-  assign at_start   = end_position == 4'd0;
+  assign at_start   = pend_valid ? (pend_distance[3:0] == 4'd0) : head_at_start;
   assign into_list  = ~list_count[3];
   assign spare_free = spare_state == SPARE_IDLE;
   assign chunk_full = at_start & (list_count == 4'd7) & ~end_last;
-  assign close_here = (end_position == 4'd8) | end_last;
+  assign close_here = (pend_valid ? (pend_distance[3:0] == 4'd8) : head_at_close) | end_last;
 
   // Stall on registered state alone: a full record queue, or a full list while
   // the spare counts still belong to an earlier window
@@ -194,32 +261,35 @@ module sce_len_scanner
   // --------------------------------------------------------------------------
   // Scan state
   // --------------------------------------------------------------------------
-  logic list_load;
   logic list_clk;
   logic pend_clk;
 
-  assign list_load = advance & ((place_here & into_list) | place_next);
-
+  // A slot at or above the count holds nothing yet, so the free slot takes
+  // the candidate end every cycle and the count alone decides whether it
+  // was kept. This keeps the late step decision off the gate's enable.
   sce_clock_gate u_gate_list (
     .clk       (clk),
-    .enable    (list_load),
+    .enable    (list_count != 4'd0),
     .scan_en   (scan_en),
     .rst_n     (rst_n),
     .gated_clk (list_clk)
   );
 
-  always_ff @(posedge list_clk) begin
-    if (place_next) begin
-      list[0] <= end_beyond;
-    end else if (list_count == 4'd0) begin
-      list[0] <= end_position[2:0];
+  always_ff @(posedge clk) begin
+    if ((list_count == 4'd0) | (advance & place_next)) begin
+      list_head <= end_position[2:0];
     end
+  end
+
+  always_ff @(posedge list_clk) begin
     for (int slot = 1; slot < OFFSETS; slot++) begin
-      if (!place_next && list_count == 4'(slot)) begin
-        list[slot] <= end_position[2:0];
+      if (list_count == 4'(slot)) begin
+        list_tail[slot] <= end_position[2:0];
       end
     end
   end
+
+  assign list = {list_tail, list_head};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,27 +347,19 @@ module sce_len_scanner
   // --------------------------------------------------------------------------
   record_t                 records [RECORD_DEPTH];
   logic [RECORD_DEPTH-1:0] record_valid;
-  logic [1:0]              record_count;
-  logic [1:0]              record_kept;
-  logic [1:0]              record_next;
+  logic [RECORD_DEPTH-1:0] record_kept;
+  logic [RECORD_DEPTH-1:0] record_next;
   logic                    draining;
   logic                    record_pop;
   logic                    record_push;
   record_t                 head;
 
-  always_comb begin
-    record_count = 2'd0;
-    for (int slot = 0; slot < RECORD_DEPTH; slot++) begin
-      record_count = record_count + 2'(record_valid[slot]);
-    end
-  end
-
   assign head        = records[0];
   assign record_full = record_valid[RECORD_DEPTH-1];
   assign record_pop  = issue & ~draining;
   assign record_push = advance & emit;
-  assign record_kept = record_count - 2'(record_pop);
-  assign record_next = record_kept + 2'(record_push);
+  assign record_kept = record_pop ? {1'b0, record_valid[RECORD_DEPTH-1:1]} : record_valid;
+  assign record_next = record_push ? {record_kept[RECORD_DEPTH-2:0], 1'b1} : record_kept;
 
   // As in the beat queue, loads are worked out for both outcomes of the issue
   for (genvar slot = 0; slot < RECORD_DEPTH; slot++) begin : g_record
@@ -342,7 +404,7 @@ module sce_len_scanner
       if (!rst_n) begin
         record_valid[slot] <= 1'b0;
       end else begin
-        record_valid[slot] <= 2'(slot) < record_next;
+        record_valid[slot] <= record_next[slot];
       end
     end
   end
@@ -355,7 +417,7 @@ module sce_len_scanner
   logic                 spare_col_last;
   logic [OFFSETS:1]     spare_nonzero;
   logic [3:0]           lowest;
-  logic [RUN_BITS-1:0]  lowest_run;
+  logic [2:0]           lowest_low;
   logic                 lowest_long;
   logic                 lowest_more;
   logic [3:0]           chunk_position;
@@ -369,9 +431,9 @@ module sce_len_scanner
   assign spare_add  = advance & place_here & ~into_list;
   assign spare_take = issue & draining;
 
-  for (genvar slot = 1; slot < OFFSETS; slot++) begin : g_nonzero
-    assign spare_nonzero[slot] = spare[slot] != '0;
-  end
+  logic [OFFSETS-1:1]   spare_long;
+  logic [OFFSETS-1:1]   spare_more;
+
   assign spare_nonzero[OFFSETS] = spare_end;
 
   // Lowest position with spare ends, up to eight of them per window. The
@@ -386,16 +448,17 @@ module sce_len_scanner
   end
 
   always_comb begin
-    lowest_run = '0;
+    lowest_low  = '0;
+    lowest_long = 1'b0;
+    lowest_more = 1'b0;
     for (int slot = 1; slot < OFFSETS; slot++) begin
       if (lowest == 4'(slot)) begin
-        lowest_run = spare[slot];
+        lowest_low  = spare[slot][2:0];
+        lowest_long = spare_long[slot];
+        lowest_more = spare_more[slot];
       end
     end
   end
-
-  assign lowest_long = lowest_run[RUN_BITS-1:3] != '0;
-  assign lowest_more = (lowest_run[RUN_BITS-1:4] != '0) | (lowest_run[3] & (lowest_run[2:0] != 3'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -407,7 +470,7 @@ module sce_len_scanner
 
   always_ff @(posedge clk) begin
     chunk_position <= lowest;
-    chunk_count    <= (lowest == 4'(OFFSETS)) ? 4'd1 : (lowest_long ? 4'd8 : {1'b0, lowest_run[2:0]});
+    chunk_count    <= (lowest == 4'(OFFSETS)) ? 4'd1 : (lowest_long ? 4'd8 : {1'b0, lowest_low});
     chunk_last     <= ((spare_nonzero >> lowest) == '0) & ~lowest_more;
   end
 
@@ -416,6 +479,29 @@ module sce_len_scanner
     logic                add_here;
     logic                take_here;
     logic [RUN_BITS-1:0] run;
+    logic                run_nonzero;
+    logic                run_long;
+    logic                run_more;
+    logic                run_full;
+    logic                upper_one;
+    logic                upper_two;
+    logic                upper_three_up;
+    logic [RUN_BITS-1:0] below;
+    logic [RUN_BITS-1:0] run_up;
+    logic [RUN_BITS-4:0] upper_down;
+
+    // Each carry and borrow is its own reduction of the bits below, which
+    // keeps synthesis from rippling them through the whole count
+    always_comb begin
+      for (int index = 0; index < RUN_BITS; index++) begin
+        below         = (RUN_BITS'(1) << index) - 1'b1;
+        run_up[index] = run[index] ^ (&(run | ~below));
+      end
+      for (int index = 0; index < RUN_BITS - 3; index++) begin
+        below             = (RUN_BITS'(1) << index) - 1'b1;
+        upper_down[index] = run[index+3] ^ ~(|({3'd0, run[RUN_BITS-1:3]} & below));
+      end
+    end
 
     assign add_here  = spare_add & (end_position == 4'(slot));
     assign take_here = spare_take & (chunk_position == 4'(slot));
@@ -428,17 +514,40 @@ module sce_len_scanner
       .gated_clk (gated_clk)
     );
 
+    // Compares on the counter as it stands
+    assign run_full       = &run;
+    assign upper_one      = run[RUN_BITS-1:3] == (RUN_BITS-3)'(1);
+    assign upper_two      = run[RUN_BITS-1:3] == (RUN_BITS-3)'(2);
+    assign upper_three_up = (run[RUN_BITS-1:5] != '0) | (run[4:3] == 2'd3);
+
+    // The flags are worked out from the counter before its step and kept
+    // beside it, so neither the step nor the drain waits on a wide compare.
+    // They stand for a nonzero count, above seven and above eight. Ends are
+    // added only while no window drains, so the registered drain state picks
+    // the step and the late issue reaches the clock gate alone.
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        run <= '0;
-      end else if (take_here) begin
-        run <= (run[RUN_BITS-1:3] != '0) ? {run[RUN_BITS-1:3] - 1'b1, run[2:0]} : '0;
+        run         <= '0;
+        run_nonzero <= 1'b0;
+        run_long    <= 1'b0;
+        run_more    <= 1'b0;
+      end else if (draining) begin
+        run         <= run_long ? {upper_down, run[2:0]} : '0;
+        run_nonzero <= run_long & ~(upper_one & (run[2:0] == 3'd0));
+        run_long    <= run_long & ~upper_one;
+        run_more    <= upper_three_up | (upper_two & (run[2:0] != 3'd0));
       end else begin
-        run <= run + 1'b1;
+        run         <= run_up;
+        run_nonzero <= ~run_full;
+        run_long    <= (run_long | (run[2:0] == 3'd7)) & ~run_full;
+        run_more    <= run_long & ~run_full;
       end
     end
 
-    assign spare[slot] = run;
+    assign spare[slot]         = run;
+    assign spare_long[slot]    = run_long;
+    assign spare_more[slot]    = run_more;
+    assign spare_nonzero[slot] = run_nonzero;
   end
 
   always_ff @(posedge clk) begin

@@ -135,10 +135,12 @@ module sce_lookup_unit
     assign eight_equal[k] = row[ROW8_BYTES_LSB + 8*k +: 8] == follow_e4[k];
   end
 
-  // Candidates within the limit
+  // Candidates within the limit, each a flat AND of its compares
   logic       long4;
   logic [1:0] size8;
-  logic       tail8;
+  logic       fit4;
+  logic       fit8;
+  logic [6:4] skip8;
   logic       hit1;
   logic       hit2;
   logic       hit4;
@@ -147,45 +149,48 @@ module sce_lookup_unit
   assign long4 = row[ROW4_LONG];
   assign size8 = row[ROW8_LEN_LSB +: 2];
 
-  always_comb begin
-    case (size8)
-      2'd0:    tail8 = reach_e4[5];
-      2'd1:    tail8 = eight_equal[4] & reach_e4[6];
-      2'd2:    tail8 = eight_equal[4] & eight_equal[5] & reach_e4[7];
-      default: tail8 = eight_equal[4] & eight_equal[5] & eight_equal[6] & reach_e4[8];
-    endcase
-  end
+  assign fit4 = long4 ? reach_e4[4] : reach_e4[3];
+  assign fit8 = ((size8 == 2'd0) & reach_e4[5])
+              | ((size8 == 2'd1) & reach_e4[6])
+              | ((size8 == 2'd2) & reach_e4[7])
+              | ((size8 == 2'd3) & reach_e4[8]);
+
+  // Symbol bytes beyond the symbol's length are not compared
+  assign skip8[4] = size8 == 2'd0;
+  assign skip8[5] = ~size8[1];
+  assign skip8[6] = ~(size8[1] & size8[0]);
 
   assign hit1 = row[ROW1_VALID] & reach_e4[1];
   assign hit2 = row[ROW2_VALID] & two_equal & reach_e4[2];
-  assign hit4 = row[ROW4_VALID] & four_equal[0] & four_equal[1] & (long4 ? four_equal[2] & reach_e4[4] : reach_e4[3]);
-  assign hit8 = row[ROW8_VALID] & (&eight_equal[3:0]) & tail8;
+  assign hit4 = row[ROW4_VALID] & four_equal[0] & four_equal[1] & (four_equal[2] | ~long4) & fit4;
+  assign hit8 = row[ROW8_VALID] & (&eight_equal[3:0]) & (&(eight_equal[6:4] | skip8)) & fit8;
 
-  // Longest hit, else escape if a byte is there
-  logic   take1;
-  logic   take2;
-  logic   take4;
-  logic   take8;
-  logic   take_escape;
+  // Longest hit, else escape if a byte is there. The longest candidate,
+  // whose compare is the deepest, drives the last select.
+  logic   miss;
   match_t match_next;
 
-  assign take8       = hit8;
-  assign take4       = hit4 & ~hit8;
-  assign take2       = hit2 & ~hit4 & ~hit8;
-  assign take1       = hit1 & ~hit2 & ~hit4 & ~hit8;
-  assign take_escape = reach_e4[1] & ~hit1 & ~hit2 & ~hit4 & ~hit8;
+  assign miss = ~hit1 & ~hit2 & ~hit4 & ~hit8;
 
   always_comb begin
-    match_next.escape = take_escape;
-    match_next.length = ({4{take8}} & (4'd5 + 4'(size8)))
-                      | ({4{take4}} & (4'd3 + 4'(long4)))
-                      | ({4{take2}} & 4'd2)
-                      | ({4{take1 | take_escape}} & 4'd1);
-    match_next.code   = ({8{take8}} & row[ROW8_CODE_LSB +: 8])
-                      | ({8{take4}} & row[ROW4_CODE_LSB +: 8])
-                      | ({8{take2}} & row[ROW2_CODE_LSB +: 8])
-                      | ({8{take1}} & row[ROW1_CODE_LSB +: 8])
-                      | ({8{take_escape}} & lead_e4);
+    match_next.escape = reach_e4[1] & miss;
+
+    if (hit8) begin
+      match_next.length = 4'd5 + 4'(size8);
+      match_next.code   = row[ROW8_CODE_LSB +: 8];
+    end else if (hit4) begin
+      match_next.length = 4'd3 + 4'(long4);
+      match_next.code   = row[ROW4_CODE_LSB +: 8];
+    end else if (hit2) begin
+      match_next.length = 4'd2;
+      match_next.code   = row[ROW2_CODE_LSB +: 8];
+    end else if (hit1) begin
+      match_next.length = 4'd1;
+      match_next.code   = row[ROW1_CODE_LSB +: 8];
+    end else begin
+      match_next.length = 4'(reach_e4[1]);
+      match_next.code   = lead_e4 & {8{reach_e4[1]}};
+    end
   end
 
   logic clk_e5;

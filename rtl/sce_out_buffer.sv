@@ -57,26 +57,35 @@ module sce_out_buffer
   // the old drain pair comes one edge later.
   logic       fill_pair;
   logic [7:0] fill_count;
+  logic [7:0] fill_count_plus;
   logic [7:0] drain_left;
   logic [7:0] drain_addr;
   logic       swap;
   logic       read_issue;
   logic [7:0] fill_base;
+  logic [7:0] fill_base_plus;
+  logic [7:0] fill_base_plus2;
   logic       line_done;
 
-  assign swap      = (drain_left == 8'(read_issue)) & (fill_count != 8'd0);
-  assign fill_base = swap ? 8'd0 : fill_count;
-  assign line_done = line_valid & (line_bytes[4] | line_last);
+  assign swap            = (drain_left == 8'(read_issue)) & (fill_count != 8'd0);
+  assign fill_base       = swap ? 8'd0 : fill_count;
+  assign fill_base_plus  = swap ? 8'd1 : fill_count_plus;
+  assign fill_base_plus2 = swap ? 8'd2 : fill_count + 8'd2;
+  assign line_done       = line_valid & (line_bytes[4] | line_last);
 
+  // The count and its increment are both kept, so a finished line, which
+  // arrives late from the compactor, only selects between them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_pair  <= 1'b0;
-      fill_count <= 8'd0;
-      drain_left <= 8'd0;
+      fill_pair       <= 1'b0;
+      fill_count      <= 8'd0;
+      fill_count_plus <= 8'd1;
+      drain_left      <= 8'd0;
     end else begin
-      fill_pair  <= fill_pair ^ swap;
-      fill_count <= fill_base + 8'(line_done);
-      drain_left <= swap ? fill_count : drain_left - 8'(read_issue);
+      fill_pair       <= fill_pair ^ swap;
+      fill_count      <= line_done ? fill_base_plus : fill_base;
+      fill_count_plus <= line_done ? fill_base_plus2 : fill_base_plus;
+      drain_left      <= swap ? fill_count : drain_left - 8'(read_issue);
     end
   end
 
@@ -348,6 +357,7 @@ module sce_out_buffer
   logic [4:0] last_used;
   logic [8:0] line_sum;
   logic [4:0] last_sum;
+  logic [4:0] last_kept;
   logic       charge_last;
   logic       release_last;
 
@@ -355,6 +365,7 @@ module sce_out_buffer
   assign release_last = absorb_valid & absorb_col_end & ~absorb_col_last;
   assign line_sum     = 9'(inflight) + 9'(win_valid) + 9'(fill_count);
   assign last_sum     = last_used + 5'(charge_last);
+  assign last_kept    = last_sum - 5'(release_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -363,7 +374,7 @@ module sce_out_buffer
       out_credit_ok <= 1'b0;
     end else begin
       inflight      <= inflight + 3'(win_valid) - 3'(absorb_valid);
-      last_used     <= last_sum - 5'(release_last) - 5'(last_pop);
+      last_used     <= last_pop ? last_kept - 5'd1 : last_kept;
       out_credit_ok <= (line_sum <= 9'(PAIR_LINES - ACC_LINES - 2)) & (last_sum <= 5'(LAST_ENTRIES - 2));
     end
   end

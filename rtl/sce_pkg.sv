@@ -92,6 +92,7 @@ package sce_pkg;
   localparam int LONG_STRING   = 32;
   localparam int RUN_BITS      = 32;   // string ends at one position beyond the eighth
   localparam int COUNTER_BITS  = 32;
+  localparam int READ_STAGES   = 2;    // registers on the table read-back chain
 
   // Register map
   localparam logic [31:0] BLOCK_ID      = 32'h5CE0_0100;

@@ -31,7 +31,8 @@ module sce_reg_core
   output logic                             tbl_we,
   output logic [7:0]                       tbl_addr,
   output logic [ROW_BITS-1:0]              tbl_wdata,
-  input  logic [OFFSETS-1:0][ROW_BITS-1:0] row_rdata,
+  output logic [2:0]                       tbl_replica,
+  input  logic [ROW_BITS-1:0]              read_row,
 
   // Counts
   input  logic                             column_done,
@@ -45,6 +46,7 @@ module sce_reg_core
     CORE_IDLE,
     CORE_DECODE,
     CORE_READ,
+    CORE_WAIT,
     CORE_CAPTURE,
     CORE_DONE
   } core_state_t;
@@ -69,36 +71,70 @@ module sce_reg_core
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
-  // Increments are registered first, so each count lags its event by a cycle
-  logic [COUNTER_BITS-1:0] columns;
-  logic [COUNTER_BITS-1:0] strings;
-  logic [COUNTER_BITS-1:0] bytes_in;
-  logic [COUNTER_BITS-1:0] bytes_out;
-  logic                    column_step;
-  logic [3:0]              strings_step;
-  logic [3:0]              bytes_in_step;
-  logic [4:0]              bytes_out_step;
+  // Increments are registered first, so each count lags its event by a cycle.
+  // Each count is cut into bytes. The low byte adds the step, and every
+  // higher byte keeps its successor and an all-ones flag ready, so that no
+  // carry runs the full width in one cycle.
+  localparam int SEGMENTS = COUNTER_BITS / 8;
+
+  logic [3:0][4:0]              step;
+  logic [3:0][COUNTER_BITS-1:0] totals;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      column_step    <= '0;
-      strings_step   <= '0;
-      bytes_in_step  <= '0;
-      bytes_out_step <= '0;
-      columns        <= '0;
-      strings        <= '0;
-      bytes_in       <= '0;
-      bytes_out      <= '0;
+      step <= '0;
     end else begin
-      column_step    <= column_done;
-      strings_step   <= strings_added;
-      bytes_in_step  <= beat_taken ? beat_bytes : 4'd0;
-      bytes_out_step <= bytes_out_added;
-      columns        <= columns + COUNTER_BITS'(column_step);
-      strings        <= strings + COUNTER_BITS'(strings_step);
-      bytes_in       <= bytes_in + COUNTER_BITS'(bytes_in_step);
-      bytes_out      <= bytes_out + COUNTER_BITS'(bytes_out_step);
+      step[0] <= 5'(column_done);
+      step[1] <= 5'(strings_added);
+      step[2] <= beat_taken ? 5'(beat_bytes) : 5'd0;
+      step[3] <= bytes_out_added;
     end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_count
+    logic [8:0]                low_sum;
+    logic [SEGMENTS-1:0][7:0]  segment;
+    logic [SEGMENTS-1:1][7:0]  successor;
+    logic [SEGMENTS-2:0]       carry;
+
+    assign low_sum  = {1'b0, segment[0]} + 9'(step[index]);
+    assign carry[0] = low_sum[8];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        segment[0] <= '0;
+      end else begin
+        segment[0] <= low_sum[7:0];
+      end
+    end
+
+    for (genvar part = 1; part < SEGMENTS; part++) begin : g_segment
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          segment[part]   <= '0;
+          successor[part] <= 8'd1;
+        end else if (carry[part-1]) begin
+          segment[part]   <= successor[part];
+          successor[part] <= successor[part] + 1'b1;
+        end
+      end
+
+      if (part < SEGMENTS - 1) begin : g_carry
+        logic full;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            full <= 1'b0;
+          end else if (carry[part-1]) begin
+            full <= successor[part] == 8'hFF;
+          end
+        end
+
+        assign carry[part] = carry[part-1] & full;
+      end
+    end
+
+    assign totals[index] = segment;
   end
 
   // --------------------------------------------------------------------------
@@ -118,6 +154,7 @@ module sce_reg_core
   logic                    data_clk;
   logic                    request_clk;
   logic [COUNTER_BITS-1:0] count;
+  logic [1:0]              wait_count;
 
   assign capture      = (state == CORE_IDLE) & req_level;
   assign table_access = (state == CORE_DECODE) & (request != REQUEST_COUNTER) & idle;
@@ -145,7 +182,12 @@ module sce_reg_core
           state <= table_access ? CORE_READ : CORE_DONE;
         end
         CORE_READ: begin
-          state <= CORE_CAPTURE;
+          state <= CORE_WAIT;
+        end
+        CORE_WAIT: begin
+          if (wait_count == '0) begin
+            state <= CORE_CAPTURE;
+          end
         end
         CORE_CAPTURE: begin
           state <= CORE_DONE;
@@ -156,6 +198,15 @@ module sce_reg_core
           end
         end
       endcase
+    end
+  end
+
+  // The row read passes the registers of the read-back chain
+  always_ff @(posedge clk) begin
+    if (state == CORE_READ) begin
+      wait_count <= 2'(READ_STAGES - 1);
+    end else begin
+      wait_count <= wait_count - 2'(wait_count != '0);
     end
   end
 
@@ -182,14 +233,7 @@ module sce_reg_core
   end
 
   // One row register holds the write data, the row read or the count
-  always_comb begin
-    case (counter)
-      2'd0:    count = columns;
-      2'd1:    count = strings;
-      2'd2:    count = bytes_in;
-      default: count = bytes_out;
-    endcase
-  end
+  assign count = totals[counter];
 
   assign data_load = capture | ((state == CORE_DECODE) & (request == REQUEST_COUNTER)) | (state == CORE_CAPTURE);
 
@@ -207,12 +251,13 @@ module sce_reg_core
     if (capture) begin
       core_rdata <= core_wdata;
     end else if (state == CORE_CAPTURE) begin
-      core_rdata <= row_rdata[replica];
+      core_rdata <= read_row;
     end else begin
       core_rdata <= ROW_BITS'(count);
     end
   end
 
-  assign tbl_wdata = core_rdata;
+  assign tbl_wdata   = core_rdata;
+  assign tbl_replica = replica;
 
 endmodule

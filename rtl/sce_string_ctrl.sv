@@ -41,6 +41,9 @@ module sce_string_ctrl
   logic        length_last;
   logic        length_short;
   logic [27:0] length_beats_less;
+  logic        length_select;
+  logic [5:0]  length_low_held;
+  logic [5:0]  length_low_input;
   logic        length_take;
 
   sce_len_input u_len_input (
@@ -56,6 +59,9 @@ module sce_string_ctrl
     .head_last       (length_last),
     .head_short      (length_short),
     .head_beats_less (length_beats_less),
+    .head_select     (length_select),
+    .head_low_held   (length_low_held),
+    .head_low_input  (length_low_input),
     .take            (length_take)
   );
 
@@ -77,6 +83,9 @@ module sce_string_ctrl
     .head_last       (length_last),
     .head_short      (length_short),
     .head_beats_less (length_beats_less),
+    .head_select     (length_select),
+    .head_low_held   (length_low_held),
+    .head_low_input  (length_low_input),
     .take            (length_take),
     .offer           (offer),
     .offer_count     (offer_count),

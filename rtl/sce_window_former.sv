@@ -69,11 +69,14 @@ module sce_window_former
     end
   end
 
-  // Valid bytes of the beat, which are the low lanes
+  // Valid bytes of the beat, which are the low lanes, so the count is the
+  // place of the mask's top edge rather than a sum
   always_comb begin
-    in_beat.count = 4'd0;
-    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
-      in_beat.count = in_beat.count + 4'(in_keep[lane]);
+    in_beat.count = in_keep[BEAT_BYTES-1] ? 4'(BEAT_BYTES) : 4'd0;
+    for (int lane = 0; lane < BEAT_BYTES - 1; lane++) begin
+      if (in_keep[lane] & ~in_keep[lane+1]) begin
+        in_beat.count = 4'(lane + 1);
+      end
     end
   end
 
@@ -90,34 +93,32 @@ module sce_window_former
   // --------------------------------------------------------------------------
   beat_t                  held [INPUT_DEPTH];
   logic [INPUT_DEPTH-1:0] held_valid;
-  logic [2:0]             held_count;
-  logic [2:0]             kept_count;
-  logic [2:0]             count_next;
+  logic [INPUT_DEPTH-1:0] valid_if_pop;
+  logic [INPUT_DEPTH-1:0] valid_if_hold;
+  logic [INPUT_DEPTH-1:0] valid_next;
   logic                   pop;
   beat_t                  look;
   logic                   look_valid;
 
-  always_comb begin
-    held_count = 3'd0;
-    for (int slot = 0; slot < INPUT_DEPTH; slot++) begin
-      held_count = held_count + 3'(held_valid[slot]);
-    end
-  end
-
-  assign kept_count = held_count - 3'(pop);
-  assign count_next = kept_count + 3'(in_valid);
+  // The valid flags fill from slot 0 up, so they are worked out for both
+  // outcomes of the window issue and picked by it
+  assign valid_if_pop  = in_valid ? held_valid : {1'b0, held_valid[INPUT_DEPTH-1:1]};
+  assign valid_if_hold = in_valid ? {held_valid[INPUT_DEPTH-2:0], 1'b1} : held_valid;
+  assign valid_next    = pop ? valid_if_pop : valid_if_hold;
 
   // Lookahead beat from the queue, else from the input register
   assign look       = held_valid[1] ? held[1] : in_beat;
   assign look_valid = held_valid[1] | in_valid;
 
-  // Each slot's load and source are worked out for both outcomes of the
-  // window issue, which comes late, and then picked by it
+  // Each slot's load is worked out for both outcomes of the window issue,
+  // which comes late, and then picked by it. The source needs no issue,
+  // because the queue is filled from slot 0 up. These banks load through a
+  // data enable instead of a clock gate, because the gate's early clock and
+  // setup left the issue path too little time to reach its enable.
   for (genvar slot = 0; slot < INPUT_DEPTH; slot++) begin : g_held
     logic  load;
     logic  load_pop;
     logic  load_hold;
-    logic  gated_clk;
     beat_t source;
     beat_t value;
 
@@ -132,21 +133,15 @@ module sce_window_former
       end else begin : g_middle
         assign load_hold = in_valid & ~held_valid[slot] & held_valid[slot-1];
       end
-      assign source = (pop & held_valid[slot+1]) ? held[slot+1] : in_beat;
+      assign source = held_valid[slot+1] ? held[slot+1] : in_beat;
     end
 
     assign load = pop ? load_pop : load_hold;
 
-    sce_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load),
-      .scan_en   (scan_en),
-      .rst_n     (rst_n),
-      .gated_clk (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      value <= source;
+    always_ff @(posedge clk) begin
+      if (load) begin
+        value <= source;
+      end
     end
 
     assign held[slot] = value;
@@ -155,7 +150,7 @@ module sce_window_former
       if (!rst_n) begin
         held_valid[slot] <= 1'b0;
       end else begin
-        held_valid[slot] <= 3'(slot) < count_next;
+        held_valid[slot] <= valid_next[slot];
       end
     end
   end
@@ -217,7 +212,7 @@ module sce_window_former
       await_length_end <= (await_length_end | (issue_bytes & held[0].last & ~next.col_last))
                         & ~(issue_ends & next.needs_tlast);
       len_error        <= len_error | error_now;
-      ready            <= ~(len_error | error_now) & (count_next + 3'(ready) <= 3'(INPUT_DEPTH - 1));
+      ready            <= ~(len_error | error_now) & ~(ready ? valid_next[INPUT_DEPTH-2] : valid_next[INPUT_DEPTH-1]);
       idle             <= ~enable & ~column_open & ~win_valid & ~dp_busy;
     end
   end
