@@ -171,6 +171,26 @@ findings are listed below.
        empty strings is one beat with tkeep 0, and a column with no code byte
        gives one m_code beat with tkeep 0 and tlast 1.
      - bench runs short_columns, length_errors and cases
+   * - P1
+     - The table read-back gathered eight 128-bit row buses at the core-side
+       register logic, which placement put in the channel of lookup pair 1.
+       With the window bus and match results, 1,462 nets crossed that channel
+       on M6, and the router left 51 markers there (run route-1). The M6
+       count of finding R11 had left these buses out.
+     - medium
+     - The replicas are read through one 128-bit chain along the strip, with
+       a register after pairs 1 and 3, so one bus passes each channel. The
+       M6 supply straps go to a 10.8 um pitch.
+     - bench runs registers and table_access (every replica read), the
+       routed runs after route-1
+   * - P2
+     - The window former's held-beat banks were clock-gated on the issue
+       decision. The gate's early clock and its setup left the decision
+       340 ps less than a flop would have (run route-1, -140 ps at the clock
+       tree).
+     - medium
+     - These banks load through a data enable instead of a clock gate.
+     - routed runs after route-1
 
 Budgets that held
 =================
