@@ -1509,6 +1509,8 @@ package sce_bench_pkg;
       byte_queue_t second;
       byte_queue_t third;
       int          runs [] = '{9, 16, 17, 24, 40, 64, 100, 200};
+      int          long_runs [] = '{20, 33, 57, 31, 120, 300, 26, 45};
+      int          run_length;
       int          held;
       int          capacity;
       logic [31:0] value;
@@ -1551,6 +1553,38 @@ package sce_bench_pkg;
       end
       send_column(column, dut_table);
       wait_drained(20000, "zero-length runs");
+
+      // Long empty runs behind an end at each position
+      // A run of 31 or more empty strings puts 24 or more ends beyond the window's eight at one
+      // position, so each position 1 to 7 gets such runs, and position 0 puts the run on a beat boundary.
+      // The second pass stalls m_len in bursts and the third holds it until input stops, so that
+      // the ends-only windows back up behind the length path.
+      for (int pass = 0; pass < 3; pass++) begin
+        case (pass)
+          0:       set_ready(READY_ON, 100, READY_ON, 100);
+          1:       set_ready(READY_RANDOM, 80, READY_BURSTS, 200);
+          default: set_ready(READY_ON, 100, READY_OFF, 0);
+        endcase
+        for (int position = 0; position < 8; position++) begin
+          column = new();
+          text   = word_text(test_random, 8 * (1 + position % 2) + position);
+          column.add_string(text);
+          column.add_empty(long_runs[(position + pass) % long_runs.size()]);
+          text = word_text(test_random, test_random.range(1, 7));
+          column.add_string(text);
+          run_length = long_runs[(position + pass + 3) % long_runs.size()];
+          column.add_empty(run_length);
+          text = word_text(test_random, test_random.range(9, 15));
+          column.add_string(text);
+          column.add_empty(run_length / 2);
+          send_column(column, dut_table);
+        end
+        if (pass == 2) begin
+          wait_input_stopped(40);
+          len_ready_mode = READY_ON;
+        end
+        wait_drained(40000, "long zero-length runs");
+      end
 
       // Column end inside the lookahead, with m_len stalled. The filler count moves the point at which
       // the length path fills, so that in some rounds only the column's empty last window is held.
