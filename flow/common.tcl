@@ -67,6 +67,20 @@ proc tool_options {command} {
 }
 
 # ------------------------------------------------------------------------------
+# Design repair
+# ------------------------------------------------------------------------------
+# Case analysis holds scan_en in both modes, and the timer gives a constant
+# net no slew, so the repair would leave its tree as it finds it (slews near
+# 550 ps). The repair runs with scan_en free, and the mode's value returns.
+proc repair_design_scan {args} {
+  set scan_enable [get_ports scan_en]
+  set case_value  [sta::pin_case_logic_value [sta::get_port_pin_error port $scan_enable]]
+  unset_case_analysis $scan_enable
+  repair_design {*}[tool_options repair_design] {*}$args
+  set_case_analysis $case_value $scan_enable
+}
+
+# ------------------------------------------------------------------------------
 # Timing summary
 # ------------------------------------------------------------------------------
 proc report_stage_timing {name} {

@@ -100,7 +100,8 @@ report_clock_taps [file join $::env(REPORTS_DIR) 3_cts_clock.rpt] $macro_clocks
 # ------------------------------------------------------------------------------
 # scan_en is held by case analysis in both modes, and its net would keep all
 # its 6,000 loads (slews near 400 ps) unless the hook has case ports buffered.
-repair_design {*}[tool_options repair_design]
+# The repair sees the tree behind the port only with scan_en free.
+repair_design_scan
 
 # An input that meets logic directly gets a buffer at its pin. The buffers
 # are kept from the later repairs, which may remove a buffer that timing
@@ -132,6 +133,27 @@ foreach port [all_inputs] {
   }
 }
 puts "Ports: $port_buffer_count input buffers inserted"
+
+# An output driven by logic other than a buffer or an inverter, such as a
+# handshake output behind its reset gate, gets a buffer at its pin too, kept
+# in the same way.
+set output_buffer_count 0
+foreach port [all_outputs] {
+  set bterm  [$block findBTerm [get_full_name $port]]
+  set net    [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name port_output_buffer_[incr output_buffer_count] -net_name port_output_net_$output_buffer_count
+  set buffer [[[$bterm getNet] getFirstOutput] getInst]
+  if {![string match port_output_buffer_* [$buffer getName]]} {
+    error "output [get_full_name $port] is not driven by its new buffer"
+  }
+  $buffer setDoNotTouch 1
+}
+puts "Ports: $output_buffer_count output buffers inserted"
 repair_timing -setup
 report_hold_causes [file join $::env(REPORTS_DIR) 3_cts_hold.rpt]
 # The platform's hold cells give several times a small buffer's delay for its area

@@ -61,7 +61,7 @@ odb::dbBlockage_destroy $chain_zone
 # ------------------------------------------------------------------------------
 # scan_en reaches every scan flop and clock gate; it gets its buffer tree here
 estimate_parasitics -placement
-repair_design {*}[tool_options repair_design]
+repair_design_scan
 repair_timing -setup
 
 # ------------------------------------------------------------------------------
@@ -72,7 +72,7 @@ detailed_placement
 improve_placement
 
 # Setup repair and the annealer can leave a long port net behind a small driver
-repair_design {*}[tool_options repair_design]
+repair_design_scan
 detailed_placement
 check_placement -verbose
 run_hook POST_DETAIL_PLACE_TCL

@@ -50,7 +50,7 @@ report_stage_timing 4_groute_before_repair
 # ------------------------------------------------------------------------------
 # The repair's buffers crowd the lookup channels, where an incremental update
 # of the routes overflowed; the repaired layout is routed again in full.
-repair_design {*}[tool_options repair_design]
+repair_design_scan
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
