@@ -124,3 +124,28 @@ slvt_share:
 latency:
 	@python3 scripts/latency.py --report $(CHECK_BENCH_REPORT) --interface doc/interface.rst \
 	  --limit $(LATENCY_LIMIT) $(if $(DRAIN_CYCLES),--drain $(DRAIN_CYCLES))
+
+# ------------------------------------------------------------------------------
+# B0 starting figures
+# ------------------------------------------------------------------------------
+# A report for the ECO, not a check, so it stays out of own_checks
+B0_REPORT_DIR ?= build/reports
+B0_SPEF_DIR   ?= $(dir $(CHECK_SPEF))
+CHECK_FF_LIBS  = $(subst _SS_,_FF_,$(CHECK_SS_LIBS))
+
+.PHONY: b0_start
+b0_start:
+	@mkdir -p $(B0_REPORT_DIR)
+	@for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libraries="$(strip $(CHECK_SS_LIBS))"; else libraries="$(strip $(CHECK_FF_LIBS))"; fi; \
+	  report=$(B0_REPORT_DIR)/b0_start_$$corner.txt; \
+	  echo "b0_start: $(CHECK_DEF) with $(B0_SPEF_DIR)$$corner.spef, report in $$report"; \
+	  env TECH_LEF=$(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    SC_LEF=$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    ADDITIONAL_LEFS="$(filter-out %_R_1x_220121a.lef,$(CHECK_CELL_LEFS)) $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)" \
+	    LIB_FILES="$$libraries" LAYOUT=$(CHECK_DEF) SPEF=$(B0_SPEF_DIR)$$corner.spef SDC=$(CHECK_SDC) CORNER=$$corner \
+	    $(CHECK_TIMER) -threads 4 scripts/b0_start.tcl > $$report 2>&1; \
+	  status=$$?; \
+	  grep -h "^b0_start:\|^FAIL b0_start" $$report; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
