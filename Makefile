@@ -53,11 +53,12 @@ early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "the layout rules name no placed DEF"; exit 1; }
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
 
-# The project's own checks run on the same layout, and either failing fails
+# The project's own checks run on the same layout, and either failing fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "the layout rules name no routed DEF or GDS"; exit 1; }
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks CHECK_BENCH_REPORT=build/signoff/linosa_sce/report.json || status=1; \
 	exit $$status
 

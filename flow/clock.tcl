@@ -144,8 +144,9 @@ proc place_clock_taps {groups cell reach prefix} {
     }
 
     set master [[ord::get_db] findMaster $cell]
+    # A net named like its driver loses its parasitics in the SPEF reader
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    set net    [odb::dbNet_create $block ${prefix}_$index]
+    set net    [odb::dbNet_create $block ${prefix}_wire_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     foreach pin $pins {
