@@ -352,11 +352,13 @@ proc scan_restitch {block chain_file} {
       incr position
     }
 
-    # The port may stand behind a buffer that repair put in
+    # The port may stand behind a buffer that repair put in. The buffer is
+    # kept only when the port is its sole load, because one that also feeds
+    # logic (an output register's port inverter) must stay on its own flop.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set old_net  [$scan_out getNet]
     set driver   [driver_iterm $old_net]
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
       set buffer_input [[$driver getInst] findITerm A]
       set old_net      [$buffer_input getNet]
       $buffer_input disconnect
