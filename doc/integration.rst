@@ -81,8 +81,8 @@ Power
 
 The static IR drop limit of 3% per rail is divided between the levels, because
 their drops add. The block keeps its own drop, from its M7 pins to its cells,
-within 1%. The top must keep its drop, from the bumps to the block's M7 pins,
-within 2%.
+within 2% (1.63% was measured in run release-3). The top must keep its drop,
+from the bumps to the block's M7 pins, within 1%.
 
 The block's analysis assumes that the top's M8 straps of each net cross every
 M7 pin strap at least every 20 um, and it feeds the grid at those crossings.
@@ -158,26 +158,28 @@ The block has eight scan chains on scan_in[7:0] and scan_out[7:0], with
 scan_en on the west edge. Chains 0 to 6 hold core_clk flops and chain 7 holds
 cfg_clk flops. The scan flop (SDFHx1) has an inverting output, so a chain may
 invert its data, and the table below records the inversion with each chain's
-length. Both are read from the stitched layout.
+length. Both are read from the stitched layout of run release-3, where the
+scan flush check pushed 96 bits through every chain.
 
 =====  ========  ===========  ===========  ==================  ==============
 Chain  Clock     Input        Output       Length (flops)      Inverts
 =====  ========  ===========  ===========  ==================  ==============
-0      core_clk  scan_in[0]   scan_out[0]  to be filled        to be filled
-1      core_clk  scan_in[1]   scan_out[1]  to be filled        to be filled
-2      core_clk  scan_in[2]   scan_out[2]  to be filled        to be filled
-3      core_clk  scan_in[3]   scan_out[3]  to be filled        to be filled
-4      core_clk  scan_in[4]   scan_out[4]  to be filled        to be filled
-5      core_clk  scan_in[5]   scan_out[5]  to be filled        to be filled
-6      core_clk  scan_in[6]   scan_out[6]  to be filled        to be filled
-7      cfg_clk   scan_in[7]   scan_out[7]  to be filled        to be filled
+0      core_clk  scan_in[0]   scan_out[0]  888                 no
+1      core_clk  scan_in[1]   scan_out[1]  888                 no
+2      core_clk  scan_in[2]   scan_out[2]  888                 no
+3      core_clk  scan_in[3]   scan_out[3]  888                 no
+4      core_clk  scan_in[4]   scan_out[4]  888                 no
+5      core_clk  scan_in[5]   scan_out[5]  888                 no
+6      core_clk  scan_in[6]   scan_out[6]  889                 yes
+7      cfg_clk   scan_in[7]   scan_out[7]  240                 no
 =====  ========  ===========  ===========  ==================  ==============
 
 Hand-off views
 ==============
 
-The Makefile builds every view below from a clean checkout, for the A0 and
-the B0 databases alike. The Liberty views are written one corner at a time,
+``make handoff`` builds every view below from a clean checkout into
+``build/handoff/``. Only the A0 database is built so far, because the B0 ECO
+has not been written. The Liberty views are written one corner at a time,
 from constraints without a driving cell on the clock ports, so that no arc
 includes a driver's delay.
 

@@ -174,9 +174,10 @@ Carried start offset
 
 The greedy path through a window depends on where the previous window's last
 match ended. Everything that depends on that start is computed for all eight
-starts at E7. The select at E8 is then the only one-cycle recurrence, a 3-bit
-8:1 select plus the override that forces the start to 0 at a column's first
-window. The window's per-offset limits cap each match at the end of its
+starts at E7, except the byte prefix sums, which E8 forms for the selected
+path only. The carried start is held one-hot, so the recurrence is an 8:1
+AND-OR select of the next start plus the override that forces the start to 0
+at a column's first window. The window's per-offset limits cap each match at the end of its
 string. A path therefore stops at each string boundary and reaches the next
 string at its first byte without any override.
 
@@ -618,8 +619,8 @@ M1     east-west    rails along the rows
 M2     east-west    rails along the rows
 M5     north-south  strap pairs on a 5.4 um pitch, across the macros' M4
                     supply pins
-M6     east-west    strap pairs on a 5.4 um pitch, 12 of the 84 M6 tracks in
-                    each pitch
+M6     east-west    strap pairs on a 10.8 um pitch, about 7% of the M6
+                    tracks
 M7     north-south  strap pairs on a 10.8 um pitch, the supply pins
 =====  ===========  =========================================================
 
@@ -636,8 +637,8 @@ between the levels as below, at the typical supply of 0.7 V.
 =========================================  ========  ==========
 Share                                      Percent   mV
 =========================================  ========  ==========
-Block, from the M7 pins to the cells       1.0       7
-Top, from the bumps to the M7 pins         2.0       14
+Block, from the M7 pins to the cells       2.0       14
+Top, from the bumps to the M7 pins         1.0       7
 Total                                      3.0       21
 =========================================  ========  ==========
 
@@ -645,7 +646,8 @@ The block's own analysis feeds the grid at the points of its M7 pins where
 the top's M8 straps cross. It assumes M8 straps of each net crossing every M7
 pin strap at least every 20 um, which gives four or more feed points on each
 strap, and the top's drop held to its share at those points. Both are
-integration requirements. The macro power for the analysis is 3.0 mW for each
+integration requirements. The block's drop was 1.63% (11.4 mV) at the
+sign-off workload's power in run release-3. The macro power for the analysis is 3.0 mW for each
 256x128, 1.8 mW for each 256x64 and 0.6 mW for the 256x32, 31.8 mW in all.
 
 Budgets

@@ -12,15 +12,23 @@ parasitics. Earlier stages give the flow's own timer with ideal clocks
 before the clock tree. A record of each run that decided something is
 linked from the first column.
 
-========================  ========  =========  ========  ========  =========  ========  =======  ===========
-Run                       Commit    Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  Markers  Cells (um2)
-========================  ========  =========  ========  ========  =========  ========  =======  ===========
-`synth-1 <synth-1.rst>`_  c4b7aa5   synthesis  +10 est.  0         n/a        n/a       n/a      3,256
-`place-1 <place-1.rst>`_  c4b7aa5   placement  -74.1     -6.62     n/a        0         n/a      n/a
-`route-1 <route-1.rst>`_  4846f68   routed     -79.7     -0.164    +8.1       0         52       n/a
-`route-2 <route-2.rst>`_  see note  routed     +44.6     0         +5.6       0         0        5,281
-========================  ========  =========  ========  ========  =========  ========  =======  ===========
+============================  ========  =========  ========  ========  ============  ========  =======  ===========
+Run                           Commit    Stage      WNS (ps)  TNS (ns)  Hold (ps)     Overflow  Markers  Cells (um2)
+============================  ========  =========  ========  ========  ============  ========  =======  ===========
+`synth-1 <synth-1.rst>`_      c4b7aa5   synthesis  +10 est.  0         n/a           n/a       n/a      3,256
+`place-1 <place-1.rst>`_      c4b7aa5   placement  -74.1     -6.62     n/a           0         n/a      n/a
+`route-1 <route-1.rst>`_      4846f68   routed     -79.7     -0.164    +8.1          0         52       n/a
+`route-2 <route-2.rst>`_      see note  routed     +44.6     0         +5.6          0         0        5,281
+release-1                     1462b50   sign-off   +41.3     0         +6.5          0         0        5,260
+release-2                     bd13553   sign-off   +41.3     0         +5.6          0         0        5,260
+`release-3 <release-3.rst>`_  1f2fc12   sign-off   +45.0     0         +7.9          0         0        5,236
+`b0-start <b0-start.rst>`_    1f2fc12   B0 report  n/a       n/a       +2.9 (10 ps)  n/a       n/a      n/a
+============================  ========  =========  ========  ========  ============  ========  =======  ===========
 
 route-2 used the RTL as it stood between commits 4846f68 and ee91c1d and the
 layout scripts of commit 9ed067b. DRC and LVS were not run on route-1 or
-route-2.
+route-2. release-1 and release-2 are described in the record of release-3,
+which they led to. release-2's figures are those of its report.json, whose
+routed netlist failed equivalence on one output bit.
+
+The RTL freeze and the frozen outline are recorded in `rtl-freeze <rtl-freeze.rst>`_.
