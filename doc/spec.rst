@@ -746,3 +746,15 @@ Output buffer                              2,000
 Register port and crossings                2,500
 Synthesized total                          26,500
 =========================================  ============
+
+Sign-off
+========
+
+The block is one flat level, so the sign-off command's timing of the whole
+layout, in both modes and at the SS, TT and FF corners with extracted
+parasitics, is its flat timing. No timing model of a lower level enters it.
+The targets that the command does not measure are held by the project's own
+checks: the scan flush, the four-state reset check, clock slew at SS and
+port-register skew, the SLVT and hold-buffer shares, latency, and the
+floorplan check. The A0 limits are the specification's and are included in
+the sign-off configuration unchanged.
