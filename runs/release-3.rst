@@ -83,3 +83,14 @@ Paths through the SRAM macros rest on their typical-only timing view with a
 die's 405 windows, as the command samples large dies, and 32,040 markers of
 rules that stock blocks also break were not judged. antenna is not
 applicable because the kit has no antenna rules.
+
+Repeat
+------
+
+Run release-4 repeated ``make signoff THREADS=8`` on a clean checkout of
+commit bb99c03, which removed the pending row and recorded this run's
+figures in ``runs/signoff.csv``. It built the same layout and ended in::
+
+   SIGNOFF PASS linosa_sce: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   PASS own_checks: 5 checks passed

@@ -22,6 +22,7 @@ Run                           Commit    Stage      WNS (ps)  TNS (ns)  Hold (ps)
 release-1                     1462b50   sign-off   +41.3     0         +6.5          0         0        5,260
 release-2                     bd13553   sign-off   +41.3     0         +5.6          0         0        5,260
 `release-3 <release-3.rst>`_  1f2fc12   sign-off   +45.0     0         +7.9          0         0        5,236
+release-4                     bb99c03   sign-off   +45.0     0         +7.9          0         0        5,236
 `b0-start <b0-start.rst>`_    1f2fc12   B0 report  n/a       n/a       +2.9 (10 ps)  n/a       n/a      n/a
 ============================  ========  =========  ========  ========  ============  ========  =======  ===========
 
@@ -29,6 +30,7 @@ route-2 used the RTL as it stood between commits 4846f68 and ee91c1d and the
 layout scripts of commit 9ed067b. DRC and LVS were not run on route-1 or
 route-2. release-1 and release-2 are described in the record of release-3,
 which they led to. release-2's figures are those of its report.json, whose
-routed netlist failed equivalence on one output bit.
+routed netlist failed equivalence on one output bit. release-4 repeated
+release-3 after the last pending row was removed and ended in SIGNOFF PASS.
 
 The RTL freeze and the frozen outline are recorded in `rtl-freeze <rtl-freeze.rst>`_.

@@ -51,10 +51,12 @@ that netlist at 48% utilization by the specification's definition.
 
 Closed:
 
-- A0 sign-off. Run release-3 passed every check of the sign-off command
-  (27 checks; antenna, frozen, rebuilt, levels and faults are not applicable)
-  except one stale pending row, which was then removed. Run release-4 repeats
-  it on the commit that removed the row.
+- A0 sign-off. Run release-4, `make signoff` on a clean checkout of commit
+  bb99c03, ended in `SIGNOFF PASS linosa_sce: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults`, and the project's own checks all
+  passed. Its layout and figures equal those of release-3 (commit 1f2fc12),
+  which the table quotes; release-3 failed only on a pending row that no
+  check needed any more.
 - The project's own checks: scan flush through all eight chains, the
   four-state reset check, clock slew at SS, port-register skew, SLVT and
   hold-buffer share, latency, and the floorplan check in CI.
