@@ -106,7 +106,7 @@ clock_check:
 	@env TECH_LEF=$(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	  SC_LEF=$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  ADDITIONAL_LEFS="$(filter-out %_R_1x_220121a.lef,$(CHECK_CELL_LEFS)) $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)" \
-	  LIB_FILES="$(strip $(CHECK_SS_LIBS))" LAYOUT_DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) \
+	  LIB_FILES="$(strip $(CHECK_SS_LIBS))" LAYOUT_DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC="$(CHECK_SDC)" \
 	  SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT) SKEW_PERCENT=$(PORT_SKEW_PERCENT) SKEW_PS=$(PORT_SKEW_PS) \
 	  $(CHECK_TIMER) -threads 4 scripts/clock_check.tcl > $(CHECK_DIR)/clock_check/timer.log 2>&1; \
 	  $(call check_verdict,clock_check,$(CHECK_DIR)/clock_check/timer.log)

@@ -31,9 +31,17 @@ proc fail {message} {
   exit 1
 }
 
-foreach {name path} [list layout $layout parasitics $parasitics constraints $constraints] {
+foreach {name path} [list layout $layout parasitics $parasitics] {
   if {$path eq "" || ![file readable $path]} {
     fail "$name '$path' cannot be read"
+  }
+}
+if {[llength $constraints] == 0} {
+  fail "no constraints given"
+}
+foreach path $constraints {
+  if {![file readable $path]} {
+    fail "constraints '$path' cannot be read"
   }
 }
 if {[llength $libraries] == 0} {
@@ -53,7 +61,9 @@ if {[catch {
     read_liberty $library
   }
   read_def $layout
-  read_sdc $constraints
+  foreach path $constraints {
+    read_sdc $path
+  }
   read_spef $parasitics
   set_propagated_clock [all_clocks]
 } message]} {

@@ -95,3 +95,14 @@ load_ff = 4
 figure = "window_rate"
 value = "bench_bytes_per_cycle / bench_window_bytes"
 min = 0.99
+
+# Outline, fixed at RTL freeze from 48% utilization: 449.55 x 89.91 um
+[[goal]]
+figure = "die_area_um2"
+max = 40420
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 4.99
+max = 5.01
