@@ -35,6 +35,8 @@ endef
 # Stages
 # ------------------------------------------------------------------------------
 -include tools/pnr.mk
+-include tools/eco.mk
+-include tools/handoff.mk
 -include $(wildcard flow/*.mk)
 
 # The equivalence check takes the last netlist of the layout flow
@@ -53,13 +55,23 @@ early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "the layout rules name no placed DEF"; exit 1; }
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
 
-# The project's own checks run on the same layout, and either failing fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff
-	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "the layout rules name no routed DEF or GDS"; exit 1; }
+# A0 is signed off, repaired for B0, proved equal to the repair and signed
+# off again at the B0 limits. The project's own checks run on each layout,
+# and any failure fails the target. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from this run.
+B0_CONFIG := signoff/linosa_sce_b0.toml
+B0_CHECKS  = CHECK_DIR=build/own-b0 CHECK_LAYOUT_DIR=$(ECO_DIR) CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+  CHECK_SPEF=build/signoff/linosa_sce_b0/parasitics/SS.spef CHECK_SDC="$(ECO_SDC_FILES)" \
+  CHECK_BENCH_REPORT=build/signoff/linosa_sce_b0/report.json
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) handoff
+	@test -n "$(FINAL_DEF)" -a -n "$(ECO_DEF)" || { echo "the layout rules name no routed DEF"; exit 1; }
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks CHECK_BENCH_REPORT=build/signoff/linosa_sce/report.json || status=1; \
+	$(MAKE) equiv_b0 || status=1; \
+	signoff run $(B0_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks $(B0_CHECKS) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -20,6 +20,35 @@ buffer. The outline and the pins are fixed at RTL freeze. The function, the
 floorplan and the budgets are given in the encoder specification, and every
 port and register in the interface specification.
 
+Revisions
+=========
+
+The block is delivered in two revisions, A0 and B0. A0 is the routed layout
+that the flow builds from the netlist. B0 is made from the A0 database by a
+scripted ECO, which adds or resizes cells to meet the limits of the B0
+stepping. The two revisions have the same function, outline, pins, macros,
+clock tree and scan chains, and the pin order files of both must be identical
+(Pin order file).
+
+The limits that differ between the revisions are listed below. B0 reads the
+A0 constraints of each mode and then one file of its own, which changes only
+these limits. Every other constraint, the port budgets included, is the same
+in both.
+
+==============================  ==========  ==========
+Limit                           A0          B0
+==============================  ==========  ==========
+Hold uncertainty, both clocks   5 ps        10 ps
+Max transition, data nets       120 ps      90 ps
+Max transition, clock nets      60 ps       60 ps
+==============================  ==========  ==========
+
+A chip at the B0 stepping must use B0, and one at the A0 stepping can use
+either. Every B0 limit is equal to or tighter than the A0 one and setup is
+timed against the same constraints, so B0 is built to meet the A0 limits as
+well. The timing and transition figures of each revision, and those of B0
+against the A0 limits, are to be filled in from the sign-off runs.
+
 Pins
 ====
 
@@ -30,24 +59,24 @@ All signal pins are on M4 on the two short edges, grouped by interface, and
 the long edges have none. The groups are listed below from north to south on
 each edge, with a gap of two pin pitches between groups. Within a group the
 pins run from north to south in the order given, and a bus runs from its
-highest bit in the north to bit 0 in the south. The LEF abstract gives each
-pin's position.
+highest bit in the north to bit 0 in the south. The pin order file and the
+LEF abstract give each pin's position.
 
 ====  =====  =================================================================
 Edge  Order  Group
 ====  =====  =================================================================
-West  1      register port (reg_rdata, reg_ack, reg_wdata, reg_addr, reg_we,
-             reg_req)
+West  1      register port (reg_rdata[31:0], reg_ack, reg_wdata[31:0],
+             reg_addr[15:0], reg_we, reg_req)
 West  2      register clock and reset (cfg_clk, cfg_rst_n)
-West  3      lengths in (s_len_ready, s_len_valid, s_len_data)
+West  3      lengths in (s_len_ready, s_len_valid, s_len_data[31:0])
 West  4      core clock and reset (core_clk, core_rst_n)
 West  5      string bytes (s_str_tready, s_str_tvalid, s_str_tlast,
-             s_str_tkeep, s_str_tdata)
-West  6      scan inputs (scan_en, scan_in)
-East  1      lengths out (m_len_ready, m_len_valid, m_len_data)
-East  2      codes (m_code_tready, m_code_tvalid, m_code_tlast, m_code_tkeep,
-             m_code_tdata)
-East  3      scan outputs (scan_out)
+             s_str_tkeep[7:0], s_str_tdata[63:0])
+West  6      scan inputs (scan_en, scan_in[7:0])
+East  1      lengths out (m_len_ready, m_len_valid, m_len_data[31:0])
+East  2      codes (m_code_tready, m_code_tvalid, m_code_tlast,
+             m_code_tkeep[15:0], m_code_tdata[127:0])
+East  3      scan outputs (scan_out[7:0])
 ====  =====  =================================================================
 
 Port timing
@@ -81,8 +110,8 @@ Power
 
 The static IR drop limit of 3% per rail is divided between the levels, because
 their drops add. The block keeps its own drop, from its M7 pins to its cells,
-within 2% (1.63% was measured in run release-3). The top must keep its drop,
-from the bumps to the block's M7 pins, within 1%.
+within 2% (1.63% was measured on A0 in run release-3). The top must keep its
+drop, from the bumps to the block's M7 pins, within 1%.
 
 The block's analysis assumes that the top's M8 straps of each net cross every
 M7 pin strap at least every 20 um, and it feeds the grid at those crossings.
@@ -159,7 +188,8 @@ scan_en on the west edge. Chains 0 to 6 hold core_clk flops and chain 7 holds
 cfg_clk flops. The scan flop (SDFHx1) has an inverting output, so a chain may
 invert its data, and the table below records the inversion with each chain's
 length. Both are read from the stitched layout of run release-3, where the
-scan flush check pushed 96 bits through every chain.
+scan flush check pushed 96 bits through every chain. The ECO leaves the
+chains as they are, so the table holds for B0 as well.
 
 =====  ========  ===========  ===========  ==================  ==============
 Chain  Clock     Input        Output       Length (flops)      Inverts
@@ -177,20 +207,92 @@ Chain  Clock     Input        Output       Length (flops)      Inverts
 Hand-off views
 ==============
 
-``make handoff`` builds every view below from a clean checkout into
-``build/handoff/``. Only the A0 database is built so far, because the B0 ECO
-has not been written. The Liberty views are written one corner at a time,
-from constraints without a driving cell on the clock ports, so that no arc
-includes a driver's delay.
+Folders
+-------
 
-==================  ==========================================================
-View                Content
-==================  ==========================================================
-GDS                 the block's layout, merged with the cells and macros
-LEF                 abstract with pins, supply straps and obstructions
-Liberty             timing view at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
-                    FF (0.77 V, 0 C), one file per corner
-Netlist             the routed netlist in Verilog
-SPEF                parasitics of the routed block
-SDC                 constraints for the func and shift modes
-==================  ==========================================================
+``make handoff`` builds the views of both revisions from a clean checkout,
+one folder for each, and then runs the pin order check. ``make handoff_a0``
+and ``make handoff_b0`` build one revision alone. A revision's views are
+written again only when the content of its layout, its constraint files or
+the hand-off scripts changes. The folders, and what each is made from, are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 26 26
+
+   * - Folder
+     - Revision
+     - Layout
+     - func constraints, in order
+     - shift constraints, in order
+   * - ``build/handoff/a0/``
+     - A0
+     - ``build/pnr``
+     - ``constraints/func.sdc``
+     - ``constraints/shift.sdc``
+   * - ``build/handoff/b0/``
+     - B0
+     - ``build/eco``
+     - ``constraints/func.sdc``, ``constraints/b0.sdc``
+     - ``constraints/shift.sdc``, ``constraints/b0.sdc``
+
+Views
+-----
+
+Each folder holds the files below, with the same names in both. The Liberty
+views and the parasitics are written one corner at a time, from the func
+constraints without the driving cells on the input ports, so that no arc
+includes a driver's delay. The kit has one set of extraction rules, so the
+SPEF files of the three corners hold the same parasitics to within rounding.
+
+============================  ==================================================
+File                          Content
+============================  ==================================================
+``linosa_sce.gds``            the block's layout merged with the standard cells,
+                              in which each SRAM macro is an empty cell of its
+                              own name, because the kit has only abstracts of
+                              them
+``linosa_sce.v``              the routed netlist in Verilog
+``linosa_sce_slow.lib``       timing view at SS (0.63 V, 100 C)
+``linosa_sce_typical.lib``    timing view at TT (0.7 V, 25 C)
+``linosa_sce_fast.lib``       timing view at FF (0.77 V, 0 C)
+``linosa_sce_slow.spef``      parasitics written in the SS session
+``linosa_sce_typical.spef``   parasitics written in the TT session
+``linosa_sce_fast.spef``      parasitics written in the FF session
+``linosa_sce.lef``            abstract with pins, supply straps and obstructions
+``linosa_sce_func.sdc``       func constraints, as the layout tool writes them
+                              after reading the revision's files
+``linosa_sce_shift.sdc``      shift constraints, written in the same way
+``linosa_sce_pins.csv``       pin order file
+``logs/``                     a log for each session, and the constraint files
+                              as they were read
+============================  ==================================================
+
+Pin order file
+--------------
+
+The pin order file is written from the revision's routed DEF by
+``scripts/pin_order.py``. It is a CSV file whose first line is a comment that
+names the script. A header line follows, and then one line for each signal
+pin, grouped by edge in the order west, north, east, south and within an edge
+in the order of the ``order`` column. The supply pins are not listed, since
+they are straps over the core and not on an edge (Supply pins). The columns
+are given below.
+
+==========  ===================================================================
+Column      Content
+==========  ===================================================================
+pin         port name, with a bus bit as name[bit] (s_str_tdata[63])
+edge        die edge that the pin shape touches (north, south, east or west)
+order       place along the edge from 1, north to south on the west and east
+            edges and west to east on the north and south edges
+layer       layer of the pin shape (M4)
+x_um, y_um  centre of the pin shape in um from the die's lower-left corner
+==========  ===================================================================
+
+``make pin_order_check`` checks that the A0 and B0 files are identical, and
+that their order, groups and layer agree with the pin lists of the floorplan
+script and with the table in Sides and order. Groups are told apart in the
+file by the gap of two pin pitches between them. The check fails on any
+difference and on an input that it cannot read.
