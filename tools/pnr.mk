@@ -23,7 +23,6 @@ ROUTED_DEF     = $(PNR_DIR)/5_route.def
 FINAL_DEF      = $(PNR_DIR)/final.def
 FINAL_GDS      = $(PNR_DIR)/final.gds
 FINAL_NETLIST  = $(PNR_DIR)/final.v
-HANDOFF_DIR   ?= build/handoff
 
 # Detailed routing waits for a global route whose worst setup slack, by the
 # tables alone, is above this floor in ps (10% of the core_clk period)
@@ -138,7 +137,6 @@ ROUTE_INPUTS      = $(PNR_FLOW_COMMON) flow/route.tcl tools/pnr_route_hook.tcl t
 FINISH_INPUTS     = $(PNR_FLOW_COMMON) flow/finish.tcl tools/pnr_finish_hook.tcl tools/pnr_gds_hook.tcl \
                     $(PNR_DIR)/5_route.odb $(PNR_SDC) \
                     $(PNR_GDS_FILES) $(PNR_PLATFORM)/KLayout/asap7.lyt
-HANDOFF_INPUTS    = $(PNR_FLOW_COMMON) flow/handoff.tcl tools/pnr_handoff_hook.tcl $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds constraints/func.sdc constraints/shift.sdc
 PNR_TOOL_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null)
 
 define pnr_stamp
@@ -161,9 +159,6 @@ $(PNR_DIR)/5_route.hash: pnr_force $(PNR_DIR)/3_cts.odb
 
 $(PNR_DIR)/final.hash: pnr_force $(PNR_DIR)/5_route.odb
 	$(call pnr_stamp,$(FINISH_INPUTS))
-
-$(HANDOFF_DIR)/views.hash: pnr_force $(PNR_DIR)/final.odb
-	$(call pnr_stamp,$(HANDOFF_INPUTS))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -212,45 +207,12 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/2_place.odb
 $(ROUTED_DEF): $(PNR_DIR)/5_route.odb
 $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST): $(PNR_DIR)/final.odb
 
-.PHONY: floorplan place cts route finish handoff check_floorplan picture pnr_force
+.PHONY: floorplan place cts route finish check_floorplan picture pnr_force
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 route: $(PNR_DIR)/5_route.odb
 finish: $(PNR_DIR)/final.odb $(PNR_DIR)/reports/final.png
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-# A Liberty view and parasitics for each corner, each in a session of its own
-# and from constraints without driving cells; the abstract, the netlist, the
-# GDS and the constraints of both modes as the layout reads them.
-HANDOFF_CORNERS = slow typical fast
-HANDOFF_VIEW_SDC = $(HANDOFF_DIR)/timing_views.sdc
-handoff_libs_slow    = $(PNR_LIB_FILES)
-handoff_libs_typical = $(PNR_TYPICAL_LIB_FILES)
-handoff_libs_fast    = $(PNR_FAST_LIB_FILES)
-HANDOFF_RUN = $(call PNR_RUN_WITH,PRE_HANDOFF_TCL=tools/pnr_handoff_hook.tcl $(2)) -threads $(THREADS) -log $(HANDOFF_DIR)/logs/$(1).log flow/handoff.tcl > /dev/null \
-  || { tail -n 20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
-
-$(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/views.hash
-	@rm -rf $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/linosa_sce*
-	@mkdir -p $(HANDOFF_DIR)/logs
-	@echo "handoff: $(PNR_TOOL) flow/handoff.tcl, logs in $(HANDOFF_DIR)/logs"
-	@grep -v '^ *set_driving_cell' constraints/func.sdc > $(HANDOFF_VIEW_SDC)
-	@$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call HANDOFF_RUN,timing_$(corner),LIB_FILES="$(strip $(handoff_libs_$(corner)))" FAST_LIB_FILES= \
-	    SDC_FILE=$(HANDOFF_VIEW_SDC) HANDOFF_VIEW=timing HANDOFF_OUTPUT=$(HANDOFF_DIR)/linosa_sce_$(corner));)
-	@$(call HANDOFF_RUN,abstract,FAST_LIB_FILES= HANDOFF_VIEW=abstract HANDOFF_OUTPUT=$(HANDOFF_DIR)/linosa_sce.lef)
-	@$(foreach mode,func shift,\
-	  $(call HANDOFF_RUN,constraints_$(mode),FAST_LIB_FILES= SDC_FILE=constraints/$(mode).sdc \
-	    HANDOFF_VIEW=constraints HANDOFF_OUTPUT=$(HANDOFF_DIR)/linosa_sce_$(mode).sdc);)
-	@cp $(FINAL_GDS) $(HANDOFF_DIR)/linosa_sce.gds
-	@cp $(FINAL_NETLIST) $(HANDOFF_DIR)/linosa_sce.v
-	@rm -f $(HANDOFF_VIEW_SDC)
-	@ls $(HANDOFF_DIR) > $@
-
-handoff: $(HANDOFF_DIR)/views.done
 
 # ------------------------------------------------------------------------------
 # Own checks and pictures
@@ -289,4 +251,4 @@ $(PNR_DIR)/reports/2_place_congestion.png: $(PLACED_DEF) flow/congestion_picture
 	  -rd lef_files="$(PNR_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(strip $(PNR_LEFS))" \
 	  -rd picture=$@ -rd picture_width=1200 -r flow/congestion_picture.py
 
-CLEAN_DIRS += $(PNR_DIR) $(HANDOFF_DIR)
+CLEAN_DIRS += $(PNR_DIR)
