@@ -296,8 +296,10 @@ proc remove_dead_buffers {net} {
 # flop misses hold in shift. Each chain keeps its flops but visits them leaf
 # by leaf, leaves west to east and flops west to east within a leaf, so that
 # most links share their last clock buffer. Needs the procedures of scan.tcl.
-proc scan_restitch {block chain_file} {
-  set file   [open $chain_file r]
+# The placed chains are read from one file and the new order written to
+# another, so that the stage reads the same input each time it runs.
+proc scan_restitch {block placed_file chain_file} {
+  set file   [open $placed_file r]
   set chains {}
   while {[gets $file line] >= 0} {
     lassign $line index position root name

@@ -82,7 +82,8 @@ place_clock_taps $port_groups  $tap_cell $tap_reach port_clock_tap
 # ------------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ------------------------------------------------------------------------------
-scan_restitch $block [file join $::env(RESULTS_DIR) scan_chains.txt]
+scan_restitch $block [file join $::env(RESULTS_DIR) 2_place_chains.txt] \
+  [file join $::env(RESULTS_DIR) scan_chains.txt]
 
 # ------------------------------------------------------------------------------
 # Constraints behind the tree

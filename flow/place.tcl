@@ -48,7 +48,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-scan_stitch $block [file join $::env(RESULTS_DIR) scan_chains.txt]
+scan_stitch $block [file join $::env(RESULTS_DIR) 2_place_chains.txt]
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 run_hook POST_GLOBAL_PLACE_TCL
 
