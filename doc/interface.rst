@@ -310,6 +310,13 @@ Value  Access
 other  none, the write is acknowledged and ignored
 =====  ======================================================================
 
+Replica i is the copy that the lookup unit of window offset i reads (the
+encoder specification, section 5.3). A row write goes to all eight replicas and
+ignores REPLICA. A row read returns row ROW of the one replica that REPLICA
+names, as TABLE_INDEX stands when TABLE_CMD is written, and never a copy from
+another replica. Every row written through this port is the same in all eight
+replicas.
+
 The row's bit fields are given in the encoder specification, section 5.2. The core
 does the access only while the encoder is idle. Otherwise it refuses it,
 changes neither the table nor the staging registers, and sets ACCESS_ERROR.
@@ -382,8 +389,8 @@ specification, section 8.4). The table contents survive both resets.
      - The first beat taken afterwards starts a new column, so the host
        restarts an interrupted column from its first beat and first length.
        An access that needs the core and starts while CORE_IN_RESET still
-       reads 1 ends with RESET_ERROR. CORE_IN_RESET falls within four cfg_clk
-       cycles of the release.
+       reads 1 ends with RESET_ERROR. CORE_IN_RESET falls as section 4.3
+       gives.
    * - cfg_rst_n asserted in mid-transfer
      - reg_ack drops at once and the host's request is abandoned. ENABLE
        returns to 0, and the core finishes any open column and starts no new
@@ -394,3 +401,67 @@ specification, section 8.4). The table contents survive both resets.
    * - Both resets together
      - Every register and queue returns to its reset state. Only the table
        and the buffer contents survive.
+
+Reset release
+-------------
+
+Each reset is released through its own two-flop synchronizer, so every port
+takes its first transfer a fixed number of clock edges after the release. The
+counts hold for a release 0.2 ns after a core_clk rising edge and 0.2 to
+1.1 ns after a cfg_clk rising edge, clear of setup and hold at both. Edges are
+counted from the release, and each count names the edge after which the
+signal has its new value. A transfer on s_str or s_len then takes place at
+the next edge. reg_ack is counted for a request that is high at the release
+and held. The counts are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Released
+     - Signal
+     - core_clk edges
+     - cfg_clk edges
+   * - core_rst_n alone
+     - s_str_tready and s_len_ready rise
+     - 3
+     - n/a
+   * - core_rst_n alone
+     - STATUS.CORE_IN_RESET falls, and an access that needs the core is served
+     - 2, to the synchronized reset
+     - 2
+   * - core_rst_n alone
+     - reg_ack for a cfg_clk register
+     - not affected
+     - not affected
+   * - cfg_rst_n alone
+     - reg_ack rises
+     - n/a
+     - 4
+   * - cfg_rst_n alone
+     - s_str_tready, s_len_ready and STATUS.CORE_IN_RESET
+     - not affected
+     - not affected
+   * - Both together
+     - s_str_tready and s_len_ready rise
+     - 3
+     - n/a
+   * - Both together
+     - reg_ack rises
+     - n/a
+     - 4
+   * - Both together
+     - STATUS.CORE_IN_RESET falls
+     - 2, to the synchronized reset
+     - 2
+
+The register port samples reg_req at each cfg_clk edge. After a core reset
+alone, a STATUS read whose reg_req is first sampled high at cfg_clk edge 2 or
+later returns CORE_IN_RESET at 0, and one first sampled at edge 1 returns it
+at 1. The same edge decides whether an access that needs the core is served
+or ends with RESET_ERROR. Both counts in that row run from the release. The
+cfg_clk count is 2 because the second core_clk edge after the release comes
+at least a setup time before the next cfg_clk rising edge, and it is 3 when
+the release lies later in the cfg_clk cycle. After both resets together the
+port first samples reg_req at edge 3, so its first read already returns
+CORE_IN_RESET at 0, and a first access that needs the core is served.

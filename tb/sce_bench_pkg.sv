@@ -23,6 +23,12 @@ package sce_bench_pkg;
   localparam int  OVERFLOW_ENTRIES = 256;    // lengths the overflow store holds
   localparam int  PAIR_LINES       = 256;    // lines of one output buffer pair
   localparam int  ERROR_LIMIT      = 12;
+  localparam int  READ_EDGES       = 4;      // beat taken at E0, its window's table read at E4
+
+  // Edges from a reset release until a port can take a transfer
+  localparam int  CORE_READY_EDGES = 3;      // core_clk, s_str_tready and s_len_ready high
+  localparam int  CFG_ACK_EDGES    = 4;      // cfg_clk, reg_ack for a request held across the release
+  localparam int  CORE_SEEN_EDGES  = 2;      // cfg_clk, CORE_IN_RESET 0 for a request first sampled there
 
   // ---------------------------------------------------------------------------
   // Register map
@@ -62,6 +68,44 @@ package sce_bench_pkg;
     logic [7:0]   scan_out;
   } core_outputs_t;
 
+  // ---------------------------------------------------------------------------
+  // White-box probes (tb/sce_probes.sv)
+  // ---------------------------------------------------------------------------
+  // The sign-off's bench may not reach inside the design, so the probes are
+  // compiled only into the white-box build, and these stay at rest otherwise.
+  typedef class sce_bench;
+
+  sce_bench     running;                // bench of this run, which takes the probes' faults
+  bit           probes_loaded  = 1'b0;
+  int           gate_wrappers  = 0;     // sce_clock_gate instances checked on every edge
+  int           gate_cells     = 0;     // gate cells checked while the block is idle
+  int           gate_pulses    = 0;     // gated clock pulses seen by the wrapper checks
+  bit           gates_quiet    = 1'b0;  // the bench holds the block idle
+  int           table_macros   = 0;
+  logic [7:0]   table_replicas = '0;
+  int           lookup_reads [8];       // reads of each replica, one edge late
+  bit           door_pending   = 1'b0;
+  int           door_replica;
+  int           door_row;
+  logic [127:0] door_value;
+
+  // Replica number from an instance path such as dut.g_lookup[3].u_lookup.u_table.u_macro,
+  // which the flattened and synthesized netlists keep as an escaped name
+  function automatic int replica_of(string path);
+    string key;
+    key = "g_lookup[";
+    for (int start = 0; start + key.len() < path.len(); start++) begin
+      if (path.substr(start, start + key.len() - 1) == key) begin
+        int digit;
+        digit = path.getc(start + key.len()) - "0";
+        if (digit >= 0 && digit < 8 && path.getc(start + key.len() + 1) == "]") begin
+          return digit;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
   // ===========================================================================
   // Bench
   // ===========================================================================
@@ -94,11 +138,15 @@ package sce_bench_pkg;
       len_ready_random  = new(64'(seed) * 64'd1000 + 64'd6);
       host_random       = new(64'(seed) * 64'd1000 + 64'd7);
       dut_table         = new();
+      running           = this;
     endfunction
 
     // Called at each clock rise, before the edge's updates land
     function void core_edge(core_outputs_t outputs);
       seen = outputs;
+      if (probes_loaded) begin
+        check_windows();
+      end
       monitor_core();
       drive_strings();
       drive_lengths();
@@ -195,6 +243,8 @@ package sce_bench_pkg;
     int next_serial   = 0;
     int column_serial = 0;
     int accept_cycle  [int];
+    int beat_ends     [int];   // string ends in each beat sent by send_column
+    bit beat_opens    [int];   // first beats of columns
 
     // Totals since the last core reset
     int total_columns   = 0;
@@ -231,6 +281,9 @@ package sce_bench_pkg;
     real measure_last_ns;
 
     function void drive_strings();
+      if (stream_on) begin
+        check_stream();
+      end
       if (ports.s_str_tvalid && seen.s_str_tready === 1'b1) begin
         str_transfers++;
         accept_cycle[str_serial_now] = core_cycle;
@@ -268,6 +321,87 @@ package sce_bench_pkg;
           end
         end else begin
           ports.s_str_tvalid <= 1'b0;
+        end
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // A beat taken and a window issued in every cycle
+    // -------------------------------------------------------------------------
+    bit stream_on      = 1'b0;
+    int stream_first   = -1;     // edges of the first and last beat taken
+    int stream_last    = -1;
+    int stream_beats   = 0;
+    int stream_gaps    = 0;
+    int stream_ends    = 0;
+    int stream_columns = 0;
+    int stream_partial = 0;
+    int stream_short   = 0;      // bytes missing from partial beats
+    int windows_seen   = 0;
+    int reads_before [8];
+
+    // Beats since the last string or column end, as a hint to where a bubble began
+    function string beat_place(int serial);
+      for (int back = 0; back < 8; back++) begin
+        if (beat_opens.exists(serial - back)) begin
+          return $sformatf("%0d beats after a column start", back);
+        end
+        if (beat_ends.exists(serial - back - 1) && beat_ends[serial - back - 1] > 0) begin
+          return $sformatf("%0d beats after a string end", back);
+        end
+      end
+      return "inside a string";
+    endfunction
+
+    // Called at each edge while armed, with the beat on the port as it stood before the edge
+    function void check_stream();
+      bit taken;
+      taken = ports.s_str_tvalid && seen.s_str_tready === 1'b1;
+      if (taken) begin
+        if (stream_first < 0) begin
+          stream_first = core_cycle;
+        end
+        stream_last = core_cycle;
+        stream_beats++;
+        stream_ends += beat_ends.exists(str_serial_now) ? beat_ends[str_serial_now] : 0;
+        if (ports.s_str_tlast) begin
+          stream_columns++;
+        end
+        if (ports.s_str_tkeep != 8'hFF) begin
+          stream_partial++;
+          stream_short += BEAT_BYTES - $countones(ports.s_str_tkeep);
+        end
+        if (str_queue.size() == 0) begin
+          stream_on = 1'b0;
+        end
+      end else if (stream_first >= 0) begin
+        stream_gaps++;
+        if (ports.s_str_tvalid !== 1'b1) begin
+          fail($sformatf("s_str_tvalid low in a streaming span before beat %0d", str_serial_now + 1));
+        end else begin
+          fail($sformatf("s_str_tready low with beat %0d waiting, %s", str_serial_now, beat_place(str_serial_now)));
+        end
+      end
+    endfunction
+
+    // Each replica is read for a window at E4. Reads are seen one edge late.
+    function void check_windows();
+      int edge_index;
+      int missing;
+      bit in_span;
+      edge_index = core_cycle - 1;
+      in_span    = stream_first >= 0 && edge_index >= stream_first + READ_EDGES && edge_index <= stream_last + READ_EDGES;
+      missing    = 0;
+      for (int replica = 0; replica < 8; replica++) begin
+        if (lookup_reads[replica] - reads_before[replica] != 1) begin
+          missing++;
+        end
+        reads_before[replica] = lookup_reads[replica];
+      end
+      if (in_span) begin
+        windows_seen++;
+        if (missing > 0) begin
+          fail($sformatf("no window at core edge %0d: %0d of 8 table replicas not read", edge_index, missing));
         end
       end
     endfunction
@@ -788,6 +922,16 @@ package sce_bench_pkg;
         item.gap    = (index == 0) ? gap : ((index == pause_beat) ? pause_cycles : 0);
         item.serial = base + index;
         str_queue.push_back(item);
+        beat_ends[base + index] = 0;
+      end
+      beat_opens[base] = 1'b1;
+      begin
+        int position;
+        position = 0;
+        foreach (column.lengths[index]) begin
+          position += column.lengths[index];
+          beat_ends[base + ((position > 0) ? (position - 1) / BEAT_BYTES : 0)]++;
+        end
       end
       next_serial += beats.size();
 
@@ -1190,6 +1334,9 @@ package sce_bench_pkg;
       set_ready(READY_ON, 100, READY_ON, 100);
       set_gaps(0, 1, 0, 1);
 
+      // Strings of 8 bytes or more, so every beat from the first to the last is taken
+      // in its own cycle and every cycle issues a window, string and column ends included
+      stream_on = 1'b1;
       foreach (counts[index]) begin
         send_column(word_column(counts[index], 8, 64, 0), dut_table, 0, 1'b1);
       end
@@ -1197,6 +1344,18 @@ package sce_bench_pkg;
       measure_begin();
       wait_drained(40000, "workload");
       rate = measure_end();
+      note($sformatf("workload stream: %0d beats in %0d cycles, %0d cycles without a beat, %0d string ends in %0d columns",
+                     stream_beats, stream_last - stream_first + 1, stream_gaps, stream_ends, stream_columns));
+      note($sformatf("workload stream: %0d partial last beats short by %0d bytes", stream_partial, stream_short));
+      if (stream_on || stream_beats == 0 || stream_beats != stream_last - stream_first + 1) begin
+        fail("the workload stream did not run to its last beat in one span");
+      end
+      if (probes_loaded) begin
+        note($sformatf("workload stream: a window at every table replica in %0d cycles", windows_seen));
+        if (windows_seen != stream_beats) begin
+          fail($sformatf("%0d windows checked for %0d beats", windows_seen, stream_beats));
+        end
+      end
 
       $display("FIGURE bytes_per_cycle %0.4f", rate);
       $display("FIGURE window_bytes 8");
@@ -1944,11 +2103,61 @@ package sce_bench_pkg;
         check_rows(round, 3, 2);
         set_enable(1'b1);
       end
+
+      // one replica made to differ, through the macro's back door
+      if (probes_loaded) begin
+        set_enable(1'b0);
+        wait_idle("replica reads");
+        for (int replica = 0; replica < 8; replica++) begin
+          read_replicas(replica, test_random.below(ROWS));
+        end
+        set_enable(1'b1);
+      end else begin
+        note("replica reads skipped: the white-box probes are not loaded");
+      end
+
       for (int count = 0; count < 5; count++) begin
         send_column(random_column(), dut_table);
       end
       wait_drained(20000, "columns after the last reload");
       check_counters("table access");
+    endtask
+
+    // Row of one replica changed behind the port, read from all eight, then written back
+    task read_replicas(input int replica, input int index);
+      logic [127:0] changed;
+      logic [127:0] expected;
+      logic [127:0] readback;
+      int           waited;
+      changed = dut_table.rows[index] ^ (({test_random.next(), test_random.next(), test_random.next(),
+                                          test_random.next()} | 128'd1) & {1'b0, {127{1'b1}}});
+      door_replica = replica;
+      door_row     = index;
+      door_value   = changed;
+      door_pending = 1'b1;
+      waited       = 0;
+      while (door_pending && waited < 8) begin
+        wait_core_edge();
+        waited++;
+      end
+      if (door_pending) begin
+        door_pending = 1'b0;
+        fail($sformatf("no table macro took the back-door write to replica %0d", replica));
+        return;
+      end
+      for (int other = 0; other < 8; other++) begin
+        read_row(other, index, readback);
+        expected = (other == replica) ? changed : dut_table.rows[index];
+        if (readback !== expected) begin
+          fail($sformatf("row %0d changed in replica %0d alone: replica %0d reads %032h, expected %032h", index, replica,
+                         other, readback, expected));
+        end
+      end
+      write_row(index, dut_table.rows[index]);
+      read_row(replica, index, readback);
+      if (readback !== dut_table.rows[index]) begin
+        fail($sformatf("row %0d of replica %0d reads %032h after it was written back", index, replica, readback));
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -2301,6 +2510,184 @@ package sce_bench_pkg;
         wait_drained(30000, $sformatf("reset round %0d", round));
         check_counters($sformatf("reset round %0d", round));
       end
+
+      release_counts();
+      for (int count = 0; count < 5; count++) begin
+        send_column(random_column(), dut_table);
+      end
+      wait_drained(20000, "columns after the release counts");
+      check_counters("release counts");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Edges from each reset's release until the ports take transfers
+    // -------------------------------------------------------------------------
+    // 0.2 ns after a core_clk rise and 0.2 to 1.1 ns after a cfg_clk rise, so the
+    // second core_clk edge after the release lies well before the next cfg_clk rise
+    task release_point();
+      wait_cfg_edge();
+      wait_core_edge();
+      #(0.2);
+    endtask
+
+    // A value seen at an edge is the one that the edge before it set
+    task count_ready_edges(input string what);
+      int str_edge;
+      int len_edge;
+      str_edge = -1;
+      len_edge = -1;
+      for (int edge_index = 1; edge_index <= CORE_READY_EDGES + 6; edge_index++) begin
+        wait_core_edge();
+        if (str_edge < 0 && seen.s_str_tready === 1'b1) begin
+          str_edge = edge_index - 1;
+        end
+        if (len_edge < 0 && seen.s_len_ready === 1'b1) begin
+          len_edge = edge_index - 1;
+        end
+        if ((str_edge >= 0 && seen.s_str_tready !== 1'b1) || (len_edge >= 0 && seen.s_len_ready !== 1'b1)) begin
+          fail($sformatf("%s: a west ready fell again %0d core_clk edges after the release", what, edge_index));
+        end
+      end
+      if (str_edge != CORE_READY_EDGES || len_edge != CORE_READY_EDGES) begin
+        fail($sformatf("%s: s_str_tready high after core_clk edge %0d and s_len_ready after edge %0d of the release, expected %0d",
+                       what, str_edge, len_edge, CORE_READY_EDGES));
+      end
+    endtask
+
+    // Request first sampled at the given cfg_clk edge after the release
+    task read_at_edge(input int edge_number, input logic [15:0] address, output logic [31:0] value);
+      int waited;
+      repeat (edge_number - 1) begin
+        wait_cfg_edge();
+      end
+      ports.reg_we   <= 1'b0;
+      ports.reg_addr <= address;
+      ports.reg_req  <= 1'b1;
+      requests++;
+      reg_accesses++;
+      waited = 0;
+      do begin
+        wait_cfg_edge();
+        waited++;
+      end while (seen_ack !== 1'b1 && waited < REG_TIMEOUT);
+      value         = seen_rdata;
+      ports.reg_req <= 1'b0;
+      do begin
+        wait_cfg_edge();
+        waited++;
+      end while (seen_ack !== 1'b0 && waited < REG_TIMEOUT);
+      if (waited >= REG_TIMEOUT) begin
+        fail($sformatf("read of %04h at cfg_clk edge %0d after a release did not complete", address, edge_number));
+      end
+      host_free = cfg_cycle;
+    endtask
+
+    // Request raised in reset and held across the release; edges -1 leaves the count unchecked
+    task ack_after_release(input string what, input int edges, output logic [31:0] value);
+      int edge_index;
+      edge_index = 0;
+      do begin
+        wait_cfg_edge();
+        edge_index++;
+      end while (seen_ack !== 1'b1 && edge_index < REG_TIMEOUT);
+      if (edges >= 0 && edge_index - 1 != edges) begin
+        fail($sformatf("%s: reg_ack high after cfg_clk edge %0d of the release, expected %0d", what, edge_index - 1, edges));
+      end
+      value         = seen_rdata;
+      ports.reg_req <= 1'b0;
+      while (seen_ack !== 1'b0 && edge_index < 2 * REG_TIMEOUT) begin
+        wait_cfg_edge();
+        edge_index++;
+      end
+      host_free = cfg_cycle;
+    endtask
+
+    task hold_request(input logic [15:0] address);
+      wait_cfg_edge();
+      ports.reg_we   <= 1'b0;
+      ports.reg_addr <= address;
+      ports.reg_req  <= 1'b1;
+      requests++;
+      reg_accesses++;
+    endtask
+
+    task release_counts();
+      logic [31:0] value;
+      logic [31:0] status;
+      int          edge_number;
+      int          lows;
+      bit          watching;
+
+      // core reset alone, with STATUS and a counter read one edge either side of the core's release
+      for (int probe = 0; probe < 4; probe++) begin
+        edge_number = CORE_SEEN_EDGES - 1 + probe % 2;
+        core_reset_begin();
+        #(RESET_MINIMUM_NS);
+        release_point();
+        ports.core_rst_n = 1'b1;
+        fork
+          count_ready_edges("core reset alone");
+          read_at_edge(edge_number, (probe < 2) ? ADDR_STATUS : ADDR_BYTES_IN, value);
+        join
+        if (probe < 2) begin
+          if (value[STATUS_CORE_IN_RESET] !== (edge_number < CORE_SEEN_EDGES)) begin
+            fail($sformatf("core reset alone: STATUS %08h for a request first sampled at cfg_clk edge %0d", value,
+                           edge_number));
+          end
+        end else begin
+          read_status(status);
+          if (status[STATUS_RESET_ERROR] !== (edge_number < CORE_SEEN_EDGES)) begin
+            fail($sformatf("core reset alone: STATUS %08h after a counter read first sampled at cfg_clk edge %0d", status,
+                           edge_number));
+          end
+          clear_status_errors();
+        end
+      end
+
+      // cfg reset alone, with the streams watched throughout
+      lows     = 0;
+      watching = 1'b1;
+      cfg_reset_begin();
+      hold_request(ADDR_STATUS);
+      fork
+        begin
+          #(RESET_MINIMUM_NS);
+          release_point();
+          ports.cfg_rst_n = 1'b1;
+          ack_after_release("cfg reset alone", CFG_ACK_EDGES, value);
+          watching = 1'b0;
+        end
+        while (watching) begin
+          wait_core_edge();
+          lows += (seen.s_str_tready !== 1'b1 || seen.s_len_ready !== 1'b1) ? 1 : 0;
+        end
+      join
+      if (lows > 0 || value[STATUS_CORE_IN_RESET] !== 1'b0) begin
+        fail($sformatf("cfg reset alone: west ready low in %0d core cycles, first STATUS %08h", lows, value));
+      end
+
+      // both together, with a STATUS read and then a counter read held across the release
+      for (int probe = 0; probe < 2; probe++) begin
+        core_reset_begin();
+        cfg_reset_begin();
+        hold_request((probe == 0) ? ADDR_STATUS : ADDR_BYTES_IN);
+        #(RESET_MINIMUM_NS);
+        release_point();
+        ports.core_rst_n = 1'b1;
+        ports.cfg_rst_n  = 1'b1;
+        fork
+          count_ready_edges("both resets");
+          ack_after_release("both resets", (probe == 0) ? CFG_ACK_EDGES : -1, value);
+        join
+        read_status(status);
+        if ((probe == 0 && value[STATUS_CORE_IN_RESET] !== 1'b0) || status[STATUS_RESET_ERROR] !== 1'b0) begin
+          fail($sformatf("both resets: first read %08h, then STATUS %08h", value, status));
+        end
+        clear_status_errors();
+      end
+      set_enable(1'b1);
+      note($sformatf("release counts: core_clk %0d to the west readies, cfg_clk %0d to reg_ack, cfg_clk %0d to CORE_IN_RESET 0",
+                     CORE_READY_EDGES, CFG_ACK_EDGES, CORE_SEEN_EDGES));
     endtask
 
     // -------------------------------------------------------------------------
@@ -2713,6 +3100,35 @@ package sce_bench_pkg;
 
 
     // =========================================================================
+    // White-box probes
+    // =========================================================================
+    // Every gate cell stays closed while the block is idle, and every clock
+    // gate wrapper was checked on every edge of the run
+    task check_probes();
+      if (!probes_loaded) begin
+        note("white-box probes not loaded");
+        return;
+      end
+      wait_cycles(20);
+      #(0.1);
+      gates_quiet = 1'b1;
+      wait_cycles(120);
+      #(0.1);
+      gates_quiet = 1'b0;
+      $display("probes: %0d clock gate wrappers checked on every edge (%0d gated pulses), %0d gate cells closed while idle, %0d table replicas",
+               gate_wrappers, gate_pulses, gate_cells, table_macros);
+      if (gate_cells == 0) begin
+        fail("no clock gate cell found for the probes");
+      end
+      if (gate_wrappers > 0 && gate_wrappers != gate_cells) begin
+        fail($sformatf("%0d clock gate wrappers checked against %0d gate cells", gate_wrappers, gate_cells));
+      end
+      if (table_macros != 8 || table_replicas != 8'hFF) begin
+        fail($sformatf("table probes in %0d macros, replicas %08b", table_macros, table_replicas));
+      end
+    endtask
+
+    // =========================================================================
     // Run
     // =========================================================================
     task run();
@@ -2737,6 +3153,7 @@ package sce_bench_pkg;
       if (traffic_pending()) begin
         fail("traffic left at the end");
       end
+      check_probes();
       $display("summary: %0d beats in, %0d lengths in, %0d m_code beats, %0d m_len words, %0d register accesses",
                str_transfers, len_transfers, code_transfers, mlen_transfers, reg_accesses);
       $display("summary: %0d core resets, %0d cfg resets, %0d core cycles", core_resets, cfg_resets, core_cycle);
