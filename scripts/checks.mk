@@ -50,8 +50,8 @@ define check_verdict
 	fi
 endef
 
-.PHONY: own_checks scan_flush reset_xcheck clock_check slvt_share latency
-OWN_CHECKS = scan_flush reset_xcheck clock_check slvt_share latency
+.PHONY: own_checks scan_flush reset_xcheck bench_probes clock_check slvt_share latency
+OWN_CHECKS = scan_flush reset_xcheck bench_probes clock_check slvt_share latency
 
 own_checks:
 	@failed=0; \
@@ -94,6 +94,42 @@ reset_xcheck:
 	@$(CHECK_SIM_RTL) --top reset_xcheck_tb $(CHECK_RTL) models/*.sv scripts/reset_xcheck_tb.sv \
 	  > $(CHECK_DIR)/reset_xcheck/sim.log 2>&1; \
 	  $(call check_verdict,reset_xcheck,$(CHECK_DIR)/reset_xcheck/sim.log)
+
+# ------------------------------------------------------------------------------
+# White-box bench
+# ------------------------------------------------------------------------------
+# The bench of design.json with the probes of tb/sce_probes.sv bound in: each
+# clock gate against its enable, gate cells closed while idle, a window at
+# every table replica in every streaming cycle, and reads of one replica made
+# to differ. Every run that design.json lists must end in BENCH PASS, with the
+# probes loaded.
+CHECK_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+CHECK_BENCH_RUNS  := $(shell python3 -c 'import json; print(" ".join(a[len("+test="):] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))' 2>/dev/null)
+CHECK_BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+CHECK_BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])' 2>/dev/null)
+
+bench_probes:
+	@test -n "$(CHECK_RTL)" || { echo "FAIL bench_probes: no RTL files listed"; exit 1; }
+	@test -n "$(CHECK_BENCH_FILES)" -a -n "$(CHECK_BENCH_RUNS)" || { echo "FAIL bench_probes: design.json lists no bench files or runs"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/bench_probes
+	@echo "bench_probes: runs $(CHECK_BENCH_RUNS), logs in $(CHECK_DIR)/bench_probes"
+	@failed=0; \
+	for run in $(CHECK_BENCH_RUNS); do \
+	  log=$(CHECK_DIR)/bench_probes/$$run.log; \
+	  $(CHECK_SIM_BENCH) --top $(CHECK_BENCH_TOP) $(CHECK_RTL) models/*.sv $(CHECK_BENCH_FILES) tb/sce_probes.sv \
+	    +test=$$run > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^probes: ' $$log \
+	     && ! grep -q '^probes: 0 clock gate' $$log; then \
+	    echo "bench_probes: $$run passed, $$(grep -h '^probes: ' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "bench_probes: $$run FAILED (exit $$status), log in $$log"; \
+	    grep -h -m 3 -i 'error\|fail' $$log; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL bench_probes: $$failed of $(words $(CHECK_BENCH_RUNS)) runs failed"; exit 1; fi; \
+	echo "PASS bench_probes: $(words $(CHECK_BENCH_RUNS)) runs passed with the probes loaded"
 
 # ------------------------------------------------------------------------------
 # Clock slew and port-register skew
