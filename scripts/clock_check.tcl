@@ -82,6 +82,32 @@ if {[llength $clock_pins] == 0} {
   fail "no clock pins found"
 }
 
+# The limit holds on every clock net, so the inputs of the trees' buffers
+# and gates count too. The timer applies the clock-path limit only at the
+# sinks, so these pins are gathered from the layout's clock nets.
+set tree_pins 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin  [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      fail "clock net pin $name not found by the timer"
+    }
+    lappend clock_pins $pin
+    incr tree_pins
+  }
+}
+if {$tree_pins == 0} {
+  fail "the layout marks no clock net"
+}
+set clock_pins [lsort -unique $clock_pins]
+
 set worst_slew 0.0
 set worst_pin  ""
 set over       0
