@@ -474,3 +474,135 @@ proc report_hold_causes {file} {
   }
   close $report
 }
+
+# ------------------------------------------------------------------------------
+# Clock-net transition on extracted wires
+# ------------------------------------------------------------------------------
+# Clock nets with an input pin over the aim (ps), each with its worst
+# transition at the slow corner
+proc slow_clock_nets {aim} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [driver_iterm $net] eq ""} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [pin_name $iterm]]
+      if {$pin eq ""} {
+        error "clock net pin [pin_name $iterm] not found by the timer"
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $aim && (![dict exists $nets $net] || $slew > [dict get $nets $net])} {
+        dict set nets $net $slew
+      }
+    }
+  }
+  return $nets
+}
+
+# Moves the buffer whose input is the slowest load pin of a clock net a fifth
+# of the way, at most 10 um, towards the net's driver. The buffer's own net
+# grows by as much, and its sinks are slower by a few ps.
+proc move_slowest_load {inst net} {
+  set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
+  set slowest -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin  [get_pins [pin_name $iterm]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $slowest} {
+      set slowest $slew
+      set load    [$iterm getInst]
+    }
+  }
+  if {![string match BUF* [[$load getMaster] getName]]} {
+    puts [format "Clock: %s at %.1f ps at %s, which is no buffer and stays" [$net getName] $slowest [$load getName]]
+    return 0
+  }
+  lassign [$load getLocation] x y
+  lassign [$inst getLocation] to_x to_y
+  set dx    [expr {$to_x - $x}]
+  set dy    [expr {$to_y - $y}]
+  set scale [expr {min(0.2, 10.0 * $dbu / max(1.0, hypot($dx, $dy)))}]
+  set kept  [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  $load setLocation [expr {round($x + $scale * $dx)}] [expr {round($y + $scale * $dy)}]
+  $load setDoNotTouch $kept
+  puts [format "Clock: %s at %.1f ps, load %s moved %.1f um towards driver %s" [$net getName] $slowest \
+    [$load getName] [expr {$scale * hypot($dx, $dy) / $dbu}] [$inst getName]]
+  return 1
+}
+
+# The tree is built and its taps are placed on placement estimates, which
+# read the transitions of long clock wires some 20 ps lower than the
+# extracted routes do. Where an input pin of a clock net is over the aim on
+# extracted wires, the net's driver takes the next size in sizes; the layout
+# is legalised, the nets whose pins moved are routed again, and the wires are
+# extracted anew before the next round. Where the driver has no larger size,
+# the buffer at the slowest load pin moves towards the driver instead. Two
+# other steps were tried on the jump chain's gate net, after sizing: wires of
+# twice the width and spacing (85 ps once routed again) and moving the driver
+# towards the slowest load (no gain, 60.6 ps). The caller extracts first.
+# route_script routes in detail and extract_script extracts, both at global
+# level. Returns the number of drivers sized or moved; where it is not 0, the last
+# step was a route.
+proc repair_clock_slew {aim sizes rounds route_script extract_script} {
+  set db    [ord::get_db]
+  set sized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1} {
+      uplevel #0 $extract_script
+    }
+    set slow [slow_clock_nets $aim]
+    puts [format "Clock: round %d, %d clock nets over %.0f ps" $round [dict size $slow] $aim]
+    set changes {}
+    dict for {net slew} $slow {
+      set inst [[driver_iterm $net] getInst]
+      set name [[$inst getMaster] getName]
+      set at   [lsearch -exact $sizes $name]
+      if {$at < 0 || $at == [llength $sizes] - 1} {
+        lappend changes [list $inst "" $net $slew $name]
+        continue
+      }
+      lappend changes [list $inst [lindex $sizes [expr {$at + 1}]] $net $slew $name]
+    }
+    if {![llength $changes]} {
+      break
+    }
+    global_route -start_incremental
+    foreach change $changes {
+      lassign $change inst next net slew name
+      if {$next eq ""} {
+        if {![move_slowest_load $inst $net]} {
+          set changes [lsearch -all -inline -not -exact $changes $change]
+        }
+        continue
+      }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [$db findMaster $next]
+      $inst setDoNotTouch $kept
+      puts [format "Clock: %s at %.1f ps, driver %s from %s to %s" [$net getName] $slew [$inst getName] $name $next]
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    uplevel #0 $route_script
+    incr sized [llength $changes]
+  }
+  return $sized
+}
+
+# Clock nets still over the aim, on the wires extracted last
+proc report_clock_slew {aim} {
+  set slow [slow_clock_nets $aim]
+  dict for {net slew} $slow {
+    puts [format "Clock: %s at %.1f ps" [$net getName] $slew]
+  }
+  puts [format "Clock: %d clock nets over %.0f ps" [dict size $slow] $aim]
+}

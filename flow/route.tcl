@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 # Port budgets follow the built tree from here on
 set ::clock_tree_built 1
@@ -19,6 +20,12 @@ run_hook PRE_GLOBAL_ROUTE_TCL
 # before the long step.
 set route_slack_floor $::env(ROUTE_SLACK_FLOOR)
 set hold_margin       5
+
+# Clock nets are held to 60 ps at SS; the flow's extraction read their
+# transitions up to 1.5 ps below sign-off's on the routed layout.
+set clock_slew_aim    56
+set clock_sizes       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                       BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
 # Layers
@@ -75,14 +82,35 @@ if {$slack < $route_slack_floor} {
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
+proc route_in_detail {} {
+  detailed_route \
+    -output_drc           [file join $::env(REPORTS_DIR) 5_route_drc.rpt] \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -verbose              1 \
+    {*}[tool_options detailed_route]
+}
+
 run_hook PRE_DETAIL_ROUTE_TCL
-detailed_route \
-  -output_drc           [file join $::env(REPORTS_DIR) 5_route_drc.rpt] \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
-  -verbose              1 \
-  {*}[tool_options detailed_route]
+route_in_detail
 run_hook POST_DETAIL_ROUTE_TCL
+
+# ------------------------------------------------------------------------------
+# Clock-net transition
+# ------------------------------------------------------------------------------
+# The database is written ahead of each extraction, which drops the router's
+# patches. The extraction rules' parasitics then give the routed timing; a
+# short that the route left costs that net's parasitics only. Drivers of
+# clock nets over the aim are sized, or their slowest loads moved, on these
+# parasitics, and the stage is written again after their route.
+save_stage 5_route
+set extraction [list extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]]
+{*}$extraction
+if {[repair_clock_slew $clock_slew_aim $clock_sizes 4 route_in_detail $extraction]} {
+  save_stage 5_route
+  {*}$extraction
+}
+report_clock_slew $clock_slew_aim
 
 # Markers that the router leaves do not stop the stage: the database is
 # written and finished, and sign-off's routing check judges them.
@@ -96,9 +124,4 @@ foreach line [split [read $drc_report] \n] {
 close $drc_report
 puts "Route: $marker_count markers left by detailed routing, listed in 5_route_drc.rpt"
 
-# The database is written ahead of the extraction, which drops the router's
-# patches. The extraction rules' parasitics then give the routed timing; a
-# short that the route left costs that net's parasitics only.
-save_stage 5_route
-extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
 report_stage_timing 5_route
