@@ -28,9 +28,17 @@ proc fail {message} {
   exit 1
 }
 
-foreach {name path} [list layout $layout parasitics $parasitics constraints $constraints] {
+foreach {name path} [list layout $layout parasitics $parasitics] {
   if {$path eq "" || ![file readable $path]} {
     fail "$name '$path' cannot be read"
+  }
+}
+if {[llength $constraints] == 0} {
+  fail "no constraints given"
+}
+foreach path $constraints {
+  if {![file readable $path]} {
+    fail "constraints '$path' cannot be read"
   }
 }
 if {[llength $libraries] == 0} {
@@ -64,7 +72,9 @@ if {[catch {
   }
   read_spef $parasitics
   set ::clock_tree_built 1
-  read_sdc $constraints
+  foreach path $constraints {
+    read_sdc $path
+  }
   set_propagated_clock [all_clocks]
   set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 } message]} {

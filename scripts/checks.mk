@@ -179,7 +179,7 @@ b0_start:
 	  env TECH_LEF=$(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	    SC_LEF=$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	    ADDITIONAL_LEFS="$(filter-out %_R_1x_220121a.lef,$(CHECK_CELL_LEFS)) $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)" \
-	    LIB_FILES="$$libraries" LAYOUT=$(CHECK_DEF) SPEF=$(B0_SPEF_DIR)$$corner.spef SDC=$(CHECK_SDC) CORNER=$$corner \
+	    LIB_FILES="$$libraries" LAYOUT=$(CHECK_DEF) SPEF=$(B0_SPEF_DIR)$$corner.spef SDC="$(CHECK_SDC)" CORNER=$$corner \
 	    $(CHECK_TIMER) -threads 4 scripts/b0_start.tcl > $$report 2>&1; \
 	  status=$$?; \
 	  grep -h "^b0_start:\|^FAIL b0_start" $$report; \
