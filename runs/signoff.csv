@@ -5,17 +5,40 @@ linosa_sce,bench_latency_cycles,15
 linosa_sce,bench_traffic_end_ns,39726.2
 linosa_sce,bench_traffic_start_ns,33743.6
 linosa_sce,bench_window_bytes,8
-linosa_sce,cell_area_um2,5236.44
+linosa_sce,cell_area_um2,5236.93
 linosa_sce,core_area_um2,39258.5
 linosa_sce,die_area_um2,40419
+linosa_sce,die_aspect,5
 linosa_sce,excepted_endpoints,1312
 linosa_sce,exceptions,18
-linosa_sce,hold_slack_ns,0.007861
+linosa_sce,hold_slack_ns,0.00786
 linosa_sce,max_delays_ns,17.499
 linosa_sce,period_ns,0.833
-linosa_sce,power_mw,82.0313
-linosa_sce,setup_slack_ns,0.045045
+linosa_sce,power_mw,82.0425
+linosa_sce,setup_slack_ns,0.045042
 linosa_sce,synth_cells,25371
 linosa_sce,timed_endpoints,29588
 linosa_sce,window_rate,0.999687
-linosa_sce,wire_length_um,408489
+linosa_sce,wire_length_um,408555
+linosa_sce_b0,bench_bytes_per_cycle,7.9975
+linosa_sce_b0,bench_cycles,7183
+linosa_sce_b0,bench_latency_cycles,15
+linosa_sce_b0,bench_traffic_end_ns,39726.2
+linosa_sce_b0,bench_traffic_start_ns,33743.6
+linosa_sce_b0,bench_window_bytes,8
+linosa_sce_b0,cell_area_um2,5247.5
+linosa_sce_b0,core_area_um2,39258.5
+linosa_sce_b0,die_area_um2,40419
+linosa_sce_b0,die_aspect,5
+linosa_sce_b0,eco_share,0.00802334
+linosa_sce_b0,excepted_endpoints,1312
+linosa_sce_b0,exceptions,18
+linosa_sce_b0,hold_slack_ns,0.006294
+linosa_sce_b0,max_delays_ns,17.499
+linosa_sce_b0,period_ns,0.833
+linosa_sce_b0,power_mw,82.0466
+linosa_sce_b0,setup_slack_ns,0.045042
+linosa_sce_b0,synth_cells,25371
+linosa_sce_b0,timed_endpoints,29588
+linosa_sce_b0,window_rate,0.999687
+linosa_sce_b0,wire_length_um,408768
