@@ -191,12 +191,40 @@ findings are listed below.
      - medium
      - These banks load through a data enable instead of a clock gate.
      - routed runs after route-1
+   * - P3
+     - The clock tree and its port and macro taps are placed on placement
+       estimates, which read long clock wires some 20 ps fast. Two clock
+       nets came out over the 60 ps limit at the inputs of tree buffers
+       (68.8 ps at a jump-chain gate's level-1 net spanning 106 um, 64.6 ps
+       at five west port taps fed 50 um from their driver), while every
+       sink stayed at 55.7 ps or less (run clock-nets).
+     - medium
+     - After detailed routing, the drivers of clock nets over 56 ps on
+       extracted wires are sized up, or the slowest load buffer is moved
+       towards its driver, and the touched nets are routed again. The
+       project's clock check reads every input pin of a clock net.
+     - run clock-nets, the clock check of release-5 (57.9 ps on A0, 58.0 ps
+       on B0)
 
 Budgets that held
 =================
 
-The reviewers' arithmetic confirmed that every stage fits the usable time at
-SS, that the early macro clock keeps hold on the macro inputs at B0, that the
-port budgets and pin pitch fit the short edges, and that the 60 ps clock slew
-is reachable. IR drop and the instance count of the B0 ECO could not be sized
-from the specification, and are left to the first layout runs.
+The design review's arithmetic had every stage fitting the usable time at SS,
+hold on the macro inputs kept at B0 by the early macro clock, the port
+budgets and pin pitch fitting the short edges, and the 60 ps clock slew
+reachable. It left IR drop and the instance count of the B0 ECO to the first
+layout runs. The layout runs gave the following results.
+
+- Stage timing: setup at SS closed with +45.0 ps on A0 (run release-5),
+  on the length scanner's spare-end counters and not on the SRAM read or the
+  carried-offset recurrence, whose worst paths keep +71.7 ps and +262.4 ps
+  (record worst-paths, release-5).
+- Macro-input hold at B0: the B0 limits left no hold miss on the macro
+  inputs at 10 ps uncertainty, before or after the ECO (runs b0-start and
+  b0-eco).
+- Clock slew: reachable at the sinks, but not at the tree's own buffer
+  inputs without a repair after routing (finding P3).
+- IR drop: 1.63% on the worse rail (run release-5), against the block's
+  share of 2%.
+- B0 ECO size: the ECO touched 352 instances by the frozen check's count,
+  0.80% of A0's 43,872, against the 5% bound (runs b0-eco and release-5).

@@ -46,8 +46,24 @@ Max transition, clock nets      60 ps       60 ps
 A chip at the B0 stepping must use B0, and one at the A0 stepping can use
 either. Every B0 limit is equal to or tighter than the A0 one and setup is
 timed against the same constraints, so B0 is built to meet the A0 limits as
-well. The timing and transition figures of each revision, and those of B0
-against the A0 limits, are to be filled in from the sign-off runs.
+well. The sign-off figures of both revisions from one clean rebuild are
+given below.
+
+====================================  ==============  ==============
+Figure at SS unless named             A0              B0
+====================================  ==============  ==============
+Setup WNS, func                       +45.0 ps        +45.0 ps
+Hold WNS at FF, own uncertainty       +7.9 ps (5 ps)  +6.3 ps (10 ps)
+Hold WNS at FF, 10 ps uncertainty     +2.9 ps         +6.3 ps
+Worst data-net transition             117.2 ps        82.5 ps
+Worst clock-net transition            57.9 ps         58.0 ps
+core_clk port-register skew           40.2 ps         39.9 ps
+====================================  ==============  ==============
+
+At 10 ps hold uncertainty A0 keeps +2.9 ps, so it meets the B0 hold limit
+too. Its data nets exceed 90 ps, so it does not meet B0's transition
+limit. The port-register skew is the project's own check on the sign-off's
+parasitics.
 
 Pins
 ====
@@ -110,7 +126,7 @@ Power
 
 The static IR drop limit of 3% per rail is divided between the levels, because
 their drops add. The block keeps its own drop, from its M7 pins to its cells,
-within 2% (1.63% was measured on A0 in run release-3). The top must keep its
+within 2% (1.63% was measured on A0 and B0 in run release-5). The top must keep its
 drop, from the bumps to the block's M7 pins, within 1%.
 
 The block's analysis assumes that the top's M8 straps of each net cross every
@@ -187,7 +203,7 @@ The block has eight scan chains on scan_in[7:0] and scan_out[7:0], with
 scan_en on the west edge. Chains 0 to 6 hold core_clk flops and chain 7 holds
 cfg_clk flops. The scan flop (SDFHx1) has an inverting output, so a chain may
 invert its data, and the table below records the inversion with each chain's
-length. Both are read from the stitched layout of run release-3, where the
+length. Both are read from the stitched layout of run release-5, where the
 scan flush check pushed 96 bits through every chain. The ECO leaves the
 chains as they are, so the table holds for B0 as well.
 

@@ -171,11 +171,21 @@ Not checked
 -----------
 
 - The white-box build is not part of the sign-off bench, so survivor 11 stays
-  in the sign-off's figure. No make target or CI step runs the build yet. All
-  twelve runs passed in it in the two-state build and in the four-state
-  simulator.
+  in the sign-off's figure. After this run it became the project's own check
+  ``bench_probes``, which ``make signoff`` and CI run. In release-5 it passed
+  all twelve runs with 102 gates and 8 replicas found. It was seen to fail,
+  12 of 12 runs, with every clock gate held open in a copy of the RTL.
 - Gate-level runs were not part of this run, and the probes were run on the
   mutant flow's flattened netlist only.
 - The CORE_IN_RESET count of 3, for a release late in the cfg_clk cycle, is
   derived and not simulated.
 - The streaming assertion covers the workload run only.
+
+Release-5
+---------
+
+In release-5 the sign-off's mutant check gave 28 of 30 for all modules and
+19 of 20 for control logic, at both levels. Survivors 9 and 11 are the ones
+above. Mutant 97 was drawn again, and its proof did not finish in the time
+given, so it counted as a survivor in control logic, as in the first run on
+this bench. Run tests-1 had proved it equivalent.
