@@ -24,6 +24,10 @@ release-2                     bd13553   sign-off   +41.3     0         +5.6     
 `release-3 <release-3.rst>`_  1f2fc12   sign-off   +45.0     0         +7.9          0         0        5,236
 release-4                     bb99c03   sign-off   +45.0     0         +7.9          0         0        5,236
 `b0-start <b0-start.rst>`_    1f2fc12   B0 report  n/a       n/a       +2.9 (10 ps)  n/a       n/a      n/a
+release-5, A0                 75dc3db   sign-off   +45.0     0         +7.9          0         0        5,237
+`b0-eco <b0-eco.rst>`_        75dc3db   B0 sign.   +45.0     0         +6.3 (10 ps)  0         0        5,248
+release-1.0, A0               7f88b1f   release    +45.0     0         +7.9          0         0        5,237
+release-1.0, B0               7f88b1f   release    +45.0     0         +6.3 (10 ps)  0         0        5,248
 ============================  ========  =========  ========  ========  ============  ========  =======  ===========
 
 route-2 used the RTL as it stood between commits 4846f68 and ee91c1d and the
@@ -34,3 +38,19 @@ routed netlist failed equivalence on one output bit. release-4 repeated
 release-3 after the last pending row was removed and ended in SIGNOFF PASS.
 
 The RTL freeze and the frozen outline are recorded in `rtl-freeze <rtl-freeze.rst>`_.
+
+release-5 is one ``make signoff`` on a clean checkout, which built and signed
+off both revisions. The b0-eco row is its B0 level, and the record gives the
+ECO's before-and-after figures. release-1.0 is ``signoff run --release`` on
+both configurations of the release commit, on the layouts of release-5, and
+is recorded in `release-1.0 <release-1.0.rst>`_.
+
+Other records are listed below.
+
+- `tests-1 <tests-1.rst>`_: bench tests for the surviving mutants, the
+  reset-release counts and the streaming assertion.
+- `clock-nets <clock-nets.rst>`_: the clock-net transition repair after
+  routing, and the steps that were tried and dropped.
+- `worst-paths <worst-paths.rst>`_: the worst setup and hold paths of
+  release-5 at both levels, the clock-pin margin and where the B0 repair
+  landed.
