@@ -6,7 +6,14 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-create_clock -name core_clk -period 833  [get_ports core_clk]
+# A speed grade gives its own core_clk period in ps as CORE_PERIOD
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 833
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk  -period 5000 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 25 [get_clocks {core_clk cfg_clk}]
@@ -78,11 +85,12 @@ set_input_delay  {*}$core_outside -min 0   [get_ports m_len_ready]
 
 # Scan chains 0 to 6
 # The chains are idle here and get the share of the period that shift gives them
+set scan_budget [expr {int(ceil(0.4 * $core_period))}]
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core_outside -max 334 $core_scan_inputs
+set_input_delay  {*}$core_outside -max $scan_budget $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
-set_output_delay {*}$core_outside -max 334 $core_scan_outputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 
 # ------------------------------------------------------------------------------
@@ -108,7 +116,7 @@ set_output_delay {*}$cfg_outside -min 0    [get_ports {scan_out[7]}]
 # Resets
 # ------------------------------------------------------------------------------
 # core_rst_n is asynchronous and must reach its synchronizer and the handshake gates within two core_clk periods, port budgets included
-set_max_delay -ignore_clock_latency 1666 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports core_rst_n]
 # An asynchronous reset has no hold relation to any clock edge
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -121,11 +129,11 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # Crossings
 # ------------------------------------------------------------------------------
 # Crossings pass two-flop synchronizers or held data, which must arrive within one core_clk period
-set_max_delay -ignore_clock_latency 833 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 # Crossings pass two-flop synchronizers or held data, which must arrive within one core_clk period
-set_max_delay -ignore_clock_latency 833 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # The clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
