@@ -64,3 +64,31 @@ $(ECO_EQUIV_DIR)/passed: $(ECO_EQUIV_DIR)/inputs.sum
 
 .PHONY: equiv_b0
 equiv_b0: $(ECO_EQUIV_DIR)/passed
+
+# ------------------------------------------------------------------------------
+# Crosstalk reading
+# ------------------------------------------------------------------------------
+# Each routed layout is timed with crosstalk, by the tables alone, and with
+# the aim of the clock tree and global route hooks: A0 as the route stage
+# leaves it and as finished, B0 after its repair. The databases are read
+# where they lie and never rebuilt, so that a released build can be read in
+# place, with PNR_DIR and ECO_DIR set to it.
+XTALK_DIR ?= build/xtalk
+
+define xtalk_run
+	@test -r $(2) || { echo "xtalk_reading: $(2) cannot be read"; exit 1; }
+	@echo "xtalk_reading: $(1) from $(2), log in $(XTALK_DIR)/logs/$(1).log"
+	@$(call PNR_RUN_WITH,READING_DB=$(2) READING_SDC="$(3)" READING_REPORT=$(XTALK_DIR)/$(1).rpt) \
+	  -threads $(THREADS) -log $(XTALK_DIR)/logs/$(1).log tools/xtalk_reading.tcl > /dev/null \
+	  || { tail -n 20 $(XTALK_DIR)/logs/$(1).log; exit 1; }
+	@cat $(XTALK_DIR)/$(1).rpt
+endef
+
+.PHONY: xtalk_reading
+xtalk_reading:
+	@mkdir -p $(XTALK_DIR)/logs
+	$(call xtalk_run,a0_route,$(PNR_DIR)/5_route.odb,$(PNR_SDC))
+	$(call xtalk_run,a0_final,$(PNR_DIR)/final.odb,$(PNR_SDC))
+	$(call xtalk_run,b0_final,$(ECO_DIR)/final.odb,$(ECO_SDC_FILES))
+
+CLEAN_DIRS += $(XTALK_DIR)

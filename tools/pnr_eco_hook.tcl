@@ -4,8 +4,9 @@
 # ==============================================================================
 
 # The repair reads extracted wires by the tables alone, as sign-off does.
-# With crosstalk (the default aim) the A0 layout read -91 ps of setup where
-# sign-off found +45 ps; by the tables it reads +37 ps.
+# With crosstalk (the default aim, kept in A0's database) the A0 layout of
+# release 1.0 reads -94.1 ps of setup where sign-off found +45.0 ps; by the
+# tables it reads +36.9 ps (run crosstalk).
 set_signoff_aim -plain
 
 set ::tool_options(extract_parasitics) {-for_timing -allow_connection_faults}

@@ -3,9 +3,12 @@
 # laypnr options and end checks of the routing stage
 # ==============================================================================
 
-# Global routes are timed by the tables alone. Read with crosstalk, the
+# Global routes are timed without crosstalk. Read with crosstalk, the
 # crowded gcells of the lookup zone gave -650 ps where sign-off found -80
-# on the routed layout, and the repair buffered nets against it.
+# on the routed layout, and the repair buffered nets against it. This aim
+# reads a little below the tables alone. On the routed A0 layout of release
+# 1.0 it gives +28.0 ps of setup, against +36.9 ps by the tables and +45.0 ps
+# at sign-off (run crosstalk).
 set_signoff_aim -coupling 1 -share 1
 
 # Tool options
