@@ -65,6 +65,39 @@ too. Its data nets exceed 90 ps, so it does not meet B0's transition
 limit. The port-register skew is the project's own check on the sign-off's
 parasitics.
 
+Timing with crosstalk
+=====================
+
+Sign-off times both revisions by the cell tables on its own extraction,
+without crosstalk, and every figure and budget in these notes rests on that
+reading. The layout flow can also read its extraction of a routed layout
+with crosstalk, which is the layout tool's default after detailed routing.
+The flow's crosstalk readings of the release 1.0 layouts are given below
+for information only. They are no target of either revision, and no limit
+applies to them. The A0 layout is read with the A0 constraints and the B0
+layout with the B0 constraints.
+
+=================================  ==========  ==========  ==========  ==========
+Figure at SS unless named          A0 flow,    A0          B0 flow,    B0
+                                   crosstalk   sign-off    crosstalk   sign-off
+=================================  ==========  ==========  ==========  ==========
+Setup WNS, func                    -94.1 ps    +45.0 ps    -141.1 ps   +45.0 ps
+Setup TNS, func                    -41.3 ns    0           -42.4 ns    0
+Setup endpoints that fail          1,098       0           1,099       0
+Hold WNS at FF, own uncertainty    -12.0 ps    +7.9 ps     -13.4 ps    +6.3 ps
+Worst data-net transition          115.4 ps    117.2 ps    80.8 ps     82.5 ps
+Worst clock-net transition         57.2 ps     57.9 ps     57.2 ps     58.0 ps
+=================================  ==========  ==========  ==========  ==========
+
+Read by the tables on the same extraction, the flow gives +36.9 ps of setup
+on both layouts and +10.3 ps (A0) and +8.7 ps (B0) of hold at FF. Crosstalk
+therefore moves setup by 131 ps on A0 and 178 ps on B0. It leaves the worst
+data-net transition as it is and moves no clock net's by more than 0.4 ps.
+A top whose own analysis adds crosstalk should expect the block's internal
+paths to read about this much worse. The clock-net figures of the sign-off
+columns are the project's clock check on the sign-off's parasitics. The
+figures come from run crosstalk.
+
 Pins
 ====
 

@@ -108,6 +108,19 @@ report_eco_timing eco_before
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# Router markers
+proc report_route_markers {} {
+  set count 0
+  set file  [open [file join $::env(REPORTS_DIR) eco_route_drc.rpt]]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  puts "ECO: $count markers left by detailed routing, listed in eco_route_drc.rpt"
+}
+
 # Fillers give way to the new cells and come back where they still fit. Data
 # nets are repaired against the B0 transition limit with a margin, since the
 # flow's extraction and sign-off's differ by a few ps on long wires. scan_en
@@ -116,16 +129,7 @@ report_eco_timing eco_before
 # tool's own and stands in the hook; it routes and extracts after each round.
 remove_fillers
 run_hook ECO_REPAIR_TCL
-
-set marker_count 0
-set drc_report [open [file join $::env(REPORTS_DIR) eco_route_drc.rpt]]
-foreach line [split [read $drc_report] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr marker_count
-  }
-}
-close $drc_report
-puts "ECO: $marker_count markers left by detailed routing, listed in eco_route_drc.rpt"
+report_route_markers
 
 # ------------------------------------------------------------------------------
 # Second repair pass
@@ -153,15 +157,7 @@ detailed_route \
   -verbose              1 \
   {*}[tool_options detailed_route]
 
-set marker_count 0
-set drc_report [open [file join $::env(REPORTS_DIR) eco_route_drc.rpt]]
-foreach line [split [read $drc_report] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr marker_count
-  }
-}
-close $drc_report
-puts "ECO: $marker_count markers left by detailed routing, listed in eco_route_drc.rpt"
+report_route_markers
 
 # ------------------------------------------------------------------------------
 # Fill

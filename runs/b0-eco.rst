@@ -47,9 +47,11 @@ figure from +2.9 ps to +6.3 ps. None of these paths carries setup load: they
 start at ports with 2.5 ns of budget.
 
 Setup. The repair reads timing by the tables alone, as the sign-off command
-does. Read with crosstalk, as the tool does by default, the A0 layout showed
--91 ps where sign-off found +45.0 ps, and the repair would have tried to
-mend paths that meet timing. SS setup is unchanged at +45.0 ps.
+does. Read with crosstalk, the default aim that the A0 database keeps from
+its route stage, the A0 layout of release 1.0 shows -94.1 ps where sign-off
+found +45.0 ps and the tables alone give +36.9 ps (run crosstalk). The
+repair would have tried to mend paths that meet timing. SS setup is
+unchanged at +45.0 ps.
 
 Frozen parts. The clock-tree cells are held in place and size, and their nets
 are not repaired. The stage compares every macro's place and orientation with
