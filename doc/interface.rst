@@ -3,7 +3,7 @@
 .. Ports, streams and registers of linosa-sce
 .. ============================================================================
 
-.. |drain_delay| replace:: 2 cycles
+.. |drain_delay| replace:: 3 cycles
 
 ======================================
 linosa-sce interface specification
@@ -186,9 +186,12 @@ limit and the further delay to the m_code port.
 Figure                                              Cycles
 ==================================================  =========================
 Write latency, limit                                13
-Drain delay, from the write to the m_code beat,     |drain_delay|
-with m_code_tready high and the buffer empty
+Drain delay, from the write to the m_code transfer  |drain_delay|
 ==================================================  =========================
+
+The drain delay holds with m_code_tready high and the buffer empty. The
+line's beat is registered onto m_code at the second edge after the write and
+is taken at the third.
 
 Back-pressure
 -------------

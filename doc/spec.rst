@@ -162,12 +162,53 @@ both are held. It ends at the edge at which the output buffer writes the last
 byte of window n. The limit is 13 cycles without back-pressure (the
 specification's requirements, section Targets).
 
-In continuous traffic, and after an input pause, the later beat is accepted
-one edge before the window is registered, and the last byte of the window is
-written ten edges after that, at E12 at the latest. That is 11 cycles. A
-column's last beat needs no lookahead beat. It is accepted at E0 and still
-forms its window at E2, which gives the worst case of 12 cycles. One cycle of the limit
-is kept in reserve for a timing fix.
+In continuous traffic and after an input pause, the later beat is beat n+1.
+It is accepted one edge before the window is registered, which is E1 in
+continuous traffic. The line that holds the window's last byte is written ten
+edges after that beat, at E11. When that byte spills into the next line, the
+next line is written one edge after the finished one, at E12. That gives 10
+cycles, or 11 with a spill. A column's last beat needs no lookahead beat. It
+is accepted at E0 and still forms its window at E2, which gives 11 cycles,
+and 12 cycles when its last byte spills. The worst case is therefore 12
+cycles, and one cycle of the 13-cycle limit is in reserve. That cycle is kept
+for a timing fix.
+
+The edges below were traced in RTL simulation by ``make latency_trace`` in
+run latency-trace, with m_code_tready and m_len_ready high. Each column gives
+the edge, counted from the acceptance of beat n, at which the window reached
+the stage.
+
+=========================  ==========  =====  ==========  ==========  ==========
+Stage                      Continuous  After  Column end  Continuous  Column end
+                                       pause              with spill  with spill
+=========================  ==========  =====  ==========  ==========  ==========
+Beat n accepted            E0          E0     E0          E0          E0
+Lookahead beat accepted    E1          E4     none        E1          none
+Window                     E2          E5     E2          E2          E2
+Distribute                 E3          E6     E3          E3          E3
+Read                       E4          E7     E4          E4          E4
+Match                      E5          E8     E5          E5          E5
+Transport                  E6          E9     E6          E6          E6
+Jump                       E7          E10    E7          E7          E7
+Select                     E8          E11    E8          E8          E8
+Compact                    E9          E12    E9          E9          E9
+Write setup                E10         E13    E10         E11         E11
+Buffer write               E11         E14    E11         E12         E12
+Drain read                 E12         E15    E12         E13         E13
+m_code register            E13         E16    E13         E14         E14
+m_code transfer            E14         E17    E14         E15         E15
+Write latency (cycles)     10          10     11          11          12
+=========================  ==========  =====  ==========  ==========  ==========
+
+The drain reads the line at the edge after its write, registers it onto
+m_code at the second edge and transfers it at the third, which is the drain
+delay of the interface specification. The bench's latency figure counts from
+the acceptance of the later beat to the m_code transfer of the line, for the
+window that gives the line its last byte. Its worst value of 15 cycles in the
+release-1.0 sign-off report is the column-end case with a spill, 12 cycles to
+the write and 3 of drain. The bench fails a line above 15 cycles to the
+transfer, which holds the write latency to 12 cycles, so a timing fix that
+takes the reserve cycle must also raise that bound.
 
 Carried start offset
 --------------------

@@ -38,7 +38,7 @@ def main():
     parser = argparse.ArgumentParser(description="write latency from the workload's figure")
     parser.add_argument("--report", required=True, help="sign-off report.json of the bench run")
     parser.add_argument("--interface", default="doc/interface.rst", help="document that states the drain delay")
-    parser.add_argument("--drain", type=int, help="drain delay in cycles, in place of the document's")
+    parser.add_argument("--drain", type=int, help="cycles from the write to the m_code transfer, in place of the document's")
     parser.add_argument("--limit", type=int, default=13, help="cycles from input beat to output-buffer write")
     arguments = parser.parse_args()
 
@@ -48,7 +48,9 @@ def main():
     except (OSError, ValueError) as error:
         fail(f"cannot read {arguments.report}: {error}")
 
-    # The worst of the runs, where several are recorded
+    # The bench counts from the edge that takes the later beat of a line's
+    # last window to the edge that takes the line's m_code beat, so the drain
+    # must run to that transfer edge as well. The worst of the runs is used.
     values = [float(figures[name]) for name in FIGURES if isinstance(figures.get(name), (int, float))]
     if not values:
         fail(f"{arguments.report} has no bench latency figure")
@@ -62,11 +64,11 @@ def main():
         source = arguments.interface
     write_latency = measured - drain
 
-    figure = (f"{measured:g} cycles to m_code less {drain} of drain ({source}) is {write_latency:g} cycles to the "
-              f"write, limit {arguments.limit}")
+    figure = (f"{measured:g} cycles to the m_code transfer less {drain} of drain ({source}) is {write_latency:g} "
+              f"cycles to the write, limit {arguments.limit}")
     if write_latency > arguments.limit:
         fail(figure)
-    print(f"PASS latency: {figure}")
+    print(f"PASS latency: {figure}, {arguments.limit - write_latency:g} in reserve")
 
 
 if __name__ == "__main__":
