@@ -1,6 +1,6 @@
 # ==============================================================================
 # handoff.mk
-# Hand-off views of A0 and B0 written by laypnr
+# Hand-off views of A0, B0 and the 5600 grade written by laypnr
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -21,6 +21,13 @@ handoff_layout_b0 = $(HANDOFF_B0_LAYOUT)
 handoff_func_b0   = constraints/func.sdc $(HANDOFF_B0_SDC)
 handoff_shift_b0  = constraints/shift.sdc $(HANDOFF_B0_SDC)
 
+# The grade reads B0's files, with its own core_clk period
+HANDOFF_5600_LAYOUT ?= build/g5600/pnr
+handoff_layout_5600 = $(HANDOFF_5600_LAYOUT)
+handoff_func_5600   = constraints/func.sdc $(HANDOFF_B0_SDC)
+handoff_shift_5600  = constraints/shift.sdc $(HANDOFF_B0_SDC)
+handoff_period_5600 = 714
+
 # ------------------------------------------------------------------------------
 # Views and sessions
 # ------------------------------------------------------------------------------
@@ -28,13 +35,25 @@ handoff_shift_b0  = constraints/shift.sdc $(HANDOFF_B0_SDC)
 # and from constraints without driving cells; the abstract, the netlist, the
 # GDS, the constraints of both modes as the layout reads them, and the pin
 # order.
-HANDOFF_CORNERS      = slow typical fast
-handoff_libs_slow    = $(PNR_LIB_FILES)
-handoff_libs_typical = $(PNR_TYPICAL_LIB_FILES)
-handoff_libs_fast    = $(PNR_FAST_LIB_FILES)
+# Every revision reads the libraries of all three threshold voltages, since
+# the grade's layout holds SLVT cells.
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_VT      = R L SL
+handoff_corner_libs = \
+  $(foreach vt,$(HANDOFF_VT),\
+    $(PNR_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(PNR_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+    $(PNR_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(PNR_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+    $(PNR_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+  $(foreach macro,$(PNR_MACROS),$(PNR_LIB)/$(macro).lib)
+handoff_libs_slow    = $(call handoff_corner_libs,SS)
+handoff_libs_typical = $(call handoff_corner_libs,TT)
+handoff_libs_fast    = $(call handoff_corner_libs,FF)
 
 HANDOFF_RUN = $(call PNR_RUN_WITH,PRE_HANDOFF_TCL=tools/pnr_handoff_hook.tcl \
-    RESULTS_DIR=$(handoff_layout_$*) REPORTS_DIR=$(@D)/logs $(2)) \
+    RESULTS_DIR=$(handoff_layout_$*) REPORTS_DIR=$(@D)/logs \
+    $(if $(handoff_period_$*),CORE_PERIOD=$(handoff_period_$*)) $(2)) \
   -threads $(THREADS) -log $(@D)/logs/$(1).log flow/handoff.tcl > /dev/null \
   || { tail -n 20 $(@D)/logs/$(1).log; exit 1; }
 
@@ -49,12 +68,13 @@ handoff_inputs = $(PNR_FLOW_COMMON) flow/handoff.tcl tools/pnr_handoff_hook.tcl 
 
 $(HANDOFF_DIR)/a0/views.hash: $(HANDOFF_A0_LAYOUT)/final.odb
 $(HANDOFF_DIR)/b0/views.hash: $(HANDOFF_B0_LAYOUT)/final.odb
+$(HANDOFF_DIR)/5600/views.hash: $(HANDOFF_5600_LAYOUT)/final.odb
 
 $(HANDOFF_DIR)/%/views.hash: pnr_force
 	@for input in $(handoff_inputs); do \
 	  test -r $$input || { echo "handoff $*: $$input cannot be read"; exit 1; }; \
 	done
-	$(call pnr_stamp,$(handoff_inputs),$(HANDOFF_CORNERS) $(foreach corner,$(HANDOFF_CORNERS),$(handoff_libs_$(corner))))
+	$(call pnr_stamp,$(handoff_inputs),$(HANDOFF_CORNERS) $(handoff_period_$*) $(foreach corner,$(HANDOFF_CORNERS),$(handoff_libs_$(corner))))
 
 # ------------------------------------------------------------------------------
 # Views
@@ -73,9 +93,9 @@ $(HANDOFF_DIR)/%/views.done: $(HANDOFF_DIR)/%/views.hash
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call HANDOFF_RUN,timing_$(corner),LIB_FILES="$(strip $(handoff_libs_$(corner)))" FAST_LIB_FILES= \
 	    SDC_FILE=$(@D)/logs/timing_views.sdc HANDOFF_VIEW=timing HANDOFF_OUTPUT=$(@D)/linosa_sce_$(corner));)
-	@$(call HANDOFF_RUN,abstract,FAST_LIB_FILES= HANDOFF_VIEW=abstract HANDOFF_OUTPUT=$(@D)/linosa_sce.lef)
+	@$(call HANDOFF_RUN,abstract,LIB_FILES="$(strip $(handoff_libs_slow))" FAST_LIB_FILES= HANDOFF_VIEW=abstract HANDOFF_OUTPUT=$(@D)/linosa_sce.lef)
 	@$(foreach mode,func shift,\
-	  $(call HANDOFF_RUN,constraints_$(mode),FAST_LIB_FILES= SDC_FILE=$(@D)/logs/$(mode).sdc \
+	  $(call HANDOFF_RUN,constraints_$(mode),LIB_FILES="$(strip $(handoff_libs_slow))" FAST_LIB_FILES= SDC_FILE=$(@D)/logs/$(mode).sdc \
 	    HANDOFF_VIEW=constraints HANDOFF_OUTPUT=$(@D)/linosa_sce_$(mode).sdc);)
 	@cp $(handoff_layout_$*)/final.gds $(@D)/linosa_sce.gds
 	@cp $(handoff_layout_$*)/final.v $(@D)/linosa_sce.v
@@ -87,11 +107,12 @@ $(HANDOFF_DIR)/%/views.done: $(HANDOFF_DIR)/%/views.hash
 # ------------------------------------------------------------------------------
 PIN_ORDER_A0        ?= $(HANDOFF_DIR)/a0/linosa_sce_pins.csv
 PIN_ORDER_B0        ?= $(HANDOFF_DIR)/b0/linosa_sce_pins.csv
+PIN_ORDER_5600      ?= $(HANDOFF_DIR)/5600/linosa_sce_pins.csv
 PIN_ORDER_FLOORPLAN ?= flow/floorplan.tcl
 PIN_ORDER_DOC       ?= doc/integration.rst
 
 PIN_ORDER_CHECK = python3 scripts/pin_order_check.py --a0 $(PIN_ORDER_A0) --b0 $(PIN_ORDER_B0) \
-  --floorplan $(PIN_ORDER_FLOORPLAN) --doc $(PIN_ORDER_DOC)
+  --revision 5600=$(PIN_ORDER_5600) --floorplan $(PIN_ORDER_FLOORPLAN) --doc $(PIN_ORDER_DOC)
 
 pin_order_check:
 	@$(PIN_ORDER_CHECK)
@@ -99,12 +120,14 @@ pin_order_check:
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: handoff handoff_a0 handoff_b0 pin_order_check
+.PHONY: handoff handoff_a0 handoff_b0 handoff_5600 pin_order_check
 handoff_a0: $(HANDOFF_DIR)/a0/views.done
 handoff_b0: $(HANDOFF_DIR)/b0/views.done
+# The grade's layout is built in its own make run first
+handoff_5600: g5600_layout $(HANDOFF_DIR)/5600/views.done
 
-# The pin order is checked once both revisions are written
-handoff: handoff_a0 handoff_b0
+# The pin order is checked once every revision is written
+handoff: handoff_a0 handoff_b0 handoff_5600
 	@$(PIN_ORDER_CHECK)
 
 CLEAN_DIRS += $(HANDOFF_DIR)

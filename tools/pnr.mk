@@ -15,6 +15,7 @@ PNR_NETLIST   ?= build/synth/linosa_sce.v
 PNR_SDC       ?= constraints/func.sdc
 PNR_VT        ?= R L
 PNR_TOP       ?= M7
+PLACE_DENSITY ?= 0.60
 
 FLOORPLAN_DEF  = $(PNR_DIR)/1_floorplan.def
 PLACED_DEF     = $(PNR_DIR)/2_place.def
@@ -80,7 +81,7 @@ PNR_ENV = \
   LIB_FILES="$(strip $(PNR_LIB_FILES))" \
   FAST_LIB_FILES="$(if $(filter-out 1_% 2_%,$(@F)),$(strip $(PNR_FAST_LIB_FILES)))" \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
-  SDC_FILE=$(PNR_SDC) \
+  SDC_FILE="$(PNR_SDC)" \
   RESULTS_DIR=$(PNR_DIR) \
   REPORTS_DIR=$(PNR_DIR)/reports \
   PLACE_SITE=asap7sc7p5t \
@@ -93,7 +94,7 @@ PNR_ENV = \
   MIN_ROUTING_LAYER=M2 \
   MIN_CLK_ROUTING_LAYER=M4 \
   MAX_ROUTING_LAYER=$(PNR_TOP) \
-  PLACE_DENSITY=0.60 \
+  PLACE_DENSITY=$(PLACE_DENSITY) \
   PRE_GLOBAL_PLACE_TCL=tools/pnr_place_hook.tcl \
   POST_DETAIL_PLACE_TCL=tools/pnr_congestion_hook.tcl \
   PRE_CTS_TCL=tools/pnr_cts_hook.tcl \
@@ -107,7 +108,9 @@ PNR_ENV = \
   GDS_FILES="$(PNR_GDS_FILES)" \
   GDS_ALLOW_EMPTY="fakeram.*" \
   FINAL_DEF=$(FINAL_DEF) \
-  FINAL_GDS=$(FINAL_GDS)
+  FINAL_GDS=$(FINAL_GDS) \
+  $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD)) \
+  $(if $(OUTLINE_FILE),OUTLINE_FILE=$(OUTLINE_FILE))
 
 # --no-guess stops a stage at a constraint that matches nothing, or at any
 # other input that the tool would drop or guess. The macros have one typical
@@ -115,7 +118,9 @@ PNR_ENV = \
 # split the XOR and XNOR arcs by other conditions than the slow ones (STA-1122).
 # With both corners loaded, the end checks take the slow one (STA-1556).
 # PNR_RUN_WITH takes extra settings for one stage; the thread count follows,
-# apart, because it changes no result but detailed routing's.
+# apart, because it changes no result but detailed routing's. A build's own
+# settings of a stage (PNR_PLACE_SETTINGS, PNR_CTS_SETTINGS,
+# PNR_ROUTE_SETTINGS) join that stage's run and its hash.
 PNR_RUN_WITH = env $(PNR_ENV) $(1) $(PNR_TOOL) --no-guess --allow STA-1140,STA-1122,STA-1556 \
   -no_init -no_splash -exit
 PNR_RUN = $(call PNR_RUN_WITH,) -threads $(THREADS)
@@ -128,7 +133,7 @@ PNR_RUN = $(call PNR_RUN_WITH,) -threads $(THREADS)
 # The hash leaves out the thread count; the route stage counts its own, and
 # its slack floor.
 PNR_FLOW_COMMON   = flow/common.tcl flow/scan.tcl
-FLOORPLAN_INPUTS  = $(PNR_FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC)
+FLOORPLAN_INPUTS  = $(PNR_FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC) $(OUTLINE_FILE)
 PLACE_INPUTS      = $(PNR_FLOW_COMMON) flow/place.tcl tools/pnr_place_hook.tcl tools/pnr_congestion_hook.tcl \
                     $(PNR_DIR)/1_floorplan.odb $(PNR_SDC)
 CTS_INPUTS        = $(PNR_FLOW_COMMON) flow/cts.tcl flow/clock.tcl tools/pnr_cts_hook.tcl $(PNR_DIR)/2_place.odb \
@@ -150,13 +155,13 @@ $(PNR_DIR)/1_floorplan.hash: pnr_force | $(PNR_NETLIST)
 	$(call pnr_stamp,$(FLOORPLAN_INPUTS))
 
 $(PNR_DIR)/2_place.hash: pnr_force $(PNR_DIR)/1_floorplan.odb
-	$(call pnr_stamp,$(PLACE_INPUTS))
+	$(call pnr_stamp,$(PLACE_INPUTS),$(PNR_PLACE_SETTINGS))
 
 $(PNR_DIR)/3_cts.hash: pnr_force $(PNR_DIR)/2_place.odb
-	$(call pnr_stamp,$(CTS_INPUTS))
+	$(call pnr_stamp,$(CTS_INPUTS),$(PNR_CTS_SETTINGS))
 
 $(PNR_DIR)/5_route.hash: pnr_force $(PNR_DIR)/3_cts.odb
-	$(call pnr_stamp,$(ROUTE_INPUTS),ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call pnr_stamp,$(ROUTE_INPUTS),ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE_SETTINGS))
 
 $(PNR_DIR)/final.hash: pnr_force $(PNR_DIR)/5_route.odb
 	$(call pnr_stamp,$(FINISH_INPUTS))
@@ -177,14 +182,14 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.hash
 	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
 	@rm -f $@ $(PLACED_DEF) $(PLACED_NETLIST)
 	@echo "place: $(PNR_TOOL) flow/place.tcl, log in $(PNR_DIR)/logs/2_place.log"
-	@$(PNR_RUN) -log $(PNR_DIR)/logs/2_place.log flow/place.tcl > /dev/null \
+	@$(call PNR_RUN_WITH,$(PNR_PLACE_SETTINGS)) -threads $(THREADS) -log $(PNR_DIR)/logs/2_place.log flow/place.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_DIR)/logs/2_place.log; exit 1; }
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/3_cts.hash
 	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
 	@rm -f $@ $(PNR_DIR)/3_cts.def $(PNR_DIR)/3_cts.v
 	@echo "cts: $(PNR_TOOL) flow/cts.tcl, log in $(PNR_DIR)/logs/3_cts.log"
-	@$(PNR_RUN) -log $(PNR_DIR)/logs/3_cts.log flow/cts.tcl > /dev/null \
+	@$(call PNR_RUN_WITH,$(PNR_CTS_SETTINGS)) -threads $(THREADS) -log $(PNR_DIR)/logs/3_cts.log flow/cts.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_DIR)/logs/3_cts.log; exit 1; }
 
 # Global route, its repair and detailed route run in one session, which
@@ -193,7 +198,7 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.hash
 	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
 	@rm -f $@ $(ROUTED_DEF) $(PNR_DIR)/5_route.v $(PNR_DIR)/4_groute.odb $(PNR_DIR)/4_groute.def $(PNR_DIR)/4_groute.v
 	@echo "route: $(PNR_TOOL) flow/route.tcl, log in $(PNR_DIR)/logs/5_route.log"
-	@$(call PNR_RUN_WITH,ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR)) -threads $(ROUTE_THREADS) -log $(PNR_DIR)/logs/5_route.log flow/route.tcl > /dev/null \
+	@$(call PNR_RUN_WITH,ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) $(PNR_ROUTE_SETTINGS)) -threads $(ROUTE_THREADS) -log $(PNR_DIR)/logs/5_route.log flow/route.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_DIR)/logs/5_route.log; exit 1; }
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.hash

@@ -10,7 +10,7 @@ ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF  := $(FLOW_HOME)/platforms/asap7/lef
 
 # RVT for flip-flops and most logic, LVT where timing needs it, no SLVT
-SYNTH_VTS := RVT LVT
+SYNTH_VTS ?= RVT LVT
 
 SYNTH_CELL_LIBS := $(foreach vt,$(SYNTH_VTS), \
   $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -27,6 +27,7 @@ SYNTH_MACRO_LIBS := \
 SYNTH_CELL_LEFS := \
   $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(if $(filter SLVT,$(SYNTH_VTS)),$(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef) \
   $(ASAP7_LEF)/fakeram_256x128.lef \
   $(ASAP7_LEF)/fakeram_256x64.lef \
   $(ASAP7_LEF)/fakeram7_256x32.lef
@@ -35,21 +36,22 @@ SYNTH_CELL_LEFS := \
 # DFFASRHQNx1 for the reset synchronizers. Clock gates are only instantiated,
 # never inferred. The rest follows the platform's own list.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFL* DHL* DLL* DFFHQx4* \
-  DFFHQNx2* DFFHQNx3* DFF*_ASAP7_75t_L
+  DFFHQNx2* DFFHQNx3* DFF*_ASAP7_75t_L $(if $(filter SLVT,$(SYNTH_VTS)),DFF*_ASAP7_75t_SL)
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-SYNTH_SDC := constraints/func.sdc
+SYNTH_SDC ?= constraints/func.sdc
 
 $(SYNTH_DIR)/inputs.sum: FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
-	$(call write_sum,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_CELL_LEFS),$(shell gatesyn --version) $(SYNTH_DONT_USE))
+	$(call write_sum,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_CELL_LEFS),$(shell gatesyn --version) $(SYNTH_DONT_USE) $(CORE_PERIOD))
 
 SYNTH_ENV = \
   SYNTH_OUT=$(SYNTH_DIR) \
   SYNTH_THREADS=$(THREADS) \
-  SYNTH_SDC=$(SYNTH_SDC) \
+  SYNTH_SDC="$(SYNTH_SDC)" \
+  $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD)) \
   SYNTH_SOURCES="$(RTL_FILES)" \
   SYNTH_CELL_LIBS="$(strip $(SYNTH_CELL_LIBS))" \
   SYNTH_MACRO_LIBS="$(strip $(SYNTH_MACRO_LIBS))" \

@@ -38,7 +38,9 @@ set_keep_hierarchy -all -across
 # Design and constraints
 # ------------------------------------------------------------------------------
 read_rtl -top linosa_sce {*}$::env(SYNTH_SOURCES)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 # Sign-off counts port budgets from the mean clock arrival at the registers, so
 # the estimated clock tree must not take its latency off them here
