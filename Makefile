@@ -7,11 +7,15 @@ THREADS   ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 CONFIG    := signoff/linosa_sce.toml
 
+# A speed grade (GRADE=5600) builds in a folder of its own with its settings
+GRADE ?=
+include flow/grades.mk
+
 # RTL sources, as design.json lists them
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 # Results that one stage hands to the next
-SYNTH_DIR     := build/fe/synth
+SYNTH_DIR     ?= build/fe/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/linosa_sce.v
 PNR_NETLIST   := $(SYNTH_NETLIST)
 
@@ -37,7 +41,7 @@ endef
 -include tools/pnr.mk
 -include tools/eco.mk
 -include tools/handoff.mk
--include $(wildcard flow/*.mk)
+-include $(filter-out flow/grades.mk,$(wildcard flow/*.mk))
 
 # The equivalence check takes the last netlist of the layout flow
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
@@ -51,9 +55,11 @@ include tools/synth.mk
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
+EARLY_DIR ?= build/signoff/early
+
 early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "the layout rules name no placed DEF"; exit 1; }
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # A0 is signed off, repaired for B0, proved equal to the repair and signed
 # off again at the B0 limits. The project's own checks run on each layout,
@@ -64,7 +70,7 @@ B0_CHECKS  = CHECK_DIR=build/own-b0 CHECK_LAYOUT_DIR=$(ECO_DIR) CHECK_CHAINS=$(P
   CHECK_SPEF=build/signoff/linosa_sce_b0/parasitics/SS.spef CHECK_SDC="$(ECO_SDC_FILES)" \
   CHECK_BENCH_REPORT=build/signoff/linosa_sce_b0/report.json
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) handoff
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) g5600_layout handoff
 	@test -n "$(FINAL_DEF)" -a -n "$(ECO_DEF)" || { echo "the layout rules name no routed DEF"; exit 1; }
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -72,7 +78,31 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) handof
 	$(MAKE) equiv_b0 || status=1; \
 	signoff run $(B0_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(B0_CHECKS) || status=1; \
+	$(G5600_MAKE) grade_signoff || status=1; \
 	exit $$status
+
+# Sign-off of a speed grade and its own checks, in the grade's build
+grade_signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	@test -n "$(GRADE)" || { echo "grade_signoff needs GRADE"; exit 1; }
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Speed grade 5600
+# ------------------------------------------------------------------------------
+# g5600_TARGET runs TARGET in the grade's build, after A0's floorplan, whose
+# outline and pins the grade keeps
+G5600_MAKE = $(MAKE) --no-print-directory GRADE=5600
+
+g5600_%: FORCE
+	@$(MAKE) --no-print-directory floorplan
+	@$(G5600_MAKE) $*
+
+# The grade's routed layout and its picture
+.PHONY: layout grade_signoff
+layout: $(FINAL_DEF) $(FINAL_GDS) $(PNR_DIR)/reports/final.png
 
 # ------------------------------------------------------------------------------
 # Cleaning

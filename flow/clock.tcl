@@ -103,7 +103,10 @@ proc mean_early_arrival {pins} {
 # first measured tap and the best few are measured in turn. A group is
 # {label pins root aim}: the pins leave their nets, and root is the net at the
 # head of the tree that may feed them.
-proc place_clock_taps {groups cell reach prefix} {
+proc place_clock_taps {groups cell reach prefix {taps_per_net 0} {sizes {}}} {
+  if {![llength $sizes]} {
+    set sizes [list $cell]
+  }
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
 
@@ -122,6 +125,17 @@ proc place_clock_taps {groups cell reach prefix} {
       set driver [driver_iterm $net]
       if {$driver eq "" || [string match *_clock_tap_* [[$driver getInst] getName]]} {
         continue
+      }
+      if {$taps_per_net > 0} {
+        set taps 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal] && [string match *_clock_tap_* [[$iterm getInst] getName]]} {
+            incr taps
+          }
+        }
+        if {$taps >= $taps_per_net} {
+          continue
+        }
       }
       set distance 1e9
       foreach iterm [$net getITerms] {
@@ -174,39 +188,53 @@ proc place_clock_taps {groups cell reach prefix} {
         if {[llength $pins] == 1} {
           $buffer setLocation [lindex $point 0] [lindex $point 1]
         }
-        estimate_parasitics -placement
-        set names   [lmap pin $pins {pin_name $pin}]
-        set arrival [mean_late_arrival $names]
-        set early   [mean_early_arrival $names]
-        if {$offset eq ""} {
-          set offset [expr {$arrival - $guess}]
-        }
-        set miss [expr {max(abs($arrival - $target), abs($early - $early_target))}]
-        if {$best eq "" || $miss < [lindex $best 0]} {
-          set best [list $miss $tap $arrival $distance $point $early]
+        # Smaller buffers give finer steps of arrival than the tree's levels
+        foreach size [expr {$round == 1 ? [list $cell] : $sizes}] {
+          $buffer swapMaster [[ord::get_db] findMaster $size]
+          estimate_parasitics -placement
+          set names   [lmap pin $pins {pin_name $pin}]
+          set arrival [mean_late_arrival $names]
+          set early   [mean_early_arrival $names]
+          if {$offset eq ""} {
+            set offset [expr {$arrival - $guess}]
+          }
+          set miss [expr {max(abs($arrival - $target), abs($early - $early_target))}]
+          if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $tap $arrival $distance $point $early $size]
+          }
         }
       }
     }
-    lassign $best miss tap arrival distance point early
+    lassign $best miss tap arrival distance point early size
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $tap
+    $buffer swapMaster [[ord::get_db] findMaster $size]
     if {[llength $pins] == 1} {
       $buffer setLocation [lindex $point 0] [lindex $point 1]
     }
     set_dont_touch [get_cells [$buffer getName]]
-    puts [format "Clock: %s on %s, %.0f um away, at %.1f ps (fast %.1f ps) for an aim of %.1f ps (%.1f ps)" \
-      $label [$tap getName] $distance $arrival $early $target $early_target]
+    puts [format "Clock: %s on %s, %.0f um away, at %.1f ps (fast %.1f ps) for an aim of %.1f ps (%.1f ps)%s" \
+      $label [$tap getName] $distance $arrival $early $target $early_target \
+      [expr {[llength $sizes] > 1 ? " by $size" : ""}]]
   }
   estimate_parasitics -placement
 }
 
 # Macros: their clock about lead ahead of the mean arrival at their registers,
 # measured while the macros have no clock. At the fast corner the lead shrinks
-# with the tree's delay.
-proc macro_tap_groups {macro_clocks lead} {
+# with the tree's delay. The lead is one number, or a list of master and lead.
+proc macro_tap_groups {macro_clocks leads} {
   set groups {}
   foreach item $macro_clocks {
     lassign $item macro root
+    set master [[$macro getMaster] getName]
+    if {[llength $leads] == 1} {
+      set lead $leads
+    } elseif {[dict exists $leads $master]} {
+      set lead [dict get $leads $master]
+    } else {
+      error "no clock lead for macro master $master"
+    }
     set registers [macro_register_pins $macro]
     if {![llength $registers]} {
       error "macro [$macro getName] reaches no register"

@@ -34,10 +34,17 @@ proc read_libraries {} {
 # ------------------------------------------------------------------------------
 # Stage database
 # ------------------------------------------------------------------------------
+# SDC_FILE lists the mode's constraint files, read in order
+proc read_constraints {} {
+  foreach sdc $::env(SDC_FILE) {
+    read_sdc $sdc
+  }
+}
+
 proc load_stage {name} {
   read_libraries
   read_db [file join $::env(RESULTS_DIR) $name.odb]
-  read_sdc $::env(SDC_FILE)
+  read_constraints
   source $::env(SET_RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
 }

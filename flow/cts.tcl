@@ -24,6 +24,24 @@ set tap_cell          BUFx12f_ASAP7_75t_L
 set port_lead         20
 set tap_reach         60
 set hold_margin       5
+set clock_wire_layer  M5
+set port_tap_reach    $tap_reach
+set taps_per_net      0
+set port_buffer_cell  BUFx4_ASAP7_75t_R
+set port_tap_cells    {}
+set clock_dont_use    {}
+
+# A speed grade may set the clock lead of each macro master (ps), the port
+# lead and reach, the taps that one tree net may feed (0 for any number), the
+# port tap sizes to choose from, the port buffers, clock gates kept from the repairs, the hold margin and the
+# clock wire estimate of its own
+foreach {name variable} {MACRO_LEADS macro_lead PORT_LEAD port_lead PORT_TAP_REACH port_tap_reach TAPS_PER_NET taps_per_net
+                         PORT_BUFFER_CELL port_buffer_cell PORT_TAP_CELLS port_tap_cells CLOCK_DONT_USE clock_dont_use
+                         HOLD_MARGIN hold_margin CLOCK_WIRE_LAYER clock_wire_layer} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Macro clock pins
@@ -49,10 +67,13 @@ foreach inst [$block getInsts] {
 # its registers and places the copy among them, which needs the gate cells
 # that synthesis keeps out.
 unset_dont_use [get_lib_cells */ICG*]
+if {[llength $clock_dont_use]} {
+  set_dont_use [get_lib_cells $clock_dont_use]
+}
 
 # The platform's clock wire estimate (51 ohm/um) is that of low layers; the
 # trunk runs on M5 and above.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 
 # Both roots stand at their west pins: core_clk in the middle of the edge,
 # cfg_clk beside the register port in the north-west.
@@ -76,8 +97,8 @@ set macro_groups [macro_tap_groups $macro_clocks $macro_lead]
 set tap_ports [get_ports {s_str_t* s_len_data* s_len_valid m_code_tready m_len_ready reg_req reg_we reg_addr* reg_wdata* scan_in*}]
 set port_groups [port_tap_groups $tap_ports $port_lead]
 
-place_clock_taps $macro_groups $tap_cell $tap_reach macro_clock_tap
-place_clock_taps $port_groups  $tap_cell $tap_reach port_clock_tap
+place_clock_taps $macro_groups $tap_cell $tap_reach      macro_clock_tap $taps_per_net
+place_clock_taps $port_groups  $tap_cell $port_tap_reach port_clock_tap  $taps_per_net $port_tap_cells
 
 # ------------------------------------------------------------------------------
 # Scan chains by clock leaf
@@ -91,7 +112,7 @@ scan_restitch $block [file join $::env(RESULTS_DIR) 2_place_chains.txt] \
 # Port budgets count from the mean arrival at the registers, which the
 # constraints read again now that the tree is built.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_taps [file join $::env(REPORTS_DIR) 3_cts_clock.rpt] $macro_clocks
@@ -126,7 +147,7 @@ foreach port [all_inputs] {
     }
   }
   if {$bare} {
-    insert_buffer -net [get_full_name $port] -buffer_cell BUFx4_ASAP7_75t_R \
+    insert_buffer -net [get_full_name $port] -buffer_cell $port_buffer_cell \
       -buffer_name port_buffer_[incr port_buffer_count] -net_name port_net_$port_buffer_count
     foreach iterm [[$block findNet [get_full_name $port]] getITerms] {
       [$iterm getInst] setDoNotTouch 1
@@ -146,7 +167,7 @@ foreach port [all_outputs] {
   if {$driver eq "NULL" || [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
     -buffer_name port_output_buffer_[incr output_buffer_count] -net_name port_output_net_$output_buffer_count
   set buffer [[[$bterm getNet] getFirstOutput] getInst]
   if {![string match port_output_buffer_* [$buffer getName]]} {

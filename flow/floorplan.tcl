@@ -98,7 +98,7 @@ foreach netlist $::env(SYNTH_NETLIST_FILES) {
   read_verilog $netlist
 }
 link_design $::env(DESIGN_NAME)
-read_sdc $::env(SDC_FILE)
+read_constraints
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 run_hook PRE_FLOORPLAN_TCL
@@ -138,6 +138,12 @@ puts [format "Floorplan: cells with scan %.1f um2, macros %.1f um2" $cell_area $
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
+# A speed grade drops into the released slot: OUTLINE_FILE holds the outline
+# and pins that flow/outline_query.tcl found in the released floorplan.
+if {[info exists ::env(OUTLINE_FILE)] && $::env(OUTLINE_FILE) ne ""} {
+  source $::env(OUTLINE_FILE)
+}
+
 set utilization  0.48
 set aspect_ratio 5.0
 set margin       [expr {4 * $row_height}]
@@ -187,17 +193,28 @@ set length_height [expr {[[[lindex $length_macros 0] getMaster] getHeight] / dou
 # sizes the outline again with their measured area.
 set tap_area 0.0
 foreach pass {1 2} {
-  # Core height from the area and the die's 5:1 ratio
-  set core_area   [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
-  set linear      [expr {2.0 * ($aspect_ratio - 1.0) * $margin}]
-  set core_height [expr {(sqrt($linear * $linear + 4.0 * $aspect_ratio * $core_area) - $linear)
-                         / (2.0 * $aspect_ratio)}]
-  set rows        [expr {int(round($core_height / $row_height))}]
-  set core_height [expr {$rows * $row_height}]
-  set die_height  [expr {$core_height + 2.0 * $margin}]
-  set sites       [expr {int(round(($aspect_ratio * $die_height - 2.0 * $margin) / $site_width))}]
-  set core_width  [expr {$sites * $site_width}]
-  set die_width   [expr {$core_width + 2.0 * $margin}]
+  # Core height from the area and the die's 5:1 ratio, or the released
+  # outline that a speed grade keeps
+  if {[info exists outline_die]} {
+    set die_width   [lindex $outline_die 2]
+    set die_height  [lindex $outline_die 3]
+    set core_width  [expr {[lindex $outline_core 2] - [lindex $outline_core 0]}]
+    set core_height [expr {[lindex $outline_core 3] - [lindex $outline_core 1]}]
+    if {abs([lindex $outline_core 0] - $margin) > 0.001 || abs([lindex $outline_core 1] - $margin) > 0.001} {
+      error "the released core does not start $margin um inside its die"
+    }
+  } else {
+    set core_area   [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
+    set linear      [expr {2.0 * ($aspect_ratio - 1.0) * $margin}]
+    set core_height [expr {(sqrt($linear * $linear + 4.0 * $aspect_ratio * $core_area) - $linear)
+                           / (2.0 * $aspect_ratio)}]
+    set rows        [expr {int(round($core_height / $row_height))}]
+    set core_height [expr {$rows * $row_height}]
+    set die_height  [expr {$core_height + 2.0 * $margin}]
+    set sites       [expr {int(round(($aspect_ratio * $die_height - 2.0 * $margin) / $site_width))}]
+    set core_width  [expr {$sites * $site_width}]
+    set die_width   [expr {$core_width + 2.0 * $margin}]
+  }
   if {$core_height < $lookup_height + $row_height} {
     error "core height $core_height um leaves no room beside the $lookup_height um lookup macros"
   }
@@ -306,8 +323,25 @@ set east_pins [concat \
   m_code_tready m_code_tvalid m_code_tlast [bus_bits m_code_tkeep 16] [bus_bits m_code_tdata 128] | \
   [bus_bits scan_out 8]]
 
-place_edge_pins $block west $west_pins $core_bottom $core_top $die_width
-place_edge_pins $block east $east_pins $core_bottom $core_top $die_width
+if {[info exists outline_pins]} {
+  set placed {}
+  foreach pin $outline_pins {
+    lassign $pin name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "no port $name"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+    lappend placed $name
+  }
+  foreach name [concat $west_pins $east_pins] {
+    if {$name ne "|" && $name ni $placed} {
+      error "the released outline has no pin $name"
+    }
+  }
+} else {
+  place_edge_pins $block west $west_pins $core_bottom $core_top $die_width
+  place_edge_pins $block east $east_pins $core_bottom $core_top $die_width
+}
 
 # ------------------------------------------------------------------------------
 # Scan flops

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries
 read_db [file join $::env(RESULTS_DIR) final.odb]
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 run_hook PRE_HANDOFF_TCL

@@ -20,6 +20,9 @@ run_hook PRE_GLOBAL_ROUTE_TCL
 # before the long step.
 set route_slack_floor $::env(ROUTE_SLACK_FLOOR)
 set hold_margin       5
+if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
 
 # Clock nets are held to 60 ps at SS; the flow's extraction read their
 # transitions up to 1.5 ps below sign-off's on the routed layout.

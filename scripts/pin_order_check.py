@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # pin_order_check.py
-# Pin order of both revisions against floorplan and datasheet
+# Pin order of every revision against floorplan and datasheet
 # ==============================================================================
 
 import argparse
@@ -223,37 +223,50 @@ def compare_groups(name, groups, reference_name, reference):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="pin order of both revisions against floorplan and datasheet")
+    parser = argparse.ArgumentParser(description="pin order of every revision against floorplan and datasheet")
     parser.add_argument("--a0", required=True, help="A0 pin order file")
     parser.add_argument("--b0", required=True, help="B0 pin order file")
+    parser.add_argument("--revision", action="append", default=[], metavar="NAME=FILE",
+                        help="pin order file of a further revision or grade, held to A0's")
     parser.add_argument("--floorplan", required=True, help="floorplan script")
     parser.add_argument("--doc", required=True, help="integration notes")
     args = parser.parse_args()
 
-    a0_text = read_text(args.a0, "A0 pin order file")
-    b0_text = read_text(args.b0, "B0 pin order file")
+    revisions = [("A0", args.a0), ("B0", args.b0)]
+    for item in args.revision:
+        name, _, path = item.partition("=")
+        if not name or not path:
+            failure(f"--revision takes NAME=FILE, not '{item}'")
+            continue
+        revisions.append((name, path))
+    texts = {name: read_text(path, f"{name} pin order file") for name, path in revisions}
+    a0_text = texts["A0"]
     floorplan_text = read_text(args.floorplan, "floorplan script")
     doc_text = read_text(args.doc, "integration notes")
 
-    # A0 against B0, line by line
-    if a0_text is not None and b0_text is not None:
-        if a0_text == b0_text:
-            note(f"{args.a0} and {args.b0} are identical")
-        else:
-            a0_lines = a0_text.splitlines()
-            b0_lines = b0_text.splitlines()
-            for number in range(max(len(a0_lines), len(b0_lines))):
-                a0_line = a0_lines[number] if number < len(a0_lines) else "(end of file)"
-                b0_line = b0_lines[number] if number < len(b0_lines) else "(end of file)"
-                if a0_line != b0_line:
-                    failure(f"A0 and B0 differ at line {number + 1}: '{a0_line}' against '{b0_line}'")
-                    break
+    # Every other revision against A0, line by line
+    for name, path in revisions[1:]:
+        text = texts[name]
+        if a0_text is None or text is None:
+            continue
+        if a0_text == text:
+            note(f"{args.a0} and {path} are identical")
+            continue
+        a0_lines = a0_text.splitlines()
+        other_lines = text.splitlines()
+        for number in range(max(len(a0_lines), len(other_lines))):
+            a0_line = a0_lines[number] if number < len(a0_lines) else "(end of file)"
+            other_line = other_lines[number] if number < len(other_lines) else "(end of file)"
+            if a0_line != other_line:
+                failure(f"A0 and {name} differ at line {number + 1}: '{a0_line}' against '{other_line}'")
+                break
 
     floorplan, layer = read_floorplan(args.floorplan, floorplan_text) if floorplan_text is not None else (None, None)
     doc = read_doc(args.doc, doc_text) if doc_text is not None else None
 
     # Each pin order file against the floorplan
-    for revision, path, text in (("A0", args.a0, a0_text), ("B0", args.b0, b0_text)):
+    for revision, path in revisions:
+        text = texts[revision]
         pins = read_pin_file(path, text) if text is not None else None
         if pins is None or floorplan is None:
             continue
@@ -274,7 +287,8 @@ def main():
     if failures:
         print(f"FAIL pin_order_check: {len(failures)} fault{'s' if len(failures) > 1 else ''}")
         sys.exit(1)
-    print("PASS pin_order_check: A0 and B0 pin order identical and in agreement with floorplan and integration notes")
+    names = ", ".join(name for name, _ in revisions)
+    print(f"PASS pin_order_check: pin order of {names} identical and in agreement with floorplan and integration notes")
 
 
 if __name__ == "__main__":
