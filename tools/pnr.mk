@@ -139,6 +139,7 @@ PLACE_INPUTS      = $(PNR_FLOW_COMMON) flow/place.tcl tools/pnr_place_hook.tcl t
 CTS_INPUTS        = $(PNR_FLOW_COMMON) flow/cts.tcl flow/clock.tcl tools/pnr_cts_hook.tcl $(PNR_DIR)/2_place.odb \
                     $(PNR_DIR)/2_place_chains.txt $(PNR_SDC)
 ROUTE_INPUTS      = $(PNR_FLOW_COMMON) flow/route.tcl flow/clock.tcl tools/pnr_route_hook.tcl tools/pnr_routed_hook.tcl \
+                    tools/pnr_routed_repair_hook.tcl \
                     $(PNR_DIR)/3_cts.odb $(PNR_SDC)
 FINISH_INPUTS     = $(PNR_FLOW_COMMON) flow/finish.tcl tools/pnr_finish_hook.tcl tools/pnr_gds_hook.tcl \
                     $(PNR_DIR)/5_route.odb $(PNR_SDC) \

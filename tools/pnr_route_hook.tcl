@@ -21,5 +21,6 @@ set ::tool_options(extract_parasitics) {-for_timing -allow_connection_faults}
 # stage writes to its DRC report and sign-off's routing check judges. Their
 # shorts only warn in the extraction for timing (RCX-0570, RCX-0572,
 # RCX-0577). The technology LEF's density rules (DRT-9890) are for fill, not
-# for the router.
-check_run -allow {DRT-9910 DRT-9890 RCX-0570 RCX-0572 RCX-0577} {placement power_grid routed clocked timed}
+# for the router, and the kit has no antenna rules (ANT-9700) for the repair
+# on extracted wires to check.
+check_run -allow {DRT-9910 DRT-9890 RCX-0570 RCX-0572 RCX-0577 ANT-9700} {placement power_grid routed clocked timed}
