@@ -634,3 +634,149 @@ proc report_clock_slew {aim} {
   }
   puts [format "Clock: %d clock nets over %.0f ps" [dict size $slow] $aim]
 }
+
+# ------------------------------------------------------------------------------
+# Port-register skew on routed wires
+# ------------------------------------------------------------------------------
+# Clock pins of the registers that take an input port or drive an output
+# port, by clock, as the project's clock check counts them
+proc port_register_pins {inputs outputs} {
+  set pins {}
+  foreach pin [get_fanout -from [get_ports $inputs] -flat -endpoints_only] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] {
+      lappend pins $clock_pin
+    }
+  }
+  foreach pin [get_fanin -to [get_ports $outputs] -flat -startpoints_only] {
+    if {![get_property $pin is_port] && [get_property $pin is_clock]} {
+      lappend pins $pin
+    }
+  }
+  set by_clock [dict create]
+  foreach pin $pins {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    dict set by_clock [get_full_name $clocks] [get_full_name $pin] 1
+  }
+  return $by_clock
+}
+
+# A port tap whose registers come out more than aim ahead of the mean of
+# their clock's port registers, less the lead, is fed from a later tree net
+# within reach. The tree nets' arrivals are read on the wires extracted last,
+# and the tap keeps its place among its registers. Taps are only moved later,
+# so that the hold repair made on global routes still holds.
+proc repair_port_skew {inputs outputs lead aim reach rounds route_script extract_script} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set moved 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1} {
+      uplevel #0 $extract_script
+    }
+    set by_clock [port_register_pins $inputs $outputs]
+    set means [dict create]
+    dict for {clock pins} $by_clock {
+      dict set means $clock [mean_late_arrival [dict keys $pins]]
+    }
+
+    set changes {}
+    foreach inst [$block getInsts] {
+      if {![string match port_clock_tap_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set loads  {}
+      set clock  ""
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set name [pin_name $iterm]
+        dict for {pin_clock pins} $by_clock {
+          if {[dict exists $pins $name]} {
+            lappend loads $name
+            set clock $pin_clock
+          }
+        }
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      set target [expr {[dict get $means $clock] - $lead}]
+      set offset [expr {[mean_late_arrival $loads] - $target}]
+      if {$offset >= -$aim} {
+        continue
+      }
+
+      # Later tree nets within reach, each by the arrival at its driver's output
+      set input   [[$inst findITerm A] getNet]
+      set here    [late_arrival [pin_name [$inst findITerm A]]]
+      set box     [$inst getBBox]
+      set best    ""
+      set root    $input
+      while {[set driver [driver_iterm $root]] ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set root [[[$driver getInst] findITerm A] getNet]
+      }
+      foreach net [tree_nets $root] {
+        set driver [driver_iterm $net]
+        if {$driver eq "" || $net eq $input || [string match *_clock_tap_* [[$driver getInst] getName]]} {
+          continue
+        }
+        set distance 1e9
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set other [[$iterm getInst] getBBox]
+          set distance [expr {min($distance, (abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter])) / double($dbu))}]
+        }
+        if {$distance > $reach} {
+          continue
+        }
+        # The wire to the new net adds about 0.3 ps per um
+        set shift [expr {[late_arrival [pin_name $driver]] + 0.3 * $distance - $here}]
+        set miss  [expr {abs($offset + $shift)}]
+        if {$shift > 0 && ($best eq "" || $miss < [lindex $best 0])} {
+          set best [list $miss $net $shift $distance]
+        }
+      }
+      if {$best eq "" || [lindex $best 0] >= abs($offset)} {
+        puts [format "Clock: %s at %.1f ps from its aim, no later tree net within %.0f um" [$inst getName] $offset $reach]
+        continue
+      }
+      lappend changes [list $inst {*}$best $offset]
+    }
+    puts [format "Clock: port skew round %d, %d port taps more than %.0f ps early" $round [llength $changes] $aim]
+    if {![llength $changes]} {
+      break
+    }
+
+    # The extracted wires of a net would lack the new pin, so the nets are
+    # estimated until the next extraction
+    estimate_parasitics -placement
+    global_route -start_incremental
+    foreach change $changes {
+      lassign $change inst miss net shift distance offset
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $net
+      $inst setDoNotTouch $kept
+      puts [format "Clock: %s at %.1f ps from its aim, fed from %s %.0f um away, about %.1f ps later" \
+        [$inst getName] $offset [$net getName] $distance $shift]
+    }
+    global_route -end_incremental
+    uplevel #0 $route_script
+    incr moved [llength $changes]
+  }
+  return $moved
+}

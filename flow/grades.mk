@@ -69,7 +69,6 @@ PNR_CTS_SETTINGS = \
   MACRO_LEADS="fakeram_256x128 60 fakeram_256x64 60 fakeram7_256x32 30" \
   PORT_LEAD=8 \
   PORT_TAP_REACH=30 \
-  PORT_TAP_CELLS="BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
   TAPS_PER_NET=2 \
   PORT_BUFFER_CELL=BUFx4_ASAP7_75t_L \
   CLOCK_DONT_USE="*/ICG*_ASAP7_75t_SL" \
@@ -82,7 +81,8 @@ PNR_CTS_SETTINGS = \
 ROUTE_SLACK_FLOOR := -71
 # Routed wires are read by the tables alone, as sign-off reads them, where
 # A0's route stage reads them with crosstalk (run crosstalk)
-PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables
+PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=12 \
+  ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl
 
 # ------------------------------------------------------------------------------
 # Own checks

@@ -115,6 +115,42 @@ if {[repair_clock_slew $clock_slew_aim $clock_sizes 4 route_in_detail $extractio
 }
 report_clock_slew $clock_slew_aim
 
+# A build may hold its port taps to the mean of the port registers on the
+# extracted wires as well (PORT_SKEW_AIM in ps, with PORT_LEAD); A0 does not.
+if {[info exists ::env(PORT_SKEW_AIM)] && $::env(PORT_SKEW_AIM) ne ""} {
+  set port_inputs  {s_str_* s_len_data* s_len_valid reg_req reg_we reg_addr* reg_wdata* m_code_tready m_len_ready}
+  set port_outputs {s_str_tready s_len_ready reg_ack reg_rdata* m_code_* m_len_data* m_len_valid}
+  if {[repair_port_skew $port_inputs $port_outputs $::env(PORT_LEAD) $::env(PORT_SKEW_AIM) 30 3 route_in_detail $extraction]} {
+    save_stage 5_route
+    {*}$extraction
+  }
+}
+
+# A build may repair hold and data-net transition once more on the extracted
+# wires (ROUTED_REPAIR_TCL), since a moved port tap changes the hold of its
+# registers. The clock trees stay as they are; the repair's margins are
+# those of the B0 stage's repair, with the build's hold margin.
+if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
+  set routed_hold_margin $hold_margin
+  set routed_slew_margin 10
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set_dont_touch [get_nets -quiet [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+      }
+    }
+  }
+  run_hook ROUTED_REPAIR_TCL
+  save_stage 5_route
+  {*}$extraction
+  report_clock_slew $clock_slew_aim
+}
+
 # Markers that the router leaves do not stop the stage: the database is
 # written and finished, and sign-off's routing check judges them.
 set marker_count 0

@@ -24,7 +24,8 @@ PORT_SKEW_PS       ?= 30
 SLVT_LIMIT         ?= 35
 HOLD_AREA_LIMIT    ?= 8
 LATENCY_LIMIT      ?= 13
-# Drain delay in cycles; empty takes the one that doc/interface.rst states
+# Drain delay in cycles, from the buffer write to the m_code transfer; empty
+# takes the one that doc/interface.rst states
 DRAIN_CYCLES       ?=
 
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -51,7 +52,10 @@ define check_verdict
 endef
 
 .PHONY: own_checks scan_flush reset_xcheck bench_probes clock_check slvt_share latency
-OWN_CHECKS = scan_flush reset_xcheck bench_probes clock_check slvt_share latency
+OWN_CHECKS = scan_flush reset_xcheck bench_probes clock_check slvt_share latency latency_trace
+
+# B0's layout adds the base of its instance share
+OWN_CHECKS += $(if $(filter $(ECO_DIR),$(CHECK_LAYOUT_DIR)),eco_base)
 
 own_checks:
 	@failed=0; \
@@ -161,6 +165,31 @@ latency:
 	@python3 scripts/latency.py --report $(CHECK_BENCH_REPORT) --interface doc/interface.rst \
 	  --limit $(LATENCY_LIMIT) $(if $(DRAIN_CYCLES),--drain $(DRAIN_CYCLES))
 
+# Stage edges of five windows in RTL simulation, from the west port to the
+# buffer write and on to the m_code transfer, against their expected values
+.PHONY: latency_trace
+latency_trace:
+	@test -n "$(CHECK_RTL)" || { echo "FAIL latency_trace: no RTL files listed"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/latency_trace
+	@echo "latency_trace: cycle trace of the RTL, log in $(CHECK_DIR)/latency_trace/sim.log"
+	@$(CHECK_SIM_RTL) --top latency_trace_tb $(CHECK_RTL) models/*.sv tests/latency_trace_tb.sv \
+	  > $(CHECK_DIR)/latency_trace/sim.log 2>&1; \
+	  $(call check_verdict,latency_trace,$(CHECK_DIR)/latency_trace/sim.log)
+
+# ------------------------------------------------------------------------------
+# Base of the B0 instance share
+# ------------------------------------------------------------------------------
+# The B0 goal divides by A0's instance count written as a number, since
+# sign-off gives no figure for it. The check fails where the number and the
+# A0 DEF differ.
+ECO_BASE_DEF    ?= $(FINAL_DEF)
+ECO_BASE_CONFIG ?= signoff/linosa_sce_b0.toml
+
+.PHONY: eco_base
+eco_base:
+	@python3 scripts/eco_base.py --def $(ECO_BASE_DEF) --config $(ECO_BASE_CONFIG) \
+	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef))
+
 # ------------------------------------------------------------------------------
 # B0 starting figures
 # ------------------------------------------------------------------------------
@@ -184,4 +213,58 @@ b0_start:
 	  status=$$?; \
 	  grep -h "^b0_start:\|^FAIL b0_start" $$report; \
 	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Speed grade 5600 starting figures
+# ------------------------------------------------------------------------------
+# A report for the grade's implementation, not a check. The functional SS run
+# writes the cells that an SLVT swap of the failing cones would touch, and the
+# FF runs of both modes time hold with that swap as well.
+G5600_LAYOUT     ?= $(CHECK_DEF)
+G5600_SPEF_DIR   ?= $(patsubst %/,%,$(B0_SPEF_DIR))
+G5600_REPORT_DIR ?= build/reports/g5600_start
+G5600_PERIOD     ?= 714
+G5600_MODES      ?= func shift
+G5600_CORNERS    ?= SS FF
+G5600_SDC_func    = constraints/func.sdc constraints/b0.sdc
+G5600_SDC_shift   = constraints/shift.sdc constraints/b0.sdc
+
+# The kit's clock gates time their clock-to-output arc only under the
+# condition (ENA) + (!ENA * SE). With it, the gated clocks come out
+# differently while scan_en is held at 1, and shift-mode hold at FF read
+# 3.6 ps below sign-off's, which reads the gates without that condition. The
+# flip-flop libraries are therefore read from copies without it.
+G5600_LIB_DIR  = $(G5600_REPORT_DIR)/liberty
+G5600_SEQ_LIBS = $(filter %.lib,$(foreach lib,$(CHECK_SS_LIBS) $(CHECK_FF_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))))
+g5600_libs     = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(G5600_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+$(G5600_LIB_DIR)/%.lib: $(CHECK_PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@awk '/timing_type : combinational/ {gate = 1; print; next} \
+	  gate && /when : "\(ENA\) \+ \(!ENA \* SE\)"/ {gate = 0; sub(/when : .*/, ""); print; next} \
+	  {gate = 0; print}' $< > $@.part && mv $@.part $@
+
+.PHONY: g5600_start
+g5600_start: $(addprefix $(G5600_LIB_DIR)/,$(notdir $(G5600_SEQ_LIBS)))
+	@mkdir -p $(G5600_REPORT_DIR)
+	@for mode in $(G5600_MODES); do \
+	  for corner in $(G5600_CORNERS); do \
+	    if [ $$corner = SS ]; then libraries="$(strip $(call g5600_libs,$(CHECK_SS_LIBS)))"; else libraries="$(strip $(call g5600_libs,$(CHECK_FF_LIBS)))"; fi; \
+	    if [ $$mode = func ]; then sdc="$(G5600_SDC_func)"; else sdc="$(G5600_SDC_shift)"; fi; \
+	    slvt_list=$(G5600_REPORT_DIR)/slvt_cells.txt; slvt_out=; slvt_in=; \
+	    if [ $$mode$$corner = funcSS ]; then slvt_out=$$slvt_list; rm -f $$slvt_list; \
+	    elif [ $$corner = FF ] && [ -r $$slvt_list ]; then slvt_in=$$slvt_list; fi; \
+	    report=$(G5600_REPORT_DIR)/g5600_start_$${mode}_$$corner.txt; \
+	    echo "g5600_start: $$mode at $$corner, $(G5600_LAYOUT) with $(G5600_SPEF_DIR)/$$corner.spef, report in $$report"; \
+	    env TECH_LEF=$(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	      SC_LEF=$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	      ADDITIONAL_LEFS="$(filter-out %_R_1x_220121a.lef,$(CHECK_CELL_LEFS)) $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)" \
+	      LIB_FILES="$$libraries" LAYOUT=$(G5600_LAYOUT) SPEF=$(G5600_SPEF_DIR)/$$corner.spef SDC="$$sdc" \
+	      CORE_PERIOD=$(G5600_PERIOD) MODE=$$mode CORNER=$$corner SLVT_LIST_OUT=$$slvt_out SLVT_LIST=$$slvt_in \
+	      $(CHECK_TIMER) -threads 4 scripts/g5600_start.tcl > $$report 2>&1; \
+	    status=$$?; \
+	    grep -h "^g5600_start:\|^FAIL g5600_start" $$report; \
+	    [ $$status -eq 0 ] || exit 1; \
+	  done; \
 	done
