@@ -35,12 +35,14 @@ handoff_period_5600 = 714
 # and from constraints without driving cells; the abstract, the netlist, the
 # GDS, the constraints of both modes as the layout reads them, and the pin
 # order.
-# Every revision reads the libraries of all three threshold voltages, since
-# the grade's layout holds SLVT cells.
+# A revision reads the libraries of the threshold voltages that its layout
+# holds: the grade's holds SLVT cells, whose LEF A0 and B0 do not read.
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_VT      = R L SL
+handoff_vt_a0   = R L
+handoff_vt_b0   = R L
+handoff_vt_5600 = R L SL
 handoff_corner_libs = \
-  $(foreach vt,$(HANDOFF_VT),\
+  $(foreach vt,$(handoff_vt_$*),\
     $(PNR_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
     $(PNR_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
     $(PNR_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
