@@ -15,7 +15,8 @@ Findings
 The specification was reviewed before any design work, from the requirements
 and the specification alone, by working concrete cases through it. Findings R1
 to R11 come from that review. S1 to S6 come from a second review of the
-revised specification. The specification was fixed as each row states, and
+revised specification. G1 to G4 come from the review of the 5600 speed
+grade's plan against its budgets. The specification was fixed as each row states, and
 every row is covered by a bench run or a layout run of this project. The
 findings are listed below.
 
@@ -205,6 +206,47 @@ findings are listed below.
        project's clock check reads every input pin of a clock net.
      - run clock-nets, the clock check of release-5 (57.9 ps on A0, 58.0 ps
        on B0)
+   * - G1
+     - The 5600 grade's plan listed ten path classes, but on A0's SS timing
+       892 of 15,097 setup end points keep under 119 ps, and groups that
+       cross the strip or leave their unit were missing.
+     - high
+     - The grade's table covers every group under 119 ps, with wire length
+       per group, and SLVT is counted over all failing cones.
+     - run g5600-start (892 end points in 24 classes, seven of them missing
+       from the plan; the failing cones need 6,613 SLVT cells of the 12,370
+       allowed), run g5600-closure (every class met from the first attempt)
+   * - G2
+     - The grade's table took A0's slacks, but the B0 repair for 90 ps cost
+       setup on the lookup compare, the table read-back and the host access.
+     - medium
+     - The table takes the worse of A0 and B0 per group, and the grade is
+       built with the 90 ps limit in its constraints.
+     - run g5600-start on both layouts (-57.7, -58.2 and -30.7 ps on B0
+       against -43.2, -27.8 and -12.0 ps on A0), run g5600-closure
+   * - G3
+     - More macro clock advance would help the read path, but the address
+       paths into the macros already fail at 714 ps with 60 ps, and less
+       advance costs hold on about 1,400 macro inputs.
+     - medium
+     - The advance is no lever for setup. It is set per macro master: 60 ps
+       on the lookup and buffer macros, 30 ps on the length store. The read
+       path and the host access close with logic.
+     - runs g5600-1 to g5600-3: every macro address, enable and read path met
+       at SS, and no macro input among the hold misses at FF, by sign-off's
+       checks over all paths. No report per macro was written for the grade.
+   * - G4
+     - Sign-off's port-register skew limit falls to 35.7 ps at 714 ps. A0's
+       port taps, at a 20 ps lead and fed up to 60 um away, gave 38.8 ps by
+       sign-off and 40.8 ps by the project's check in the grade's first
+       attempt.
+     - high
+     - A port clock plan of the grade's own: 8 ps lead, taps fed within 30 um
+       and at most two to a tree net, no SLVT clock gates, and taps more than
+       12 ps early on the routed wires moved to a later tree net, with hold
+       repaired again after the move.
+     - run g5600-closure (14.6 ps by sign-off, 17.0 ps by the project's
+       check in g5600-3), sign-off's clocks check at every corner
 
 Budgets that held
 =================

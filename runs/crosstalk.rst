@@ -139,8 +139,12 @@ changed. The routed hook now states the measured readings and that the
 repair reads the same under either aim. The B0 hook, run b0-eco and the
 tools README give -94.1 ps and +36.9 ps. The global route hook states that
 its aim reads setup 8.9 ps below the tables alone on the routed layout.
-The integration notes give the crosstalk readings as information. The table
-sets each statement of the flow's files against the measurement.
+The integration notes give the crosstalk readings as information. The 5600
+grade's build takes the right aim: its route stage sets the tables aim after
+detailed routing (``ROUTED_AIM=tables`` in ``flow/grades.mk``), so that its
+stage reports, its finish stage and its hand-off views read the routed wires
+as sign-off does. The table sets each statement of the flow's files against
+the measurement.
 
 ==========================================  =================  ===========================
 Statement                                   Before             Measured

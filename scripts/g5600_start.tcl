@@ -137,8 +137,8 @@ proc um {dbu} {
   return [expr {double($dbu) / $::dbu_per_um}]
 }
 
-# The router's cloned clock gates carry the original's name with the dots
-# and brackets turned into underscores, so they are mapped back to it.
+# Clock gates cloned by the layout's repair carry the original's name with
+# the dots and brackets turned into underscores, so they are mapped back.
 set gate_names [dict create]
 foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
   set name [get_full_name $gate]
@@ -293,7 +293,7 @@ proc scan_enable_nets {} {
   return $found
 }
 
-# Net kinds, in order: port, SRAM input, scan, repair buffer, internal
+# Net kinds, in order: scan, port, SRAM input, repair buffer, internal
 proc net_kind {net driver} {
   if {[dict exists $::scan_nets [get_full_name $net]]} {
     return scan

@@ -1,0 +1,113 @@
+.. ============================================================================
+.. g5600-closure.rst
+.. Closure attempts of the 5600 speed grade
+.. ============================================================================
+
+Runs g5600-1 to g5600-3: closing the grade at 714 ps
+====================================================
+
+The grade is the frozen RTL built again with ``make GRADE=5600`` (settings
+in ``flow/grades.mk``) at a core_clk period of 714 ps, in A0's outline and
+pins, at the B0 limits. Each attempt below was run from the stage that
+changed and judged by sign-off's ``slack``, ``electrical`` and ``clocks``
+checks (``signoff run --only``) and by the project's clock check on
+sign-off's SS parasitics. The figures are sign-off's unless named. The
+layouts of the attempts were kept under ``/var/cache`` during the work and
+are not part of the repository.
+
+1. Attempt g5600-1: A0's scripts at 714 ps
+------------------------------------------
+
+Synthesis ran at 714 ps with RVT and LVT cells, and the layout's repair
+could take SLVT cells. Every stage script and setting was A0's. Synthesis
+estimated 3 ps of slack. Placement read -11.3 ps, the clock tree -50.0 ps
+and global routing -36.3 ps by the tables.
+
+Sign-off found one setup end point and one hold end point failing, and the
+port-register skew over its limit::
+
+   fail setup/func/SS: -0.024311 ns, m_len_ready to u_string_ctrl.u_len_output.skid_valid$_SDFF_PP0_/D; 1 of 14688 endpoints miss
+   fail hold/func/FF: -0.001427 ns, s_len_data[15] to u_string_ctrl.u_len_input.in_data[15]$_DFF_P_/D; 1 of 14667 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.038813 ns (at most 0.0357), u_string_ctrl.u_len_output.skid_valid$_SDFF_PP0_/CLK at 0.2502, mean 0.289
+
+Every group of the plan's table (section 11 of the specification) closed
+in this attempt, by synthesis for delay and the repair's SLVT swaps, except
+the port group. The failing setup path has 140 ps of logic after the 450 ps
+port budget, and its capture register was clocked 82 ps ahead of the
+launch reference. Its port tap had been fed 57 um from its tree net, and the
+port taps as a whole came out 18 to 43 ps ahead of the port registers' mean
+at A0's 20 ps lead, with the gated port registers 5 to 12 ps behind it.
+Eight port taps hung on one leaf net, which the project's clock check read
+at 76.2 ps. The cause of all three failures is the port clock plan, which
+finding G4 of the design review foresaw.
+
+2. Attempt g5600-2: a port clock plan of the grade's own
+--------------------------------------------------------
+
+The port lead was cut from 20 ps to 8 ps, port taps were fed from tree nets
+within 30 um (A0: 60 um), and one tree net fed at most two taps. The port
+input buffers became LVT, since the m_len_ready path keeps the top's 450 ps
+at the shorter period. SLVT clock gates were kept from the repairs, so that
+the banks behind them keep their skew at every corner. The hold margin of the
+clock tree and route stages rose from 5 ps to 8 ps for the port hold
+buffers that the smaller lead costs. The route stage then read its routed
+wires by the tables alone (run crosstalk), which changed only its reports
+and one clock net's repair.
+
+Sign-off's slack, electrical and clocks checks passed, with sign-off's port
+skew at 27.3 ps. The project's clock check, which counts every register on
+a port path, read 36.0 ps against 35.7 ps. A full sign-off run of this
+attempt passed every check but power, IR and the record: the workload ran
+at 833 ps. The grade's configuration now runs it at 714 ps, and power and IR
+then passed (95.8 mW, 1.77% drop on the worse rail).
+
+3. Attempt g5600-3: port skew held on the routed wires
+------------------------------------------------------
+
+The tree stage times port taps on placement estimates, which read the clock
+about 31 ps late on average and up to 57 ps late on long tap wires (run
+g5600-clock-estimate). The taps that came out early after routing could not
+be seen at the tree stage. The route stage now measures every port tap on
+the extracted wires after the clock-net repair, moves each tap that is more
+than 12 ps early against the mean of its clock's port registers less the
+lead to a later tree net within 30 um, routes again, and repairs hold and
+data-net transition once more on extracted wires, since a later tap costs
+hold on its port inputs (232 hold buffers in this run).
+
+A first version also let the tree stage choose the port tap's size by its
+arrival. That moved the layout, and sign-off then read three pins of one
+detoured net at 96 ps, where the layout tool read 38.5 ps on almost the
+same parasitics (1,958 ohm against sign-off's 1,980 ohm). The size search
+was taken out of the grade's settings, and the run was repeated.
+
+Results
+-------
+
+The table gives the three attempts at sign-off, with the project's own
+clock check and SLVT count on the same layouts.
+
+===================================  ==========  ==========  ==========
+Figure                               g5600-1     g5600-2     g5600-3
+===================================  ==========  ==========  ==========
+Setup WNS, func SS (ps)              -24.3       +11.5       +8.9
+Setup end points failing             1           0           0
+Hold WNS, FF at 10 ps (ps)           -1.4        +6.1        +11.7
+Data-net transition                  pass        pass        pass
+Port skew, sign-off (ps, limit 35.7) 38.8        27.3        14.6
+Port skew, own check (ps)            40.8        36.0        17.0
+Clock-net transition, own (ps)       76.2        56.8        56.8
+SLVT cells                           10.80%      9.47%       9.41%
+Hold buffers, of cell area           0.48%       0.89%       1.22%
+===================================  ==========  ==========  ==========
+
+By group, the starting report's groups (run g5600-start) all met in each
+attempt. Only the port group failed, in g5600-1.
+
+What was not checked
+--------------------
+
+The attempts were judged by partial sign-off runs. Only g5600-2 had a full
+one before the clean rebuild, whose figures are in runs/signoff.csv. The
+delay calculation that read the detoured net at 96 ps was not taken further.
+A net of that kind can come back in any later layout, and only sign-off's
+electrical check would show it.
