@@ -98,6 +98,59 @@ paths to read about this much worse. The clock-net figures of the sign-off
 columns are the project's clock check on the sign-off's parasitics. The
 figures come from run crosstalk.
 
+Speed grade 5600
+================
+
+The 5600 grade pairs the encoder with a DDR5-5600 controller, whose 1:2 DFI
+clock runs core_clk at 714 ps (1.4 GHz). It is the frozen RTL implemented
+again, as the sign-off level ``linosa_sce_5600``, and it drops into A0's slot
+on the die. Its outline (449.55 x 89.91 um), pin positions, pin order and
+port list are A0's, which its sign-off configuration proves against the A0
+DEF, and its pin order file is identical to A0's. Function, latency in
+cycles, port budgets in ps, modes, corners and scan architecture are A0's.
+The macros, cells, clock trees and scan chains are the grade's own.
+
+The limits that differ from A0 and B0 are listed below. The grade reads A0's
+constraints of each mode with the core_clk period as the one difference, and
+then B0's file.
+
+===============================  ==========  ==========  ==========
+Limit                            A0          B0          5600
+===============================  ==========  ==========  ==========
+core_clk period                  833 ps      833 ps      714 ps
+Hold uncertainty, both clocks    5 ps        10 ps       10 ps
+Max transition, data nets        120 ps      90 ps       90 ps
+Max transition, clock nets       60 ps       60 ps       60 ps
+Port-register skew, core_clk     41.6 ps     41.6 ps     35.7 ps
+Macro power for IR, 256x128      3.0 mW      3.0 mW      3.5 mW
+Macro power for IR, 256x64       1.8 mW      1.8 mW      2.1 mW
+Macro power for IR, 256x32       0.6 mW      0.6 mW      0.7 mW
+===============================  ==========  ==========  ==========
+
+The grade's sign-off figures from one clean rebuild are given below, at SS
+unless named.
+
+======================================  ==================
+Figure                                  5600
+======================================  ==================
+Setup WNS, func                         +8.9 ps
+Hold WNS at FF, 10 ps uncertainty       +11.7 ps
+Port-register skew, sign-off            14.6 ps of 35.7 ps
+Port-register skew, own check           17.0 ps of 35.7 ps
+Worst clock-net transition, own check   56.8 ps
+SLVT share of cells                     9.41%
+Hold buffers, of cell area              1.22%
+Static IR drop, worse rail              1.77%
+Power at the workload (714 ps)          95.9 mW
+======================================  ==================
+
+A top at 1.4 GHz must take the grade's views from ``build/handoff/5600/``.
+The port budgets are the same as A0's in ps, so the top's side of each port
+keeps the same delays, in a shorter period. The flow's crosstalk reading of
+the grade's routed layout, given as information for A0 and B0, was not
+taken: the grade's route stage reads its routed wires by the tables alone.
+The figures come from run release-6.
+
 Pins
 ====
 
@@ -259,9 +312,11 @@ Hand-off views
 Folders
 -------
 
-``make handoff`` builds the views of both revisions from a clean checkout,
-one folder for each, and then runs the pin order check. ``make handoff_a0``
-and ``make handoff_b0`` build one revision alone. A revision's views are
+``make handoff`` builds the views of both revisions and of the 5600 grade
+from a clean checkout, one folder for each, and then runs the pin order
+check, which holds B0's and the grade's pin order files to A0's.
+``make handoff_a0``, ``make handoff_b0`` and ``make handoff_5600`` build one
+folder alone. A revision's views are
 written again only when the content of its layout, its constraint files or
 the hand-off scripts changes. The folders, and what each is made from, are
 listed below.
@@ -285,11 +340,16 @@ listed below.
      - ``build/eco``
      - ``constraints/func.sdc``, ``constraints/b0.sdc``
      - ``constraints/shift.sdc``, ``constraints/b0.sdc``
+   * - ``build/handoff/5600/``
+     - 5600 grade
+     - ``build/g5600/pnr``
+     - ``constraints/func.sdc`` at 714 ps, ``constraints/b0.sdc``
+     - ``constraints/shift.sdc``, ``constraints/b0.sdc``
 
 Views
 -----
 
-Each folder holds the files below, with the same names in both. The Liberty
+Each folder holds the files below, with the same names in all three. The Liberty
 views and the parasitics are written one corner at a time, from the func
 constraints without the driving cells on the input ports, so that no arc
 includes a driver's delay. The kit has one set of extraction rules, so the

@@ -86,19 +86,19 @@ Results
 The table gives the three attempts at sign-off, with the project's own
 clock check and SLVT count on the same layouts.
 
-===================================  ==========  ==========  ==========
-Figure                               g5600-1     g5600-2     g5600-3
-===================================  ==========  ==========  ==========
-Setup WNS, func SS (ps)              -24.3       +11.5       +8.9
-Setup end points failing             1           0           0
-Hold WNS, FF at 10 ps (ps)           -1.4        +6.1        +11.7
-Data-net transition                  pass        pass        pass
-Port skew, sign-off (ps, limit 35.7) 38.8        27.3        14.6
-Port skew, own check (ps)            40.8        36.0        17.0
-Clock-net transition, own (ps)       76.2        56.8        56.8
-SLVT cells                           10.80%      9.47%       9.41%
-Hold buffers, of cell area           0.48%       0.89%       1.22%
-===================================  ==========  ==========  ==========
+=====================================  ==========  ==========  ==========
+Figure                                 g5600-1     g5600-2     g5600-3
+=====================================  ==========  ==========  ==========
+Setup WNS, func SS (ps)                -24.3       +11.5       +8.9
+Setup end points failing               1           0           0
+Hold WNS, FF at 10 ps (ps)             -1.4        +6.1        +11.7
+Data-net transition                    pass        pass        pass
+Port skew, sign-off (ps, limit 35.7)   38.8        27.3        14.6
+Port skew, own check (ps)              40.8        36.0        17.0
+Clock-net transition, own (ps)         76.2        56.8        56.8
+SLVT cells                             10.80%      9.47%       9.41%
+Hold buffers, of cell area             0.48%       0.89%       1.22%
+=====================================  ==========  ==========  ==========
 
 By group, the starting report's groups (run g5600-start) all met in each
 attempt. Only the port group failed, in g5600-1.
@@ -107,7 +107,9 @@ What was not checked
 --------------------
 
 The attempts were judged by partial sign-off runs. Only g5600-2 had a full
-one before the clean rebuild, whose figures are in runs/signoff.csv. The
+one before the clean rebuild. The clean rebuild release-6 built g5600-3's
+layout again to the same DEF and signed it off in full (SIGNOFF PASS
+linosa_sce_5600, 29 passed); its figures are in runs/signoff.csv. The
 delay calculation that read the detoured net at 96 ps was not taken further.
 A net of that kind can come back in any later layout, and only sign-off's
 electrical check would show it.

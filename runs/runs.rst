@@ -12,23 +12,35 @@ parasitics. Earlier stages give the flow's own timer with ideal clocks
 before the clock tree. A record of each run that decided something is
 linked from the first column.
 
-============================  ========  =========  ========  ========  ============  ========  =======  ===========
-Run                           Commit    Stage      WNS (ps)  TNS (ns)  Hold (ps)     Overflow  Markers  Cells (um2)
-============================  ========  =========  ========  ========  ============  ========  =======  ===========
-`synth-1 <synth-1.rst>`_      c4b7aa5   synthesis  +10 est.  0         n/a           n/a       n/a      3,256
-`place-1 <place-1.rst>`_      c4b7aa5   placement  -74.1     -6.62     n/a           0         n/a      n/a
-`route-1 <route-1.rst>`_      4846f68   routed     -79.7     -0.164    +8.1          0         52       n/a
-`route-2 <route-2.rst>`_      see note  routed     +44.6     0         +5.6          0         0        5,281
-release-1                     1462b50   sign-off   +41.3     0         +6.5          0         0        5,260
-release-2                     bd13553   sign-off   +41.3     0         +5.6          0         0        5,260
-`release-3 <release-3.rst>`_  1f2fc12   sign-off   +45.0     0         +7.9          0         0        5,236
-release-4                     bb99c03   sign-off   +45.0     0         +7.9          0         0        5,236
-`b0-start <b0-start.rst>`_    1f2fc12   B0 report  n/a       n/a       +2.9 (10 ps)  n/a       n/a      n/a
-release-5, A0                 75dc3db   sign-off   +45.0     0         +7.9          0         0        5,237
-`b0-eco <b0-eco.rst>`_        75dc3db   B0 sign.   +45.0     0         +6.3 (10 ps)  0         0        5,248
-release-1.0, A0               7f88b1f   release    +45.0     0         +7.9          0         0        5,237
-release-1.0, B0               7f88b1f   release    +45.0     0         +6.3 (10 ps)  0         0        5,248
-============================  ========  =========  ========  ========  ============  ========  =======  ===========
+============================  ========  =========  ========  ========  =============  ========  =======  ===========
+Run                           Commit    Stage      WNS (ps)  TNS (ns)  Hold (ps)      Overflow  Markers  Cells (um2)
+============================  ========  =========  ========  ========  =============  ========  =======  ===========
+`synth-1 <synth-1.rst>`_      c4b7aa5   synthesis  +10 est.  0         n/a            n/a       n/a      3,256
+`place-1 <place-1.rst>`_      c4b7aa5   placement  -74.1     -6.62     n/a            0         n/a      n/a
+`route-1 <route-1.rst>`_      4846f68   routed     -79.7     -0.164    +8.1           0         52       n/a
+`route-2 <route-2.rst>`_      see note  routed     +44.6     0         +5.6           0         0        5,281
+release-1                     1462b50   sign-off   +41.3     0         +6.5           0         0        5,260
+release-2                     bd13553   sign-off   +41.3     0         +5.6           0         0        5,260
+`release-3 <release-3.rst>`_  1f2fc12   sign-off   +45.0     0         +7.9           0         0        5,236
+release-4                     bb99c03   sign-off   +45.0     0         +7.9           0         0        5,236
+`b0-start <b0-start.rst>`_    1f2fc12   B0 report  n/a       n/a       +2.9 (10 ps)   n/a       n/a      n/a
+release-5, A0                 75dc3db   sign-off   +45.0     0         +7.9           0         0        5,237
+`b0-eco <b0-eco.rst>`_        75dc3db   B0 sign.   +45.0     0         +6.3 (10 ps)   0         0        5,248
+release-1.0, A0               7f88b1f   release    +45.0     0         +7.9           0         0        5,237
+release-1.0, B0               7f88b1f   release    +45.0     0         +6.3 (10 ps)   0         0        5,248
+g5600-start_                  7f88b1f   5600 rep.  -74.0     -17.8     +2.9 (10 ps)   n/a       n/a      n/a
+g5600-1_                      see note  grade      -24.3     -0.024    -1.4 (10 ps)   0         0        5,561
+g5600-2_                      see note  grade      +11.5     0         +6.1 (10 ps)   0         0        5,621
+g5600-3_                      see note  grade      +8.9      0         +11.7 (10 ps)  0         0        5,640
+release-6, A0                 89fd44a   sign-off   +45.0     0         +7.9           0         0        5,237
+release-6, B0                 89fd44a   B0 sign.   +45.0     0         +6.3 (10 ps)   0         0        5,248
+release-6, 5600               89fd44a   grade      +8.9      0         +11.7 (10 ps)  0         0        5,640
+============================  ========  =========  ========  ========  =============  ========  =======  ===========
+
+.. _g5600-start: g5600-start.rst
+.. _g5600-1: g5600-closure.rst
+.. _g5600-2: g5600-closure.rst
+.. _g5600-3: g5600-closure.rst
 
 route-2 used the RTL as it stood between commits 4846f68 and ee91c1d and the
 layout scripts of commit 9ed067b. DRC and LVS were not run on route-1 or
@@ -54,3 +66,14 @@ Other records are listed below.
 - `worst-paths <worst-paths.rst>`_: the worst setup and hold paths of
   release-5 at both levels, the clock-pin margin and where the B0 repair
   landed.
+- `latency-trace <latency-trace.rst>`_: the write latency and the drain
+  delay traced in RTL simulation, and the drain delay corrected to 3 cycles.
+- `crosstalk <crosstalk.rst>`_: the flow's timing of the release layouts
+  with and without crosstalk, against sign-off.
+- `g5600-clock-estimate <g5600-clock-estimate.rst>`_: the clock tree stage's
+  estimate of every clock net against its extraction after routing.
+
+The runs g5600-1 to g5600-3 were made on the working tree between commits
+7f88b1f and bdc1c9b, and their layouts are the settings that each section of
+the record names. release-6 is one ``make signoff`` on a clean checkout of
+commit 89fd44a, which built and signed off all three levels.

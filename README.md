@@ -9,114 +9,124 @@ AXI4-Stream with each string's compressed length on a second stream. It
 encodes one 8-byte window per cycle at 1.2 GHz. The block is implemented flat
 in ASAP7 as a 5:1 strip with 13 SRAM macros, and delivered in two revisions:
 A0, and B0, which a scripted ECO on the routed A0 database brings to the B0
-stepping's hold and transition limits.
+stepping's hold and transition limits. A speed grade, 5600, implements the
+same frozen RTL again at 1.4 GHz for a DDR5-5600 controller, in A0's outline
+and pin order at B0's limits.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed A0 layout of run release-5: the eight lookup macros
+The picture shows the routed A0 layout of run release-5, which release-6
+rebuilt to the same DEF: the eight lookup macros
 in facing pairs across the west half, the chain and compactor logic in the
 middle, and the four output-buffer macros in one row at the south-east.
 
 ## Targets and results
 
 The table gives each target of the specification's requirements against the
-measured results of both revisions. Figures come from run release-5, a clean
-checkout of commit 75dc3db built and signed off by one `make signoff`,
-unless the row names another run. Runs are described in
-[runs/](runs/runs.rst).
+measured results of both revisions and of the 5600 speed grade, which runs
+core_clk at 714 ps in A0's outline and pin order at B0's limits. Figures
+come from run release-6, a clean checkout of commit 89fd44a built and
+signed off by one `make signoff`, unless the row names another run. Runs are
+described in [runs/](runs/runs.rst).
 
-| Target (specification) | Limit | A0 | B0 | Run |
-|---|---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | 833 ps, slack >= 0 | +45.0 ps (TT +176.3, FF +221.9) | +45.0 ps (TT +175.3, FF +221.5) | release-5 |
-| Setup in shift mode at SS (100 MHz) | slack >= 0 | +5.27 ns | +5.27 ns | release-5 |
-| Hold at SS and FF, A0: 5 ps uncertainty | slack >= 0 | +30.3 ps SS, +7.9 ps FF | met (B0 limits are tighter) | release-5 |
-| Hold at SS and FF, B0: 10 ps uncertainty | slack >= 0 | +25.3 ps SS, +2.9 ps FF (report only) | +26.6 ps SS, +6.3 ps FF | release-5, b0-eco |
-| Data-net transition at SS | A0 120 ps, B0 90 ps | 117.2 ps worst, 0 over 120 (58 over 90) | 82.5 ps worst, 0 over 90 | release-5, b0-eco |
-| Clock-net transition at SS, every input pin of a clock net | 60 ps | 57.9 ps (own check) | 58.0 ps (own check) | release-5 |
-| Clock-pin transition at the sinks | 60 ps | 52.3 ps at TT (sign-off) | 52.3 ps at TT (sign-off) | release-5 |
-| Port budgets (300 / 320 / 450 ps, 2.5 ns) | as stated | met in func and shift | met in func and shift | release-5 |
-| Port-register skew, core_clk | 41.6 ps | 40.2 ps (own check), 32.1 ps (sign-off) | 39.9 ps (own), 31.9 ps (sign-off) | release-5 |
-| Static IR drop per rail | 3% (locked), 2% block share (goal) | 1.63% | 1.63% | release-5 |
-| ECO size, instances added, resized, moved or removed | 5% of A0's 43,872 | n/a | 352, 0.80% (frozen check) | release-5, b0-eco |
-| Hold buffers | 8% of standard-cell area | 0.57% (398) | 0.63% (443) | release-5, own check |
-| SLVT share | 35% of cells | 0% | 0% | release-5, own check |
-| Frozen B0 parts: outline, pins, pin order, ports, clock tree, logic | no change | n/a | 0 changes; macros checked by the ECO stage | release-5 |
-| Equivalence, B0 netlist to A0 netlist | proved | n/a | EQUIVALENT | release-5 |
-| Latency, input beat to output-buffer write | 13 cycles | 13 cycles | 13 cycles | release-5 bench, own check |
-| Throughput | one 8-byte window per cycle | 0.9997 windows per cycle, no lost cycle | same | release-5 bench, tests-1 |
-| Outline | die area at most 40,420 um2, aspect 4.99 to 5.01 | 449.55 x 89.91 um, 40,419 um2, 5.00 | same (frozen) | release-5 |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | same | release-5 |
-| Size | locked ceiling 96,000 cells (twice the estimate of about 48,000); synthesized netlist at most 1.5 times it; planned size corrected to about 35,000 placed | 25,371 synthesized, 35,345 placed | 35,482 placed | release-5 |
-| Power at the workload | not limited | 82.0 mW, of it 75.7 mW in the macro models | 82.0 mW | release-5 |
-| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | release-5 |
-| Bench, coverage, mutants | 100% lines and branches; mutants 85% all, 70% control | 100%, 100%; 28 of 30, 19 of 20 | same | release-5 |
+| Target (specification) | Limit | A0 | B0 | 5600 grade | Run |
+|---|---|---|---|---|---|
+| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | A0, B0: 833 ps; grade: 714 ps; slack >= 0 | +45.0 ps (TT +176.3, FF +221.9) | +45.0 ps (TT +175.3, FF +221.5) | +8.9 ps (TT +86.8, FF +124.0) | release-6 |
+| Setup in shift mode at SS (100 MHz) | slack >= 0 | +5.27 ns | +5.27 ns | +5.32 ns | release-6 |
+| Hold at SS and FF | A0: 5 ps uncertainty; B0, grade: 10 ps | +30.3 ps SS, +7.9 ps FF (5 ps) | +26.6 ps SS, +6.3 ps FF (10 ps) | +34.1 ps SS, +11.7 ps FF (10 ps) | release-6 |
+| Data-net transition at SS | A0 120 ps, B0 and grade 90 ps | 117.2 ps worst, 0 over 120 | 82.5 ps worst, 0 over 90 | 85.4 ps worst, 0 over 90 | release-6 |
+| Clock-net transition at SS, every input pin of a clock net | 60 ps | 57.9 ps | 58.0 ps | 56.8 ps | release-6, own check |
+| Port budgets (300 / 320 / 450 ps, 2.5 ns) | as stated | met in func and shift | met in func and shift | met in func and shift | release-6 |
+| Port-register skew, core_clk | 5% of the period: 41.6 ps, grade 35.7 ps | 40.2 ps (own check), 32.1 ps (sign-off) | 39.9 ps (own), 31.9 ps (sign-off) | 17.0 ps (own), 14.6 ps (sign-off) | release-6 |
+| Static IR drop per rail | 3% (locked), 2% block share (goal); grade with macro power scaled by 1.4/1.2 | 1.63% | 1.63% | 1.77% | release-6 |
+| ECO size, instances added, resized, moved or removed | 5% of A0's 43,872 | n/a | 352, 0.80% (frozen check) | n/a | release-6 |
+| Hold buffers | 8% of standard-cell area | 0.57% (398) | 0.63% (443) | 1.22% (926) | release-6, own check |
+| SLVT share | 35% of cells | 0% | 0% | 9.41% (3,891 of 41,369) | release-6, own check |
+| Frozen parts against A0 | B0: outline, pins, pin order, ports, clock tree, logic; grade: outline, pins, pin order, ports | n/a | 0 changes | 0 changes | release-6 |
+| Equivalence to A0's netlist or the RTL | proved | to RTL | B0 to A0: EQUIVALENT | to RTL | release-6 |
+| Latency, input beat to output-buffer write | 13 cycles | 12 cycles, 1 in reserve | same | same (in cycles) | release-6 bench, latency-trace |
+| Throughput | one 8-byte window per cycle | 0.9997 windows per cycle | same | 0.9997 windows per cycle at 714 ps | release-6 bench |
+| Outline | die area at most 40,420 um2, aspect 4.99 to 5.01 | 449.55 x 89.91 um, 40,419 um2, 5.00 | same (frozen) | same (frozen) | release-6 |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | same | same | release-6 |
+| Size | locked ceiling 96,000 cells; planned size corrected to about 35,000 placed | 25,371 synthesized, 35,345 placed | 35,482 placed | 25,581 synthesized, 41,369 placed | release-6 |
+| Power at the workload | not limited | 82.0 mW, of it 75.7 mW in the macro models | 82.0 mW | 95.9 mW, of it 88.0 mW in the macro models | release-6 |
+| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | release-6 |
+| Bench, coverage, mutants | 100% lines and branches; mutants 85% all, 70% control | 100%, 100%; 93% all, 95% control | same | same | release-6 |
 
-Release-5 took 59 minutes on 8 threads for both revisions, with a largest
-process of 9.1 GB and at most 18.9 GB of the machine's memory in use (other
-jobs included).
+Release-6 took 95 minutes on 8 threads for all three levels, with a largest
+process of 9.4 GB and at most 20.4 GB of the machine's memory in use (other
+jobs included). CI (`.ci/run`) took 11.2 minutes on commit bdc1c9b, of which
+the grade's steps took 3.2 minutes.
 
 ## Status
 
-Release 1.0 is commit 7f88b1f. On the layouts of release-5, `signoff run
---release` ended in `SIGNOFF PASS linosa_sce: 29 passed` and `SIGNOFF PASS
-linosa_sce_b0: 30 passed` (run release-1.0). Both revisions are signed off.
+Release 1.1 is commit a49757b. Run release-6, one `make signoff` on a clean
+checkout of commit 89fd44a, built and signed off all three levels:
+`SIGNOFF PASS linosa_sce: 28 passed`, `SIGNOFF PASS linosa_sce_b0: 29 passed`
+and `SIGNOFF PASS linosa_sce_5600: 29 passed`. B0 was proved equivalent to
+A0, and the project's own checks passed on every layout (7 on A0 and the
+grade, 8 on B0). A0's and B0's layouts came out byte for byte as in release
+1.0. The release run `signoff run --release` on the three configurations is
+recorded in run release-1.1. Release 1.0 was commit 7f88b1f.
 
 The RTL is frozen at commit 67c6894, with bench additions after it, and the
-outline is frozen at 449.55 x 89.91 um (die area 40,419 um2). The locked
-limits hold the outline as goals on die area and aspect.
+outline is frozen at 449.55 x 89.91 um (die area 40,419 um2).
 
 Closed:
 
-- A0 and B0 sign-off. Run release-5, one `make signoff` on a clean checkout
-  of commit 75dc3db, built A0, signed it off, ran the B0 ECO, proved B0 equal
-  to A0, signed B0 off, ran the project's own checks on both layouts and
-  wrote both sets of hand-off views. It ended in `SIGNOFF PASS linosa_sce:
-  28 passed` and `SIGNOFF PASS linosa_sce_b0: 29 passed`, with the own checks
-  6 of 6 on each layout. Its figures are in `runs/signoff.csv`.
-- The B0 ECO (`flow/eco.tcl`, run b0-eco): a scripted stage on the routed A0
-  database with the B0 constraints (`constraints/b0.sdc` after each mode's A0
-  file). Its sign-off configuration freezes outline, pins, pin order, ports,
-  clock tree and logic against the A0 DEF, and bounds the instance share by a
-  goal. The stage stops on any macro that moved or turned, and the scan flush
-  runs on the B0 netlist with A0's chain list.
-- Hand-off views of both revisions in `build/handoff/a0/` and
-  `build/handoff/b0/` (GDS, netlist, SPEF and Liberty for each corner, LEF,
-  SDC for each mode, pin order file). The two pin order files are identical.
-- Clock-net transition at the tree's own buffer inputs (finding P3 of the
-  design review, run clock-nets). The route stage sizes the drivers of clock
-  nets over 56 ps on extracted wires, and every clock-net input pin now meets
-  60 ps (57.9 ps on A0, 58.0 ps on B0).
-- The outline goals of the locked limits (die area, aspect) pass on both
-  levels.
-- Bench additions (run tests-1): exact reset-release counts, a streaming
-  assertion across string and column boundaries, and a white-box build with
-  probes of every clock gate and of the table replicas, which the project's
-  own checks and CI run.
+- A0, B0 and the 5600 grade signed off from one clean rebuild (release-6),
+  with the hand-off views of all three in `build/handoff/a0/`, `b0/` and
+  `5600/` and three identical pin order files.
+- The 5600 grade (runs g5600-start, g5600-closure): the frozen RTL at 714 ps
+  in A0's outline and pins, at B0's limits, with a port clock plan of its
+  own that holds the port-register skew to 17.0 ps by the project's check
+  and 14.6 ps by sign-off against 35.7 ps.
+- Latency (run latency-trace): the last byte of a window is written 12
+  cycles after the later input beat at worst, so one cycle of the 13-cycle
+  limit is in reserve. The drain to the m_code transfer is 3 cycles, and the
+  latency check now gives 12 where it gave 13.
+- Crosstalk (run crosstalk): the flow's crosstalk reading of A0 is -94.1 ps
+  of setup where sign-off, which times by the tables, finds +45.0 ps. The
+  route stage's only repair after routing reads the same under either aim.
+  A0 keeps its aim; the grade takes the tables aim.
+- The B0 stage counts the router's markers in one place and writes the same
+  DEF as before. The B0 share's base of 43,872 is held to A0's DEF by an own
+  check.
 
 Open:
 
-- Three mutants of the sign-off's draw survive, each with its reason (run
-  tests-1). Mutant 9 is the carry into bits 31:24 of the BYTES_OUT counter,
-  which needs 2^24 code bytes, far beyond the bench's time. Mutant 11 is an
-  always-open clock gate whose extra loads nothing reads. The white-box bench
-  catches it, but the sign-off's bench may not reach inside the design.
-  Mutant 97 (control) was proved equivalent in run tests-1, but its proof
-  did not finish in release-5, so it counts there as a survivor. The
-  replica-index mutant is not in the frozen RTL's draw, and the white-box
-  bench catches it on a copy of the RTL.
-- The block's IR-drop share of 2% cannot be written as a limit: the sign-off
-  command refuses `[limits] ir_drop_pct = 2` because the locked limits already
-  set it (to 3%). It stands as a goal in `signoff/linosa_sce.common.toml`,
-  which passes at 1.63%.
+- The grade's clock tree is still built on placement estimates that read
+  clock arrivals about 31 ps late and long tap nets up to 49 ps slow (run
+  g5600-clock-estimate). The estimate from the kit's extraction rules agrees
+  within 1 ps on average and was tried in two trial builds, but it is not in
+  the grade's flow. The tree meets 60 ps as built (58.6 ps worst), and the
+  route stage's sizing acted on one net over its 56 ps aim.
+- The grade's data-net transition rests on a delay calculation that the
+  layout tool and sign-off can read apart. One detoured net of an earlier
+  attempt read 38.5 ps in the flow and 96 ps at sign-off, on the same
+  parasitics. The released layout passes (85.4 ps), but the flow cannot see
+  such a net.
+- Two mutants of the sign-off's draw survive on all three levels (93% of all,
+  95% of control): mutant 9, the carry into bits 31:24 of the BYTES_OUT
+  counter, which needs 2^24 code bytes, and mutant 11, an always-open clock
+  gate that only the white-box bench of the own checks catches.
+- The block's IR-drop share of 2% stands as a goal, since the sign-off
+  command refuses a second `ir_drop_pct` limit. It passes at 1.63% (A0, B0)
+  and 1.77% (grade).
 - Paths through the SRAM macros rest on their typical-only timing view with a
   10% derate, so their slack is an estimate.
-- The core_clk port-register skew keeps 1.4 ps of margin (40.2 of 41.6 ps by
-  the project's check). The clock-net repair moved it by 0.8 ps.
-- The planned size of about 48,000 cells is not reached. OFFSETS is at its
-  upper bound of 8, the design places about 35,000 cells, and nothing was
-  added to reach the estimate.
-- The CORE_IN_RESET count for a reset release late in the cfg_clk cycle (3
-  edges) is derived and not simulated.
+- A0's core_clk port-register skew keeps 1.4 ps of margin (40.2 of 41.6 ps
+  by the project's check).
+- The planned size of about 48,000 cells is not reached (35,345 placed on A0,
+  41,369 on the grade), and nothing was added to reach it.
+- The CORE_IN_RESET count for a reset release late in the cfg_clk cycle is
+  derived and not simulated.
+- A0's route stage reads its routed wires with crosstalk, so its stage
+  reports read setup at -94.1 ps, and A0's hand-off timing views were written
+  under that aim. Their difference from views by the tables was not measured.
+- The bench's latency bound (15 cycles to the m_code transfer) holds the
+  write to 12 cycles, so the reserve cycle cannot be taken without a change
+  to the bench.
 
 ## Using the repository
 
@@ -127,12 +137,13 @@ Python 3 with pytest. All tool-specific files are in [tools/](tools/).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model tests, bench, coverage and mutants, the white-box bench, synthesis through placement, equivalence, early sign-off and the floorplan check |
+| `bash .ci/run` | The test command: model tests, bench, coverage and mutants, the white-box bench, synthesis through placement, equivalence, early sign-off and the floorplan check, and the grade's synthesis, placement, early sign-off and floorplan check |
 | `make synth place cts route finish` | Builds the A0 layout stage by stage into `build/pnr/` |
 | `make eco` | Runs the B0 ECO on the routed A0 database into `build/eco/` |
-| `make handoff` | Writes the hand-off views of both revisions into `build/handoff/a0/` and `build/handoff/b0/` |
-| `make signoff` | Builds both revisions, signs A0 and B0 off, proves B0 equal to A0, runs the project's own checks on both and writes the hand-off views |
-| `make own_checks` | Scan flush, four-state reset check, white-box bench, clock slew and port skew, SLVT and hold-buffer share, latency |
+| `make g5600_TARGET` | Runs TARGET (`synth`, `place`, `layout`, `early`, `own_checks`, ...) in the 5600 grade's build, `build/g5600/`, with the settings of `flow/grades.mk` |
+| `make handoff` | Writes the hand-off views of both revisions and the grade into `build/handoff/a0/`, `b0/` and `5600/` |
+| `make signoff` | Builds both revisions and the grade, signs all three levels off, proves B0 equal to A0, runs the project's own checks on each layout and writes the hand-off views |
+| `make own_checks` | Scan flush, four-state reset check, white-box bench, clock slew and port skew, SLVT and hold-buffer share, latency, latency trace |
 
 `build/` should be a link to a cache folder. Every stage is redone when the
 content of its inputs changes.
@@ -142,5 +153,5 @@ content of its inputs changes.
 - [doc/spec.rst](doc/spec.rst): the specification, with the floorplan, clocking and budgets.
 - [doc/interface.rst](doc/interface.rst): ports, registers, reset-release counts and the outcome of every request that meets another.
 - [doc/design_review.rst](doc/design_review.rst): the review table and the test or run that covers each finding.
-- [doc/integration.rst](doc/integration.rst): the two revisions, the hand-off views and the pin order file.
+- [doc/integration.rst](doc/integration.rst): the two revisions, the 5600 grade, the hand-off views and the pin order file.
 - [runs/runs.rst](runs/runs.rst): the table of runs and a record of each run that decided something.
