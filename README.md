@@ -106,10 +106,12 @@ Open:
   attempt read 38.5 ps in the flow and 96 ps at sign-off, on the same
   parasitics. The released layout passes (85.4 ps), but the flow cannot see
   such a net.
-- Two mutants of the sign-off's draw survive on all three levels (93% of all,
-  95% of control): mutant 9, the carry into bits 31:24 of the BYTES_OUT
-  counter, which needs 2^24 code bytes, and mutant 11, an always-open clock
-  gate that only the white-box bench of the own checks catches.
+- Three mutants of the sign-off's draw survive on the levels whose draw
+  has them (93% of all, 95% of control): mutant 9, the carry into bits 31:24
+  of the BYTES_OUT counter, which needs 2^24 code bytes; mutant 11, an
+  always-open clock gate that only the white-box bench of the own checks
+  catches; and mutant 97 (control), which run tests-1 proved equivalent but
+  whose proof did not finish within sign-off.
 - The block's IR-drop share of 2% stands as a goal, since the sign-off
   command refuses a second `ir_drop_pct` limit. It passes at 1.63% (A0, B0)
   and 1.77% (grade).
