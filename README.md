@@ -66,8 +66,10 @@ checkout of commit 89fd44a, built and signed off all three levels:
 and `SIGNOFF PASS linosa_sce_5600: 29 passed`. B0 was proved equivalent to
 A0, and the project's own checks passed on every layout (7 on A0 and the
 grade, 8 on B0). A0's and B0's layouts came out byte for byte as in release
-1.0. The release run `signoff run --release` on the three configurations is
-recorded in run release-1.1. Release 1.0 was commit 7f88b1f.
+1.0. On these layouts `signoff run --release` ended in `SIGNOFF PASS
+linosa_sce: 29 passed`, `SIGNOFF PASS linosa_sce_b0: 30 passed` and `SIGNOFF
+PASS linosa_sce_5600: 30 passed` (run release-1.1). All three levels are
+signed off. Release 1.0 was commit 7f88b1f.
 
 The RTL is frozen at commit 67c6894, with bench additions after it, and the
 outline is frozen at 449.55 x 89.91 um (die area 40,419 um2).
