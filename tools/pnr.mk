@@ -121,6 +121,11 @@ PNR_ENV = \
 # apart, because it changes no result but detailed routing's. A build's own
 # settings of a stage (PNR_PLACE_SETTINGS, PNR_CTS_SETTINGS,
 # PNR_ROUTE_SETTINGS) join that stage's run and its hash.
+# A build that estimates its tree's wires from the extraction rules names
+# this hook in its tree stage settings (CLOCK_ESTIMATE_TCL), which then joins
+# that stage's hash.
+PNR_CLOCK_ESTIMATE_HOOK = tools/pnr_clock_estimate_hook.tcl
+
 PNR_RUN_WITH = env $(PNR_ENV) $(1) $(PNR_TOOL) --no-guess --allow STA-1140,STA-1122,STA-1556 \
   -no_init -no_splash -exit
 PNR_RUN = $(call PNR_RUN_WITH,) -threads $(THREADS)
@@ -137,7 +142,7 @@ FLOORPLAN_INPUTS  = $(PNR_FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $(PNR_NET
 PLACE_INPUTS      = $(PNR_FLOW_COMMON) flow/place.tcl tools/pnr_place_hook.tcl tools/pnr_congestion_hook.tcl \
                     $(PNR_DIR)/1_floorplan.odb $(PNR_SDC)
 CTS_INPUTS        = $(PNR_FLOW_COMMON) flow/cts.tcl flow/clock.tcl tools/pnr_cts_hook.tcl $(PNR_DIR)/2_place.odb \
-                    $(PNR_DIR)/2_place_chains.txt $(PNR_SDC)
+                    $(PNR_DIR)/2_place_chains.txt $(PNR_SDC) $(if $(findstring $(PNR_CLOCK_ESTIMATE_HOOK),$(PNR_CTS_SETTINGS)),$(PNR_CLOCK_ESTIMATE_HOOK))
 ROUTE_INPUTS      = $(PNR_FLOW_COMMON) flow/route.tcl flow/clock.tcl tools/pnr_route_hook.tcl tools/pnr_routed_hook.tcl \
                     tools/pnr_routed_repair_hook.tcl \
                     $(PNR_DIR)/3_cts.odb $(PNR_SDC)
