@@ -566,9 +566,10 @@ proc move_slowest_load {inst net} {
   return 1
 }
 
-# The tree is built and its taps are placed on placement estimates, which
+# A0's tree is built and its taps are placed on placement estimates, which
 # read the transitions of long clock wires some 20 ps lower than the
-# extracted routes do. Where an input pin of a clock net is over the aim on
+# extracted routes do; the 5600 grade's tree is built on estimates from the
+# extraction rules, and this repair is then a guard only. Where an input pin of a clock net is over the aim on
 # extracted wires, the net's driver takes the next size in sizes; the layout
 # is legalised, the nets whose pins moved are routed again, and the wires are
 # extracted anew before the next round. Where the driver has no larger size,

@@ -75,6 +75,14 @@ if {[llength $clock_dont_use]} {
 # trunk runs on M5 and above.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# A build may estimate the wires from the tree on in a way of its own
+# (CLOCK_ESTIMATE_TCL), after the setting above, which would otherwise end
+# it. The 5600 grade estimates from the kit's extraction rules, which read
+# its clock nets within 1 ps of the extraction on average where the placement
+# estimate read arrival 31 ps late and the macro tap nets up to 49 ps slow
+# (run g5600-clock-estimate).
+run_hook CLOCK_ESTIMATE_TCL
+
 # Both roots stand at their west pins: core_clk in the middle of the edge,
 # cfg_clk beside the register port in the north-west.
 clock_tree_synthesis \

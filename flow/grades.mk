@@ -65,7 +65,13 @@ PNR_VT    := R L SL
 #
 # SLVT clock gates would make the skew of their banks differ by corner, so
 # the repairs keep to RVT and LVT gates.
+#
+# The tree and its taps are built on estimates from the kit's extraction
+# rules, which agree with the routed extraction within 1 ps on average, so
+# that clock-net transition meets 60 ps as built and the route stage's sizing
+# is a guard only (run g5600-clock-estimate).
 PNR_CTS_SETTINGS = \
+  CLOCK_ESTIMATE_TCL=$(PNR_CLOCK_ESTIMATE_HOOK) \
   MACRO_LEADS="fakeram_256x128 60 fakeram_256x64 60 fakeram7_256x32 30" \
   PORT_LEAD=8 \
   PORT_TAP_REACH=30 \
@@ -81,8 +87,12 @@ PNR_CTS_SETTINGS = \
 ROUTE_SLACK_FLOOR := -71
 # Routed wires are read by the tables alone, as sign-off reads them, where
 # A0's route stage reads them with crosstalk (run crosstalk)
+#
+# The last repair on extracted wires holds data nets 10% under the 90 ps
+# limit, since the router's extraction read one detoured net at 86.9 ps where
+# sign-off read 91.3 ps (run g5600-4).
 PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=12 \
-  ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl
+  ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=10
 
 # ------------------------------------------------------------------------------
 # Own checks

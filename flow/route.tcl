@@ -85,6 +85,25 @@ if {$slack < $route_slack_floor} {
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
+# The data-net transition limit of the design, from the last
+# set_max_transition on the design in the mode's constraint files
+proc design_slew_limit {} {
+  set limit ""
+  foreach sdc $::env(SDC_FILE) {
+    set file [open $sdc]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
+        set limit $value
+      }
+    }
+    close $file
+  }
+  if {$limit eq ""} {
+    error "no set_max_transition on the design in $::env(SDC_FILE)"
+  }
+  return $limit
+}
+
 proc route_in_detail {} {
   detailed_route \
     -output_drc           [file join $::env(REPORTS_DIR) 5_route_drc.rpt] \
@@ -145,7 +164,26 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
       }
     }
   }
+  # A build may also hold data nets under their limit less a guard during
+  # this repair (ROUTED_SLEW_GUARD, in percent of the limit), since the
+  # router's extraction reads some detoured nets lighter than sign-off's: in
+  # run g5600-4, 86.9 ps where sign-off read 91.3 ps, on 3.8% less wire
+  # capacitance. The limit is restored after the repair.
+  set slew_guard 0
+  if {[info exists ::env(ROUTED_SLEW_GUARD)] && $::env(ROUTED_SLEW_GUARD) ne ""} {
+    set slew_guard $::env(ROUTED_SLEW_GUARD)
+  }
+  if {$slew_guard > 0} {
+    set data_slew_limit [design_slew_limit]
+    set guarded_limit   [expr {$data_slew_limit * (1.0 - $slew_guard / 100.0)}]
+    puts [format "Route: data nets held to %.1f ps during the repair, %s%% under their limit of %.1f ps" \
+      $guarded_limit $slew_guard $data_slew_limit]
+    set_max_transition $guarded_limit [current_design]
+  }
   run_hook ROUTED_REPAIR_TCL
+  if {$slew_guard > 0} {
+    set_max_transition $data_slew_limit [current_design]
+  }
   save_stage 5_route
   {*}$extraction
   report_clock_slew $clock_slew_aim
