@@ -205,7 +205,9 @@ findings are listed below.
        towards its driver, and the touched nets are routed again. The
        project's clock check reads every input pin of a clock net.
      - run clock-nets, the clock check of release-5 (57.9 ps on A0, 58.0 ps
-       on B0)
+       on B0); for the 5600 grade, whose tree is built on estimates from the
+       extraction rules, runs g5600-clock-estimate and g5600-4 (no clock net
+       over 56 ps at the first extraction, nothing sized)
    * - G1
      - The 5600 grade's plan listed ten path classes, but on A0's SS timing
        892 of 15,097 setup end points keep under 119 ps, and groups that
@@ -232,7 +234,7 @@ findings are listed below.
      - The advance is no lever for setup. It is set per macro master: 60 ps
        on the lookup and buffer macros, 30 ps on the length store. The read
        path and the host access close with logic.
-     - runs g5600-1 to g5600-3: every macro address, enable and read path met
+     - runs g5600-1 to g5600-5: every macro address, enable and read path met
        at SS, and no macro input among the hold misses at FF, by sign-off's
        checks over all paths. No report per macro was written for the grade.
    * - G4
@@ -245,8 +247,10 @@ findings are listed below.
        and at most two to a tree net, no SLVT clock gates, and taps more than
        12 ps early on the routed wires moved to a later tree net, with hold
        repaired again after the move.
-     - run g5600-closure (14.6 ps by sign-off, 17.0 ps by the project's
-       check in g5600-3), sign-off's clocks check at every corner
+     - run g5600-closure (14.6 ps by sign-off and 17.0 ps by the project's
+       check in g5600-3; 27.8 ps and 23.0 ps in g5600-5, whose tree is built
+       on the extraction rules' estimate), sign-off's clocks check at every
+       corner
 
 Budgets that held
 =================

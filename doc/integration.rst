@@ -355,6 +355,28 @@ constraints without the driving cells on the input ports, so that no arc
 includes a driver's delay. The kit has one set of extraction rules, so the
 SPEF files of the three corners hold the same parasitics to within rounding.
 
+Every timing view is timed by the cell tables without crosstalk, as sign-off
+times the layout. A0's database keeps its route stage's crosstalk aim
+(section Timing with crosstalk), and A0's views of run release-6 were
+written under it. Against the views by the tables they read up to 269 ps
+more clock-to-output (scan_out[7] from cfg_clk), up to 183 ps more setup
+(core_rst_n) and up to 62 ps other hold constraints at SS. The views of run
+release-7 are all by the tables. A0's slow view from release-7 is the same,
+arc for arc, as a trial view written from the same A0 layout under the
+tables aim before the change.
+
+Each corner's view carries that corner's delays. In run release-7, the
+clock-to-output of m_code_tvalid from core_clk, at the smallest load and
+input transition of its table, reads as follows.
+
+============  ========  ========  ========
+Revision      SS        TT        FF
+============  ========  ========  ========
+A0            426.2 ps  307.9 ps  241.6 ps
+B0            426.3 ps  308.0 ps  241.6 ps
+5600          416.8 ps  303.7 ps  240.9 ps
+============  ========  ========  ========
+
 ============================  ==================================================
 File                          Content
 ============================  ==================================================

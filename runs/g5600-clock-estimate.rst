@@ -143,6 +143,9 @@ clock gate, with a half perimeter of 75 um, which the estimate read at
 4. Setting
 ----------
 
+This section gives the setting as it was proposed after the trial builds.
+Section 6 gives the flow's setting from run g5600-4 on.
+
 The grade should estimate from the kit's extraction rules from the clock tree
 stage on. No ``CLOCK_WIRE_LAYER`` value and no explicit wire values can do
 this, since the stage ignores them. The rules need the layout tool's own
@@ -162,9 +165,27 @@ and single nets still read up to 22 ps low.
 The sign-off command was not run on either trial, so their sign-off
 transition, hold and port skew are not known. The extraction rules take
 about 40 ps off the core_clk latency, which moves the port budgets and the
-macro leads. They also change the estimates of data nets. The tree stage
-read setup at -105.3 ps against -74.5 ps on estimates, though both routed
+macro leads. They also change the estimates of data nets. Global routing
+read setup before its repair at -105.3 ps against -74.5 ps on placement
+estimates, since the rules' estimate stays with the database, though both routed
 runs ended within 0.1 ps of each other. Only g5600-1's placement and one
 seed were tried, and the A0 layout was not measured. The trials ran copies of the working tree's
 stage scripts as they stood during the runs, including edits not yet
 committed, with the rules set by a line added to a copy of ``flow/cts.tcl``.
+
+6. In the flow
+--------------
+
+From run g5600-4 on, the grade's tree stage estimates from the extraction
+rules. ``flow/cts.tcl`` runs a hook named by the build's tree stage settings
+(``CLOCK_ESTIMATE_TCL``) after its clock wire setting, so that the setting
+no longer ends the rules' estimate; the grade names
+``tools/pnr_clock_estimate_hook.tcl`` in ``flow/grades.mk``. A0 and B0 name
+no hook and build as before. The tree's transition target stays at 50 ps,
+and the route stage's clock-net sizing stays as a guard.
+
+In g5600-4 and in g5600-5, which differs from it only after routing, the
+route stage's first extraction read no clock net over its 56 ps aim, so the
+guard sized nothing, and the project's clock check read the worst clock pin
+at 57.4 and 57.5 ps on sign-off's SS parasitics (runs/g5600-closure.rst).
+The net-by-net comparison of section 2 was not repeated on these layouts.

@@ -35,12 +35,19 @@ g5600-3_                      see note  grade      +8.9      0         +11.7 (10
 release-6, A0                 89fd44a   sign-off   +45.0     0         +7.9           0         0        5,237
 release-6, B0                 89fd44a   B0 sign.   +45.0     0         +6.3 (10 ps)   0         0        5,248
 release-6, 5600               89fd44a   grade      +8.9      0         +11.7 (10 ps)  0         0        5,640
+g5600-4_                      see note  grade      +13.8     0         +12.3 (10 ps)  0         0        5,531
+g5600-5_                      see note  grade      +13.8     0         +12.8 (10 ps)  0         0        5,532
+release-7, A0                 bb02de9   sign-off   +45.0     0         +7.9           0         0        5,237
+release-7, B0                 bb02de9   B0 sign.   +45.0     0         +6.3 (10 ps)   0         0        5,248
+release-7, 5600               bb02de9   grade      +13.8     0         +12.8 (10 ps)  0         0        5,532
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst
 .. _g5600-1: g5600-closure.rst
 .. _g5600-2: g5600-closure.rst
 .. _g5600-3: g5600-closure.rst
+.. _g5600-4: g5600-closure.rst
+.. _g5600-5: g5600-closure.rst
 
 route-2 used the RTL as it stood between commits 4846f68 and ee91c1d and the
 layout scripts of commit 9ed067b. DRC and LVS were not run on route-1 or
@@ -78,4 +85,11 @@ Other records are listed below.
 The runs g5600-1 to g5600-3 were made on the working tree between commits
 7f88b1f and bdc1c9b, and their layouts are the settings that each section of
 the record names. release-6 is one ``make signoff`` on a clean checkout of
-commit 89fd44a, which built and signed off all three levels.
+commit 89fd44a, which built and signed off all three levels. g5600-4 and
+g5600-5 were made on the working tree at commit 229f210 with the edits of
+commit 1daa0eb; g5600-4 failed sign-off's transition check on one pin
+(91.3 ps against 90 ps), which g5600-5 mended. Their figures are from
+sign-off's slack, electrical and clocks checks alone. release-7 is one
+``make signoff`` on a clean checkout of commit bb02de9, which built and
+signed off all three levels; A0's and B0's DEFs are those of release 1.0 and
+the grade's that of g5600-5.

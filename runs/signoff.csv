@@ -26,21 +26,21 @@ linosa_sce_5600,bench_latency_cycles,15
 linosa_sce_5600,bench_traffic_end_ns,39726.2
 linosa_sce_5600,bench_traffic_start_ns,33743.6
 linosa_sce_5600,bench_window_bytes,8
-linosa_sce_5600,cell_area_um2,5640.4
+linosa_sce_5600,cell_area_um2,5532.26
 linosa_sce_5600,core_area_um2,39258.5
 linosa_sce_5600,die_area_um2,40419
 linosa_sce_5600,die_aspect,5
-linosa_sce_5600,excepted_endpoints,1376
+linosa_sce_5600,excepted_endpoints,1308
 linosa_sce_5600,exceptions,18
-linosa_sce_5600,hold_slack_ns,0.011748
+linosa_sce_5600,hold_slack_ns,0.012822
 linosa_sce_5600,max_delays_ns,17.142
 linosa_sce_5600,period_ns,0.714
-linosa_sce_5600,power_mw,95.8533
-linosa_sce_5600,setup_slack_ns,0.008888
+linosa_sce_5600,power_mw,94.9502
+linosa_sce_5600,setup_slack_ns,0.013808
 linosa_sce_5600,synth_cells,25581
-linosa_sce_5600,timed_endpoints,29906
+linosa_sce_5600,timed_endpoints,29518
 linosa_sce_5600,window_rate,0.999687
-linosa_sce_5600,wire_length_um,400825
+linosa_sce_5600,wire_length_um,405230
 linosa_sce_b0,bench_bytes_per_cycle,7.9975
 linosa_sce_b0,bench_cycles,7183
 linosa_sce_b0,bench_latency_cycles,15
