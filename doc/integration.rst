@@ -133,15 +133,16 @@ unless named.
 ======================================  ==================
 Figure                                  5600
 ======================================  ==================
-Setup WNS, func                         +8.9 ps
-Hold WNS at FF, 10 ps uncertainty       +11.7 ps
-Port-register skew, sign-off            14.6 ps of 35.7 ps
-Port-register skew, own check           17.0 ps of 35.7 ps
-Worst clock-net transition, own check   56.8 ps
-SLVT share of cells                     9.41%
-Hold buffers, of cell area              1.22%
+Setup WNS, func                         +13.8 ps
+Hold WNS at FF, 10 ps uncertainty       +12.8 ps
+Worst data-net transition               81.5 ps of 90 ps
+Port-register skew, sign-off            27.8 ps of 35.7 ps
+Port-register skew, own check           23.0 ps of 35.7 ps
+Worst clock-net transition, own check   57.5 ps
+SLVT share of cells                     10.29%
+Hold buffers, of cell area              1.17%
 Static IR drop, worse rail              1.77%
-Power at the workload (714 ps)          95.9 mW
+Power at the workload (714 ps)          95.0 mW
 ======================================  ==================
 
 A top at 1.4 GHz must take the grade's views from ``build/handoff/5600/``.
@@ -149,7 +150,9 @@ The port budgets are the same as A0's in ps, so the top's side of each port
 keeps the same delays, in a shorter period. The flow's crosstalk reading of
 the grade's routed layout, given as information for A0 and B0, was not
 taken: the grade's route stage reads its routed wires by the tables alone.
-The figures come from run release-6.
+The grade's clock tree is built on estimates from the extraction rules, and
+its last routed repair holds data nets 10% under their limit (run
+g5600-closure). The figures come from run release-7.
 
 Pins
 ====

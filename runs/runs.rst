@@ -76,7 +76,8 @@ Other records are listed below.
 - `latency-trace <latency-trace.rst>`_: the write latency and the drain
   delay traced in RTL simulation, and the drain delay corrected to 3 cycles.
 - `release-1.1 <release-1.1.rst>`_: the release sign-off of all three
-  levels on the layouts of release-6 (SIGNOFF PASS at 29, 30 and 30 items).
+  levels on the layouts of release-7 (SIGNOFF PASS at 29, 30 and 30 items),
+  which replaces a first one on the layouts of release-6.
 - `crosstalk <crosstalk.rst>`_: the flow's timing of the release layouts
   with and without crosstalk, against sign-off.
 - `g5600-clock-estimate <g5600-clock-estimate.rst>`_: the clock tree stage's

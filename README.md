@@ -16,7 +16,7 @@ and pin order at B0's limits.
 ![Routed layout](doc/images/layout.png)
 
 The picture shows the routed A0 layout of run release-5, which release-6
-rebuilt to the same DEF: the eight lookup macros
+and release-7 rebuilt to the same DEF: the eight lookup macros
 in facing pairs across the west half, the chain and compactor logic in the
 middle, and the four output-buffer macros in one row at the south-east.
 
@@ -25,64 +25,73 @@ middle, and the four output-buffer macros in one row at the south-east.
 The table gives each target of the specification's requirements against the
 measured results of both revisions and of the 5600 speed grade, which runs
 core_clk at 714 ps in A0's outline and pin order at B0's limits. Figures
-come from run release-6, a clean checkout of commit 89fd44a built and
+come from run release-7, a clean checkout of commit bb02de9 built and
 signed off by one `make signoff`, unless the row names another run. Runs are
 described in [runs/](runs/runs.rst).
 
 | Target (specification) | Limit | A0 | B0 | 5600 grade | Run |
 |---|---|---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | A0, B0: 833 ps; grade: 714 ps; slack >= 0 | +45.0 ps (TT +176.3, FF +221.9) | +45.0 ps (TT +175.3, FF +221.5) | +8.9 ps (TT +86.8, FF +124.0) | release-6 |
-| Setup in shift mode at SS (100 MHz) | slack >= 0 | +5.27 ns | +5.27 ns | +5.32 ns | release-6 |
-| Hold at SS and FF | A0: 5 ps uncertainty; B0, grade: 10 ps | +30.3 ps SS, +7.9 ps FF (5 ps) | +26.6 ps SS, +6.3 ps FF (10 ps) | +34.1 ps SS, +11.7 ps FF (10 ps) | release-6 |
-| Data-net transition at SS | A0 120 ps, B0 and grade 90 ps | 117.2 ps worst, 0 over 120 | 82.5 ps worst, 0 over 90 | 85.4 ps worst, 0 over 90 | release-6 |
-| Clock-net transition at SS, every input pin of a clock net | 60 ps | 57.9 ps | 58.0 ps | 56.8 ps | release-6, own check |
-| Port budgets (300 / 320 / 450 ps, 2.5 ns) | as stated | met in func and shift | met in func and shift | met in func and shift | release-6 |
-| Port-register skew, core_clk | 5% of the period: 41.6 ps, grade 35.7 ps | 40.2 ps (own check), 32.1 ps (sign-off) | 39.9 ps (own), 31.9 ps (sign-off) | 17.0 ps (own), 14.6 ps (sign-off) | release-6 |
-| Static IR drop per rail | 3% (locked), 2% block share (goal); grade with macro power scaled by 1.4/1.2 | 1.63% | 1.63% | 1.77% | release-6 |
-| ECO size, instances added, resized, moved or removed | 5% of A0's 43,872 | n/a | 352, 0.80% (frozen check) | n/a | release-6 |
-| Hold buffers | 8% of standard-cell area | 0.57% (398) | 0.63% (443) | 1.22% (926) | release-6, own check |
-| SLVT share | 35% of cells | 0% | 0% | 9.41% (3,891 of 41,369) | release-6, own check |
-| Frozen parts against A0 | B0: outline, pins, pin order, ports, clock tree, logic; grade: outline, pins, pin order, ports | n/a | 0 changes | 0 changes | release-6 |
-| Equivalence to A0's netlist or the RTL | proved | to RTL | B0 to A0: EQUIVALENT | to RTL | release-6 |
-| Latency, input beat to output-buffer write | 13 cycles | 12 cycles, 1 in reserve | same | same (in cycles) | release-6 bench, latency-trace |
-| Throughput | one 8-byte window per cycle | 0.9997 windows per cycle | same | 0.9997 windows per cycle at 714 ps | release-6 bench |
-| Outline | die area at most 40,420 um2, aspect 4.99 to 5.01 | 449.55 x 89.91 um, 40,419 um2, 5.00 | same (frozen) | same (frozen) | release-6 |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | same | same | release-6 |
-| Size | locked ceiling 96,000 cells; planned size corrected to about 35,000 placed | 25,371 synthesized, 35,345 placed | 35,482 placed | 25,581 synthesized, 41,369 placed | release-6 |
-| Power at the workload | not limited | 82.0 mW, of it 75.7 mW in the macro models | 82.0 mW | 95.9 mW, of it 88.0 mW in the macro models | release-6 |
-| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | release-6 |
-| Bench, coverage, mutants | 100% lines and branches; mutants 85% all, 70% control | 100%, 100%; 93% all, 95% control | same | same | release-6 |
+| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | A0, B0: 833 ps; grade: 714 ps; slack >= 0 | +45.0 ps (TT +176.3, FF +221.9) | +45.0 ps (TT +175.3, FF +221.5) | +13.8 ps (TT +80.6, FF +114.3) | release-7 |
+| Setup in shift mode at SS (100 MHz) | slack >= 0 | +5.27 ns | +5.27 ns | +5.25 ns | release-7 |
+| Hold at SS and FF | A0: 5 ps uncertainty; B0, grade: 10 ps | +30.3 ps SS, +7.9 ps FF (5 ps) | +26.6 ps SS, +6.3 ps FF (10 ps) | +43.9 ps SS, +12.8 ps FF (10 ps) | release-7 |
+| Data-net transition at SS | A0 120 ps, B0 and grade 90 ps | 117.2 ps worst, 0 over 120 | 82.5 ps worst, 0 over 90 | 81.5 ps worst, 0 over 90 | release-7 |
+| Clock-net transition at SS, every input pin of a clock net | 60 ps | 57.9 ps | 58.0 ps | 57.5 ps | release-7, own check |
+| Port budgets (300 / 320 / 450 ps, 2.5 ns) | as stated | met in func and shift | met in func and shift | met in func and shift | release-7 |
+| Port-register skew, core_clk | 5% of the period: 41.6 ps, grade 35.7 ps | 40.2 ps (own check), 32.1 ps (sign-off) | 39.9 ps (own), 31.9 ps (sign-off) | 23.0 ps (own), 27.8 ps (sign-off) | release-7 |
+| Static IR drop per rail | 3% (locked), 2% block share (goal); grade with macro power scaled by 1.4/1.2 | 1.63% | 1.63% | 1.77% | release-7 |
+| ECO size, instances added, resized, moved or removed | 5% of A0's 43,872 | n/a | 352, 0.80% (frozen check) | n/a | release-7 |
+| Hold buffers | 8% of standard-cell area | 0.57% (398) | 0.63% (443) | 1.17% (845) | release-7, own check |
+| SLVT share | 35% of cells | 0% | 0% | 10.29% (4,210 of 40,921) | release-7, own check |
+| Frozen parts against A0 | B0: outline, pins, pin order, ports, clock tree, logic; grade: outline, pins, pin order, ports | n/a | 0 changes | 0 changes | release-7 |
+| Equivalence to A0's netlist or the RTL | proved | to RTL | B0 to A0: EQUIVALENT | to RTL | release-7 |
+| Latency, input beat to output-buffer write | 13 cycles | 12 cycles, 1 in reserve | same | same (in cycles) | release-7 bench, latency-trace |
+| Throughput | one 8-byte window per cycle | 0.9997 windows per cycle | same | 0.9997 windows per cycle at 714 ps | release-7 bench |
+| Outline | die area at most 40,420 um2, aspect 4.99 to 5.01 | 449.55 x 89.91 um, 40,419 um2, 5.00 | same (frozen) | same (frozen) | release-7 |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | same | same | release-7 |
+| Size | locked ceiling 96,000 cells; planned size corrected to about 35,000 placed | 25,371 synthesized, 35,345 placed | 35,482 placed | 25,581 synthesized, 40,921 placed | release-7 |
+| Power at the workload | not limited | 82.0 mW, of it 75.7 mW in the macro models | 82.0 mW | 95.0 mW, of it 88.0 mW in the macro models | release-7 |
+| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | release-7 |
+| Bench, coverage, mutants | 100% lines and branches; mutants 85% all, 70% control | 100%, 100%; 93% all, 95% control | same | same | release-7 |
 
-Release-6 took 95 minutes on 8 threads for all three levels, with a largest
-process of 9.4 GB and at most 20.4 GB of the machine's memory in use (other
-jobs included). CI (`.ci/run`) took 11.2 minutes on commit bdc1c9b, of which
-the grade's steps took 3.2 minutes.
+Release-7 took 1 h 43 min on 8 threads for all three levels, with a largest
+process of 10.7 GB and at most 21.9 GB of the machine's memory in use. CI
+(`.ci/run`) took 19.0 minutes (1,141 s) on commit 229f210; its steps have not
+changed since.
 
 ## Status
 
-Release 1.1 is commit a49757b. Run release-6, one `make signoff` on a clean
-checkout of commit 89fd44a, built and signed off all three levels:
+Release 1.1 is commit 8ddb436. Run release-7, one `make signoff` on a clean
+checkout of commit bb02de9, built and signed off all three levels:
 `SIGNOFF PASS linosa_sce: 28 passed`, `SIGNOFF PASS linosa_sce_b0: 29 passed`
 and `SIGNOFF PASS linosa_sce_5600: 29 passed`. B0 was proved equivalent to
 A0, and the project's own checks passed on every layout (7 on A0 and the
 grade, 8 on B0). A0's and B0's layouts came out byte for byte as in release
 1.0. On these layouts `signoff run --release` ended in `SIGNOFF PASS
 linosa_sce: 29 passed`, `SIGNOFF PASS linosa_sce_b0: 30 passed` and `SIGNOFF
-PASS linosa_sce_5600: 30 passed` (run release-1.1). All three levels are
-signed off. Release 1.0 was commit 7f88b1f.
+PASS linosa_sce_5600: 30 passed`
+(run release-1.1). All three levels are signed off. A first release 1.1,
+commit a49757b on the layouts of run release-6, also passed the release
+sign-off; its grade's clock tree was built on placement estimates, and it is
+replaced by this one. Release 1.0 was commit 7f88b1f.
 
 The RTL is frozen at commit 67c6894, with bench additions after it, and the
 outline is frozen at 449.55 x 89.91 um (die area 40,419 um2).
 
 Closed:
 
-- A0, B0 and the 5600 grade signed off from one clean rebuild (release-6),
+- A0, B0 and the 5600 grade signed off from one clean rebuild (release-7),
   with the hand-off views of all three in `build/handoff/a0/`, `b0/` and
   `5600/` and three identical pin order files.
 - The 5600 grade (runs g5600-start, g5600-closure): the frozen RTL at 714 ps
   in A0's outline and pins, at B0's limits, with a port clock plan of its
-  own that holds the port-register skew to 17.0 ps by the project's check
-  and 14.6 ps by sign-off against 35.7 ps.
+  own that holds the port-register skew to 23.0 ps by the project's check
+  and 27.8 ps by sign-off against 35.7 ps.
+- The grade's clock tree is built on estimates from the kit's extraction
+  rules (runs g5600-clock-estimate, g5600-4), which read the clock nets
+  within 1 ps of the extraction on average, where placement estimates read
+  arrival 31 ps late. The tree meets 60 ps as built: the route stage's first
+  extraction found no clock net over its 56 ps aim, its sizing changed
+  nothing, and the project's check reads 57.5 ps at worst.
 - Latency (run latency-trace): the last byte of a window is written 12
   cycles after the later input beat at worst, so one cycle of the 13-cycle
   limit is in reserve. The drain to the m_code transfer is 3 cycles, and the
@@ -91,23 +100,30 @@ Closed:
   of setup where sign-off, which times by the tables, finds +45.0 ps. The
   route stage's only repair after routing reads the same under either aim.
   A0 keeps its aim; the grade takes the tables aim.
+- Hand-off views: every revision's timing views are now written by the
+  tables, as sign-off times the layout. A0's views of release-6 had been
+  written under its route stage's crosstalk aim and read up to 269 ps more
+  clock-to-output, 183 ps more setup and 62 ps other hold than views by the
+  tables (doc/integration.rst, section Views). Each corner's view carries its
+  own corner's delays.
 - The B0 stage counts the router's markers in one place and writes the same
   DEF as before. The B0 share's base of 43,872 is held to A0's DEF by an own
   check.
 
 Open:
 
-- The grade's clock tree is still built on placement estimates that read
-  clock arrivals about 31 ps late and long tap nets up to 49 ps slow (run
-  g5600-clock-estimate). The estimate from the kit's extraction rules agrees
-  within 1 ps on average and was tried in two trial builds, but it is not in
-  the grade's flow. The tree meets 60 ps as built (58.6 ps worst), and the
-  route stage's sizing acted on one net over its 56 ps aim.
-- The grade's data-net transition rests on a delay calculation that the
-  layout tool and sign-off can read apart. One detoured net of an earlier
-  attempt read 38.5 ps in the flow and 96 ps at sign-off, on the same
-  parasitics. The released layout passes (85.4 ps), but the flow cannot see
-  such a net.
+- The flow and sign-off can read a detoured net's transition apart. In
+  g5600-4 the flow's extraction gave one net 3.8% less wire capacitance
+  than sign-off's, and its load pin read 86.9 ps against 91.3 ps, over the
+  90 ps limit. The grade's last routed repair now holds data nets 10% under
+  the limit, and the released grade passes at 81.5 ps. An earlier attempt's
+  net read 38.5 ps in the flow and 96 ps at sign-off on almost the same
+  parasitics; that gap, in the delay calculation, was not explained, and a
+  10% guard would not cover it.
+- The grade's sign-off port-register skew rose from 14.6 ps (release-6) to
+  27.8 ps of 35.7 ps with the new estimate: the mean arrival fell by 10 ps
+  while one output skid register kept its late place in the tree, and the
+  route stage moves only port taps that come out early.
 - Three mutants of the sign-off's draw survive on the levels whose draw
   has them (93% of all, 95% of control): mutant 9, the carry into bits 31:24
   of the BYTES_OUT counter, which needs 2^24 code bytes; mutant 11, an
@@ -122,12 +138,12 @@ Open:
 - A0's core_clk port-register skew keeps 1.4 ps of margin (40.2 of 41.6 ps
   by the project's check).
 - The planned size of about 48,000 cells is not reached (35,345 placed on A0,
-  41,369 on the grade), and nothing was added to reach it.
+  40,921 on the grade), and nothing was added to reach it.
 - The CORE_IN_RESET count for a reset release late in the cfg_clk cycle is
   derived and not simulated.
 - A0's route stage reads its routed wires with crosstalk, so its stage
-  reports read setup at -94.1 ps, and A0's hand-off timing views were written
-  under that aim. Their difference from views by the tables was not measured.
+  reports read setup at -94.1 ps. A0's layout stays as released; its
+  hand-off views no longer take that aim.
 - The bench's latency bound (15 cycles to the m_code transfer) holds the
   write to 12 cycles, so the reserve cycle cannot be taken without a change
   to the bench.
