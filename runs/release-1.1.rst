@@ -42,8 +42,11 @@ written under A0's crosstalk aim. This release replaces it. A0's and B0's
 layouts and figures are the same in both; the grade's layout and its figures
 differ, as runs/g5600-closure.rst gives for g5600-3 and g5600-5.
 
-Not run
--------
+CI
+--
 
-CI was not run on commit 8ddb436 within this record; its steps are those of
-commit 229f210, where it passed in 1,141 s.
+``.ci/run`` passed on a clean clone of commit 5010668, which adds this
+record's first version and the README to 8ddb436, with an empty HOME, in
+17.2 minutes (12 steps passed). It builds the grade only through placement
+and early sign-off, so the tree stage's estimate and the routed guard of
+this release are not run by CI; release-7 built them.

@@ -55,8 +55,8 @@ described in [runs/](runs/runs.rst).
 
 Release-7 took 1 h 43 min on 8 threads for all three levels, with a largest
 process of 10.7 GB and at most 21.9 GB of the machine's memory in use. CI
-(`.ci/run`) took 19.0 minutes (1,141 s) on commit 229f210; its steps have not
-changed since.
+(`.ci/run`, empty HOME, clean clone) passed in 17.2 minutes on commit
+5010668.
 
 ## Status
 
