@@ -248,24 +248,27 @@ Register map
 reg_addr is a byte address, and the registers are 32 bits wide on 4-byte
 boundaries. Any other address reads 0 and ignores writes, and its access is
 acknowledged like any other. Bits not listed read 0 and ignore writes.
+ESCAPES exists on revision B1 only, and on the other revisions 0x0040 is an
+unmapped address. ID reads a value for each revision (section 5.1).
 
-=======  ============  ======  ==========  =========  ==========================
-Address  Name          Access  Reset       Reset by   Content
-=======  ============  ======  ==========  =========  ==========================
-0x0000   ID            RO      0x5CE00100  none       block identifier
-0x0004   CTRL          RW      0           cfg        [0] ENABLE
-0x0008   STATUS        mixed   0           see below  state and error bits
-0x0010   TABLE_INDEX   RW      0           cfg        [7:0] ROW, [10:8] REPLICA
-0x0014   TABLE_CMD     WO      none        none       table command, reads 0
-0x0020   TABLE_DATA0   RW      0           cfg        staging row bits [31:0]
-0x0024   TABLE_DATA1   RW      0           cfg        staging row bits [63:32]
-0x0028   TABLE_DATA2   RW      0           cfg        staging row bits [95:64]
-0x002C   TABLE_DATA3   RW      0           cfg        staging row bits [127:96]
-0x0030   COLUMNS       RO      0           core       columns ended
-0x0034   STRINGS       RO      0           core       compressed lengths made
-0x0038   BYTES_IN      RO      0           core       string bytes taken on s_str
-0x003C   BYTES_OUT     RO      0           core       code bytes written
-=======  ============  ======  ==========  =========  ==========================
+=======  ============  ======  ===========  =========  ==========================
+Address  Name          Access  Reset        Reset by   Content
+=======  ============  ======  ===========  =========  ==========================
+0x0000   ID            RO      by revision  none       block identifier
+0x0004   CTRL          RW      0            cfg        [0] ENABLE
+0x0008   STATUS        mixed   0            see below  state and error bits
+0x0010   TABLE_INDEX   RW      0            cfg        [7:0] ROW, [10:8] REPLICA
+0x0014   TABLE_CMD     WO      none         none       table command, reads 0
+0x0020   TABLE_DATA0   RW      0            cfg        staging row bits [31:0]
+0x0024   TABLE_DATA1   RW      0            cfg        staging row bits [63:32]
+0x0028   TABLE_DATA2   RW      0            cfg        staging row bits [95:64]
+0x002C   TABLE_DATA3   RW      0            cfg        staging row bits [127:96]
+0x0030   COLUMNS       RO      0            core       columns ended
+0x0034   STRINGS       RO      0            core       compressed lengths made
+0x0038   BYTES_IN      RO      0            core       string bytes taken on s_str
+0x003C   BYTES_OUT     RO      0            core       code bytes written
+0x0040   ESCAPES       RO      0            core       escape codes written (B1)
+=======  ============  ======  ===========  =========  ==========================
 
 The bits of STATUS are given below. The core's levels (IDLE, LEN_ERROR and
 CORE_IN_RESET) reach STATUS through synchronizers, lag the core by up to
@@ -294,10 +297,11 @@ The counters are 32 bits wide and wrap. They are read through the crossing,
 and each read returns one count taken in one core_clk cycle. COLUMNS counts a
 column when its last window is issued, STRINGS counts each compressed length
 as it enters the length path, BYTES_IN counts the valid bytes of each beat
-taken on s_str, and BYTES_OUT counts the code, escape and literal bytes
-written into the output buffer. During traffic they run ahead of the east
-ports. Once IDLE reads 1 and both east streams have drained, they equal the
-totals seen at the ports.
+taken on s_str, BYTES_OUT counts the code, escape and literal bytes written
+into the output buffer, and ESCAPES counts the escape codes among them
+(section 5.2). During traffic they run ahead of the east ports. Once IDLE
+reads 1 and both east streams have drained, they equal the totals seen at the
+ports.
 
 Table access
 ------------
@@ -468,3 +472,93 @@ at least a setup time before the next cfg_clk rising edge, and it is 3 when
 the release lies later in the cfg_clk cycle. After both resets together the
 port first samples reg_req at edge 3, so its first read already returns
 CORE_IN_RESET at 0, and a first access that needs the core is served.
+
+Revision B1
+===========
+
+Revision B1 adds one read-only counter, ESCAPES, from which host software can
+judge how well a column's table fits its data without reading the output
+back. Every other register, every port, the latency, the throughput, the
+resets and their minimum length are as on B0.
+
+Identification
+--------------
+
+Software tells B1 from the older revisions by ID, because 0x0040 reads 0 on
+those and ESCAPES can read 0 too. The value of ID on each revision is given
+below.
+
+==========  ==========
+Revision    ID
+==========  ==========
+A0          0x5CE00100
+B0          0x5CE00100
+5600 grade  0x5CE00100
+B1          0x5CE00101
+==========  ==========
+
+Escape count
+------------
+
+ESCAPES at 0x0040 is read-only and 32 bits wide, and it wraps. The core reset
+clears it together with COLUMNS to BYTES_OUT, and writes to it are ignored.
+It counts one for each escape code written into the output buffer, in exactly
+the windows that BYTES_OUT counts. An escape adds two bytes to BYTES_OUT (the
+code 0xFF and its literal) and a symbol code adds one, so for every window,
+and for the totals modulo 2^32, BYTES_OUT = symbol codes + 2 x ESCAPES.
+
+ESCAPES takes in each window at the same core_clk edge as BYTES_OUT. The
+select stage registers window n at E8 (the encoder specification,
+section 4.1). Its escape count and its byte count are registered once at E9
+in the register core, and both counters include window n from E10 on. That is one cycle before the window's line is written at E11,
+and two cycles before a spilled byte is written at E12. The two counters
+therefore cover the same windows in every core_clk cycle, and the identity
+above holds between two reads made while the encoder is idle.
+
+Once IDLE reads 1 and both east streams have drained, ESCAPES equals the
+number of escapes in the code bytes transferred on m_code since the core
+reset, modulo 2^32. The bytes of each column are parsed from its first byte
+as codes and escapes. A byte other than 0xFF is one symbol code, and 0xFF with
+the literal byte after it is one escape, so a literal 0xFF appears as FF FF
+and counts once.
+
+ESCAPES is kept in byte segments like the other counters, and its value is
+exact in every cycle. The first carry into its bits [31:24] needs 2^24
+escapes, which take at least 2^21 windows of eight escapes (about 1.75 ms at
+1.2 GHz). The first carry into bits [31:24] of BYTES_OUT likewise needs 2^24
+code bytes, at least 2^20 windows of 16 bytes.
+
+A read of ESCAPES needs the core and is acknowledged after the round trip
+through the crossing, like the other counter reads. During a core reset, and
+while CORE_IN_RESET still reads 1 after the release, it ends with reg_rdata 0
+and RESET_ERROR (sections 4.2 and 4.3). A read of ESCAPES right after a table
+row write is a counter read like any other and leaves the table unchanged. A
+write to 0x0040 never needs the core. It is acknowledged within a few cfg_clk
+cycles and changes nothing, during a core reset too.
+
+Differences from B0
+-------------------
+
+The accesses that software sees differently on B1 and B0 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Access
+     - B0
+     - B1
+   * - Read of ID
+     - 0x5CE00100
+     - 0x5CE00101
+   * - Read of 0x0040
+     - 0 without error, acknowledged within a few cfg_clk cycles
+     - ESCAPES, acknowledged after the round trip through the crossing
+   * - Read of 0x0040 during a core reset
+     - 0 without error
+     - reg_rdata 0 and RESET_ERROR, like the other counters
+
+Note that every other address one bit away from 0x0040 stays unmapped on B1,
+apart from ID, which is 0x0040 with bit 6 cleared. These are 0x0041, 0x0042,
+0x0044, 0x0048, 0x0050, 0x0060, 0x00C0 and so on up to 0x8040. They read 0
+and ignore writes on every revision.

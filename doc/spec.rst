@@ -36,6 +36,9 @@ The ports, the register map and the outcome of every request that meets
 another are given in the linosa-sce interface specification. This document
 gives the function and the implementation.
 
+Revision B1 adds one read-only counter of escape codes to B0 and is made as
+an ECO on B0's layout (section 15).
+
 Function
 ========
 
@@ -799,3 +802,90 @@ checks: the scan flush, the four-state reset check, clock slew at SS and
 port-register skew, the SLVT and hold-buffer shares, latency, and the
 floorplan check. The A0 limits are the specification's and are included in
 the sign-off configuration unchanged.
+
+Revision B1
+===========
+
+Escape count
+------------
+
+Revision B1 adds the read-only counter ESCAPES at 0x0040, which counts the
+escape codes written into the output buffer. Its value, its lag and the
+software-visible differences from B0 are given in the interface
+specification, section 5. The function at every other address and port, the
+latency, the throughput, the resets and their minimum length, the modes and
+the scan architecture are B0's.
+
+The count is taken from the per-window escape vector that the prefix-jump
+chain registers at E8 for the compaction crossbar (place.escape). Its bits
+mark the positions on the selected path that emit an escape, after the
+carried start is applied. Escapes before the carried start are therefore not
+counted, and an escape at offset 7 whose literal falls in the next line is
+counted with its own window. In the length path, beside bytes_out_added, the
+vector's population count (0 to 8, 4 bits) is qualified as bytes_out_added
+is, by a valid window that is not ends-only. Each escape adds two bytes to the
+window's total, so bytes_out_added equals the window's symbol codes plus
+twice its escapes.
+
+The population count is placed beside the select stage at x about 288 um.
+Only its 4 bits cross the strip to the register core at x about 76 to
+137 um, not a 32-bit count. There it is registered once (escape_step, as
+step[3] is for BYTES_OUT) and added into a fifth counter beside COLUMNS,
+STRINGS, BYTES_IN and BYTES_OUT. The counter keeps their byte-segmented
+carry. The low byte adds the step, and each higher byte holds its successor
+and an all-ones flag ready, which keeps every carry within one cycle. A
+window's escapes enter the count at E10, the same edge at which its bytes
+enter BYTES_OUT. The step register and the counter are cleared by the core
+reset.
+
+The signals that B1 adds or widens are listed below.
+
+=============  ==========================  ====  ==============================
+Signal         From and to                 Bits  Change
+=============  ==========================  ====  ==============================
+place.escape   jump chain to length path   8     existing E8 flops, new load
+escapes_added  length path to register     4     new, beside bytes_out_added
+               core
+escape_step    register core               4     new register, beside step[3]
+core_counter   register port (cfg_clk) to  3     widened from 2 bits
+               register core (core_clk)
+counter        register core               3     widened from 2 bits
+=============  ==========================  ====  ==============================
+
+Counter select
+--------------
+
+A counter read carries a select from the register port to the register core,
+and it widens from 2 to 3 bits. The port decodes 0x0040 by an exact compare
+and sends 4, while COLUMNS to BYTES_OUT keep 0 to 3 from address bits [3:2].
+The select crosses from cfg_clk to core_clk as held data under the existing
+request handshake. It is loaded with the other request fields when the port
+raises its request, held until the acknowledge, and captured by the core once
+the synchronized request arrives, as the 2-bit select was. No new crossing
+scheme appears.
+
+A read of 0x0040 now needs the core and ends with RESET_ERROR during a core
+reset, like the other counter reads. A write to 0x0040 stays local to the
+register port and is ignored.
+
+Build
+-----
+
+B1 is built from a patch set in eco/b1/, which holds the changes to the RTL,
+the reference model and the bench. The Makefile copies rtl/, model/ and tb/
+to build/b1/ and applies the patches there, each exactly. The released rtl/,
+model/ and tb/ stay as they are for A0, B0 and the 5600 grade. The patched
+bench differs from the released one in two places, the ID constant and the
+list of unmapped addresses, and otherwise adds tests. The patched RTL is
+synthesized with A0's script, settings and cells.
+
+B1 is implemented as an all-layer ECO on B0's routed database and keeps
+B0's outline, pins, macros, clock tree and timing. The graft set is every
+register and every clock-gate enable whose function changed. It includes the
+enables of u_reg_port.u_gate_request and u_reg_port.u_gate_rdata, which change
+with the decode of 0x0040. Small cones are patched by hand so that old gates
+are kept. The new cells are placed in the filler space with B0's cells
+locked. The new flops hang on leaf nets of their own clock and join the
+nearest chain of that clock at their place in its west-to-east order, and no
+chain ends on a synchronizer's first stage. B1 has a sign-off configuration
+of its own at B0's limits.

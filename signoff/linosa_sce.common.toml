@@ -1,9 +1,9 @@
 # ==============================================================================
 # linosa_sce.common.toml
-# Sign-off settings shared by the A0 and B0 revisions
+# Sign-off settings shared by the A0, B0 and B1 revisions and the 5600 grade
 # ==============================================================================
 
-design = "design.json"
+# Each configuration names its design description, since B1 has its own
 
 # ------------------------------------------------------------------------------
 # Ports

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 include = ["signoff/linosa_sce.limits.toml", "signoff/linosa_sce.common.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/fe/synth/linosa_sce.v"

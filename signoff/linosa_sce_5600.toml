@@ -4,6 +4,7 @@
 # ==============================================================================
 
 include = ["signoff/linosa_sce_5600.limits.toml", "signoff/linosa_sce.common.toml"]
+design  = "design.json"
 
 # The grade is the frozen RTL implemented again at 714 ps, so its layout is
 # compared with the same RTL as A0's

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 include = ["signoff/linosa_sce.limits.toml", "signoff/linosa_sce.common.toml"]
+design  = "design.json"
 
 # B0 is A0's layout after the repair for the B0 limits. Its function is A0's,
 # so both netlists are compared with A0's synthesized netlist.
