@@ -1,6 +1,6 @@
 # ==============================================================================
 # handoff.mk
-# Hand-off views of A0, B0 and the 5600 grade written by laypnr
+# Hand-off views of A0, B0, B1 and the 5600 grade by laypnr
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -21,6 +21,13 @@ handoff_layout_b0 = $(HANDOFF_B0_LAYOUT)
 handoff_func_b0   = constraints/func.sdc $(HANDOFF_B0_SDC)
 handoff_shift_b0  = constraints/shift.sdc $(HANDOFF_B0_SDC)
 
+# B1 reads B0's files, and hands its scan chain list over too
+HANDOFF_B1_LAYOUT ?= build/b1/eco
+handoff_layout_b1 = $(HANDOFF_B1_LAYOUT)
+handoff_func_b1   = constraints/func.sdc $(HANDOFF_B0_SDC)
+handoff_shift_b1  = constraints/shift.sdc $(HANDOFF_B0_SDC)
+handoff_chains_b1 = $(HANDOFF_B1_LAYOUT)/scan_chains.txt
+
 # The grade reads B0's files, with its own core_clk period
 HANDOFF_5600_LAYOUT ?= build/g5600/pnr
 handoff_layout_5600 = $(HANDOFF_5600_LAYOUT)
@@ -40,6 +47,7 @@ handoff_period_5600 = 714
 HANDOFF_CORNERS = slow typical fast
 handoff_vt_a0   = R L
 handoff_vt_b0   = R L
+handoff_vt_b1   = R L
 handoff_vt_5600 = R L SL
 handoff_corner_libs = \
   $(foreach vt,$(handoff_vt_$*),\
@@ -66,10 +74,11 @@ HANDOFF_RUN = $(call PNR_RUN_WITH,PRE_HANDOFF_TCL=tools/pnr_handoff_hook.tcl \
 # its constraints or the scripts changes.
 handoff_inputs = $(PNR_FLOW_COMMON) flow/handoff.tcl tools/pnr_handoff_hook.tcl scripts/pin_order.py \
   $(addprefix $(handoff_layout_$*)/,final.odb final.def final.gds final.v) \
-  $(handoff_func_$*) $(handoff_shift_$*)
+  $(handoff_func_$*) $(handoff_shift_$*) $(handoff_chains_$*)
 
 $(HANDOFF_DIR)/a0/views.hash: $(HANDOFF_A0_LAYOUT)/final.odb
 $(HANDOFF_DIR)/b0/views.hash: $(HANDOFF_B0_LAYOUT)/final.odb
+$(HANDOFF_DIR)/b1/views.hash: $(HANDOFF_B1_LAYOUT)/final.odb
 $(HANDOFF_DIR)/5600/views.hash: $(HANDOFF_5600_LAYOUT)/final.odb
 
 $(HANDOFF_DIR)/%/views.hash: pnr_force
@@ -102,6 +111,7 @@ $(HANDOFF_DIR)/%/views.done: $(HANDOFF_DIR)/%/views.hash
 	@cp $(handoff_layout_$*)/final.gds $(@D)/linosa_sce.gds
 	@cp $(handoff_layout_$*)/final.v $(@D)/linosa_sce.v
 	@python3 scripts/pin_order.py --def $(handoff_layout_$*)/final.def --output $(@D)/linosa_sce_pins.csv > /dev/null
+	@$(if $(handoff_chains_$*),cp $(handoff_chains_$*) $(@D)/linosa_sce_scan_chains.txt,true)
 	@ls $(@D) > $@
 
 # ------------------------------------------------------------------------------
@@ -110,11 +120,12 @@ $(HANDOFF_DIR)/%/views.done: $(HANDOFF_DIR)/%/views.hash
 PIN_ORDER_A0        ?= $(HANDOFF_DIR)/a0/linosa_sce_pins.csv
 PIN_ORDER_B0        ?= $(HANDOFF_DIR)/b0/linosa_sce_pins.csv
 PIN_ORDER_5600      ?= $(HANDOFF_DIR)/5600/linosa_sce_pins.csv
+PIN_ORDER_B1        ?= $(HANDOFF_DIR)/b1/linosa_sce_pins.csv
 PIN_ORDER_FLOORPLAN ?= flow/floorplan.tcl
 PIN_ORDER_DOC       ?= doc/integration.rst
 
 PIN_ORDER_CHECK = python3 scripts/pin_order_check.py --a0 $(PIN_ORDER_A0) --b0 $(PIN_ORDER_B0) \
-  --revision 5600=$(PIN_ORDER_5600) --floorplan $(PIN_ORDER_FLOORPLAN) --doc $(PIN_ORDER_DOC)
+  --revision 5600=$(PIN_ORDER_5600) --revision b1=$(PIN_ORDER_B1) --floorplan $(PIN_ORDER_FLOORPLAN) --doc $(PIN_ORDER_DOC)
 
 pin_order_check:
 	@$(PIN_ORDER_CHECK)
@@ -122,14 +133,15 @@ pin_order_check:
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: handoff handoff_a0 handoff_b0 handoff_5600 pin_order_check
+.PHONY: handoff handoff_a0 handoff_b0 handoff_b1 handoff_5600 pin_order_check
 handoff_a0: $(HANDOFF_DIR)/a0/views.done
 handoff_b0: $(HANDOFF_DIR)/b0/views.done
+handoff_b1: $(HANDOFF_DIR)/b1/views.done
 # The grade's layout is built in its own make run first
 handoff_5600: g5600_layout $(HANDOFF_DIR)/5600/views.done
 
 # The pin order is checked once every revision is written
-handoff: handoff_a0 handoff_b0 handoff_5600
+handoff: handoff_a0 handoff_b0 handoff_b1 handoff_5600
 	@$(PIN_ORDER_CHECK)
 
 CLEAN_DIRS += $(HANDOFF_DIR)
