@@ -43,6 +43,9 @@ endef
 -include tools/handoff.mk
 -include $(filter-out flow/grades.mk,$(wildcard flow/*.mk))
 
+# B1's stage reads the patched sources' rules
+-include tools/b1.mk
+
 # The equivalence check takes the last netlist of the layout flow
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
@@ -62,23 +65,43 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # A0 is signed off, repaired for B0, proved equal to the repair and signed
-# off again at the B0 limits. The project's own checks run on each layout,
-# and any failure fails the target. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv from this run.
+# off again at the B0 limits. B1 is B0 with the ESCAPES counter, proved
+# equal to the patched RTL and signed off at the B0 limits. The project's own
+# checks run on each layout, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 B0_CONFIG := signoff/linosa_sce_b0.toml
 B0_CHECKS  = CHECK_DIR=build/own-b0 CHECK_LAYOUT_DIR=$(ECO_DIR) CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
   CHECK_SPEF=build/signoff/linosa_sce_b0/parasitics/SS.spef CHECK_SDC="$(ECO_SDC_FILES)" \
   CHECK_BENCH_REPORT=build/signoff/linosa_sce_b0/report.json
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) g5600_layout handoff
-	@test -n "$(FINAL_DEF)" -a -n "$(ECO_DEF)" || { echo "the layout rules name no routed DEF"; exit 1; }
+B1_CONFIG := signoff/linosa_sce_b1.toml
+B1_CHECKS  = CHECK_DIR=build/own-b1 CHECK_LAYOUT_DIR=$(B1_ECO_DIR) CHECK_CHAINS=$(B1_CHAINS) \
+  CHECK_SPEF=build/signoff/linosa_sce_b1/parasitics/SS.spef CHECK_SDC="$(ECO_SDC_FILES)" \
+  CHECK_BENCH_REPORT=build/signoff/linosa_sce_b1/report.json CHECK_RTL="$(B1_RTL_FILES)" \
+  CHECK_DESIGN=$(B1_DESIGN) CHECK_PROBES=$(B1_DIR)/tb/sce_probes.sv \
+  ECO_BASE_DEF=$(ECO_DEF) ECO_BASE_CONFIG=$(B1_CONFIG)
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) $(B1_DEF) $(B1_GDS) g5600_layout handoff
+	@test -n "$(FINAL_DEF)" -a -n "$(ECO_DEF)" -a -n "$(B1_DEF)" || { echo "the layout rules name no routed DEF"; exit 1; }
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks CHECK_BENCH_REPORT=build/signoff/linosa_sce/report.json || status=1; \
 	$(MAKE) equiv_b0 || status=1; \
 	signoff run $(B0_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(B0_CHECKS) || status=1; \
+	$(MAKE) equiv_b1 || status=1; \
+	signoff run $(B1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks $(B1_CHECKS) || status=1; \
 	$(G5600_MAKE) grade_signoff || status=1; \
+	exit $$status
+
+# B1 alone, after its layout: sign-off, the proofs and the own checks
+.PHONY: b1_signoff
+b1_signoff: $(B1_DEF) $(B1_GDS)
+	status=0; \
+	$(MAKE) equiv_b1 || status=1; \
+	signoff run $(B1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks $(B1_CHECKS) || status=1; \
 	exit $$status
 
 # Sign-off of a speed grade and its own checks, in the grade's build

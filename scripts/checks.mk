@@ -54,8 +54,8 @@ endef
 .PHONY: own_checks scan_flush reset_xcheck bench_probes clock_check slvt_share latency
 OWN_CHECKS = scan_flush reset_xcheck bench_probes clock_check slvt_share latency latency_trace
 
-# B0's layout adds the base of its instance share
-OWN_CHECKS += $(if $(filter $(ECO_DIR),$(CHECK_LAYOUT_DIR)),eco_base)
+# B0's and B1's layouts add the base of their instance shares
+OWN_CHECKS += $(if $(filter $(ECO_DIR) $(B1_ECO_DIR),$(CHECK_LAYOUT_DIR)),eco_base)
 
 own_checks:
 	@failed=0; \
@@ -107,20 +107,22 @@ reset_xcheck:
 # every table replica in every streaming cycle, and reads of one replica made
 # to differ. Every run that design.json lists must end in BENCH PASS, with the
 # probes loaded.
-CHECK_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
-CHECK_BENCH_RUNS  := $(shell python3 -c 'import json; print(" ".join(a[len("+test="):] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))' 2>/dev/null)
-CHECK_BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
-CHECK_BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])' 2>/dev/null)
+CHECK_DESIGN      ?= design.json
+CHECK_PROBES      ?= tb/sce_probes.sv
+CHECK_BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
+CHECK_BENCH_RUNS   = $(shell python3 -c 'import json; print(" ".join(a[len("+test="):] for a in json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"] if a.startswith("+test=")))' 2>/dev/null)
+CHECK_BENCH_TOP    = $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["bench"]["top"])' 2>/dev/null)
+CHECK_BENCH_TIMESCALE = $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["bench"]["timescale"])' 2>/dev/null)
 
 bench_probes:
 	@test -n "$(CHECK_RTL)" || { echo "FAIL bench_probes: no RTL files listed"; exit 1; }
-	@test -n "$(CHECK_BENCH_FILES)" -a -n "$(CHECK_BENCH_RUNS)" || { echo "FAIL bench_probes: design.json lists no bench files or runs"; exit 1; }
+	@test -n "$(CHECK_BENCH_FILES)" -a -n "$(CHECK_BENCH_RUNS)" || { echo "FAIL bench_probes: $(CHECK_DESIGN) lists no bench files or runs"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/bench_probes
 	@echo "bench_probes: runs $(CHECK_BENCH_RUNS), logs in $(CHECK_DIR)/bench_probes"
 	@failed=0; \
 	for run in $(CHECK_BENCH_RUNS); do \
 	  log=$(CHECK_DIR)/bench_probes/$$run.log; \
-	  $(CHECK_SIM_BENCH) --top $(CHECK_BENCH_TOP) $(CHECK_RTL) models/*.sv $(CHECK_BENCH_FILES) tb/sce_probes.sv \
+	  $(CHECK_SIM_BENCH) --top $(CHECK_BENCH_TOP) $(CHECK_RTL) models/*.sv $(CHECK_BENCH_FILES) $(CHECK_PROBES) \
 	    +test=$$run > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^probes: ' $$log \

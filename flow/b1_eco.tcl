@@ -1,0 +1,1166 @@
+# ==============================================================================
+# b1_eco.tcl
+# B1 functional ECO on the routed B0 layout
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ------------------------------------------------------------------------------
+# B0 layout with the B0 constraints
+# ------------------------------------------------------------------------------
+read_libraries
+read_db $::env(B1_START)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+foreach sdc $::env(ECO_SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2    0.15
+set_global_routing_layer_adjustment M3    0.10
+set_global_routing_layer_adjustment M4-M7 0.05
+run_hook PRE_ECO_TCL
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+set slew_margin      10
+set setup_margin     20
+set hold_margin      2
+set eco_share_limit  5.0
+set scan_cell        SDFHx1_ASAP7_75t_R
+set clock_slew_limit 60.0
+set tap_radius       30.0
+set leaf_new_limit   6
+set port_inputs      {s_str_* s_len_data* s_len_valid reg_req reg_we reg_addr* reg_wdata* m_code_tready m_len_ready}
+set port_outputs     {s_str_tready s_len_ready reg_ack reg_rdata* m_code_* m_len_data* m_len_valid}
+
+# ------------------------------------------------------------------------------
+# B0 record
+# ------------------------------------------------------------------------------
+proc instance_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc instance_center {inst} {
+  lassign [instance_box $inst] x_min y_min x_max y_max
+  return [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+}
+
+set macro_places [dict create]
+set start_cells  [dict create]
+set fillers      {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict set macro_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  if {[$master getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    continue
+  }
+  dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+}
+set start_count [dict size $start_cells]
+puts [format "B1: B0 holds %d instances besides %d fillers, %d macros" \
+  $start_count [llength $fillers] [dict size $macro_places]]
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# B0's clock cells keep cell and place, and their nets are not repaired. New
+# flip-flops join them only as sinks.
+proc output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set_dont_touch [get_nets -quiet [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+    incr clock_cells
+  }
+}
+puts "B1: $clock_cells clock tree cells held"
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+proc report_eco_timing {name} {
+  set report [file join $::env(REPORTS_DIR) $name.rpt]
+  file delete $report
+  tee -file $report -append {report_worst_slack -max -digits 1}
+  tee -file $report -append {report_worst_slack -min -digits 1}
+  tee -file $report -append {report_tns -digits 1}
+  tee -file $report -append {report_check_types -max_slew -violators}
+  tee -file $report -append -quiet {report_checks -path_delay max -format full_clock_expanded -digits 1}
+  tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -digits 1}
+  tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
+}
+
+# Port registers by clock: each one's clock arrival against the mean of its
+# clock's set, and the worst clock-pin slew
+proc report_clock_figures {name} {
+  set port_clock_pins {}
+  foreach pin [get_fanout -from [get_ports $::port_inputs] -flat -endpoints_only] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    lappend port_clock_pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
+  }
+  foreach pin [get_fanin -to [get_ports $::port_outputs] -flat -startpoints_only] {
+    if {![get_property $pin is_port] && [get_property $pin is_clock]} {
+      lappend port_clock_pins $pin
+    }
+  }
+  set lines {}
+  foreach clock_name {core_clk cfg_clk} {
+    set arrivals [dict create]
+    foreach pin $port_clock_pins {
+      if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      set pin_clocks [get_property $pin clocks]
+      if {[llength $pin_clocks] != 1 || [get_full_name $pin_clocks] ne $clock_name} {
+        continue
+      }
+      dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    set values [dict values $arrivals]
+    set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set spread 0.0
+    foreach value $values {
+      set spread [expr {max($spread, abs($value - $mean))}]
+    }
+    lappend lines [format "%s: %d port registers, mean arrival %.1f ps, spread %.1f ps" \
+      $clock_name [llength $values] $mean $spread]
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst     $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  lappend lines [format "worst clock-pin slew %.1f ps at %s" $worst $worst_pin]
+  set report [open [file join $::env(REPORTS_DIR) clock_figures.rpt] a]
+  foreach line $lines {
+    puts $report "$name $line"
+    puts "B1: $name $line"
+  }
+  close $report
+}
+
+file delete [file join $::env(REPORTS_DIR) clock_figures.rpt]
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+report_eco_timing b1_before
+report_clock_figures b0
+
+# ------------------------------------------------------------------------------
+# Netlist edit helpers
+# ------------------------------------------------------------------------------
+set new_insts  {}
+set new_nets   [dict create]
+set touched    [dict create]
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "B1: no instance $name in B0"
+  }
+  return $inst
+}
+
+# A register of B0 by its RTL name, whatever the synthesis suffix
+proc register {name} {
+  set matches {}
+  set pattern "[string map {[ \\[ ] \\]} $name]\$*"
+  foreach inst [$::block getInsts] {
+    set plain [string map {\\[ [ \\] ]} [$inst getName]]
+    if {[string match $pattern $plain] && [$inst findITerm CLK] ne "NULL"} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "B1: register $name matches [llength $matches] instances"
+  }
+  return [lindex $matches 0]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "B1: [$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "b1_[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Brackets in new names are escaped as in B0's, so that written netlists
+# keep them inside the name
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
+proc new_net {name} {
+  if {![dict exists $::new_nets $name]} {
+    dict set ::new_nets $name [odb::dbNet_create $::block [escaped "b1_net_$name"]]
+  }
+  return [dict get $::new_nets $name]
+}
+
+proc add_cell {name master_name connections} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "B1: no master $master_name"
+  }
+  set name [escaped $name]
+  set inst [odb::dbInst_create $::block $master $name]
+  if {$inst eq "NULL"} {
+    error "B1: instance $name cannot be made"
+  }
+  foreach {pin net} $connections {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "B1: $master_name has no pin $pin"
+    }
+    $iterm connect $net
+  }
+  lappend ::new_insts $inst
+  dict set ::new_names $name 1
+  return $inst
+}
+
+# Nets of a buffer tree, root first; a new load on a net that B0 has
+# buffered takes the net of that tree whose driver lies nearest, so a reset
+# or an enable gets no long new branch
+set new_names [dict create]
+
+proc tree_nets {net} {
+  set nets [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match {BUF*} [[$inst getMaster] getName]] || [dict exists $::new_names [$inst getName]]} {
+        continue
+      }
+      set out [$inst findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend nets [$out getNet]
+        lappend queue [$out getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc nearest_tap {nets inst} {
+  lassign [instance_center $inst] x y
+  set best     ""
+  set best_far 0
+  foreach net $nets {
+    set driver [output_iterm $net]
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 0} {
+        continue
+      }
+      set box [[lindex $bterms 0] getBBox]
+      set at  [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+      set at [instance_center [$driver getInst]]
+    }
+    set far [expr {abs([lindex $at 0] - $x) + abs([lindex $at 1] - $y)}]
+    if {$best eq "" || $far < $best_far} {
+      set best     $net
+      set best_far $far
+    }
+  }
+  return $best
+}
+
+# A net's loads in B0 move to a new net, except the pins that the test logic
+# keeps on the old one; new cells stay on it
+proc move_loads {net new_net {keep_pins {}}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [dict exists $::new_names [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in $keep_pins} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  foreach bterm [$net getBTerms] {
+    error "B1: net [$net getName] drives port [$bterm getName]"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Grafted cones
+# ------------------------------------------------------------------------------
+# New registers and their fan-in cones, as the patched synthesis builds them,
+# with B0's registers, ports and macros at their edges
+source $::env(B1_GRAFT)
+
+proc graft_net {reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    new {
+      return [new_net $name]
+    }
+    pin {
+      return [pin_net [find_inst $name] $pin]
+    }
+    port {
+      set bterm [$::block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "B1: no port $name"
+      }
+      return [$bterm getNet]
+    }
+    default {
+      error "B1: unknown net reference $reference"
+    }
+  }
+}
+
+# A gate of B0 whose outputs drive nothing; those that B0 left so stay
+proc dead_gate {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set dead_before [dict create]
+foreach inst [$block getInsts] {
+  if {[dead_gate $inst]} {
+    dict set dead_before [$inst getName] 1
+  }
+}
+
+# Edited nets take placement estimates until the layout is extracted again
+estimate_parasitics -placement
+global_route -start_incremental
+remove_fillers
+
+set graft_flops {}
+foreach entry $graft_registers {
+  lassign $entry name master clock connections
+  set pins {}
+  foreach {pin reference} $connections {
+    lappend pins $pin [graft_net $reference]
+  }
+  set inst [add_cell $name $master $pins]
+  lappend graft_flops [list $inst $clock]
+}
+set graft_owner [dict create]
+foreach entry $graft_cells {
+  lassign $entry name master connections owner
+  set pins {}
+  foreach {pin reference} $connections {
+    lappend pins $pin [graft_net $reference]
+  }
+  set inst [add_cell "b1_$name" $master $pins]
+  dict set graft_owner [$inst getName] $owner
+}
+puts "B1: [llength $graft_flops] registers and [llength $graft_cells] cone cells grafted"
+
+# ------------------------------------------------------------------------------
+# Register port decode
+# ------------------------------------------------------------------------------
+# A read of 0x0040 reaches the port's decode as a read of COLUMNS (0x0030),
+# so the request, acknowledge, reset error, read data and both clock-gate
+# enables follow the counter reads, and core_counter[2] tells ESCAPES apart.
+# The flops hold complements (QN): a clear address bit reads 1.
+for {set bit 0} {$bit < 16} {incr bit} {
+  set address_qn($bit) [pin_net [register "u_reg_port.addr_seen\[$bit\]"] QN]
+}
+set read_qn       [pin_net [register u_reg_port.we_seen] QN]
+set request_qn    [pin_net [register u_reg_port.req_seen] QN]
+set port_state_qn [list [pin_net [register "u_reg_port.state\[0\]"] QN] [pin_net [register "u_reg_port.state\[1\]"] QN]]
+set cfg_reset_qn  [pin_net [register u_cfg_reset_sync.release_second] QN]
+
+# Decoded address bits. A scan input anywhere in the bit's buffer tree takes
+# the flop's own net, so that shifting never passes the decode.
+foreach bit {4 5 6} {
+  foreach net [lrange [tree_nets $address_qn($bit)] 1 end] {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        $iterm disconnect
+        $iterm connect $address_qn($bit)
+      }
+    }
+  }
+  set decode_qn($bit) [new_net decode_address_qn_$bit]
+  move_loads $address_qn($bit) $decode_qn($bit) {SI}
+}
+
+# Read of an address with bits 15..7 and 5..0 clear
+set and_high  [new_net decode_high]
+set and_mid   [new_net decode_mid]
+set and_low   [new_net decode_low]
+set and_read  [new_net decode_read]
+set other_set [new_net decode_other_set]
+add_cell b1_decode_high AND4x1_ASAP7_75t_R [list A $address_qn(15) B $address_qn(14) C $address_qn(13) D $address_qn(12) Y $and_high]
+add_cell b1_decode_mid  AND4x1_ASAP7_75t_R [list A $address_qn(11) B $address_qn(10) C $address_qn(9)  D $address_qn(8)  Y $and_mid]
+add_cell b1_decode_low  AND4x1_ASAP7_75t_R [list A $address_qn(7)  B $address_qn(5)  C $address_qn(4)  D $address_qn(3)  Y $and_low]
+add_cell b1_decode_read AND4x1_ASAP7_75t_R [list A $address_qn(2)  B $address_qn(1)  C $address_qn(0)  D $read_qn        Y $and_read]
+add_cell b1_decode_other NAND4xp75_ASAP7_75t_R [list A $and_high B $and_mid C $and_low D $and_read Y $other_set]
+
+# ESCAPES read, and the address that the decode sees
+set escapes      [new_net decode_escapes]
+set escapes_n    [new_net decode_escapes_n]
+add_cell b1_decode_escapes   NOR2xp33_ASAP7_75t_R [list A $other_set B $address_qn(6) Y $escapes]
+add_cell b1_decode_escapes_n OR2x2_ASAP7_75t_R    [list A $other_set B $address_qn(6) Y $escapes_n]
+add_cell b1_decode_bit6      OR2x2_ASAP7_75t_R    [list A $address_qn(6) B $escapes   Y $decode_qn(6)]
+add_cell b1_decode_bit5      AND2x2_ASAP7_75t_R   [list A $address_qn(5) B $escapes_n Y $decode_qn(5)]
+add_cell b1_decode_bit4      AND2x2_ASAP7_75t_R   [list A $address_qn(4) B $escapes_n Y $decode_qn(4)]
+
+# ------------------------------------------------------------------------------
+# Revision in ID
+# ------------------------------------------------------------------------------
+# reg_rdata[0] takes 1 where the port finishes a read of ID (address 0) out
+# of reset, in state PORT_IDLE with the request seen
+set id_bit     [register "u_reg_port.reg_rdata\[0\]"]
+set id_old     [pin_net $id_bit D]
+set id_request [new_net id_request]
+set id_other   [new_net id_other]
+set id_read    [new_net id_read]
+set id_data    [new_net id_data]
+add_cell b1_id_request NOR2xp33_ASAP7_75t_R [list A $request_qn B $cfg_reset_qn Y $id_request]
+add_cell b1_id_other   NAND4xp25_ASAP7_75t_R [list A $address_qn(6) B [lindex $port_state_qn 0] C [lindex $port_state_qn 1] D $id_request Y $id_other]
+add_cell b1_id_read    NOR2xp33_ASAP7_75t_R [list A $other_set B $id_other Y $id_read]
+[$id_bit findITerm D] disconnect
+[$id_bit findITerm D] connect $id_data
+add_cell b1_id_data    OR2x2_ASAP7_75t_R    [list A $id_old B $id_read Y $id_data]
+
+# ------------------------------------------------------------------------------
+# Count select in the register core
+# ------------------------------------------------------------------------------
+# In CORE_DECODE (state 001) with counter[2] set, core_rdata[31:0] load
+# ESCAPES in place of the old counters' select
+set core_state_qn {}
+foreach bit {0 1 2} {
+  lappend core_state_qn [pin_net [register "u_reg_core.state\[$bit\]"] QN]
+}
+# One select pair for each byte, so that no select drives the whole word
+set counter_qn    [pin_net [register "u_reg_core.counter\[2\]"] QN]
+set select_low    [new_net select_low]
+add_cell b1_select_low NOR2x1_ASAP7_75t_R [list A $counter_qn B [lindex $core_state_qn 0] Y $select_low]
+for {set byte 0} {$byte < 4} {incr byte} {
+  set select($byte)   [new_net select_$byte]
+  set select_n($byte) [new_net select_n_$byte]
+  add_cell b1_select_$byte   AND3x1_ASAP7_75t_R    [list A $select_low B [lindex $core_state_qn 1] C [lindex $core_state_qn 2] Y $select($byte)]
+  add_cell b1_select_n_$byte NAND3xp33_ASAP7_75t_R [list A $select_low B [lindex $core_state_qn 1] C [lindex $core_state_qn 2] Y $select_n($byte)]
+}
+
+for {set bit 0} {$bit < 32} {incr bit} {
+  set byte     [expr {$bit / 8}]
+  set flop     [register "u_reg_core.core_rdata\[$bit\]"]
+  set old_data [pin_net $flop D]
+  set old_n    [new_net count_old_n_$bit]
+  set data     [new_net count_data_$bit]
+  set escapes_qn [pin_net [register "u_reg_core.g_count\[4\].segment\[$bit\]"] QN]
+  add_cell b1_count_old_n_$bit INVxp67_ASAP7_75t_R [list A $old_data Y $old_n]
+  [$flop findITerm D] disconnect
+  [$flop findITerm D] connect $data
+  add_cell b1_count_data_$bit OAI22xp5_ASAP7_75t_R \
+    [list A1 $select_n($byte) A2 $escapes_qn B1 $select($byte) B2 $old_n Y $data]
+}
+puts "B1: [llength $new_insts] instances added by graft and hand patch"
+
+# ------------------------------------------------------------------------------
+# Sweep
+# ------------------------------------------------------------------------------
+# Gates of B0 that the patch left driving nothing go, with their nets
+set swept 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && ![dict exists $dead_before $name] && ![$inst isDoNotTouch] && [dead_gate $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        $iterm disconnect
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr swept
+      set again 1
+    }
+  }
+}
+puts "B1: $swept dead gates swept"
+
+# ------------------------------------------------------------------------------
+# Placement of the new cells
+# ------------------------------------------------------------------------------
+# Each new cell starts at the mean of the B0 cells on its small nets, then
+# moves to the mean of all its neighbours, new ones included, a few dozen
+# times. Large nets (resets, scan enable, clocks) do not pull. The legalizer
+# then puts the cells into the free sites nearest, with B0's cells fixed.
+set anchor_fanout 16
+
+set neighbours [dict create]
+set anchors    [dict create]
+foreach inst $new_insts {
+  set name [$inst getName]
+  dict set neighbours $name {}
+  dict set anchors    $name {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] > $anchor_fanout} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      set other_name [$other_inst getName]
+      if {$other_name eq $name} {
+        continue
+      }
+      if {[dict exists $new_names $other_name]} {
+        dict lappend neighbours $name $other_name
+      } else {
+        dict lappend anchors $name [instance_center $other_inst]
+      }
+    }
+  }
+}
+
+# The ESCAPES counter and its cone sit beside BYTES_OUT's counter, and its
+# step register beside BYTES_OUT's, in the register core, so that only the
+# 4-bit count crosses the strip from the select stage
+proc centroid {pattern} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [string map {\\[ [ \\] ]} [$inst getName]]]} {
+      lassign [instance_center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "B1: no instance matches $pattern"
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set home_weight  6
+set counter_home [centroid {u_reg_core.g_count\[3\].*}]
+set step_home    [centroid {u_reg_core.step\[3\]*}]
+foreach inst $new_insts {
+  set name  [string map {\\[ [ \\] ]} [$inst getName]]
+  set owner [expr {[dict exists $graft_owner [$inst getName]] ? [dict get $graft_owner [$inst getName]] : $name}]
+  set home  ""
+  if {[string match {u_reg_core.g_count\[4\].*} $owner]} {
+    set home $counter_home
+  } elseif {[string match {u_reg_core.escape_step*} $name]} {
+    set home $step_home
+  }
+  if {$home ne ""} {
+    dict lappend anchors [$inst getName] {*}[lrepeat $home_weight $home]
+  }
+}
+
+set core_box [$block getCoreArea]
+set core_center [list [expr {([$core_box xMin] + [$core_box xMax]) / 2}] [expr {([$core_box yMin] + [$core_box yMax]) / 2}]]
+set position [dict create]
+foreach inst $new_insts {
+  set points [dict get $anchors [$inst getName]]
+  if {[llength $points] == 0} {
+    dict set position [$inst getName] $core_center
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  dict set position [$inst getName] [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  set next [dict create]
+  foreach inst $new_insts {
+    set name   [$inst getName]
+    set points [dict get $anchors $name]
+    foreach other [dict get $neighbours $name] {
+      lappend points [dict get $position $other]
+    }
+    if {[llength $points] == 0} {
+      dict set next $name [dict get $position $name]
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    dict set next $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  }
+  set position $next
+}
+
+# B0's cells stay where they are while the legalizer runs
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+foreach inst $new_insts {
+  lassign [dict get $position [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved_far 0
+foreach inst $new_insts {
+  lassign [dict get $position [$inst getName]] x y
+  lassign [instance_center $inst] placed_x placed_y
+  set distance [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu)}]
+  if {$distance > 10.0} {
+    incr moved_far
+  }
+}
+puts "B1: [llength $new_insts] new cells placed, $moved_far of them over 10 um from their aim"
+
+# ------------------------------------------------------------------------------
+# Taps on buffered nets
+# ------------------------------------------------------------------------------
+set retapped 0
+set tree_cache [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set key [$net getName]
+    if {![dict exists $tree_cache $key]} {
+      dict set tree_cache $key [tree_nets $net]
+    }
+    set nets [dict get $tree_cache $key]
+    if {[llength $nets] < 2} {
+      continue
+    }
+    set tap [nearest_tap $nets $inst]
+    if {$tap ne $net} {
+      $iterm disconnect
+      $iterm connect $tap
+      incr retapped
+    }
+  }
+}
+puts "B1: $retapped new loads moved to the nearest net of their buffer tree"
+
+# ------------------------------------------------------------------------------
+# Clock leaves for the new flip-flops
+# ------------------------------------------------------------------------------
+# Each new flip-flop hangs on a leaf net of its own clock: the port's tree, or
+# the tree below its clock gate. Of the leaves that pass nearest, it takes the
+# one with the most transition margin, counting 3 ps for each new flip-flop
+# already given to it and half a ps for each um from the leaf's nearest pin,
+# with at most six new ones on a leaf. Clock cells are frozen, so nothing else
+# changes in the trees.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [output_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm GCLK] ne "NULL"} {
+      return [list gate [string map {\\[ [ \\] ]} [$cell getName]]]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  dict lappend leaves [clock_root $net] $net
+}
+
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[string map {\\[ [ \\] ]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] == 1} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set leaf_load  [dict create]
+set leaf_slews [dict create]
+set clock_report [open [file join $::env(REPORTS_DIR) b1_clock_sinks.rpt] w]
+foreach entry $graft_flops {
+  lassign $entry inst clock
+  set clock [list {*}$clock]
+  if {![dict exists $leaves $clock]} {
+    error "B1: no clock leaf under '$clock' for [$inst getName]"
+  }
+  lassign [instance_center $inst] x y
+  set candidates {}
+  foreach net [dict get $leaves $clock] {
+    set far ""
+    foreach iterm [$net getITerms] {
+      lassign [instance_center [$iterm getInst]] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$far eq "" || $distance < $far} {
+        set far $distance
+      }
+    }
+    lappend candidates [list $net $far]
+  }
+  set candidates [lsort -integer -index 1 $candidates]
+  set near {}
+  foreach candidate $candidates {
+    set name [[lindex $candidate 0] getName]
+    if {[dict exists $leaf_load $name] && [dict get $leaf_load $name] >= $leaf_new_limit} {
+      continue
+    }
+    if {[llength $near] < 3 || [lindex $candidate 1] <= $tap_radius * $dbu} {
+      lappend near $candidate
+    }
+  }
+  set best ""
+  foreach candidate $near {
+    lassign $candidate net far
+    set name [$net getName]
+    if {![dict exists $leaf_slews $name]} {
+      dict set leaf_slews $name [leaf_slew $net]
+    }
+    set added [expr {[dict exists $leaf_load $name] ? [dict get $leaf_load $name] : 0}]
+    if {$added >= $leaf_new_limit} {
+      continue
+    }
+    set score [expr {[dict get $leaf_slews $name] + 3.0 * $added + 0.5 * $far / $dbu}]
+    if {$best eq "" || $score < $best_score} {
+      set best       $net
+      set best_score $score
+      set best_far   $far
+    }
+  }
+  if {$best eq ""} {
+    error "B1: every clock leaf of $clock is full"
+  }
+  $best setDoNotTouch 0
+  [$inst findITerm CLK] connect $best
+  $best setDoNotTouch 1
+  dict incr leaf_load [$best getName]
+  puts $clock_report [format "%-60s %-40s slew %.1f ps, +%d, %.1f um" [$inst getName] [$best getName] \
+    [dict get $leaf_slews [$best getName]] [dict get $leaf_load [$best getName]] [expr {$best_far / double($dbu)}]]
+}
+close $clock_report
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# The scan enable comes from the nearest net of its tree. Each new flip-flop
+# joins the chain of its own clock that passes nearest, between the two
+# members around it in the chain's west-to-east order, so no chain gets a new
+# end and no long scan wire appears.
+set enable_nets [tree_nets [[$block findBTerm scan_en] getNet]]
+foreach entry $graft_flops {
+  set inst [lindex $entry 0]
+  [$inst findITerm SE] connect [nearest_tap $enable_nets $inst]
+}
+
+set chains [dict create]
+set chain_clock [dict create]
+set file [open $::env(B1_START_CHAINS)]
+foreach line [split [read $file] \n] {
+  if {[llength $line] != 4} {
+    continue
+  }
+  lassign $line index position root name
+  dict lappend chains $index $name
+  dict set chain_clock $index $root
+}
+close $file
+
+proc chain_x {name} {
+  return [lindex [instance_center [find_inst $name]] 0]
+}
+
+foreach entry $graft_flops {
+  lassign $entry inst clock
+  if {[lindex $clock 0] eq "port"} {
+    set root [lindex $clock 1]
+  } else {
+    set root [lindex [clock_root [[[find_inst [lindex $clock 1]] findITerm CLK] getNet]] 1]
+  }
+  lassign [instance_center $inst] x y
+  set best ""
+  dict for {index members} $chains {
+    if {[dict get $chain_clock $index] ne $root} {
+      continue
+    }
+    foreach member $members {
+      lassign [instance_center [find_inst $member]] member_x member_y
+      set far [expr {abs($member_x - $x) + abs($member_y - $y)}]
+      if {$best eq "" || $far < $best_far} {
+        set best     $index
+        set best_far $far
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "B1: no scan chain on $root for [$inst getName]"
+  }
+
+  # Place in the chain: before the first member east of the flop, and never
+  # after the last member
+  set members [dict get $chains $best]
+  set slot [expr {[llength $members] - 1}]
+  for {set position 0} {$position < [llength $members] - 1} {incr position} {
+    if {[chain_x [lindex $members $position]] > $x} {
+      set slot $position
+      break
+    }
+  }
+  set next    [find_inst [lindex $members $slot]]
+  set in_net  [[$next findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  [$inst findITerm SI] connect $in_net
+  [$next findITerm SI] connect [pin_net $inst QN]
+  dict set chains $best [linsert $members $slot [$inst getName]]
+}
+
+set file [open $::env(B1_CHAINS) w]
+dict for {index members} $chains {
+  set position 0
+  foreach member $members {
+    puts $file "$index $position [dict get $chain_clock $index] $member"
+    incr position
+  }
+  puts "B1: chain $index holds [llength $members] flops"
+}
+close $file
+
+# ------------------------------------------------------------------------------
+# Incremental route
+# ------------------------------------------------------------------------------
+proc report_route_markers {} {
+  set count 0
+  set file  [open [file join $::env(REPORTS_DIR) eco_route_drc.rpt]]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  puts "B1: $count markers left by detailed routing, listed in eco_route_drc.rpt"
+  return $count
+}
+
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) b1_congestion.rpt]
+detailed_route \
+  -output_drc           [file join $::env(REPORTS_DIR) eco_route_drc.rpt] \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+  -verbose              1 \
+  {*}[tool_options detailed_route]
+report_route_markers
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+report_eco_timing b1_grafted
+report_clock_figures grafted
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# The first round frees only the new cells and the B0 cells on their nets.
+# Where limits or timing still fail, a second round frees every cell but the
+# clock trees.
+set free [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      dict set free [[$other getInst] getName] 1
+    }
+  }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $free $name] || [$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  lappend held_cells $inst
+}
+puts "B1: repair round 1 frees [dict size $free] cells, holds [llength $held_cells]"
+
+proc timing_met {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  set slews [sta::max_slew_violation_count]
+  puts [format "B1: setup %.1f ps, hold %.1f ps, %d transition violations" [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
+  return [expr {$setup >= 0 && $hold >= 0 && $slews == 0}]
+}
+
+run_hook ECO_REPAIR_TCL
+report_route_markers
+report_eco_timing b1_round_1
+report_clock_figures round_1
+
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+if {![timing_met]} {
+  puts "B1: repair round 2 frees every cell but the clock trees"
+  run_hook ECO_REPAIR_TCL
+  report_route_markers
+  report_eco_timing b1_round_2
+  report_clock_figures round_2
+}
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# B0's fillers return under their own names wherever no new, sized or moved
+# cell now stands, and new fillers close the gaps that are left
+set taken [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq $now} {
+    continue
+  }
+  lassign [instance_box $inst] x_min y_min x_max y_max
+  dict lappend taken $y_min [list $x_min $x_max]
+}
+
+set returned 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set x_max  [expr {$x + [$master getWidth]}]
+  set free_site 1
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} {
+        set free_site 0
+        break
+      }
+    }
+  }
+  if {$free_site} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr returned
+  }
+}
+filler_placement [lmap cell $::env(FILL_CELLS) {regsub {_[A-Z]+$} $cell {_*}}]
+global_connect
+check_placement -verbose
+puts [format "B1: %d of %d B0 fillers returned" $returned [llength $fillers]]
+
+# ------------------------------------------------------------------------------
+# Frozen parts
+# ------------------------------------------------------------------------------
+# Macros and clock cells keep B0's masters, places and orientations
+set moved_frozen {}
+dict for {name place} $macro_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+    lappend moved_frozen $name
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [output_iterm $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend moved_frozen $name
+  }
+}
+if {[llength $moved_frozen] > 0} {
+  error "macros or clock cells differ from B0: [join $moved_frozen {, }]"
+}
+
+# ------------------------------------------------------------------------------
+# ECO size
+# ------------------------------------------------------------------------------
+# Fillers are left out on both sides; the base is B0's instance count
+set added   0
+set resized 0
+set moved   0
+set kept    [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    incr added
+    continue
+  }
+  dict set kept $name 1
+  lassign [dict get $start_cells $name] start_master start_x start_y
+  if {[$master getName] ne $start_master} {
+    incr resized
+  } elseif {[list {*}[$inst getLocation]] ne [list $start_x $start_y]} {
+    incr moved
+  }
+}
+set removed [expr {$start_count - [dict size $kept]}]
+set touched [expr {$added + $resized + $moved + $removed}]
+set share   [expr {100.0 * $touched / $start_count}]
+set report [open [file join $::env(REPORTS_DIR) eco_size.rpt] w]
+puts $report [format "base %d B0 instances (fillers left out)" $start_count]
+puts $report [format "added %d, resized %d, moved %d, removed %d" $added $resized $moved $removed]
+puts $report [format "touched %d, %.2f%% of the base, limit %.1f%%" $touched $share $eco_share_limit]
+puts $report [format "graft %d registers and %d cone cells, hand patch %d cells, swept %d" \
+  [llength $graft_registers] [llength $graft_cells] [expr {[llength $new_insts] - [llength $graft_registers] - [llength $graft_cells]}] $swept]
+close $report
+puts [format "B1: added %d, resized %d, moved %d, removed %d: %.2f%% of %d" \
+  $added $resized $moved $removed $share $start_count]
+if {$share > $eco_share_limit} {
+  error [format "the ECO touched %.2f%% of B0's instances, over %.1f%%" $share $eco_share_limit]
+}
+
+# ------------------------------------------------------------------------------
+# B1 database, netlist and GDS
+# ------------------------------------------------------------------------------
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_db      [file join $::env(RESULTS_DIR) final.odb]
+write_def     $::env(FINAL_DEF)
+write_verilog -remove_cells $physical_cells [file join $::env(RESULTS_DIR) final.v]
+
+file delete $::env(FINAL_GDS)
+run_hook WRITE_GDS_TCL
+if {![file exists $::env(FINAL_GDS)]} {
+  error "no GDS at $::env(FINAL_GDS)"
+}
+
+# ------------------------------------------------------------------------------
+# Final figures
+# ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+report_eco_timing b1_after
+report_clock_figures final
