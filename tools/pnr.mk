@@ -6,8 +6,10 @@
 # ------------------------------------------------------------------------------
 # Inputs and tools
 # ------------------------------------------------------------------------------
+# Routing results follow the router's thread count, so the stages that route
+# keep eight whatever THREADS is; the released layouts were routed so
 THREADS       ?= 4
-ROUTE_THREADS ?= $(THREADS)
+ROUTE_THREADS ?= 8
 PNR_TOOL      ?= laypnr
 VIEW_TOOL     ?= openroad
 PNR_DIR       ?= build/pnr
