@@ -6,6 +6,7 @@
 THREADS   ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 CONFIG    := signoff/linosa_sce.toml
+B1_CONFIG := signoff/linosa_sce_b1.toml
 
 # A speed grade (GRADE=5600) builds in a folder of its own with its settings
 GRADE ?=
@@ -58,6 +59,15 @@ include tools/synth.mk
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
+# B1's bench on the patched copy; coverage and mutants run in make signoff
+.PHONY: b1_bench b1_early
+b1_bench: $(B1_DIR)/src/applied
+	signoff run $(B1_CONFIG) --only lock,design,bench --out build/signoff/b1-bench -j $(THREADS)
+
+# B1's constraints on its synthesized netlist, which CI does not lay out
+b1_early: b1_synth
+	signoff run $(B1_CONFIG) --early $(B1_SYNTH_NETLIST) --out build/signoff/b1-early -j $(THREADS)
+
 EARLY_DIR ?= build/signoff/early
 
 early: $(PLACED_DEF)
@@ -74,7 +84,6 @@ B0_CHECKS  = CHECK_DIR=build/own-b0 CHECK_LAYOUT_DIR=$(ECO_DIR) CHECK_CHAINS=$(P
   CHECK_SPEF=build/signoff/linosa_sce_b0/parasitics/SS.spef CHECK_SDC="$(ECO_SDC_FILES)" \
   CHECK_BENCH_REPORT=build/signoff/linosa_sce_b0/report.json
 
-B1_CONFIG := signoff/linosa_sce_b1.toml
 B1_CHECKS  = CHECK_DIR=build/own-b1 CHECK_LAYOUT_DIR=$(B1_ECO_DIR) CHECK_CHAINS=$(B1_CHAINS) \
   CHECK_SPEF=build/signoff/linosa_sce_b1/parasitics/SS.spef CHECK_SDC="$(ECO_SDC_FILES)" \
   CHECK_BENCH_REPORT=build/signoff/linosa_sce_b1/report.json CHECK_RTL="$(B1_RTL_FILES)" \

@@ -66,3 +66,17 @@ $(B1_GRAFT): $(B1_PATCH_DIR)/inputs.sum
 
 .PHONY: b1_graft
 b1_graft: $(B1_GRAFT)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+# B1's layout with the cells that the ECO added, sized or moved marked
+B1_PICTURE := $(B1_DIR)/eco/reports/b1_eco.png
+
+$(B1_PICTURE): $(B1_DIR)/eco/final.def $(ECO_DEF) flow/eco_picture.py
+	@klayout -zz -rd layout_def=$(B1_DIR)/eco/final.def -rd start_def=$(ECO_DEF) \
+	  -rd lef_files="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(strip $(PNR_LEFS))" \
+	  -rd picture=$@ -rd picture_width=1200 -r flow/eco_picture.py
+
+.PHONY: b1_picture
+b1_picture: $(B1_PICTURE)

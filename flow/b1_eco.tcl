@@ -39,6 +39,7 @@ set scan_cell        SDFHx1_ASAP7_75t_R
 set clock_slew_limit 60.0
 set tap_radius       30.0
 set leaf_new_limit   6
+set enable_new_limit 4
 set port_inputs      {s_str_* s_len_data* s_len_valid reg_req reg_we reg_addr* reg_wdata* m_code_tready m_len_ready}
 set port_outputs     {s_str_tready s_len_ready reg_ack reg_rdata* m_code_* m_len_data* m_len_valid}
 
@@ -548,6 +549,154 @@ while {$again} {
 puts "B1: $swept dead gates swept"
 
 # ------------------------------------------------------------------------------
+# Clock leaves for the new flip-flops
+# ------------------------------------------------------------------------------
+# Each new flip-flop hangs on a leaf net of its own clock: the port's tree, or
+# the tree below its clock gate. Of the leaves that pass nearest, it takes the
+# one with the most transition margin, counting 3 ps for each new flip-flop
+# already given to it and half a ps for each um from the leaf's nearest pin,
+# with at most six new ones on a leaf. Clock cells are frozen, so nothing else
+# changes in the trees. The leaf is chosen before the new cells are legalized,
+# and each new flip-flop is placed near the leaf's nearest pin.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [output_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm GCLK] ne "NULL"} {
+      return [list gate [string map {\\[ [ \\] ]} [$cell getName]]]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  dict lappend leaves [clock_root $net] $net
+}
+
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[string map {\\[ [ \\] ]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] == 1} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Leaf of a flip-flop's clock, by the slews known, leaving out some nets
+proc choose_leaf {inst clock {skip {}}} {
+  lassign [instance_center $inst] x y
+  set candidates {}
+  foreach net [dict get $::leaves $clock] {
+    if {[$net getName] in $skip} {
+      continue
+    }
+    set far ""
+    foreach iterm [$net getITerms] {
+      lassign [instance_center [$iterm getInst]] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$far eq "" || $distance < $far} {
+        set far $distance
+      }
+    }
+    lappend candidates [list $net $far]
+  }
+  set near {}
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    set name [[lindex $candidate 0] getName]
+    if {[dict exists $::leaf_load $name] && [dict get $::leaf_load $name] >= $::leaf_new_limit} {
+      continue
+    }
+    if {[llength $near] < 3 || [lindex $candidate 1] <= $::tap_radius * $::dbu} {
+      lappend near $candidate
+    }
+  }
+  set best ""
+  foreach candidate $near {
+    lassign $candidate net far
+    set name [$net getName]
+    if {![dict exists $::leaf_slews $name]} {
+      dict set ::leaf_slews $name [leaf_slew $net]
+    }
+    set added [expr {[dict exists $::leaf_load $name] ? [dict get $::leaf_load $name] : 0}]
+    set score [expr {[dict get $::leaf_slews $name] + 3.0 * $added + 0.5 * $far / $::dbu}]
+    if {$best eq "" || $score < $best_score} {
+      set best       $net
+      set best_score $score
+      set best_far   $far
+    }
+  }
+  if {$best eq ""} {
+    error "B1: every clock leaf of $clock is full"
+  }
+  return [list $best $best_far]
+}
+
+# Nearest pin of a net to an instance
+proc nearest_pin {net inst} {
+  lassign [instance_center $inst] x y
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [instance_center [$iterm getInst]] pin_x pin_y
+    set far [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $far < $best_far} {
+      set best     [list $pin_x $pin_y]
+      set best_far $far
+    }
+  }
+  return $best
+}
+
+proc hang_flop {inst net} {
+  set old [[$inst findITerm CLK] getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    [$inst findITerm CLK] disconnect
+    $old setDoNotTouch 1
+    dict incr ::leaf_load [$old getName] -1
+  }
+  $net setDoNotTouch 0
+  [$inst findITerm CLK] connect $net
+  $net setDoNotTouch 1
+  dict incr ::leaf_load [$net getName]
+}
+
+set leaf_load  [dict create]
+set leaf_slews [dict create]
+set flop_clock [dict create]
+set flop_leaf  [dict create]
+
+# ------------------------------------------------------------------------------
 # Placement of the new cells
 # ------------------------------------------------------------------------------
 # Each new cell starts at the mean of the B0 cells on its small nets, then
@@ -680,6 +829,27 @@ foreach inst $new_insts {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+
+# Each new flip-flop moves most of the way to its clock leaf's nearest pin
+foreach entry $graft_flops {
+  lassign $entry inst clock
+  set clock [list {*}$clock]
+  if {![dict exists $leaves $clock]} {
+    error "B1: no clock leaf under '$clock' for [$inst getName]"
+  }
+  dict set flop_clock [$inst getName] $clock
+  set leaf [lindex [choose_leaf $inst $clock] 0]
+  dict set flop_leaf [$inst getName] $leaf
+  dict incr leaf_load [$leaf getName]
+  lassign [instance_center $inst] x y
+  lassign [nearest_pin $leaf $inst] pin_x pin_y
+  set x [expr {round(0.3 * $x + 0.7 * $pin_x)}]
+  set y [expr {round(0.3 * $y + 0.7 * $pin_y)}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  dict set position [$inst getName] [list $x $y]
+}
+set leaf_load [dict create]
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -732,69 +902,7 @@ puts "B1: $retapped new loads moved to the nearest net of their buffer tree"
 # ------------------------------------------------------------------------------
 # Clock leaves for the new flip-flops
 # ------------------------------------------------------------------------------
-# Each new flip-flop hangs on a leaf net of its own clock: the port's tree, or
-# the tree below its clock gate. Of the leaves that pass nearest, it takes the
-# one with the most transition margin, counting 3 ps for each new flip-flop
-# already given to it and half a ps for each um from the leaf's nearest pin,
-# with at most six new ones on a leaf. Clock cells are frozen, so nothing else
-# changes in the trees.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver [output_iterm $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set cell [$driver getInst]
-    if {[$cell findITerm GCLK] ne "NULL"} {
-      return [list gate [string map {\\[ [ \\] ]} [$cell getName]]]
-    }
-    set input [$cell findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-set leaves [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
-      incr sinks
-    }
-  }
-  if {$sinks == 0} {
-    continue
-  }
-  dict lappend leaves [clock_root $net] $net
-}
-
-proc leaf_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [get_pins -quiet "[string map {\\[ [ \\] ]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-    if {[llength $pin] == 1} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
-}
-
-set leaf_load  [dict create]
-set leaf_slews [dict create]
+# Each new flip-flop hangs on the leaf chosen for it at placement
 set clock_report [open [file join $::env(REPORTS_DIR) b1_clock_sinks.rpt] w]
 foreach entry $graft_flops {
   lassign $entry inst clock
@@ -802,55 +910,9 @@ foreach entry $graft_flops {
   if {![dict exists $leaves $clock]} {
     error "B1: no clock leaf under '$clock' for [$inst getName]"
   }
-  lassign [instance_center $inst] x y
-  set candidates {}
-  foreach net [dict get $leaves $clock] {
-    set far ""
-    foreach iterm [$net getITerms] {
-      lassign [instance_center [$iterm getInst]] pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$far eq "" || $distance < $far} {
-        set far $distance
-      }
-    }
-    lappend candidates [list $net $far]
-  }
-  set candidates [lsort -integer -index 1 $candidates]
-  set near {}
-  foreach candidate $candidates {
-    set name [[lindex $candidate 0] getName]
-    if {[dict exists $leaf_load $name] && [dict get $leaf_load $name] >= $leaf_new_limit} {
-      continue
-    }
-    if {[llength $near] < 3 || [lindex $candidate 1] <= $tap_radius * $dbu} {
-      lappend near $candidate
-    }
-  }
-  set best ""
-  foreach candidate $near {
-    lassign $candidate net far
-    set name [$net getName]
-    if {![dict exists $leaf_slews $name]} {
-      dict set leaf_slews $name [leaf_slew $net]
-    }
-    set added [expr {[dict exists $leaf_load $name] ? [dict get $leaf_load $name] : 0}]
-    if {$added >= $leaf_new_limit} {
-      continue
-    }
-    set score [expr {[dict get $leaf_slews $name] + 3.0 * $added + 0.5 * $far / $dbu}]
-    if {$best eq "" || $score < $best_score} {
-      set best       $net
-      set best_score $score
-      set best_far   $far
-    }
-  }
-  if {$best eq ""} {
-    error "B1: every clock leaf of $clock is full"
-  }
-  $best setDoNotTouch 0
-  [$inst findITerm CLK] connect $best
-  $best setDoNotTouch 1
-  dict incr leaf_load [$best getName]
+  set best [dict get $flop_leaf [$inst getName]]
+  set best_far [tcl::mathop::+ {*}[lmap a [instance_center $inst] b [nearest_pin $best $inst] {expr {abs($a - $b)}}]]
+  hang_flop $inst $best
   puts $clock_report [format "%-60s %-40s slew %.1f ps, +%d, %.1f um" [$inst getName] [$best getName] \
     [dict get $leaf_slews [$best getName]] [dict get $leaf_load [$best getName]] [expr {$best_far / double($dbu)}]]
 }
@@ -859,14 +921,25 @@ close $clock_report
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-# The scan enable comes from the nearest net of its tree. Each new flip-flop
+# The scan enable comes from the nearest net of its tree that has taken fewer
+# than four new flip-flops. Each new flip-flop
 # joins the chain of its own clock that passes nearest, between the two
 # members around it in the chain's west-to-east order, so no chain gets a new
 # end and no long scan wire appears.
 set enable_nets [tree_nets [[$block findBTerm scan_en] getNet]]
+set enable_load [dict create]
 foreach entry $graft_flops {
   set inst [lindex $entry 0]
-  [$inst findITerm SE] connect [nearest_tap $enable_nets $inst]
+  set open_nets {}
+  foreach net $enable_nets {
+    set name [$net getName]
+    if {![dict exists $enable_load $name] || [dict get $enable_load $name] < $enable_new_limit} {
+      lappend open_nets $net
+    }
+  }
+  set tap [nearest_tap $open_nets $inst]
+  [$inst findITerm SE] connect $tap
+  dict incr enable_load [$tap getName]
 }
 
 set chains [dict create]
@@ -971,6 +1044,59 @@ report_eco_timing b1_grafted
 report_clock_figures grafted
 
 # ------------------------------------------------------------------------------
+# Clock leaves on the routed wires
+# ------------------------------------------------------------------------------
+# A leaf that the new flip-flops have taken past the aim, by the extracted
+# wires, gives up the new flip-flop farthest from its driver to another leaf,
+# and the moved clock pins are routed again. Clock cells stay frozen.
+set clock_slew_aim [expr {$clock_slew_limit - 6.0}]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set leaf_slews [dict create]
+  set over {}
+  foreach name [dict keys $leaf_load] {
+    set net [$block findNet $name]
+    if {[dict get $leaf_load $name] > 0 && [leaf_slew $net] > $clock_slew_aim} {
+      lappend over $net
+    }
+  }
+  puts "B1: clock pass $pass, [llength $over] leaves over [format %.1f $clock_slew_aim] ps"
+  if {[llength $over] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set skip [lmap net $over {$net getName}]
+  foreach net $over {
+    lassign [instance_center [[output_iterm $net] getInst]] driver_x driver_y
+    set farthest ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $flop_clock [$inst getName]]} {
+        continue
+      }
+      lassign [instance_center $inst] x y
+      set far [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$farthest eq "" || $far > $farthest_far} {
+        set farthest     $inst
+        set farthest_far $far
+      }
+    }
+    set leaf [lindex [choose_leaf $farthest [dict get $flop_clock [$farthest getName]] $skip] 0]
+    hang_flop $farthest $leaf
+    puts "B1: [$farthest getName] moves from [$net getName] to [$leaf getName]"
+  }
+  global_route -end_incremental
+  detailed_route \
+    -output_drc           [file join $::env(REPORTS_DIR) eco_route_drc.rpt] \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -verbose              1 \
+    {*}[tool_options detailed_route]
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+}
+report_clock_figures clock_leaves
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # The first round frees only the new cells and the B0 cells on their nets.
@@ -995,6 +1121,9 @@ foreach inst [$block getInsts] {
     continue
   }
   $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+  }
   lappend held_cells $inst
 }
 puts "B1: repair round 1 frees [dict size $free] cells, holds [llength $held_cells]"
@@ -1017,10 +1146,44 @@ foreach inst $held_cells {
 }
 if {![timing_met]} {
   puts "B1: repair round 2 frees every cell but the clock trees"
+  foreach inst $held_cells {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   run_hook ECO_REPAIR_TCL
   report_route_markers
   report_eco_timing b1_round_2
   report_clock_figures round_2
+}
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+# Case analysis holds scan_en, so the routed repair sees no slew on its tree,
+# which the new flip-flops load. A design repair with scan_en free buffers
+# what is near the limit, as B0's repair does.
+remove_fillers
+global_route -start_incremental
+repair_design_scan -slew_margin $slew_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) b1_congestion.rpt]
+detailed_route \
+  -output_drc           [file join $::env(REPORTS_DIR) eco_route_drc.rpt] \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+  -verbose              1 \
+  {*}[tool_options detailed_route]
+report_route_markers
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+report_eco_timing b1_scan_enable
+report_clock_figures scan_enable
+
+foreach inst $held_cells {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # ------------------------------------------------------------------------------

@@ -39,12 +39,12 @@ start  = "build/eco/final.def"
 keep   = ["outline", "pins", "pin_order", "ports", "clock_tree"]
 reason = "B1 is a functional ECO on the signed-off B0 layout, whose outline, pins, macros and clock trees the top has already taken"
 # The new flip-flops of the ESCAPES counter and its select, which join B0's
-# trees as sinks on leaf nets of their own clocks ('?' stands for a bracket)
+# trees as sinks on leaf nets of their own clocks
 except = [
-  "u_reg_core.g_count?4?.*",
-  "u_reg_core.escape_step?*",
-  "u_reg_core.counter?2?$*",
-  "u_reg_port.core_counter?2?$*",
+  "u_reg_core.g_count[4].*",
+  "u_reg_core.escape_step*",
+  "u_reg_core.counter[2]$_DFF_P_",
+  "u_reg_port.core_counter[2]$_SDFF_PP0_",
 ]
 
 # ------------------------------------------------------------------------------
