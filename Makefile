@@ -46,6 +46,7 @@ endef
 
 # B1's stage reads the patched sources' rules
 -include tools/b1.mk
+-include tools/b1_compare.mk
 
 # The equivalence check takes the last netlist of the layout flow
 EQUIV_NETLIST ?= $(PLACED_NETLIST)

@@ -16,7 +16,8 @@ The specification was reviewed before any design work, from the requirements
 and the specification alone, by working concrete cases through it. Findings R1
 to R11 come from that review. S1 to S6 come from a second review of the
 revised specification. G1 to G4 come from the review of the 5600 speed
-grade's plan against its budgets. The specification was fixed as each row states, and
+grade's plan against its budgets. E1 to E5 come from the review of revision
+B1's plan. The specification was fixed as each row states, and
 every row is covered by a bench run or a layout run of this project. The
 findings are listed below.
 
@@ -251,6 +252,68 @@ findings are listed below.
        check in g5600-3; 27.8 ps and 23.0 ps in g5600-5, whose tree is built
        on the extraction rules' estimate), sign-off's clocks check at every
        corner
+   * - E1
+     - Every released test reads ID and expects 0x5CE00100, and the
+       registers test builds its unmapped list by flipping one address bit,
+       which gives 0x0040. On B1 both fail from the first test, whatever
+       the patch adds.
+     - high
+     - The B1 copy of the bench changes exactly two released lines, the ID
+       constant and the list of mapped addresses (ESCAPES joins it, so
+       0x0040 leaves the unmapped list and its neighbours join). Every other
+       line of the patch adds tests. The released bench stays as it is for
+       A0, B0 and the grade.
+     - run b1-bench (the two changed lines), B1's bench runs on the patched
+       RTL and on B1's netlist (sign-off's bench and gatesim checks on
+       ``linosa_sce_b1``)
+   * - E2
+     - Grafting whole cones from a fresh synthesis reuses no old gate, so a
+       changed cone counts twice. With reg_rdata[31:0], core_rdata[31:0]
+       and the port's state machine that is about 1,230 cells, and a counter
+       near its source would add about 130 repeaters for a 32-bit count.
+     - medium
+     - The counter sits in the register core beside BYTES_OUT's, so only the
+       4-bit count crosses the strip. The patch is sized before the build
+       by a comparison of registers and clock-gate enables, small cones are
+       patched by hand, and the size is held to the requirement's 5%.
+     - run b1-patch (40 changed points, 756 instances for a full regraft,
+       plan of 387) against the ECO stage's size report (570 touched,
+       1.30% of B0's 44,009, run b1-eco)
+   * - E3
+     - Grafting registers alone misses clock-gate enables whose data inputs
+       do not change. With u_reg_port.u_gate_request left as it was, a read
+       of 0x0040 after a row write would raise the request with the core
+       request still at REQUEST_WRITE, and the core would write the staging
+       row into the table.
+     - medium
+     - The changed set is taken from a comparison that treats gates as
+       enables, and both gates are in it. The hand patch changes the
+       decode that both enables follow, so they change with it.
+     - run b1-patch (both enables listed), sign-off's equiv check of B1's
+       netlist against the patched synthesis, bench run table_access on B1
+       (ESCAPES read right after a row write, row read back unchanged)
+   * - E4
+     - Registering the count at its source and again at the counter would
+       make ESCAPES one cycle later than BYTES_OUT.
+     - low
+     - The count crosses the strip unregistered and is registered once in
+       the register core, as BYTES_OUT's step, so both counters take each
+       window at the same edge. The interface specification states the lag.
+     - doc/interface.rst, revision B1, escape count; B1's bench checks the
+       counters at idle against the reference model
+   * - E5
+     - New flip-flops joined at a chain's tail would add two scan wires of
+       about 350 um and a new path to scan_out, and a flip-flop whose data
+       comes straight from a cfg register could end a chain as if it were a
+       synchronizer's first stage.
+     - low
+     - Each new flip-flop joins the nearest chain of its own clock between
+       the two members around it in west-to-east order, never after the
+       last member, so no chain gets a new end. Each chain's new length is
+       recorded.
+     - the scan flush through every chain of B1 and the floorplan and scan
+       check on B1's routed layout (own checks scan_flush and layout_check,
+       run b1-eco)
 
 Budgets that held
 =================

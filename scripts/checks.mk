@@ -54,8 +54,10 @@ endef
 .PHONY: own_checks scan_flush reset_xcheck bench_probes clock_check slvt_share latency
 OWN_CHECKS = scan_flush reset_xcheck bench_probes clock_check slvt_share latency latency_trace
 
-# B0's and B1's layouts add the base of their instance shares
+# B0's and B1's layouts add the base of their instance shares, and B1's the
+# floorplan and scan check on its routed layout, since its ECO joins chains
 OWN_CHECKS += $(if $(filter $(ECO_DIR) $(B1_ECO_DIR),$(CHECK_LAYOUT_DIR)),eco_base)
+OWN_CHECKS += $(if $(filter $(B1_ECO_DIR),$(CHECK_LAYOUT_DIR)),layout_check)
 
 own_checks:
 	@failed=0; \
@@ -177,6 +179,22 @@ latency_trace:
 	@$(CHECK_SIM_RTL) --top latency_trace_tb $(CHECK_RTL) models/*.sv tests/latency_trace_tb.sv \
 	  > $(CHECK_DIR)/latency_trace/sim.log 2>&1; \
 	  $(call check_verdict,latency_trace,$(CHECK_DIR)/latency_trace/sim.log)
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan on a routed layout
+# ------------------------------------------------------------------------------
+.PHONY: layout_check
+layout_check:
+	@mkdir -p $(CHECK_DIR)/layout_check
+	@echo "layout_check: $(CHECK_DEF), log in $(CHECK_DIR)/layout_check/check.log"
+	@env $(PNR_VIEW_ENV) STAGE=place LAYOUT_DEF=$(CHECK_DEF) $(PNR_VIEW) scripts/check_floorplan.tcl \
+	  > $(CHECK_DIR)/layout_check/check.log 2>&1; \
+	  status=$$?; \
+	  grep -h "^PASS \|^FAIL \|^check_floorplan:" $(CHECK_DIR)/layout_check/check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^check_floorplan: all items passed" $(CHECK_DIR)/layout_check/check.log; then \
+	    echo "FAIL layout_check: $(CHECK_DEF)"; exit 1; \
+	  fi; \
+	  echo "PASS layout_check: floorplan and scan items of $(CHECK_DEF)"
 
 # ------------------------------------------------------------------------------
 # Base of the B0 instance share

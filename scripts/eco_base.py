@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # eco_base.py
-# B0 instance-share base against the A0 DEF
+# ECO instance-share base against the start DEF
 # ==============================================================================
 
 import argparse
@@ -76,9 +76,9 @@ def configured_base(config_file, figure):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="B0 instance-share base against the A0 DEF")
-    parser.add_argument("--def", dest="def_file", required=True, help="A0 layout, as the repair starts from it")
-    parser.add_argument("--config", required=True, help="B0 sign-off configuration")
+    parser = argparse.ArgumentParser(description="ECO instance-share base against the start DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="layout that the ECO starts from (A0 for B0, B0 for B1)")
+    parser.add_argument("--config", required=True, help="sign-off configuration of the ECO's level")
     parser.add_argument("--figure", default="eco_share", help="name of the goal")
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF, once a file")
     arguments = parser.parse_args()
@@ -101,8 +101,8 @@ def main():
     print(f"eco_base: {arguments.def_file} holds {count} instances besides {fillers} fillers; "
           f"{arguments.config} divides by {base}")
     if count != base:
-        fail(f"the {arguments.figure} goal divides by {base}, but A0 holds {count} instances")
-    print(f"PASS eco_base: the {arguments.figure} base {base} is A0's instance count")
+        fail(f"the {arguments.figure} goal divides by {base}, but {arguments.def_file} holds {count} instances")
+    print(f"PASS eco_base: the {arguments.figure} base {base} is the instance count of {arguments.def_file}")
 
 
 if __name__ == "__main__":
