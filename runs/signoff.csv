@@ -63,3 +63,25 @@ linosa_sce_b0,synth_cells,25371
 linosa_sce_b0,timed_endpoints,29588
 linosa_sce_b0,window_rate,0.999687
 linosa_sce_b0,wire_length_um,408768
+linosa_sce_b1,bench_bytes_per_cycle,7.9975
+linosa_sce_b1,bench_cycles,7183
+linosa_sce_b1,bench_latency_cycles,15
+linosa_sce_b1,bench_traffic_end_ns,39726.2
+linosa_sce_b1,bench_traffic_start_ns,33743.6
+linosa_sce_b1,bench_window_bytes,8
+linosa_sce_b1,cell_area_um2,5309.53
+linosa_sce_b1,core_area_um2,39258.5
+linosa_sce_b1,die_area_um2,40419
+linosa_sce_b1,die_aspect,5
+linosa_sce_b1,eco_share,0.0129519
+linosa_sce_b1,excepted_endpoints,1316
+linosa_sce_b1,exceptions,18
+linosa_sce_b1,hold_slack_ns,0.006567
+linosa_sce_b1,max_delays_ns,17.499
+linosa_sce_b1,period_ns,0.833
+linosa_sce_b1,power_mw,82.1778
+linosa_sce_b1,setup_slack_ns,0.03351
+linosa_sce_b1,synth_cells,25601
+linosa_sce_b1,timed_endpoints,29844
+linosa_sce_b1,window_rate,0.999687
+linosa_sce_b1,wire_length_um,418175
