@@ -23,12 +23,13 @@ port and register in the interface specification.
 Revisions
 =========
 
-The block is delivered in two revisions, A0 and B0. A0 is the routed layout
-that the flow builds from the netlist. B0 is made from the A0 database by a
-scripted ECO, which adds or resizes cells to meet the limits of the B0
-stepping. The two revisions have the same function, outline, pins, macros,
-clock tree and scan chains, and the pin order files of both must be identical
-(Pin order file).
+The block is delivered in three revisions, A0, B0 and B1, and a speed
+grade. A0 is the routed layout that the flow builds from the netlist. B0 is
+made from the A0 database by a scripted ECO, which adds or resizes cells to
+meet the limits of the B0 stepping. A0 and B0 have the same function,
+outline, pins, macros, clock tree and scan chains, and the pin order files
+of both must be identical (Pin order file). B1 adds the ESCAPES counter to
+B0 by a functional ECO (Revision B1).
 
 The limits that differ between the revisions are listed below. B0 reads the
 A0 constraints of each mode and then one file of its own, which changes only
@@ -153,6 +154,48 @@ taken: the grade's route stage reads its routed wires by the tables alone.
 The grade's clock tree is built on estimates from the extraction rules, and
 its last routed repair holds data nets 10% under their limit (run
 g5600-closure). The figures come from run release-7.
+
+Revision B1
+===========
+
+B1 is B0 with one more register, ESCAPES, made by an all-layer ECO on B0's
+routed database (run b1-eco). It is the sign-off level ``linosa_sce_b1``,
+signed off at B0's limits. Its outline, pins, pin order, ports, macros and
+clock tree cells are B0's, which its sign-off configuration proves against
+B0's DEF, and its pin order file is identical to A0's. The new flip-flops
+join B0's clock trees as sinks only. The differences that software sees are
+given in the interface specification (Revision B1): ID reads 0x5CE00101,
+ESCAPES reads at 0x0040, and a read of 0x0040 during a core reset ends with
+RESET_ERROR. Latency, throughput, resets, modes and port budgets are B0's.
+
+The ECO added 543 instances, sized 10 and moved 17 of B0's, and removed
+none, 1.30% of B0's 44,009 instances. The scan chains keep their ports, and
+the 64 new flip-flops joined six of them, so their lengths change (Scan).
+Test must load B1's chain list, ``linosa_sce_scan_chains.txt`` in the b1
+hand-off folder, and not B0's.
+
+B1's sign-off figures are given below against B0's, at SS unless named.
+
+======================================  ==============  ==============
+Figure                                  B0              B1
+======================================  ==============  ==============
+Setup WNS, func                         +45.0 ps        +33.5 ps
+Setup WNS, func, TT and FF              +175.3, +221.5  +175.0, +221.3
+Hold WNS at FF, 10 ps uncertainty       +6.3 ps         +6.6 ps
+Worst data-net transition               82.5 ps         81.0 ps
+Worst clock-net transition, own check   58.0 ps         58.0 ps
+Port-register skew, sign-off            31.9 ps         31.9 ps
+Port-register skew, own check           39.9 ps         39.6 ps
+Static IR drop, worse rail              1.63%           1.63%
+Power at the workload                   82.0 mW         82.2 mW
+Hold buffers, of cell area              0.63%           0.65%
+======================================  ==============  ==============
+
+B1's worst setup path runs from the core's request synchronizer through the
+capture decode to the count select in front of ``core_rdata``, which the
+ECO added. A top that takes B1 must take its views from
+``build/handoff/b1/``: its netlist, parasitics and Liberty views differ from
+B0's, although its ports, pins and budgets do not.
 
 Pins
 ====
@@ -293,8 +336,9 @@ scan_en on the west edge. Chains 0 to 6 hold core_clk flops and chain 7 holds
 cfg_clk flops. The scan flop (SDFHx1) has an inverting output, so a chain may
 invert its data, and the table below records the inversion with each chain's
 length. Both are read from the stitched layout of run release-5, where the
-scan flush check pushed 96 bits through every chain. The ECO leaves the
-chains as they are, so the table holds for B0 as well.
+scan flush check pushed 96 bits through every chain. B0's ECO leaves the
+chains as they are, so the table holds for B0 as well. B1's are given after
+it.
 
 =====  ========  ===========  ===========  ==================  ==============
 Chain  Clock     Input        Output       Length (flops)      Inverts
@@ -309,17 +353,35 @@ Chain  Clock     Input        Output       Length (flops)      Inverts
 7      cfg_clk   scan_in[7]   scan_out[7]  240                 no
 =====  ========  ===========  ===========  ==================  ==============
 
+B1's 64 new flip-flops joined the chains of their clocks between existing
+members, so the ports and the order of B0's members stay, and the chains'
+lengths and inversions are those below, as the scan flush check found them
+on B1's netlist (run b1-eco).
+
+=====  ========  ==================  ==============
+Chain  Clock     Length (flops)      Inverts
+=====  ========  ==================  ==============
+0      core_clk  888                 no
+1      core_clk  888                 no
+2      core_clk  896                 no
+3      core_clk  916                 no
+4      core_clk  911                 yes
+5      core_clk  890                 no
+6      core_clk  891                 yes
+7      cfg_clk   241                 yes
+=====  ========  ==================  ==============
+
 Hand-off views
 ==============
 
 Folders
 -------
 
-``make handoff`` builds the views of both revisions and of the 5600 grade
-from a clean checkout, one folder for each, and then runs the pin order
-check, which holds B0's and the grade's pin order files to A0's.
-``make handoff_a0``, ``make handoff_b0`` and ``make handoff_5600`` build one
-folder alone. A revision's views are
+``make handoff`` builds the views of the three revisions and of the 5600
+grade from a clean checkout, one folder for each, and then runs the pin
+order check, which holds B0's, B1's and the grade's pin order files to A0's.
+``make handoff_a0``, ``make handoff_b0``, ``make handoff_b1`` and
+``make handoff_5600`` build one folder alone. A revision's views are
 written again only when the content of its layout, its constraint files or
 the hand-off scripts changes. The folders, and what each is made from, are
 listed below.
@@ -343,6 +405,11 @@ listed below.
      - ``build/eco``
      - ``constraints/func.sdc``, ``constraints/b0.sdc``
      - ``constraints/shift.sdc``, ``constraints/b0.sdc``
+   * - ``build/handoff/b1/``
+     - B1
+     - ``build/b1/eco``
+     - ``constraints/func.sdc``, ``constraints/b0.sdc``
+     - ``constraints/shift.sdc``, ``constraints/b0.sdc``
    * - ``build/handoff/5600/``
      - 5600 grade
      - ``build/g5600/pnr``
@@ -352,7 +419,10 @@ listed below.
 Views
 -----
 
-Each folder holds the files below, with the same names in all three. The Liberty
+Each folder holds the files below, with the same names in all four. The
+b1 folder also holds B1's scan chain list, ``linosa_sce_scan_chains.txt``,
+with one line for each flip-flop: chain, position from the scan input,
+clock and instance name. The Liberty
 views and the parasitics are written one corner at a time, from the func
 constraints without the driving cells on the input ports, so that no arc
 includes a driver's delay. The kit has one set of extraction rules, so the
