@@ -164,6 +164,18 @@ In g5600-5, SLVT cells are 4,210 of 40,921 and the hold buffers 845 cells of
 By group, the starting report's groups (run g5600-start) all met in each
 attempt. Only the port group failed, in g5600-1.
 
+Worst setup path
+----------------
+
+The grade's worst setup path at SS, by sign-off on the released layout
+(g5600-5, rebuilt in release-7 and release-8), runs from the input port
+m_len_ready to the enable of the clock gate of the length output's register
+(``clone_1_u_string_ctrl_u_len_output_u_gate_out_u_icg/ENA``), at +13.8 ps.
+It is a port path into a gate that the tree builder cloned, within the
+450 ps budget of the m_len interface::
+
+   setup/func/SS  0.013808 ns (at least 0), m_len_ready to clone_1_u_string_ctrl_u_len_output_u_gate_out_u_icg/ENA
+
 What was not checked
 --------------------
 

@@ -42,6 +42,10 @@ release-7, B0                 bb02de9   B0 sign.   +45.0     0         +6.3 (10 
 release-7, 5600               bb02de9   grade      +13.8     0         +12.8 (10 ps)  0         0        5,532
 `b1-patch <b1-patch.rst>`_    7cdb408   B1 size    n/a       n/a       n/a            n/a       n/a      n/a
 `b1-eco <b1-eco.rst>`_        358b8af   B1 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,310
+release-8, A0                 85fee9c   sign-off   +45.0     0         +7.9           0         0        5,237
+release-8, B0                 85fee9c   B0 sign.   +45.0     0         +6.3 (10 ps)   0         0        5,248
+release-8, B1                 85fee9c   B1 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,310
+release-8, 5600               85fee9c   grade      +13.8     0         +12.8 (10 ps)  0         0        5,532
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst
