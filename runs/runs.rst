@@ -64,6 +64,11 @@ release-3 after the last pending row was removed and ended in SIGNOFF PASS.
 
 The RTL freeze and the frozen outline are recorded in `rtl-freeze <rtl-freeze.rst>`_.
 
+The release sign-off of the layouts of release-8, on commit 58770e1, is
+recorded in `release-1.2 <release-1.2.rst>`_. B1's patch, bench and ECO are
+recorded in `b1-patch <b1-patch.rst>`_, `b1-bench <b1-bench.rst>`_ and
+`b1-eco <b1-eco.rst>`_.
+
 release-5 is one ``make signoff`` on a clean checkout, which built and signed
 off both revisions. The b0-eco row is its B0 level, and the record gives the
 ECO's before-and-after figures. release-1.0 is ``signoff run --release`` on
