@@ -63,4 +63,5 @@ of B1's constraints on its synthesized netlist (``make b1_early``). B1's
 coverage and mutants, its layout, its proofs and its full sign-off are left
 to ``make signoff``, as A0's, B0's and the grade's layouts are, because they
 need the routed B0 database, which CI does not build. CI passed on commit
-f9f2a04 in 9.4 minutes (14 steps).
+f9f2a04 in 9.4 minutes and on commit c057f92, which adds the README and
+this record to 58770e1, in 8.7 minutes (14 steps each).

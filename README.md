@@ -65,7 +65,7 @@ described in [runs/](runs/runs.rst).
 Release-8 took 1 h 5 min on 8 threads for all four levels, with a largest
 process of 11.0 GB and at most 20.8 GB of the machine's memory in use (with
 a CI run beside it for part of the time). CI (`.ci/run`, empty HOME, clean
-clone) passed in 9.4 minutes on commit f9f2a04.
+clone) passed in 8.7 minutes on commit c057f92 (14 steps).
 
 ## Status
 
