@@ -13,7 +13,7 @@ B1_GDS       = $(B1_ECO_DIR)/final.gds
 B1_NETLIST   = $(B1_ECO_DIR)/final.v
 B1_CHAINS    = $(B1_ECO_DIR)/scan_chains.txt
 
-B1_INPUTS = flow/common.tcl flow/b1_eco.tcl tools/pnr_eco_hook.tcl tools/pnr_b1_repair_hook.tcl tools/pnr_gds_hook.tcl \
+B1_INPUTS = flow/common.tcl flow/eco_lib.tcl flow/b1_eco.tcl tools/pnr_eco_hook.tcl tools/pnr_b1_repair_hook.tcl tools/pnr_gds_hook.tcl \
             $(B1_START) $(PNR_DIR)/scan_chains.txt $(B1_GRAFT) $(ECO_SDC_FILES) $(PNR_GDS_FILES) \
             $(PNR_PLATFORM)/KLayout/asap7.lyt
 
