@@ -1,50 +1,62 @@
 # ==============================================================================
 # b1.mk
-# Revision B1: the patched sources, copied from the released ones
+# Patched sources of the later revisions, and B1's graft
 # ==============================================================================
 
-# Revision B1 adds the ESCAPES counter. Its RTL, reference model and bench are
-# the released files with the patches of eco/b1/ applied, in a copy under
-# build/b1/, so that rtl/, model/ and tb/ stay as released for A0, B0 and the
-# grade. designs/linosa_sce_b1.json names the copy.
-B1_DIR        := build/b1
-B1_PATCHES    := $(sort $(wildcard eco/b1/*.patch))
-B1_DESIGN     := designs/linosa_sce_b1.json
-B1_SRC_DIRS   := rtl tb model
-B1_SRC_FILES  := $(sort $(foreach dir,$(B1_SRC_DIRS),$(wildcard $(dir)/*)))
-B1_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B1_DESIGN)"))["files"]))' 2>/dev/null)
+# ------------------------------------------------------------------------------
+# Patched sources and their synthesis
+# ------------------------------------------------------------------------------
+# A revision after B0 is the released rtl/, model/ and bench with the patches
+# of its own eco/ folder applied on top of those of the revisions before it, in
+# a copy under build/, so that rtl/, model/ and tb/ stay as released for A0,
+# B0 and the grade. designs/linosa_sce_REVISION.json names the copy, and the
+# copy is synthesized with A0's script, settings and cells (RVT and LVT, as
+# B0). The arguments are the revision (b1), its variable prefix (B1) and its
+# patch folders in the order of application. C0 and C1 call it from their own
+# files, which the Makefile includes after this one in sorted order.
+REVISION_SRC_DIRS  := rtl tb model
+REVISION_SRC_FILES := $(sort $(foreach dir,$(REVISION_SRC_DIRS),$(wildcard $(dir)/*)))
 
-$(B1_DIR)/src.sum: FORCE
-	$(call write_sum,$(B1_SRC_FILES) $(B1_PATCHES),b1 sources)
+define revision_sources
+$(2)_DIR           := build/$(1)
+$(2)_PATCHES       := $$(foreach folder,$(3),$$(sort $$(wildcard $$(folder)/*.patch)))
+$(2)_DESIGN        := designs/linosa_sce_$(1).json
+$(2)_SRC_DIRS      := $$(REVISION_SRC_DIRS)
+$(2)_SRC_FILES     := $$(REVISION_SRC_FILES)
+$(2)_RTL_FILES      = $$(shell python3 -c 'import json; print(" ".join(json.load(open("$$($(2)_DESIGN)"))["files"]))' 2>/dev/null)
+$(2)_SYNTH_DIR     := build/$(1)/synth
+$(2)_SYNTH_NETLIST := build/$(1)/synth/linosa_sce.v
+
+$$($(2)_DIR)/src.sum: FORCE
+	$$(call write_sum,$$($(2)_SRC_FILES) $$($(2)_PATCHES),$(1) sources)
 
 # Each patch must apply exactly, with no offset or fuzz
-$(B1_DIR)/src/applied: $(B1_DIR)/src.sum
-	@rm -rf $(addprefix $(B1_DIR)/,$(B1_SRC_DIRS)) $(@D)
-	@mkdir -p $(@D)
-	@cp -r $(B1_SRC_DIRS) $(B1_DIR)/
-	@for patch in $(B1_PATCHES); do \
-	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(B1_DIR) < $$patch > $(@D)/patch.log 2>&1 \
-	    || { cat $(@D)/patch.log; echo "b1: $$patch does not apply"; exit 1; }; \
-	  if grep -q "offset\|fuzz" $(@D)/patch.log; then cat $(@D)/patch.log; echo "b1: $$patch applies only inexactly"; exit 1; fi; \
+$$($(2)_DIR)/src/applied: $$($(2)_DIR)/src.sum
+	@rm -rf $$(addprefix $$($(2)_DIR)/,$$($(2)_SRC_DIRS)) $$(@D)
+	@mkdir -p $$(@D)
+	@cp -r $$($(2)_SRC_DIRS) $$($(2)_DIR)/
+	@for patch in $$($(2)_PATCHES); do \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $$($(2)_DIR) < $$$$patch > $$(@D)/patch.log 2>&1 \
+	    || { cat $$(@D)/patch.log; echo "$(1): $$$$patch does not apply"; exit 1; }; \
+	  if grep -q "offset\|fuzz" $$(@D)/patch.log; then cat $$(@D)/patch.log; echo "$(1): $$$$patch applies only inexactly"; exit 1; fi; \
 	done
-	@echo "b1: $(words $(B1_PATCHES)) patches applied in $(B1_DIR)"
-	@touch $@
+	@echo "$(1): $$(words $$($(2)_PATCHES)) patches applied in $$($(2)_DIR)"
+	@touch $$@
 
-.PHONY: b1_sources
-b1_sources: $(B1_DIR)/src/applied
+.PHONY: $(1)_sources $(1)_synth
+$(1)_sources: $$($(2)_DIR)/src/applied
 
-CLEAN_DIRS += $(B1_DIR)
+$(1)_synth: $$($(2)_DIR)/src/applied
+	@$$(MAKE) --no-print-directory synth SYNTH_DIR=$$($(2)_SYNTH_DIR) RTL_FILES="$$($(2)_RTL_FILES)"
+
+CLEAN_DIRS += $$($(2)_DIR)
+endef
 
 # ------------------------------------------------------------------------------
-# Synthesis
+# Revision B1
 # ------------------------------------------------------------------------------
-# A0's script, settings and cells (RVT and LVT, as B0), on the patched RTL
-B1_SYNTH_DIR     := $(B1_DIR)/synth
-B1_SYNTH_NETLIST := $(B1_SYNTH_DIR)/linosa_sce.v
-
-.PHONY: b1_synth
-b1_synth: $(B1_DIR)/src/applied
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(B1_SYNTH_DIR) RTL_FILES="$(B1_RTL_FILES)"
+# B1 adds the ESCAPES counter
+$(eval $(call revision_sources,b1,B1,eco/b1))
 
 # ------------------------------------------------------------------------------
 # Graft list
