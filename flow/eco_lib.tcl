@@ -418,3 +418,279 @@ proc hang_flop {inst net} {
   $net setDoNotTouch 1
   dict incr ::leaf_load [$net getName]
 }
+
+# ------------------------------------------------------------------------------
+# Start layout
+# ------------------------------------------------------------------------------
+# Macros, cells and fillers of the start layout, kept to judge the result
+proc record_start_layout {} {
+  set ::macro_places [dict create]
+  set ::start_cells  [dict create]
+  set ::fillers      {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict set ::macro_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend ::fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+      continue
+    }
+    dict set ::start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+  }
+  set ::start_count [dict size $::start_cells]
+  puts [format "$::eco_label: $::eco_base holds %d instances besides %d fillers, %d macros" \
+    $::start_count [llength $::fillers] [dict size $::macro_places]]
+}
+
+# Clock cells keep cell and place, and their nets are not repaired
+proc hold_clock_cells {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set_dont_touch [get_nets -quiet [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      $inst setPlacementStatus FIRM
+      set_dont_touch [get_cells [$inst getName]]
+      incr count
+    }
+  }
+  puts "$::eco_label: $count clock tree cells held"
+}
+
+# Leaf nets of each clock root, the port's tree or a clock gate's
+proc collect_clock_leaves {} {
+  set ::leaves [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    dict lappend ::leaves [clock_root $net] $net
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+proc read_chains {path} {
+  set ::chains      [dict create]
+  set ::chain_clock [dict create]
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] != 4} {
+      continue
+    }
+    lassign $line index position root name
+    dict lappend ::chains $index $name
+    dict set ::chain_clock $index $root
+  }
+  close $file
+}
+
+proc chain_x {name} {
+  return [lindex [instance_center [find_inst $name]] 0]
+}
+
+# A new flip-flop joins the chain of its clock root that passes nearest,
+# before the first member east of it and never after the last member
+proc join_chain {inst root} {
+  lassign [instance_center $inst] x y
+  set best ""
+  dict for {index members} $::chains {
+    if {[dict get $::chain_clock $index] ne $root} {
+      continue
+    }
+    foreach member $members {
+      lassign [instance_center [find_inst $member]] member_x member_y
+      set far [expr {abs($member_x - $x) + abs($member_y - $y)}]
+      if {$best eq "" || $far < $best_far} {
+        set best     $index
+        set best_far $far
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "$::eco_label: no scan chain on $root for [$inst getName]"
+  }
+  set members [dict get $::chains $best]
+  set slot [expr {[llength $members] - 1}]
+  for {set position 0} {$position < [llength $members] - 1} {incr position} {
+    if {[chain_x [lindex $members $position]] > $x} {
+      set slot $position
+      break
+    }
+  }
+  set next    [find_inst [lindex $members $slot]]
+  set in_net  [[$next findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  [$inst findITerm SI] connect $in_net
+  [$next findITerm SI] connect [pin_net $inst QN]
+  dict set ::chains $best [linsert $members $slot [$inst getName]]
+  return $best
+}
+
+proc write_chains {path} {
+  set file [open $path w]
+  dict for {index members} $::chains {
+    set position 0
+    foreach member $members {
+      puts $file "$index $position [dict get $::chain_clock $index] $member"
+      incr position
+    }
+    puts "$::eco_label: chain $index holds [llength $members] flops"
+  }
+  close $file
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+proc eco_detailed_route {} {
+  detailed_route \
+    -output_drc           [file join $::env(REPORTS_DIR) eco_route_drc.rpt] \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -verbose              1 \
+    {*}[tool_options detailed_route]
+}
+
+# ------------------------------------------------------------------------------
+# Fill, frozen parts and results
+# ------------------------------------------------------------------------------
+# Fillers of the start layout return under their own names wherever no new,
+# sized or moved cell now stands, and new fillers close the gaps that are left
+proc return_fillers {} {
+  set taken [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $::start_cells $name] && [dict get $::start_cells $name] eq $now} {
+      continue
+    }
+    lassign [instance_box $inst] x_min y_min x_max y_max
+    dict lappend taken $y_min [list $x_min $x_max]
+  }
+
+  set returned 0
+  foreach filler $::fillers {
+    lassign $filler name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set x_max  [expr {$x + [$master getWidth]}]
+    set free_site 1
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} {
+          set free_site 0
+          break
+        }
+      }
+    }
+    if {$free_site} {
+      set inst [odb::dbInst_create $::block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr returned
+    }
+  }
+  filler_placement [lmap cell $::env(FILL_CELLS) {regsub {_[A-Z]+$} $cell {_*}}]
+  global_connect
+  check_placement -verbose
+  puts [format "$::eco_label: %d of %d $::eco_base fillers returned" $returned [llength $::fillers]]
+  return $returned
+}
+
+# Macros and clock cells keep the start layout's masters, places and
+# orientations
+proc check_frozen_cells {} {
+  set moved_frozen {}
+  dict for {name place} $::macro_places {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+      lappend moved_frozen $name
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [output_iterm $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name] || [dict get $::start_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend moved_frozen $name
+    }
+  }
+  if {[llength $moved_frozen] > 0} {
+    error "macros or clock cells differ from $::eco_base: [join $moved_frozen {, }]"
+  }
+}
+
+# Cells added, resized, moved and removed against the start, fillers left out
+proc count_eco_changes {} {
+  set added   {}
+  set resized 0
+  set moved   0
+  set kept    [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} {
+      lappend added $name
+      continue
+    }
+    dict set kept $name 1
+    lassign [dict get $::start_cells $name] start_master start_x start_y
+    if {[$master getName] ne $start_master} {
+      incr resized
+    } elseif {[list {*}[$inst getLocation]] ne [list $start_x $start_y]} {
+      incr moved
+    }
+  }
+  set removed [expr {$::start_count - [dict size $kept]}]
+  return [list $added $resized $moved $removed]
+}
+
+proc write_eco_results {} {
+  set physical_cells {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+        lappend physical_cells [$master getName]
+      }
+    }
+  }
+  write_db      [file join $::env(RESULTS_DIR) final.odb]
+  write_def     $::env(FINAL_DEF)
+  write_verilog -remove_cells $physical_cells [file join $::env(RESULTS_DIR) final.v]
+
+  file delete $::env(FINAL_GDS)
+  run_hook WRITE_GDS_TCL
+  if {![file exists $::env(FINAL_GDS)]} {
+    error "no GDS at $::env(FINAL_GDS)"
+  }
+}
