@@ -51,49 +51,14 @@ set port_outputs     {s_str_tready s_len_ready reg_ack reg_rdata* m_code_* m_len
 # ------------------------------------------------------------------------------
 # B0 record
 # ------------------------------------------------------------------------------
-set macro_places [dict create]
-set start_cells  [dict create]
-set fillers      {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    dict set macro_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-  }
-  if {[$master getType] eq "CORE_SPACER"} {
-    lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-    continue
-  }
-  dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
-}
-set start_count [dict size $start_cells]
-puts [format "B1: B0 holds %d instances besides %d fillers, %d macros" \
-  $start_count [llength $fillers] [dict size $macro_places]]
+record_start_layout
 
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 # B0's clock cells keep cell and place, and their nets are not repaired. New
 # flip-flops join them only as sinks.
-set clock_cells 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set_dont_touch [get_nets -quiet [$net getName]]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    $inst setPlacementStatus FIRM
-    set_dont_touch [get_cells [$inst getName]]
-    incr clock_cells
-  }
-}
-puts "B1: $clock_cells clock tree cells held"
+hold_clock_cells
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -109,11 +74,7 @@ report_clock_figures b0
 set new_insts  {}
 set new_nets   [dict create]
 set touched    [dict create]
-
-# Nets of a buffer tree, root first; a new load on a net that B0 has
-# buffered takes the net of that tree whose driver lies nearest, so a reset
-# or an enable gets no long new branch
-set new_names [dict create]
+set new_names  [dict create]
 
 # ------------------------------------------------------------------------------
 # Grafted cones
@@ -318,22 +279,7 @@ puts "B1: $swept dead gates swept"
 # with at most six new ones on a leaf. Clock cells are frozen, so nothing else
 # changes in the trees. The leaf is chosen before the new cells are legalized,
 # and each new flip-flop is placed near the leaf's nearest pin.
-set leaves [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
-      incr sinks
-    }
-  }
-  if {$sinks == 0} {
-    continue
-  }
-  dict lappend leaves [clock_root $net] $net
-}
+collect_clock_leaves
 
 set leaf_load  [dict create]
 set leaf_slews [dict create]
@@ -568,23 +514,7 @@ foreach entry $graft_flops {
   dict incr enable_load [$tap getName]
 }
 
-set chains [dict create]
-set chain_clock [dict create]
-set file [open $::env(B1_START_CHAINS)]
-foreach line [split [read $file] \n] {
-  if {[llength $line] != 4} {
-    continue
-  }
-  lassign $line index position root name
-  dict lappend chains $index $name
-  dict set chain_clock $index $root
-}
-close $file
-
-proc chain_x {name} {
-  return [lindex [instance_center [find_inst $name]] 0]
-}
-
+read_chains $::env(B1_START_CHAINS)
 foreach entry $graft_flops {
   lassign $entry inst clock
   if {[lindex $clock 0] eq "port"} {
@@ -592,64 +522,15 @@ foreach entry $graft_flops {
   } else {
     set root [lindex [clock_root [[[find_inst [lindex $clock 1]] findITerm CLK] getNet]] 1]
   }
-  lassign [instance_center $inst] x y
-  set best ""
-  dict for {index members} $chains {
-    if {[dict get $chain_clock $index] ne $root} {
-      continue
-    }
-    foreach member $members {
-      lassign [instance_center [find_inst $member]] member_x member_y
-      set far [expr {abs($member_x - $x) + abs($member_y - $y)}]
-      if {$best eq "" || $far < $best_far} {
-        set best     $index
-        set best_far $far
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "B1: no scan chain on $root for [$inst getName]"
-  }
-
-  # Place in the chain: before the first member east of the flop, and never
-  # after the last member
-  set members [dict get $chains $best]
-  set slot [expr {[llength $members] - 1}]
-  for {set position 0} {$position < [llength $members] - 1} {incr position} {
-    if {[chain_x [lindex $members $position]] > $x} {
-      set slot $position
-      break
-    }
-  }
-  set next    [find_inst [lindex $members $slot]]
-  set in_net  [[$next findITerm SI] getNet]
-  [$next findITerm SI] disconnect
-  [$inst findITerm SI] connect $in_net
-  [$next findITerm SI] connect [pin_net $inst QN]
-  dict set chains $best [linsert $members $slot [$inst getName]]
+  join_chain $inst $root
 }
-
-set file [open $::env(B1_CHAINS) w]
-dict for {index members} $chains {
-  set position 0
-  foreach member $members {
-    puts $file "$index $position [dict get $chain_clock $index] $member"
-    incr position
-  }
-  puts "B1: chain $index holds [llength $members] flops"
-}
-close $file
+write_chains $::env(B1_CHAINS)
 
 # ------------------------------------------------------------------------------
 # Incremental route
 # ------------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) b1_congestion.rpt]
-detailed_route \
-  -output_drc           [file join $::env(REPORTS_DIR) eco_route_drc.rpt] \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
-  -verbose              1 \
-  {*}[tool_options detailed_route]
+eco_detailed_route
 report_route_markers
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
@@ -699,12 +580,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     puts "B1: [$farthest getName] moves from [$net getName] to [$leaf getName]"
   }
   global_route -end_incremental
-  detailed_route \
-    -output_drc           [file join $::env(REPORTS_DIR) eco_route_drc.rpt] \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
-    -verbose              1 \
-    {*}[tool_options detailed_route]
+  eco_detailed_route
   extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
 }
 report_clock_figures clock_leaves
@@ -774,12 +650,7 @@ repair_design_scan -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) b1_congestion.rpt]
-detailed_route \
-  -output_drc           [file join $::env(REPORTS_DIR) eco_route_drc.rpt] \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
-  -verbose              1 \
-  {*}[tool_options detailed_route]
+eco_detailed_route
 report_route_markers
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
 report_eco_timing b1_scan_enable
@@ -794,102 +665,19 @@ foreach inst $held_cells {
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
-# B0's fillers return under their own names wherever no new, sized or moved
-# cell now stands, and new fillers close the gaps that are left
-set taken [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq $now} {
-    continue
-  }
-  lassign [instance_box $inst] x_min y_min x_max y_max
-  dict lappend taken $y_min [list $x_min $x_max]
-}
-
-set returned 0
-foreach filler $fillers {
-  lassign $filler name master_name x y orient
-  set master [[ord::get_db] findMaster $master_name]
-  set x_max  [expr {$x + [$master getWidth]}]
-  set free_site 1
-  if {[dict exists $taken $y]} {
-    foreach span [dict get $taken $y] {
-      if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} {
-        set free_site 0
-        break
-      }
-    }
-  }
-  if {$free_site} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr returned
-  }
-}
-filler_placement [lmap cell $::env(FILL_CELLS) {regsub {_[A-Z]+$} $cell {_*}}]
-global_connect
-check_placement -verbose
-puts [format "B1: %d of %d B0 fillers returned" $returned [llength $fillers]]
+return_fillers
 
 # ------------------------------------------------------------------------------
 # Frozen parts
 # ------------------------------------------------------------------------------
-# Macros and clock cells keep B0's masters, places and orientations
-set moved_frozen {}
-dict for {name place} $macro_places {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
-    lappend moved_frozen $name
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [output_iterm $net]
-  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
-    continue
-  }
-  set inst [$driver getInst]
-  set name [$inst getName]
-  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    lappend moved_frozen $name
-  }
-}
-if {[llength $moved_frozen] > 0} {
-  error "macros or clock cells differ from B0: [join $moved_frozen {, }]"
-}
+check_frozen_cells
 
 # ------------------------------------------------------------------------------
 # ECO size
 # ------------------------------------------------------------------------------
 # Fillers are left out on both sides; the base is B0's instance count
-set added   0
-set resized 0
-set moved   0
-set kept    [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
-    continue
-  }
-  set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
-    incr added
-    continue
-  }
-  dict set kept $name 1
-  lassign [dict get $start_cells $name] start_master start_x start_y
-  if {[$master getName] ne $start_master} {
-    incr resized
-  } elseif {[list {*}[$inst getLocation]] ne [list $start_x $start_y]} {
-    incr moved
-  }
-}
-set removed [expr {$start_count - [dict size $kept]}]
+lassign [count_eco_changes] added_names resized moved removed
+set added [llength $added_names]
 set touched [expr {$added + $resized + $moved + $removed}]
 set share   [expr {100.0 * $touched / $start_count}]
 set report [open [file join $::env(REPORTS_DIR) eco_size.rpt] w]
@@ -908,23 +696,7 @@ if {$share > $eco_share_limit} {
 # ------------------------------------------------------------------------------
 # B1 database, netlist and GDS
 # ------------------------------------------------------------------------------
-set physical_cells {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
-      lappend physical_cells [$master getName]
-    }
-  }
-}
-write_db      [file join $::env(RESULTS_DIR) final.odb]
-write_def     $::env(FINAL_DEF)
-write_verilog -remove_cells $physical_cells [file join $::env(RESULTS_DIR) final.v]
-
-file delete $::env(FINAL_GDS)
-run_hook WRITE_GDS_TCL
-if {![file exists $::env(FINAL_GDS)]} {
-  error "no GDS at $::env(FINAL_GDS)"
-}
+write_eco_results
 
 # ------------------------------------------------------------------------------
 # Final figures
