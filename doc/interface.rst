@@ -562,3 +562,118 @@ Note that every other address one bit away from 0x0040 stays unmapped on B1,
 apart from ID, which is 0x0040 with bit 6 cleared. These are 0x0041, 0x0042,
 0x0044, 0x0048, 0x0050, 0x0060, 0x00C0 and so on up to 0x8040. They read 0
 and ignore writes on every revision.
+
+Revision C0
+===========
+
+Revision C0 is B1 with spare cells for later metal-only changes (the encoder
+specification, section 16). Its function is B1's at every port and address,
+and nothing that software sees differs from B1. ESCAPES and every other
+register are as on B1, and where sections 3 and 5 name B1 alone, C0 and C1
+are included.
+
+Identification
+--------------
+
+ID reads 0x5CE00101 on C0, the value of B1. Bits [7:0] of ID are taken from
+tie cells that a metal-only change can swap, so a later revision can change
+them without new base-layer masks. Bits [31:8] are fixed at 0x5CE001.
+
+Revision C1
+===========
+
+Revision C1 is the first metal-only change on C0. A counter read that starts
+while the core is in reset returns 0, the counters' reset value, without
+RESET_ERROR. Every other access, every port, the latency, the throughput, the
+resets and their minimum length are as on C0.
+
+Identification
+--------------
+
+ID reads 0x5CE00102 on C1. The value of ID on each revision from B1 on is
+given below.
+
+==========  ==========
+Revision    ID
+==========  ==========
+B1          0x5CE00101
+C0          0x5CE00101
+C1          0x5CE00102
+==========  ==========
+
+Counter reads during a core reset
+---------------------------------
+
+The counter reads are the reads of COLUMNS, STRINGS, BYTES_IN, BYTES_OUT and
+ESCAPES (0x0030 to 0x0040). The register port decides whether such a read
+needs the core when it starts the access. It samples its synchronized core
+reset level, the level that STATUS.CORE_IN_RESET reads, at the cfg_clk edge
+after the one that first samples reg_req high. A counter read therefore has
+one of the two outcomes below, and a STATUS read whose reg_req is first
+sampled at the same edge tells which.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Level sampled at the start
+     - Outcome of the counter read
+   * - CORE_IN_RESET at 1
+     - reg_rdata 0 without RESET_ERROR. The read does not go to the core and
+       is acknowledged like a read of a cfg_clk register, one cfg_clk edge
+       after the start.
+   * - CORE_IN_RESET at 0
+     - The read goes to the core. It returns the count if the core's answer
+       reaches the port before a core reset does. Otherwise it ends with
+       reg_rdata 0 and RESET_ERROR as on B1 and C0 (section 4.2).
+
+The port's level follows core_rst_n through a two-flop synchronizer. Edges
+are counted from the assertion of core_rst_n, and each count names the edge
+after which the level has its new value. The level rises at cfg_clk edge 2,
+and at edge 3 when the assertion lies within a setup time before edge 1. So
+when reg_req is first sampled at edge 2 or later, the read returns 0 without
+RESET_ERROR. When it is first sampled at edge 1, the read is in the window
+between the two outcomes. The core is already in reset, but the port has not
+yet seen it, so it sends the read to the core, and the read ends with
+reg_rdata 0 and RESET_ERROR. A read sent to the core before the assertion and
+not yet answered ends the same way. Both kinds end at edge 3, the edge at which
+a read first sampled at edge 2 is acknowledged with 0. For an assertion within
+a setup time before edge 1, each of these edge counts is one higher.
+
+A read that follows a core access closely waits at the port until the core
+has dropped its previous acknowledge. Such a read is decided at the edge at
+which that wait ends, by the level sampled then.
+
+After core_rst_n is released, the level falls as section 4.3 gives. A counter
+read first sampled at cfg_clk edge 1 after the release returns 0 without
+RESET_ERROR, and one first sampled at edge 2 or later goes to the core and
+returns the count. No counter read that starts after the assertion reaches the
+port ends with RESET_ERROR. A TABLE_CMD write of 1 or 2 still needs the core
+in every state, and during a core reset it still ends with RESET_ERROR (section
+3.3). A write to a counter address never needs the core, as before.
+
+Differences from B1 and C0
+--------------------------
+
+The accesses that software sees differently on C1 and on B1 and C0 are listed
+below. On C1 a register dump that runs during a core reset reads 0 at every
+counter and reports no port fault, and 0x0040 again reads 0 without error in
+that state, as it did on B0, where it was unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Access
+     - B1 and C0
+     - C1
+   * - Read of ID
+     - 0x5CE00101
+     - 0x5CE00102
+   * - Counter read (0x0030 to 0x0040) that starts while CORE_IN_RESET reads
+       1, during a core reset or at cfg_clk edge 1 after its release
+     - reg_rdata 0 and RESET_ERROR
+     - reg_rdata 0 without RESET_ERROR
+   * - Counter read already sent to the core when a core reset comes
+     - reg_rdata 0 and RESET_ERROR
+     - reg_rdata 0 and RESET_ERROR

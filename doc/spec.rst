@@ -39,6 +39,11 @@ gives the function and the implementation.
 Revision B1 adds one read-only counter of escape codes to B0 and is made as
 an ECO on B0's layout (section 15).
 
+Revision C0 adds spare cells and metal-programmable ID bits to B1 as an ECO
+on B1's layout (section 16). Revision C1 is a metal-only change on C0's
+layout that lets counter reads during a core reset return 0 without error
+(section 17).
+
 Function
 ========
 
@@ -889,3 +894,161 @@ locked. The new flops hang on leaf nets of their own clock and join the
 nearest chain of that clock at their place in its west-to-east order, and no
 chain ends on a synchronizer's first stage. B1 has a sign-off configuration
 of its own at B0's limits.
+
+Revision C0
+===========
+
+Function
+--------
+
+Revision C0 is B1 with spare cells placed through the strip for later
+metal-only changes, and with the low byte of ID taken from tie cells. Its
+function is B1's at every port and address, and ID keeps B1's value,
+0x5CE00101 (the interface specification, section 6). The latency, the
+throughput, the resets and their minimum length, the modes and the scan
+architecture are B1's.
+
+Spare groups
+------------
+
+Spare cells stand in groups, each an instance of sce_spare_group. The top
+instantiates them as g_spare[k].u_group, and SPARE_GROUPS in the top sets
+their number, 36. Each group holds the cells listed below, all RVT and of
+types that synthesis or the layout's repair already uses. Groups 0 to 29
+(SPARE_FLOP_GROUPS) hold all 14, and groups 30 to 35 hold the 13 without the
+flop, which gives 498 cells.
+
+==================  =====================  ==================================
+Instance            Cell                   Use
+==================  =====================  ==================================
+u_inv_0, u_inv_1    INVx2_ASAP7_75t_R      inverters
+u_buf_0, u_buf_1    BUFx4_ASAP7_75t_R      buffers and repeaters at the 90 ps
+                                           data transition limit
+u_nand_0, u_nand_1  NAND2x1_ASAP7_75t_R    two-input NAND
+u_nor_0, u_nor_1    NOR2x1_ASAP7_75t_R     two-input NOR
+u_aoi22             AOI22x1_ASAP7_75t_R    AND-OR-invert, 2 by 2 inputs
+u_oai22             OAI22x1_ASAP7_75t_R    OR-AND-invert, 2 by 2 inputs
+u_xor               XOR2x2_ASAP7_75t_R     two-input XOR
+u_and               AND2x2_ASAP7_75t_R     two-input AND
+g_flop.u_flop       SDFHx1_ASAP7_75t_R     scan flip-flop
+u_tie               TIELOx1_ASAP7_75t_R    holds every spare input low
+==================  =====================  ==================================
+
+Every input of a group, the flop's D and SI included, is on the group's own
+tie-low cell, and every output is open. An unused spare therefore has no
+switching input and drives nothing. A metal-only change takes a spare's
+inputs off the tie and connects them and its output. The flop's SE is on
+scan_en. Groups 0 and 1 (SPARE_CFG_GROUPS) sit at the register port and their
+flops take cfg_clk, and the other groups take core_clk. The layout stitches
+each spare flop into the nearest chain of its clock at its place in the
+chain's west-to-east order, which moves SI onto the chain while D stays tied
+low. A later change can then use the flop without touching the clock tree or
+the chains.
+
+The cells are instantiated in the RTL with the keep attribute, so synthesis
+keeps them although nothing reads them. The spare flop is instantiated as the
+scan flip-flop itself, which synthesis otherwise never chooses.
+
+Spare cells serve later changes and not the function. They are counted on
+their own, in groups, cells and flops, and kept out of the size figure.
+
+Requirement: every standard cell lies within 40 um, Manhattan, of a spare
+group's nearest cell.
+
+A spare gate that far from its loads adds about 80 um of wire, about 15 to
+20 ps at SS. The groups are placed by query into the filler space of B1's
+layout. Each site goes to the standard cell that lies farthest from the sites
+placed so far, and ten rounds then move each site to the middle of the cells
+that it serves. In the strip's logic channels and zones this gives a group
+about every 30 um, in two rows of the 90 um height. Groups 0 and 1 are placed
+in the register port alone, and the last four groups go where the cells of
+the register port and register core lie farthest from a group, which doubles
+the density there, where later register changes land.
+
+A spare flop takes its clock leaf first. It must be clocked as the RTL clocks
+it, so only leaf nets of the port trees of core_clk and cfg_clk serve, not
+those behind clock gates. The flop stands within 6 um of a pin of such a leaf
+that stays under 54 ps of transition with the new sink, and at most 12 um
+from its group's site, and every pin of that leaf is checked after routing.
+The sites nearest such leaves take the groups with a flop. The port trees do
+not reach the middle of the chain zone and parts of the buffer zone, so six
+groups stand there without a flop, which the layout record lists. B1's cells,
+macros, taps and clock cells stay where they are, and only fillers give way.
+
+Metal-programmable ID bits
+--------------------------
+
+Bits [7:0] of ID each come from an instance of sce_id_bit,
+u_reg_port.g_id[k].u_id_bit for bit k. It holds a tie-high cell (u_high,
+TIEHIx1_ASAP7_75t_R) and a tie-low cell (u_low, TIELOx1_ASAP7_75t_R) side by
+side, and the bit's net leaves the one that gives the bit's value in
+BLOCK_ID. Both cells are kept through synthesis, so the read mux of the
+register port takes the eight bits as signals and not as folded constants, and
+the cell that the bit does not use stays in place with an open output. A
+metal-only change moves a bit by taking its net from one cell's pin to the
+other's. Bits [31:8] stay constants in the read mux. On C0, with ID
+0x5CE00101, bit 0 is on u_high and bits 1 to 7 are on u_low.
+
+Build
+-----
+
+C0 is built from eco/c0/rtl.patch, which the Makefile applies after B1's
+patches to a copy of rtl/, model/ and tb/ in build/c0/. C0's reference model
+and bench are B1's patched ones, unchanged, since nothing visible differs.
+The patched RTL is synthesized with A0's script, settings and cells, as B1's
+is. C0 is implemented as an all-layer ECO on B1's routed database and keeps
+B1's outline, pins, macros, clock tree and timing.
+
+Revision C1
+===========
+
+Function
+--------
+
+Revision C1 is a metal-only change on C0. A counter read (COLUMNS, STRINGS,
+BYTES_IN, BYTES_OUT or ESCAPES) that starts while the core is in reset
+returns 0, the counters' reset value, without RESET_ERROR. A counter read
+already waiting on the core when the reset comes still ends with RESET_ERROR.
+ID reads 0x5CE00102. The two outcomes, the window between them and what
+changes for software are given in the interface specification, section 7.
+Everything else is C0's.
+
+Decode change
+-------------
+
+The register port decides at cfg_clk which accesses need the core
+(needs_core). On B1 and C0 every counter read needs it. On C1 a counter read
+needs it only while the port's synchronized core reset level (core_running,
+the inverse of STATUS.CORE_IN_RESET) shows the core running. The change is one
+term in the read branch of the decode, as below. ::
+
+   assign needs_core = we_seen ? (is_command & ((wdata_seen == 32'd1) | (wdata_seen == 32'd2))) : is_counter & core_running;
+
+A counter read that starts during a core reset then ends at the port through
+finish_local, with local_rdata, which is 0 at every counter address, instead
+of through core_lost. Both paths give reg_rdata 0, so RESET_ERROR is the only
+result that changes. The request to the core (raise) already requires
+core_running, so it and the enable of u_gate_request are unchanged. The state,
+reg_ack and the enable of u_gate_rdata differ only for a counter read that
+starts in reset while the core's previous acknowledge is still high, which
+ends at once on C1 and waited for the acknowledge to fall before. A read
+already sent to the core (PORT_CORE) still ends through core_lost.
+
+The decode runs at cfg_clk, so the few spare gates of a metal-only change and
+their wires fit in its 5 ns cycle with wide margin. BLOCK_ID becomes
+0x5CE00102, so bit 0 moves from u_high to u_low and bit 1 from u_low to
+u_high in u_reg_port.g_id[0] and u_reg_port.g_id[1].
+
+Build
+-----
+
+C1's patches in eco/c1/ (RTL, reference model and bench) apply after B1's and
+C0's in a copy in build/c1/. The RTL patch changes the decode line above and
+the ID constant. The bench patch changes the ID constant and the expected
+outcome of a counter read during a core reset, and otherwise adds port cases.
+The patched RTL is synthesized with B1's script and settings as the
+equivalence reference. C1 is implemented as a metal-only ECO on C0's routed
+database. Every cell of C0, fillers included, stays in its place, and only the
+signal routing layers change. C1 uses no spare flop. A later change that needs
+one names the used spare's instance in its RTL patch after the spares are
+picked, because the equivalence checks pair registers by name.
