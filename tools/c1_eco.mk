@@ -22,6 +22,12 @@ C1_RUN = $(call PNR_RUN_WITH,RESULTS_DIR=$(C1_ECO_DIR) REPORTS_DIR=$(C1_ECO_DIR)
   FINAL_DEF=$(C1_DEF) FINAL_GDS=$(C1_GDS)) -threads $(ROUTE_THREADS)
 
 # ------------------------------------------------------------------------------
+# Size of the change
+# ------------------------------------------------------------------------------
+# C0's routed netlist against C1's synthesis, before the stage is written
+$(eval $(call patch_compare,c1,build/c1/compare,$(C0_NETLIST),$(C1_SYNTH_NETLIST),c1_synth))
+
+# ------------------------------------------------------------------------------
 # Stage
 # ------------------------------------------------------------------------------
 $(C1_ECO_DIR)/eco.hash: pnr_force $(C1_START)
