@@ -17,7 +17,8 @@ and the specification alone, by working concrete cases through it. Findings R1
 to R11 come from that review. S1 to S6 come from a second review of the
 revised specification. G1 to G4 come from the review of the 5600 speed
 grade's plan against its budgets. E1 to E5 come from the review of revision
-B1's plan. The specification was fixed as each row states, and
+B1's plan, and F1 to F5 from the review of revisions C0 and C1. The
+specification was fixed as each row states, and
 every row is covered by a bench run or a layout run of this project. The
 findings are listed below.
 
@@ -314,6 +315,62 @@ findings are listed below.
      - the scan flush through every chain of B1 and the floorplan and scan
        check on B1's routed layout (own checks scan_flush and layout_check,
        run b1-eco)
+   * - F1
+     - A change that saturates ESCAPES needs 2^32 escapes, or a bench that
+       loads the count near its top. The sign-off bench may not reach inside
+       the design and the netlist runs have no RTL names, and a load of the
+       count's segments alone leaves the successors and full flags behind,
+       so the count would never saturate in the bench.
+     - high
+     - C1's change is one that the bench reaches at the ports, the counter
+       reads during a core reset, and all its cases are port cases.
+     - C1's patched bench on C1's RTL and netlist (sign-off's bench, gatesim,
+       coverage and mutants on ``linosa_sce_c1``), run bench-1.3
+   * - F2
+     - A saturating ESCAPES reaches 2^32 - 1 within seconds at a 10% escape
+       rate, and from then on every sample reads the same value, so a column's
+       escapes read a difference of 0. Under the wrap a difference modulo
+       2^32 is exact for any column.
+     - high
+     - ESCAPES keeps its wrap. C1 serves a counter read that starts in a core
+       reset with 0 and no RESET_ERROR, which also gives 0x0040 back B0's
+       behaviour in that state.
+     - doc/interface.rst, revision C1, and C1's bench cases (each counter read
+       while CORE_IN_RESET reads 1, a read raised just before the reset, the
+       first read after it)
+   * - F3
+     - The saturation sits on the counter's carry path at core_clk, with
+       +94.5 ps to spare, and would add about three gates and a buffer for
+       17 loads, 60 to 85 ps. A metal-only repair can only add delay, and
+       about 23 two-input spares were not mapped.
+     - high
+     - The change is in the register port's decode at cfg_clk (5 ns), sized
+       first by a comparison with the patched synthesis, clock-gate enables
+       included, and mapped onto the spares within reach.
+     - run c1-patch (the changed points and their mapping onto two spares)
+       and C1's sign-off at B0's limits (run c1-eco)
+   * - F4
+     - Spare groups on a fixed grid put their flip-flops where the grid
+       falls. B1's new flip-flops read 60 to 62 ps at the clock pin up to
+       35 um from their leaves, and C1 can move nothing to mend a leaf.
+     - high
+     - A spare flip-flop takes its leaf first. It stands within 6 um of a
+       pin of an ungated leaf of its clock that stays under 54 ps with the
+       new sink, every pin of the leaf is read after routing, and a group
+       without such a leaf goes without a flip-flop, recorded (six groups).
+     - the project's clock-slew check on C0's routed layout (own check
+       clock_check) and run c0-eco (the leaf of each spare flip-flop, the
+       groups without one)
+   * - F5
+     - The equivalence checks pair registers by name, so a spare flip-flop
+       used for a new register would fail equivalence against an RTL whose
+       register has another name.
+     - medium
+     - C1 uses no spare flip-flop. A later change that needs one names the
+       spare's instance in its RTL patch and synthesizes the reference only
+       then.
+     - C1's sign-off equiv and rtl checks, and the project's own proof of C1
+       with scan_en at 0
 
 Budgets that held
 =================
