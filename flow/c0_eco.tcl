@@ -353,7 +353,9 @@ puts "C0: [llength $spare_cells] spare cells made, [dict size $spare_flops] of t
 # ID bits
 # ------------------------------------------------------------------------------
 # Each bit of ID [7:0] takes its value from one of two tie cells that stand
-# side by side, so that a metal change can move it to the other. A read of
+# side by side, so that a metal change can move it to the other. The other
+# cell drives a net of its own with no load, as in the synthesized netlist,
+# so that both cells of a pair stay in every netlist written from the layout. A read of
 # ID loads reg_rdata[bit] with the bit where the released layout loaded the
 # constant: bit 0 through B1's OR of the ID read, bits 1 to 7 through a new
 # AND-OR gate ahead of the register.
@@ -363,11 +365,14 @@ foreach entry $id_bits {
   lassign $entry bit value high_name high_master low_name low_master
   set high   [add_cell $high_name $high_master {}]
   set low    [add_cell $low_name $low_master {}]
-  set id_net [new_net id_bit_$bit]
+  set id_net   [new_net id_bit_$bit]
+  set open_net [new_net id_open_$bit]
   if {$value} {
     [$high findITerm H] connect $id_net
+    [$low findITerm L] connect $open_net
   } else {
     [$low findITerm L] connect $id_net
+    [$high findITerm H] connect $open_net
   }
   set flop [register "u_reg_port.reg_rdata\[$bit\]"]
   if {$bit == 0} {

@@ -211,21 +211,26 @@ foreach inst [list $gate_nand $gate_and] {
 # ------------------------------------------------------------------------------
 # ID 0x5CE00102
 # ------------------------------------------------------------------------------
-# Bits 0 and 1 move between their tie cells
+# Bits 0 and 1 move between their tie cells, which swap their nets: the
+# bit's net and the other cell's open net
 proc move_id_bit {bit from_pin to_pin from_name to_name} {
-  set from [find_inst "u_reg_port.g_id\\\[$bit\\\].u_id_bit.$from_name"]
-  set to   [find_inst "u_reg_port.g_id\\\[$bit\\\].u_id_bit.$to_name"]
-  set net  [[$from findITerm $from_pin] getNet]
-  if {$net eq "NULL"} {
-    error "C1: ID bit $bit is not on $from_name"
+  set from     [find_inst "u_reg_port.g_id\\\[$bit\\\].u_id_bit.$from_name"]
+  set to       [find_inst "u_reg_port.g_id\\\[$bit\\\].u_id_bit.$to_name"]
+  set net      [[$from findITerm $from_pin] getNet]
+  set open_net [[$to findITerm $to_pin] getNet]
+  if {$net eq "NULL" || $open_net eq "NULL" || [llength [$open_net getITerms]] != 1} {
+    error "C1: ID bit $bit is not on $from_name, or $to_name has no open net"
   }
   $from setDoNotTouch 0
   $to setDoNotTouch 0
   [$from findITerm $from_pin] disconnect
+  [$to findITerm $to_pin] disconnect
   [$to findITerm $to_pin] connect $net
+  [$from findITerm $from_pin] connect $open_net
   $from setDoNotTouch 1
   $to setDoNotTouch 1
   touch $net
+  touch $open_net
 }
 move_id_bit 0 H L u_high u_low
 move_id_bit 1 L H u_low u_high
