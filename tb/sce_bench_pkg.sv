@@ -29,6 +29,7 @@ package sce_bench_pkg;
   localparam int  CORE_READY_EDGES = 3;      // core_clk, s_str_tready and s_len_ready high
   localparam int  CFG_ACK_EDGES    = 4;      // cfg_clk, reg_ack for a request held across the release
   localparam int  CORE_SEEN_EDGES  = 2;      // cfg_clk, CORE_IN_RESET 0 for a request first sampled there
+  localparam int  CORE_SEEN_LATE   = 3;      // cfg_clk, the same for a release late in the cfg_clk cycle
 
   // ---------------------------------------------------------------------------
   // Register map
@@ -126,6 +127,9 @@ package sce_bench_pkg;
     sce_random     len_random;
     sce_random     code_ready_random;
     sce_random     len_ready_random;
+    real           core_rise_ns   = 0.0;
+    real           core_period_ns = 0.0;
+    real           cfg_rise_ns    = 0.0;
 
     function new(virtual sce_bench_if ports, string name, int seed);
       this.ports        = ports;
@@ -143,6 +147,8 @@ package sce_bench_pkg;
 
     // Called at each clock rise, before the edge's updates land
     function void core_edge(core_outputs_t outputs);
+      core_period_ns = $realtime - core_rise_ns;
+      core_rise_ns   = $realtime;
       seen = outputs;
       if (probes_loaded) begin
         check_windows();
@@ -155,6 +161,7 @@ package sce_bench_pkg;
     endfunction
 
     function void cfg_edge(logic ack, logic [31:0] rdata);
+      cfg_rise_ns = $realtime;
       seen_ack   = ack;
       seen_rdata = rdata;
       monitor_cfg();
@@ -2685,9 +2692,135 @@ package sce_bench_pkg;
         end
         clear_status_errors();
       end
+      late_release_counts();
       set_enable(1'b1);
       note($sformatf("release counts: core_clk %0d to the west readies, cfg_clk %0d to reg_ack, cfg_clk %0d to CORE_IN_RESET 0",
                      CORE_READY_EDGES, CFG_ACK_EDGES, CORE_SEEN_EDGES));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Core releases across the cfg_clk period
+    // -------------------------------------------------------------------------
+    // Each release comes 0.2 ns after a core_clk rise and at a chosen time after
+    // a cfg_clk rise. The CORE_IN_RESET count is 2 while the second core_clk edge
+    // after the release comes before the next cfg_clk rise, and 3 when it comes
+    // later. The core_clk rises move against the cfg_clk rises by 2 ps per
+    // cfg_clk cycle, so every chosen time comes round within 420 cfg_clk cycles.
+    task late_release_point(input real phase_ns, output real placed_ns);
+      real offset;
+      int  waited;
+      waited = 0;
+      do begin
+        wait_core_edge();
+        waited++;
+        offset = core_rise_ns + 0.2 - cfg_rise_ns;
+      end while ((offset < phase_ns - 0.05 || offset > phase_ns + 0.05) && waited < 4000);
+      if (waited >= 4000) begin
+        fail($sformatf("no core_clk rise %0.3f ns after a cfg_clk rise in %0d cycles", phase_ns - 0.2, waited));
+      end
+      #(0.2);
+      placed_ns = $realtime - cfg_rise_ns;
+    endtask
+
+    // Second core_clk edge after the release against the next cfg_clk rise,
+    // which the chosen times keep at least 0.3 ns apart
+    function int seen_edges(input real placed_ns);
+      real margin;
+      margin = CFG_PERIOD_NS - (placed_ns - 0.2 + 2.0 * core_period_ns);
+      if (margin < 0.3 && margin > -0.3) begin
+        fail($sformatf("release %0.3f ns after a cfg_clk rise is %0.3f ns from the count's boundary", placed_ns,
+                       margin));
+      end
+      return (margin > 0.0) ? CORE_SEEN_EDGES : CORE_SEEN_LATE;
+    endfunction
+
+    // Table command first sampled at the given cfg_clk edge after the release
+    task command_at_edge(input int edge_number, input logic [31:0] command);
+      int waited;
+      repeat (edge_number - 1) begin
+        wait_cfg_edge();
+      end
+      ports.reg_we    <= 1'b1;
+      ports.reg_addr  <= ADDR_TABLE_CMD;
+      ports.reg_wdata <= command;
+      ports.reg_req   <= 1'b1;
+      requests++;
+      reg_accesses++;
+      waited = 0;
+      do begin
+        wait_cfg_edge();
+        waited++;
+      end while (seen_ack !== 1'b1 && waited < REG_TIMEOUT);
+      ports.reg_req <= 1'b0;
+      do begin
+        wait_cfg_edge();
+        waited++;
+      end while (seen_ack !== 1'b0 && waited < REG_TIMEOUT);
+      if (waited >= REG_TIMEOUT) begin
+        fail($sformatf("table command at cfg_clk edge %0d after a release did not complete", edge_number));
+      end
+      host_free = cfg_cycle;
+    endtask
+
+    // At each release time, a STATUS read and a row read one edge either side
+    // of the count. The row read changes the staging registers only if served.
+    task late_release_counts();
+      real          phase_ns [6] = '{0.3, 1.05, 2.0, 3.0, 4.2, 4.9};
+      real          placed;
+      logic [31:0]  value;
+      logic [31:0]  status;
+      logic [127:0] row;
+      logic [127:0] expected;
+      int           index;
+      int           edges;
+      int           edge_number;
+      set_enable(1'b0);
+      wait_idle("late releases");
+      for (int phase = 0; phase < 6; phase++) begin
+        index = test_random.below(ROWS);
+        for (int probe = 0; probe < 4; probe++) begin
+          if (probe >= 2) begin
+            write_staging(~dut_table.rows[index]);
+            reg_write(ADDR_TABLE_INDEX, {21'd0, 3'(phase), 8'(index)});
+          end
+          core_reset_begin();
+          #(RESET_MINIMUM_NS);
+          late_release_point(phase_ns[phase], placed);
+          ports.core_rst_n = 1'b1;
+          edges       = seen_edges(placed);
+          edge_number = edges - 1 + probe % 2;
+          fork
+            count_ready_edges($sformatf("release %0.3f ns after a cfg_clk rise", placed));
+            if (probe < 2) begin
+              read_at_edge(edge_number, ADDR_STATUS, value);
+            end else begin
+              command_at_edge(edge_number, COMMAND_READ);
+            end
+          join
+          if (probe < 2) begin
+            if (value[STATUS_CORE_IN_RESET] !== (edge_number < edges)) begin
+              fail($sformatf("release %0.3f ns after a cfg_clk rise: STATUS %08h for a request first sampled at cfg_clk edge %0d, count %0d",
+                             placed, value, edge_number, edges));
+            end
+          end else begin
+            read_status(status);
+            expected = (edge_number < edges) ? ~dut_table.rows[index] : dut_table.rows[index];
+            for (int part = 0; part < 4; part++) begin
+              reg_read(ADDR_TABLE_DATA + 16'(4 * part), value);
+              row[32 * part +: 32] = value;
+              staging_shadow[part] = value;
+            end
+            if (status[STATUS_RESET_ERROR] !== (edge_number < edges) || status[STATUS_ACCESS_ERROR] !== 1'b0 ||
+                row !== expected) begin
+              fail($sformatf("release %0.3f ns after a cfg_clk rise: row read first sampled at cfg_clk edge %0d, count %0d, STATUS %08h, staging %032h, expected %032h",
+                             placed, edge_number, edges, status, row, expected));
+            end
+            clear_status_errors();
+          end
+        end
+        note($sformatf("late release %0.3f ns after a cfg_clk rise, core_clk %0.3f ns: CORE_IN_RESET 0 and a core access served from cfg_clk edge %0d",
+                       placed, core_period_ns, edges));
+      end
     endtask
 
     // -------------------------------------------------------------------------
