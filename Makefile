@@ -7,6 +7,8 @@ THREADS   ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 CONFIG    := signoff/linosa_sce.toml
 B1_CONFIG := signoff/linosa_sce_b1.toml
+C0_CONFIG := signoff/linosa_sce_c0.toml
+C1_CONFIG := signoff/linosa_sce_c1.toml
 
 # A speed grade (GRADE=5600) builds in a folder of its own with its settings
 GRADE ?=
@@ -48,6 +50,13 @@ endef
 -include tools/b1.mk
 -include tools/b1_compare.mk
 
+# C0 and C1 stages
+-include tools/c0_eco.mk
+-include tools/c1_eco.mk
+
+# The proofs of B1, C0 and C1 read the names of their stages' results
+-include tools/eco_equiv.mk
+
 # The equivalence check takes the last netlist of the layout flow
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
@@ -69,6 +78,20 @@ b1_bench: $(B1_DIR)/src/applied
 b1_early: b1_synth
 	signoff run $(B1_CONFIG) --early $(B1_SYNTH_NETLIST) --out build/signoff/b1-early -j $(THREADS)
 
+# C0 and C1 as B1, each on its own patched copy and synthesized netlist
+.PHONY: c0_bench c0_early c1_bench c1_early
+c0_bench: c0_sources
+	signoff run $(C0_CONFIG) --only lock,design,bench --out build/signoff/c0-bench -j $(THREADS)
+
+c0_early: c0_synth
+	signoff run $(C0_CONFIG) --early $(C0_SYNTH_NETLIST) --out build/signoff/c0-early -j $(THREADS)
+
+c1_bench: c1_sources
+	signoff run $(C1_CONFIG) --only lock,design,bench --out build/signoff/c1-bench -j $(THREADS)
+
+c1_early: c1_synth
+	signoff run $(C1_CONFIG) --early $(C1_SYNTH_NETLIST) --out build/signoff/c1-early -j $(THREADS)
+
 EARLY_DIR ?= build/signoff/early
 
 early: $(PLACED_DEF)
@@ -76,8 +99,9 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # A0 is signed off, repaired for B0, proved equal to the repair and signed
-# off again at the B0 limits. B1 is B0 with the ESCAPES counter, proved
-# equal to the patched RTL and signed off at the B0 limits. The project's own
+# off again at the B0 limits. B1 is B0 with the ESCAPES counter, C0 is B1
+# with spare cells, and C1 is C0 with a metal-only change; each is proved
+# equal to its patched RTL and signed off at the B0 limits. The project's own
 # checks run on each layout, and any failure fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 B0_CONFIG := signoff/linosa_sce_b0.toml
@@ -91,8 +115,24 @@ B1_CHECKS  = CHECK_DIR=build/own-b1 CHECK_LAYOUT_DIR=$(B1_ECO_DIR) CHECK_CHAINS=
   CHECK_DESIGN=$(B1_DESIGN) CHECK_PROBES=$(B1_DIR)/tb/sce_probes.sv \
   ECO_BASE_DEF=$(ECO_DEF) ECO_BASE_CONFIG=$(B1_CONFIG)
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) $(B1_DEF) $(B1_GDS) g5600_layout handoff
-	@test -n "$(FINAL_DEF)" -a -n "$(ECO_DEF)" -a -n "$(B1_DEF)" || { echo "the layout rules name no routed DEF"; exit 1; }
+# C0 adds the spare distance and its chain lengths against B1's, C1 the
+# comparison of its chains with C0's
+C0_CHECKS  = CHECK_DIR=build/own-c0 CHECK_LAYOUT_DIR=$(C0_ECO_DIR) CHECK_CHAINS=$(C0_CHAINS) \
+  CHECK_SPEF=build/signoff/linosa_sce_c0/parasitics/SS.spef CHECK_SDC="$(ECO_SDC_FILES)" \
+  CHECK_BENCH_REPORT=build/signoff/linosa_sce_c0/report.json CHECK_RTL="$(C0_RTL_FILES)" \
+  CHECK_DESIGN=$(C0_DESIGN) CHECK_PROBES=$(C0_DIR)/tb/sce_probes.sv CHECK_RTL_CELLS="$(CHECK_CELL_MODELS)" \
+  ECO_BASE_DEF=$(B1_DEF) ECO_BASE_CONFIG=$(C0_CONFIG) CHECK_BASE_CHAINS=$(B1_CHAINS) SPARE_CONFIG=$(C0_CONFIG)
+
+C1_CHECKS  = CHECK_DIR=build/own-c1 CHECK_LAYOUT_DIR=$(C1_ECO_DIR) CHECK_CHAINS=$(C1_CHAINS) \
+  CHECK_SPEF=build/signoff/linosa_sce_c1/parasitics/SS.spef CHECK_SDC="$(ECO_SDC_FILES)" \
+  CHECK_BENCH_REPORT=build/signoff/linosa_sce_c1/report.json CHECK_RTL="$(C1_RTL_FILES)" \
+  CHECK_DESIGN=$(C1_DESIGN) CHECK_PROBES=$(C1_DIR)/tb/sce_probes.sv CHECK_RTL_CELLS="$(CHECK_CELL_MODELS)" \
+  CHECK_BASE_CHAINS=$(C0_CHAINS)
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) $(B1_DEF) $(B1_GDS) \
+         $(C0_DEF) $(C0_GDS) $(C1_DEF) $(C1_GDS) g5600_layout handoff
+	@test -n "$(FINAL_DEF)" -a -n "$(ECO_DEF)" -a -n "$(B1_DEF)" -a -n "$(C0_DEF)" -a -n "$(C1_DEF)" \
+	  || { echo "the layout rules name no routed DEF"; exit 1; }
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks CHECK_BENCH_REPORT=build/signoff/linosa_sce/report.json || status=1; \
@@ -102,6 +142,12 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) $(B1_D
 	$(MAKE) equiv_b1 || status=1; \
 	signoff run $(B1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(B1_CHECKS) || status=1; \
+	$(MAKE) equiv_c0 || status=1; \
+	signoff run $(C0_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks $(C0_CHECKS) || status=1; \
+	$(MAKE) equiv_c1 || status=1; \
+	signoff run $(C1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks $(C1_CHECKS) || status=1; \
 	$(G5600_MAKE) grade_signoff || status=1; \
 	exit $$status
 
@@ -112,6 +158,22 @@ b1_signoff: $(B1_DEF) $(B1_GDS)
 	$(MAKE) equiv_b1 || status=1; \
 	signoff run $(B1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(B1_CHECKS) || status=1; \
+	exit $$status
+
+# C0 and C1 alone, after their layouts, as B1
+.PHONY: c0_signoff c1_signoff
+c0_signoff: $(C0_DEF) $(C0_GDS)
+	status=0; \
+	$(MAKE) equiv_c0 || status=1; \
+	signoff run $(C0_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks $(C0_CHECKS) || status=1; \
+	exit $$status
+
+c1_signoff: $(C1_DEF) $(C1_GDS)
+	status=0; \
+	$(MAKE) equiv_c1 || status=1; \
+	signoff run $(C1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks $(C1_CHECKS) || status=1; \
 	exit $$status
 
 # Sign-off of a speed grade and its own checks, in the grade's build

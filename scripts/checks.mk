@@ -1,6 +1,6 @@
 # ==============================================================================
 # checks.mk
-# Own checks beside sign-off: scan, reset, clocks, shares, latency
+# Own checks beside sign-off: scan, reset, clocks, shares, spares
 # ==============================================================================
 
 include tools/checks.mk
@@ -17,6 +17,8 @@ CHECK_SPEF         ?= build/signoff/linosa_sce/parasitics/SS.spef
 CHECK_SDC          ?= constraints/func.sdc
 CHECK_BENCH_REPORT ?= build/signoff/bench/report.json
 CHECK_RTL          ?= $(RTL_FILES)
+# Kit cell models for RTL that instantiates cells, such as C0's spares
+CHECK_RTL_CELLS    ?=
 
 CLOCK_SLEW_LIMIT   ?= 60
 PORT_SKEW_PERCENT  ?= 5
@@ -54,10 +56,17 @@ endef
 .PHONY: own_checks scan_flush reset_xcheck bench_probes clock_check slvt_share latency
 OWN_CHECKS = scan_flush reset_xcheck bench_probes clock_check slvt_share latency latency_trace
 
-# B0's and B1's layouts add the base of their instance shares, and B1's the
-# floorplan and scan check on its routed layout, since its ECO joins chains
-OWN_CHECKS += $(if $(filter $(ECO_DIR) $(B1_ECO_DIR),$(CHECK_LAYOUT_DIR)),eco_base)
-OWN_CHECKS += $(if $(filter $(B1_ECO_DIR),$(CHECK_LAYOUT_DIR)),layout_check)
+# B0's, B1's and C0's layouts add the base of their instance shares. The
+# ECOs after B0 change chains or wires, so their routed layouts also get the
+# floorplan and scan check. C1 changes no cell and its goals hold every
+# count at 0, so it has no share to check.
+OWN_CHECKS += $(if $(filter $(ECO_DIR) $(B1_ECO_DIR) $(C0_ECO_DIR),$(CHECK_LAYOUT_DIR)),eco_base)
+OWN_CHECKS += $(if $(filter $(B1_ECO_DIR) $(C0_ECO_DIR) $(C1_ECO_DIR),$(CHECK_LAYOUT_DIR)),layout_check)
+
+# C0 adds the spare distance and its chain lengths against B1's, and C1
+# keeps C0's chains
+OWN_CHECKS += $(if $(filter $(C0_ECO_DIR),$(CHECK_LAYOUT_DIR)),spare_distance chain_lengths)
+OWN_CHECKS += $(if $(filter $(C1_ECO_DIR),$(CHECK_LAYOUT_DIR)),chain_compare)
 
 own_checks:
 	@failed=0; \
@@ -97,7 +106,7 @@ reset_xcheck:
 	@test -n "$(CHECK_RTL)" || { echo "FAIL reset_xcheck: no RTL files listed"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/reset_xcheck
 	@echo "reset_xcheck: four-state run of the RTL, log in $(CHECK_DIR)/reset_xcheck/sim.log"
-	@$(CHECK_SIM_RTL) --top reset_xcheck_tb $(CHECK_RTL) models/*.sv scripts/reset_xcheck_tb.sv \
+	@$(CHECK_SIM_RTL) --top reset_xcheck_tb $(CHECK_RTL) $(CHECK_RTL_CELLS) models/*.sv scripts/reset_xcheck_tb.sv \
 	  > $(CHECK_DIR)/reset_xcheck/sim.log 2>&1; \
 	  $(call check_verdict,reset_xcheck,$(CHECK_DIR)/reset_xcheck/sim.log)
 
@@ -124,7 +133,7 @@ bench_probes:
 	@failed=0; \
 	for run in $(CHECK_BENCH_RUNS); do \
 	  log=$(CHECK_DIR)/bench_probes/$$run.log; \
-	  $(CHECK_SIM_BENCH) --top $(CHECK_BENCH_TOP) $(CHECK_RTL) models/*.sv $(CHECK_BENCH_FILES) $(CHECK_PROBES) \
+	  $(CHECK_SIM_BENCH) --top $(CHECK_BENCH_TOP) $(CHECK_RTL) $(CHECK_RTL_CELLS) models/*.sv $(CHECK_BENCH_FILES) $(CHECK_PROBES) \
 	    +test=$$run > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^probes: ' $$log \
@@ -176,7 +185,7 @@ latency_trace:
 	@test -n "$(CHECK_RTL)" || { echo "FAIL latency_trace: no RTL files listed"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/latency_trace
 	@echo "latency_trace: cycle trace of the RTL, log in $(CHECK_DIR)/latency_trace/sim.log"
-	@$(CHECK_SIM_RTL) --top latency_trace_tb $(CHECK_RTL) models/*.sv tests/latency_trace_tb.sv \
+	@$(CHECK_SIM_RTL) --top latency_trace_tb $(CHECK_RTL) $(CHECK_RTL_CELLS) models/*.sv tests/latency_trace_tb.sv \
 	  > $(CHECK_DIR)/latency_trace/sim.log 2>&1; \
 	  $(call check_verdict,latency_trace,$(CHECK_DIR)/latency_trace/sim.log)
 
@@ -288,3 +297,42 @@ g5600_start: $(addprefix $(G5600_LIB_DIR)/,$(notdir $(G5600_SEQ_LIBS)))
 	    [ $$status -eq 0 ] || exit 1; \
 	  done; \
 	done
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Every standard cell must lie within SPARE_DISTANCE_LIMIT um (Manhattan,
+# centre to centre) of a cell of a spare group, the bound of the
+# specification's C0 section. The configuration's size goal must take off
+# the number of spare cells that the layout holds.
+SPARE_DISTANCE_LIMIT ?= 40
+SPARE_GROUPS         ?= g_spare[*].u_group
+SPARE_FLOPS          ?= g_spare[*].u_group.g_flop.u_flop
+SPARE_CONFIG         ?= signoff/linosa_sce_c0.toml
+
+.PHONY: spare_distance
+spare_distance:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/spare_distance.py --def $(CHECK_DEF) --limit $(SPARE_DISTANCE_LIMIT) \
+	  --groups '$(SPARE_GROUPS)' --config $(SPARE_CONFIG) --report $(CHECK_DIR)/spare_distance.rpt \
+	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef))
+
+# ------------------------------------------------------------------------------
+# Scan chains against the start revision
+# ------------------------------------------------------------------------------
+# Lengths are recorded against the start's chains, whose flip-flops keep
+# their chain and order while only spare flip-flops join. A metal-only
+# change keeps the start's chain list exactly. Either way the list must be
+# the order that the routed netlist wires, since the stage writes it.
+CHECK_BASE_CHAINS ?=
+
+.PHONY: chain_lengths chain_compare
+chain_lengths:
+	@test -n "$(CHECK_BASE_CHAINS)" || { echo "FAIL chain_lengths: no start chain list given"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/scan_chains.py lengths --chains $(CHECK_CHAINS) --base $(CHECK_BASE_CHAINS) \
+	  --netlist $(CHECK_NETLIST) --added '$(SPARE_FLOPS)' --report $(CHECK_DIR)/chain_lengths.rpt
+
+chain_compare:
+	@test -n "$(CHECK_BASE_CHAINS)" || { echo "FAIL chain_compare: no start chain list given"; exit 1; }
+	@python3 scripts/scan_chains.py compare --chains $(CHECK_CHAINS) --base $(CHECK_BASE_CHAINS) --netlist $(CHECK_NETLIST)
