@@ -1,6 +1,6 @@
 # ==============================================================================
 # handoff.mk
-# Hand-off views of A0, B0, B1 and the 5600 grade by laypnr
+# Hand-off views of every revision and the 5600 grade by laypnr
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -28,6 +28,19 @@ handoff_func_b1   = constraints/func.sdc $(HANDOFF_B0_SDC)
 handoff_shift_b1  = constraints/shift.sdc $(HANDOFF_B0_SDC)
 handoff_chains_b1 = $(HANDOFF_B1_LAYOUT)/scan_chains.txt
 
+# C0 and C1 as B1
+HANDOFF_C0_LAYOUT ?= build/c0/eco
+handoff_layout_c0 = $(HANDOFF_C0_LAYOUT)
+handoff_func_c0   = constraints/func.sdc $(HANDOFF_B0_SDC)
+handoff_shift_c0  = constraints/shift.sdc $(HANDOFF_B0_SDC)
+handoff_chains_c0 = $(HANDOFF_C0_LAYOUT)/scan_chains.txt
+
+HANDOFF_C1_LAYOUT ?= build/c1/eco
+handoff_layout_c1 = $(HANDOFF_C1_LAYOUT)
+handoff_func_c1   = constraints/func.sdc $(HANDOFF_B0_SDC)
+handoff_shift_c1  = constraints/shift.sdc $(HANDOFF_B0_SDC)
+handoff_chains_c1 = $(HANDOFF_C1_LAYOUT)/scan_chains.txt
+
 # The grade reads B0's files, with its own core_clk period
 HANDOFF_5600_LAYOUT ?= build/g5600/pnr
 handoff_layout_5600 = $(HANDOFF_5600_LAYOUT)
@@ -48,6 +61,8 @@ HANDOFF_CORNERS = slow typical fast
 handoff_vt_a0   = R L
 handoff_vt_b0   = R L
 handoff_vt_b1   = R L
+handoff_vt_c0   = R L
+handoff_vt_c1   = R L
 handoff_vt_5600 = R L SL
 handoff_corner_libs = \
   $(foreach vt,$(handoff_vt_$*),\
@@ -79,6 +94,8 @@ handoff_inputs = $(PNR_FLOW_COMMON) flow/handoff.tcl tools/pnr_handoff_hook.tcl 
 $(HANDOFF_DIR)/a0/views.hash: $(HANDOFF_A0_LAYOUT)/final.odb
 $(HANDOFF_DIR)/b0/views.hash: $(HANDOFF_B0_LAYOUT)/final.odb
 $(HANDOFF_DIR)/b1/views.hash: $(HANDOFF_B1_LAYOUT)/final.odb
+$(HANDOFF_DIR)/c0/views.hash: $(HANDOFF_C0_LAYOUT)/final.odb
+$(HANDOFF_DIR)/c1/views.hash: $(HANDOFF_C1_LAYOUT)/final.odb
 $(HANDOFF_DIR)/5600/views.hash: $(HANDOFF_5600_LAYOUT)/final.odb
 
 $(HANDOFF_DIR)/%/views.hash: pnr_force
@@ -121,11 +138,14 @@ PIN_ORDER_A0        ?= $(HANDOFF_DIR)/a0/linosa_sce_pins.csv
 PIN_ORDER_B0        ?= $(HANDOFF_DIR)/b0/linosa_sce_pins.csv
 PIN_ORDER_5600      ?= $(HANDOFF_DIR)/5600/linosa_sce_pins.csv
 PIN_ORDER_B1        ?= $(HANDOFF_DIR)/b1/linosa_sce_pins.csv
+PIN_ORDER_C0        ?= $(HANDOFF_DIR)/c0/linosa_sce_pins.csv
+PIN_ORDER_C1        ?= $(HANDOFF_DIR)/c1/linosa_sce_pins.csv
 PIN_ORDER_FLOORPLAN ?= flow/floorplan.tcl
 PIN_ORDER_DOC       ?= doc/integration.rst
 
 PIN_ORDER_CHECK = python3 scripts/pin_order_check.py --a0 $(PIN_ORDER_A0) --b0 $(PIN_ORDER_B0) \
-  --revision 5600=$(PIN_ORDER_5600) --revision b1=$(PIN_ORDER_B1) --floorplan $(PIN_ORDER_FLOORPLAN) --doc $(PIN_ORDER_DOC)
+  --revision 5600=$(PIN_ORDER_5600) --revision b1=$(PIN_ORDER_B1) --revision c0=$(PIN_ORDER_C0) --revision c1=$(PIN_ORDER_C1) \
+  --floorplan $(PIN_ORDER_FLOORPLAN) --doc $(PIN_ORDER_DOC)
 
 pin_order_check:
 	@$(PIN_ORDER_CHECK)
@@ -133,15 +153,17 @@ pin_order_check:
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: handoff handoff_a0 handoff_b0 handoff_b1 handoff_5600 pin_order_check
+.PHONY: handoff handoff_a0 handoff_b0 handoff_b1 handoff_c0 handoff_c1 handoff_5600 pin_order_check
 handoff_a0: $(HANDOFF_DIR)/a0/views.done
 handoff_b0: $(HANDOFF_DIR)/b0/views.done
 handoff_b1: $(HANDOFF_DIR)/b1/views.done
+handoff_c0: $(HANDOFF_DIR)/c0/views.done
+handoff_c1: $(HANDOFF_DIR)/c1/views.done
 # The grade's layout is built in its own make run first
 handoff_5600: g5600_layout $(HANDOFF_DIR)/5600/views.done
 
 # The pin order is checked once every revision is written
-handoff: handoff_a0 handoff_b0 handoff_b1 handoff_5600
+handoff: handoff_a0 handoff_b0 handoff_b1 handoff_c0 handoff_c1 handoff_5600
 	@$(PIN_ORDER_CHECK)
 
 CLEAN_DIRS += $(HANDOFF_DIR)
