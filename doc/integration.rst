@@ -23,13 +23,15 @@ port and register in the interface specification.
 Revisions
 =========
 
-The block is delivered in three revisions, A0, B0 and B1, and a speed
+The block is delivered in five revisions, A0, B0, B1, C0 and C1, and a speed
 grade. A0 is the routed layout that the flow builds from the netlist. B0 is
 made from the A0 database by a scripted ECO, which adds or resizes cells to
 meet the limits of the B0 stepping. A0 and B0 have the same function,
 outline, pins, macros, clock tree and scan chains, and the pin order files
 of both must be identical (Pin order file). B1 adds the ESCAPES counter to
-B0 by a functional ECO (Revision B1).
+B0 by a functional ECO (Revision B1). C0 adds spare cells and
+metal-programmable ID bits to B1 (Revision C0), and C1 is a metal-only
+change on C0 (Revision C1).
 
 The limits that differ between the revisions are listed below. B0 reads the
 A0 constraints of each mode and then one file of its own, which changes only
@@ -196,6 +198,124 @@ capture decode to the count select in front of ``core_rdata``, which the
 ECO added. A top that takes B1 must take its views from
 ``build/handoff/b1/``: its netlist, parasitics and Liberty views differ from
 B0's, although its ports, pins and budgets do not.
+
+Revision C0
+===========
+
+C0 is B1 with 36 spare-cell groups and the low byte of ID on tie cells, made
+by an all-layer ECO on B1's routed database (run c0-eco). It is the sign-off
+level ``linosa_sce_c0``, signed off at B0's limits. Its function is B1's,
+and ID reads 0x5CE00101 as on B1. Its outline, pins, pin order, ports,
+macros, clock tree cells and every cell of B1 are B1's, in B1's places,
+which its sign-off configuration proves against B1's DEF. Only fillers gave
+way. The spare flip-flops join B1's clock trees as sinks only. C0 needs new
+base-layer masks, and every later change that its spares can carry needs
+metal masks only.
+
+C0's and C1's sign-off figures are B1's, with setup +33.5 ps at SS on the
+same worst path, hold +6.6 ps at FF, 81.0 ps on the worst data net, 58.0 ps
+at the worst clock pin and 32.0 ps of port-register skew by sign-off (runs
+c0-eco and c1-eco). A top that takes C0 or C1 must take its views from
+``build/handoff/c0/`` or ``build/handoff/c1/``, whose netlists and
+parasitics differ from B1's.
+
+Spare groups
+------------
+
+Each group holds two INVx2, two BUFx4, two NAND2x1, two NOR2x1, an
+AOI22x1, an OAI22x1, an XOR2x2, an AND2x2, a TIELOx1 and, in groups 0 to 29,
+an SDFHx1 scan flip-flop, all RVT. Every input of a group is on its
+TIELOx1 (the tie method: one tie-low cell a group), the flip-flop's SE is on
+scan_en and its SI on its scan chain, and every output is open. The instance
+names are ``g_spare[k].u_group.<cell>``, with ``u_inv_0``, ``u_inv_1``,
+``u_buf_0``, ``u_buf_1``, ``u_nand_0``, ``u_nand_1``, ``u_nor_0``,
+``u_nor_1``, ``u_aoi22``, ``u_oai22``, ``u_xor``, ``u_and``, ``u_tie`` and
+``g_flop.u_flop``. The spares are counted on their own, 498 cells, and are
+not part of the block's cell count.
+
+The groups, their places (the mean of their cells' centres) and the clock
+leaf of each flip-flop are listed below. Groups 0 and 1 are clocked by
+cfg_clk, the others by core_clk, each from a leaf of the port's tree and
+never behind a clock gate. Groups 30 to 35 stand where no such leaf passes
+within reach and have no flip-flop. Every standard cell lies within 33.5 um
+(Manhattan) of a spare cell, against the specification's 40 um (run
+c0-eco).
+
+=====  =======  =======  =====  ========================================
+Group  x (um)   y (um)   Cells  Flip-flop clock and leaf
+=====  =======  =======  =====  ========================================
+0      3.50     61.56    14     cfg_clk port_clock_tap_wire_20
+1      131.41   84.78    14     cfg_clk clknet_leaf_15_cfg_clk
+2      76.29    37.39    14     core_clk clknet_leaf_102_core_clk
+3      11.64    18.50    14     core_clk port_clock_tap_wire_3
+4      81.36    61.56    14     core_clk clknet_leaf_95_core_clk
+5      337.11   82.75    14     core_clk clknet_leaf_126_core_clk
+6      159.73   23.22    14     core_clk clknet_leaf_108_core_clk
+7      104.80   77.90    14     core_clk clknet_leaf_109_core_clk
+8      133.72   47.11    14     core_clk clknet_leaf_110_core_clk
+9      104.25   44.14    14     core_clk clknet_leaf_97_core_clk
+10     47.37    84.11    14     core_clk clknet_leaf_100_core_clk
+11     214.77   81.14    14     core_clk clknet_leaf_123_core_clk
+12     214.53   24.98    14     core_clk clknet_leaf_120_core_clk
+13     379.07   73.98    14     core_clk clknet_leaf_133_core_clk
+14     75.61    88.29    14     core_clk clknet_leaf_107_core_clk
+15     241.12   15.39    14     core_clk clknet_leaf_121_core_clk
+16     159.73   67.09    14     core_clk clknet_leaf_116_core_clk
+17     409.81   40.77    14     core_clk clknet_leaf_134_core_clk
+18     267.54   79.25    14     core_clk clknet_leaf_124_core_clk
+19     186.77   64.80    14     core_clk clknet_leaf_117_core_clk
+20     73.13    11.21    14     core_clk clknet_leaf_101_core_clk
+21     244.84   45.63    14     core_clk clknet_leaf_120_core_clk
+22     39.92    32.53    14     core_clk clknet_leaf_87_core_clk
+23     338.19   55.62    14     core_clk clknet_leaf_125_core_clk
+24     127.84   10.12    14     core_clk clknet_leaf_108_core_clk
+25     273.79   17.01    14     core_clk clknet_leaf_121_core_clk
+26     187.11   19.58    14     core_clk clknet_leaf_117_core_clk
+27     28.89    69.53    14     core_clk port_clock_tap_wire_6
+28     364.95   37.94    14     core_clk clknet_leaf_130_core_clk
+29     444.66   59.13    14     core_clk port_clock_tap_wire_11
+30     389.03   3.10     13     -
+31     334.00   20.93    13     -
+32     299.86   42.52    13     -
+33     438.93   16.34    13     -
+34     417.76   78.44    13     -
+35     301.12   68.72    13     -
+=====  =======  =======  =====  ========================================
+
+ID bits
+-------
+
+Bits [7:0] of ID come from eight pairs of tie cells,
+``u_reg_port.g_id[k].u_id_bit.u_high`` (TIEHIx1) and
+``u_reg_port.g_id[k].u_id_bit.u_low`` (TIELOx1), which stand side by side
+near the register port's read-data flops. A bit's net leaves the cell of its
+value. On C0 bit 0 is on u_high and bits 1 to 7 are on u_low. A metal-only
+change moves a bit by moving its net from one cell's output to the other's.
+
+Revision C1
+===========
+
+C1 is C0 with a metal-only change (runs c1-patch and c1-eco). It is the
+sign-off level ``linosa_sce_c1``, signed off at B0's limits. Every instance
+of C0, fillers included, keeps its master, place and orientation, which its
+sign-off configuration proves against C0's DEF (base layers frozen, and cells
+added, removed, resized and moved all 0). Only the signal routing layers
+differ, so C1 takes C0's base-layer masks. Its scan chains are C0's.
+
+The change for software is given in the interface specification (Revision
+C1). ID reads 0x5CE00102. A counter read (0x0030 to 0x0040) that starts
+while STATUS.CORE_IN_RESET reads 1 returns 0 without RESET_ERROR, where B1
+and C0 set RESET_ERROR. A register dump during a core reset therefore
+reports no port fault on C1. A counter read already sent to the core when a
+core reset comes still ends with RESET_ERROR, and so does a TABLE_CMD write
+of 1 or 2 during a core reset.
+
+The change took two spares of group 14, ``g_spare[14].u_group.u_nand_1`` and
+``g_spare[14].u_group.u_and``, which gate the register port's needs-core
+decode, and moved ID bits 0 and 1 between their tie cells. Eight nets were
+routed again and no other net's wiring changed. Every other spare, 34 of the
+36 groups whole and group 14 less those two gates, is free for later
+changes.
 
 Pins
 ====
@@ -371,17 +491,37 @@ Chain  Clock     Length (flops)      Inverts
 7      cfg_clk   241                 yes
 =====  ========  ==================  ==============
 
+C0's 30 spare flip-flops joined the chains of their clocks in the same way,
+and C1 keeps C0's chains exactly. Their lengths and inversions are below, as
+the scan flush check found them on C0's and C1's netlists (runs c0-eco and
+c1-eco). Test must load the chain list of the c0 or c1 hand-off folder for
+these revisions.
+
+=====  ========  ==================  ==============
+Chain  Clock     Length (flops)      Inverts
+=====  ========  ==================  ==============
+0      core_clk  889                 yes
+1      core_clk  893                 yes
+2      core_clk  901                 yes
+3      core_clk  920                 no
+4      core_clk  913                 yes
+5      core_clk  897                 yes
+6      core_clk  895                 yes
+7      cfg_clk   243                 yes
+=====  ========  ==================  ==============
+
 Hand-off views
 ==============
 
 Folders
 -------
 
-``make handoff`` builds the views of the three revisions and of the 5600
+``make handoff`` builds the views of the five revisions and of the 5600
 grade from a clean checkout, one folder for each, and then runs the pin
-order check, which holds B0's, B1's and the grade's pin order files to A0's.
-``make handoff_a0``, ``make handoff_b0``, ``make handoff_b1`` and
-``make handoff_5600`` build one folder alone. A revision's views are
+order check, which holds every other pin order file to A0's.
+``make handoff_a0``, ``make handoff_b0``, ``make handoff_b1``,
+``make handoff_c0``, ``make handoff_c1`` and ``make handoff_5600`` build one
+folder alone. A revision's views are
 written again only when the content of its layout, its constraint files or
 the hand-off scripts changes. The folders, and what each is made from, are
 listed below.
@@ -410,6 +550,16 @@ listed below.
      - ``build/b1/eco``
      - ``constraints/func.sdc``, ``constraints/b0.sdc``
      - ``constraints/shift.sdc``, ``constraints/b0.sdc``
+   * - ``build/handoff/c0/``
+     - C0
+     - ``build/c0/eco``
+     - ``constraints/func.sdc``, ``constraints/b0.sdc``
+     - ``constraints/shift.sdc``, ``constraints/b0.sdc``
+   * - ``build/handoff/c1/``
+     - C1
+     - ``build/c1/eco``
+     - ``constraints/func.sdc``, ``constraints/b0.sdc``
+     - ``constraints/shift.sdc``, ``constraints/b0.sdc``
    * - ``build/handoff/5600/``
      - 5600 grade
      - ``build/g5600/pnr``
@@ -419,8 +569,9 @@ listed below.
 Views
 -----
 
-Each folder holds the files below, with the same names in all four. The
-b1 folder also holds B1's scan chain list, ``linosa_sce_scan_chains.txt``,
+Each folder holds the files below, with the same names in all six. The
+b1, c0 and c1 folders also hold their revision's scan chain list,
+``linosa_sce_scan_chains.txt``,
 with one line for each flip-flop: chain, position from the scan input,
 clock and instance name. The Liberty
 views and the parasitics are written one corner at a time, from the func
