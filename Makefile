@@ -129,8 +129,10 @@ C1_CHECKS  = CHECK_DIR=build/own-c1 CHECK_LAYOUT_DIR=$(C1_ECO_DIR) CHECK_CHAINS=
   CHECK_DESIGN=$(C1_DESIGN) CHECK_PROBES=$(C1_DIR)/tb/sce_probes.sv CHECK_RTL_CELLS="$(CHECK_CELL_MODELS)" \
   CHECK_BASE_CHAINS=$(C0_CHAINS)
 
+# A revision's sign-off reads its patched copy and its synthesized netlist.
+# B1's and C0's layouts need them anyway; C1's metal-only layout does not.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) $(B1_DEF) $(B1_GDS) \
-         $(C0_DEF) $(C0_GDS) $(C1_DEF) $(C1_GDS) g5600_layout handoff
+         $(C0_DEF) $(C0_GDS) $(C1_DEF) $(C1_GDS) b1_synth c0_synth c1_synth g5600_layout handoff
 	@test -n "$(FINAL_DEF)" -a -n "$(ECO_DEF)" -a -n "$(B1_DEF)" -a -n "$(C0_DEF)" -a -n "$(C1_DEF)" \
 	  || { echo "the layout rules name no routed DEF"; exit 1; }
 	status=0; \
@@ -153,7 +155,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) $(B1_D
 
 # B1 alone, after its layout: sign-off, the proofs and the own checks
 .PHONY: b1_signoff
-b1_signoff: $(B1_DEF) $(B1_GDS)
+b1_signoff: $(B1_DEF) $(B1_GDS) b1_synth
 	status=0; \
 	$(MAKE) equiv_b1 || status=1; \
 	signoff run $(B1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -162,14 +164,14 @@ b1_signoff: $(B1_DEF) $(B1_GDS)
 
 # C0 and C1 alone, after their layouts, as B1
 .PHONY: c0_signoff c1_signoff
-c0_signoff: $(C0_DEF) $(C0_GDS)
+c0_signoff: $(C0_DEF) $(C0_GDS) c0_synth
 	status=0; \
 	$(MAKE) equiv_c0 || status=1; \
 	signoff run $(C0_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(C0_CHECKS) || status=1; \
 	exit $$status
 
-c1_signoff: $(C1_DEF) $(C1_GDS)
+c1_signoff: $(C1_DEF) $(C1_GDS) c1_synth
 	status=0; \
 	$(MAKE) equiv_c1 || status=1; \
 	signoff run $(C1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
