@@ -29,7 +29,7 @@ endef
 define eco_equiv_rules
 $(1)_EQUIV_DIR := build/$(2)/equiv
 
-$$($(1)_EQUIV_DIR)/inputs.sum: $$($(1)_NETLIST) FORCE
+$$($(1)_EQUIV_DIR)/inputs.sum: $$($(1)_NETLIST) $(2)_synth FORCE
 	@test -n "$$($(1)_NETLIST)" || { echo "equiv_$(2): the layout rules name no routed netlist"; exit 1; }
 	@test -n "$$($(1)_RTL_FILES)" || { echo "equiv_$(2): $$($(1)_DESIGN) lists no RTL files"; exit 1; }
 	@test -r "$$($(1)_SYNTH_NETLIST)" || { echo "equiv_$(2): $$($(1)_SYNTH_NETLIST) cannot be read"; exit 1; }
