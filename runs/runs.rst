@@ -49,12 +49,12 @@ release-8, 5600               85fee9c   grade      +13.8     0         +12.8 (10
 `c1-patch <c1-patch.rst>`_    46bcc3c   C1 size    n/a       n/a       n/a            n/a       n/a      n/a
 `c0-eco <c0-eco.rst>`_        fc528f7   C0 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,370
 `c1-eco <c1-eco.rst>`_        fc528f7   C1 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,370
-release-9, A0                 fc528f7   sign-off   +45.0     0         +7.9           0         0        5,237
-release-9, B0                 fc528f7   B0 sign.   +45.0     0         +6.3 (10 ps)   0         0        5,248
-release-9, B1                 fc528f7   B1 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,310
-release-9, C0                 fc528f7   C0 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,370
-release-9, C1                 fc528f7   C1 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,370
-release-9, 5600               fc528f7   grade      +13.8     0         +12.8 (10 ps)  0         0        5,532
+release-10, A0                3d9f8e2   sign-off   +45.0     0         +7.9           0         0        5,237
+release-10, B0                3d9f8e2   B0 sign.   +45.0     0         +6.3 (10 ps)   0         0        5,248
+release-10, B1                3d9f8e2   B1 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,310
+release-10, C0                3d9f8e2   C0 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,370
+release-10, C1                3d9f8e2   C1 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,370
+release-10, 5600              3d9f8e2   grade      +13.8     0         +12.8 (10 ps)  0         0        5,532
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst
@@ -82,9 +82,12 @@ C1's sizing, C0's and C1's ECOs and the release 1.3 bench are recorded in
 `c1-patch <c1-patch.rst>`_, `c0-eco <c0-eco.rst>`_, `c1-eco <c1-eco.rst>`_
 and `bench-1.3 <bench-1.3.rst>`_. The c0-eco and c1-eco rows are the
 development runs of ``make c0_signoff`` and ``make c1_signoff`` with
-``--record`` at commit fc528f7. release-9 is one ``make signoff`` on a
+``--record`` at commit fc528f7. release-10 is one ``make signoff`` on a
 clean checkout that built and signed off all six levels, and its release
-sign-off is recorded in `release-1.3 <release-1.3.rst>`_.
+sign-off is recorded in `release-1.3 <release-1.3.rst>`_. The earlier
+release-9, on commit fc528f7, built the same six DEFs and signed off five
+levels, but C1's sign-off failed on files that the target did not build;
+the same record gives the cause and the fix.
 
 release-5 is one ``make signoff`` on a clean checkout, which built and signed
 off both revisions. The b0-eco row is its B0 level, and the record gives the
