@@ -65,7 +65,7 @@ into a folder of its own, two side by side with three jobs each, in a
 checkout of commit 3d9f8e2 whose build folder was release-9's. That build
 holds the same six DEFs as release-10's, and ``make c1_synth`` added C1's
 patched copy and synthesized netlist, byte for byte those of the
-development runs. Each run took 31 to 37 minutes, and all six together 1 h 56 min. A0 and B0 first ran
+development runs. Each run took 31 to 37 minutes. A0 and B0 first ran
 on commit 8e389f5, before the fix, and passed with the same lines; they were
 run again on 3d9f8e2 so that all six verdicts are that commit's. The last line of each level's run is given
 below.
