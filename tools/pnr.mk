@@ -18,6 +18,7 @@ PNR_SDC       ?= constraints/func.sdc
 PNR_VT        ?= R L
 PNR_TOP       ?= M7
 PLACE_DENSITY ?= 0.60
+PICTURE_WIDTH ?= 1200
 
 FLOORPLAN_DEF  = $(PNR_DIR)/1_floorplan.def
 PLACED_DEF     = $(PNR_DIR)/2_place.def
@@ -121,8 +122,10 @@ PNR_ENV = \
 # With both corners loaded, the end checks take the slow one (STA-1556).
 # PNR_RUN_WITH takes extra settings for one stage; the thread count follows,
 # apart, because it changes no result but detailed routing's. A build's own
-# settings of a stage (PNR_PLACE_SETTINGS, PNR_CTS_SETTINGS,
-# PNR_ROUTE_SETTINGS) join that stage's run and its hash.
+# settings of a stage (PNR_FLOORPLAN_SETTINGS, PNR_PLACE_SETTINGS,
+# PNR_CTS_SETTINGS, PNR_ROUTE_SETTINGS) join that stage's run and its hash,
+# and the files that a build's floorplan settings name join its inputs
+# (PNR_FLOORPLAN_INPUTS).
 # A build that estimates its tree's wires from the extraction rules names
 # this hook in its tree stage settings (CLOCK_ESTIMATE_TCL), which then joins
 # that stage's hash.
@@ -140,7 +143,8 @@ PNR_RUN = $(call PNR_RUN_WITH,) -threads $(THREADS)
 # The hash leaves out the thread count; the route stage counts its own, and
 # its slack floor.
 PNR_FLOW_COMMON   = flow/common.tcl flow/scan.tcl
-FLOORPLAN_INPUTS  = $(PNR_FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC) $(OUTLINE_FILE)
+FLOORPLAN_INPUTS  = $(PNR_FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC) $(OUTLINE_FILE) \
+                    $(PNR_FLOORPLAN_INPUTS)
 PLACE_INPUTS      = $(PNR_FLOW_COMMON) flow/place.tcl tools/pnr_place_hook.tcl tools/pnr_congestion_hook.tcl \
                     $(PNR_DIR)/1_floorplan.odb $(PNR_SDC)
 CTS_INPUTS        = $(PNR_FLOW_COMMON) flow/cts.tcl flow/clock.tcl tools/pnr_cts_hook.tcl $(PNR_DIR)/2_place.odb \
@@ -160,7 +164,7 @@ define pnr_stamp
 endef
 
 $(PNR_DIR)/1_floorplan.hash: pnr_force | $(PNR_NETLIST)
-	$(call pnr_stamp,$(FLOORPLAN_INPUTS))
+	$(call pnr_stamp,$(FLOORPLAN_INPUTS),$(PNR_FLOORPLAN_SETTINGS))
 
 $(PNR_DIR)/2_place.hash: pnr_force $(PNR_DIR)/1_floorplan.odb
 	$(call pnr_stamp,$(PLACE_INPUTS),$(PNR_PLACE_SETTINGS))
@@ -183,7 +187,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.hash
 	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
 	@rm -f $@ $(FLOORPLAN_DEF)
 	@echo "floorplan: $(PNR_TOOL) flow/floorplan.tcl, log in $(PNR_DIR)/logs/1_floorplan.log"
-	@$(PNR_RUN) -log $(PNR_DIR)/logs/1_floorplan.log flow/floorplan.tcl > /dev/null \
+	@$(call PNR_RUN_WITH,$(PNR_FLOORPLAN_SETTINGS)) -threads $(THREADS) -log $(PNR_DIR)/logs/1_floorplan.log flow/floorplan.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_DIR)/logs/1_floorplan.log; exit 1; }
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.hash
@@ -240,8 +244,10 @@ PNR_VIEW_ENV = \
 PNR_VIEW = $(VIEW_TOOL) -no_init -no_splash -exit
 
 check_floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
-	@env $(PNR_VIEW_ENV) STAGE=floorplan LAYOUT_DEF=$(FLOORPLAN_DEF) $(PNR_VIEW) scripts/check_floorplan.tcl
-	@env $(PNR_VIEW_ENV) STAGE=place LAYOUT_DEF=$(PLACED_DEF) $(PNR_VIEW) scripts/check_floorplan.tcl
+	@env $(PNR_VIEW_ENV) $(if $(CHECK_FLOORPLAN_TARGETS),FLOORPLAN_TARGETS=$(CHECK_FLOORPLAN_TARGETS)) STAGE=floorplan \
+	  LAYOUT_DEF=$(FLOORPLAN_DEF) $(PNR_VIEW) scripts/check_floorplan.tcl
+	@env $(PNR_VIEW_ENV) $(if $(CHECK_FLOORPLAN_TARGETS),FLOORPLAN_TARGETS=$(CHECK_FLOORPLAN_TARGETS)) STAGE=place \
+	  LAYOUT_DEF=$(PLACED_DEF) $(PNR_VIEW) scripts/check_floorplan.tcl
 
 # The view tool draws every cell only at a fine scale; KLayout scales it down.
 # The congestion picture marks the crowded places of the placement stage's
@@ -251,18 +257,18 @@ PNR_PICTURES = $(PNR_DIR)/reports/2_place.png $(PNR_DIR)/reports/2_place_congest
 $(PNR_DIR)/reports/final.png: $(FINAL_DEF) flow/picture.tcl flow/picture_scale.py
 	@env $(PNR_VIEW_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(PNR_DIR)/reports/final_full.png \
 	  $(PNR_VIEW) flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1
-	@klayout -zz -rd source=$(PNR_DIR)/reports/final_full.png -rd target=$@ -rd width=1200 -r flow/picture_scale.py
+	@klayout -zz -rd source=$(PNR_DIR)/reports/final_full.png -rd target=$@ -rd width=$(PICTURE_WIDTH) -r flow/picture_scale.py
 
 picture: $(PNR_PICTURES)
 
 $(PNR_DIR)/reports/2_place.png: $(PLACED_DEF) flow/picture.tcl flow/picture_scale.py
 	@env $(PNR_VIEW_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) PICTURE=$(PNR_DIR)/reports/2_place_full.png \
 	  $(PNR_VIEW) flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
-	@klayout -zz -rd source=$(PNR_DIR)/reports/2_place_full.png -rd target=$@ -rd width=1200 -r flow/picture_scale.py
+	@klayout -zz -rd source=$(PNR_DIR)/reports/2_place_full.png -rd target=$@ -rd width=$(PICTURE_WIDTH) -r flow/picture_scale.py
 
 $(PNR_DIR)/reports/2_place_congestion.png: $(PLACED_DEF) flow/congestion_picture.py
 	@klayout -zz -rd layout_def=$(PLACED_DEF) -rd congestion_report=$(PNR_DIR)/reports/2_place_congestion.rpt \
 	  -rd lef_files="$(PNR_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(strip $(PNR_LEFS))" \
-	  -rd picture=$@ -rd picture_width=1200 -r flow/congestion_picture.py
+	  -rd picture=$@ -rd picture_width=$(PICTURE_WIDTH) -r flow/congestion_picture.py
 
 CLEAN_DIRS += $(PNR_DIR)
