@@ -10,9 +10,12 @@ B1_CONFIG := signoff/linosa_sce_b1.toml
 C0_CONFIG := signoff/linosa_sce_c0.toml
 C1_CONFIG := signoff/linosa_sce_c1.toml
 
-# A speed grade (GRADE=5600) builds in a folder of its own with its settings
-GRADE ?=
+# A speed grade (GRADE=5600) and the derivative (DERIVATIVE=360) build in
+# folders of their own with their settings
+GRADE      ?=
+DERIVATIVE ?=
 include flow/grades.mk
+include flow/d360.mk
 
 # RTL sources, as design.json lists them
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -20,7 +23,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # Results that one stage hands to the next
 SYNTH_DIR     ?= build/fe/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/linosa_sce.v
-PNR_NETLIST   := $(SYNTH_NETLIST)
+# The derivative lays out C1's netlist
+PNR_NETLIST   := $(or $(LAYOUT_NETLIST),$(SYNTH_NETLIST))
 
 .DELETE_ON_ERROR:
 .PHONY: synth equiv bench early signoff clean FORCE
@@ -44,7 +48,7 @@ endef
 -include tools/pnr.mk
 -include tools/eco.mk
 -include tools/handoff.mk
--include $(filter-out flow/grades.mk,$(wildcard flow/*.mk))
+-include $(filter-out flow/grades.mk flow/d360.mk,$(wildcard flow/*.mk))
 
 # B1's stage reads the patched sources' rules
 -include tools/b1.mk
@@ -200,6 +204,30 @@ g5600_%: FORCE
 # The grade's routed layout and its picture
 .PHONY: layout grade_signoff
 layout: $(FINAL_DEF) $(FINAL_GDS) $(PNR_DIR)/reports/final.png
+
+# ------------------------------------------------------------------------------
+# Derivative 360
+# ------------------------------------------------------------------------------
+# d360_TARGET runs TARGET in the derivative's build, after A0's floorplan,
+# whose pins it keeps, and C1's synthesis, whose netlist it lays out
+D360_MAKE = $(MAKE) --no-print-directory DERIVATIVE=360
+
+d360_%: FORCE
+	@$(MAKE) --no-print-directory floorplan c1_synth
+	@$(D360_MAKE) $*
+
+# The proofs take C1's patched synthesis and RTL
+.PHONY: d360_synth derivative_signoff
+d360_synth: c1_synth
+
+# Sign-off of the derivative with its proofs and own checks, in its build
+derivative_signoff: $(FINAL_DEF) $(FINAL_GDS)
+	@test -n "$(DERIVATIVE)" || { echo "derivative_signoff needs DERIVATIVE"; exit 1; }
+	status=0; \
+	$(MAKE) equiv_d360 || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Cleaning

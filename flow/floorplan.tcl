@@ -172,6 +172,15 @@ set zone_reference    430.0
 set halo_x 1.0
 set halo_y 0.54
 
+# Output buffer arrangement: "row" puts both pairs in one row flush south;
+# "stack" puts one pair flush south and one flush north at the same x
+set buffer_arrangement row
+
+# A derivative's settings file may change any target above
+if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
+  source $::env(FLOORPLAN_SETTINGS)
+}
+
 # ------------------------------------------------------------------------------
 # Macros by master
 # ------------------------------------------------------------------------------
@@ -245,13 +254,18 @@ foreach pass {1 2} {
     set pair_x [expr {$pair_x + $pair_width + $lookup_gap}]
   }
 
-  # Buffer zone: two facing pairs in one row flush south
+  # Buffer zone: two facing pairs in one row flush south, or stacked
   set buffer_x [expr {$core_left + $zone_buffer_start * $scale}]
+  set buffer_y $core_bottom
   foreach {west east} $buffer_macros {
-    place_macro -macro_name [$west getName] -location [list $buffer_x $core_bottom] -orientation MY
+    place_macro -macro_name [$west getName] -location [list $buffer_x $buffer_y] -orientation MY
     place_macro -macro_name [$east getName] \
-      -location [list [expr {$buffer_x + $buffer_width + $buffer_channel}] $core_bottom] -orientation R0
-    set buffer_x [expr {$buffer_x + 2.0 * $buffer_width + $buffer_channel + $buffer_gap}]
+      -location [list [expr {$buffer_x + $buffer_width + $buffer_channel}] $buffer_y] -orientation R0
+    if {$buffer_arrangement eq "stack"} {
+      set buffer_y [expr {$core_top - [[$west getMaster] getHeight] / double($dbu) - 0.1}]
+    } else {
+      set buffer_x [expr {$buffer_x + 2.0 * $buffer_width + $buffer_channel + $buffer_gap}]
+    }
   }
 
   # Length store flush north near the east edge, pins facing the m_len logic

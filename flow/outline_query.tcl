@@ -1,6 +1,6 @@
 # ==============================================================================
 # outline_query.tcl
-# Outline and pins of a released layout, for a speed grade
+# Outline and pins of a released layout, for a grade or derivative
 # ==============================================================================
 
 foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS OUTLINE_SOURCE OUTLINE_FILE} {
@@ -31,10 +31,26 @@ proc microns {box} {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
+# A derivative of the released height takes its own width (OUTLINE_WIDTH,
+# um): the core keeps its margin inside the die, and the east pins move to
+# the new east edge at their released y.
+set die        [microns [$block getDieArea]]
+set core       [microns [$block getCoreArea]]
+set east_shift 0.0
+if {[info exists ::env(OUTLINE_WIDTH)] && $::env(OUTLINE_WIDTH) ne ""} {
+  set width      $::env(OUTLINE_WIDTH)
+  set east_shift [expr {$width - [lindex $die 2]}]
+  set die        [list [lindex $die 0] [lindex $die 1] [format %.3f $width] [lindex $die 3]]
+  set core       [list [lindex $core 0] [lindex $core 1] [format %.3f [expr {[lindex $core 2] + $east_shift}]] [lindex $core 3]]
+}
+
 set lines {}
 lappend lines "# Outline and pins queried from $::env(OUTLINE_SOURCE) by flow/outline_query.tcl"
-lappend lines [list set outline_die  [microns [$block getDieArea]]]
-lappend lines [list set outline_core [microns [$block getCoreArea]]]
+if {$east_shift != 0.0} {
+  lappend lines [format "# Die width %.3f um: east pins moved by %.3f um" [lindex $die 2] $east_shift]
+}
+lappend lines [list set outline_die  $die]
+lappend lines [list set outline_core $core]
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -52,6 +68,10 @@ foreach bterm [$block getBTerms] {
   }
   set box [lindex [[lindex $bpins 0] getBoxes] 0]
   lassign [microns $box] x0 y0 x1 y1
+  if {$x1 >= [lindex [microns [$block getDieArea]] 2]} {
+    set x0 [expr {$x0 + $east_shift}]
+    set x1 [expr {$x1 + $east_shift}]
+  }
   lappend pins [list [$bterm getName] [[$box getTechLayer] getName] \
     [format %.4f [expr {($x0 + $x1) / 2.0}]] [format %.4f [expr {($y0 + $y1) / 2.0}]] \
     [format %.3f [expr {$x1 - $x0}]] [format %.3f [expr {$y1 - $y0}]]]
@@ -61,4 +81,4 @@ lappend lines [list set outline_pins [lsort -index 0 $pins]]
 set output [open $::env(OUTLINE_FILE) w]
 puts $output [join $lines \n]
 close $output
-puts "Outline query: die [microns [$block getDieArea]], [llength $pins] pins, written to $::env(OUTLINE_FILE)"
+puts "Outline query: die $die, [llength $pins] pins, written to $::env(OUTLINE_FILE)"

@@ -228,6 +228,8 @@ def main():
     parser.add_argument("--b0", required=True, help="B0 pin order file")
     parser.add_argument("--revision", action="append", default=[], metavar="NAME=FILE",
                         help="pin order file of a further revision or grade, held to A0's")
+    parser.add_argument("--derivative", action="append", default=[], metavar="NAME=FILE=EAST_X",
+                        help="pin order file of a derivative of A0's height, held to A0's with every east pin at EAST_X um")
     parser.add_argument("--floorplan", required=True, help="floorplan script")
     parser.add_argument("--doc", required=True, help="integration notes")
     args = parser.parse_args()
@@ -239,20 +241,42 @@ def main():
             failure(f"--revision takes NAME=FILE, not '{item}'")
             continue
         revisions.append((name, path))
+    east_x = {}
+    for item in args.derivative:
+        name, path, x = (item.split("=") + ["", ""])[:3]
+        try:
+            east_x[name] = f"{float(x):.3f}"
+        except ValueError:
+            failure(f"--derivative takes NAME=FILE=EAST_X, not '{item}'")
+            continue
+        revisions.append((name, path))
     texts = {name: read_text(path, f"{name} pin order file") for name, path in revisions}
     a0_text = texts["A0"]
     floorplan_text = read_text(args.floorplan, "floorplan script")
     doc_text = read_text(args.doc, "integration notes")
 
-    # Every other revision against A0, line by line
+    # Every other revision against A0, line by line; a derivative's east pins
+    # take its own east edge
     for name, path in revisions[1:]:
         text = texts[name]
         if a0_text is None or text is None:
             continue
-        if a0_text == text:
-            note(f"{args.a0} and {path} are identical")
+        reference = a0_text
+        if name in east_x:
+            lines = []
+            for line in a0_text.splitlines():
+                fields = line.split(",")
+                if len(fields) == len(HEADER) and fields[1] == "east":
+                    fields[4] = east_x[name]
+                lines.append(",".join(fields))
+            reference = "\n".join(lines) + ("\n" if a0_text.endswith("\n") else "")
+        if reference == text:
+            if name in east_x:
+                note(f"{args.a0} and {path} are identical but for the east pins' x, {east_x[name]} um")
+            else:
+                note(f"{args.a0} and {path} are identical")
             continue
-        a0_lines = a0_text.splitlines()
+        a0_lines = reference.splitlines()
         other_lines = text.splitlines()
         for number in range(max(len(a0_lines), len(other_lines))):
             a0_line = a0_lines[number] if number < len(a0_lines) else "(end of file)"
@@ -288,7 +312,8 @@ def main():
         print(f"FAIL pin_order_check: {len(failures)} fault{'s' if len(failures) > 1 else ''}")
         sys.exit(1)
     names = ", ".join(name for name, _ in revisions)
-    print(f"PASS pin_order_check: pin order of {names} identical and in agreement with floorplan and integration notes")
+    print(f"PASS pin_order_check: pin order of {names} identical, east x of a derivative apart, "
+          "and in agreement with floorplan and integration notes")
 
 
 if __name__ == "__main__":

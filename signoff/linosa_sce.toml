@@ -3,7 +3,7 @@
 # Sign-off configuration of linosa_sce, A0 stepping
 # ==============================================================================
 
-include = ["signoff/linosa_sce.limits.toml", "signoff/linosa_sce.common.toml"]
+include = ["signoff/linosa_sce.limits.toml", "signoff/linosa_sce.common.toml", "signoff/linosa_sce.power.toml"]
 design  = "design.json"
 
 [files]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the 5600 speed grade
 # ==============================================================================
 
-include = ["signoff/linosa_sce_5600.limits.toml", "signoff/linosa_sce.common.toml"]
+include = ["signoff/linosa_sce_5600.limits.toml", "signoff/linosa_sce.common.toml", "signoff/linosa_sce.power.toml"]
 design  = "design.json"
 
 # The grade is the frozen RTL implemented again at 714 ps, so its layout is

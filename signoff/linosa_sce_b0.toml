@@ -3,7 +3,7 @@
 # Sign-off configuration of linosa_sce, B0 stepping
 # ==============================================================================
 
-include = ["signoff/linosa_sce.limits.toml", "signoff/linosa_sce.common.toml"]
+include = ["signoff/linosa_sce.limits.toml", "signoff/linosa_sce.common.toml", "signoff/linosa_sce.power.toml"]
 design  = "design.json"
 
 # B0 is A0's layout after the repair for the B0 limits. Its function is A0's,

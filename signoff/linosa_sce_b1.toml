@@ -3,7 +3,7 @@
 # Sign-off configuration of linosa_sce, revision B1
 # ==============================================================================
 
-include = ["signoff/linosa_sce_b1.limits.toml", "signoff/linosa_sce.common.toml"]
+include = ["signoff/linosa_sce_b1.limits.toml", "signoff/linosa_sce.common.toml", "signoff/linosa_sce.power.toml"]
 
 # B1 adds the ESCAPES counter to B0 by a functional ECO on B0's routed layout.
 # Its RTL, reference model and bench are the released ones with the patches of

@@ -3,7 +3,7 @@
 # Sign-off configuration of linosa_sce, revision C0
 # ==============================================================================
 
-include = ["signoff/linosa_sce_c0.limits.toml", "signoff/linosa_sce.common.toml"]
+include = ["signoff/linosa_sce_c0.limits.toml", "signoff/linosa_sce.common.toml", "signoff/linosa_sce.power.toml"]
 
 # C0 is B1 with spare-cell groups and a metal-programmable low byte of ID,
 # added by an ECO on B1's routed layout. Its RTL, reference model and bench

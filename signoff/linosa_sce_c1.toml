@@ -3,7 +3,7 @@
 # Sign-off configuration of linosa_sce, revision C1
 # ==============================================================================
 
-include = ["signoff/linosa_sce_c1.limits.toml", "signoff/linosa_sce.common.toml"]
+include = ["signoff/linosa_sce_c1.limits.toml", "signoff/linosa_sce.common.toml", "signoff/linosa_sce.power.toml"]
 
 # C1 is a metal-only change on C0: counter reads during a core reset return
 # 0, and ID reads 0x5CE00102. Its RTL, reference model and bench are C0's
