@@ -91,4 +91,10 @@ xtalk_reading:
 	$(call xtalk_run,a0_final,$(PNR_DIR)/final.odb,$(PNR_SDC))
 	$(call xtalk_run,b0_final,$(ECO_DIR)/final.odb,$(ECO_SDC_FILES))
 
+# The derivative's routed layout, with its B0 constraints
+.PHONY: xtalk_reading_360
+xtalk_reading_360:
+	@mkdir -p $(XTALK_DIR)/logs
+	$(call xtalk_run,d360_final,$(D360_PNR_DIR)/final.odb,constraints/func.sdc constraints/b0.sdc)
+
 CLEAN_DIRS += $(XTALK_DIR)

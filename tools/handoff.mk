@@ -1,6 +1,6 @@
 # ==============================================================================
 # handoff.mk
-# Hand-off views of every revision and the 5600 grade by laypnr
+# Hand-off views of every revision, the grade and the derivative by laypnr
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -48,6 +48,15 @@ handoff_func_5600   = constraints/func.sdc $(HANDOFF_B0_SDC)
 handoff_shift_5600  = constraints/shift.sdc $(HANDOFF_B0_SDC)
 handoff_period_5600 = 714
 
+# The derivative reads B0's files, and hands its scan chain list and spare
+# list over too
+HANDOFF_360_LAYOUT ?= $(D360_PNR_DIR)
+handoff_layout_360 = $(HANDOFF_360_LAYOUT)
+handoff_func_360   = constraints/func.sdc $(HANDOFF_B0_SDC)
+handoff_shift_360  = constraints/shift.sdc $(HANDOFF_B0_SDC)
+handoff_chains_360 = $(HANDOFF_360_LAYOUT)/scan_chains.txt
+handoff_spares_360 = scripts/spare_list.py
+
 # ------------------------------------------------------------------------------
 # Views and sessions
 # ------------------------------------------------------------------------------
@@ -64,6 +73,7 @@ handoff_vt_b1   = R L
 handoff_vt_c0   = R L
 handoff_vt_c1   = R L
 handoff_vt_5600 = R L SL
+handoff_vt_360  = R L
 handoff_corner_libs = \
   $(foreach vt,$(handoff_vt_$*),\
     $(PNR_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -89,7 +99,7 @@ HANDOFF_RUN = $(call PNR_RUN_WITH,PRE_HANDOFF_TCL=tools/pnr_handoff_hook.tcl \
 # its constraints or the scripts changes.
 handoff_inputs = $(PNR_FLOW_COMMON) flow/handoff.tcl tools/pnr_handoff_hook.tcl scripts/pin_order.py \
   $(addprefix $(handoff_layout_$*)/,final.odb final.def final.gds final.v) \
-  $(handoff_func_$*) $(handoff_shift_$*) $(handoff_chains_$*)
+  $(handoff_func_$*) $(handoff_shift_$*) $(handoff_chains_$*) $(handoff_spares_$*)
 
 $(HANDOFF_DIR)/a0/views.hash: $(HANDOFF_A0_LAYOUT)/final.odb
 $(HANDOFF_DIR)/b0/views.hash: $(HANDOFF_B0_LAYOUT)/final.odb
@@ -97,6 +107,7 @@ $(HANDOFF_DIR)/b1/views.hash: $(HANDOFF_B1_LAYOUT)/final.odb
 $(HANDOFF_DIR)/c0/views.hash: $(HANDOFF_C0_LAYOUT)/final.odb
 $(HANDOFF_DIR)/c1/views.hash: $(HANDOFF_C1_LAYOUT)/final.odb
 $(HANDOFF_DIR)/5600/views.hash: $(HANDOFF_5600_LAYOUT)/final.odb
+$(HANDOFF_DIR)/360/views.hash: $(HANDOFF_360_LAYOUT)/final.odb
 
 $(HANDOFF_DIR)/%/views.hash: pnr_force
 	@for input in $(handoff_inputs); do \
@@ -129,6 +140,8 @@ $(HANDOFF_DIR)/%/views.done: $(HANDOFF_DIR)/%/views.hash
 	@cp $(handoff_layout_$*)/final.v $(@D)/linosa_sce.v
 	@python3 scripts/pin_order.py --def $(handoff_layout_$*)/final.def --output $(@D)/linosa_sce_pins.csv > /dev/null
 	@$(if $(handoff_chains_$*),cp $(handoff_chains_$*) $(@D)/linosa_sce_scan_chains.txt,true)
+	@$(if $(handoff_spares_$*),python3 $(handoff_spares_$*) --def $(handoff_layout_$*)/final.def \
+	  --output $(@D)/linosa_sce_spares.csv > /dev/null,true)
 	@ls $(@D) > $@
 
 # ------------------------------------------------------------------------------
@@ -140,11 +153,16 @@ PIN_ORDER_5600      ?= $(HANDOFF_DIR)/5600/linosa_sce_pins.csv
 PIN_ORDER_B1        ?= $(HANDOFF_DIR)/b1/linosa_sce_pins.csv
 PIN_ORDER_C0        ?= $(HANDOFF_DIR)/c0/linosa_sce_pins.csv
 PIN_ORDER_C1        ?= $(HANDOFF_DIR)/c1/linosa_sce_pins.csv
+PIN_ORDER_360       ?= $(HANDOFF_DIR)/360/linosa_sce_pins.csv
+# The derivative's east pins stand at its own east edge, 359.64 um, as A0's
+# stand 0.042 um inside A0's
+PIN_ORDER_360_EAST  ?= 359.598
 PIN_ORDER_FLOORPLAN ?= flow/floorplan.tcl
 PIN_ORDER_DOC       ?= doc/integration.rst
 
 PIN_ORDER_CHECK = python3 scripts/pin_order_check.py --a0 $(PIN_ORDER_A0) --b0 $(PIN_ORDER_B0) \
   --revision 5600=$(PIN_ORDER_5600) --revision b1=$(PIN_ORDER_B1) --revision c0=$(PIN_ORDER_C0) --revision c1=$(PIN_ORDER_C1) \
+  --derivative 360=$(PIN_ORDER_360)=$(PIN_ORDER_360_EAST) \
   --floorplan $(PIN_ORDER_FLOORPLAN) --doc $(PIN_ORDER_DOC)
 
 pin_order_check:
@@ -153,7 +171,7 @@ pin_order_check:
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: handoff handoff_a0 handoff_b0 handoff_b1 handoff_c0 handoff_c1 handoff_5600 pin_order_check
+.PHONY: handoff handoff_a0 handoff_b0 handoff_b1 handoff_c0 handoff_c1 handoff_5600 handoff_360 pin_order_check
 handoff_a0: $(HANDOFF_DIR)/a0/views.done
 handoff_b0: $(HANDOFF_DIR)/b0/views.done
 handoff_b1: $(HANDOFF_DIR)/b1/views.done
@@ -162,8 +180,11 @@ handoff_c1: $(HANDOFF_DIR)/c1/views.done
 # The grade's layout is built in its own make run first
 handoff_5600: g5600_layout $(HANDOFF_DIR)/5600/views.done
 
+# The derivative's layout is built in its own make run first
+handoff_360: d360_layout $(HANDOFF_DIR)/360/views.done
+
 # The pin order is checked once every revision is written
-handoff: handoff_a0 handoff_b0 handoff_b1 handoff_c0 handoff_c1 handoff_5600
+handoff: handoff_a0 handoff_b0 handoff_b1 handoff_c0 handoff_c1 handoff_5600 handoff_360
 	@$(PIN_ORDER_CHECK)
 
 CLEAN_DIRS += $(HANDOFF_DIR)
