@@ -105,7 +105,8 @@ early: $(PLACED_DEF)
 # A0 is signed off, repaired for B0, proved equal to the repair and signed
 # off again at the B0 limits. B1 is B0 with the ESCAPES counter, C0 is B1
 # with spare cells, and C1 is C0 with a metal-only change; each is proved
-# equal to its patched RTL and signed off at the B0 limits. The project's own
+# equal to its patched RTL and signed off at the B0 limits. The grade and
+# the derivative follow, each in its own build. The project's own
 # checks run on each layout, and any failure fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 B0_CONFIG := signoff/linosa_sce_b0.toml
@@ -136,7 +137,7 @@ C1_CHECKS  = CHECK_DIR=build/own-c1 CHECK_LAYOUT_DIR=$(C1_ECO_DIR) CHECK_CHAINS=
 # A revision's sign-off reads its patched copy and its synthesized netlist.
 # B1's and C0's layouts need them anyway; C1's metal-only layout does not.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) $(B1_DEF) $(B1_GDS) \
-         $(C0_DEF) $(C0_GDS) $(C1_DEF) $(C1_GDS) b1_synth c0_synth c1_synth g5600_layout handoff
+         $(C0_DEF) $(C0_GDS) $(C1_DEF) $(C1_GDS) b1_synth c0_synth c1_synth g5600_layout d360_layout handoff
 	@test -n "$(FINAL_DEF)" -a -n "$(ECO_DEF)" -a -n "$(B1_DEF)" -a -n "$(C0_DEF)" -a -n "$(C1_DEF)" \
 	  || { echo "the layout rules name no routed DEF"; exit 1; }
 	status=0; \
@@ -155,6 +156,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) $(B1_D
 	signoff run $(C1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(C1_CHECKS) || status=1; \
 	$(G5600_MAKE) grade_signoff || status=1; \
+	$(D360_MAKE) derivative_signoff || status=1; \
 	exit $$status
 
 # B1 alone, after its layout: sign-off, the proofs and the own checks
@@ -219,6 +221,29 @@ d360_%: FORCE
 # The proofs take C1's patched synthesis and RTL
 .PHONY: d360_synth derivative_signoff
 d360_synth: c1_synth
+
+# A placement made without the spares' dont_touch, in a folder of its own,
+# on which the spare tie check must fail
+D360_NODT_DIR := build/d360-nodt/pnr
+
+.PHONY: spare_ties_probe
+spare_ties_probe: FORCE
+	@$(MAKE) --no-print-directory floorplan c1_synth
+	@$(D360_MAKE) place PNR_DIR=$(D360_NODT_DIR) PNR_FLOORPLAN_SETTINGS="$$($(D360_MAKE) -s print_floorplan_settings) SPARE_DONT_TOUCH=0"
+	@mkdir -p build/own-360-nodt
+	@if $(D360_MAKE) spare_ties CHECK_DEF=$(D360_NODT_DIR)/2_place.def CHECK_DIR=build/own-360-nodt \
+	    > build/own-360-nodt/probe.log 2>&1; then \
+	  cat build/own-360-nodt/probe.log; \
+	  echo "FAIL spare_ties_probe: the spare tie check passed a placement made without the dont_touch"; exit 1; \
+	fi
+	@cat build/own-360-nodt/probe.log
+	@grep -q "^FAIL spare_ties" build/own-360-nodt/probe.log \
+	  || { echo "FAIL spare_ties_probe: the spare tie check did not run to its verdict"; exit 1; }
+	@echo "PASS spare_ties_probe: the spare tie check failed on $(D360_NODT_DIR)/2_place.def, as it must"
+
+.PHONY: print_floorplan_settings
+print_floorplan_settings:
+	@echo '$(PNR_FLOORPLAN_SETTINGS)'
 
 # Sign-off of the derivative with its proofs and own checks, in its build
 derivative_signoff: $(FINAL_DEF) $(FINAL_GDS)

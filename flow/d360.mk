@@ -17,6 +17,23 @@ D360_DESIGN        := designs/linosa_sce_c1.json
 D360_RTL_FILES      = $(C1_RTL_FILES)
 D360_WIDTH         := 359.64
 
+# The static IR sources of the derivative's sign-off are generated from its
+# floorplan's grid; the check regenerates them and compares
+D360_POWER       := signoff/linosa_sce_360.power.toml
+D360_POWER_ARGS   = --def $(D360_PNR_DIR)/1_floorplan.def --title "the derivative 360's outline, 359.64 x 89.91 um"
+
+.PHONY: power_sources_360 power_sources_360_check
+power_sources_360:
+	python3 scripts/ir_sources.py $(D360_POWER_ARGS) --out $(D360_POWER)
+
+power_sources_360_check:
+	@mkdir -p $(D360_DIR)
+	@python3 scripts/ir_sources.py $(D360_POWER_ARGS) --out $(D360_DIR)/power.toml
+	@sed -i 's|^# $(notdir $(D360_DIR)/power.toml)$$|# $(notdir $(D360_POWER))|' $(D360_DIR)/power.toml
+	@cmp -s $(D360_DIR)/power.toml $(D360_POWER) \
+	  || { diff $(D360_POWER) $(D360_DIR)/power.toml | head -n 10; echo "FAIL power_sources_360: $(D360_POWER) differs from its grid"; exit 1; }
+	@echo "PASS power_sources_360: $(D360_POWER) is the list of $(D360_PNR_DIR)/1_floorplan.def"
+
 ifeq ($(DERIVATIVE),360)
 
 # ------------------------------------------------------------------------------
@@ -92,7 +109,8 @@ CHECK_RTL           = $(C1_RTL_FILES)
 CHECK_DESIGN       := $(D360_DESIGN)
 CHECK_PROBES        = $(C1_DIR)/tb/sce_probes.sv
 CHECK_RTL_CELLS     = $(CHECK_CELL_MODELS)
-SPARE_CONFIG       := $(D360_CONFIG)
+# No ECO size goal takes the spares off, since the derivative is no ECO
+SPARE_CONFIG       :=
 CHECK_FLOORPLAN_TARGETS := flow/d360_checks.tcl
 
 endif

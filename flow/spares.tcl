@@ -25,6 +25,10 @@ set port_pattern      reg_*
 set port_inset        6.0
 set id_inset          12.0
 
+# SPARE_DONT_TOUCH=0 leaves the cells free, for the run on which the spare
+# tie check must fail
+set spare_dont_touch [expr {![info exists ::env(SPARE_DONT_TOUCH)] || $::env(SPARE_DONT_TOUCH) ne "0"}]
+
 # ------------------------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------------------------
@@ -85,7 +89,7 @@ dict for {index cells} $spare_groups {
         dict set touched_nets [$net getName] $net
       }
     }
-    $inst setDoNotTouch 1
+    $inst setDoNotTouch $spare_dont_touch
     incr touched_cells
   }
 }
@@ -101,14 +105,15 @@ dict for {bit pair} $id_pairs {
         dict set touched_nets [$net getName] $net
       }
     }
-    $inst setDoNotTouch 1
+    $inst setDoNotTouch $spare_dont_touch
     incr touched_cells
   }
 }
 dict for {name net} $touched_nets {
-  $net setDoNotTouch 1
+  $net setDoNotTouch $spare_dont_touch
 }
-puts "Spares: [dict size $spare_groups] groups, [dict size $id_pairs] ID pairs, $touched_cells cells and [dict size $touched_nets] nets under dont_touch"
+puts "Spares: [dict size $spare_groups] groups, [dict size $id_pairs] ID pairs, $touched_cells cells and\
+  [dict size $touched_nets] nets [expr {$spare_dont_touch ? "under dont_touch" : "left free of dont_touch"}]"
 
 # ------------------------------------------------------------------------------
 # Free sites

@@ -20,6 +20,27 @@ linosa_sce,synth_cells,25371
 linosa_sce,timed_endpoints,29588
 linosa_sce,window_rate,0.999687
 linosa_sce,wire_length_um,408555
+linosa_sce_360,bench_bytes_per_cycle,7.9975
+linosa_sce_360,bench_cycles,7183
+linosa_sce_360,bench_latency_cycles,15
+linosa_sce_360,bench_traffic_end_ns,39726.2
+linosa_sce_360,bench_traffic_start_ns,33743.6
+linosa_sce_360,bench_window_bytes,8
+linosa_sce_360,cell_area_um2,5766.94
+linosa_sce_360,core_area_um2,31368.9
+linosa_sce_360,die_area_um2,32335.2
+linosa_sce_360,die_aspect,4
+linosa_sce_360,excepted_endpoints,1348
+linosa_sce_360,exceptions,18
+linosa_sce_360,hold_slack_ns,0.012104
+linosa_sce_360,max_delays_ns,17.499
+linosa_sce_360,period_ns,0.833
+linosa_sce_360,power_mw,82.0431
+linosa_sce_360,setup_slack_ns,0.040124
+linosa_sce_360,synth_cells,26293
+linosa_sce_360,timed_endpoints,30012
+linosa_sce_360,window_rate,0.999687
+linosa_sce_360,wire_length_um,407713
 linosa_sce_5600,bench_bytes_per_cycle,7.9975
 linosa_sce_5600,bench_cycles,7183
 linosa_sce_5600,bench_latency_cycles,15

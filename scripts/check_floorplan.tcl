@@ -26,6 +26,26 @@ set cfg_clock          cfg_clk
 set west_ports {core_clk cfg_clk core_rst_n cfg_rst_n s_str_* s_len_* reg_* scan_en scan_in*}
 set east_ports {m_code_* m_len_* scan_out*}
 
+# Tolerance of the macro items that a level's targets add, for the macro
+# placer's snapping (0.024 um on A0's lookup macros)
+set macro_snap 0.2
+
+# ------------------------------------------------------------------------------
+# Level targets
+# ------------------------------------------------------------------------------
+# A level in another outline names a file (FLOORPLAN_TARGETS) that sets its
+# own targets over these. Its macro zones, buffer stack and length store are
+# checked only where it defines them.
+set targets_file [expr {[info exists ::env(FLOORPLAN_TARGETS)] ? $::env(FLOORPLAN_TARGETS) : ""}]
+if {$targets_file ne ""} {
+  if {[catch {source $targets_file} message]} {
+    puts [format "FAIL  %-22s %s" targets "reading $targets_file failed: $message"]
+    puts "check_floorplan: 1 item(s) failed"
+    exit 1
+  }
+  puts "check_floorplan: targets of $targets_file"
+}
+
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
@@ -129,7 +149,7 @@ if {$stage eq "floorplan"} {
   set core_area   [expr {[um [expr {$core_right - $core_left}]] * [um [expr {$core_top - $core_bottom}]]}]
   set utilization [expr {100.0 * $used / $core_area}]
   result utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
-    [format "%.2f%% of %.1f um2 (target %.0f%% within %.0f)" $utilization $core_area \
+    [format "%.2f%% of %.1f um2 (target %g%% within %g)" $utilization $core_area \
        $utilization_target $utilization_margin]
 }
 
@@ -191,6 +211,114 @@ result macro_orientation [expr {[llength $orient_faults] == 0}] \
   [expr {[llength $orient_faults] ? [join $orient_faults ", "] : "west macro of each pair MY, east R0"}]
 result lookup_pairs [expr {[llength $pair_faults] == 0}] \
   [expr {[llength $pair_faults] ? [join $pair_faults ", "] : "four pairs flush south, channels and gaps in range"}]
+
+# ------------------------------------------------------------------------------
+# Macro zones, buffer stack and length store
+# ------------------------------------------------------------------------------
+# Macros of one master as {xMin yMin name inst}, west to east and south to
+# north within a column
+proc macros_of {master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      set box [$inst getBBox]
+      lappend found [list [$box xMin] [$box yMin] [$inst getName] $inst]
+    }
+  }
+  return [lsort -integer -index 0 [lsort -integer -index 1 $found]]
+}
+
+# Zones in um of core x
+if {[info exists macro_zones]} {
+  set zone_faults {}
+  set zone_count  0
+  dict for {master range} $macro_zones {
+    set macros [macros_of $master]
+    if {[llength $macros] == 0} {
+      lappend zone_faults "no $master placed"
+    }
+    foreach item $macros {
+      set box  [[lindex $item 3] getBBox]
+      set west [um [expr {[$box xMin] - $core_left}]]
+      set east [um [expr {[$box xMax] - $core_left}]]
+      incr zone_count
+      if {$west < [lindex $range 0] - $macro_snap || $east > [lindex $range 1] + $macro_snap} {
+        lappend zone_faults [format "%s at core x %.3f to %.3f um, outside %s" [lindex $item 2] $west $east $range]
+      }
+    }
+  }
+  result zones [expr {[llength $zone_faults] == 0}] \
+    [expr {[llength $zone_faults] ? "[llength $zone_faults] faults, such as [lindex $zone_faults 0]" \
+                                  : "$zone_count macros of [dict size $macro_zones] masters inside their zones"}]
+}
+
+# Two facing pairs at one x, one flush south and one flush north
+set column_east $core_left
+if {[info exists buffer_stack_master]} {
+  set buffers      [macros_of $buffer_stack_master]
+  set stack_faults {}
+  if {[llength $buffers] != 4} {
+    lappend stack_faults "[llength $buffers] instances of $buffer_stack_master, expected 4"
+  } else {
+    set west_column [lsort -integer -index 1 [lrange $buffers 0 1]]
+    set east_column [lsort -integer -index 1 [lrange $buffers 2 3]]
+    foreach column [list $west_column $east_column] orient {MY R0} {
+      foreach item $column {
+        if {[[lindex $item 3] getOrient] ne $orient} {
+          lappend stack_faults "[lindex $item 2] [[lindex $item 3] getOrient], expected $orient"
+        }
+      }
+      if {[um [expr {abs([lindex $column 0 0] - [lindex $column 1 0])}]] > $macro_snap} {
+        lappend stack_faults "[lindex $column 0 2] and [lindex $column 1 2] not at one x"
+      }
+    }
+    foreach west $west_column east $east_column edge {south north} {
+      set west_box [[lindex $west 3] getBBox]
+      set east_box [[lindex $east 3] getBBox]
+      set channel  [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+      if {abs($channel - $buffer_stack_channel) > $macro_snap} {
+        lappend stack_faults [format "%s pair channel %.3f um" $edge $channel]
+      }
+      if {[um [expr {abs([$west_box yMin] - [$east_box yMin])}]] > $macro_snap} {
+        lappend stack_faults "$edge pair not at one y"
+      }
+      foreach box [list $west_box $east_box] {
+        set offset [expr {$edge eq "south" ? [$box yMin] - $core_bottom : $core_top - [$box yMax]}]
+        if {[um [expr {abs($offset)}]] > $macro_snap} {
+          lappend stack_faults [format "macro at x %.3f um %.3f um off the core's %s edge" [um [$box xMin]] [um $offset] $edge]
+        }
+      }
+      set column_east [expr {max($column_east, [$east_box xMax])}]
+    }
+  }
+  result buffer_stack [expr {[llength $stack_faults] == 0}] \
+    [expr {[llength $stack_faults] ? "[llength $stack_faults] faults, such as [lindex $stack_faults 0]" \
+                                   : "two pairs of $buffer_stack_master at one x, west MY and east R0, [format %g $buffer_stack_channel] um channels, flush south and north"}]
+}
+
+# Flush north, east of the buffer column, near the core's east edge
+if {[info exists length_store_master]} {
+  set stores       [macros_of $length_store_master]
+  set store_faults {}
+  if {[llength $stores] != 1} {
+    lappend store_faults "[llength $stores] instances of $length_store_master, expected 1"
+  } else {
+    set box [[lindex $stores 0 3] getBBox]
+    if {[um [expr {abs($core_top - [$box yMax])}]] > $macro_snap} {
+      lappend store_faults [format "top %.3f um below the core's north edge" [um [expr {$core_top - [$box yMax]}]]]
+    }
+    if {[$box xMin] < $column_east} {
+      lappend store_faults [format "west edge at x %.3f um, west of the buffer column's east edge %.3f um" \
+                              [um [$box xMin]] [um $column_east]]
+    }
+    if {[um [expr {$core_right - [$box xMax]}]] > $length_store_reach} {
+      lappend store_faults [format "east edge %.3f um from the core's east edge" [um [expr {$core_right - [$box xMax]}]]]
+    }
+  }
+  result length_store [expr {[llength $store_faults] == 0}] \
+    [expr {[llength $store_faults] ? "[llength $store_faults] faults, such as [lindex $store_faults 0]" \
+                                   : "$length_store_master flush north, east of the buffer column, within [format %g $length_store_reach] um of the core's east edge"}]
+}
 
 # ------------------------------------------------------------------------------
 # Keep-outs beside the lookup macros

@@ -68,6 +68,10 @@ OWN_CHECKS += $(if $(filter $(B1_ECO_DIR) $(C0_ECO_DIR) $(C1_ECO_DIR),$(CHECK_LA
 OWN_CHECKS += $(if $(filter $(C0_ECO_DIR),$(CHECK_LAYOUT_DIR)),spare_distance chain_lengths)
 OWN_CHECKS += $(if $(filter $(C1_ECO_DIR),$(CHECK_LAYOUT_DIR)),chain_compare)
 
+# The derivative 360 holds its layout to its own floorplan targets, places
+# C1's spares and ID pairs again and keeps A0's pins on a shorter die
+OWN_CHECKS += $(if $(filter $(D360_PNR_DIR),$(CHECK_LAYOUT_DIR)),layout_check spare_distance spare_ties pin_place)
+
 own_checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -192,11 +196,16 @@ latency_trace:
 # ------------------------------------------------------------------------------
 # Floorplan and scan on a routed layout
 # ------------------------------------------------------------------------------
+# A layout in another outline than A0's is held to its own targets, which
+# the check reads after its built-in ones
+CHECK_FLOORPLAN_TARGETS ?= $(if $(filter $(D360_PNR_DIR),$(CHECK_LAYOUT_DIR)),flow/d360_checks.tcl)
+
 .PHONY: layout_check
 layout_check:
 	@mkdir -p $(CHECK_DIR)/layout_check
 	@echo "layout_check: $(CHECK_DEF), log in $(CHECK_DIR)/layout_check/check.log"
-	@env $(PNR_VIEW_ENV) STAGE=place LAYOUT_DEF=$(CHECK_DEF) $(PNR_VIEW) scripts/check_floorplan.tcl \
+	@env $(PNR_VIEW_ENV) STAGE=place LAYOUT_DEF=$(CHECK_DEF) FLOORPLAN_TARGETS=$(CHECK_FLOORPLAN_TARGETS) \
+	  $(PNR_VIEW) scripts/check_floorplan.tcl \
 	  > $(CHECK_DIR)/layout_check/check.log 2>&1; \
 	  status=$$?; \
 	  grep -h "^PASS \|^FAIL \|^check_floorplan:" $(CHECK_DIR)/layout_check/check.log; \
@@ -303,8 +312,9 @@ g5600_start: $(addprefix $(G5600_LIB_DIR)/,$(notdir $(G5600_SEQ_LIBS)))
 # ------------------------------------------------------------------------------
 # Every standard cell must lie within SPARE_DISTANCE_LIMIT um (Manhattan,
 # centre to centre) of a cell of a spare group, the bound of the
-# specification's C0 section. The configuration's size goal must take off
-# the number of spare cells that the layout holds.
+# specification's C0 section. An ECO configuration's size goal must take
+# off the number of spare cells that the layout holds; the derivative, laid
+# out from the netlist, names no configuration.
 SPARE_DISTANCE_LIMIT ?= 40
 SPARE_GROUPS         ?= g_spare[*].u_group
 SPARE_FLOPS          ?= g_spare[*].u_group.g_flop.u_flop
@@ -314,8 +324,35 @@ SPARE_CONFIG         ?= signoff/linosa_sce_c0.toml
 spare_distance:
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/spare_distance.py --def $(CHECK_DEF) --limit $(SPARE_DISTANCE_LIMIT) \
-	  --groups '$(SPARE_GROUPS)' --config $(SPARE_CONFIG) --report $(CHECK_DIR)/spare_distance.rpt \
+	  --groups '$(SPARE_GROUPS)' $(if $(SPARE_CONFIG),--config $(SPARE_CONFIG)) --report $(CHECK_DIR)/spare_distance.rpt \
 	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef))
+
+# Each ID pair must stand side by side in one row, each tie on its netlist
+# loads, and each group must keep the one tie of the synthesized netlist,
+# holding every spare input but the spare flop's scan and clock pins
+SPARE_NETLIST ?= $(D360_SYNTH_NETLIST)
+SPARE_ID_BITS ?= u_reg_port.g_id[*].u_id_bit
+
+.PHONY: spare_ties
+spare_ties:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/spare_ties.py --def $(CHECK_DEF) --netlist $(SPARE_NETLIST) \
+	  --groups '$(SPARE_GROUPS)' --id-bits '$(SPARE_ID_BITS)' --report $(CHECK_DIR)/spare_ties.rpt \
+	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef))
+
+# ------------------------------------------------------------------------------
+# Pins against A0's
+# ------------------------------------------------------------------------------
+# West pins keep A0's shapes, east pins A0's y and size on the layout's own
+# east edge, all on M4 in A0's order
+PIN_REFERENCE_DEF ?= build/pnr/final.def
+PIN_LAYER         ?= M4
+
+.PHONY: pin_place
+pin_place:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/pin_place_check.py --def $(CHECK_DEF) --reference $(PIN_REFERENCE_DEF) \
+	  --layer $(PIN_LAYER) --report $(CHECK_DIR)/pin_place.rpt
 
 # ------------------------------------------------------------------------------
 # Scan chains against the start revision
