@@ -31,7 +31,8 @@ outline, pins, macros, clock tree and scan chains, and the pin order files
 of both must be identical (Pin order file). B1 adds the ESCAPES counter to
 B0 by a functional ECO (Revision B1). C0 adds spare cells and
 metal-programmable ID bits to B1 (Revision C0), and C1 is a metal-only
-change on C0 (Revision C1).
+change on C0 (Revision C1). The derivative 360 is C1 laid out again in a
+smaller slot, for a die with sixteen instances (Derivative 360).
 
 The limits that differ between the revisions are listed below. B0 reads the
 A0 constraints of each mode and then one file of its own, which changes only
@@ -317,6 +318,113 @@ routed again and no other net's wiring changed. Every other spare, 34 of the
 36 groups whole and group 14 less those two gates, is free for later
 changes.
 
+Derivative 360
+==============
+
+The derivative 360 is C1's function and netlist laid out again for a die
+that carries sixteen encoder instances in two rows and gives each one a slot
+of 359.64 x 89.91 um. It is the sign-off level ``linosa_sce_360``, signed off
+at B0's limits. Its ports, registers, ID (0x5CE00102), behaviour and port
+budgets are C1's (the interface specification, Derivative 360). Its layout
+is built from C1's patched synthesis without an ECO, so its macros and
+cells stand in places of their own, and its clock trees and scan chains are
+its own, with their own lengths. A top that takes the derivative must take
+its views from ``build/handoff/360/``.
+
+Slot and pins
+-------------
+
+The slot has A0's height and is 89.91 um shorter. Its figures are given
+below against A0's, in um from the die's lower-left corner.
+
+==================================  ====================  ====================
+Figure                              A0                    Derivative 360
+==================================  ====================  ====================
+Die                                 449.55 x 89.91        359.64 x 89.91
+Die area (um2)                      40,419                32,335
+Core, x                             1.08 to 448.47        1.08 to 358.56
+Core, y                             1.08 to 88.83         1.08 to 88.83
+West pins (205), edge               x = 0                 x = 0
+West pins, centres                  y = 5.676 to 87.852   as A0
+East pins (189), edge               x = 449.55            x = 359.64
+East pins, centres                  y = 4.908 to 87.852   as A0
+M7 supply straps of each net        42                    33
+==================================  ====================  ====================
+
+The pin order, the pin groups, the layer (M4) and the sides are A0's (Sides
+and order). Every west pin keeps A0's place, and every east pin keeps A0's y
+on the new east edge, so the top's wiring on both short edges is the same as
+for A0. The north and south edges have no signal pins. The pin order file of
+``build/handoff/360/`` is A0's with one difference, the x_um of the east
+pins, which reads 359.598 where A0's reads 449.508 (the centre of a pin
+shape that touches the east edge).
+
+Power
+-----
+
+The supply pins are A0's pattern cut to the new core, pairs of M7 straps on
+a 10.8 um pitch across the full height of the core, 0.544 um wide. VSS
+straps are centred at x = 3.08 + 10.8k um and VDD straps at
+x = 4.296 + 10.8k um, for k = 0 to 32.
+
+The derivative's static IR analysis has sources of its own. It feeds the
+grid at one row of points every 20 um, at y = 4.685, 24.685, 44.685, 64.685
+and 84.685 um, on every M7 pin strap of each net, 165 points per net. These
+stand for the crossings of the top's M8 straps. The top's M8 straps over
+the slot must therefore cross every M7 pin strap of their net at least every
+20 um, with vias to each M7 strap that they cross, as over A0. The top keeps
+its own drop, from the bumps to the block's M7 pins, within 1%, and the
+block keeps its drop within 2%.
+
+Spare list
+----------
+
+The derivative holds C1's 36 spare groups and eight ID tie pairs as C1's
+synthesis gives them, and all of them are free, since C1's decode change is
+part of the derivative's netlist and uses no spare. The layout places them
+before global placement and fixes them. Every group holds the cells below,
+with instance names ``g_spare[k].u_group.<instance>``.
+
+==================  =====================  ================================
+Instance            Cell                   Groups
+==================  =====================  ================================
+u_inv_0, u_inv_1    INVx2_ASAP7_75t_R      all
+u_buf_0, u_buf_1    BUFx4_ASAP7_75t_R      all
+u_nand_0, u_nand_1  NAND2x1_ASAP7_75t_R    all
+u_nor_0, u_nor_1    NOR2x1_ASAP7_75t_R     all
+u_aoi22             AOI22x1_ASAP7_75t_R    all
+u_oai22             OAI22x1_ASAP7_75t_R    all
+u_xor               XOR2x2_ASAP7_75t_R     all
+u_and               AND2x2_ASAP7_75t_R     all
+u_tie               TIELOx1_ASAP7_75t_R    all
+g_flop.u_flop       SDFHx1_ASAP7_75t_R     0 to 29
+==================  =====================  ================================
+
+The groups and the clock of their flip-flops are listed below.
+
+=========  ======  =========================================================
+Groups     Cells   Flip-flop
+=========  ======  =========================================================
+0, 1       14      on cfg_clk, at the register port, in chain 7
+2 to 29    14      on core_clk, in the core_clk chains
+30 to 35   13      none
+=========  ======  =========================================================
+
+Every spare input is on its group's TIELOx1, apart from each flip-flop's SI,
+which is on its scan chain, and its SE, which is on scan_en. Every output is
+open. The spare flip-flops are ordinary sinks of the clock trees and are
+stitched into the chains by location, so the chain list of the derivative
+holds them. The 498 spare cells are not part of the block's cell count.
+
+The ID tie pairs are ``u_reg_port.g_id[k].u_id_bit.u_high`` (TIEHIx1) and
+``u_reg_port.g_id[k].u_id_bit.u_low`` (TIELOx1), side by side beside the
+register port. For ID 0x5CE00102, bit 1 is on u_high and bits 0 and 2 to 7
+are on u_low. The place of each group and of each ID pair comes from the
+layout and is given by name in the spare list of the hand-off folder 360,
+``linosa_sce_spares.csv``: one line for each cell with its group (a number,
+or ``id`` for an ID tie cell), instance, master, placement origin in um and
+orientation, written from the routed DEF by ``scripts/spare_list.py``.
+
 Pins
 ====
 
@@ -516,12 +624,12 @@ Hand-off views
 Folders
 -------
 
-``make handoff`` builds the views of the five revisions and of the 5600
-grade from a clean checkout, one folder for each, and then runs the pin
-order check, which holds every other pin order file to A0's.
-``make handoff_a0``, ``make handoff_b0``, ``make handoff_b1``,
-``make handoff_c0``, ``make handoff_c1`` and ``make handoff_5600`` build one
-folder alone. A revision's views are
+``make handoff`` builds the views of the five revisions, the 5600 grade and
+the derivative 360 from a clean checkout, one folder for each, and then runs
+the pin order check, which holds every other pin order file to A0's, the
+derivative's east pins' x apart. ``make handoff_a0``, ``make handoff_b0``,
+``make handoff_b1``, ``make handoff_c0``, ``make handoff_c1``,
+``make handoff_5600`` and ``make handoff_360`` build one folder alone. A revision's views are
 written again only when the content of its layout, its constraint files or
 the hand-off scripts changes. The folders, and what each is made from, are
 listed below.
@@ -565,15 +673,21 @@ listed below.
      - ``build/g5600/pnr``
      - ``constraints/func.sdc`` at 714 ps, ``constraints/b0.sdc``
      - ``constraints/shift.sdc``, ``constraints/b0.sdc``
+   * - ``build/handoff/360/``
+     - derivative 360
+     - ``build/d360/pnr``
+     - ``constraints/func.sdc``, ``constraints/b0.sdc``
+     - ``constraints/shift.sdc``, ``constraints/b0.sdc``
 
 Views
 -----
 
-Each folder holds the files below, with the same names in all six. The
-b1, c0 and c1 folders also hold their revision's scan chain list,
+Each folder holds the files below, with the same names in all seven. The
+b1, c0, c1 and 360 folders also hold their scan chain list,
 ``linosa_sce_scan_chains.txt``,
 with one line for each flip-flop: chain, position from the scan input,
-clock and instance name. The Liberty
+clock and instance name. The 360 folder also holds the spare list,
+``linosa_sce_spares.csv`` (Derivative 360, Spare list). The Liberty
 views and the parasitics are written one corner at a time, from the func
 constraints without the driving cells on the input ports, so that no arc
 includes a driver's delay. The kit has one set of extraction rules, so the

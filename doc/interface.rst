@@ -593,13 +593,14 @@ Identification
 ID reads 0x5CE00102 on C1. The value of ID on each revision from B1 on is
 given below.
 
-==========  ==========
-Revision    ID
-==========  ==========
-B1          0x5CE00101
-C0          0x5CE00101
-C1          0x5CE00102
-==========  ==========
+==============  ==========
+Revision        ID
+==============  ==========
+B1              0x5CE00101
+C0              0x5CE00101
+C1              0x5CE00102
+Derivative 360  0x5CE00102
+==============  ==========
 
 Counter reads during a core reset
 ---------------------------------
@@ -677,3 +678,20 @@ that state, as it did on B0, where it was unmapped.
    * - Counter read already sent to the core when a core reset comes
      - reg_rdata 0 and RESET_ERROR
      - reg_rdata 0 and RESET_ERROR
+
+Derivative 360
+==============
+
+The derivative 360 is C1 laid out again in a smaller slot of the die, as the
+sign-off level ``linosa_sce_360`` (the encoder specification, section 18).
+Its ports, registers, ID (0x5CE00102) and behaviour are C1's, and nothing
+visible at the ports or registers differs from C1. Every port keeps its
+name, direction, width, edge and budget. The register map and the outcome of
+every access and every request that meets another are as sections 3, 4 and 7
+give for C1, counter reads during a core reset included. The latency, the
+throughput, the resets and their minimum length are C1's.
+
+Only the outline (359.64 x 89.91 um instead of 449.55 x 89.91 um) and the x
+of the east pins differ, and neither is seen at a port or a register. The
+integration notes give both. ID reads the same on C1 and on the derivative,
+because software sees no difference between them.

@@ -44,6 +44,10 @@ on B1's layout (section 16). Revision C1 is a metal-only change on C0's
 layout that lets counter reads during a core reset return 0 without error
 (section 17).
 
+The derivative 360 is C1's function laid out again at B0's limits in a
+359.64 x 89.91 um slot, for a die that carries sixteen instances
+(section 18).
+
 Function
 ========
 
@@ -1052,3 +1056,278 @@ database. Every cell of C0, fillers included, stays in its place, and only the
 signal routing layers change. C1 uses no spare flop. A later change that needs
 one names the used spare's instance in its RTL patch after the spares are
 picked, because the equivalence checks pair registers by name.
+
+Derivative 360
+==============
+
+Function
+--------
+
+The derivative 360 serves a die that carries sixteen encoder instances in two
+rows and gives each one a slot of 359.64 x 89.91 um. It is C1's function laid
+out again in that slot, as the sign-off level ``linosa_sce_360``. Its RTL,
+reference model and bench are C1's patched copies (the patches of eco/b1/,
+eco/c0/ and eco/c1/ applied in turn), and its netlist is C1's patched
+synthesis, with the 36 spare groups and the eight ID tie pairs. ID reads
+0x5CE00102, because nothing visible at the ports or registers differs from C1
+(the interface specification, section 8). OFFSETS is 8, and the 13 macros are
+the same masters.
+
+The derivative is implemented at B0's limits from its first floorplan, with
+no A0 layout and no ECO. The modes, the eight scan chains with chain 7 on
+cfg_clk, the clock gating, the early macro clock and the pattern of the power
+grid are A0's. A0, B0, B1, C0, C1 and the 5600 grade stay as released.
+
+Outline
+-------
+
+The slot keeps A0's height and is a 4:1 rectangle, 20% smaller than A0's. The
+core sits 1.08 um (four rows) inside the die on each side, as on A0. The two
+outlines are compared below.
+
+====================  ==================  ==================
+Figure                A0                  Derivative 360
+====================  ==================  ==================
+Die (um)              449.55 x 89.91      359.64 x 89.91
+Die area (um2)        40,419              32,335
+Aspect ratio          5.00                4.00
+Core (um)             447.39 x 87.75      357.48 x 87.75
+Sites by rows         8,285 by 325        6,620 by 325
+====================  ==================  ==================
+
+Sites are 0.054 um wide and rows 0.27 um high. The height is not shrunk. The
+84 um lookup macros set it, since A0's core leaves only 3.75 um beside them,
+and the die keeps A0's height so that every pin on the short edges keeps its
+place. The whole saving is therefore in length, 89.91 um.
+
+Utilization is counted as in section 10.1: the standard cells with scan flops
+and taps, plus the macros, over the core. For the derivative it is derived
+from C1's synthesized netlist with the LEF sizes of its cells, as below.
+
+==============================================================  ==========
+Term                                                            Area (um2)
+==============================================================  ==========
+Standard cells of the netlist (26,293)                          3,872.0
+6,521 DFFHQNx1 (1.08 x 0.27 um) to SDFHx1 (1.35 x 0.27 um)      475.4
+End caps, two for each of 3,715 row spans (0.108 x 0.27 um)     216.7
+Taps, 343 (run d360-floorplan)                                  10.0
+Macros (8 x 16.72 x 84, 4 x 16.72 x 42 and 8.36 x 42 um)        14,395.9
+Total                                                           18,970.0
+Core (357.48 x 87.75 um)                                        31,368.9
+Utilization                                                     60.5%
+==============================================================  ==========
+
+The netlist's other flops keep their cells. These are the 30 spare flops,
+which are SDFHx1 already, and the four reset synchronizer flops
+(DFFASRHQNx1). The 13 macros and their halos cut the 325 rows into 3,715
+spans. A row beside the south buffer pair has 11 spans, a row beside the
+north pair and the length store has 12, and each of the nine rows between
+the two pairs has 9. Each span takes an end cap at both ends. The starting
+utilization is therefore 60.5%, about 61%, against 48.1% on A0 at the same
+stage. The figure of the derivative's floorplan run is given in run record
+d360-floorplan.
+
+Zones
+-----
+
+The zones follow A0's data flow from west to east. Their edges are given in um
+of the 357.48 um core (die x is 1.08 um more).
+
+=======  =============  ======================================================
+Zone     x (um)         Content
+=======  =============  ======================================================
+West     0 to 31.2      ports, skid buffers, window former, input side of
+                        string control, register port, synchronizers, the two
+                        cfg_clk spare groups
+Lookup   31.2 to 243.0  A0's four facing pairs of fakeram_256x128 around
+                        15 um channels, with 6 um gaps between the pairs
+Chain    243.0 to 290   transport registers, prefix-jump chain, compaction
+                        crossbar
+Buffer   290 to 357.5   both ping-pong pairs of 256x64 macros stacked around
+                        one 8 um channel that holds their write and drain
+                        logic, the 256x32 length store flush north near the
+                        east edge, the m_len and m_code logic
+=======  =============  ======================================================
+
+A lookup pair takes 48.44 um (two macros of 16.72 um and the 15 um channel).
+Four pairs and three 6 um gaps take 211.76 um, which a 211.8 um zone holds.
+The plan's zone runs from 32 to 243.8 um. The floorplan moves it 0.833 um
+west, to 31.167 to 242.967 um, so that the pairs stand at die x = 32.267 to
+244.027 um, exactly 21.6 um west of A0's: two M7 pitches and four M5
+pitches, so that every lookup macro meets the supply straps as on A0. At
+32 um one M5 strap fell on the west edge of a lookup macro, and the grid lost
+109 of its vias to that macro's M4 supply pins (run d360-floorplan). A 6 um gap leaves 4 um of rows between the 1 um halos. The lookup zone
+keeps A0's geometry, gaps included, because the gaps hold the M6 bus
+repeaters, the clock spine and B0's slew buffers, and A0 already fills more
+than half of their rows. Narrower gaps would need a plan of their own for
+those sites (design review, finding H1). The window fan-out and the M6 budget
+across the zone (section 10.5) therefore stay A0's.
+
+A buffer pair takes 41.44 um (two macros of 16.72 um and the 8 um channel),
+at x = 290 to 331.44 um. Both pairs stand at that x, one flush south and one
+flush north, so the buffer macros take a column 41.44 um long instead of A0's
+row of about 88 um. About 3.7 um of height remains between the two pairs,
+nine rows between their halos. The length store (8.36 x 42 um) stands flush
+north, 12 um from the core's east edge, at x = 337.12 to 345.48 um. The west
+macro of each pair is mirrored (MY) to face its partner, and the length store
+faces the m_len logic, as on A0.
+
+The West, Chain and Buffer zones take 145.7 um of length, against about
+234 um on A0, and that is where the area is recovered. Together they hold
+about 9,600 um2 of core beside the macros, and their density is planned at
+40 to 45%. The chain zone holds the densest logic in 46.2 um, so the
+compaction crossbar keeps its lower placement density, and the chain zone is
+the first place to look if global routing overflows. If the stacked buffers
+congest the east end, the fallback is A0's single row flush south with the
+chain logic north of it. The floorplan record gives the density by zone and
+says which arrangement was taken and why.
+
+Pins
+----
+
+The pin order, the pin layer (M4) and the pin sides are A0's (section 10.4).
+Because the height is A0's, every west pin keeps A0's place and every east
+pin keeps A0's y on the new east edge, so the wiring of the neighbours on
+both short edges is unchanged. The pin centres are given below, in um from
+the die's lower-left corner.
+
+====  ====  ==========================  ==========================
+Edge  Pins  A0                          Derivative 360
+====  ====  ==========================  ==========================
+West  205   x 0.042, y 5.676 to 87.852  as A0
+East  189   x 449.508, y 4.908 to       x 359.598, y as A0
+            87.852
+====  ====  ==========================  ==========================
+
+The east pin shapes touch the die edge at x = 359.64 um. The north and south
+edges have no signal pins.
+
+Power grid
+----------
+
+The grid keeps A0's pattern and pitch (section 12.1), cut to the new core.
+Its straps are listed below.
+
+=====  ===========  ==========  ==========  =================================
+Layer  Direction    Width (um)  Pitch (um)  Content
+=====  ===========  ==========  ==========  =================================
+M1     east-west    0.018       row         rails along the rows
+M2     east-west    0.018       row         rails along the rows
+M5     north-south  0.120       5.4         strap pairs across the macros' M4
+                                            supply pins
+M6     east-west    0.288       10.8        strap pairs
+M7     north-south  0.544       10.8        strap pairs, the first 2.0 um
+                                            inside the core, the supply pins
+=====  ===========  ==========  ==========  =================================
+
+At A0's offset and pitch, 33 M7 straps of each net fall inside the 357.48 um
+core, VSS centred at die x = 3.08 to 348.68 um and VDD at 4.296 to
+349.896 um.
+
+For static IR drop the grid is fed at the M7 points where the top's M8
+straps are assumed to cross, one row every 20 um at y = 4.685, 24.685,
+44.685, 64.685 and 84.685 um, on every M7 strap of the net inside the
+derivative's core. With 33 straps of each net that gives 165 points per net.
+These sources belong to the outline. A0's list runs to x = 436.3 um and
+cannot serve a 359.64 um die, and a sign-off configuration cannot override a
+file that it includes (design review, finding H3). The derivative's sources
+therefore stand in a sign-off file of its own,
+signoff/linosa_sce_360.power.toml, which the released configurations do not
+include, so their verdicts stay as released. The file is generated by
+scripts/ir_sources.py from the grid of the derivative's layout.
+
+The block keeps its share of 2% of the drop, and the top 1% (section 12.2).
+The macro power for the analysis is A0's. The stacked buffer column puts
+7.2 mW in 41.44 um of length, 0.17 mW per um against 0.12 mW per um for a
+lookup pair, so the floorplan record gives an IR estimate for that column
+before routing.
+
+Spare and ID cells
+------------------
+
+The derivative holds C1's 36 spare groups (498 cells, section 16.2) and its
+eight ID tie pairs (section 16.3), as synthesized. No spare is used, since
+C1's decode change is part of the netlist. A script of the layout finds them
+by query at the end of the floorplan, after the taps, places them and fixes
+them before global placement.
+
+Requirement: every standard cell lies within 40 um, Manhattan, of a spare
+group, as on C0.
+
+The two cfg_clk groups (0 and 1) stand at the register port, one above the
+other, and the ID pairs stand beside the port, each with its two tie cells
+side by side. The other groups are spread over the rows by farthest point,
+and each is then moved to the middle of the area that it serves. Points
+sampled over the rows stand for the cells that placement will spread there,
+and the script stops with an error if a point lies more than 40 um from its
+nearest group.
+
+A group's flop is fixed with its group but is an ordinary sink of its clock,
+cfg_clk in groups 0 and 1 and core_clk in groups 2 to 29. The clock trees
+are built with the spare flops in place, so no leaf has to be chosen for
+them as on C0. Each spare flop is stitched into the chains by location like
+any other flop, which moves its SI from the group's tie to its chain, while
+its D stays tied low.
+
+The released place stage runs the tie-fanout repair before global placement.
+It gives each load of a tie cell a new tie cell beside it and deletes the
+original. On C1's netlist that would pull each ID pair apart, with the bit's
+load on a new tie beside the read mux and the original pair removed, and it
+would replace each group's tie, which holds 26 inputs (24 in a group without
+a flop), by one tie for each input, 924 in all. The names that a later
+metal-only change needs would be lost, and the equivalence checks, which see
+only constants there, would not notice (design review, finding H2). On a
+placement made with the cells fixed but without the dont_touch (run
+d360-nodt), each group kept its tie cell, but the place stage's repairs
+moved its loads onto 15 or 16 new tie cells a group, about 570 in all, and
+moved a load of every ID bit onto a new tie. The
+spare cells, the ID tie cells and their nets are therefore put under
+dont_touch when they are placed, before the tie-fanout repair, and stay under
+it through every later repair. Only the spare flops stay free of it, so that
+the clock tree and the chain stitching can reach them. The project's check
+spare_ties shows on the routed layout that each ID pair stands side by side
+and that each group keeps one tie holding all its spare inputs but the
+flop's SI.
+
+Timing
+------
+
+Paths inside the lookup zone keep A0's lengths. Paths that cross the chain
+and buffer zones get shorter, while the denser zones add detours. The length
+store moves 89.9 um west with the east edge, so A0's length path from the
+store read at x 439 um to the credit count at x 214 um can lose about 90 um
+of repeated M6, about 90 ps at the rate of section 13.2. The east port
+registers move as far towards the core_clk root on the west edge, which
+helps port-register skew.
+
+Sign-off and build
+------------------
+
+The derivative is signed off as ``linosa_sce_360``, with configuration
+signoff/linosa_sce_360.toml and locked limits
+signoff/linosa_sce_360.limits.toml. The limits are B0's, listed below, with
+the 4:1 outline as goals.
+
+========================================  ===================================
+Target                                    Limit
+========================================  ===================================
+Setup at SS, core_clk                     833 ps, 25 ps uncertainty
+Hold at SS and FF                         10 ps uncertainty
+Transition at SS                          90 ps on data nets, 60 ps on
+                                          clock nets
+Port budgets                              as A0 (section 13.4)
+Port-register skew                        5% of the period, 41.6 ps
+Static IR drop                            3% per rail, 2% goal
+SLVT share                                35% of cells
+Hold buffers                              8% of standard-cell area
+Latency and throughput                    13 cycles, one window per cycle
+Die area                                  32,336 um2 at most
+Aspect ratio                              3.99 to 4.01
+========================================  ===================================
+
+A ``[frozen]`` table against A0's final DEF keeps the pin order and the
+ports, and a check of the project's own holds every pin to A0's y and side.
+Equivalence is proved to C1's patched synthesis and to C1's patched RTL. The
+layout is built in build/d360/, and its hand-off views go in the folder
+``360``. One clean ``make signoff`` builds and signs off all seven levels,
+the six released ones unchanged to the byte.

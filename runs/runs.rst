@@ -55,6 +55,9 @@ release-10, B1                3d9f8e2   B1 sign.   +33.5     0         +6.6 (10 
 release-10, C0                3d9f8e2   C0 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,370
 release-10, C1                3d9f8e2   C1 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,370
 release-10, 5600              3d9f8e2   grade      +13.8     0         +12.8 (10 ps)  0         0        5,532
+d360-floorplan_               f90ca3c   placement  +48.5     0         n/a            n/a       n/a      n/a
+`d360-1 <d360-1.rst>`_        b82e6ea   360 sign.  +40.1     0         +12.1 (10 ps)  2         0        5,767
+`d360-nodt <d360-nodt.rst>`_  b82e6ea   placement  n/a       n/a       n/a            n/a       n/a      n/a
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst
@@ -63,6 +66,7 @@ release-10, 5600              3d9f8e2   grade      +13.8     0         +12.8 (10
 .. _g5600-3: g5600-closure.rst
 .. _g5600-4: g5600-closure.rst
 .. _g5600-5: g5600-closure.rst
+.. _d360-floorplan: d360-floorplan.rst
 
 route-2 used the RTL as it stood between commits 4846f68 and ee91c1d and the
 layout scripts of commit 9ed067b. DRC and LVS were not run on route-1 or
@@ -125,3 +129,14 @@ sign-off's slack, electrical and clocks checks alone. release-7 is one
 ``make signoff`` on a clean checkout of commit bb02de9, which built and
 signed off all three levels; A0's and B0's DEFs are those of release 1.0 and
 the grade's that of g5600-5.
+
+The derivative 360's floorplan, placement and buffer arrangement are
+recorded in `d360-floorplan <d360-floorplan.rst>`_, its layout and sign-off
+in `d360-1 <d360-1.rst>`_, and the spare tie check on a placement made
+without the dont_touch in `d360-nodt <d360-nodt.rst>`_. Run d360-1 is the
+only layout run of the derivative: it met every target at the first
+attempt. Its overflow column gives the 2 tracks of its global route's final
+congestion report. The same report of A0's release route stage also gives
+2 and the grade's 4, which the rows above give as 0. Its detailed route
+ended with no marker. d360-1's sign-off
+read the working tree that commit b82e6ea then recorded.
