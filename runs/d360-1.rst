@@ -48,7 +48,9 @@ report, the lookup macros 35 to 64 ps.
 -----------
 
 ``SIGNOFF PASS linosa_sce_360: 29 passed``, with antenna, rebuilt, levels
-and faults not applicable and record written. The project's proof of the
+and faults not applicable and the record written to runs/signoff.csv. With
+that row committed, release-11 signed the same DEF off with 30 passed, the
+record item among them. The project's proof of the
 routed netlist against C1's patched synthesis and of that synthesis against
 C1's patched RTL, with scan_en at 0, gave EQUIVALENT twice. The project's
 own checks passed, 11 of 11.
@@ -82,7 +84,7 @@ Port-register skew, core_clk       32.0 ps               29.6 ps
 Same, own check                    39.6 ps               33.3 ps
 Worst clock pin (own check)        58.0 ps               56.4 ps
 Worst clock pin (sign-off, TT)     52.3 ps               40.4 ps
-Worst data-net transition          81.0 ps              80.1 ps
+Worst data-net transition          81.0 ps               80.1 ps
 IR drop, worst rail                1.63%                 1.69%
 SLVT share                         0%                    0%
 Placed cells                       36,582                41,533

@@ -136,6 +136,9 @@ the chain logic north of it) was not built.
   in the buffer zone.
 - The buffer zone's density is 41.9% at placement, within the plan's 40 to
   45%.
-- Setup at placement was +48.5 ps, and the routed layout meets every target
-  of B0's limits (run d360-1).
+- Setup at placement was +48.5 ps with ideal clocks, on the path from
+  ``u_string_ctrl.u_len_scanner.g_spare[1].run[4]`` to ``run[28]`` of the
+  length scanner's spare counts (the scanner's own registers, not a spare
+  cell), and the routed layout meets every target of B0's limits (run
+  d360-1).
 - The column's IR drop is 8.6 mV, as estimated.

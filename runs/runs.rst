@@ -58,6 +58,13 @@ release-10, 5600              3d9f8e2   grade      +13.8     0         +12.8 (10
 d360-floorplan_               f90ca3c   placement  +48.5     0         n/a            n/a       n/a      n/a
 `d360-1 <d360-1.rst>`_        b82e6ea   360 sign.  +40.1     0         +12.1 (10 ps)  2         0        5,767
 `d360-nodt <d360-nodt.rst>`_  b82e6ea   placement  n/a       n/a       n/a            n/a       n/a      n/a
+release-11, A0                3c48d23   sign-off   +45.0     0         +7.9           0         0        5,237
+release-11, B0                3c48d23   B0 sign.   +45.0     0         +6.3 (10 ps)   0         0        5,248
+release-11, B1                3c48d23   B1 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,310
+release-11, C0                3c48d23   C0 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,370
+release-11, C1                3c48d23   C1 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,370
+release-11, 5600              3c48d23   grade      +13.8     0         +12.8 (10 ps)  0         0        5,532
+release-11, 360               3c48d23   360 sign.  +40.1     0         +12.1 (10 ps)  2         0        5,767
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst
@@ -140,3 +147,9 @@ congestion report. The same report of A0's release route stage also gives
 2 and the grade's 4, which the rows above give as 0. Its detailed route
 ended with no marker. d360-1's sign-off
 read the working tree that commit b82e6ea then recorded.
+
+Release-11, one ``make signoff`` on a clean checkout of commit 3c48d23,
+built and signed off all seven levels. The six released DEFs are those of
+release-10 and the derivative's that of d360-1. The release sign-off of
+these layouts, on the same commit, is recorded in
+`release-1.4 <release-1.4.rst>`_.
