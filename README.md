@@ -34,7 +34,7 @@ port at the north-west corner.
 ![B1 ECO cells](doc/images/b1_eco.png)
 
 The next picture marks C0's 36 spare groups in blue and the ID and repair
-cells that its ECO added in red (run c0-eco). The last one shows the
+cells that its ECO added in red (run c0-eco). The one after it shows the
 register port of C1 (x = 45 to 100 um, y = 62 to 90 um): the two spares
 and the four ID tie cells that the metal-only change uses in blue, and the
 eight nets that it routed again in magenta (run c1-eco).
@@ -46,7 +46,7 @@ eight nets that it routed again in magenta (run c1-eco).
 The derivative's routed layout (run d360-1), at the scale of A0's picture
 above: the lookup pairs as on A0, 21.6 um further west, the chain zone after
 them, and the two output-buffer pairs stacked in one column with the length
-store north-east of it.
+store east of its north pair.
 
 ![Derivative 360 layout](doc/images/d360_layout.png)
 
