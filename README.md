@@ -93,7 +93,8 @@ Release-11 took 2 h 7 min on 8 threads for all seven levels, with a
 largest process of 10.7 GB. CI and the release sign-off runs of release 1.4
 ran beside it, and the machine's memory in use was not logged over the run,
 so its peak is not known. CI (`.ci/run`, empty HOME, clean clone) passed 23
-steps in 14.6 minutes on commit 3c48d23, beside release-11.
+steps in 14.6 minutes on commit 3c48d23, beside release-11, and in 13.9
+minutes on commit 6e1e12b alone.
 
 ## Status
 
