@@ -96,8 +96,19 @@ reason = "response, held while the acknowledge is high and read after the synchr
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
+# Power and IR are taken at the sustained rate: over the workload run's
+# traffic, from the bench's traffic_start_ns to its traffic_end_ns. The table
+# load and the idle time before the traffic are left out (the architecture
+# plan, section 15). A run may set another window by its FIGURE names, as
+# D0's idle run does (-D power_from=... -D power_to=...).
+[vars]
+power_from = "traffic_start_ns"
+power_to   = "traffic_end_ns"
+
 [power]
-mode = "func"
+mode    = "func"
+from_ns = "$power_from"
+to_ns   = "$power_to"
 
 # The static IR sources belong to each outline and stand in a file of their
 # own that each configuration includes: signoff/linosa_sce.power.toml for
