@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_equiv.mk
-# eqcheck proofs of the B1, C0 and C1 ECOs and the derivative
+# eqcheck proofs of the B1, C0 and C1 ECOs, the derivative and D0
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -59,3 +59,4 @@ $(eval $(call eco_equiv_rules,B1,b1))
 $(eval $(call eco_equiv_rules,C0,c0))
 $(eval $(call eco_equiv_rules,C1,c1))
 $(eval $(call eco_equiv_rules,D360,d360))
+$(eval $(call eco_equiv_rules,D0,d0))

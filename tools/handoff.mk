@@ -57,6 +57,14 @@ handoff_shift_360  = constraints/shift.sdc $(HANDOFF_B0_SDC)
 handoff_chains_360 = $(HANDOFF_360_LAYOUT)/scan_chains.txt
 handoff_spares_360 = scripts/spare_list.py
 
+# D0 reads B0's files, and hands its scan chain list and spare list over too
+HANDOFF_D0_LAYOUT ?= $(D0_PNR_DIR)
+handoff_layout_d0 = $(HANDOFF_D0_LAYOUT)
+handoff_func_d0   = constraints/func.sdc $(HANDOFF_B0_SDC)
+handoff_shift_d0  = constraints/shift.sdc $(HANDOFF_B0_SDC)
+handoff_chains_d0 = $(HANDOFF_D0_LAYOUT)/scan_chains.txt
+handoff_spares_d0 = scripts/spare_list.py
+
 # ------------------------------------------------------------------------------
 # Views and sessions
 # ------------------------------------------------------------------------------
@@ -74,6 +82,7 @@ handoff_vt_c0   = R L
 handoff_vt_c1   = R L
 handoff_vt_5600 = R L SL
 handoff_vt_360  = R L
+handoff_vt_d0   = R L
 handoff_corner_libs = \
   $(foreach vt,$(handoff_vt_$*),\
     $(PNR_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -108,6 +117,7 @@ $(HANDOFF_DIR)/c0/views.hash: $(HANDOFF_C0_LAYOUT)/final.odb
 $(HANDOFF_DIR)/c1/views.hash: $(HANDOFF_C1_LAYOUT)/final.odb
 $(HANDOFF_DIR)/5600/views.hash: $(HANDOFF_5600_LAYOUT)/final.odb
 $(HANDOFF_DIR)/360/views.hash: $(HANDOFF_360_LAYOUT)/final.odb
+$(HANDOFF_DIR)/d0/views.hash: $(HANDOFF_D0_LAYOUT)/final.odb
 
 $(HANDOFF_DIR)/%/views.hash: pnr_force
 	@for input in $(handoff_inputs); do \
@@ -154,6 +164,7 @@ PIN_ORDER_B1        ?= $(HANDOFF_DIR)/b1/linosa_sce_pins.csv
 PIN_ORDER_C0        ?= $(HANDOFF_DIR)/c0/linosa_sce_pins.csv
 PIN_ORDER_C1        ?= $(HANDOFF_DIR)/c1/linosa_sce_pins.csv
 PIN_ORDER_360       ?= $(HANDOFF_DIR)/360/linosa_sce_pins.csv
+PIN_ORDER_D0        ?= $(HANDOFF_DIR)/d0/linosa_sce_pins.csv
 # The derivative's east pins stand at its own east edge, 359.64 um, as A0's
 # stand 0.042 um inside A0's
 PIN_ORDER_360_EAST  ?= 359.598
@@ -161,7 +172,7 @@ PIN_ORDER_FLOORPLAN ?= flow/floorplan.tcl
 PIN_ORDER_DOC       ?= doc/integration.rst
 
 PIN_ORDER_CHECK = python3 scripts/pin_order_check.py --a0 $(PIN_ORDER_A0) --b0 $(PIN_ORDER_B0) \
-  --revision 5600=$(PIN_ORDER_5600) --revision b1=$(PIN_ORDER_B1) --revision c0=$(PIN_ORDER_C0) --revision c1=$(PIN_ORDER_C1) \
+  --revision 5600=$(PIN_ORDER_5600) --revision b1=$(PIN_ORDER_B1) --revision c0=$(PIN_ORDER_C0) --revision c1=$(PIN_ORDER_C1) --revision d0=$(PIN_ORDER_D0) \
   --derivative 360=$(PIN_ORDER_360)=$(PIN_ORDER_360_EAST) \
   --floorplan $(PIN_ORDER_FLOORPLAN) --doc $(PIN_ORDER_DOC)
 
@@ -171,7 +182,7 @@ pin_order_check:
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: handoff handoff_a0 handoff_b0 handoff_b1 handoff_c0 handoff_c1 handoff_5600 handoff_360 pin_order_check
+.PHONY: handoff handoff_a0 handoff_b0 handoff_b1 handoff_c0 handoff_c1 handoff_5600 handoff_360 handoff_d0 pin_order_check
 handoff_a0: $(HANDOFF_DIR)/a0/views.done
 handoff_b0: $(HANDOFF_DIR)/b0/views.done
 handoff_b1: $(HANDOFF_DIR)/b1/views.done
@@ -183,8 +194,11 @@ handoff_5600: g5600_layout $(HANDOFF_DIR)/5600/views.done
 # The derivative's layout is built in its own make run first
 handoff_360: d360_layout $(HANDOFF_DIR)/360/views.done
 
+# D0's layout is built in its own make run first
+handoff_d0: d0_layout $(HANDOFF_DIR)/d0/views.done
+
 # The pin order is checked once every revision is written
-handoff: handoff_a0 handoff_b0 handoff_b1 handoff_c0 handoff_c1 handoff_5600 handoff_360
+handoff: handoff_a0 handoff_b0 handoff_b1 handoff_c0 handoff_c1 handoff_5600 handoff_360 handoff_d0
 	@$(PIN_ORDER_CHECK)
 
 CLEAN_DIRS += $(HANDOFF_DIR)

@@ -159,8 +159,8 @@ PNR_TOOL_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null)
 
 define pnr_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(call PNR_RUN_WITH,) $(PNR_TOOL_VERSION) $(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(call PNR_RUN_WITH,) $(PNR_TOOL_VERSION) $(2)'; } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 $(PNR_DIR)/1_floorplan.hash: pnr_force | $(PNR_NETLIST)
