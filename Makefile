@@ -10,12 +10,14 @@ B1_CONFIG := signoff/linosa_sce_b1.toml
 C0_CONFIG := signoff/linosa_sce_c0.toml
 C1_CONFIG := signoff/linosa_sce_c1.toml
 
-# A speed grade (GRADE=5600) and the derivative (DERIVATIVE=360) build in
-# folders of their own with their settings
+# A speed grade (GRADE=5600), the derivative (DERIVATIVE=360) and revision
+# D0 (REVISION=D0) build in folders of their own with their settings
 GRADE      ?=
 DERIVATIVE ?=
+REVISION   ?=
 include flow/grades.mk
 include flow/d360.mk
+include flow/d0.mk
 
 # RTL sources, as design.json lists them
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -23,7 +25,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # Results that one stage hands to the next
 SYNTH_DIR     ?= build/fe/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/linosa_sce.v
-# The derivative lays out C1's netlist
+# The derivative lays out C1's netlist, and D0 its own
 PNR_NETLIST   := $(or $(LAYOUT_NETLIST),$(SYNTH_NETLIST))
 
 .DELETE_ON_ERROR:
@@ -36,10 +38,12 @@ FORCE:
 # A stage depends on a sum file that is rewritten only when the content of its
 # inputs or its settings change, so an edit redoes the stage and a touch or a
 # fresh checkout does not.
+# The temporary file is the shell's own, since levels that run side by side
+# may sum the same inputs at once.
 define write_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # ------------------------------------------------------------------------------
@@ -48,7 +52,10 @@ endef
 -include tools/pnr.mk
 -include tools/eco.mk
 -include tools/handoff.mk
--include $(filter-out flow/grades.mk flow/d360.mk,$(wildcard flow/*.mk))
+-include $(filter-out flow/grades.mk flow/d360.mk flow/d0.mk,$(wildcard flow/*.mk))
+
+# D0's patches go on top of C1's (flow/d0.mk is read before the rule above)
+$(eval $(call revision_sources,d0,D0,eco/b1 eco/c0 eco/c1 eco/d0))
 
 # B1's stage reads the patched sources' rules
 -include tools/b1.mk
@@ -102,13 +109,14 @@ early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "the layout rules name no placed DEF"; exit 1; }
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
-# A0 is signed off, repaired for B0, proved equal to the repair and signed
-# off again at the B0 limits. B1 is B0 with the ESCAPES counter, C0 is B1
-# with spare cells, and C1 is C0 with a metal-only change; each is proved
-# equal to its patched RTL and signed off at the B0 limits. The grade and
-# the derivative follow, each in its own build. The project's own
-# checks run on each layout, and any failure fails the target.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+# Every level is signed off with its proofs, the project's own checks and
+# its hand-off folder. A0 is signed off, repaired for B0, proved equal to the
+# repair and signed off again at the B0 limits. B1 is B0 with the ESCAPES
+# counter, C0 is B1 with spare cells, and C1 is C0 with a metal-only change;
+# each is proved equal to its patched RTL and signed off at the B0 limits.
+# The grade, the derivative and D0 are laid out again from their netlists,
+# each in its own build. Any failure fails the target, once every level has
+# ended. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 B0_CONFIG := signoff/linosa_sce_b0.toml
 B0_CHECKS  = CHECK_DIR=build/own-b0 CHECK_LAYOUT_DIR=$(ECO_DIR) CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
   CHECK_SPEF=build/signoff/linosa_sce_b0/parasitics/SS.spef CHECK_SDC="$(ECO_SDC_FILES)" \
@@ -134,29 +142,95 @@ C1_CHECKS  = CHECK_DIR=build/own-c1 CHECK_LAYOUT_DIR=$(C1_ECO_DIR) CHECK_CHAINS=
   CHECK_DESIGN=$(C1_DESIGN) CHECK_PROBES=$(C1_DIR)/tb/sce_probes.sv CHECK_RTL_CELLS="$(CHECK_CELL_MODELS)" \
   CHECK_BASE_CHAINS=$(C0_CHAINS)
 
+# Levels run side by side, SIGNOFF_JOBS at a time. A level's sign-off takes
+# up to about 11 GB, so four fit in 48 GB beside the layout stages, which
+# take less. Each stage keeps the thread count of the released layouts:
+# the stages that route run at ROUTE_THREADS (8) whatever THREADS is, and
+# the others give the same layout at any count. The sources, syntheses and
+# A0's floorplan, which several levels read, are made first.
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_LEVELS := level_a0 level_b0 level_b1 level_c0 level_c1 level_5600 level_360 level_d0
+
+signoff: FORCE
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff_inputs
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_LEVELS) || status=1; \
+	$(PIN_ORDER_CHECK) || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL signoff: a level failed, see its output above"; fi; \
+	exit $$status
+
+.PHONY: signoff_inputs $(SIGNOFF_LEVELS) layout_5600 layout_360 layout_d0
+signoff_inputs: $(SYNTH_NETLIST) $(FLOORPLAN_DEF) b1_synth c0_synth c1_synth d0_synth
+
 # A revision's sign-off reads its patched copy and its synthesized netlist.
 # B1's and C0's layouts need them anyway; C1's metal-only layout does not.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_DEF) $(ECO_GDS) $(B1_DEF) $(B1_GDS) \
-         $(C0_DEF) $(C0_GDS) $(C1_DEF) $(C1_GDS) b1_synth c0_synth c1_synth g5600_layout d360_layout handoff
-	@test -n "$(FINAL_DEF)" -a -n "$(ECO_DEF)" -a -n "$(B1_DEF)" -a -n "$(C0_DEF)" -a -n "$(C1_DEF)" \
-	  || { echo "the layout rules name no routed DEF"; exit 1; }
+level_a0: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks CHECK_BENCH_REPORT=build/signoff/linosa_sce/report.json || status=1; \
+	$(MAKE) handoff_a0 || status=1; \
+	exit $$status
+
+level_b0: $(ECO_DEF) $(ECO_GDS)
+	status=0; \
 	$(MAKE) equiv_b0 || status=1; \
 	signoff run $(B0_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(B0_CHECKS) || status=1; \
+	$(MAKE) handoff_b0 || status=1; \
+	exit $$status
+
+level_b1: $(B1_DEF) $(B1_GDS) b1_synth
+	status=0; \
 	$(MAKE) equiv_b1 || status=1; \
 	signoff run $(B1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(B1_CHECKS) || status=1; \
+	$(MAKE) handoff_b1 || status=1; \
+	exit $$status
+
+level_c0: $(C0_DEF) $(C0_GDS) c0_synth
+	status=0; \
 	$(MAKE) equiv_c0 || status=1; \
 	signoff run $(C0_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(C0_CHECKS) || status=1; \
+	$(MAKE) handoff_c0 || status=1; \
+	exit $$status
+
+level_c1: $(C1_DEF) $(C1_GDS) c1_synth
+	status=0; \
 	$(MAKE) equiv_c1 || status=1; \
 	signoff run $(C1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(C1_CHECKS) || status=1; \
+	$(MAKE) handoff_c1 || status=1; \
+	exit $$status
+
+# The grade, the derivative and D0 are laid out in their own make runs once
+# A0's floorplan stands, and signed off once A0's routed DEF, which their
+# frozen tables read, stands too
+layout_5600: $(FLOORPLAN_DEF)
+	@$(G5600_MAKE) layout
+
+layout_360: $(FLOORPLAN_DEF) c1_synth
+	@$(D360_MAKE) layout
+
+layout_d0: $(FLOORPLAN_DEF) d0_synth
+	@$(D0_MAKE) layout eco
+
+level_5600: layout_5600 $(FINAL_DEF)
+	status=0; \
 	$(G5600_MAKE) grade_signoff || status=1; \
+	$(MAKE) $(HANDOFF_DIR)/5600/views.done || status=1; \
+	exit $$status
+
+level_360: layout_360 $(FINAL_DEF)
+	status=0; \
 	$(D360_MAKE) derivative_signoff || status=1; \
+	$(MAKE) $(HANDOFF_DIR)/360/views.done || status=1; \
+	exit $$status
+
+level_d0: layout_d0 $(FINAL_DEF)
+	status=0; \
+	$(D0_MAKE) revision_signoff || status=1; \
+	$(MAKE) $(HANDOFF_DIR)/d0/views.done || status=1; \
 	exit $$status
 
 # B1 alone, after its layout: sign-off, the proofs and the own checks
@@ -253,6 +327,98 @@ derivative_signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Revision D0
+# ------------------------------------------------------------------------------
+# d0_TARGET runs TARGET in D0's build, after A0's floorplan, whose outline
+# and pins it keeps, and D0's synthesis, whose netlist it lays out
+D0_MAKE = $(MAKE) --no-print-directory REVISION=D0
+
+d0_%: FORCE
+	@$(MAKE) --no-print-directory floorplan d0_synth
+	@$(D0_MAKE) $*
+
+# D0's bench on its patched copy, and its constraints on its synthesized
+# netlist
+.PHONY: d0_bench d0_signoff d0_idle_power revision_signoff idle_power
+d0_bench: d0_sources
+	signoff run $(D0_CONFIG) --only lock,design,bench --out build/signoff/d0-bench -j $(THREADS)
+
+# Sign-off of D0 with its proofs, own checks and idle power, in its build
+d0_signoff: FORCE
+	@$(MAKE) --no-print-directory floorplan d0_synth
+	@$(D0_MAKE) revision_signoff
+
+revision_signoff: $(ECO_DEF) $(ECO_GDS)
+	@test "$(REVISION)" = D0 || { echo "revision_signoff needs REVISION=D0"; exit 1; }
+	status=0; \
+	$(MAKE) equiv_d0 || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks || status=1; \
+	$(MAKE) idle_power || status=1; \
+	exit $$status
+
+# The macro gate check must fail on A0's floorplan, whose macros hang on
+# the clock tree
+.PHONY: macro_gates_probe
+macro_gates_probe: $(FLOORPLAN_DEF)
+	@mkdir -p build/own-gate-probe
+	@if $(MAKE) --no-print-directory macro_gates CHECK_DEF=$(FLOORPLAN_DEF) CHECK_DIR=build/own-gate-probe \
+	    > build/own-gate-probe/probe.log 2>&1; then \
+	  cat build/own-gate-probe/probe.log; \
+	  echo "FAIL macro_gates_probe: the macro gate check passed A0's floorplan"; exit 1; \
+	fi
+	@grep -q "^FAIL macro_gates" build/own-gate-probe/probe.log \
+	  || { cat build/own-gate-probe/probe.log; echo "FAIL macro_gates_probe: the macro gate check did not run to its verdict"; exit 1; }
+	@tail -n 2 build/own-gate-probe/probe.log
+	@echo "PASS macro_gates_probe: the macro gate check failed on $(FLOORPLAN_DEF), as it must"
+
+# Power of D0's layout at idle: the same level's power check on the idle
+# phase that its bench adds at the end of the workload run, and the
+# project's own check that no macro is clocked there
+IDLE_POWER_DIR := build/signoff/d0-idle
+
+d0_idle_power: FORCE
+	@$(MAKE) --no-print-directory floorplan d0_synth
+	@$(D0_MAKE) idle_power
+
+idle_power: $(ECO_DEF)
+	@test "$(REVISION)" = D0 || { echo "idle_power needs REVISION=D0"; exit 1; }
+	signoff run $(CONFIG) --only power -D layout=$(ECO_DIR) -D power_from=idle_start_ns -D power_to=idle_end_ns \
+	  --out $(IDLE_POWER_DIR) -j $(THREADS)
+	@mkdir -p build/own-d0
+	python3 scripts/macro_idle_power.py --instances $(IDLE_POWER_DIR)/power/instances.tsv \
+	  --report $(IDLE_POWER_DIR)/report.json --output build/own-d0/macro_idle_power.rpt
+
+# The idle check must fail on a copy of D0's layout whose macro gates are
+# held open, so that every macro is clocked at idle
+GATES_OPEN_DIR := build/d0-gates-open
+
+.PHONY: d0_idle_power_probe idle_power_probe
+d0_idle_power_probe: FORCE
+	@$(MAKE) --no-print-directory floorplan d0_synth
+	@$(D0_MAKE) idle_power_probe
+
+idle_power_probe: $(ECO_DEF)
+	@test "$(REVISION)" = D0 || { echo "idle_power_probe needs REVISION=D0"; exit 1; }
+	@mkdir -p $(GATES_OPEN_DIR)
+	@env $(PNR_VIEW_ENV) PROBE_SOURCE=$(ECO_DEF) PROBE_DEF=$(GATES_OPEN_DIR)/final.def \
+	  $(PNR_VIEW) flow/gates_open_probe.tcl > $(GATES_OPEN_DIR)/probe.log 2>&1 || { tail -n 5 $(GATES_OPEN_DIR)/probe.log; exit 1; }
+	@tail -n 1 $(GATES_OPEN_DIR)/probe.log
+	@cp $(ECO_GDS) $(GATES_OPEN_DIR)/final.gds
+	signoff run $(CONFIG) --only power -D layout=$(GATES_OPEN_DIR) -D power_from=idle_start_ns -D power_to=idle_end_ns \
+	  --out build/signoff/d0-gates-open -j $(THREADS)
+	@if python3 scripts/macro_idle_power.py --instances build/signoff/d0-gates-open/power/instances.tsv \
+	    --report build/signoff/d0-gates-open/report.json --output $(GATES_OPEN_DIR)/macro_idle_power.rpt \
+	    > $(GATES_OPEN_DIR)/check.log 2>&1; then \
+	  cat $(GATES_OPEN_DIR)/check.log; \
+	  echo "FAIL idle_power_probe: the idle power check passed a layout whose macro gates are held open"; exit 1; \
+	fi
+	@cat $(GATES_OPEN_DIR)/check.log
+	@grep -q "^FAIL macro_idle_power: [0-9]* of 13 macros draw" $(GATES_OPEN_DIR)/check.log \
+	  || { echo "FAIL idle_power_probe: the idle power check did not run to its verdict"; exit 1; }
+	@echo "PASS idle_power_probe: the idle power check failed on $(GATES_OPEN_DIR)/final.def, as it must"
 
 # ------------------------------------------------------------------------------
 # Cleaning

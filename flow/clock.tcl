@@ -101,8 +101,10 @@ proc mean_early_arrival {pins} {
 # that brings their clock closest to an aim. Candidate nets within reach are
 # ranked by a first guess of the arrival; the guess is then corrected by the
 # first measured tap and the best few are measured in turn. A group is
-# {label pins root aim}: the pins leave their nets, and root is the net at the
-# head of the tree that may feed them.
+# {label pins root aim early_aim}: the pins leave their nets, and root is the
+# net at the head of the tree that may feed them. A sixth element names the
+# pins whose arrival meets the aim, where these are not the pins fed (a
+# macro behind its gate).
 proc place_clock_taps {groups cell reach prefix {taps_per_net 0} {sizes {}}} {
   if {![llength $sizes]} {
     set sizes [list $cell]
@@ -112,7 +114,10 @@ proc place_clock_taps {groups cell reach prefix {taps_per_net 0} {sizes {}}} {
 
   set index 0
   foreach group $groups {
-    lassign $group label pins root target early_target
+    lassign $group label pins root target early_target measured
+    if {$measured eq ""} {
+      set measured $pins
+    }
     set xs [lmap pin $pins {[$pin getBBox] xCenter}]
     set ys [lmap pin $pins {[$pin getBBox] yCenter}]
     set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -192,7 +197,7 @@ proc place_clock_taps {groups cell reach prefix {taps_per_net 0} {sizes {}}} {
         foreach size [expr {$round == 1 ? [list $cell] : $sizes}] {
           $buffer swapMaster [[ord::get_db] findMaster $size]
           estimate_parasitics -placement
-          set names   [lmap pin $pins {pin_name $pin}]
+          set names   [lmap pin $measured {pin_name $pin}]
           set arrival [mean_late_arrival $names]
           set early   [mean_early_arrival $names]
           if {$offset eq ""} {
@@ -223,10 +228,12 @@ proc place_clock_taps {groups cell reach prefix {taps_per_net 0} {sizes {}}} {
 # Macros: their clock about lead ahead of the mean arrival at their registers,
 # measured while the macros have no clock. At the fast corner the lead shrinks
 # with the tree's delay. The lead is one number, or a list of master and lead.
+# A macro behind its own gate is fed at the gate's input, and its aim stays
+# at its own clock pin.
 proc macro_tap_groups {macro_clocks leads} {
   set groups {}
   foreach item $macro_clocks {
-    lassign $item macro root
+    lassign $item macro root gate_pin
     set master [[$macro getMaster] getName]
     if {[llength $leads] == 1} {
       set lead $leads
@@ -241,8 +248,13 @@ proc macro_tap_groups {macro_clocks leads} {
     }
     set mean  [mean_late_arrival $registers]
     set early [mean_early_arrival $registers]
-    lappend groups [list "[$macro getName] ([llength $registers] registers at [format %.1f $mean] ps)" \
+    set group [list "[$macro getName] ([llength $registers] registers at [format %.1f $mean] ps)" \
       [list [$macro findITerm clk]] $root [expr {$mean - $lead}] [expr {$early * (1.0 - $lead / $mean)}]]
+    if {$gate_pin ne ""} {
+      lset group 1 [list $gate_pin]
+      lappend group [list [$macro findITerm clk]]
+    }
+    lappend groups $group
   }
   return $groups
 }

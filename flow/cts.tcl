@@ -26,6 +26,7 @@ set tap_reach         60
 set hold_margin       5
 set clock_wire_layer  M5
 set port_tap_reach    $tap_reach
+set macro_tap_reach   $tap_reach
 set taps_per_net      0
 set port_buffer_cell  BUFx4_ASAP7_75t_R
 set port_tap_cells    {}
@@ -34,26 +35,46 @@ set clock_dont_use    {}
 # A speed grade may set the clock lead of each macro master (ps), the port
 # lead and reach, the taps that one tree net may feed (0 for any number), the
 # port tap sizes to choose from, the port buffers, clock gates kept from the repairs, the hold margin and the
-# clock wire estimate of its own
+# clock wire estimate of its own. D0 may reach farther for the taps of its
+# gated macros, whose gates need the lead plus their own delay, and may put
+# more of them on one tree net.
 foreach {name variable} {MACRO_LEADS macro_lead PORT_LEAD port_lead PORT_TAP_REACH port_tap_reach TAPS_PER_NET taps_per_net
+                         MACRO_TAP_REACH macro_tap_reach MACRO_TAPS_PER_NET macro_taps_per_net
                          PORT_BUFFER_CELL port_buffer_cell PORT_TAP_CELLS port_tap_cells CLOCK_DONT_USE clock_dont_use
                          HOLD_MARGIN hold_margin CLOCK_WIRE_LAYER clock_wire_layer} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     set $variable $::env($name)
   }
 }
+if {![info exists macro_taps_per_net]} {
+  set macro_taps_per_net $taps_per_net
+}
 
 # ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
 # The macros leave the tree while it is built; each joins it afterwards where
-# its clock arrives about 60 ps ahead of its own registers.
+# its clock arrives about 60 ps ahead of its own registers. A macro behind a
+# clock gate of its own (D0) stays on its gate, and the gate's input leaves
+# the tree instead, so that the tap feeds the gate. The gate is under
+# dont_touch from the floorplan on, which the taps lift for that move alone.
 set macro_clocks {}
+set macro_gates  {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend macro_clocks [list $inst [$pin getNet]]
-    $pin disconnect
+    set pin    [$inst findITerm clk]
+    set driver [driver_iterm [$pin getNet]]
+    if {$driver ne "" && [[$driver getMTerm] getName] eq "GCLK"} {
+      set gate     [$driver getInst]
+      set gate_pin [$gate findITerm CLK]
+      lappend macro_clocks [list $inst [$gate_pin getNet] $gate_pin]
+      lappend macro_gates  $gate
+      $gate setDoNotTouch 0
+      $gate_pin disconnect
+    } else {
+      lappend macro_clocks [list $inst [$pin getNet]]
+      $pin disconnect
+    }
   }
 }
 
@@ -105,7 +126,10 @@ set macro_groups [macro_tap_groups $macro_clocks $macro_lead]
 set tap_ports [get_ports {s_str_t* s_len_data* s_len_valid m_code_tready m_len_ready reg_req reg_we reg_addr* reg_wdata* scan_in*}]
 set port_groups [port_tap_groups $tap_ports $port_lead]
 
-place_clock_taps $macro_groups $tap_cell $tap_reach      macro_clock_tap $taps_per_net
+place_clock_taps $macro_groups $tap_cell $macro_tap_reach macro_clock_tap $macro_taps_per_net
+foreach gate $macro_gates {
+  $gate setDoNotTouch 1
+}
 place_clock_taps $port_groups  $tap_cell $port_tap_reach port_clock_tap  $taps_per_net $port_tap_cells
 
 # ------------------------------------------------------------------------------

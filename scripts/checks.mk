@@ -60,7 +60,7 @@ OWN_CHECKS = scan_flush reset_xcheck bench_probes clock_check slvt_share latency
 # ECOs after B0 change chains or wires, so their routed layouts also get the
 # floorplan and scan check. C1 changes no cell and its goals hold every
 # count at 0, so it has no share to check.
-OWN_CHECKS += $(if $(filter $(ECO_DIR) $(B1_ECO_DIR) $(C0_ECO_DIR),$(CHECK_LAYOUT_DIR)),eco_base)
+OWN_CHECKS += $(if $(filter $(ECO_DIR) $(B1_ECO_DIR) $(C0_ECO_DIR),$(filter-out $(D0_ECO_DIR),$(CHECK_LAYOUT_DIR))),eco_base)
 OWN_CHECKS += $(if $(filter $(B1_ECO_DIR) $(C0_ECO_DIR) $(C1_ECO_DIR),$(CHECK_LAYOUT_DIR)),layout_check)
 
 # C0 adds the spare distance and its chain lengths against B1's, and C1
@@ -71,6 +71,10 @@ OWN_CHECKS += $(if $(filter $(C1_ECO_DIR),$(CHECK_LAYOUT_DIR)),chain_compare)
 # The derivative 360 holds its layout to its own floorplan targets, places
 # C1's spares and ID pairs again and keeps A0's pins on a shorter die
 OWN_CHECKS += $(if $(filter $(D360_PNR_DIR),$(CHECK_LAYOUT_DIR)),layout_check spare_distance spare_ties pin_place)
+
+# D0, laid out again in A0's outline, places the spares and ID pairs as the
+# derivative does, and each macro's clock gate beside the macro's clock pin
+OWN_CHECKS += $(if $(filter $(D0_ECO_DIR),$(CHECK_LAYOUT_DIR)),layout_check spare_distance spare_ties pin_place macro_gates)
 
 own_checks:
 	@failed=0; \
@@ -353,6 +357,34 @@ pin_place:
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/pin_place_check.py --def $(CHECK_DEF) --reference $(PIN_REFERENCE_DEF) \
 	  --layer $(PIN_LAYER) --report $(CHECK_DIR)/pin_place.rpt
+
+# ------------------------------------------------------------------------------
+# Macro clock gates
+# ------------------------------------------------------------------------------
+# Each of the 13 macros is clocked by a gate of its own within 10 um of the
+# macro's clock pin (the architecture plan, section 15)
+MACRO_GATE_BOUND ?= 10
+MACRO_COUNT      ?= 13
+
+.PHONY: macro_gates
+macro_gates:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/macro_gate_check.py --def $(CHECK_DEF) --macros $(MACRO_COUNT) --bound $(MACRO_GATE_BOUND) \
+	  --report $(CHECK_DIR)/macro_gates.rpt \
+	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef))
+
+# Macro clock arrival against the registers, and each gate's enable slack,
+# at SS: a report for the records, not a check
+.PHONY: macro_clocks
+macro_clocks:
+	@mkdir -p $(CHECK_DIR)
+	@env TECH_LEF=$(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  SC_LEF=$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  ADDITIONAL_LEFS="$(filter-out %_R_1x_220121a.lef,$(CHECK_CELL_LEFS)) $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)" \
+	  LIB_FILES="$(strip $(CHECK_SS_LIBS))" LAYOUT_DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC="$(CHECK_SDC)" \
+	  $(CHECK_TIMER) -threads 4 scripts/macro_clock_report.tcl > $(CHECK_DIR)/macro_clocks.rpt 2>&1 \
+	  || { tail -n 5 $(CHECK_DIR)/macro_clocks.rpt; exit 1; }
+	@grep -v "^\[\|^read\|^$$" $(CHECK_DIR)/macro_clocks.rpt
 
 # ------------------------------------------------------------------------------
 # Scan chains against the start revision
