@@ -57,12 +57,14 @@ handoff_shift_360  = constraints/shift.sdc $(HANDOFF_B0_SDC)
 handoff_chains_360 = $(HANDOFF_360_LAYOUT)/scan_chains.txt
 handoff_spares_360 = scripts/spare_list.py
 
-# D0 reads B0's files, and hands its scan chain list and spare list over too
-HANDOFF_D0_LAYOUT ?= $(D0_PNR_DIR)
+# D0 reads B0's files, and hands its scan chain list and spare list over
+# too; its layout is the ECO's on its routed layout, with the routed
+# layout's chains
+HANDOFF_D0_LAYOUT ?= $(D0_ECO_DIR)
 handoff_layout_d0 = $(HANDOFF_D0_LAYOUT)
 handoff_func_d0   = constraints/func.sdc $(HANDOFF_B0_SDC)
 handoff_shift_d0  = constraints/shift.sdc $(HANDOFF_B0_SDC)
-handoff_chains_d0 = $(HANDOFF_D0_LAYOUT)/scan_chains.txt
+handoff_chains_d0 = $(D0_PNR_DIR)/scan_chains.txt
 handoff_spares_d0 = scripts/spare_list.py
 
 # ------------------------------------------------------------------------------
