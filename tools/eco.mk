@@ -97,4 +97,10 @@ xtalk_reading_360:
 	@mkdir -p $(XTALK_DIR)/logs
 	$(call xtalk_run,d360_final,$(D360_PNR_DIR)/final.odb,constraints/func.sdc constraints/b0.sdc)
 
+# D0's layout after its ECO, with its B0 constraints
+.PHONY: xtalk_reading_d0
+xtalk_reading_d0:
+	@mkdir -p $(XTALK_DIR)/logs
+	$(call xtalk_run,d0_final,$(D0_ECO_DIR)/final.odb,constraints/func.sdc constraints/b0.sdc)
+
 CLEAN_DIRS += $(XTALK_DIR)
