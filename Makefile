@@ -213,7 +213,7 @@ layout_360: $(FLOORPLAN_DEF) c1_synth
 	@$(D360_MAKE) layout
 
 layout_d0: $(FLOORPLAN_DEF) d0_synth
-	@$(D0_MAKE) layout eco
+	@$(D0_MAKE) layout eco eco_picture
 
 level_5600: layout_5600 $(FINAL_DEF)
 	status=0; \

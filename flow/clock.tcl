@@ -560,7 +560,15 @@ proc move_slowest_load {inst net} {
       set load    [$iterm getInst]
     }
   }
-  if {![string match BUF* [[$load getMaster] getName]]} {
+  # A build may move a register sink as well (CLOCK_MOVE_SINKS=1), where a
+  # gate that the tree builder already sized to its largest drives its
+  # registers directly; cells that the floorplan fixed stay
+  set movable [string match BUF* [[$load getMaster] getName]]
+  if {!$movable && [info exists ::env(CLOCK_MOVE_SINKS)] && $::env(CLOCK_MOVE_SINKS) eq "1"} {
+    set movable [expr {[$load findITerm CLK] ne "NULL" && ![[$load getMaster] isBlock]
+                       && [$load getPlacementStatus] ni {FIRM FIXED LOCKED}}]
+  }
+  if {!$movable} {
     puts [format "Clock: %s at %.1f ps at %s, which is no buffer and stays" [$net getName] $slowest [$load getName]]
     return 0
   }

@@ -56,11 +56,12 @@ PNR_FLOORPLAN_SETTINGS = POST_FLOORPLAN_TCL=flow/d0_floorplan.tcl
 # gate's input, and the tap is chosen by the arrival at the macro pin. The
 # gate's input needs the lead plus the gate's delay (about 110 ps ahead of
 # the registers). Within A0's 60 um reach and at two taps a tree net, the
-# east macros found no such net (run d0-1), so the macro taps reach 100 um
-# and share a tree net without bound.
+# east macros found no such net (run d0-1), so the macro taps reach 80 um
+# and share a tree net without bound (runs d0-3 and d0-6: at 100 um the
+# trunk net that fed four taps ended at 60.6 ps).
 PNR_CTS_SETTINGS = \
   CLOCK_ESTIMATE_TCL=$(PNR_CLOCK_ESTIMATE_HOOK) \
-  MACRO_TAP_REACH=100 \
+  MACRO_TAP_REACH=80 \
   MACRO_TAPS_PER_NET=0 \
   PORT_LEAD=8 \
   PORT_TAP_REACH=30 \
@@ -74,8 +75,16 @@ PNR_CTS_SETTINGS = \
 # As the grade and the derivative: routed wires read by the tables, as
 # sign-off reads them, and the last repair holding data nets 10% under the
 # 90 ps limit
+#
+# The clock-net repair after routing may move a register sink towards its
+# gate where the tree builder already gave the gate its largest size, takes
+# eight rounds, and runs again after the port taps move, which load their
+# new tree nets: run d0-3 ended with a register gate's copy at 63.8 ps and
+# a trunk net at 60.6 ps, and run d0-6 with a leaf net at 60.3 ps after
+# the port taps moved.
 PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=12 \
-  ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=10
+  ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=10 \
+  CLOCK_MOVE_SINKS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1
 
 # ------------------------------------------------------------------------------
 # ECO on the routed layout
@@ -86,6 +95,18 @@ PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=1
 # limit left three (run d0-4). B0's scripted ECO, which repairs hold and
 # transition on a routed database, mends them on D0's routed layout.
 ECO_DIR := $(D0_ECO_DIR)
+
+# The picture of the ECO's layout, at A0's scale
+D0_PICTURE := $(D0_ECO_DIR)/reports/final.png
+
+$(D0_PICTURE): $(D0_ECO_DIR)/final.def flow/picture.tcl flow/picture_scale.py
+	@mkdir -p $(@D)
+	@env $(PNR_VIEW_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(D0_ECO_DIR)/final.def PICTURE=$(@D)/final_full.png \
+	  $(PNR_VIEW) flow/picture.tcl > $(@D)/final_picture.log 2>&1
+	@klayout -zz -rd source=$(@D)/final_full.png -rd target=$@ -rd width=$(PICTURE_WIDTH) -r flow/picture_scale.py
+
+.PHONY: eco_picture
+eco_picture: $(D0_PICTURE)
 
 # ------------------------------------------------------------------------------
 # Own checks

@@ -128,7 +128,12 @@ run_hook POST_DETAIL_ROUTE_TCL
 save_stage 5_route
 set extraction [list extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]]
 {*}$extraction
-if {[repair_clock_slew $clock_slew_aim $clock_sizes 4 route_in_detail $extraction]} {
+# A build may give the repair more rounds (CLOCK_SLEW_ROUNDS); A0 takes 4.
+set clock_slew_rounds 4
+if {[info exists ::env(CLOCK_SLEW_ROUNDS)] && $::env(CLOCK_SLEW_ROUNDS) ne ""} {
+  set clock_slew_rounds $::env(CLOCK_SLEW_ROUNDS)
+}
+if {[repair_clock_slew $clock_slew_aim $clock_sizes $clock_slew_rounds route_in_detail $extraction]} {
   save_stage 5_route
   {*}$extraction
 }
@@ -142,6 +147,15 @@ if {[info exists ::env(PORT_SKEW_AIM)] && $::env(PORT_SKEW_AIM) ne ""} {
   if {[repair_port_skew $port_inputs $port_outputs $::env(PORT_LEAD) $::env(PORT_SKEW_AIM) 30 3 route_in_detail $extraction]} {
     save_stage 5_route
     {*}$extraction
+  }
+  # The moved port taps load their new tree nets, so a build may repair
+  # clock-net transition once more after them (CLOCK_SLEW_AFTER_SKEW=1)
+  if {[info exists ::env(CLOCK_SLEW_AFTER_SKEW)] && $::env(CLOCK_SLEW_AFTER_SKEW) eq "1"} {
+    if {[repair_clock_slew $clock_slew_aim $clock_sizes $clock_slew_rounds route_in_detail $extraction]} {
+      save_stage 5_route
+      {*}$extraction
+    }
+    report_clock_slew $clock_slew_aim
   }
 }
 

@@ -99,7 +99,9 @@ def read_def(def_file):
                 else:
                     match = NET.match(text)
                     if match:
-                        nets[match.group(1)] = PIN_PAIR.findall(match.group(2))
+                        # Pins stand before the first option; wires follow
+                        pins = match.group(2).split(" + ")[0]
+                        nets[match.group(1)] = PIN_PAIR.findall(pins)
     except OSError as error:
         fail(f"cannot read {def_file}: {error}")
     if units is None:
