@@ -23,8 +23,8 @@ port and register in the interface specification.
 Revisions
 =========
 
-The block is delivered in five revisions, A0, B0, B1, C0 and C1, and a speed
-grade. A0 is the routed layout that the flow builds from the netlist. B0 is
+The block is delivered in six revisions, A0, B0, B1, C0, C1 and D0, a speed
+grade and a derivative. A0 is the routed layout that the flow builds from the netlist. B0 is
 made from the A0 database by a scripted ECO, which adds or resizes cells to
 meet the limits of the B0 stepping. A0 and B0 have the same function,
 outline, pins, macros, clock tree and scan chains, and the pin order files
@@ -425,6 +425,81 @@ layout and is given by name in the spare list of the hand-off folder 360,
 or ``id`` for an ID tie cell), instance, master, placement origin in um and
 orientation, written from the routed DEF by ``scripts/spare_list.py``.
 
+Revision D0
+===========
+
+D0 is C1's function with the clock of each of the 13 macros gated by that
+macro's access, laid out again from its netlist in A0's outline, pin order
+and macro places at B0's limits, as the 5600 grade was. It is the sign-off
+level ``linosa_sce_d0``, with configuration signoff/linosa_sce_d0.toml. Its
+ports, registers and behaviour are C1's, and ID reads 0x5CE00103 (the
+interface specification, Revision D0). A top that takes D0 must take its
+views from ``build/handoff/d0/``.
+
+What changes for power
+----------------------
+
+Each macro is clocked only in the cycles in which it is accessed, by a clock
+gate of its own that stands beside its clock pin inside the block. The
+macros' timing views charge energy for every clock edge, so D0's power at the
+sustained rate and at idle is lower than C1's. The saving at the sustained
+rate comes from the length store and the output buffers' idle cycles,
+because the lookup tables are read in nearly every cycle of traffic. At
+idle, with the tables loaded and no traffic, no macro is clocked. The
+block's idle power does not fall to zero, since the macro power stated for
+IR analysis and the macros' leakage remain. The figures at both rates are
+given in the README's D0 column.
+
+The gates are open while scan_en is 1, so in shift mode every macro is
+clocked as on C1. The top sees no gate at a port, and its supply design does
+not change.
+
+What stays
+----------
+
+Everything that the top wires to or relies on is kept from A0 and B0, as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - On D0
+   * - Outline
+     - A0's, 449.55 x 89.91 um
+   * - Pins
+     - A0's places, order, groups, layer (M4) and sides (Sides and order).
+       The pin order file of ``build/handoff/d0/`` is identical to A0's.
+   * - Layers
+     - signals on M1 to M7, M8 and M9 left to the top
+   * - Macro places
+     - A0's
+   * - Power grid and IR feed points
+     - A0's grid and A0's list of feed points
+       (signoff/linosa_sce.power.toml), with the top's M8 straps as in Power
+   * - Constraints
+     - B0's, constraints/func.sdc and constraints/b0.sdc in func,
+       constraints/shift.sdc and constraints/b0.sdc in shift
+   * - Port budgets and clock and reset requirements
+     - C1's (Port timing, Clocks and resets)
+
+D0's cells, clock trees and scan chains are its own. Its layout is the
+routed layout of build/d0/pnr after B0's scripted ECO, which mended its last
+transition misses (build/d0/eco). The chains keep the
+eight ports and chain 7 on cfg_clk but are stitched again on D0's layout,
+so test must load D0's chain list, ``linosa_sce_scan_chains.txt`` in the d0
+hand-off folder. D0 holds C1's 36 spare groups and eight ID tie pairs, placed
+as on the derivative (Derivative 360, Spare list) and all free. For ID
+0x5CE00103 bits 0 and 1 are on u_high and bits 2 to 7 on u_low. The places
+of the groups and the ID pairs are given in the spare list of the d0
+hand-off folder, ``linosa_sce_spares.csv``.
+
+The hand-off folder ``build/handoff/d0/`` holds the same views as the other
+folders (Views), with the scan chain list and the spare list. D0's sign-off
+figures are given in the README's D0 column, which names the run of each
+figure.
+
 Pins
 ====
 
@@ -488,6 +563,12 @@ The static IR drop limit of 3% per rail is divided between the levels, because
 their drops add. The block keeps its own drop, from its M7 pins to its cells,
 within 2% (1.63% was measured on A0 and B0 in run release-5). The top must keep its
 drop, from the bumps to the block's M7 pins, within 1%.
+
+Since release 1.5 the power and IR figures of every revision are taken at
+the sustained rate, over the traffic window of the sign-off workload. The
+earlier figures, such as the 1.63% above and the power at the workload in
+the tables of the revisions, covered the whole workload run, of which 85% is
+table load and idle time.
 
 The block's analysis assumes that the top's M8 straps of each net cross every
 M7 pin strap at least every 20 um, and it feeds the grid at those crossings.
@@ -624,12 +705,13 @@ Hand-off views
 Folders
 -------
 
-``make handoff`` builds the views of the five revisions, the 5600 grade and
+``make handoff`` builds the views of the six revisions, the 5600 grade and
 the derivative 360 from a clean checkout, one folder for each, and then runs
 the pin order check, which holds every other pin order file to A0's, the
 derivative's east pins' x apart. ``make handoff_a0``, ``make handoff_b0``,
 ``make handoff_b1``, ``make handoff_c0``, ``make handoff_c1``,
-``make handoff_5600`` and ``make handoff_360`` build one folder alone. A revision's views are
+``make handoff_5600``, ``make handoff_360`` and ``make handoff_d0`` build one
+folder alone. A revision's views are
 written again only when the content of its layout, its constraint files or
 the hand-off scripts changes. The folders, and what each is made from, are
 listed below.
@@ -678,15 +760,20 @@ listed below.
      - ``build/d360/pnr``
      - ``constraints/func.sdc``, ``constraints/b0.sdc``
      - ``constraints/shift.sdc``, ``constraints/b0.sdc``
+   * - ``build/handoff/d0/``
+     - D0
+     - ``build/d0/eco``
+     - ``constraints/func.sdc``, ``constraints/b0.sdc``
+     - ``constraints/shift.sdc``, ``constraints/b0.sdc``
 
 Views
 -----
 
-Each folder holds the files below, with the same names in all seven. The
-b1, c0, c1 and 360 folders also hold their scan chain list,
+Each folder holds the files below, with the same names in all eight. The
+b1, c0, c1, 360 and d0 folders also hold their scan chain list,
 ``linosa_sce_scan_chains.txt``,
 with one line for each flip-flop: chain, position from the scan input,
-clock and instance name. The 360 folder also holds the spare list,
+clock and instance name. The 360 and d0 folders also hold the spare list,
 ``linosa_sce_spares.csv`` (Derivative 360, Spare list). The Liberty
 views and the parasitics are written one corner at a time, from the func
 constraints without the driving cells on the input ports, so that no arc

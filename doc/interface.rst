@@ -600,6 +600,7 @@ B1              0x5CE00101
 C0              0x5CE00101
 C1              0x5CE00102
 Derivative 360  0x5CE00102
+D0              0x5CE00103
 ==============  ==========
 
 Counter reads during a core reset
@@ -695,3 +696,27 @@ Only the outline (359.64 x 89.91 um instead of 449.55 x 89.91 um) and the x
 of the east pins differ, and neither is seen at a port or a register. The
 integration notes give both. ID reads the same on C1 and on the derivative,
 because software sees no difference between them.
+
+Revision D0
+===========
+
+Revision D0 is C1's function with the clock of each SRAM macro gated by that
+macro's access, laid out again in A0's outline as the sign-off level
+``linosa_sce_d0`` (the encoder specification, section 19). ID reads
+0x5CE00103, through the metal-programmable low byte (section 6.1). Nothing
+else visible at the ports or registers differs from C1.
+
+Every port keeps its name, direction, width, edge and budget, and the timing
+of every port is C1's. The register map, the stream behaviour and the
+outcome of every access and every request that meets another are as
+sections 2, 3, 4 and 7 give for C1. The resets, their minimum length and
+their behaviour are C1's, counter reads during a core reset included
+(section 7.2). The latency and the throughput are C1's.
+
+The macros' clocks are gated inside the block, each by its own gate beside
+its macro. The gates are open whenever scan_en is 1, as every other clock
+gate is. Neither the gating nor the gates are seen at a port or a register.
+
+ID is therefore the one register that tells D0 from C1 and the derivative
+360, which both read 0x5CE00102. The value of ID on each revision is given
+in section 7.1.

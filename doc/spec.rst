@@ -48,6 +48,9 @@ The derivative 360 is C1's function laid out again at B0's limits in a
 359.64 x 89.91 um slot, for a die that carries sixteen instances
 (section 18).
 
+Revision D0 is C1's function with the clock of each macro gated by that
+macro's access, laid out again in A0's outline at B0's limits (section 19).
+
 Function
 ========
 
@@ -812,6 +815,12 @@ port-register skew, the SLVT and hold-buffer shares, latency, and the
 floorplan check. The A0 limits are the specification's and are included in
 the sign-off configuration unchanged.
 
+Since release 1.5 every level's power and IR figures are taken at the
+sustained rate, over the traffic window of the workload run. The window runs
+from the bench's FIGURE traffic_start_ns to its traffic_end_ns, about
+5,983 ns of the 40,113 ns run. The earlier figures covered the whole run, of
+which 85% is table load and idle time.
+
 Revision B1
 ===========
 
@@ -1331,3 +1340,239 @@ Equivalence is proved to C1's patched synthesis and to C1's patched RTL. The
 layout is built in build/d360/, and its hand-off views go in the folder
 ``360``. One clean ``make signoff`` builds and signs off all seven levels,
 the six released ones unchanged to the byte.
+
+Revision D0
+===========
+
+Function
+--------
+
+Revision D0 is the next base-layer stepping of the eight-instance die. It is
+C1's function with the clock of each of the 13 macros gated by that macro's
+access, laid out again from its netlist in A0's outline, pin order and macro
+places at B0's limits, as the 5600 grade was. ID reads 0x5CE00103 through
+the metal-programmable low byte, and nothing else visible at the ports or
+registers differs from C1 (the interface specification, section 9). The
+latency, the throughput, the resets and their minimum length, the modes and
+the scan architecture are C1's. A0, B0, B1, C0, C1, the 5600 grade and the
+derivative 360 stay as released.
+
+Macro power
+-----------
+
+On every released layout each macro is clocked in every core_clk cycle, in
+traffic, table load and idle time alike. The macros' timing views charge
+1.345 pJ for each clock edge whatever ce does, which gives 3.23 mW per macro
+at 1.2 GHz and 42.0 mW for the 13. Sign-off's power check also adds the
+macro power stated for IR analysis, 31.8 mW (section 12.2), and the macros'
+leakage, 0.129 mW each and 1.68 mW for the 13. Neither of these depends on
+the clock.
+
+A0's power at the sustained rate (section 14), by group, is given below from
+sign-off on release 1.4's layout. The groups include their leakage.
+
+==============================  ==========
+Group                           mW
+==============================  ==========
+Macros                          76.91
+Clock                           4.72
+Sequential                      7.62
+Combinational                   6.17
+Total                           95.41
+Leakage, included above         1.69
+==============================  ==========
+
+Over the whole workload run the same layout gives 82.04 mW, of which
+75.68 mW is in the macros, and 1.63% of static IR drop against 1.71% at the
+sustained rate. The sustained figures of the released layouts that D0 is
+compared with are given below.
+
+==============================  ==========  ============
+Level                           Power (mW)  Static IR
+                                            drop
+==============================  ==========  ============
+A0                              95.41       1.71%
+C1                              95.65       1.71%
+5600 grade (714 ps)             111.42      1.79%
+Derivative 360                  95.73       1.71%
+==============================  ==========  ============
+
+The share of the traffic window in which each macro's ce is high is taken
+from sign-off's activity on C1 and given below.
+
+==============================  ==========  ================================
+Macros                          Count       ce high
+==============================  ==========  ================================
+Lookup tables                   8           99.97%
+Output-buffer macros            4           70.6% and 69.9%, by pair
+Length store                    1           0%
+==============================  ==========  ================================
+
+The length store is never accessed in the window, because the length path
+bypasses it whenever m_len is ready.
+
+Expected saving
+---------------
+
+A gated macro is charged the 1.345 pJ only on the edges in which it is
+accessed, so each macro saves 3.23 mW for the share of cycles in which its
+ce is low. The saving at the sustained rate against C1 is derived below.
+
+==============================  ========================  ============
+Macros                          Derivation                Saving (mW)
+==============================  ========================  ============
+Lookup tables                   8 x 3.23 x 0.0003         below 0.01
+Output-buffer macros            4 x 3.23 x about 0.30     3.9
+Length store                    1 x 3.23 x 1              3.23
+Total                                                     about 7.1
+==============================  ========================  ============
+
+The lookup tables save nearly nothing, since they are read in nearly every
+cycle of traffic. At idle, with the tables loaded and no traffic, none of
+the 13 macros is clocked, and D0's power is expected about 42 mW below C1's
+in the same window. It does not fall to zero, because the check's macro
+figure keeps the stated 31.8 mW and the macros' leakage.
+
+Macro clock gates
+-----------------
+
+Each SRAM wrapper (sce_sram_256x128, sce_sram_256x64 and sce_sram_256x32)
+clocks its macro through a gate of its own, u_clock_gate, an instance of
+sce_macro_gate. The gate is one ICGx8DC_ASAP7_75t_R. Its enable is the
+macro's access, and its test enable is scan_en, so it is open in scan
+shift. It has no reset term, since a macro has no reset, which also keeps
+the reset out of the enable path. The macro keeps its ce pin, which still
+selects the access.
+
+The register banks' gate, sce_clock_gate (section 8.6), cannot drive a macro
+clock pin. Its ICGx1 is compared below with the macro gate's cell, from the
+kit's SS tables.
+
+============================  ==============================  ==========  =========
+Cell                          Load                            Transition  Delay
+                                                              (ps)        (ps)
+============================  ==============================  ==========  =========
+ICGx1, sce_clock_gate         25 fF macro clock pin           about 385   about 192
+ICGx8DC RVT, sce_macro_gate   27 fF at 40 ps input slew       about 53    about 50
+============================  ==============================  ==========  =========
+
+The clock-net limit at SS is 60 ps, which only the larger cell meets.
+
+Enables
+-------
+
+Each macro's gate enable and its reason are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Macros
+     - Enable
+     - Reason
+   * - Lookup tables
+     - table_clk_enable, a flop in each lookup unit on the free clock. Its D
+       input is the window's valid at E2 or the register core's next table
+       access (tbl_req_next, the D input of its tbl_req register), and
+       reset sets it to 1.
+     - The enable path starts at a flop next to the gate, so the host-access
+       path keeps its margin at the macro pin.
+   * - Output-buffer macros
+     - The macro's own ce, ``is_fill ? write_valid : read_issue``.
+     - The ce comes from flops through a short decode.
+   * - Length store
+     - The macro's own ce, ``to_store | store_fetch``.
+     - The ce comes from flops through a short decode.
+
+A lookup table's ce is ``valid_e3 | tbl_req``, and table_clk_enable holds the
+same terms one cycle earlier, so the enable is high in every cycle in which
+ce is high. During either reset the enable is 1 while ce is low, so it is a
+superset of ce in every cycle and through both resets. The exact ce would
+not close here. Taken as the gate's enable, it would end at the gate's input
+instead of at the macro pin, earlier by the gate's delay and with the gate's
+setup. The lookup's host-access path, which has +88.3 ps at B0 at the macro
+pin, would then miss by about 12 ps (design review, finding J1).
+
+Equal function
+--------------
+
+In the project's macro models a macro whose ce is low changes neither its
+contents nor its outputs on a clock edge. An edge that the gate removes
+while ce is low therefore changes nothing, and every edge with ce high is
+kept, since the enable covers ce. The gated macro thus behaves as C1's in
+every cycle, and the bench sees no difference. Note that the kit's own
+fakeram model drives rd_out to X on an edge with ce low, so this argument
+rests on the project's models, as C1's held reads already do.
+
+Layout
+------
+
+D0 takes A0's floorplan by query from A0's layout, as the grade does: the
+outline (449.55 x 89.91 um), the pins and their order, the macro places and
+halos, and the power grid with A0's IR feed points. D0's netlist holds C1's
+36 spare groups and eight ID tie pairs. They are placed by query before
+global placement and held under dont_touch through every repair, as on the
+derivative (section 18.6). For ID 0x5CE00103, bits 0 and 1 are on u_high and bits 2 to
+7 on u_low.
+
+At the end of the floorplan, after the spares are placed, flow/macro_gates.tcl
+fixes each macro's gate on the free site nearest the macro's clock pin. The
+requirement is 10 um, and the placed layout has every gate within 2.5 um.
+Each gate and its gated net stay under dont_touch, so the gated net stays
+short and the macro stays a leaf of its own. The project's check macro_gates
+holds every gate to its pin on D0's layout.
+
+The macro clock advance of section 11, 60 ps ahead of the registers on A0,
+is kept at the macro pin, behind the gate. The clock tree's tap feeds the
+gate's input and is chosen by the arrival at the macro pin, so the gate's
+input gets the lead plus the gate's delay, about 110 ps ahead of the
+registers. The taps reach tree nets up to 100 um away, with any number of
+macro taps on one tree net, since A0's 60 um reach and two taps a net left
+the east macros without an early enough net (run d0-1). The gate's enable
+path is timed to this early clock at SS, with 25 ps of uncertainty and the
+5% OCV derate. Run records d0-3 and d0-5 give each macro's clock arrival
+against A0's and the enables' worst setup.
+
+The route stage's last repair left eight pins of scan_en's buffer tree over
+the 90 ps limit (run d0-3). B0's scripted ECO, which repairs hold and
+transition on a routed database, mends them on D0's routed layout, and its
+result in build/d0/eco is D0's layout (run d0-5).
+
+Bench
+-----
+
+D0's patched bench adds an idle phase at the end of the workload run
+(+test=workload). After the traffic has drained, it runs 400 core_clk
+cycles with the tables loaded, ENABLE still 1, no traffic and the register
+port quiet, and it prints the FIGURE lines idle_start_ns and idle_end_ns
+(40,199.4 and 40,532.6 ns). The traffic window is unchanged. The white-box
+probes (tb/sce_probes.sv, the project's check bench_probes) assert that each
+macro's clock pulses only in cycles where its gate's enable or scan_en held,
+that the enable covers every access (ce high), and that no macro clock
+pulses in the idle phase.
+
+Sign-off and build
+------------------
+
+D0's patch set, eco/d0/ (rtl.patch, tb.patch and model.patch), applies on
+C1's patched copy in build/d0/ (make d0_sources). The RTL patch adds the
+gates, the enables and the ID, the model patch the ID, and the bench patch
+the ID, the idle phase and the probes.
+
+D0 is signed off as ``linosa_sce_d0``, with configuration
+signoff/linosa_sce_d0.toml and locked limits
+signoff/linosa_sce_d0.limits.toml. The limits are C1's, which are B0's
+(section 18.8) with A0's outline as goals. A ``[frozen]`` table against A0's
+final DEF keeps the pin order and the ports. Sign-off proves the routed
+netlist equivalent to D0's patched synthesis and to D0's patched RTL, and
+the project's own proof holds scan_en at 0.
+
+The power check takes the traffic window, as on every level, and the IR
+verdict rests on it. The idle power is a second power run of the same level
+with the window set to the idle phase, through the configuration's
+variables power_from and power_to (-D power_from=idle_start_ns
+-D power_to=idle_end_ns, make d0_idle_power). scripts/macro_idle_power.py
+then requires each macro's internal power in that run's per-instance report
+(power/instances.tsv) to be zero within 1e-9 W. D0's setup, hold and power
+at the sustained rate and at idle are given in the README's D0 column, which
+names the run of each figure.

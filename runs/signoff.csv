@@ -14,7 +14,7 @@ linosa_sce,exceptions,18
 linosa_sce,hold_slack_ns,0.00786
 linosa_sce,max_delays_ns,17.499
 linosa_sce,period_ns,0.833
-linosa_sce,power_mw,82.0425
+linosa_sce,power_mw,95.4137
 linosa_sce,setup_slack_ns,0.045042
 linosa_sce,synth_cells,25371
 linosa_sce,timed_endpoints,29588
@@ -35,7 +35,7 @@ linosa_sce_360,exceptions,18
 linosa_sce_360,hold_slack_ns,0.012104
 linosa_sce_360,max_delays_ns,17.499
 linosa_sce_360,period_ns,0.833
-linosa_sce_360,power_mw,82.0431
+linosa_sce_360,power_mw,95.7322
 linosa_sce_360,setup_slack_ns,0.040124
 linosa_sce_360,synth_cells,26293
 linosa_sce_360,timed_endpoints,30012
@@ -56,7 +56,7 @@ linosa_sce_5600,exceptions,18
 linosa_sce_5600,hold_slack_ns,0.012822
 linosa_sce_5600,max_delays_ns,17.142
 linosa_sce_5600,period_ns,0.714
-linosa_sce_5600,power_mw,94.9502
+linosa_sce_5600,power_mw,111.423
 linosa_sce_5600,setup_slack_ns,0.013808
 linosa_sce_5600,synth_cells,25581
 linosa_sce_5600,timed_endpoints,29518
@@ -78,7 +78,7 @@ linosa_sce_b0,exceptions,18
 linosa_sce_b0,hold_slack_ns,0.006294
 linosa_sce_b0,max_delays_ns,17.499
 linosa_sce_b0,period_ns,0.833
-linosa_sce_b0,power_mw,82.0466
+linosa_sce_b0,power_mw,95.4381
 linosa_sce_b0,setup_slack_ns,0.045042
 linosa_sce_b0,synth_cells,25371
 linosa_sce_b0,timed_endpoints,29588
@@ -100,7 +100,7 @@ linosa_sce_b1,exceptions,18
 linosa_sce_b1,hold_slack_ns,0.006567
 linosa_sce_b1,max_delays_ns,17.499
 linosa_sce_b1,period_ns,0.833
-linosa_sce_b1,power_mw,82.1778
+linosa_sce_b1,power_mw,95.5857
 linosa_sce_b1,setup_slack_ns,0.03351
 linosa_sce_b1,synth_cells,25601
 linosa_sce_b1,timed_endpoints,29844
@@ -122,7 +122,7 @@ linosa_sce_c0,exceptions,18
 linosa_sce_c0,hold_slack_ns,0.006567
 linosa_sce_c0,max_delays_ns,17.499
 linosa_sce_c0,period_ns,0.833
-linosa_sce_c0,power_mw,82.2356
+linosa_sce_c0,power_mw,95.646
 linosa_sce_c0,setup_slack_ns,0.033489
 linosa_sce_c0,synth_cells,26291
 linosa_sce_c0,timed_endpoints,29904
@@ -143,9 +143,32 @@ linosa_sce_c1,exceptions,18
 linosa_sce_c1,hold_slack_ns,0.006566
 linosa_sce_c1,max_delays_ns,17.499
 linosa_sce_c1,period_ns,0.833
-linosa_sce_c1,power_mw,82.2356
+linosa_sce_c1,power_mw,95.646
 linosa_sce_c1,setup_slack_ns,0.033489
 linosa_sce_c1,synth_cells,26293
 linosa_sce_c1,timed_endpoints,29904
 linosa_sce_c1,window_rate,0.999687
 linosa_sce_c1,wire_length_um,418977
+linosa_sce_d0,bench_bytes_per_cycle,7.9975
+linosa_sce_d0,bench_cycles,7183
+linosa_sce_d0,bench_idle_end_ns,40532.6
+linosa_sce_d0,bench_idle_start_ns,40199.4
+linosa_sce_d0,bench_latency_cycles,15
+linosa_sce_d0,bench_traffic_end_ns,39726.2
+linosa_sce_d0,bench_traffic_start_ns,33743.6
+linosa_sce_d0,bench_window_bytes,8
+linosa_sce_d0,cell_area_um2,5831.99
+linosa_sce_d0,core_area_um2,39258.5
+linosa_sce_d0,die_area_um2,40419
+linosa_sce_d0,die_aspect,5
+linosa_sce_d0,excepted_endpoints,1300
+linosa_sce_d0,exceptions,18
+linosa_sce_d0,hold_slack_ns,0.010467
+linosa_sce_d0,max_delays_ns,17.499
+linosa_sce_d0,period_ns,0.833
+linosa_sce_d0,power_mw,89.5278
+linosa_sce_d0,setup_slack_ns,0.052696
+linosa_sce_d0,synth_cells,26339
+linosa_sce_d0,timed_endpoints,29910
+linosa_sce_d0,window_rate,0.999687
+linosa_sce_d0,wire_length_um,431247
