@@ -142,19 +142,34 @@ C1_CHECKS  = CHECK_DIR=build/own-c1 CHECK_LAYOUT_DIR=$(C1_ECO_DIR) CHECK_CHAINS=
   CHECK_DESIGN=$(C1_DESIGN) CHECK_PROBES=$(C1_DIR)/tb/sce_probes.sv CHECK_RTL_CELLS="$(CHECK_CELL_MODELS)" \
   CHECK_BASE_CHAINS=$(C0_CHAINS)
 
-# Levels run side by side, SIGNOFF_JOBS at a time. A level's sign-off takes
-# up to about 11 GB, so four fit in 48 GB beside the layout stages, which
-# take less. Each stage keeps the thread count of the released layouts:
-# the stages that route run at ROUTE_THREADS (8) whatever THREADS is, and
-# the others give the same layout at any count. The sources, syntheses and
-# A0's floorplan, which several levels read, are made first.
-SIGNOFF_JOBS   ?= 4
-SIGNOFF_LEVELS := level_a0 level_b0 level_b1 level_c0 level_c1 level_5600 level_360 level_d0
+# Levels run side by side: four make jobs at a time build the layouts and run
+# the proofs, own checks and hand-off views, and at most two sign-off runs
+# go at once, each with four jobs, in the slot of its level (build/slots,
+# one lock file a slot). A sign-off run takes up to about 11 GB in its own
+# process and 2.4 GB for each timing job beside it, so two at four jobs fit
+# in 48 GB with the rest; four at eight jobs ran out of memory. Each stage
+# keeps the thread count of the released layouts: the stages that route run
+# at ROUTE_THREADS (8) whatever THREADS is, and the others give the same
+# layout at any count (run d0-3). The sources, syntheses and A0's
+# floorplan, which several levels read, are made first.
+SIGNOFF_JOBS      ?= 4
+SIGNOFF_LEVEL_RUN ?= 4
+SIGNOFF_LEVELS    := level_a0 level_b0 level_b1 level_c0 level_c1 level_5600 level_360 level_d0
+
+# A level's sign-off run waits for its slot when SIGNOFF_SLOT names one
+SIGNOFF_SLOT     ?=
+SIGNOFF_RUN_JOBS ?= $(THREADS)
+SIGNOFF_RUN       = $(if $(SIGNOFF_SLOT),flock build/slots/$(SIGNOFF_SLOT).lock )signoff run
+
+level_a0 level_b1 level_c1 level_360:  SIGNOFF_SLOT = 1
+level_b0 level_c0 level_5600 level_d0: SIGNOFF_SLOT = 2
 
 signoff: FORCE
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff_inputs
+	@mkdir -p build/slots
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_LEVELS) || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_LEVELS) \
+	  SIGNOFF_RUN_JOBS=$(SIGNOFF_LEVEL_RUN) || status=1; \
 	$(PIN_ORDER_CHECK) || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL signoff: a level failed, see its output above"; fi; \
 	exit $$status
@@ -166,7 +181,7 @@ signoff_inputs: $(SYNTH_NETLIST) $(FLOORPLAN_DEF) b1_synth c0_synth c1_synth d0_
 # B1's and C0's layouts need them anyway; C1's metal-only layout does not.
 level_a0: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks CHECK_BENCH_REPORT=build/signoff/linosa_sce/report.json || status=1; \
 	$(MAKE) handoff_a0 || status=1; \
 	exit $$status
@@ -174,7 +189,7 @@ level_a0: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 level_b0: $(ECO_DEF) $(ECO_GDS)
 	status=0; \
 	$(MAKE) equiv_b0 || status=1; \
-	signoff run $(B0_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) $(B0_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(B0_CHECKS) || status=1; \
 	$(MAKE) handoff_b0 || status=1; \
 	exit $$status
@@ -182,7 +197,7 @@ level_b0: $(ECO_DEF) $(ECO_GDS)
 level_b1: $(B1_DEF) $(B1_GDS) b1_synth
 	status=0; \
 	$(MAKE) equiv_b1 || status=1; \
-	signoff run $(B1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) $(B1_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(B1_CHECKS) || status=1; \
 	$(MAKE) handoff_b1 || status=1; \
 	exit $$status
@@ -190,7 +205,7 @@ level_b1: $(B1_DEF) $(B1_GDS) b1_synth
 level_c0: $(C0_DEF) $(C0_GDS) c0_synth
 	status=0; \
 	$(MAKE) equiv_c0 || status=1; \
-	signoff run $(C0_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) $(C0_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(C0_CHECKS) || status=1; \
 	$(MAKE) handoff_c0 || status=1; \
 	exit $$status
@@ -198,7 +213,7 @@ level_c0: $(C0_DEF) $(C0_GDS) c0_synth
 level_c1: $(C1_DEF) $(C1_GDS) c1_synth
 	status=0; \
 	$(MAKE) equiv_c1 || status=1; \
-	signoff run $(C1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) $(C1_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(C1_CHECKS) || status=1; \
 	$(MAKE) handoff_c1 || status=1; \
 	exit $$status
@@ -217,19 +232,19 @@ layout_d0: $(FLOORPLAN_DEF) d0_synth
 
 level_5600: layout_5600 $(FINAL_DEF)
 	status=0; \
-	$(G5600_MAKE) grade_signoff || status=1; \
+	$(G5600_MAKE) grade_signoff SIGNOFF_SLOT=$(SIGNOFF_SLOT) || status=1; \
 	$(MAKE) $(HANDOFF_DIR)/5600/views.done || status=1; \
 	exit $$status
 
 level_360: layout_360 $(FINAL_DEF)
 	status=0; \
-	$(D360_MAKE) derivative_signoff || status=1; \
+	$(D360_MAKE) derivative_signoff SIGNOFF_SLOT=$(SIGNOFF_SLOT) || status=1; \
 	$(MAKE) $(HANDOFF_DIR)/360/views.done || status=1; \
 	exit $$status
 
 level_d0: layout_d0 $(FINAL_DEF)
 	status=0; \
-	$(D0_MAKE) revision_signoff || status=1; \
+	$(D0_MAKE) revision_signoff SIGNOFF_SLOT=$(SIGNOFF_SLOT) || status=1; \
 	$(MAKE) $(HANDOFF_DIR)/d0/views.done || status=1; \
 	exit $$status
 
@@ -238,7 +253,7 @@ level_d0: layout_d0 $(FINAL_DEF)
 b1_signoff: $(B1_DEF) $(B1_GDS) b1_synth
 	status=0; \
 	$(MAKE) equiv_b1 || status=1; \
-	signoff run $(B1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) $(B1_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(B1_CHECKS) || status=1; \
 	exit $$status
 
@@ -247,14 +262,14 @@ b1_signoff: $(B1_DEF) $(B1_GDS) b1_synth
 c0_signoff: $(C0_DEF) $(C0_GDS) c0_synth
 	status=0; \
 	$(MAKE) equiv_c0 || status=1; \
-	signoff run $(C0_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) $(C0_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(C0_CHECKS) || status=1; \
 	exit $$status
 
 c1_signoff: $(C1_DEF) $(C1_GDS) c1_synth
 	status=0; \
 	$(MAKE) equiv_c1 || status=1; \
-	signoff run $(C1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) $(C1_CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks $(C1_CHECKS) || status=1; \
 	exit $$status
 
@@ -262,7 +277,7 @@ c1_signoff: $(C1_DEF) $(C1_GDS) c1_synth
 grade_signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@test -n "$(GRADE)" || { echo "grade_signoff needs GRADE"; exit 1; }
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	exit $$status
 
@@ -324,7 +339,7 @@ derivative_signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@test -n "$(DERIVATIVE)" || { echo "derivative_signoff needs DERIVATIVE"; exit 1; }
 	status=0; \
 	$(MAKE) equiv_d360 || status=1; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	exit $$status
 
@@ -354,7 +369,7 @@ revision_signoff: $(ECO_DEF) $(ECO_GDS)
 	@test "$(REVISION)" = D0 || { echo "revision_signoff needs REVISION=D0"; exit 1; }
 	status=0; \
 	$(MAKE) equiv_d0 || status=1; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) idle_power || status=1; \
 	exit $$status
