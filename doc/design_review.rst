@@ -438,8 +438,8 @@ findings are listed below.
        path starts at a flop next to the gate.
      - the clock-net transition check of D0's layout (sign-off's electrical
        check and the project's check clock_check on D0's routed layout),
-       setup at SS by sign-off, and run records d0-3 and d0-5 (each macro's
-       clock arrival against A0's and the gate enables' worst setup)
+       setup at SS by sign-off, and run record d0-7 (each macro's clock
+       arrival against A0's and the gate enables' worst setup)
    * - J2
      - A configuration's power check takes one window, and the IR verdict
        runs at that power. With the traffic window D0 gives no idle figure,
@@ -459,7 +459,7 @@ findings are listed below.
        scripts/macro_idle_power.py, which requires each macro's internal
        power in that run's per-instance report to be zero within rounding,
        seen to fail on a copy of D0's layout whose macro gates are held open
-       (make d0_idle_power_probe, run record d0-5)
+       (make d0_idle_power_probe, run record d0-7)
 
 Budgets that held
 =================

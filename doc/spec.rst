@@ -1526,17 +1526,21 @@ The macro clock advance of section 11, 60 ps ahead of the registers on A0,
 is kept at the macro pin, behind the gate. The clock tree's tap feeds the
 gate's input and is chosen by the arrival at the macro pin, so the gate's
 input gets the lead plus the gate's delay, about 110 ps ahead of the
-registers. The taps reach tree nets up to 100 um away, with any number of
+registers. The taps reach tree nets up to 80 um away, with any number of
 macro taps on one tree net, since A0's 60 um reach and two taps a net left
 the east macros without an early enough net (run d0-1). The gate's enable
 path is timed to this early clock at SS, with 25 ps of uncertainty and the
-5% OCV derate. Run records d0-3 and d0-5 give each macro's clock arrival
-against A0's and the enables' worst setup.
+5% OCV derate. Run record d0-7 gives each macro's clock arrival against
+A0's and the enables' worst setup.
 
 The route stage's last repair left eight pins of scan_en's buffer tree over
 the 90 ps limit (run d0-3). B0's scripted ECO, which repairs hold and
 transition on a routed database, mends them on D0's routed layout, and its
-result in build/d0/eco is D0's layout (run d0-5).
+result in build/d0/eco is D0's layout (run d0-5). The route stage's clock
+repair may move a register sink towards a gate that the tree builder
+already sized to its largest, takes eight rounds and runs again after the
+port taps move, and the macro taps reach 80 um, which left no clock pin
+over 60 ps (runs d0-6 and d0-7).
 
 Bench
 -----

@@ -65,6 +65,13 @@ release-11, C0                3c48d23   C0 sign.   +33.5     0         +6.6 (10 
 release-11, C1                3c48d23   C1 sign.   +33.5     0         +6.6 (10 ps)   0         0        5,370
 release-11, 5600              3c48d23   grade      +13.8     0         +12.8 (10 ps)  0         0        5,532
 release-11, 360               3c48d23   360 sign.  +40.1     0         +12.1 (10 ps)  2         0        5,767
+`d0-1 <d0-1.rst>`_            see note  D0 sign.   +13.4     0         +10.9 (10 ps)  n/a       0        n/a
+`d0-2 <d0-2.rst>`_            see note  D0 route   +23.7     0         n/a            n/a       0        n/a
+`d0-3 <d0-3.rst>`_            see note  D0 sign.   +40.5     0         +10.8 (10 ps)  n/a       0        n/a
+`d0-4 <d0-4.rst>`_            see note  D0 sign.   +15.9     0         +10.8 (10 ps)  n/a       0        n/a
+`d0-5 <d0-5.rst>`_            see note  D0 sign.   +40.5     0         +10.8 (10 ps)  n/a       0        n/a
+`d0-6 <d0-6.rst>`_            see note  D0 route   +43.0     0         n/a            n/a       0        n/a
+`d0-7 <d0-7.rst>`_            ad513d0   D0 sign.   +52.7     0         +10.5 (10 ps)  8         0        5,832
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst
@@ -124,6 +131,9 @@ Other records are listed below.
   with and without crosstalk, against sign-off.
 - `g5600-clock-estimate <g5600-clock-estimate.rst>`_: the clock tree stage's
   estimate of every clock net against its extraction after routing.
+- `sustained-power <sustained-power.rst>`_: the seven released layouts signed
+  off again for power and IR drop over the workload run's traffic window,
+  with each level's split, the macros' ce duty and its worst setup path.
 
 The runs g5600-1 to g5600-3 were made on the working tree between commits
 7f88b1f and bdc1c9b, and their layouts are the settings that each section of
@@ -153,3 +163,13 @@ built and signed off all seven levels. The six released DEFs are those of
 release-10 and the derivative's that of d360-1. The release sign-off of
 these layouts, on the same commit, is recorded in
 `release-1.4 <release-1.4.rst>`_.
+
+Revision D0's layout runs d0-1 to d0-6 were made on the working tree
+between commits e238cb1 and ad513d0, each in a folder of its own or in
+build/d0, with the settings that each record names; their figures are
+sign-off's where the row says "D0 sign." and the route stage's own where it
+says "D0 route". The row of d0-6 is its last trial, tF, whose settings are
+D0's. Run d0-7 rebuilt tF's layout with the committed settings of commit
+ad513d0, to the same DEF. Its overflow column gives the 8 tracks of its
+global route's last report; its detailed route ended with no marker.
+
