@@ -72,6 +72,14 @@ release-11, 360               3c48d23   360 sign.  +40.1     0         +12.1 (10
 `d0-5 <d0-5.rst>`_            see note  D0 sign.   +40.5     0         +10.8 (10 ps)  n/a       0        n/a
 `d0-6 <d0-6.rst>`_            see note  D0 route   +43.0     0         n/a            n/a       0        n/a
 `d0-7 <d0-7.rst>`_            ad513d0   D0 sign.   +52.7     0         +10.5 (10 ps)  8         0        5,832
+release-12, A0                6092df9   release    +45.0     0         +7.9           0         0        5,237
+release-12, B0                6092df9   release    +45.0     0         +6.3 (10 ps)   0         0        5,248
+release-12, B1                6092df9   release    +33.5     0         +6.6 (10 ps)   0         0        5,310
+release-12, C0                6092df9   release    +33.5     0         +6.6 (10 ps)   0         0        5,370
+release-12, C1                6092df9   release    +33.5     0         +6.6 (10 ps)   0         0        5,370
+release-12, 5600              6092df9   release    +13.8     0         +12.8 (10 ps)  0         0        5,532
+release-12, 360               6092df9   release    +40.1     0         +12.1 (10 ps)  2         0        5,767
+release-12, D0                6092df9   release    +52.7     0         +10.5 (10 ps)  8         0        5,832
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst
@@ -172,4 +180,9 @@ says "D0 route". The row of d0-6 is its last trial, tF, whose settings are
 D0's. Run d0-7 rebuilt tF's layout with the committed settings of commit
 ad513d0, to the same DEF. Its overflow column gives the 8 tracks of its
 global route's last report; its detailed route ended with no marker.
+
+Release-12, one ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout
+of commit 6092df9, built and signed off all eight levels, each sign-off a
+release run; the seven released DEFs are those of release-11 and D0's that
+of d0-7. Its record is `release-1.5 <release-1.5.rst>`_.
 
