@@ -39,6 +39,7 @@ module sce_window_former
     logic [8*BEAT_BYTES-1:0] data;
     logic [3:0]              count;
     logic                    last;
+    logic                    granted;
   } beat_t;
 
   // --------------------------------------------------------------------------
@@ -49,6 +50,8 @@ module sce_window_former
   logic                    in_last;
   logic                    in_tvalid;
   logic                    in_ready_seen;
+  logic                    in_enable;
+  logic                    column_start;
   logic                    ready;
   logic                    in_valid;
   beat_t                   in_beat;
@@ -63,9 +66,11 @@ module sce_window_former
     if (!rst_n) begin
       in_tvalid     <= 1'b0;
       in_ready_seen <= 1'b0;
+      in_enable     <= 1'b0;
     end else begin
       in_tvalid     <= s_str_tvalid;
       in_ready_seen <= ready;
+      in_enable     <= enable;
     end
   end
 
@@ -83,6 +88,18 @@ module sce_window_former
   assign in_valid     = in_tvalid & in_ready_seen;
   assign in_beat.data = in_data;
   assign in_beat.last = in_last;
+
+  // A column whose first beat is taken while ENABLE is 1 keeps the table of
+  // that time, so its first window issues even after ENABLE falls
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_start <= 1'b1;
+    end else if (in_valid) begin
+      column_start <= in_last;
+    end
+  end
+
+  assign in_beat.granted = column_start & in_enable;
 
   assign s_str_tready = ready;
   assign beat_taken   = in_valid;
@@ -170,9 +187,11 @@ module sce_window_former
   logic issue_bytes;
   logic issue_ends;
   logic error_now;
+  logic granted_head;
+  logic granted_waiting;
 
   assign beats_ok  = held_valid[0] & (held[0].last | look_valid);
-  assign common_ok = out_credit_ok & next.credit_ok & (column_open | enable) & ~len_error;
+  assign common_ok = out_credit_ok & next.credit_ok & (column_open | enable | granted_head) & ~len_error;
   assign bytes_try = next.bytes_ready & beats_ok & common_ok;
   assign ends_try  = next.ends_ready & common_ok;
 
@@ -194,12 +213,24 @@ module sce_window_former
   assign issue_bytes = bytes_try & ~bytes_mismatch;
   assign issue_ends  = ends_try & ~ends_mismatch;
   assign issue       = issue_bytes | issue_ends;
-  assign error_now   = (bytes_try & bytes_mismatch) | (ends_try & ends_mismatch);
+  assign error_now   = (bytes_try & bytes_mismatch) | (ends_try & ends_mismatch) | (await_length_end & next.bytes_ready);
   assign pop         = issue_bytes;
   assign column_done = issue & next.closes;
 
+  // Granted columns that have not opened yet
+  always_comb begin
+    granted_waiting = in_valid & in_beat.granted;
+    for (int slot = 0; slot < INPUT_DEPTH; slot++) begin
+      granted_waiting = granted_waiting | (held_valid[slot] & held[slot].granted);
+    end
+  end
+
+  assign granted_head = held_valid[0] & held[0].granted;
+
   // A tlast beat whose window ends a string at its last byte may be followed
-  // by zero-length strings, which wait for the column's last length
+  // by zero-length strings, which wait for the column's last length. Any
+  // later window with bytes is then a mismatch, found without waiting for
+  // a beat of the next column.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_open      <= 1'b0;
@@ -213,7 +244,7 @@ module sce_window_former
                         & ~(issue_ends & next.needs_tlast);
       len_error        <= len_error | error_now;
       ready            <= ~(len_error | error_now) & ~(ready ? valid_next[INPUT_DEPTH-2] : valid_next[INPUT_DEPTH-1]);
-      idle             <= ~enable & ~column_open & ~win_valid & ~dp_busy;
+      idle             <= ~enable & ~column_open & ~granted_waiting & ~win_valid & ~dp_busy;
     end
   end
 
