@@ -137,10 +137,13 @@ findings are listed below.
        new table. If waiting beats counted as an open column, IDLE never
        rose and the table could not be loaded.
      - medium
-     - ENABLE is applied at window issue. A column opens at its first window
-       and closes at its last. Waiting beats and lengths neither open a
+     - A column opens at its first window and closes at its last. A column
+       whose first beat is taken while the core sees ENABLE at 1 is granted,
+       keeps the table of that time and counts against idle until its
+       windows are written, so the host sends it whole. Beats and lengths of
+       a column whose first beat is taken with ENABLE at 0 neither open a
        column nor count against idle.
-     - bench runs registers and table_access
+     - bench runs registers, table_access and table_before_disable
    * - S3
      - Back-to-back columns of escapes with partial last lines. The 31-byte
        accumulator could not keep a partial line whole beside a finished line

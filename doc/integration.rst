@@ -596,12 +596,16 @@ The requirements on the clocks and resets are listed below.
      - Active low. Either may be asserted at any time and released at any
        time, since both are synchronized inside the block. Each must be held
        for at least 40 ns, with both clocks running. Either may be asserted
-       alone.
+       alone. The consumer of m_code and m_len is reset with core_rst_n and
+       drops every column that it has not received whole on both streams.
    * - scan_en
      - 0 in functional mode, 1 in shift mode.
 
-Resetting the core alone drops every column in flight, and the host must send
-the interrupted column again from its start. Resetting the cfg_clk domain
+Resetting the core alone drops every column in flight. Several columns can
+be in flight, one can have left whole on m_code and not on m_len, and the
+next column follows a cut one with nothing between, so the consumer drops
+them as above and the host sends each of them again from its first beat and
+first length. Resetting the cfg_clk domain
 alone clears CTRL.ENABLE. The table contents survive both resets but are
 undefined at power-up.
 
@@ -623,8 +627,9 @@ The host loads the table for each column through the register port while the
 encoder is idle, in the steps below.
 
 #. Write 0 to CTRL to clear ENABLE.
-#. Read STATUS until IDLE is 1. The open column must end first, so the host
-   keeps sending its beats and lengths.
+#. Read STATUS until IDLE is 1. The open column and every column whose first
+   beat was taken before the write's acknowledge must end first, so the host
+   keeps sending their beats and lengths.
 #. Write 0x4 to STATUS to clear ACCESS_ERROR, in case it is set.
 #. For each of the 256 rows, write the row number to TABLE_INDEX, the row's
    bits to TABLE_DATA0 to TABLE_DATA3, and 1 to TABLE_CMD. A row with no
@@ -632,7 +637,11 @@ encoder is idle, in the steps below.
 #. Read STATUS and check that ACCESS_ERROR and RESET_ERROR are 0.
 #. Write 1 to CTRL to set ENABLE.
 
-A full load takes 1,536 register writes. The table can be read back row by
+Every column whose first beat is taken before reg_ack rises for the write of
+0 to CTRL is encoded with the old table, whatever back-pressure the east
+ports apply. A column whose first beat is offered four core_clk cycles or
+more after that edge waits and is encoded with the new table. A full load
+takes 1,536 register writes. The table can be read back row by
 row and replica by replica with TABLE_INDEX and a write of 2 to TABLE_CMD.
 After the first full load, a column whose table differs only in some rows
 needs only those rows written.

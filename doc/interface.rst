@@ -85,7 +85,8 @@ m_len_ready    in   1      length taken when valid is also high
 Scan
 ----
 
-The scan ports are listed below. scan_en must be 0 in functional operation.
+The scan ports are listed below. scan_en must be 0 in functional operation,
+and scan_in is ignored while scan_en is 0.
 
 ==========  ===  =====  ====  ===============================================
 Port        Dir  Width  Edge  Description
@@ -236,9 +237,10 @@ The register port is a four-phase handshake on cfg_clk, in the steps below.
 #. The block drops reg_ack. The host starts the next request only after
    reg_ack is low.
 
-An access to a cfg_clk register is acknowledged within a few cfg_clk cycles.
-An access that needs the core is acknowledged after the round trip through the
-crossing. No access waits on traffic. reg_ack is low while cfg_rst_n is
+An access to a cfg_clk register, read or write, is acknowledged at the
+cfg_clk edge after the one that first samples reg_req. An access that needs
+the core is acknowledged at most five cfg_clk edges after the edge that first
+samples reg_req, whatever the traffic. reg_ack is low while cfg_rst_n is
 asserted. reg_req is read as a level, so a request still high when cfg_rst_n
 is released starts a new access.
 
@@ -288,9 +290,11 @@ Bit  Name           Access  Meaning
 4    CORE_IN_RESET  RO      the core is in reset
 ===  =============  ======  =========================================================
 
-The encoder is idle when the core sees ENABLE at 0, no column is open, and no
-window is between the window stage and its write. While ENABLE is 1 the
-encoder is never idle. A write of 1 to an error bit in the same cycle as a new
+The encoder is idle when the core sees ENABLE at 0, no column is open or
+granted (section 4.1), and no window is between the window stage and its
+write. While ENABLE is 1 the encoder is never idle. Every STATUS read that
+starts after a CTRL write has been acknowledged shows IDLE for the new
+ENABLE. A write of 1 to an error bit in the same cycle as a new
 error of that kind leaves the bit set.
 
 The counters are 32 bits wide and wrap. They are read through the crossing,
@@ -299,9 +303,13 @@ column when its last window is issued, STRINGS counts each compressed length
 as it enters the length path, BYTES_IN counts the valid bytes of each beat
 taken on s_str, BYTES_OUT counts the code, escape and literal bytes written
 into the output buffer, and ESCAPES counts the escape codes among them
-(section 5.2). During traffic they run ahead of the east ports. Once IDLE
-reads 1 and both east streams have drained, they equal the totals seen at the
-ports.
+(section 5.2). BYTES_IN includes a beat from the second core_clk edge after
+the one that takes it, COLUMNS a column from the edge after the one that
+issues its last window, and STRINGS a compressed length from the edge after
+the one at which it enters the length path. During traffic they run ahead of
+m_len. While m_len is held, COLUMNS and STRINGS can trail m_code by one
+column, whose codes leave before its last window is issued. Once IDLE reads 1
+and both east streams have drained, they equal the totals seen at the ports.
 
 Table access
 ------------
@@ -356,9 +364,19 @@ register, row or port.
    * - CTRL.ENABLE cleared in mid-column
      - Takes effect at the column end. The column is encoded in full once the
        host has sent the rest of its beats and lengths. No new column starts.
-   * - Beats and lengths of the next column waiting while ENABLE is 0
+   * - CTRL.ENABLE cleared while a column whose first beat was taken with
+       ENABLE at 1 waits to open
+     - The column is granted and is encoded with the table of the time its
+       first beat was taken. IDLE stays 0 until its windows have been
+       written. A column whose first beat is taken at a core_clk edge before
+       the cfg_clk edge that acknowledges the write of 0 to CTRL is granted.
+   * - Beats and lengths of a column whose first beat is taken while the core
+       sees ENABLE at 0
      - They open no column and do not count against idle. The west ports
-       drop ready once their buffers are full.
+       drop ready once their buffers are full. A first beat taken four
+       core_clk cycles or more after the cfg_clk edge that acknowledges the
+       write of 0 to CTRL is taken with ENABLE at 0. The column opens, and its
+       lengths are checked, once ENABLE is 1 again.
    * - Counter read while the counter changes
      - The read returns the count of one cycle, before or after the change.
    * - Write of 1 to ACCESS_ERROR or RESET_ERROR as a new error of that kind
@@ -391,10 +409,13 @@ specification, section 8.4). The table contents survive both resets.
        counters and LEN_ERROR clear. A pending register access that needs the
        core ends with reg_rdata 0 and RESET_ERROR, and a row write that ends
        this way may or may not have been written, in all eight replicas
-       alike. CTRL and the other cfg_clk registers keep their values.
+       alike. A row read that ends with RESET_ERROR leaves TABLE_DATA0 to
+       TABLE_DATA3 as they were. CTRL and the other cfg_clk registers keep
+       their values.
    * - core_rst_n released
-     - The first beat taken afterwards starts a new column, so the host
-       restarts an interrupted column from its first beat and first length.
+     - The first beat taken afterwards starts a new column. The host sends
+       each column that the consumer has not received whole on both east
+       streams again from its first beat and first length.
        An access that needs the core and starts while CORE_IN_RESET still
        reads 1 ends with RESET_ERROR. CORE_IN_RESET falls as section 4.3
        gives.

@@ -333,8 +333,8 @@ A table write from the register port lands in row b of all eight replicas in
 one cycle. A table read returns row b of one chosen replica. The macros serve
 the encoder and the host through one port, so a host access is done only
 while the encoder is idle and is refused otherwise. The encoder is idle when
-the core sees CTRL.ENABLE at 0, no column is open, and no window is between E2
-and its write.
+the core sees CTRL.ENABLE at 0, no column is open or granted, and no window
+is between E2 and its write.
 
 Output path
 ===========
@@ -377,7 +377,8 @@ up to 250 lines (4 KB) before the output credit runs out. The credit keeps six
 lines in reserve, four for the compactor's accumulator and two for the
 one-cycle lag of the credit flop. The side table of column-last lines has 16
 entries, and a column end reserves one at window issue, so at most 14 columns
-can wait behind a stalled m_code.
+wait in the side table, besides those whose last line has been read into the
+m_code register slice.
 
 Flow control and credit
 =======================
@@ -391,14 +392,16 @@ The window former issues a window only when all of the following hold:
 - The length of every string that ends in it is queued.
 - The output buffer grants credit for one line.
 - The length path has a free entry for each string that ends in it.
-- Its column is open, or ENABLE as seen by the core is 1 and its column can
-  open.
+- Its column is open or granted, or ENABLE as seen by the core is 1.
 
 A column opens when its first window is issued and closes when its last
-window is issued. CTRL.ENABLE is applied here. Clearing it in mid-column takes
-effect at the column end, and with ENABLE at 0 and no column open no new
-column starts. Beats and lengths waiting in the input buffers or the length
-queue open no column and do not count against idle.
+window is issued. A column is granted when its first beat is taken while the
+core sees CTRL.ENABLE at 1. The beat carries a flag for this through the
+input buffer, so a granted column opens whatever ENABLE is by then and keeps
+the table of the time it was sent. Clearing ENABLE in mid-column takes effect
+at the column end, and with ENABLE at 0 no column that is neither open nor
+granted starts. Beats and lengths of such a column wait in the input buffers
+or the length queue, open no column and do not count against idle.
 
 String ends and ends-only windows
 ---------------------------------
