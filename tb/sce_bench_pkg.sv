@@ -24,6 +24,7 @@ package sce_bench_pkg;
   localparam int  PAIR_LINES       = 256;    // lines of one output buffer pair
   localparam int  ERROR_LIMIT      = 12;
   localparam int  READ_EDGES       = 4;      // beat taken at E0, its window's table read at E4
+  localparam int  LEN_ERROR_CYCLES = 8;      // column end to LEN_ERROR and both west readies low
 
   // Edges from a reset release until a port can take a transfer
   localparam int  CORE_READY_EDGES = 3;      // core_clk, s_str_tready and s_len_ready high
@@ -225,6 +226,7 @@ package sce_bench_pkg;
     typedef struct {
       logic [31:0] word;
       int          gap;
+      int          serial;   // place in the length stream
     } len_item_t;
 
     typedef struct {
@@ -247,11 +249,13 @@ package sce_bench_pkg;
     code_item_t  code_expect [$];
     len_expect_t len_expect  [$];
 
-    int next_serial   = 0;
-    int column_serial = 0;
-    int accept_cycle  [int];
-    int beat_ends     [int];   // string ends in each beat sent by send_column
-    bit beat_opens    [int];   // first beats of columns
+    int next_serial      = 0;
+    int next_len_serial  = 0;
+    int column_serial    = 0;
+    int accept_cycle     [int];
+    int len_accept_cycle [int];
+    int beat_ends        [int];   // string ends in each beat sent by send_column
+    bit beat_opens       [int];   // first beats of columns
 
     // Totals since the last core reset
     int total_columns   = 0;
@@ -274,6 +278,7 @@ package sce_bench_pkg;
     int str_wait        = 0;
     int len_wait        = 0;
     int str_serial_now  = 0;
+    int len_serial_now  = 0;
 
     int str_transfers   = 0;
     int len_transfers   = 0;
@@ -419,6 +424,7 @@ package sce_bench_pkg;
     function void drive_lengths();
       if (ports.s_len_valid && seen.s_len_ready === 1'b1) begin
         len_transfers++;
+        len_accept_cycle[len_serial_now] = core_cycle;
       end
 
       if (len_drop) begin
@@ -436,6 +442,7 @@ package sce_bench_pkg;
           item = len_queue.pop_front();
           ports.s_len_data  <= item.word;
           ports.s_len_valid <= 1'b1;
+          len_serial_now     = item.serial;
           if (len_gap_percent > 0 && len_random.chance(len_gap_percent)) begin
             len_wait = len_random.range(1, len_gap_longest);
           end
@@ -944,8 +951,10 @@ package sce_bench_pkg;
 
       foreach (words[index]) begin
         len_item_t item;
-        item.word = words[index];
-        item.gap  = 0;
+        item.word   = words[index];
+        item.gap    = 0;
+        item.serial = next_len_serial;
+        next_len_serial++;
         len_queue.push_back(item);
       end
 
@@ -1005,7 +1014,7 @@ package sce_bench_pkg;
     endfunction
 
     // Input alone, output unchecked
-    function void send_unchecked(sce_column column);
+    function void send_unchecked(sce_column column, int str_gap = 0, int len_gap = 0);
       beat_t       beats [$];
       logic [31:0] words [$];
       column.make_beats(stimulus_random, beats);
@@ -1013,15 +1022,17 @@ package sce_bench_pkg;
       foreach (beats[index]) begin
         str_item_t item;
         item.beat   = beats[index];
-        item.gap    = 0;
+        item.gap    = (index == 0) ? str_gap : 0;
         item.serial = next_serial;
         next_serial++;
         str_queue.push_back(item);
       end
       foreach (words[index]) begin
         len_item_t item;
-        item.word = words[index];
-        item.gap  = 0;
+        item.word   = words[index];
+        item.gap    = (index == 0) ? len_gap : 0;
+        item.serial = next_len_serial;
+        next_len_serial++;
         len_queue.push_back(item);
       end
       column_serial++;
@@ -1969,6 +1980,9 @@ package sce_bench_pkg;
         wait_drained(20000, {kinds[kind], ": columns after core reset"});
         check_counters(kinds[kind]);
       end
+
+      // errors with nothing sent after the column
+      full_beat_errors();
     endtask
 
     // -------------------------------------------------------------------------
@@ -3164,8 +3178,10 @@ package sce_bench_pkg;
       end
       for (int index = 0; index < counts[1]; index++) begin
         len_item_t item;
-        item.word = case_lengths[index];
-        item.gap  = 0;
+        item.word   = case_lengths[index];
+        item.gap    = 0;
+        item.serial = next_len_serial;
+        next_len_serial++;
         len_queue.push_back(item);
       end
       for (int index = 0; index < counts[2]; index++) begin
@@ -3231,6 +3247,170 @@ package sce_bench_pkg;
       end
     endtask
 
+    // -------------------------------------------------------------------------
+    // Length error at a column end, with nothing sent after the column
+    // -------------------------------------------------------------------------
+    task test_len_error_full_beat();
+      start_run(word_table());
+      full_beat_errors();
+    endtask
+
+    // Every case is a column whose lengths do not add up to its bytes, behind
+    // a good column. The first five end on a full beat, with the lengths adding
+    // up to the bytes before one more last-marked length.
+    task full_beat_errors();
+      sce_column   column;
+      byte_queue_t text;
+      string       kinds [] = '{"two beats, lengths 16 and 5", "three beats, lengths to 24 and 3",
+                                "one beat, lengths 8 and 1", "two beats, last length late",
+                                "two beats, tlast beat late", "partial last beat, long sum",
+                                "two beats, short sum"};
+      int          str_gap;
+      int          len_gap;
+      set_ready(READY_ON, 100, READY_ON, 100);
+      set_gaps(0, 1, 0, 1);
+
+      foreach (kinds[kind]) begin
+        column  = new();
+        str_gap = (kind == 4) ? 40 : 0;
+        len_gap = (kind == 3) ? 40 : 0;
+        case (kind)
+          0: begin
+            text.delete();
+            repeat (16) begin
+              text.push_back(8'h01);
+            end
+            column.add_string(text);
+            column.lengths.push_back(5);
+          end
+          1: begin
+            text = word_text(test_random, 10);
+            column.add_string(text);
+            text = word_text(test_random, 14);
+            column.add_string(text);
+            column.lengths.push_back(3);
+          end
+          2: begin
+            text = word_text(test_random, 8);
+            column.add_string(text);
+            column.lengths.push_back(1);
+          end
+          5: begin
+            text = word_text(test_random, 20);
+            column.add_string(text);
+            column.lengths.push_back(3);
+          end
+          6: begin
+            text = word_text(test_random, 16);
+            column.add_string(text);
+            column.lengths[0] = 9;
+            column.lengths.push_back(4);
+          end
+          default: begin
+            text = word_text(test_random, 16);
+            column.add_string(text);
+            column.lengths.push_back(5);
+          end
+        endcase
+
+        send_column(random_column(), dut_table);
+        error_at_column_end(column, kinds[kind], str_gap, len_gap);
+      end
+    endtask
+
+    // The column in error, from its end to the core reset that clears the error
+    task error_at_column_end(sce_column column, input string what, input int str_gap, input int len_gap);
+      logic [31:0] status;
+      int          beat_serial;
+      int          length_serial;
+      int          end_edge;
+      int          low_edge;
+      int          str_before;
+      int          len_before;
+      int          code_before;
+      int          mlen_before;
+      int          waited;
+      ignore_extra = 1'b1;
+      send_unchecked(column, str_gap, len_gap);
+      beat_serial   = next_serial - 1;
+      length_serial = next_len_serial - 1;
+
+      // column end: the later of the tlast beat and the last-marked length
+      waited = 0;
+      while (!(accept_cycle.exists(beat_serial) && len_accept_cycle.exists(length_serial)) && waited < 4000) begin
+        wait_core_edge();
+        waited++;
+      end
+      if (waited >= 4000) begin
+        fail($sformatf("%s: the column's tlast beat or last length was not taken", what));
+        end_edge = core_cycle - 1;
+      end else begin
+        end_edge = accept_cycle[beat_serial];
+        if (len_accept_cycle[length_serial] > end_edge) begin
+          end_edge = len_accept_cycle[length_serial];
+        end
+      end
+
+      // both west readies low, as seen at the edge after the one that lowered them
+      low_edge = -1;
+      while (low_edge < 0 && core_cycle <= end_edge + LEN_ERROR_CYCLES + 400) begin
+        wait_core_edge();
+        if (seen.s_str_tready === 1'b0 && seen.s_len_ready === 1'b0) begin
+          low_edge = core_cycle - 2;
+        end
+      end
+      while (core_cycle <= end_edge + LEN_ERROR_CYCLES + 1) begin
+        wait_core_edge();
+      end
+      wait_cfg_cycles(4);
+      read_status(status);
+      if (low_edge < 0 || low_edge - end_edge > LEN_ERROR_CYCLES || status[STATUS_LEN_ERROR] !== 1'b1) begin
+        fail($sformatf("%s: column end at core edge %0d, west readies %s, STATUS %08h; expected both low and LEN_ERROR within %0d cycles",
+                       what, end_edge, (low_edge < 0) ? "still high 400 cycles later" :
+                                        $sformatf("low after %0d cycles", low_edge - end_edge),
+                       status, LEN_ERROR_CYCLES));
+      end else begin
+        note($sformatf("%s: west readies low %0d cycles after the column end, STATUS %08h", what,
+                       low_edge - end_edge, status));
+      end
+      wait_outputs(20000, {what, ": column before the one in error"});
+      code_before = code_transfers;
+      mlen_before = mlen_transfers;
+
+      // nothing taken afterwards, with a further column offered
+      str_before = str_transfers;
+      len_before = len_transfers;
+      send_unchecked(word_column(test_random.range(2, 6), 4, 30, 0));
+      wait_cycles(600);
+      if (str_transfers != str_before || len_transfers != len_before) begin
+        fail($sformatf("%s: %0d beats and %0d lengths taken after the column in error", what,
+                       str_transfers - str_before, len_transfers - len_before));
+      end
+      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      read_status(status);
+      if (status[STATUS_LEN_ERROR] !== 1'b1) begin
+        fail($sformatf("%s: LEN_ERROR not held (STATUS %08h)", what, status));
+      end
+      note($sformatf("%s: %0d m_code beats and %0d m_len words after the good column, which are not specified", what,
+                     code_transfers - code_before, mlen_transfers - mlen_before));
+
+      // core reset clears it
+      wait_core_edge();
+      #(0.2);
+      core_reset_pulse(RESET_MINIMUM_NS);
+      ignore_extra = 1'b0;
+      wait_core_running(what);
+      read_status(status);
+      if (status[STATUS_LEN_ERROR] !== 1'b0) begin
+        fail($sformatf("%s: LEN_ERROR still set after core reset (STATUS %08h)", what, status));
+      end
+      for (int count = 0; count < 2; count++) begin
+        send_column(random_column(), dut_table);
+      end
+      wait_drained(20000, {what, ": columns after core reset"});
+      check_counters(what);
+    endtask
+
 
     // =========================================================================
     // White-box probes
@@ -3266,19 +3446,20 @@ package sce_bench_pkg;
     // =========================================================================
     task run();
       case (test_name)
-        "workload":         test_workload();
-        "escape":           test_escape();
-        "short_columns":    test_short_columns();
-        "length_stalls":    test_length_stalls();
-        "tiny_strings":     test_tiny_strings();
-        "east_stalls":      test_east_stalls();
-        "length_errors":    test_length_errors();
-        "table_access":     test_table_access();
-        "registers":        test_registers();
-        "resets":           test_resets();
-        "handshake_resets": test_handshake_resets();
-        "cases":            test_cases();
-        default:            fail($sformatf("unknown test %s", test_name));
+        "workload":             test_workload();
+        "escape":               test_escape();
+        "short_columns":        test_short_columns();
+        "length_stalls":        test_length_stalls();
+        "tiny_strings":         test_tiny_strings();
+        "east_stalls":          test_east_stalls();
+        "length_errors":        test_length_errors();
+        "table_access":         test_table_access();
+        "registers":            test_registers();
+        "resets":               test_resets();
+        "handshake_resets":     test_handshake_resets();
+        "cases":                test_cases();
+        "len_error_full_beat":  test_len_error_full_beat();
+        default:                fail($sformatf("unknown test %s", test_name));
       endcase
 
       // nothing extra afterwards

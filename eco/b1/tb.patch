@@ -1,7 +1,7 @@
 diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
 --- a/tb/sce_bench_pkg.sv
 +++ b/tb/sce_bench_pkg.sv
-@@ -44,8 +44,9 @@
+@@ -45,8 +45,9 @@
    localparam logic [15:0] ADDR_STRINGS     = 16'h0034;
    localparam logic [15:0] ADDR_BYTES_IN    = 16'h0038;
    localparam logic [15:0] ADDR_BYTES_OUT   = 16'h003C;
@@ -12,7 +12,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
    localparam logic [31:0] COMMAND_WRITE    = 32'd1;
    localparam logic [31:0] COMMAND_READ     = 32'd2;
  
-@@ -258,6 +259,11 @@
+@@ -262,6 +263,11 @@
      int total_strings   = 0;
      int total_bytes_in  = 0;
      int total_bytes_out = 0;
@@ -24,7 +24,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
  
      bit ignore_extra = 1'b0;
  
-@@ -541,6 +547,7 @@
+@@ -548,6 +554,7 @@
        int         start;
        int         latency;
        code_transfers++;
@@ -32,7 +32,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        if (code_expect.size() == 0) begin
          if (!ignore_extra) begin
            fail($sformatf("m_code beat with nothing expected: tkeep %04h tlast %b tdata %s", seen.m_code_tkeep,
-@@ -583,6 +590,37 @@
+@@ -590,6 +597,37 @@
        end
      endfunction
  
@@ -70,7 +70,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      function void check_len_word();
        len_expect_t item;
        mlen_transfers++;
-@@ -973,6 +1011,7 @@
+@@ -982,6 +1020,7 @@
        total_strings   += column.string_count();
        total_bytes_in  += column.payload.size();
        total_bytes_out += column.codes.size();
@@ -78,7 +78,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endfunction
  
      // Expected output of a column sent earlier
-@@ -1002,6 +1041,7 @@
+@@ -1011,6 +1050,7 @@
        total_strings   += column.string_count();
        total_bytes_in  += column.payload.size();
        total_bytes_out += column.codes.size();
@@ -86,7 +86,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endfunction
  
      // Input alone, output unchecked
-@@ -1146,6 +1186,75 @@
+@@ -1157,6 +1197,75 @@
        expect_read(ADDR_STRINGS,   32'(total_strings),   {what, ": STRINGS"});
        expect_read(ADDR_BYTES_IN,  32'(total_bytes_in),  {what, ": BYTES_IN"});
        expect_read(ADDR_BYTES_OUT, 32'(total_bytes_out), {what, ": BYTES_OUT"});
@@ -162,7 +162,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endtask
  
      function void measure_begin();
-@@ -1184,6 +1293,9 @@
+@@ -1195,6 +1304,9 @@
        total_strings   = 0;
        total_bytes_in  = 0;
        total_bytes_out = 0;
@@ -172,7 +172,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        core_resets++;
      endfunction
  
-@@ -1475,9 +1587,30 @@
+@@ -1486,9 +1598,30 @@
        end
        wait_drained(20000, "escape columns back to back");
  
@@ -203,7 +203,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 60; count++) begin
          column = new();
          repeat (test_random.range(1, 5)) begin
-@@ -1491,6 +1624,8 @@
+@@ -1502,6 +1635,8 @@
          send_column(column, dut_table);
        end
        wait_drained(30000, "escape columns with stalls");
@@ -212,7 +212,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_ready(READY_ON, 100, READY_ON, 100);
        check_counters("escape");
      endtask
-@@ -1842,6 +1977,9 @@
+@@ -1853,6 +1988,9 @@
        wait_drained(40000, "full output buffer");
        set_gaps(5, 6, 5, 6);
  
@@ -222,7 +222,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // m_code held: lengths keep moving
        set_ready(READY_OFF, 0, READY_ON, 100);
        earlier = mlen_transfers;
-@@ -1862,6 +2000,8 @@
+@@ -1873,6 +2011,8 @@
        keep_traffic(2500);
        set_ready(READY_RANDOM, 50, READY_BURSTS, 20);
        keep_traffic(1500);
@@ -231,7 +231,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_ready(READY_ON, 100, READY_ON, 100);
        wait_drained(40000, "east stalls");
        check_counters("east stalls");
-@@ -2123,6 +2263,14 @@
+@@ -2137,6 +2277,14 @@
          note("replica reads skipped: the white-box probes are not loaded");
        end
  
@@ -246,7 +246,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 5; count++) begin
          send_column(random_column(), dut_table);
        end
-@@ -2130,6 +2278,63 @@
+@@ -2144,6 +2292,63 @@
        check_counters("table access");
      endtask
  
@@ -310,7 +310,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // Row of one replica changed behind the port, read from all eight, then written back
      task read_replicas(input int replica, input int index);
        logic [127:0] changed;
-@@ -2178,7 +2383,7 @@
+@@ -2192,7 +2397,7 @@
        logic [15:0]  mapped   [] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_TABLE_INDEX, ADDR_TABLE_CMD,
                                      ADDR_TABLE_DATA, ADDR_TABLE_DATA + 16'd4, ADDR_TABLE_DATA + 16'd8,
                                      ADDR_TABLE_DATA + 16'd12, ADDR_COLUMNS, ADDR_STRINGS, ADDR_BYTES_IN,
@@ -319,7 +319,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        logic [15:0]  unmapped [$];
        bit           listed   [logic [15:0]];
        code_table = word_table(6000, 1'b1);
-@@ -2350,6 +2555,17 @@
+@@ -2364,6 +2569,17 @@
        wait_drained(20000, "more columns");
        check_counters("counters after traffic");
  
@@ -337,7 +337,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // core held in reset
        wait_core_edge();
        #(0.3);
-@@ -2373,6 +2589,11 @@
+@@ -2387,6 +2603,11 @@
        if (status[STATUS_RESET_ERROR] !== 1'b0) begin
          fail("RESET_ERROR not cleared by writing 1");
        end
@@ -349,7 +349,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_enable(1'b0);
        write_row('h55, ~code_table.rows['h55] & {1'b0, {127{1'b1}}});
        expect_errors(1'b0, 1'b1, "table write in core reset");
-@@ -2423,6 +2644,19 @@
+@@ -2437,6 +2658,19 @@
        check_counters("final counters");
      endtask
  
@@ -369,7 +369,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // -------------------------------------------------------------------------
      // Resets alone and together, in mid-traffic, from random states
      // -------------------------------------------------------------------------
-@@ -2474,6 +2708,11 @@
+@@ -2488,6 +2722,11 @@
          note($sformatf("reset round %0d: core %0b cfg %0b", round, core, cfg));
          reset_pulses(core, cfg, core_delay, cfg_delay, RESET_MINIMUM_NS);
  
@@ -381,7 +381,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
          // first cycle after the reset
          if (core) begin
            send_column(random_column(), dut_table);
-@@ -2519,6 +2758,7 @@
+@@ -2533,6 +2772,7 @@
        end
  
        release_counts();
@@ -389,7 +389,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 5; count++) begin
          send_column(random_column(), dut_table);
        end
-@@ -2526,6 +2766,105 @@
+@@ -2540,6 +2780,105 @@
        check_counters("release counts");
      endtask
  
@@ -495,7 +495,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // -------------------------------------------------------------------------
      // Edges from each reset's release until the ports take transfers
      // -------------------------------------------------------------------------
-@@ -2912,6 +3251,51 @@
+@@ -2926,6 +3265,51 @@
        endcase
      endtask
  
@@ -547,7 +547,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // Outcomes of row write, row read, counter read
      int ended_by_reset [3] = '{0, 0, 0};
      int ended_normally [3] = '{0, 0, 0};
-@@ -2974,6 +3358,19 @@
+@@ -2988,6 +3372,19 @@
        set_enable(1'b0);
        wait_idle("handshake resets");
  
@@ -567,7 +567,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // core reset in each core cycle
        for (int delay = 0; delay < 60; delay++) begin
          for (int command = 0; command < 3; command++) begin
-@@ -3113,12 +3510,40 @@
+@@ -3127,12 +3524,40 @@
        end
      endtask
  
@@ -608,7 +608,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        folder = {"tests/cases/", name, "/"};
        $readmemh({folder, "table.hex"}, case_rows);
        $readmemh({folder, "s_str.hex"}, case_beats);
-@@ -3147,6 +3572,7 @@
+@@ -3161,6 +3586,7 @@
        reg_read(ADDR_STRINGS, earlier[1]);
        reg_read(ADDR_BYTES_IN, earlier[2]);
        reg_read(ADDR_BYTES_OUT, earlier[3]);
@@ -616,7 +616,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        if (name == "workload") begin
          set_ready(READY_ON, 100, READY_ON, 100);
          set_gaps(0, 1, 0, 1);
-@@ -3190,6 +3616,11 @@
+@@ -3206,6 +3632,11 @@
        reg_read(ADDR_STRINGS, later[1]);
        reg_read(ADDR_BYTES_IN, later[2]);
        reg_read(ADDR_BYTES_OUT, later[3]);
