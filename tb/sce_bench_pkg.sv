@@ -25,6 +25,7 @@ package sce_bench_pkg;
   localparam int  ERROR_LIMIT      = 12;
   localparam int  READ_EDGES       = 4;      // beat taken at E0, its window's table read at E4
   localparam int  LEN_ERROR_CYCLES = 8;      // column end to LEN_ERROR and both west readies low
+  localparam int  STAGING_ENTRIES  = 8;      // lengths of one window, which the staging queue takes at once
 
   // Edges from a reset release until a port can take a transfer
   localparam int  CORE_READY_EDGES = 3;      // core_clk, s_str_tready and s_len_ready high
@@ -1673,6 +1674,9 @@ package sce_bench_pkg;
       wait_drained(20000, "overflow drain with lengths in flight");
       set_ready(READY_ON, 100, READY_ON, 100);
       check_counters("length stalls");
+
+      // long strings behind a long stall
+      long_string_stalls();
     endtask
 
     // -------------------------------------------------------------------------
@@ -3411,6 +3415,58 @@ package sce_bench_pkg;
       check_counters(what);
     endtask
 
+    // -------------------------------------------------------------------------
+    // Long m_len stall with long strings
+    // -------------------------------------------------------------------------
+    task test_long_length_stall();
+      start_run(word_table());
+      long_string_stalls();
+    endtask
+
+    // One-string columns back to back, with m_len held from the start. Window
+    // issue may stop only once the overflow store is full behind the staging
+    // queue, whatever the string length.
+    task long_string_stalls();
+      int          sizes [] = '{100, 32, 60, 200, 8};
+      int          made;
+      int          held;
+      int          str_before;
+      int          len_before;
+      logic [31:0] value;
+      set_gaps(0, 1, 0, 1);
+
+      foreach (sizes[index]) begin
+        set_ready(READY_ON, 100, READY_OFF, 0);
+        made = total_strings;
+        for (int count = 0; count < OVERFLOW_ENTRIES + 80; count++) begin
+          send_column(word_column(1, sizes[index], sizes[index], 0), dut_table);
+        end
+        wait_input_stopped(300);
+
+        // both west ports stopped, with input still offered
+        str_before = str_transfers;
+        len_before = len_transfers;
+        wait_cycles(300);
+        reg_read(ADDR_STRINGS, value);
+        held = int'(value) - made;
+        note($sformatf("%0d-byte strings: %0d compressed lengths held behind m_len when the west ports stopped", sizes[index],
+                       held));
+        if (str_queue.size() == 0 || str_transfers != str_before || len_transfers != len_before) begin
+          fail($sformatf("%0d-byte strings: the west ports did not stop with input offered (%0d beats queued)",
+                         sizes[index], str_queue.size()));
+        end
+        if (held < OVERFLOW_ENTRIES + STAGING_ENTRIES) begin
+          fail($sformatf("%0d-byte strings: west ports stopped with %0d lengths held behind m_len, below %0d + %0d",
+                         sizes[index], held, OVERFLOW_ENTRIES, STAGING_ENTRIES));
+        end
+
+        // every length and code after the release
+        len_ready_mode = READY_ON;
+        wait_drained(60000, $sformatf("%0d-byte strings after the m_len stall", sizes[index]));
+      end
+      check_counters("long length stall");
+    endtask
+
 
     // =========================================================================
     // White-box probes
@@ -3459,6 +3515,7 @@ package sce_bench_pkg;
         "handshake_resets":     test_handshake_resets();
         "cases":                test_cases();
         "len_error_full_beat":  test_len_error_full_beat();
+        "long_length_stall":    test_long_length_stall();
         default:                fail($sformatf("unknown test %s", test_name));
       endcase
 

@@ -1,7 +1,7 @@
 diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
 --- a/tb/sce_bench_pkg.sv
 +++ b/tb/sce_bench_pkg.sv
-@@ -45,8 +45,9 @@
+@@ -46,8 +46,9 @@
    localparam logic [15:0] ADDR_STRINGS     = 16'h0034;
    localparam logic [15:0] ADDR_BYTES_IN    = 16'h0038;
    localparam logic [15:0] ADDR_BYTES_OUT   = 16'h003C;
@@ -12,7 +12,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
    localparam logic [31:0] COMMAND_WRITE    = 32'd1;
    localparam logic [31:0] COMMAND_READ     = 32'd2;
  
-@@ -262,6 +263,11 @@
+@@ -263,6 +264,11 @@
      int total_strings   = 0;
      int total_bytes_in  = 0;
      int total_bytes_out = 0;
@@ -24,7 +24,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
  
      bit ignore_extra = 1'b0;
  
-@@ -548,6 +554,7 @@
+@@ -549,6 +555,7 @@
        int         start;
        int         latency;
        code_transfers++;
@@ -32,7 +32,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        if (code_expect.size() == 0) begin
          if (!ignore_extra) begin
            fail($sformatf("m_code beat with nothing expected: tkeep %04h tlast %b tdata %s", seen.m_code_tkeep,
-@@ -590,6 +597,37 @@
+@@ -591,6 +598,37 @@
        end
      endfunction
  
@@ -70,7 +70,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      function void check_len_word();
        len_expect_t item;
        mlen_transfers++;
-@@ -982,6 +1020,7 @@
+@@ -983,6 +1021,7 @@
        total_strings   += column.string_count();
        total_bytes_in  += column.payload.size();
        total_bytes_out += column.codes.size();
@@ -78,7 +78,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endfunction
  
      // Expected output of a column sent earlier
-@@ -1011,6 +1050,7 @@
+@@ -1012,6 +1051,7 @@
        total_strings   += column.string_count();
        total_bytes_in  += column.payload.size();
        total_bytes_out += column.codes.size();
@@ -86,7 +86,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endfunction
  
      // Input alone, output unchecked
-@@ -1157,6 +1197,75 @@
+@@ -1158,6 +1198,75 @@
        expect_read(ADDR_STRINGS,   32'(total_strings),   {what, ": STRINGS"});
        expect_read(ADDR_BYTES_IN,  32'(total_bytes_in),  {what, ": BYTES_IN"});
        expect_read(ADDR_BYTES_OUT, 32'(total_bytes_out), {what, ": BYTES_OUT"});
@@ -162,7 +162,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endtask
  
      function void measure_begin();
-@@ -1195,6 +1304,9 @@
+@@ -1196,6 +1305,9 @@
        total_strings   = 0;
        total_bytes_in  = 0;
        total_bytes_out = 0;
@@ -172,7 +172,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        core_resets++;
      endfunction
  
-@@ -1486,9 +1598,30 @@
+@@ -1487,9 +1599,30 @@
        end
        wait_drained(20000, "escape columns back to back");
  
@@ -203,7 +203,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 60; count++) begin
          column = new();
          repeat (test_random.range(1, 5)) begin
-@@ -1502,6 +1635,8 @@
+@@ -1503,6 +1636,8 @@
          send_column(column, dut_table);
        end
        wait_drained(30000, "escape columns with stalls");
@@ -212,7 +212,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_ready(READY_ON, 100, READY_ON, 100);
        check_counters("escape");
      endtask
-@@ -1853,6 +1988,9 @@
+@@ -1857,6 +1992,9 @@
        wait_drained(40000, "full output buffer");
        set_gaps(5, 6, 5, 6);
  
@@ -222,7 +222,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // m_code held: lengths keep moving
        set_ready(READY_OFF, 0, READY_ON, 100);
        earlier = mlen_transfers;
-@@ -1873,6 +2011,8 @@
+@@ -1877,6 +2015,8 @@
        keep_traffic(2500);
        set_ready(READY_RANDOM, 50, READY_BURSTS, 20);
        keep_traffic(1500);
@@ -231,7 +231,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_ready(READY_ON, 100, READY_ON, 100);
        wait_drained(40000, "east stalls");
        check_counters("east stalls");
-@@ -2137,6 +2277,14 @@
+@@ -2141,6 +2281,14 @@
          note("replica reads skipped: the white-box probes are not loaded");
        end
  
@@ -246,7 +246,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 5; count++) begin
          send_column(random_column(), dut_table);
        end
-@@ -2144,6 +2292,63 @@
+@@ -2148,6 +2296,63 @@
        check_counters("table access");
      endtask
  
@@ -310,7 +310,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // Row of one replica changed behind the port, read from all eight, then written back
      task read_replicas(input int replica, input int index);
        logic [127:0] changed;
-@@ -2192,7 +2397,7 @@
+@@ -2196,7 +2401,7 @@
        logic [15:0]  mapped   [] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_TABLE_INDEX, ADDR_TABLE_CMD,
                                      ADDR_TABLE_DATA, ADDR_TABLE_DATA + 16'd4, ADDR_TABLE_DATA + 16'd8,
                                      ADDR_TABLE_DATA + 16'd12, ADDR_COLUMNS, ADDR_STRINGS, ADDR_BYTES_IN,
@@ -319,7 +319,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        logic [15:0]  unmapped [$];
        bit           listed   [logic [15:0]];
        code_table = word_table(6000, 1'b1);
-@@ -2364,6 +2569,17 @@
+@@ -2368,6 +2573,17 @@
        wait_drained(20000, "more columns");
        check_counters("counters after traffic");
  
@@ -337,7 +337,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // core held in reset
        wait_core_edge();
        #(0.3);
-@@ -2387,6 +2603,11 @@
+@@ -2391,6 +2607,11 @@
        if (status[STATUS_RESET_ERROR] !== 1'b0) begin
          fail("RESET_ERROR not cleared by writing 1");
        end
@@ -349,7 +349,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_enable(1'b0);
        write_row('h55, ~code_table.rows['h55] & {1'b0, {127{1'b1}}});
        expect_errors(1'b0, 1'b1, "table write in core reset");
-@@ -2437,6 +2658,19 @@
+@@ -2441,6 +2662,19 @@
        check_counters("final counters");
      endtask
  
@@ -369,7 +369,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // -------------------------------------------------------------------------
      // Resets alone and together, in mid-traffic, from random states
      // -------------------------------------------------------------------------
-@@ -2488,6 +2722,11 @@
+@@ -2492,6 +2726,11 @@
          note($sformatf("reset round %0d: core %0b cfg %0b", round, core, cfg));
          reset_pulses(core, cfg, core_delay, cfg_delay, RESET_MINIMUM_NS);
  
@@ -381,7 +381,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
          // first cycle after the reset
          if (core) begin
            send_column(random_column(), dut_table);
-@@ -2533,6 +2772,7 @@
+@@ -2537,6 +2776,7 @@
        end
  
        release_counts();
@@ -389,7 +389,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 5; count++) begin
          send_column(random_column(), dut_table);
        end
-@@ -2540,6 +2780,105 @@
+@@ -2544,6 +2784,105 @@
        check_counters("release counts");
      endtask
  
@@ -495,7 +495,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // -------------------------------------------------------------------------
      // Edges from each reset's release until the ports take transfers
      // -------------------------------------------------------------------------
-@@ -2926,6 +3265,51 @@
+@@ -2930,6 +3269,51 @@
        endcase
      endtask
  
@@ -547,7 +547,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // Outcomes of row write, row read, counter read
      int ended_by_reset [3] = '{0, 0, 0};
      int ended_normally [3] = '{0, 0, 0};
-@@ -2988,6 +3372,19 @@
+@@ -2992,6 +3376,19 @@
        set_enable(1'b0);
        wait_idle("handshake resets");
  
@@ -567,7 +567,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // core reset in each core cycle
        for (int delay = 0; delay < 60; delay++) begin
          for (int command = 0; command < 3; command++) begin
-@@ -3127,12 +3524,40 @@
+@@ -3131,12 +3528,40 @@
        end
      endtask
  
@@ -608,7 +608,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        folder = {"tests/cases/", name, "/"};
        $readmemh({folder, "table.hex"}, case_rows);
        $readmemh({folder, "s_str.hex"}, case_beats);
-@@ -3161,6 +3586,7 @@
+@@ -3165,6 +3590,7 @@
        reg_read(ADDR_STRINGS, earlier[1]);
        reg_read(ADDR_BYTES_IN, earlier[2]);
        reg_read(ADDR_BYTES_OUT, earlier[3]);
@@ -616,7 +616,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        if (name == "workload") begin
          set_ready(READY_ON, 100, READY_ON, 100);
          set_gaps(0, 1, 0, 1);
-@@ -3206,6 +3632,11 @@
+@@ -3210,6 +3636,11 @@
        reg_read(ADDR_STRINGS, later[1]);
        reg_read(ADDR_BYTES_IN, later[2]);
        reg_read(ADDR_BYTES_OUT, later[3]);
