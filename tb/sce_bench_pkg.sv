@@ -2146,6 +2146,9 @@ package sce_bench_pkg;
       end
       wait_drained(20000, "columns after the last reload");
       check_counters("table access");
+
+      // reload behind a column taken before ENABLE fell
+      table_before_disable();
     endtask
 
     // Row of one replica changed behind the port, read from all eight, then written back
@@ -3467,6 +3470,141 @@ package sce_bench_pkg;
       check_counters("long length stall");
     endtask
 
+    // -------------------------------------------------------------------------
+    // Table reload behind a column taken while ENABLE was 1
+    // -------------------------------------------------------------------------
+    task test_table_before_disable();
+      start_run(word_table());
+      table_before_disable();
+    endtask
+
+    // Column W writes only escapes, so that it fills the output buffer behind a
+    // held m_code, and column X is taken behind it. The host then clears ENABLE
+    // and loads new rows for X's bytes. X keeps the table of the time its first
+    // beat was taken, and a column whose first beat follows the CTRL write
+    // takes the new rows.
+    task table_before_disable();
+      sce_table    tables [2];
+      sce_table    old_table;
+      sce_table    new_table;
+      sce_column   wide;
+      sce_column   late;
+      sce_column   follower;
+      sce_column   probe;
+      byte_queue_t text;
+      byte_queue_t symbol;
+      int          lines [] = '{257, 258};
+      int          first_serial;
+      int          beat_serial;
+      int          length_serial;
+      int          bytes_before;
+      int          errors_before;
+      int          raised;
+      int          waited;
+      bit          differs;
+      bit          changed [int];
+      logic [31:0] value;
+      text      = text_of("select, price");
+      tables[0] = new();
+      add_free(tables[0], text_of("select"));
+      add_free(tables[0], text_of(", "));
+      add_free(tables[0], text_of("price"));
+      tables[1] = new();
+      tables[1].copy_from(tables[0]);
+      foreach (text[index]) begin
+        if (!changed.exists(text[index])) begin
+          changed[text[index]] = 1'b1;
+          tables[1].clear_row(text[index]);
+          symbol.delete();
+          symbol.push_back(text[index]);
+          tables[1].add(symbol, tables[1].free_code(100), 64'd0);
+        end
+      end
+
+      // X must encode differently under the two tables
+      probe = new();
+      probe.add_string(text);
+      probe.encode(tables[0]);
+      symbol = probe.codes;
+      probe.encode(tables[1]);
+      differs = (symbol.size() != probe.codes.size());
+      foreach (symbol[index]) begin
+        if (index < probe.codes.size() && symbol[index] != probe.codes[index]) begin
+          differs = 1'b1;
+        end
+      end
+      if (!differs) begin
+        fail("the bench's two tables encode X alike");
+      end
+      set_ready(READY_ON, 100, READY_ON, 100);
+      set_gaps(0, 1, 0, 1);
+      set_enable(1'b0);
+      wait_idle("table before disable");
+      load_table(tables[0]);
+      set_enable(1'b1);
+
+      foreach (lines[round]) begin
+        old_table = tables[round % 2];
+        new_table = tables[(round + 1) % 2];
+        set_ready(READY_OFF, 0, READY_ON, 100);
+        errors_before = error_count;
+        bytes_before  = total_bytes_out;
+        wide = new();
+        wide.add_string(escape_text(test_random, BEAT_BYTES * lines[round], old_table));
+        late = new();
+        late.add_string(text);
+        send_column(wide, old_table);
+        first_serial = next_serial;
+        send_column(late, old_table);
+        beat_serial   = next_serial - 1;
+        length_serial = next_len_serial - 1;
+
+        // X taken, or at least its first beat, and not yet written
+        waited = 0;
+        while (!(accept_cycle.exists(beat_serial) && len_accept_cycle.exists(length_serial)) && waited < 2000) begin
+          wait_core_edge();
+          waited++;
+        end
+        if (!accept_cycle.exists(first_serial)) begin
+          fail($sformatf("W of %0d lines: X's first beat not taken behind the held m_code", lines[round]));
+        end
+        reg_read(ADDR_BYTES_OUT, value);
+        note($sformatf("W of %0d lines: %0d bytes written and X %0s taken when ENABLE is cleared", lines[round],
+                       int'(value) - bytes_before, (waited < 2000) ? "wholly" : "partly"));
+        if (int'(value) - bytes_before >= wide.codes.size() + late.codes.size()) begin
+          fail($sformatf("W of %0d lines: X written before ENABLE was cleared", lines[round]));
+        end
+
+        // ENABLE cleared, m_code released four cfg_clk cycles after the acknowledge
+        raised = requests;
+        fork
+          set_enable(1'b0);
+          begin
+            wait_request(raised);
+            wait (seen_ack === 1'b1);
+            wait_cfg_cycles(4);
+            code_ready_mode = READY_ON;
+            wait_cfg_cycles(4);
+            follower = new();
+            follower.add_string(text);
+            send_column(follower, new_table);
+          end
+        join
+        wait_idle($sformatf("W of %0d lines", lines[round]));
+        load_table(new_table);
+        set_enable(1'b1);
+        wait_drained(20000, $sformatf("W of %0d lines, X and the column after the CTRL write", lines[round]));
+        if (error_count == errors_before) begin
+          note($sformatf("W of %0d lines: X encoded with the table of its time, the next column with the new rows",
+                         lines[round]));
+        end else begin
+          fail($sformatf("W of %0d lines: W, X with the table of its time and the next column with the new rows expected",
+                         lines[round]));
+        end
+      end
+      check_counters("table before disable");
+    endtask
+
 
     // =========================================================================
     // White-box probes
@@ -3516,6 +3654,7 @@ package sce_bench_pkg;
         "cases":                test_cases();
         "len_error_full_beat":  test_len_error_full_beat();
         "long_length_stall":    test_long_length_stall();
+        "table_before_disable": test_table_before_disable();
         default:                fail($sformatf("unknown test %s", test_name));
       endcase
 

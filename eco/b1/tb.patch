@@ -246,8 +246,8 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 5; count++) begin
          send_column(random_column(), dut_table);
        end
-@@ -2148,6 +2296,63 @@
-       check_counters("table access");
+@@ -2151,6 +2299,63 @@
+       table_before_disable();
      endtask
  
 +    // A read of ESCAPES right after a row write or a row read must not repeat
@@ -310,7 +310,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // Row of one replica changed behind the port, read from all eight, then written back
      task read_replicas(input int replica, input int index);
        logic [127:0] changed;
-@@ -2196,7 +2401,7 @@
+@@ -2199,7 +2404,7 @@
        logic [15:0]  mapped   [] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_TABLE_INDEX, ADDR_TABLE_CMD,
                                      ADDR_TABLE_DATA, ADDR_TABLE_DATA + 16'd4, ADDR_TABLE_DATA + 16'd8,
                                      ADDR_TABLE_DATA + 16'd12, ADDR_COLUMNS, ADDR_STRINGS, ADDR_BYTES_IN,
@@ -319,7 +319,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        logic [15:0]  unmapped [$];
        bit           listed   [logic [15:0]];
        code_table = word_table(6000, 1'b1);
-@@ -2368,6 +2573,17 @@
+@@ -2371,6 +2576,17 @@
        wait_drained(20000, "more columns");
        check_counters("counters after traffic");
  
@@ -337,7 +337,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // core held in reset
        wait_core_edge();
        #(0.3);
-@@ -2391,6 +2607,11 @@
+@@ -2394,6 +2610,11 @@
        if (status[STATUS_RESET_ERROR] !== 1'b0) begin
          fail("RESET_ERROR not cleared by writing 1");
        end
@@ -349,7 +349,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_enable(1'b0);
        write_row('h55, ~code_table.rows['h55] & {1'b0, {127{1'b1}}});
        expect_errors(1'b0, 1'b1, "table write in core reset");
-@@ -2441,6 +2662,19 @@
+@@ -2444,6 +2665,19 @@
        check_counters("final counters");
      endtask
  
@@ -369,7 +369,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // -------------------------------------------------------------------------
      // Resets alone and together, in mid-traffic, from random states
      // -------------------------------------------------------------------------
-@@ -2492,6 +2726,11 @@
+@@ -2495,6 +2729,11 @@
          note($sformatf("reset round %0d: core %0b cfg %0b", round, core, cfg));
          reset_pulses(core, cfg, core_delay, cfg_delay, RESET_MINIMUM_NS);
  
@@ -381,7 +381,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
          // first cycle after the reset
          if (core) begin
            send_column(random_column(), dut_table);
-@@ -2537,6 +2776,7 @@
+@@ -2540,6 +2779,7 @@
        end
  
        release_counts();
@@ -389,7 +389,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 5; count++) begin
          send_column(random_column(), dut_table);
        end
-@@ -2544,6 +2784,105 @@
+@@ -2547,6 +2787,105 @@
        check_counters("release counts");
      endtask
  
@@ -495,7 +495,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // -------------------------------------------------------------------------
      // Edges from each reset's release until the ports take transfers
      // -------------------------------------------------------------------------
-@@ -2930,6 +3269,51 @@
+@@ -2933,6 +3272,51 @@
        endcase
      endtask
  
@@ -547,7 +547,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // Outcomes of row write, row read, counter read
      int ended_by_reset [3] = '{0, 0, 0};
      int ended_normally [3] = '{0, 0, 0};
-@@ -2992,6 +3376,19 @@
+@@ -2995,6 +3379,19 @@
        set_enable(1'b0);
        wait_idle("handshake resets");
  
@@ -567,7 +567,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // core reset in each core cycle
        for (int delay = 0; delay < 60; delay++) begin
          for (int command = 0; command < 3; command++) begin
-@@ -3131,12 +3528,40 @@
+@@ -3134,12 +3531,40 @@
        end
      endtask
  
@@ -608,7 +608,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        folder = {"tests/cases/", name, "/"};
        $readmemh({folder, "table.hex"}, case_rows);
        $readmemh({folder, "s_str.hex"}, case_beats);
-@@ -3165,6 +3590,7 @@
+@@ -3168,6 +3593,7 @@
        reg_read(ADDR_STRINGS, earlier[1]);
        reg_read(ADDR_BYTES_IN, earlier[2]);
        reg_read(ADDR_BYTES_OUT, earlier[3]);
@@ -616,7 +616,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        if (name == "workload") begin
          set_ready(READY_ON, 100, READY_ON, 100);
          set_gaps(0, 1, 0, 1);
-@@ -3210,6 +3636,11 @@
+@@ -3213,6 +3639,11 @@
        reg_read(ADDR_STRINGS, later[1]);
        reg_read(ADDR_BYTES_IN, later[2]);
        reg_read(ADDR_BYTES_OUT, later[3]);
