@@ -237,6 +237,7 @@ package sce_bench_pkg;
       bit    measure;
       int    window_serial;
       int    lookahead_serial;
+      int    length_serial;  // last length that the window and those before it need
     } code_item_t;
 
     typedef struct {
@@ -521,6 +522,11 @@ package sce_bench_pkg;
     int           latency_max       = 0;
     int           latency_count     = 0;
     longint       latency_sum       = 0;
+    int           latency_lines     [int];   // lines by latency to the m_code transfer
+    int           latency_over      = 0;     // lines over the limit, counted from a phase's start
+    int           latency_by_length = 0;     // lines timed from a length taken after their beats
+    bit           latency_lengths   = 1'b0;  // a window's start waits for its lengths too
+    bit           latency_tally     = 1'b0;  // lines over the limit counted after the first few
 
     logic         code_valid_before;
     logic         code_ready_before;
@@ -578,15 +584,25 @@ package sce_bench_pkg;
             start = accept_cycle[item.lookahead_serial];
           end
         end
+        if (latency_lengths && item.length_serial >= 0 && len_accept_cycle.exists(item.length_serial)) begin
+          if (len_accept_cycle[item.length_serial] > start) begin
+            start = len_accept_cycle[item.length_serial];
+            latency_by_length++;
+          end
+        end
         latency = core_cycle - start;
         latency_count++;
         latency_sum += longint'(latency);
+        latency_lines[latency] = latency_lines.exists(latency) ? latency_lines[latency] + 1 : 1;
         if (latency > latency_max) begin
           latency_max = latency;
         end
         if (latency > LATENCY_LIMIT + DRAIN_CYCLES) begin
-          fail($sformatf("latency %0d cycles for column %0d line %0d exceeds %0d + %0d", latency, item.column,
-                         item.index, LATENCY_LIMIT, DRAIN_CYCLES));
+          latency_over++;
+          if (!latency_tally || latency_over <= 3) begin
+            fail($sformatf("latency %0d cycles for column %0d line %0d exceeds %0d + %0d", latency, item.column,
+                           item.index, LATENCY_LIMIT, DRAIN_CYCLES));
+          end
         end
       end
     endfunction
@@ -923,13 +939,16 @@ package sce_bench_pkg;
       logic [31:0] results [$];
       line_t       lines   [$];
       int          windows [$];
+      int          ends    [$];
       int          base;
+      int          len_base;
       column.encode(code_table);
       column.make_beats(stimulus_random, beats);
       column.make_lengths(words);
       column.expected_lines(lines, windows);
       column.expected_lengths(results);
-      base = next_serial;
+      base     = next_serial;
+      len_base = next_len_serial;
 
       foreach (beats[index]) begin
         str_item_t item;
@@ -945,7 +964,8 @@ package sce_bench_pkg;
         position = 0;
         foreach (column.lengths[index]) begin
           position += column.lengths[index];
-          beat_ends[base + ((position > 0) ? (position - 1) / BEAT_BYTES : 0)]++;
+          ends.push_back((position > 0) ? (position - 1) / BEAT_BYTES : 0);
+          beat_ends[base + ends[index]]++;
         end
       end
       next_serial += beats.size();
@@ -967,6 +987,12 @@ package sce_bench_pkg;
         item.measure          = measure;
         item.window_serial    = base + windows[index];
         item.lookahead_serial = (windows[index] + 1 < beats.size()) ? base + windows[index] + 1 : -1;
+        item.length_serial    = -1;
+        foreach (ends[place]) begin
+          if (ends[place] <= windows[index]) begin
+            item.length_serial = len_base + place;
+          end
+        end
         code_expect.push_back(item);
       end
 
@@ -1578,6 +1604,9 @@ package sce_bench_pkg;
       wait_drained(20000, "empty strings");
       set_ready(READY_ON, 100, READY_ON, 100);
       check_counters("short columns");
+
+      // latency of short strings at full rate
+      short_string_latency();
     endtask
 
     // -------------------------------------------------------------------------
@@ -3605,6 +3634,131 @@ package sce_bench_pkg;
       check_counters("table before disable");
     endtask
 
+    // -------------------------------------------------------------------------
+    // Latency of every line with short strings
+    // -------------------------------------------------------------------------
+    // Columns of 2 to 8 beats with no more strings than beats, so that the
+    // length stream keeps ahead of the beats. Clustered columns end in short
+    // strings, which put two or more string ends into the last windows.
+    function sce_column short_string_column(bit clustered);
+      sce_column   column;
+      byte_queue_t text;
+      byte_queue_t part;
+      int          beats;
+      int          bytes;
+      int          strings;
+      int          cuts [$];
+      int          cut;
+      int          start;
+      column  = new();
+      beats   = test_random.range(2, 8);
+      bytes   = test_random.range(BEAT_BYTES * beats - 7, BEAT_BYTES * beats);
+      strings = test_random.range(clustered ? 2 : 1, beats);
+      text    = word_text(test_random, bytes);
+      if (clustered) begin
+        cut = bytes;
+        repeat (strings - 1) begin
+          cut -= test_random.range(1, 4);
+          cuts.push_front(cut);
+        end
+      end else begin
+        while (cuts.size() < strings - 1) begin
+          bit taken;
+          cut   = test_random.range(1, bytes - 1);
+          taken = 1'b0;
+          foreach (cuts[index]) begin
+            taken |= (cuts[index] == cut);
+          end
+          if (!taken) begin
+            cuts.push_back(cut);
+          end
+        end
+        cuts.sort();
+      end
+      cuts.push_back(bytes);
+      start = 0;
+      foreach (cuts[index]) begin
+        part.delete();
+        for (int place = start; place < cuts[index]; place++) begin
+          part.push_back(text[place]);
+        end
+        column.add_string(part);
+        start = cuts[index];
+      end
+      return column;
+    endfunction
+
+    // Lines by latency since the last call
+    function string latency_spread(ref int worst);
+      string text;
+      text = "";
+      foreach (latency_lines[latency]) begin
+        text = {text, $sformatf(" %0d:%0d", latency, latency_lines[latency])};
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+      latency_lines.delete();
+      return text;
+    endfunction
+
+    task test_short_latency();
+      start_run(word_table());
+      short_string_latency();
+    endtask
+
+    // The table holds symbols of every length class
+    task short_string_latency();
+      sce_column column;
+      int        lines;
+      int        measured;
+      int        worst;
+      string     spread;
+      set_ready(READY_ON, 100, READY_ON, 100);
+      set_gaps(0, 1, 0, 1);
+      latency_lengths = 1'b1;
+      latency_tally   = 1'b1;
+      lines           = 0;
+      measured        = latency_count;
+      latency_over    = 0;
+      worst           = 0;
+      latency_lines.delete();
+
+      // both west streams at full rate, the lengths a few cycles ahead
+      for (int count = 0; count < 300; count++) begin
+        column = short_string_column(count % 2 == 1);
+        send_column(column, dut_table, (count == 0) ? 6 : 0, 1'b1);
+        lines += (column.codes.size() + LINE_BYTES - 1) / LINE_BYTES;
+      end
+      wait_drained(40000, "short strings at full rate");
+      spread = latency_spread(worst);
+      note($sformatf("short strings at full rate: cycles to m_code:lines%s", spread));
+
+      // one column at a time into an empty buffer, lengths first
+      for (int count = 0; count < 120; count++) begin
+        column = short_string_column(count % 3 != 0);
+        send_column(column, dut_table, 16, 1'b1);
+        lines += (column.codes.size() + LINE_BYTES - 1) / LINE_BYTES;
+        wait_drained(2000, "short strings one column at a time");
+      end
+      latency_tally   = 1'b0;
+      latency_lengths = 1'b0;
+      spread          = latency_spread(worst);
+      note($sformatf("short strings one column at a time: cycles to m_code:lines%s", spread));
+
+      measured = latency_count - measured;
+      note($sformatf("short strings: %0d of %0d lines measured, %0d timed from a length taken after the beats", measured,
+                     lines, latency_by_length));
+      if (measured != lines) begin
+        fail($sformatf("short strings: %0d of %0d lines measured", measured, lines));
+      end
+      if (latency_over > 0) begin
+        fail($sformatf("short strings: %0d of %0d lines above %0d + %0d cycles, worst %0d", latency_over, lines,
+                       LATENCY_LIMIT, DRAIN_CYCLES, worst));
+      end
+      check_counters("short latency");
+    endtask
+
 
     // =========================================================================
     // White-box probes
@@ -3655,6 +3809,7 @@ package sce_bench_pkg;
         "len_error_full_beat":  test_len_error_full_beat();
         "long_length_stall":    test_long_length_stall();
         "table_before_disable": test_table_before_disable();
+        "short_latency":        test_short_latency();
         default:                fail($sformatf("unknown test %s", test_name));
       endcase
 

@@ -12,7 +12,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
    localparam logic [31:0] COMMAND_WRITE    = 32'd1;
    localparam logic [31:0] COMMAND_READ     = 32'd2;
  
-@@ -263,6 +264,11 @@
+@@ -264,6 +265,11 @@
      int total_strings   = 0;
      int total_bytes_in  = 0;
      int total_bytes_out = 0;
@@ -24,7 +24,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
  
      bit ignore_extra = 1'b0;
  
-@@ -549,6 +555,7 @@
+@@ -555,6 +561,7 @@
        int         start;
        int         latency;
        code_transfers++;
@@ -32,7 +32,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        if (code_expect.size() == 0) begin
          if (!ignore_extra) begin
            fail($sformatf("m_code beat with nothing expected: tkeep %04h tlast %b tdata %s", seen.m_code_tkeep,
-@@ -591,6 +598,37 @@
+@@ -607,6 +614,37 @@
        end
      endfunction
  
@@ -70,7 +70,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      function void check_len_word();
        len_expect_t item;
        mlen_transfers++;
-@@ -983,6 +1021,7 @@
+@@ -1009,6 +1047,7 @@
        total_strings   += column.string_count();
        total_bytes_in  += column.payload.size();
        total_bytes_out += column.codes.size();
@@ -78,7 +78,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endfunction
  
      // Expected output of a column sent earlier
-@@ -1012,6 +1051,7 @@
+@@ -1038,6 +1077,7 @@
        total_strings   += column.string_count();
        total_bytes_in  += column.payload.size();
        total_bytes_out += column.codes.size();
@@ -86,7 +86,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endfunction
  
      // Input alone, output unchecked
-@@ -1158,6 +1198,75 @@
+@@ -1184,6 +1224,75 @@
        expect_read(ADDR_STRINGS,   32'(total_strings),   {what, ": STRINGS"});
        expect_read(ADDR_BYTES_IN,  32'(total_bytes_in),  {what, ": BYTES_IN"});
        expect_read(ADDR_BYTES_OUT, 32'(total_bytes_out), {what, ": BYTES_OUT"});
@@ -162,7 +162,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endtask
  
      function void measure_begin();
-@@ -1196,6 +1305,9 @@
+@@ -1222,6 +1331,9 @@
        total_strings   = 0;
        total_bytes_in  = 0;
        total_bytes_out = 0;
@@ -172,7 +172,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        core_resets++;
      endfunction
  
-@@ -1487,9 +1599,30 @@
+@@ -1513,9 +1625,30 @@
        end
        wait_drained(20000, "escape columns back to back");
  
@@ -203,7 +203,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 60; count++) begin
          column = new();
          repeat (test_random.range(1, 5)) begin
-@@ -1503,6 +1636,8 @@
+@@ -1529,6 +1662,8 @@
          send_column(column, dut_table);
        end
        wait_drained(30000, "escape columns with stalls");
@@ -212,7 +212,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_ready(READY_ON, 100, READY_ON, 100);
        check_counters("escape");
      endtask
-@@ -1857,6 +1992,9 @@
+@@ -1886,6 +2021,9 @@
        wait_drained(40000, "full output buffer");
        set_gaps(5, 6, 5, 6);
  
@@ -222,7 +222,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // m_code held: lengths keep moving
        set_ready(READY_OFF, 0, READY_ON, 100);
        earlier = mlen_transfers;
-@@ -1877,6 +2015,8 @@
+@@ -1906,6 +2044,8 @@
        keep_traffic(2500);
        set_ready(READY_RANDOM, 50, READY_BURSTS, 20);
        keep_traffic(1500);
@@ -231,7 +231,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_ready(READY_ON, 100, READY_ON, 100);
        wait_drained(40000, "east stalls");
        check_counters("east stalls");
-@@ -2141,6 +2281,14 @@
+@@ -2170,6 +2310,14 @@
          note("replica reads skipped: the white-box probes are not loaded");
        end
  
@@ -246,7 +246,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 5; count++) begin
          send_column(random_column(), dut_table);
        end
-@@ -2151,6 +2299,63 @@
+@@ -2180,6 +2328,63 @@
        table_before_disable();
      endtask
  
@@ -310,7 +310,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // Row of one replica changed behind the port, read from all eight, then written back
      task read_replicas(input int replica, input int index);
        logic [127:0] changed;
-@@ -2199,7 +2404,7 @@
+@@ -2228,7 +2433,7 @@
        logic [15:0]  mapped   [] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_TABLE_INDEX, ADDR_TABLE_CMD,
                                      ADDR_TABLE_DATA, ADDR_TABLE_DATA + 16'd4, ADDR_TABLE_DATA + 16'd8,
                                      ADDR_TABLE_DATA + 16'd12, ADDR_COLUMNS, ADDR_STRINGS, ADDR_BYTES_IN,
@@ -319,7 +319,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        logic [15:0]  unmapped [$];
        bit           listed   [logic [15:0]];
        code_table = word_table(6000, 1'b1);
-@@ -2371,6 +2576,17 @@
+@@ -2400,6 +2605,17 @@
        wait_drained(20000, "more columns");
        check_counters("counters after traffic");
  
@@ -337,7 +337,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // core held in reset
        wait_core_edge();
        #(0.3);
-@@ -2394,6 +2610,11 @@
+@@ -2423,6 +2639,11 @@
        if (status[STATUS_RESET_ERROR] !== 1'b0) begin
          fail("RESET_ERROR not cleared by writing 1");
        end
@@ -349,7 +349,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_enable(1'b0);
        write_row('h55, ~code_table.rows['h55] & {1'b0, {127{1'b1}}});
        expect_errors(1'b0, 1'b1, "table write in core reset");
-@@ -2444,6 +2665,19 @@
+@@ -2473,6 +2694,19 @@
        check_counters("final counters");
      endtask
  
@@ -369,7 +369,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // -------------------------------------------------------------------------
      // Resets alone and together, in mid-traffic, from random states
      // -------------------------------------------------------------------------
-@@ -2495,6 +2729,11 @@
+@@ -2524,6 +2758,11 @@
          note($sformatf("reset round %0d: core %0b cfg %0b", round, core, cfg));
          reset_pulses(core, cfg, core_delay, cfg_delay, RESET_MINIMUM_NS);
  
@@ -381,7 +381,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
          // first cycle after the reset
          if (core) begin
            send_column(random_column(), dut_table);
-@@ -2540,6 +2779,7 @@
+@@ -2569,6 +2808,7 @@
        end
  
        release_counts();
@@ -389,7 +389,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 5; count++) begin
          send_column(random_column(), dut_table);
        end
-@@ -2547,6 +2787,105 @@
+@@ -2576,6 +2816,105 @@
        check_counters("release counts");
      endtask
  
@@ -495,7 +495,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // -------------------------------------------------------------------------
      // Edges from each reset's release until the ports take transfers
      // -------------------------------------------------------------------------
-@@ -2933,6 +3272,51 @@
+@@ -2962,6 +3301,51 @@
        endcase
      endtask
  
@@ -547,7 +547,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // Outcomes of row write, row read, counter read
      int ended_by_reset [3] = '{0, 0, 0};
      int ended_normally [3] = '{0, 0, 0};
-@@ -2995,6 +3379,19 @@
+@@ -3024,6 +3408,19 @@
        set_enable(1'b0);
        wait_idle("handshake resets");
  
@@ -567,7 +567,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // core reset in each core cycle
        for (int delay = 0; delay < 60; delay++) begin
          for (int command = 0; command < 3; command++) begin
-@@ -3134,12 +3531,40 @@
+@@ -3163,12 +3560,40 @@
        end
      endtask
  
@@ -608,7 +608,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        folder = {"tests/cases/", name, "/"};
        $readmemh({folder, "table.hex"}, case_rows);
        $readmemh({folder, "s_str.hex"}, case_beats);
-@@ -3168,6 +3593,7 @@
+@@ -3197,6 +3622,7 @@
        reg_read(ADDR_STRINGS, earlier[1]);
        reg_read(ADDR_BYTES_IN, earlier[2]);
        reg_read(ADDR_BYTES_OUT, earlier[3]);
@@ -616,7 +616,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        if (name == "workload") begin
          set_ready(READY_ON, 100, READY_ON, 100);
          set_gaps(0, 1, 0, 1);
-@@ -3213,6 +3639,11 @@
+@@ -3242,6 +3668,11 @@
        reg_read(ADDR_STRINGS, later[1]);
        reg_read(ADDR_BYTES_IN, later[2]);
        reg_read(ADDR_BYTES_OUT, later[3]);

@@ -36,7 +36,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
    // Replica number from an instance path such as dut.g_lookup[3].u_lookup.u_table.u_macro,
    // which the flattened and synthesized netlists keep as an escaped name
    function automatic int replica_of(string path);
-@@ -1472,9 +1484,11 @@
+@@ -1498,9 +1510,11 @@
          send_column(word_column(counts[index], 8, 64, 0), dut_table, 0, 1'b1);
        end
        wait_cycles(2);
@@ -48,8 +48,8 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        note($sformatf("workload stream: %0d beats in %0d cycles, %0d cycles without a beat, %0d string ends in %0d columns",
                       stream_beats, stream_last - stream_first + 1, stream_gaps, stream_ends, stream_columns));
        note($sformatf("workload stream: %0d partial last beats short by %0d bytes", stream_partial, stream_short));
-@@ -4187,6 +4201,32 @@
-       check_counters("table before disable");
+@@ -4341,6 +4355,32 @@
+       check_counters("short latency");
      endtask
  
 +    // -------------------------------------------------------------------------
@@ -81,7 +81,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
  
      // =========================================================================
      // White-box probes
-@@ -4215,6 +4255,21 @@
+@@ -4369,6 +4409,21 @@
        if (table_macros != 8 || table_replicas != 8'hFF) begin
          fail($sformatf("table probes in %0d macros, replicas %08b", table_macros, table_replicas));
        end
@@ -103,7 +103,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endtask
  
      // =========================================================================
-@@ -4245,6 +4300,9 @@
+@@ -4400,6 +4455,9 @@
        if (traffic_pending()) begin
          fail("traffic left at the end");
        end
