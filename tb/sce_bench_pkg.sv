@@ -24,6 +24,8 @@ package sce_bench_pkg;
   localparam int  PAIR_LINES       = 256;    // lines of one output buffer pair
   localparam int  ERROR_LIMIT      = 12;
   localparam int  READ_EDGES       = 4;      // beat taken at E0, its window's table read at E4
+  localparam int  LEN_ERROR_CYCLES = 8;      // column end to LEN_ERROR and both west readies low
+  localparam int  STAGING_ENTRIES  = 8;      // lengths of one window, which the staging queue takes at once
 
   // Edges from a reset release until a port can take a transfer
   localparam int  CORE_READY_EDGES = 3;      // core_clk, s_str_tready and s_len_ready high
@@ -225,6 +227,7 @@ package sce_bench_pkg;
     typedef struct {
       logic [31:0] word;
       int          gap;
+      int          serial;   // place in the length stream
     } len_item_t;
 
     typedef struct {
@@ -234,6 +237,7 @@ package sce_bench_pkg;
       bit    measure;
       int    window_serial;
       int    lookahead_serial;
+      int    length_serial;  // last length that the window and those before it need
     } code_item_t;
 
     typedef struct {
@@ -247,11 +251,13 @@ package sce_bench_pkg;
     code_item_t  code_expect [$];
     len_expect_t len_expect  [$];
 
-    int next_serial   = 0;
-    int column_serial = 0;
-    int accept_cycle  [int];
-    int beat_ends     [int];   // string ends in each beat sent by send_column
-    bit beat_opens    [int];   // first beats of columns
+    int next_serial      = 0;
+    int next_len_serial  = 0;
+    int column_serial    = 0;
+    int accept_cycle     [int];
+    int len_accept_cycle [int];
+    int beat_ends        [int];   // string ends in each beat sent by send_column
+    bit beat_opens       [int];   // first beats of columns
 
     // Totals since the last core reset
     int total_columns   = 0;
@@ -274,6 +280,7 @@ package sce_bench_pkg;
     int str_wait        = 0;
     int len_wait        = 0;
     int str_serial_now  = 0;
+    int len_serial_now  = 0;
 
     int str_transfers   = 0;
     int len_transfers   = 0;
@@ -419,6 +426,7 @@ package sce_bench_pkg;
     function void drive_lengths();
       if (ports.s_len_valid && seen.s_len_ready === 1'b1) begin
         len_transfers++;
+        len_accept_cycle[len_serial_now] = core_cycle;
       end
 
       if (len_drop) begin
@@ -436,6 +444,7 @@ package sce_bench_pkg;
           item = len_queue.pop_front();
           ports.s_len_data  <= item.word;
           ports.s_len_valid <= 1'b1;
+          len_serial_now     = item.serial;
           if (len_gap_percent > 0 && len_random.chance(len_gap_percent)) begin
             len_wait = len_random.range(1, len_gap_longest);
           end
@@ -513,6 +522,11 @@ package sce_bench_pkg;
     int           latency_max       = 0;
     int           latency_count     = 0;
     longint       latency_sum       = 0;
+    int           latency_lines     [int];   // lines by latency to the m_code transfer
+    int           latency_over      = 0;     // lines over the limit, counted from a phase's start
+    int           latency_by_length = 0;     // lines timed from a length taken after their beats
+    bit           latency_lengths   = 1'b0;  // a window's start waits for its lengths too
+    bit           latency_tally     = 1'b0;  // lines over the limit counted after the first few
 
     logic         code_valid_before;
     logic         code_ready_before;
@@ -570,15 +584,25 @@ package sce_bench_pkg;
             start = accept_cycle[item.lookahead_serial];
           end
         end
+        if (latency_lengths && item.length_serial >= 0 && len_accept_cycle.exists(item.length_serial)) begin
+          if (len_accept_cycle[item.length_serial] > start) begin
+            start = len_accept_cycle[item.length_serial];
+            latency_by_length++;
+          end
+        end
         latency = core_cycle - start;
         latency_count++;
         latency_sum += longint'(latency);
+        latency_lines[latency] = latency_lines.exists(latency) ? latency_lines[latency] + 1 : 1;
         if (latency > latency_max) begin
           latency_max = latency;
         end
         if (latency > LATENCY_LIMIT + DRAIN_CYCLES) begin
-          fail($sformatf("latency %0d cycles for column %0d line %0d exceeds %0d + %0d", latency, item.column,
-                         item.index, LATENCY_LIMIT, DRAIN_CYCLES));
+          latency_over++;
+          if (!latency_tally || latency_over <= 3) begin
+            fail($sformatf("latency %0d cycles for column %0d line %0d exceeds %0d + %0d", latency, item.column,
+                           item.index, LATENCY_LIMIT, DRAIN_CYCLES));
+          end
         end
       end
     endfunction
@@ -915,13 +939,16 @@ package sce_bench_pkg;
       logic [31:0] results [$];
       line_t       lines   [$];
       int          windows [$];
+      int          ends    [$];
       int          base;
+      int          len_base;
       column.encode(code_table);
       column.make_beats(stimulus_random, beats);
       column.make_lengths(words);
       column.expected_lines(lines, windows);
       column.expected_lengths(results);
-      base = next_serial;
+      base     = next_serial;
+      len_base = next_len_serial;
 
       foreach (beats[index]) begin
         str_item_t item;
@@ -937,15 +964,18 @@ package sce_bench_pkg;
         position = 0;
         foreach (column.lengths[index]) begin
           position += column.lengths[index];
-          beat_ends[base + ((position > 0) ? (position - 1) / BEAT_BYTES : 0)]++;
+          ends.push_back((position > 0) ? (position - 1) / BEAT_BYTES : 0);
+          beat_ends[base + ends[index]]++;
         end
       end
       next_serial += beats.size();
 
       foreach (words[index]) begin
         len_item_t item;
-        item.word = words[index];
-        item.gap  = 0;
+        item.word   = words[index];
+        item.gap    = 0;
+        item.serial = next_len_serial;
+        next_len_serial++;
         len_queue.push_back(item);
       end
 
@@ -957,6 +987,12 @@ package sce_bench_pkg;
         item.measure          = measure;
         item.window_serial    = base + windows[index];
         item.lookahead_serial = (windows[index] + 1 < beats.size()) ? base + windows[index] + 1 : -1;
+        item.length_serial    = -1;
+        foreach (ends[place]) begin
+          if (ends[place] <= windows[index]) begin
+            item.length_serial = len_base + place;
+          end
+        end
         code_expect.push_back(item);
       end
 
@@ -1005,7 +1041,7 @@ package sce_bench_pkg;
     endfunction
 
     // Input alone, output unchecked
-    function void send_unchecked(sce_column column);
+    function void send_unchecked(sce_column column, int str_gap = 0, int len_gap = 0);
       beat_t       beats [$];
       logic [31:0] words [$];
       column.make_beats(stimulus_random, beats);
@@ -1013,15 +1049,17 @@ package sce_bench_pkg;
       foreach (beats[index]) begin
         str_item_t item;
         item.beat   = beats[index];
-        item.gap    = 0;
+        item.gap    = (index == 0) ? str_gap : 0;
         item.serial = next_serial;
         next_serial++;
         str_queue.push_back(item);
       end
       foreach (words[index]) begin
         len_item_t item;
-        item.word = words[index];
-        item.gap  = 0;
+        item.word   = words[index];
+        item.gap    = (index == 0) ? len_gap : 0;
+        item.serial = next_len_serial;
+        next_len_serial++;
         len_queue.push_back(item);
       end
       column_serial++;
@@ -1566,6 +1604,9 @@ package sce_bench_pkg;
       wait_drained(20000, "empty strings");
       set_ready(READY_ON, 100, READY_ON, 100);
       check_counters("short columns");
+
+      // latency of short strings at full rate
+      short_string_latency();
     endtask
 
     // -------------------------------------------------------------------------
@@ -1662,6 +1703,9 @@ package sce_bench_pkg;
       wait_drained(20000, "overflow drain with lengths in flight");
       set_ready(READY_ON, 100, READY_ON, 100);
       check_counters("length stalls");
+
+      // long strings behind a long stall
+      long_string_stalls();
     endtask
 
     // -------------------------------------------------------------------------
@@ -1969,6 +2013,9 @@ package sce_bench_pkg;
         wait_drained(20000, {kinds[kind], ": columns after core reset"});
         check_counters(kinds[kind]);
       end
+
+      // errors with nothing sent after the column
+      full_beat_errors();
     endtask
 
     // -------------------------------------------------------------------------
@@ -2128,6 +2175,9 @@ package sce_bench_pkg;
       end
       wait_drained(20000, "columns after the last reload");
       check_counters("table access");
+
+      // reload behind a column taken before ENABLE fell
+      table_before_disable();
     endtask
 
     // Row of one replica changed behind the port, read from all eight, then written back
@@ -3164,8 +3214,10 @@ package sce_bench_pkg;
       end
       for (int index = 0; index < counts[1]; index++) begin
         len_item_t item;
-        item.word = case_lengths[index];
-        item.gap  = 0;
+        item.word   = case_lengths[index];
+        item.gap    = 0;
+        item.serial = next_len_serial;
+        next_len_serial++;
         len_queue.push_back(item);
       end
       for (int index = 0; index < counts[2]; index++) begin
@@ -3231,6 +3283,482 @@ package sce_bench_pkg;
       end
     endtask
 
+    // -------------------------------------------------------------------------
+    // Length error at a column end, with nothing sent after the column
+    // -------------------------------------------------------------------------
+    task test_len_error_full_beat();
+      start_run(word_table());
+      full_beat_errors();
+    endtask
+
+    // Every case is a column whose lengths do not add up to its bytes, behind
+    // a good column. The first five end on a full beat, with the lengths adding
+    // up to the bytes before one more last-marked length.
+    task full_beat_errors();
+      sce_column   column;
+      byte_queue_t text;
+      string       kinds [] = '{"two beats, lengths 16 and 5", "three beats, lengths to 24 and 3",
+                                "one beat, lengths 8 and 1", "two beats, last length late",
+                                "two beats, tlast beat late", "partial last beat, long sum",
+                                "two beats, short sum"};
+      int          str_gap;
+      int          len_gap;
+      set_ready(READY_ON, 100, READY_ON, 100);
+      set_gaps(0, 1, 0, 1);
+
+      foreach (kinds[kind]) begin
+        column  = new();
+        str_gap = (kind == 4) ? 40 : 0;
+        len_gap = (kind == 3) ? 40 : 0;
+        case (kind)
+          0: begin
+            text.delete();
+            repeat (16) begin
+              text.push_back(8'h01);
+            end
+            column.add_string(text);
+            column.lengths.push_back(5);
+          end
+          1: begin
+            text = word_text(test_random, 10);
+            column.add_string(text);
+            text = word_text(test_random, 14);
+            column.add_string(text);
+            column.lengths.push_back(3);
+          end
+          2: begin
+            text = word_text(test_random, 8);
+            column.add_string(text);
+            column.lengths.push_back(1);
+          end
+          5: begin
+            text = word_text(test_random, 20);
+            column.add_string(text);
+            column.lengths.push_back(3);
+          end
+          6: begin
+            text = word_text(test_random, 16);
+            column.add_string(text);
+            column.lengths[0] = 9;
+            column.lengths.push_back(4);
+          end
+          default: begin
+            text = word_text(test_random, 16);
+            column.add_string(text);
+            column.lengths.push_back(5);
+          end
+        endcase
+
+        send_column(random_column(), dut_table);
+        error_at_column_end(column, kinds[kind], str_gap, len_gap);
+      end
+    endtask
+
+    // The column in error, from its end to the core reset that clears the error
+    task error_at_column_end(sce_column column, input string what, input int str_gap, input int len_gap);
+      logic [31:0] status;
+      int          beat_serial;
+      int          length_serial;
+      int          end_edge;
+      int          low_edge;
+      int          str_before;
+      int          len_before;
+      int          code_before;
+      int          mlen_before;
+      int          waited;
+      ignore_extra = 1'b1;
+      send_unchecked(column, str_gap, len_gap);
+      beat_serial   = next_serial - 1;
+      length_serial = next_len_serial - 1;
+
+      // column end: the later of the tlast beat and the last-marked length
+      waited = 0;
+      while (!(accept_cycle.exists(beat_serial) && len_accept_cycle.exists(length_serial)) && waited < 4000) begin
+        wait_core_edge();
+        waited++;
+      end
+      if (waited >= 4000) begin
+        fail($sformatf("%s: the column's tlast beat or last length was not taken", what));
+        end_edge = core_cycle - 1;
+      end else begin
+        end_edge = accept_cycle[beat_serial];
+        if (len_accept_cycle[length_serial] > end_edge) begin
+          end_edge = len_accept_cycle[length_serial];
+        end
+      end
+
+      // both west readies low, as seen at the edge after the one that lowered them
+      low_edge = -1;
+      while (low_edge < 0 && core_cycle <= end_edge + LEN_ERROR_CYCLES + 400) begin
+        wait_core_edge();
+        if (seen.s_str_tready === 1'b0 && seen.s_len_ready === 1'b0) begin
+          low_edge = core_cycle - 2;
+        end
+      end
+      while (core_cycle <= end_edge + LEN_ERROR_CYCLES + 1) begin
+        wait_core_edge();
+      end
+      wait_cfg_cycles(4);
+      read_status(status);
+      if (low_edge < 0 || low_edge - end_edge > LEN_ERROR_CYCLES || status[STATUS_LEN_ERROR] !== 1'b1) begin
+        fail($sformatf("%s: column end at core edge %0d, west readies %s, STATUS %08h; expected both low and LEN_ERROR within %0d cycles",
+                       what, end_edge, (low_edge < 0) ? "still high 400 cycles later" :
+                                        $sformatf("low after %0d cycles", low_edge - end_edge),
+                       status, LEN_ERROR_CYCLES));
+      end else begin
+        note($sformatf("%s: west readies low %0d cycles after the column end, STATUS %08h", what,
+                       low_edge - end_edge, status));
+      end
+      wait_outputs(20000, {what, ": column before the one in error"});
+      code_before = code_transfers;
+      mlen_before = mlen_transfers;
+
+      // nothing taken afterwards, with a further column offered
+      str_before = str_transfers;
+      len_before = len_transfers;
+      send_unchecked(word_column(test_random.range(2, 6), 4, 30, 0));
+      wait_cycles(600);
+      if (str_transfers != str_before || len_transfers != len_before) begin
+        fail($sformatf("%s: %0d beats and %0d lengths taken after the column in error", what,
+                       str_transfers - str_before, len_transfers - len_before));
+      end
+      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      read_status(status);
+      if (status[STATUS_LEN_ERROR] !== 1'b1) begin
+        fail($sformatf("%s: LEN_ERROR not held (STATUS %08h)", what, status));
+      end
+      note($sformatf("%s: %0d m_code beats and %0d m_len words after the good column, which are not specified", what,
+                     code_transfers - code_before, mlen_transfers - mlen_before));
+
+      // core reset clears it
+      wait_core_edge();
+      #(0.2);
+      core_reset_pulse(RESET_MINIMUM_NS);
+      ignore_extra = 1'b0;
+      wait_core_running(what);
+      read_status(status);
+      if (status[STATUS_LEN_ERROR] !== 1'b0) begin
+        fail($sformatf("%s: LEN_ERROR still set after core reset (STATUS %08h)", what, status));
+      end
+      for (int count = 0; count < 2; count++) begin
+        send_column(random_column(), dut_table);
+      end
+      wait_drained(20000, {what, ": columns after core reset"});
+      check_counters(what);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Long m_len stall with long strings
+    // -------------------------------------------------------------------------
+    task test_long_length_stall();
+      start_run(word_table());
+      long_string_stalls();
+    endtask
+
+    // One-string columns back to back, with m_len held from the start. Window
+    // issue may stop only once the overflow store is full behind the staging
+    // queue, whatever the string length.
+    task long_string_stalls();
+      int          sizes [] = '{100, 32, 60, 200, 8};
+      int          made;
+      int          held;
+      int          str_before;
+      int          len_before;
+      logic [31:0] value;
+      set_gaps(0, 1, 0, 1);
+
+      foreach (sizes[index]) begin
+        set_ready(READY_ON, 100, READY_OFF, 0);
+        made = total_strings;
+        for (int count = 0; count < OVERFLOW_ENTRIES + 80; count++) begin
+          send_column(word_column(1, sizes[index], sizes[index], 0), dut_table);
+        end
+        wait_input_stopped(300);
+
+        // both west ports stopped, with input still offered
+        str_before = str_transfers;
+        len_before = len_transfers;
+        wait_cycles(300);
+        reg_read(ADDR_STRINGS, value);
+        held = int'(value) - made;
+        note($sformatf("%0d-byte strings: %0d compressed lengths held behind m_len when the west ports stopped", sizes[index],
+                       held));
+        if (str_queue.size() == 0 || str_transfers != str_before || len_transfers != len_before) begin
+          fail($sformatf("%0d-byte strings: the west ports did not stop with input offered (%0d beats queued)",
+                         sizes[index], str_queue.size()));
+        end
+        if (held < OVERFLOW_ENTRIES + STAGING_ENTRIES) begin
+          fail($sformatf("%0d-byte strings: west ports stopped with %0d lengths held behind m_len, below %0d + %0d",
+                         sizes[index], held, OVERFLOW_ENTRIES, STAGING_ENTRIES));
+        end
+
+        // every length and code after the release
+        len_ready_mode = READY_ON;
+        wait_drained(60000, $sformatf("%0d-byte strings after the m_len stall", sizes[index]));
+      end
+      check_counters("long length stall");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Table reload behind a column taken while ENABLE was 1
+    // -------------------------------------------------------------------------
+    task test_table_before_disable();
+      start_run(word_table());
+      table_before_disable();
+    endtask
+
+    // Column W writes only escapes, so that it fills the output buffer behind a
+    // held m_code, and column X is taken behind it. The host then clears ENABLE
+    // and loads new rows for X's bytes. X keeps the table of the time its first
+    // beat was taken, and a column whose first beat follows the CTRL write
+    // takes the new rows.
+    task table_before_disable();
+      sce_table    tables [2];
+      sce_table    old_table;
+      sce_table    new_table;
+      sce_column   wide;
+      sce_column   late;
+      sce_column   follower;
+      sce_column   probe;
+      byte_queue_t text;
+      byte_queue_t symbol;
+      int          lines [] = '{257, 258};
+      int          first_serial;
+      int          beat_serial;
+      int          length_serial;
+      int          bytes_before;
+      int          errors_before;
+      int          raised;
+      int          waited;
+      bit          differs;
+      bit          changed [int];
+      logic [31:0] value;
+      text      = text_of("select, price");
+      tables[0] = new();
+      add_free(tables[0], text_of("select"));
+      add_free(tables[0], text_of(", "));
+      add_free(tables[0], text_of("price"));
+      tables[1] = new();
+      tables[1].copy_from(tables[0]);
+      foreach (text[index]) begin
+        if (!changed.exists(text[index])) begin
+          changed[text[index]] = 1'b1;
+          tables[1].clear_row(text[index]);
+          symbol.delete();
+          symbol.push_back(text[index]);
+          tables[1].add(symbol, tables[1].free_code(100), 64'd0);
+        end
+      end
+
+      // X must encode differently under the two tables
+      probe = new();
+      probe.add_string(text);
+      probe.encode(tables[0]);
+      symbol = probe.codes;
+      probe.encode(tables[1]);
+      differs = (symbol.size() != probe.codes.size());
+      foreach (symbol[index]) begin
+        if (index < probe.codes.size() && symbol[index] != probe.codes[index]) begin
+          differs = 1'b1;
+        end
+      end
+      if (!differs) begin
+        fail("the bench's two tables encode X alike");
+      end
+      set_ready(READY_ON, 100, READY_ON, 100);
+      set_gaps(0, 1, 0, 1);
+      set_enable(1'b0);
+      wait_idle("table before disable");
+      load_table(tables[0]);
+      set_enable(1'b1);
+
+      foreach (lines[round]) begin
+        old_table = tables[round % 2];
+        new_table = tables[(round + 1) % 2];
+        set_ready(READY_OFF, 0, READY_ON, 100);
+        errors_before = error_count;
+        bytes_before  = total_bytes_out;
+        wide = new();
+        wide.add_string(escape_text(test_random, BEAT_BYTES * lines[round], old_table));
+        late = new();
+        late.add_string(text);
+        send_column(wide, old_table);
+        first_serial = next_serial;
+        send_column(late, old_table);
+        beat_serial   = next_serial - 1;
+        length_serial = next_len_serial - 1;
+
+        // X taken, or at least its first beat, and not yet written
+        waited = 0;
+        while (!(accept_cycle.exists(beat_serial) && len_accept_cycle.exists(length_serial)) && waited < 2000) begin
+          wait_core_edge();
+          waited++;
+        end
+        if (!accept_cycle.exists(first_serial)) begin
+          fail($sformatf("W of %0d lines: X's first beat not taken behind the held m_code", lines[round]));
+        end
+        reg_read(ADDR_BYTES_OUT, value);
+        note($sformatf("W of %0d lines: %0d bytes written and X %0s taken when ENABLE is cleared", lines[round],
+                       int'(value) - bytes_before, (waited < 2000) ? "wholly" : "partly"));
+        if (int'(value) - bytes_before >= wide.codes.size() + late.codes.size()) begin
+          fail($sformatf("W of %0d lines: X written before ENABLE was cleared", lines[round]));
+        end
+
+        // ENABLE cleared, m_code released four cfg_clk cycles after the acknowledge
+        raised = requests;
+        fork
+          set_enable(1'b0);
+          begin
+            wait_request(raised);
+            wait (seen_ack === 1'b1);
+            wait_cfg_cycles(4);
+            code_ready_mode = READY_ON;
+            wait_cfg_cycles(4);
+            follower = new();
+            follower.add_string(text);
+            send_column(follower, new_table);
+          end
+        join
+        wait_idle($sformatf("W of %0d lines", lines[round]));
+        load_table(new_table);
+        set_enable(1'b1);
+        wait_drained(20000, $sformatf("W of %0d lines, X and the column after the CTRL write", lines[round]));
+        if (error_count == errors_before) begin
+          note($sformatf("W of %0d lines: X encoded with the table of its time, the next column with the new rows",
+                         lines[round]));
+        end else begin
+          fail($sformatf("W of %0d lines: W, X with the table of its time and the next column with the new rows expected",
+                         lines[round]));
+        end
+      end
+      check_counters("table before disable");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Latency of every line with short strings
+    // -------------------------------------------------------------------------
+    // Columns of 2 to 8 beats with no more strings than beats, so that the
+    // length stream keeps ahead of the beats. Clustered columns end in short
+    // strings, which put two or more string ends into the last windows.
+    function sce_column short_string_column(bit clustered);
+      sce_column   column;
+      byte_queue_t text;
+      byte_queue_t part;
+      int          beats;
+      int          bytes;
+      int          strings;
+      int          cuts [$];
+      int          cut;
+      int          start;
+      column  = new();
+      beats   = test_random.range(2, 8);
+      bytes   = test_random.range(BEAT_BYTES * beats - 7, BEAT_BYTES * beats);
+      strings = test_random.range(clustered ? 2 : 1, beats);
+      text    = word_text(test_random, bytes);
+      if (clustered) begin
+        cut = bytes;
+        repeat (strings - 1) begin
+          cut -= test_random.range(1, 4);
+          cuts.push_front(cut);
+        end
+      end else begin
+        while (cuts.size() < strings - 1) begin
+          bit taken;
+          cut   = test_random.range(1, bytes - 1);
+          taken = 1'b0;
+          foreach (cuts[index]) begin
+            taken |= (cuts[index] == cut);
+          end
+          if (!taken) begin
+            cuts.push_back(cut);
+          end
+        end
+        cuts.sort();
+      end
+      cuts.push_back(bytes);
+      start = 0;
+      foreach (cuts[index]) begin
+        part.delete();
+        for (int place = start; place < cuts[index]; place++) begin
+          part.push_back(text[place]);
+        end
+        column.add_string(part);
+        start = cuts[index];
+      end
+      return column;
+    endfunction
+
+    // Lines by latency since the last call
+    function string latency_spread(ref int worst);
+      string text;
+      text = "";
+      foreach (latency_lines[latency]) begin
+        text = {text, $sformatf(" %0d:%0d", latency, latency_lines[latency])};
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+      latency_lines.delete();
+      return text;
+    endfunction
+
+    task test_short_latency();
+      start_run(word_table());
+      short_string_latency();
+    endtask
+
+    // The table holds symbols of every length class
+    task short_string_latency();
+      sce_column column;
+      int        lines;
+      int        measured;
+      int        worst;
+      string     spread;
+      set_ready(READY_ON, 100, READY_ON, 100);
+      set_gaps(0, 1, 0, 1);
+      latency_lengths = 1'b1;
+      latency_tally   = 1'b1;
+      lines           = 0;
+      measured        = latency_count;
+      latency_over    = 0;
+      worst           = 0;
+      latency_lines.delete();
+
+      // both west streams at full rate, the lengths a few cycles ahead
+      for (int count = 0; count < 300; count++) begin
+        column = short_string_column(count % 2 == 1);
+        send_column(column, dut_table, (count == 0) ? 6 : 0, 1'b1);
+        lines += (column.codes.size() + LINE_BYTES - 1) / LINE_BYTES;
+      end
+      wait_drained(40000, "short strings at full rate");
+      spread = latency_spread(worst);
+      note($sformatf("short strings at full rate: cycles to m_code:lines%s", spread));
+
+      // one column at a time into an empty buffer, lengths first
+      for (int count = 0; count < 120; count++) begin
+        column = short_string_column(count % 3 != 0);
+        send_column(column, dut_table, 16, 1'b1);
+        lines += (column.codes.size() + LINE_BYTES - 1) / LINE_BYTES;
+        wait_drained(2000, "short strings one column at a time");
+      end
+      latency_tally   = 1'b0;
+      latency_lengths = 1'b0;
+      spread          = latency_spread(worst);
+      note($sformatf("short strings one column at a time: cycles to m_code:lines%s", spread));
+
+      measured = latency_count - measured;
+      note($sformatf("short strings: %0d of %0d lines measured, %0d timed from a length taken after the beats", measured,
+                     lines, latency_by_length));
+      if (measured != lines) begin
+        fail($sformatf("short strings: %0d of %0d lines measured", measured, lines));
+      end
+      if (latency_over > 0) begin
+        fail($sformatf("short strings: %0d of %0d lines above %0d + %0d cycles, worst %0d", latency_over, lines,
+                       LATENCY_LIMIT, DRAIN_CYCLES, worst));
+      end
+      check_counters("short latency");
+    endtask
+
 
     // =========================================================================
     // White-box probes
@@ -3266,19 +3794,23 @@ package sce_bench_pkg;
     // =========================================================================
     task run();
       case (test_name)
-        "workload":         test_workload();
-        "escape":           test_escape();
-        "short_columns":    test_short_columns();
-        "length_stalls":    test_length_stalls();
-        "tiny_strings":     test_tiny_strings();
-        "east_stalls":      test_east_stalls();
-        "length_errors":    test_length_errors();
-        "table_access":     test_table_access();
-        "registers":        test_registers();
-        "resets":           test_resets();
-        "handshake_resets": test_handshake_resets();
-        "cases":            test_cases();
-        default:            fail($sformatf("unknown test %s", test_name));
+        "workload":             test_workload();
+        "escape":               test_escape();
+        "short_columns":        test_short_columns();
+        "length_stalls":        test_length_stalls();
+        "tiny_strings":         test_tiny_strings();
+        "east_stalls":          test_east_stalls();
+        "length_errors":        test_length_errors();
+        "table_access":         test_table_access();
+        "registers":            test_registers();
+        "resets":               test_resets();
+        "handshake_resets":     test_handshake_resets();
+        "cases":                test_cases();
+        "len_error_full_beat":  test_len_error_full_beat();
+        "long_length_stall":    test_long_length_stall();
+        "table_before_disable": test_table_before_disable();
+        "short_latency":        test_short_latency();
+        default:                fail($sformatf("unknown test %s", test_name));
       endcase
 
       // nothing extra afterwards
