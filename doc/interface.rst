@@ -203,10 +203,24 @@ counted, so the usable depth is one pair. Window issue then stops, and the west 
 full.
 
 With m_len_ready low, m_len holds its word. Encoding goes on, and m_code keeps
-flowing, until the staging queue and the 256-entry overflow store are full.
-Window issue then stops in the same way. After a stall that has put lengths
-into the overflow store, window issue stays stopped until the store is empty
-again, while m_len passes one length per cycle.
+flowing, until the 256-entry overflow store is full and the staging queue
+has no room for the string ends of the next window. The staging queue holds
+32 lengths, of which at most 8 may belong to strings of 32 bytes or more.
+Window issue then stops in the same way. The table below gives the
+compressed lengths made (the rise of STRINGS) from an empty block before
+window issue stops, with one string per column. Three of them wait in the
+m_len output and skid registers and the head register of the staging queue.
+
+==============================  ===================
+Strings                         Compressed lengths
+==============================  ===================
+Shorter than 32 bytes           291
+32 bytes or more                267
+==============================  ===================
+
+After a stall that has put lengths into the overflow store, window issue
+stays stopped until the store is empty again, while m_len passes one length
+per cycle.
 
 No byte or length is lost or reordered under any pattern of back-pressure.
 

@@ -421,16 +421,22 @@ at the string's positions, using the per-position counts of every window that
 the string spans. A string's compressed length is pushed at a fixed delay
 after its last window, which is no earlier than the write of its last code.
 
-The compressed lengths pass through a flop FIFO, the staging queue, which
-takes up to eight lengths per cycle. In normal traffic they go from the
-staging queue to the m_len output register at one per cycle. During a long
-m_len stall the staging queue fills, and its oldest lengths move into the
-overflow store, the 256x32 macro, one per cycle. While the overflow store
-holds any length, every length passes through it in order, and window issue
-is held. A write from the staging queue into the store takes priority over a
-read from the store, because the store has one port. Every string end
-reserves its entry when its window is issued, so no length is lost and the
-select stage never waits.
+The compressed lengths pass through a 32-entry flop FIFO, the staging queue,
+which takes up to eight lengths per cycle. An entry holds a 6-bit length,
+which covers every string shorter than 32 bytes. The length of a string of 32
+bytes or more is kept in an 8-entry long store beside the FIFO, and its FIFO
+entry is marked to be read from there. In normal traffic the lengths go from
+the staging queue to the m_len output register at one per cycle. During a
+long m_len stall the oldest lengths move into the overflow store, the 256x32
+macro, one per cycle, whenever fewer than 8 FIFO entries, or no long store
+entry, remain unreserved. The second condition lets strings of 32 bytes or
+more fill the overflow store, because their eight long entries stop window
+issue long before the FIFO fills. While the overflow store holds any length,
+every length passes through it in order, and window issue is held. A write
+from the staging queue into the store takes priority over a read from the
+store, because the store has one port. Every string end reserves its FIFO
+entry, and a long string its long store entry, when its window is issued, so
+no length is lost and the select stage never waits.
 
 The m_code and m_len outputs are AXI4-Stream register slices with a skid
 register. Their ready inputs hold or advance the output registers directly.

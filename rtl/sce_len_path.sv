@@ -421,11 +421,13 @@ module sce_len_path
   logic [WIDE_BITS:0] wide_free;
   logic               wide_released;
 
-  // Less than a window's credit left moves the FIFO's oldest lengths into the
-  // overflow store
+  // Less than a window's credit left in the FIFO, or none in the long store,
+  // moves the FIFO's oldest lengths into the overflow store. Without the long
+  // store term, eight long lengths would stop window issue under an m_len
+  // stall with the overflow store empty.
   assign free       = (FIFO_BITS+1)'(LEN_FIFO) - reserved;
   assign wide_free  = (WIDE_BITS+1)'(WIDE_DEPTH) - wide_reserved;
-  assign fifo_tight = free < (FIFO_BITS+1)'(OFFSETS);
+  assign fifo_tight = (free < (FIFO_BITS+1)'(OFFSETS)) | (wide_free == '0);
   assign credit_ok  = ((FIFO_BITS+1)'(offer_count) <= free) & ((WIDE_BITS+1)'(offer_long) <= wide_free) & ~store_hold;
 
   // A long store entry is released a cycle after its pop. This keeps the FIFO
