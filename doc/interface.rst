@@ -221,7 +221,8 @@ Shorter than 32 bytes           291
 
 After a stall that has put lengths into the overflow store, window issue
 stays stopped until the store is empty again, while m_len passes one length
-per cycle.
+per cycle. With both east streams held, window issue stops at whichever of
+these limits, or the side table's column limit, is reached first.
 
 No byte or length is lost or reordered under any pattern of back-pressure.
 

@@ -435,7 +435,8 @@ macro, one per cycle, whenever fewer than 8 FIFO entries, or no long store
 entry, remain unreserved. The second condition lets strings of 32 bytes or
 more fill the overflow store, because their eight long entries stop window
 issue long before the FIFO fills. While the overflow store holds any length,
-every length passes through it in order, and window issue is held. A write
+every length passes through it in order. Window issue is held from the first
+read of the store until the store is empty. A write
 from the staging queue into the store takes priority over a read from the
 store, because the store has one port. Every string end reserves its FIFO
 entry, and a long string its long store entry, when its window is issued, so
