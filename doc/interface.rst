@@ -173,19 +173,30 @@ Throughput and latency
 
 With ENABLE set and neither east stream held, the block takes one s_str beat
 per cycle while the strings are 8 bytes or longer, with no bubble at a string
-boundary. Shorter strings pass at up to one string per cycle.
+boundary. Shorter strings pass at one string per cycle. While string control
+has not yet scanned the windows of the beats already taken, as happens with
+strings shorter than 8 bytes, s_str_tready is held low, so that beats wait at
+the port.
 
 Latency is counted from the core_clk edge that accepts the later of beat n and
 beat n+1, which supplies the seven lookahead bytes of window n, to the edge at
 which the output buffer writes the last byte of window n. A column's last beat
-has no lookahead beat, and its latency counts from its own acceptance. Without
-back-pressure the latency is 13 cycles or less. The figures below give the
-limit and the further delay to the m_code port.
+has no lookahead beat, and its latency counts from its own acceptance. When
+the closing length of window n is taken after those beats, latency counts
+from that length instead. The closing length is the length of the first
+string that ends at or beyond the last byte of window n, or the column's last
+length when the column ends first. Without back-pressure the latency is 13
+cycles or less for strings of 1 byte or more. Zero-length strings that put
+more than eight string ends into one beat can delay the windows after them
+beyond that bound. The figures below give the limit, the worst case when
+every closing length is taken before the later beat, and the further delay to
+the m_code port.
 
 ==================================================  =========================
 Figure                                              Cycles
 ==================================================  =========================
 Write latency, limit                                13
+Write latency with closing lengths taken first      12
 Drain delay, from the write to the m_code transfer  |drain_delay|
 ==================================================  =========================
 

@@ -173,57 +173,91 @@ Latency
 
 Latency is counted from the edge that accepts the later of beat n and the
 beat that supplies its lookahead, because window n cannot be formed before
-both are held. It ends at the edge at which the output buffer writes the last
-byte of window n. The limit is 13 cycles without back-pressure (the
-specification's requirements, section Targets).
+both are held. A column's last beat has no lookahead beat. Window n also needs
+its closing length, the length of the first string that ends at or beyond its
+last byte, or the column's last length when the column ends first. When the
+closing length is taken after the beats, latency counts from that length. It
+ends at the edge at which the output buffer writes the last byte of window n.
+The limit is 13 cycles without back-pressure (the specification's
+requirements, section Targets).
 
-In continuous traffic and after an input pause, the later beat is beat n+1.
-It is accepted one edge before the window is registered, which is E1 in
-continuous traffic. The line that holds the window's last byte is written ten
-edges after that beat, at E11. When that byte spills into the next line, the
-next line is written one edge after the finished one, at E12. That gives 10
-cycles, or 11 with a spill. A column's last beat needs no lookahead beat. It
-is accepted at E0 and still forms its window at E2, which gives 11 cycles,
-and 12 cycles when its last byte spills. The worst case is therefore 12
-cycles, and one cycle of the 13-cycle limit is in reserve. That cycle is kept
-for a timing fix.
+String control scans one string end per cycle, so a window with several ends
+takes several cycles to scan. It keeps up to five scanned windows queued
+ahead of issue and stops scanning while they hold more than 16 ends, so that
+they never wait for length credit when they issue back to back. The window
+former takes a beat only when string control has scanned the beat's window,
+so that while string control falls behind, beats wait at the port and not in
+the block. The beat stream keeps one beat per cycle through three exceptions:
+
+- While every length that string control holds is 8 bytes or more, each scan
+  cycle closes a window, and beats may run up to three windows ahead of the
+  scan.
+- An empty block takes a column's first beats before their lengths.
+- While string control has no length to scan, or waits behind a window with
+  more than eight ends or an ends-only window, one more beat is taken as the
+  lookahead of the last scanned window.
+
+In continuous traffic beat n+1 is accepted one edge before the window is
+registered, which is E1. The line that holds the window's last byte is written
+ten edges after that beat, at E11. When that byte spills into the next line,
+the next line is written one edge after the finished one, at E12. That gives
+10 cycles, or 11 with a spill. A column's last beat is accepted at E0 and
+still forms its window at E2, which gives 11 cycles, and 12 cycles when its
+last byte spills. A closing length taken after the beats is scanned at the
+next edge and its window registered at the one after, as for a column's last
+beat, which gives 11 or 12 cycles. When that length also closes the window
+before, as when the column's last string starts in the beat before, string
+control needs a second cycle and the window is registered one edge later.
+The worst case is therefore 13 cycles, a column's last window whose last
+length is taken with or after its beat and whose last byte spills. When every
+closing length is taken before the later beat of its window, the worst case
+is 12 cycles. No cycle of the limit is in reserve.
+
+The bound holds for strings of 1 byte or more. Zero-length strings can put
+more than eight ends into one beat. The extra ends are issued in ends-only
+windows (section 7.2), one cycle each, and m_len passes one length per cycle,
+so the windows that follow them wait and can exceed 13 cycles.
 
 The edges below were traced in RTL simulation by ``make latency_trace`` in
 run latency-trace, with m_code_tready and m_len_ready high. Each column gives
 the edge, counted from the acceptance of beat n, at which the window reached
-the stage.
+the stage. The last column is a column of two beats that reaches the empty
+block with each length offered together with a beat, its last string starting
+in the first beat.
 
-=========================  ==========  =====  ==========  ==========  ==========
-Stage                      Continuous  After  Column end  Continuous  Column end
-                                       pause              with spill  with spill
-=========================  ==========  =====  ==========  ==========  ==========
-Beat n accepted            E0          E0     E0          E0          E0
-Lookahead beat accepted    E1          E4     none        E1          none
-Window                     E2          E5     E2          E2          E2
-Distribute                 E3          E6     E3          E3          E3
-Read                       E4          E7     E4          E4          E4
-Match                      E5          E8     E5          E5          E5
-Transport                  E6          E9     E6          E6          E6
-Jump                       E7          E10    E7          E7          E7
-Select                     E8          E11    E8          E8          E8
-Compact                    E9          E12    E9          E9          E9
-Write setup                E10         E13    E10         E11         E11
-Buffer write               E11         E14    E11         E12         E12
-Drain read                 E12         E15    E12         E13         E13
-m_code register            E13         E16    E13         E14         E14
-m_code transfer            E14         E17    E14         E15         E15
-Write latency (cycles)     10          10     11          11          12
-=========================  ==========  =====  ==========  ==========  ==========
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
+Stage                    Continuous   After        Column end   Continuous   Column end   Column end
+                                      pause                     with spill   with spill   with spill,
+                                                                                          length late
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
+Beat n accepted          E0           E0           E0           E0           E0           E0
+Lookahead beat accepted  E1           E4           none         E1           none         none
+Last length accepted     before       before       before       before       before       E0
+Window                   E2           E5           E2           E2           E2           E3
+Distribute               E3           E6           E3           E3           E3           E4
+Read                     E4           E7           E4           E4           E4           E5
+Match                    E5           E8           E5           E5           E5           E6
+Transport                E6           E9           E6           E6           E6           E7
+Jump                     E7           E10          E7           E7           E7           E8
+Select                   E8           E11          E8           E8           E8           E9
+Compact                  E9           E12          E9           E9           E9           E10
+Write setup              E10          E13          E10          E11          E11          E12
+Buffer write             E11          E14          E11          E12          E12          E13
+Drain read               E12          E15          E12          E13          E13          E14
+m_code register          E13          E16          E13          E14          E14          E15
+m_code transfer          E14          E17          E14          E15          E15          E16
+Write latency (cycles)   10           10           11           11           12           13
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
 
 The drain reads the line at the edge after its write, registers it onto
 m_code at the second edge and transfers it at the third, which is the drain
 delay of the interface specification. The bench's latency figure counts from
 the acceptance of the later beat to the m_code transfer of the line, for the
-window that gives the line its last byte. Its worst value of 15 cycles in the
-release-1.0 sign-off report is the column-end case with a spill, 12 cycles to
-the write and 3 of drain. The bench fails a line above 15 cycles to the
-transfer, which holds the write latency to 12 cycles, so a timing fix that
-takes the reserve cycle must also raise that bound.
+window that gives the line its last byte, in runs that take every length
+before its beats. Its worst value of 15 cycles is the column-end case with a
+spill, 12 cycles to the write and 3 of drain. A line whose last length comes
+with its last beat, as in the last column above, reaches 16 cycles to the
+transfer.
 
 Carried start offset
 --------------------

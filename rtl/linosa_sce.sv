@@ -160,6 +160,9 @@ module linosa_sce
   logic         out_credit_ok;
   logic         dp_busy;
   next_window_t next;
+  logic [2:0]   scanned_ahead;
+  logic         scanning;
+  logic         keeping_pace;
   logic         issue;
   window_t      win;
   select_t      sel;
@@ -178,6 +181,9 @@ module linosa_sce
     .out_credit_ok (out_credit_ok),
     .dp_busy       (dp_busy),
     .next          (next),
+    .scanned_ahead (scanned_ahead),
+    .scanning      (scanning),
+    .keeping_pace  (keeping_pace),
     .issue         (issue),
     .len_error     (len_error),
     .idle          (idle),
@@ -197,6 +203,9 @@ module linosa_sce
     .len_error       (len_error),
     .next            (next),
     .issue           (issue),
+    .scanned_ahead   (scanned_ahead),
+    .scanning        (scanning),
+    .keeping_pace    (keeping_pace),
     .sel             (sel),
     .m_len_data      (m_len_data),
     .m_len_valid     (len_valid_flop),

@@ -25,6 +25,7 @@ module sce_len_input
   output logic        head_select,
   output logic [5:0]  head_low_held,
   output logic [5:0]  head_low_input,
+  output logic        queue_long,
   input  logic        take
 );
 
@@ -113,6 +114,14 @@ module sce_len_input
   assign head_length = {head_high, head_fast[4:0]};
   assign head_last   = head_fast[5];
   assign head_short  = head_fast[6];
+
+  // Every length held is 8 bytes or more, so no window ahead has two ends
+  always_comb begin
+    queue_long = ~in_valid | (in_data[30:3] != '0);
+    for (int slot = 0; slot < INPUT_DEPTH; slot++) begin
+      queue_long = queue_long & (~held_valid[slot] | (held[slot][30:3] != '0));
+    end
+  end
 
   // Whole beats of the length less one, taken before the select for timing.
   // Each borrow is its own reduction of the bits below, which keeps synthesis

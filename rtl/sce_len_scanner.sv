@@ -19,6 +19,7 @@ module sce_len_scanner
   input  logic         head_select,
   input  logic [5:0]   head_low_held,
   input  logic [5:0]   head_low_input,
+  input  logic         queue_long,
   output logic         take,
 
   // Next window and its string ends
@@ -26,7 +27,12 @@ module sce_len_scanner
   output logic [3:0]   offer_count,
   output logic         offer_long,
   output ends_t        offer_ends,
-  input  logic         issue
+  input  logic         issue,
+
+  // Scan progress
+  output logic [2:0]   scanned_ahead,
+  output logic         scanning,
+  output logic         keeping_pace
 );
 
   // Bit 1 alone marks the drain
@@ -352,10 +358,11 @@ module sce_len_scanner
   logic                    draining;
   logic                    record_pop;
   logic                    record_push;
+  logic                    ends_full;
   record_t                 head;
 
   assign head        = records[0];
-  assign record_full = record_valid[RECORD_DEPTH-1];
+  assign record_full = record_valid[RECORD_DEPTH-1] | ends_full;
   assign record_pop  = issue & ~draining;
   assign record_push = advance & emit;
   assign record_kept = record_pop ? {1'b0, record_valid[RECORD_DEPTH-1:1]} : record_valid;
@@ -408,6 +415,59 @@ module sce_len_scanner
       end
     end
   end
+
+  // The queue stops taking windows once they hold more than 16 ends, so that
+  // the windows queued ahead of their beats take at most 24 entries of length
+  // credit when they issue back to back, and none of them waits for credit.
+  // The count is kept in a register to keep the sum off the step decision.
+  logic [5:0] ends_queued;
+  logic [5:0] ends_added;
+
+  assign ends_added = record_push ? 6'(record.count) : 6'd0;
+  assign ends_full  = ends_queued > 6'(LEN_FIFO - 2 * OFFSETS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ends_queued <= '0;
+    end else if (record_pop) begin
+      ends_queued <= ends_queued - 6'(head.count) + ends_added;
+    end else begin
+      ends_queued <= ends_queued + ends_added;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Scan progress for the window former
+  // --------------------------------------------------------------------------
+  // Windows with bytes at the head of the queue. The count stops after a
+  // window with spare ends and before an ends-only record, since either one
+  // delays the windows behind it, and it is zero during a drain. Registered
+  // state only.
+  logic [RECORD_DEPTH:0] plain;
+  logic                  stopped;
+
+  always_comb begin
+    plain[0]      = 1'b1;
+    scanned_ahead = '0;
+    stopped       = 1'b0;
+    for (int slot = 0; slot < RECORD_DEPTH; slot++) begin
+      plain[slot+1] = plain[slot] & record_valid[slot] & ~records[slot].ends_only & ~records[slot].overflow;
+      if (plain[slot] & record_valid[slot]) begin
+        stopped = stopped | ~plain[slot+1];
+        if (!records[slot].ends_only) begin
+          scanned_ahead = scanned_ahead + 3'd1;
+        end
+      end
+    end
+    if (draining) begin
+      scanned_ahead = '0;
+    end
+  end
+
+  // More windows will join the count without a window issue, and with only
+  // strings of 8 bytes or more ahead each step adds one
+  assign scanning     = draining | (have & ~stopped);
+  assign keeping_pace = have & queue_long & ~stopped & ~draining;
 
   // --------------------------------------------------------------------------
   // Spare ends: a window's ends beyond its eighth, counted by position

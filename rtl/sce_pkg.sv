@@ -84,7 +84,7 @@ package sce_pkg;
   // Control constants
   // --------------------------------------------------------------------------
   localparam int INPUT_DEPTH   = 3;    // beats or lengths held behind the input register
-  localparam int RECORD_DEPTH  = 3;    // scanned windows waiting for issue
+  localparam int RECORD_DEPTH  = 5;    // scanned windows waiting for issue
   localparam int SELECT_DEPTH  = 6;    // edges from E2 to E8
   localparam int LEN_FIFO      = 32;   // compressed lengths in flops
   localparam int WIDE_DEPTH    = 8;    // long compressed lengths in flops

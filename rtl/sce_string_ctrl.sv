@@ -19,6 +19,9 @@ module sce_string_ctrl
   // Window issue
   output next_window_t next,
   input  logic         issue,
+  output logic [2:0]   scanned_ahead,
+  output logic         scanning,
+  output logic         keeping_pace,
 
   // Select stage result at E8
   input  select_t      sel,
@@ -45,6 +48,7 @@ module sce_string_ctrl
   logic [5:0]  length_low_held;
   logic [5:0]  length_low_input;
   logic        length_take;
+  logic        length_queue_long;
 
   sce_len_input u_len_input (
     .clk             (clk),
@@ -62,6 +66,7 @@ module sce_string_ctrl
     .head_select     (length_select),
     .head_low_held   (length_low_held),
     .head_low_input  (length_low_input),
+    .queue_long      (length_queue_long),
     .take            (length_take)
   );
 
@@ -86,12 +91,16 @@ module sce_string_ctrl
     .head_select     (length_select),
     .head_low_held   (length_low_held),
     .head_low_input  (length_low_input),
+    .queue_long      (length_queue_long),
     .take            (length_take),
     .offer           (offer),
     .offer_count     (offer_count),
     .offer_long      (offer_long),
     .offer_ends      (offer_ends),
-    .issue           (issue)
+    .issue           (issue),
+    .scanned_ahead   (scanned_ahead),
+    .scanning        (scanning),
+    .keeping_pace    (keeping_pace)
   );
 
   always_comb begin

@@ -22,6 +22,9 @@ module sce_window_former
   input  logic                    out_credit_ok,
   input  logic                    dp_busy,
   input  next_window_t            next,
+  input  logic [2:0]              scanned_ahead,
+  input  logic                    scanning,
+  input  logic                    keeping_pace,
   output logic                    issue,
 
   // Status and counts
@@ -156,6 +159,42 @@ module sce_window_former
   end
 
   // --------------------------------------------------------------------------
+  // Beats against scanned windows
+  // --------------------------------------------------------------------------
+  // A beat is taken once string control has scanned its window, so that it
+  // waits at the port rather than in the queue. The ready flop counts as a
+  // beat on its way. With only strings of 8 bytes or more ahead the scanner
+  // closes a window per cycle, and beats may run up to three windows ahead.
+  // With the scanner idle or stopped, one more beat may come in as the
+  // lookahead of the last scanned window or as a column's first.
+  logic [2:0] beats_kept;
+  logic       newest_last;
+  logic       window_scanned;
+
+  always_comb begin
+    beats_kept = 3'(in_valid);
+    for (int slot = 0; slot < INPUT_DEPTH; slot++) begin
+      beats_kept = beats_kept + 3'(held_valid[slot]);
+    end
+  end
+
+  always_comb begin
+    newest_last = in_last;
+    if (!in_valid) begin
+      for (int slot = 0; slot < INPUT_DEPTH; slot++) begin
+        if (held_valid[slot]) begin
+          newest_last = held[slot].last;
+        end
+      end
+    end
+  end
+
+  assign window_scanned = (scanned_ahead > beats_kept + 3'(ready))
+                        | (keeping_pace & (scanned_ahead + 3'd2 >= beats_kept + 3'(ready)))
+                        | (~scanning & (scanned_ahead == '0) & (beats_kept == '0))
+                        | (~scanning & ~ready & (scanned_ahead == beats_kept) & (beats_kept != '0) & ~newest_last);
+
+  // --------------------------------------------------------------------------
   // Window issue
   // --------------------------------------------------------------------------
   logic column_open;
@@ -212,7 +251,8 @@ module sce_window_former
       await_length_end <= (await_length_end | (issue_bytes & held[0].last & ~next.col_last))
                         & ~(issue_ends & next.needs_tlast);
       len_error        <= len_error | error_now;
-      ready            <= ~(len_error | error_now) & ~(ready ? valid_next[INPUT_DEPTH-2] : valid_next[INPUT_DEPTH-1]);
+      ready            <= ~(len_error | error_now) & ~(ready ? valid_next[INPUT_DEPTH-2] : valid_next[INPUT_DEPTH-1])
+                        & window_scanned;
       idle             <= ~enable & ~column_open & ~win_valid & ~dp_busy;
     end
   end

@@ -96,3 +96,39 @@ at E11, but that case is not part of the check. The bench fails a line above
 15 cycles to the transfer, which holds the write latency to 12 cycles, so
 the reserve cycle cannot be spent without raising that bound.
 ``latency_trace`` is not among the own checks that ``make signoff`` runs.
+
+Closing length after the beats
+------------------------------
+
+The window former now takes a beat only once string control has scanned its
+window, and latency counts from a window's closing length when that length is
+taken after the beats. The testbench gained a sixth window for this case: a
+column of two beats that reaches the empty block with each of its two
+lengths (3 bytes, then 13 bytes marked last) offered together with a beat.
+The last string starts in the first beat, so string control needs two cycles
+after the last length, and the last window's escaped bytes spill into a
+second line. ``make latency_trace CHECK_DIR=build/own`` on the RTL with the
+mend ended with::
+
+   latency_trace:   write latency 13 cycles from the later beat or length, drain 3 to the m_code transfer (2 to its register)
+   PASS latency_trace: 6 windows traced, write latency worst 13 cycles against the limit of 13, drain 3 cycles to the m_code transfer
+
+The table below gives the edges of that window, counted from the edge that
+takes its last beat and its last length.
+
+=======================  ======================
+Stage                    Column end with spill,
+                         length late
+=======================  ======================
+Beat n accepted          E0
+Last length accepted     E0
+Window                   E3
+Buffer write             E13
+m_code transfer          E16
+Write latency (cycles)   13
+=======================  ======================
+
+The five earlier windows keep their edges. The RTL before the mend gives the
+same edges for the sixth window, because the case does not depend on the
+beat queue. The earlier worst case of 12 cycles did not count from lengths,
+so its reserve cycle is spent for traffic whose lengths trail the beats.

@@ -30,33 +30,36 @@ module latency_trace_tb;
   // --------------------------------------------------------------------------
   // Stages of one window, counted in core_clk edges from the edge that takes
   // beat n (E0). The lookahead beat is beat n+1 in continuous traffic and
-  // none for a column's last beat.
+  // none for a column's last beat. The closing length is traced only where
+  // it is taken after the window's beats.
   typedef enum int {
-    ACCEPT, LOOKAHEAD, WINDOW, DISTRIBUTE, READ, MATCH, TRANSPORT, JUMP, SELECT, COMPACT,
+    ACCEPT, LOOKAHEAD, LENGTH, WINDOW, DISTRIBUTE, READ, MATCH, TRANSPORT, JUMP, SELECT, COMPACT,
     WRITE_SETUP, WRITE, DRAIN_READ, PORT_REGISTER, TRANSFER, STAGES
   } stage_t;
 
   localparam string STAGE_NAME [STAGES] = '{
-    "accept beat n", "accept beat n+1", "window", "distribute", "read", "match", "transport",
-    "jump", "select", "compact", "write setup", "buffer write", "drain read", "m_code register",
+    "accept beat n", "accept beat n+1", "accept last length", "window", "distribute", "read", "match",
+    "transport", "jump", "select", "compact", "write setup", "buffer write", "drain read", "m_code register",
     "m_code transfer"};
 
-  localparam int TRACES = 5;
+  localparam int TRACES = 6;
 
   localparam string TRACE_NAME [TRACES] = '{
     "continuous window", "window after an input pause", "column-end window", "continuous window with spill",
-    "column-end window with spill"};
+    "column-end window with spill", "column-end window with spill, last length with its beat"};
 
   // -1 where the stage does not apply
   localparam int EXPECTED [TRACES][STAGES] = '{
-    '{0,  1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14},
-    '{0,  4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17},
-    '{0, -1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14},
-    '{0,  1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 14, 15},
-    '{0, -1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 14, 15}};
+    '{0,  1, -1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14},
+    '{0,  4, -1, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17},
+    '{0, -1, -1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14},
+    '{0,  1, -1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 14, 15},
+    '{0, -1, -1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 14, 15},
+    '{0, -1,  0, 3, 4, 5, 6, 7, 8, 9, 10, 12, 13, 14, 15, 16}};
 
-  // Write latency from the later beat and drain to the m_code transfer
-  localparam int EXPECTED_LATENCY [TRACES] = '{10, 10, 11, 11, 12};
+  // Write latency from the later of the beats and the last length, and drain
+  // to the m_code transfer
+  localparam int EXPECTED_LATENCY [TRACES] = '{10, 10, 11, 11, 12, 13};
   localparam int EXPECTED_DRAIN           = 3;
   localparam int LATENCY_LIMIT            = 13;
 
@@ -148,19 +151,25 @@ module latency_trace_tb;
   // with a beat of escaped bytes that emits 16 bytes onto a line already
   // holding 8, so the window's last byte spills into the next line. In
   // column 1 that window has a lookahead beat, and in column 2 it is the
-  // column's last.
-  localparam int BEATS = 13;
+  // column's last. Their lengths are all taken before the beats. Column 3
+  // comes to the empty block with each length offered together with a beat.
+  // Its last string starts in its first beat, so string control needs two
+  // steps after the last length, and its last window spills.
+  localparam int FIRST_BEATS   = 13;
+  localparam int FIRST_LENGTHS = 5;
+  localparam int BEATS         = 15;
 
-  localparam bit BEAT_ESCAPED [BEATS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 1};
-  localparam bit BEAT_LAST    [BEATS] = '{0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 1};
+  localparam bit BEAT_ESCAPED [BEATS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 1};
+  localparam bit BEAT_LAST    [BEATS] = '{0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 1, 0, 1};
 
-  localparam int          LENGTHS = 5;
+  localparam int          LENGTHS = 7;
   localparam logic [31:0] LENGTH_WORD [LENGTHS] = '{32'd16, 32'd24, {1'b1, 31'd24}, {1'b1, 31'd24},
-                                                   {1'b1, 31'd16}};
+                                                   {1'b1, 31'd16}, 32'd3, {1'b1, 31'd13}};
   localparam logic [31:0] RESULT_WORD [LENGTHS] = '{32'd16, 32'd24, {1'b1, 31'd24}, {1'b1, 31'd32},
-                                                   {1'b1, 31'd24}};
+                                                   {1'b1, 31'd24}, 32'd3, {1'b1, 31'd21}};
 
-  localparam int TRACE_BEAT [TRACES] = '{3, 5, 7, 9, 12};
+  localparam int TRACE_BEAT   [TRACES] = '{3, 5, 7, 9, 12, 14};
+  localparam int TRACE_LENGTH [TRACES] = '{-1, -1, -1, -1, -1, 6};
 
   localparam int PAUSE_BEAT   = 6;
   localparam int PAUSE_CYCLES = 3;
@@ -173,6 +182,7 @@ module latency_trace_tb;
   logic [127:0] line_data [$];
   logic [15:0]  line_keep [$];
   logic         line_last [$];
+  int           first_lines;
 
   initial begin
     logic [7:0] symbol;
@@ -208,6 +218,9 @@ module latency_trace_tb;
           end
         end
         codes.delete();
+        if (beat < FIRST_BEATS) begin
+          first_lines = line_data.size();
+        end
       end
     end
 
@@ -356,6 +369,10 @@ module latency_trace_tb;
           mark(trace, LOOKAHEAD, edge_count + 1);
         end
       end
+      if (TRACE_LENGTH[trace] >= 0 && s_len_valid === 1'b1 && s_len_ready === 1'b1 &&
+          s_len_data === LENGTH_WORD[TRACE_LENGTH[trace]]) begin
+        mark(trace, LENGTH, edge_count + 1);
+      end
 
       // Window and lookup unit of offset 7, which holds the window's last byte
       if (dut.u_window_former.win_valid === 1'b1 && dut.u_window_former.win_bytes[7] === offset_byte) begin
@@ -444,7 +461,7 @@ module latency_trace_tb;
   int last_taken  = -1;
 
   always @(posedge core_clk) begin
-    if (s_str_tvalid === 1'b1 && s_str_tready === 1'b1) begin
+    if (s_str_tvalid === 1'b1 && s_str_tready === 1'b1 && accepted < FIRST_BEATS) begin
       if (first_taken < 0) begin
         first_taken = edge_count;
       end
@@ -474,7 +491,7 @@ module latency_trace_tb;
     repeat (20) @(posedge core_clk);
 
     // Lengths first, so that no window waits for one
-    for (int index = 0; index < LENGTHS; index++) begin
+    for (int index = 0; index < FIRST_LENGTHS; index++) begin
       s_len_data  <= LENGTH_WORD[index];
       s_len_valid <= 1'b1;
       do begin
@@ -485,7 +502,7 @@ module latency_trace_tb;
     repeat (20) @(posedge core_clk);
 
     // Beats back to back but for one pause
-    for (int beat = 0; beat < BEATS; beat++) begin
+    for (int beat = 0; beat < FIRST_BEATS; beat++) begin
       if (beat == PAUSE_BEAT) begin
         s_str_tvalid <= 1'b0;
         repeat (PAUSE_CYCLES) @(posedge core_clk);
@@ -499,6 +516,35 @@ module latency_trace_tb;
       end while (s_str_tready !== 1'b1);
     end
     s_str_tvalid <= 1'b0;
+
+    waited = 0;
+    while ((lines_seen < first_lines || results_seen < FIRST_LENGTHS) && waited < TIMEOUT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (20) @(posedge core_clk);
+
+    // Column 3: each beat offered together with a length
+    fork
+      for (int beat = FIRST_BEATS; beat < BEATS; beat++) begin
+        s_str_tdata  <= beat_data[beat];
+        s_str_tkeep  <= 8'hFF;
+        s_str_tlast  <= BEAT_LAST[beat];
+        s_str_tvalid <= 1'b1;
+        do begin
+          @(posedge core_clk);
+        end while (s_str_tready !== 1'b1);
+      end
+      for (int index = FIRST_LENGTHS; index < LENGTHS; index++) begin
+        s_len_data  <= LENGTH_WORD[index];
+        s_len_valid <= 1'b1;
+        do begin
+          @(posedge core_clk);
+        end while (s_len_ready !== 1'b1);
+      end
+    join
+    s_str_tvalid <= 1'b0;
+    s_len_valid  <= 1'b0;
 
     waited = 0;
     while ((lines_seen < line_data.size() || results_seen < LENGTHS) && waited < TIMEOUT) begin
@@ -530,9 +576,9 @@ module latency_trace_tb;
     int drain;
     int worst;
 
-    if (accepted != BEATS || last_taken - first_taken != BEATS - 1 + PAUSE_CYCLES) begin
+    if (accepted != FIRST_BEATS || last_taken - first_taken != FIRST_BEATS - 1 + PAUSE_CYCLES) begin
       fail($sformatf("%0d beats taken over %0d edges, expected %0d over %0d", accepted,
-                     last_taken - first_taken + 1, BEATS, BEATS + PAUSE_CYCLES));
+                     last_taken - first_taken + 1, FIRST_BEATS, FIRST_BEATS + PAUSE_CYCLES));
     end
     if (lines_seen != line_data.size() || results_seen != LENGTHS) begin
       fail($sformatf("%0d of %0d m_code beats and %0d of %0d m_len words seen", lines_seen, line_data.size(), results_seen,
@@ -542,6 +588,7 @@ module latency_trace_tb;
     for (int trace = 0; trace < TRACES; trace++) begin
       start = seen[trace][ACCEPT];
       later = (seen[trace][LOOKAHEAD] >= 0) ? seen[trace][LOOKAHEAD] : start;
+      later = (seen[trace][LENGTH] > later) ? seen[trace][LENGTH] : later;
       $display("latency_trace: %s, beat %0d, last byte %02h, buffer pair %0d address %0d", TRACE_NAME[trace],
                TRACE_BEAT[trace], trace_byte[trace], trace_line_address[trace] / 256, trace_line_address[trace] % 256);
       for (int stage = 0; stage < STAGES; stage++) begin
@@ -560,7 +607,7 @@ module latency_trace_tb;
       latency = seen[trace][WRITE] - later;
       worst   = (trace == 0 || latency > worst) ? latency : worst;
       drain   = seen[trace][TRANSFER] - seen[trace][WRITE];
-      $display("latency_trace:   write latency %0d cycles from the later beat, drain %0d to the m_code transfer (%0d to its register)",
+      $display("latency_trace:   write latency %0d cycles from the later beat or length, drain %0d to the m_code transfer (%0d to its register)",
                latency, drain, seen[trace][PORT_REGISTER] - seen[trace][WRITE]);
       if (latency != EXPECTED_LATENCY[trace]) begin
         fail($sformatf("%s: write latency %0d, expected %0d", TRACE_NAME[trace], latency, EXPECTED_LATENCY[trace]));
