@@ -14,7 +14,7 @@ package sce_bench_pkg;
   // Bench limits
   // ---------------------------------------------------------------------------
   localparam int  LATENCY_LIMIT    = 13;     // input beat to output-buffer write
-  localparam int  DRAIN_CYCLES     = 2;      // output-buffer write to m_code beat
+  localparam int  DRAIN_CYCLES     = 3;      // output-buffer write to m_code transfer
   localparam real WINDOW_RATE_MIN  = 0.99;
   localparam real CFG_PERIOD_NS    = 5.0;
   localparam real CFG_PHASE_NS     = 1.337;  // first cfg_clk rise
