@@ -28,9 +28,9 @@ diff -ruN a/rtl/linosa_sce.sv b/rtl/linosa_sce.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -198,11 +200,13 @@
-     .next            (next),
-     .issue           (issue),
+@@ -207,11 +209,13 @@
+     .scanning        (scanning),
+     .keeping_pace    (keeping_pace),
      .sel             (sel),
 +    .escape          (place.escape),
      .m_len_data      (m_len_data),
@@ -224,7 +224,7 @@ diff -ruN a/rtl/sce_reg_port.sv b/rtl/sce_reg_port.sv
 diff -ruN a/rtl/sce_string_ctrl.sv b/rtl/sce_string_ctrl.sv
 --- a/rtl/sce_string_ctrl.sv
 +++ b/rtl/sce_string_ctrl.sv
-@@ -22,6 +22,7 @@
+@@ -25,6 +25,7 @@
  
    // Select stage result at E8
    input  select_t      sel,
@@ -232,7 +232,7 @@ diff -ruN a/rtl/sce_string_ctrl.sv b/rtl/sce_string_ctrl.sv
  
    // Compressed lengths
    output logic [31:0]  m_len_data,
-@@ -30,7 +31,8 @@
+@@ -33,7 +34,8 @@
  
    // Counts
    output logic [3:0]   strings_added,
@@ -242,7 +242,7 @@ diff -ruN a/rtl/sce_string_ctrl.sv b/rtl/sce_string_ctrl.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -120,13 +122,15 @@
+@@ -129,13 +131,15 @@
      .store_hold      (store_hold),
      .credit_ok       (credit_ok),
      .sel             (sel),

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/linosa_sce.sv b/rtl/linosa_sce.sv
 --- a/rtl/linosa_sce.sv
 +++ b/rtl/linosa_sce.sv
-@@ -337,6 +337,26 @@
+@@ -346,6 +346,26 @@
    );
  
    // --------------------------------------------------------------------------

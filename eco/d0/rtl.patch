@@ -17,7 +17,7 @@ diff -ruN a/rtl/linosa_sce.sv b/rtl/linosa_sce.sv
      .tbl_we          (tbl_we),
      .tbl_addr        (tbl_addr),
      .tbl_wdata       (tbl_wdata),
-@@ -218,16 +220,17 @@
+@@ -227,16 +229,17 @@
      sce_lookup_unit #(
        .OFFSET (offset)
      ) u_lookup (
