@@ -188,8 +188,8 @@ from that length instead. The closing length is the length of the first
 string that ends at or beyond the last byte of window n, or the column's last
 length when the column ends first. Without back-pressure the latency is 13
 cycles or less for strings of 1 byte or more. Zero-length strings that put
-more than eight string ends into one beat can delay the windows after them
-beyond that bound. The figures below give the limit, the worst case when
+more than eight string ends into one beat delay the windows after them beyond
+that bound, by about one cycle for each such string, with no bound. The figures below give the limit, the worst case when
 every closing length is taken before the later beat, and the further delay to
 the m_code port.
 

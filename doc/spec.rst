@@ -216,7 +216,10 @@ is 12 cycles. No cycle of the limit is in reserve.
 The bound holds for strings of 1 byte or more. Zero-length strings can put
 more than eight ends into one beat. The extra ends are issued in ends-only
 windows (section 7.2), one cycle each, and m_len passes one length per cycle,
-so the windows that follow them wait and can exceed 13 cycles.
+so the windows that follow them wait and can exceed 13 cycles. The wait has
+no bound. Beyond about 40 zero-length strings in one beat it grows by about
+one cycle for each of them, since their lengths must leave on m_len before
+the length path has room for the next window's ends.
 
 The edges below were traced in RTL simulation by ``make latency_trace`` in
 run latency-trace, with m_code_tready and m_len_ready high. Each column gives
