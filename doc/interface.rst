@@ -242,7 +242,13 @@ Length errors
 
 When a column ends and its lengths do not add up to its bytes, the block sets
 STATUS.LEN_ERROR and holds s_str_tready and s_len_ready low until a core
-reset. Columns that ended before it are delivered in full on both east
+reset. Without back-pressure both readies are low at most 8 core_clk cycles
+after the later of the column's tlast beat and its last-marked length is
+taken, whether or not anything follows, and STATUS reads the bit up to three
+cfg_clk cycles later (section 3.2). The check is made as the column's
+windows are issued, so back-pressure on the east streams delays it, and a
+column that waits while ENABLE is 0 (section 4.1) is checked once it
+opens. Columns that ended before it are delivered in full on both east
 streams. What the column in error and anything taken after it give on the
 east streams is not specified. Only a core reset clears LEN_ERROR and
 restarts the block.

@@ -592,7 +592,9 @@ proc move_slowest_load {inst net} {
 # extraction rules, and this repair is then a guard only. Where an input pin of a clock net is over the aim on
 # extracted wires, the net's driver takes the next size in sizes; the layout
 # is legalised, the nets whose pins moved are routed again, and the wires are
-# extracted anew before the next round. Where the driver has no larger size,
+# extracted anew before the next round. A clock gate copy (ICGx1 to ICGx4)
+# steps up one drive in its own threshold voltage, since the tree builder
+# leaves some copies at x2 on a wide bank. Where the driver has no larger size,
 # the buffer at the slowest load pin moves towards the driver instead. Two
 # other steps were tried on the jump chain's gate net, after sizing: wires of
 # twice the width and spacing (85 ps once routed again) and moving the driver
@@ -614,6 +616,10 @@ proc repair_clock_slew {aim sizes rounds route_script extract_script} {
       set inst [[driver_iterm $net] getInst]
       set name [[$inst getMaster] getName]
       set at   [lsearch -exact $sizes $name]
+      if {[regexp {^ICGx([1-4])_(ASAP7_75t_[A-Z]+)$} $name -> drive suffix]} {
+        lappend changes [list $inst "ICGx[expr {$drive + 1}]_$suffix" $net $slew $name]
+        continue
+      }
       if {$at < 0 || $at == [llength $sizes] - 1} {
         lappend changes [list $inst "" $net $slew $name]
         continue
