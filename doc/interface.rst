@@ -160,8 +160,10 @@ order.
 
 The two west streams are independent. Either may run ahead of the other, by
 whole columns if the host wishes, and the block holds the one that is ahead
-with its ready low when its buffer is full. A window is encoded only when the
-length of every string that ends in it has been taken, so the host must offer
+with its ready low when its buffer is full. s_str_tready is also low while
+string control has not scanned the windows of the beats already taken
+(section 2.5). A window is encoded only when the length of every string that
+ends in it, and its closing length, have been taken, so the host must offer
 each west stream without waiting for the other to be taken.
 
 The two east streams are independent, and each makes progress without the

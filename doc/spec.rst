@@ -426,7 +426,8 @@ Window issue
 The window former issues a window only when all of the following hold:
 
 - Its lookahead beat is held, or the column ends in the window.
-- The length of every string that ends in it is queued.
+- The length of every string that ends in it, and its closing length
+  (section 4.2), is queued and scanned.
 - The output buffer grants credit for one line.
 - The length path has a free entry for each string that ends in it.
 - Its column is open or granted, or ENABLE as seen by the core is 1.
@@ -450,8 +451,8 @@ emits no byte, and its per-position counts are zero. A column of empty strings
 is issued as ends-only windows.
 
 Strings of 8 bytes or more pass at one window per cycle with no bubble at a
-string boundary. Shorter strings pass at up to one string per cycle, which is
-the rate of the length stream.
+string boundary. Shorter strings pass at one string per cycle, the rate of
+the length stream.
 
 Length path
 -----------
