@@ -1648,6 +1648,31 @@ package sce_bench_pkg;
       end
       wait_drained(20000, "short m_len stalls");
 
+      // Every beat in its own cycle through stalls of 1 to 10 cycles. Strings of 8 bytes
+      // or more end at most once a window, so such a stall leaves more than 8 entries of
+      // the staging queue unreserved. No length may enter the overflow store, and window
+      // issue is never held for its drain.
+      stream_first = -1;
+      stream_beats = 0;
+      stream_gaps  = 0;
+      for (int count = 0; count < 4; count++) begin
+        send_column(word_column(300, 8, 15, 0), dut_table);
+      end
+      stream_on = 1'b1;
+      wait_cycles(30);
+      for (int stall = 1; stall <= 10; stall++) begin
+        len_ready_mode = READY_OFF;
+        wait_cycles(stall);
+        len_ready_mode = READY_ON;
+        wait_cycles(50 + stall);
+      end
+      wait_drained(20000, "beats through short m_len stalls");
+      note($sformatf("short m_len stalls: %0d beats in %0d cycles, %0d cycles without a beat", stream_beats,
+                     stream_last - stream_first + 1, stream_gaps));
+      if (stream_on || stream_beats == 0 || stream_beats != stream_last - stream_first + 1) begin
+        fail("beats did not pass one per cycle through short m_len stalls");
+      end
+
       // overflow store filled and drained
       len_ready_mode = READY_OFF;
       held           = total_strings;
