@@ -3713,6 +3713,20 @@ package sce_bench_pkg;
       return column;
     endfunction
 
+    // Place in the column of the string that ends at or beyond the window's last
+    // byte, or of the column's last string
+    function int closing_string(sce_column column, int window);
+      int position;
+      position = 0;
+      foreach (column.lengths[index]) begin
+        position += column.lengths[index];
+        if (position >= BEAT_BYTES * (window + 1)) begin
+          return index;
+        end
+      end
+      return column.lengths.size() - 1;
+    endfunction
+
     // Lines by latency since the last call
     function string latency_spread(ref int worst);
       string text;
@@ -3738,6 +3752,11 @@ package sce_bench_pkg;
       int        lines;
       int        measured;
       int        worst;
+      int        beat_base;
+      int        len_base;
+      int        closing;
+      int        pairs;
+      int        early;
       string     spread;
       set_ready(READY_ON, 100, READY_ON, 100);
       set_gaps(0, 1, 0, 1);
@@ -3766,10 +3785,39 @@ package sce_bench_pkg;
         lines += (column.codes.size() + LINE_BYTES - 1) / LINE_BYTES;
         wait_drained(2000, "short strings one column at a time");
       end
+      spread = latency_spread(worst);
+      note($sformatf("short strings one column at a time: cycles to m_code:lines%s", spread));
+
+      // One-byte strings, the lengths offered 40 cycles before the beats. String control
+      // scans a window only after its closing length is taken, and with strings shorter
+      // than 8 bytes no beat is taken before the window ahead of it is scanned.
+      early = 0;
+      pairs = 0;
+      for (int count = 0; count < 24; count++) begin
+        column    = word_column(test_random.range(24, 120), 1, 1, 0);
+        beat_base = next_serial;
+        len_base  = next_len_serial;
+        send_column(column, dut_table, 40, 1'b1);
+        lines += (column.codes.size() + LINE_BYTES - 1) / LINE_BYTES;
+        wait_drained(4000, "one-byte strings, lengths first");
+        for (int beat = 1; beat < column.beat_count(); beat++) begin
+          closing = len_base + closing_string(column, beat - 1);
+          pairs++;
+          if (accept_cycle[beat_base + beat] <= len_accept_cycle[closing]) begin
+            early++;
+            if (early <= 3) begin
+              fail($sformatf("one-byte strings: beat %0d of column %0d taken at edge %0d, the closing length of the window before at edge %0d",
+                             beat, column_serial - 1, accept_cycle[beat_base + beat], len_accept_cycle[closing]));
+            end
+          end
+        end
+      end
       latency_tally   = 1'b0;
       latency_lengths = 1'b0;
       spread          = latency_spread(worst);
-      note($sformatf("short strings one column at a time: cycles to m_code:lines%s", spread));
+      note($sformatf("one-byte strings, lengths first: cycles to m_code:lines%s", spread));
+      note($sformatf("one-byte strings, lengths first: %0d of %0d beats taken before the closing length of the window before",
+                     early, pairs));
 
       measured = latency_count - measured;
       note($sformatf("short strings: %0d of %0d lines measured, %0d timed from a length taken after the beats", measured,
