@@ -18,14 +18,14 @@ ECO_INPUTS = flow/common.tcl flow/eco.tcl tools/pnr_eco_hook.tcl tools/pnr_eco_r
 
 ECO_RUN = $(call PNR_RUN_WITH,RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports \
   ECO_START=$(ECO_START) ECO_SDC_FILES="$(ECO_SDC_FILES)" PRE_ECO_TCL=tools/pnr_eco_hook.tcl ECO_REPAIR_TCL=tools/pnr_eco_repair_hook.tcl \
-  FINAL_DEF=$(ECO_DEF) FINAL_GDS=$(ECO_GDS)) -threads $(ROUTE_THREADS)
+  FINAL_DEF=$(ECO_DEF) FINAL_GDS=$(ECO_GDS) $(ECO_SETTINGS)) -threads $(ROUTE_THREADS)
 
 # ------------------------------------------------------------------------------
 # Stage
 # ------------------------------------------------------------------------------
 # The repair routes, so its result follows the thread count too
 $(ECO_DIR)/eco.hash: pnr_force $(ECO_START)
-	$(call pnr_stamp,$(ECO_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call pnr_stamp,$(ECO_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_SETTINGS))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.hash
 	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
