@@ -96,6 +96,11 @@ PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=1
 # transition on a routed database, mends them on D0's routed layout.
 ECO_DIR := $(D0_ECO_DIR)
 
+# The repair margin is 20% here: on the mended RTL's layout sign-off read a
+# scan enable buffer's input at 93.0 ps after the ECO had held data nets
+# under 81 ps by the flow's extraction, a net read lighter as in run g5600-4
+ECO_SETTINGS = ECO_SLEW_MARGIN=20
+
 # The picture of the ECO's layout, at A0's scale
 D0_PICTURE := $(D0_ECO_DIR)/reports/final.png
 

@@ -33,6 +33,9 @@ run_hook PRE_ECO_TCL
 # ------------------------------------------------------------------------------
 set data_slew_limit  90
 set slew_margin      10
+if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+  set slew_margin $::env(ECO_SLEW_MARGIN)
+}
 set hold_margin      2
 set eco_share_limit  5.0
 
