@@ -498,7 +498,7 @@ close $clock_report
 # joins the chain of its own clock that passes nearest, between the two
 # members around it in the chain's west-to-east order, so no chain gets a new
 # end and no long scan wire appears.
-set enable_nets [tree_nets [[$block findBTerm scan_en] getNet]]
+set enable_nets [enable_tree_nets [[$block findBTerm scan_en] getNet]]
 set enable_load [dict create]
 foreach entry $graft_flops {
   set inst [lindex $entry 0]

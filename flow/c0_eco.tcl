@@ -175,6 +175,27 @@ proc nearest_cell {x y} {
   return $best
 }
 
+# A cfg_clk group's site is a register-port cell with a cfg_clk leaf pin
+# within the group's reach, since its flip-flop hangs from that leaf and the
+# register port's cells can lie far from the cfg_clk tree
+set cfg_leaf_points {}
+foreach net [dict get $leaves [list port cfg_clk]] {
+  lappend cfg_leaf_points {*}[leaf_pins $net]
+}
+set cell_cfg {}
+foreach x $cell_x y $cell_y port $cell_port {
+  set near 0
+  if {$port} {
+    foreach point $cfg_leaf_points {
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= ($leaf_radius + $group_reach) * $dbu} {
+        set near 1
+        break
+      }
+    }
+  }
+  lappend cell_cfg $near
+}
+
 set cfg_count 0
 foreach group $spare_groups {
   if {[lindex $group 1] eq "cfg_clk"} {
@@ -186,7 +207,7 @@ set all_cells  [lrepeat [llength $cell_x] 1]
 set sites      {}
 set nearest    [lrepeat [llength $cell_x] 1e18]
 for {set site 0} {$site < $base_count} {incr site} {
-  set point [farthest_cell $nearest [expr {$site < $cfg_count ? $cell_port : $all_cells}]]
+  set point [farthest_cell $nearest [expr {$site < $cfg_count ? $cell_cfg : $all_cells}]]
   lappend sites $point
   lassign [site_distances [list $point]] distances
   set nearest [lmap old $nearest new $distances {expr {min($old, $new)}}]
@@ -291,10 +312,24 @@ foreach group $spare_groups {
     lappend flopless $index
   }
   lassign [lindex $sites $site] x y
+
+  # A site just beyond the reach of its leaf moves towards the leaf's pin
+  # until the group is within reach
+  set reach [expr {($leaf_radius + $group_reach) * $dbu}]
+  if {$has_flop && $leaf ne "" && [lindex $leaf 3] > $reach} {
+    lassign $leaf - pin_x pin_y far
+    set pull [expr {($reach - $dbu) / double($far)}]
+    set x    [expr {round($pin_x + ($x - $pin_x) * $pull)}]
+    set y    [expr {round($pin_y + ($y - $pin_y) * $pull)}]
+    set leaf [nearest_leaf $clock $x $y]
+    puts [format "C0: group %d site pulled to %.1f %.1f um, within reach of its leaf" $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
   dict set group_sites $index [list $x $y]
   if {$has_flop} {
-    if {$leaf eq "" || [lindex $leaf 3] > ($leaf_radius + $group_reach) * $dbu} {
-      error [format "C0: group %d has a flip-flop but no leaf within %.0f um of its site" $index [expr {$leaf_radius + $group_reach}]]
+    if {$leaf eq "" || [lindex $leaf 3] > $reach} {
+      error [format "C0: group %d has a flip-flop but no leaf within %.0f um of its site at %.1f %.1f um (nearest %s)" $index \
+        [expr {$leaf_radius + $group_reach}] [expr {[lindex $sites $site 0] / double($dbu)}] [expr {[lindex $sites $site 1] / double($dbu)}] \
+        [expr {$leaf eq "" ? "none" : [format "%.1f um" [expr {[lindex $leaf 3] / double($dbu)}]]}]]
     }
     lassign $leaf net pin_x pin_y far
     set share [expr {$far > $leaf_radius * $dbu ? ($leaf_radius * $dbu) / $far : 1.0}]
@@ -476,7 +511,7 @@ dict for {index flop} $spare_flops {
 }
 close $clock_report
 
-set enable_nets [tree_nets [[$block findBTerm scan_en] getNet]]
+set enable_nets [enable_tree_nets [[$block findBTerm scan_en] getNet]]
 set enable_load [dict create]
 dict for {index flop} $spare_flops {
   set open_nets {}

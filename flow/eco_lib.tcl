@@ -236,6 +236,43 @@ proc tree_nets {net} {
   return $nets
 }
 
+# Nets of the scan enable's tree that carry it true: the tree's buffers and
+# the inverter pairs that the repairs built, less the nets kept from changes
+# (the port's own net)
+proc enable_tree_nets {root} {
+  set nets  {}
+  set queue [list [list $root 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    if {!$inverted && ![$net isDoNotTouch]} {
+      lappend nets $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $::new_names [$inst getName]]} {
+        continue
+      }
+      if {[string match {BUF*} $master]} {
+        set flip 0
+      } elseif {[string match {INV*} $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      set out [$inst findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend queue [list [$out getNet] [expr {$inverted ^ $flip}]]
+      }
+    }
+  }
+  return $nets
+}
+
 proc nearest_tap {nets inst} {
   lassign [instance_center $inst] x y
   set best     ""
