@@ -589,8 +589,8 @@ proc move_slowest_load {inst net} {
 # Splits a clock net whose driver has no larger size: a copy of the driver,
 # fed from the same inputs, takes the loads on the half of the net that lies
 # farther from the driver along its wider spread, and stands at their centre
-# until the round's legalisation. Returns 0 for a net of fewer than four loads
-# or one that was split before.
+# until the round's legalisation. Taps and other kept cells stay on the net.
+# Returns 0 for a net of fewer than four such loads or one split before.
 proc split_clock_net {inst net} {
   set block [ord::get_db_block]
   set name  "[$inst getName]_split"
@@ -599,7 +599,7 @@ proc split_clock_net {inst net} {
   }
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
       lassign [[$iterm getInst] getLocation] x y
       lappend loads [list $iterm $x $y]
     }

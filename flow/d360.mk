@@ -88,7 +88,8 @@ PNR_CTS_SETTINGS = \
 # As the grade: routed wires read by the tables, as sign-off reads them, and
 # the last repair holding data nets 10% under the 90 ps limit
 PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=12 \
-  ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=10
+  ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=10 \
+  CLOCK_MOVE_SINKS=1 CLOCK_SPLIT_NETS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1
 
 # ------------------------------------------------------------------------------
 # Picture
