@@ -1,0 +1,149 @@
+.. ============================================================================
+.. port-defects.rst
+.. Four defects seen at the ports of release 1.5, and their mends
+.. ============================================================================
+
+Run port-defects: four defects at the ports of release 1.5
+===========================================================
+
+Release 1.5, driven at its ports, broke four rules of the specification's
+requirements and of the interface specification, on A0's RTL and on D0's
+patched sources alike. Each defect got a test in the project's bench first,
+run on the unmended RTL, and then a mend in the RTL, run with the whole
+bench. The revisions' patch sets carry no line that any mend touches, so
+B1, C0, C1, the derivative and D0 take the mends through rtl/. The bench
+allows at most 12 runs, so each test is a phase at the end of an existing
+run and can also be run alone by its own name.
+
+=========  ======================  ===================  ================================
+Defect     Test (run, phase)       RTL                  Documents
+=========  ======================  ===================  ================================
+1          length_errors,          sce_window_former    interface 2.7
+           len_error_full_beat
+2          length_stalls,          sce_len_path         interface 2.6, encoder 7.3
+           long_length_stall
+3          table_access,           sce_window_former    interface 3.2 and 4.1, encoder
+           table_before_disable                         5.4 and 7.1, integration notes
+4          short_columns,          sce_len_scanner,     interface 2.4 and 2.5, encoder
+           short_latency           sce_window_former,   4.2, 7.1 and 7.2
+                                   sce_len_input
+=========  ======================  ===================  ================================
+
+1. Length error after a full last beat
+--------------------------------------
+
+A column whose tlast beat ends a string on its last byte and whose lengths
+then run on (16 bytes, lengths 16 and 5 marked last) set await_length_end in
+the window former, and the mismatch was raised only when a beat of the next
+column was held behind the tlast beat. With nothing sent after the column,
+LEN_ERROR never rose. The mismatch is now raised from await_length_end and a
+waiting window with bytes alone.
+
+The phase sends seven bad columns with nothing after them, five of them
+ending on a full beat, and allows 8 core_clk cycles from the later of the
+tlast beat and the last-marked length to both west readies low. Before the
+mend::
+
+   two beats, lengths 16 and 5: column end at core edge 56525, west readies still high 400 cycles later, STATUS 00000000
+   3 beats and 4 lengths taken after the column in error
+
+After it (run merged-bench)::
+
+   two beats, lengths 16 and 5: west readies low 4 cycles after the column end, STATUS 00000002
+   three beats, lengths to 24 and 3: west readies low 4 cycles after the column end, STATUS 00000002
+   one beat, lengths 8 and 1: west readies low 3 cycles after the column end, STATUS 00000002
+
+The bound of 8 cycles is the bench's and the interface specification's. It
+was seen to hold in the seven cases (3 or 4 cycles), and was not proved.
+
+2. Long lengths and the overflow store
+--------------------------------------
+
+The length path keeps the lengths of strings of 32 bytes or more in an
+8-entry long store and withholds window credit when it is full. Lengths
+moved on into the overflow store only when fewer than 8 of the 32 staging
+FIFO entries were left, which eight long lengths never reach, so an m_len
+stall stopped the west ports after 11 lengths with the store empty. Lengths
+now move on also when no long store entry is left unreserved.
+
+The phase holds m_len_ready low and offers one-string columns of 100, 32,
+60, 200 and 8 bytes. It requires 256 + 8 lengths before the west ports stop,
+and then every code and length in order. Before the mend::
+
+   100-byte strings: west ports stopped with 11 lengths held behind m_len, below 256 + 8
+
+After it::
+
+   100-byte strings: 267 compressed lengths held behind m_len when the west ports stopped
+   32-byte strings: 267 compressed lengths held behind m_len when the west ports stopped
+   8-byte strings: 291 compressed lengths held behind m_len when the west ports stopped
+
+267 is the 256-entry store, the 8 long entries and the head, output and
+skid registers. A scratch run at the ports before the mend gave the same
+11 for strings of 32, 40, 60, 100 and 200 bytes and 291 for 1, 8, 16 and
+30 bytes.
+
+3. The table of a column taken before ENABLE falls
+--------------------------------------------------
+
+ENABLE was applied only at window issue, so a column taken whole while
+ENABLE was 1 but waiting behind back-pressure opened after a table reload
+and was encoded with the new rows. Each beat now carries a flag that it
+starts a column while the core saw ENABLE at 1 (a granted column). A
+granted column issues its windows whatever ENABLE does later, and the
+encoder is not idle while one waits, so a table write is refused until it
+has been written.
+
+The phase loads table T, holds m_code_tready low, sends W (one string of 257
+or 258 lines of escapes) and X (13 bytes that T encodes with symbols), clears
+ENABLE once X's first beat is taken, raises m_code_tready, waits for IDLE,
+writes new rows for X's bytes and sets ENABLE. A third column, offered 8
+cfg_clk cycles after the CTRL acknowledge, must wait and take the new rows.
+Before the mend::
+
+   m_len column 31 string 0: expected 80000003, seen 8000000d
+
+After it the phase passes in both rounds: X leaves encoded with T and the
+third column with the new rows.
+
+4. Latency of short strings
+---------------------------
+
+String control scans one string end per cycle, and a window with several
+ends needs several cycles. In continuous traffic its queue of scanned
+windows ran empty, while the window former's beat queue kept taking beats
+that then waited inside the block, so write latency reached 14 and 15
+cycles. The window former now takes a beat only when string control has
+scanned the beat's window, with three exceptions that keep the beat stream
+at one per cycle (encoder specification, section 4.2), and string control
+keeps up to five scanned windows. The bench's port limit became 13 + 3
+cycles, the three-cycle drain that the interface specification states; with
+2 it had held the write to 12.
+
+The phase offers 300 columns of short strings back to back and 120 one at a
+time, and measures every line. Before the mend::
+
+   short strings: 75 of 984 lines above 13 + 2 cycles, worst 17
+
+After it, to the m_code transfer::
+
+   short strings at full rate: cycles to m_code:lines 13:340 14:298 15:55
+   short strings one column at a time: cycles to m_code:lines 13:154 14:118 15:19
+
+A random search at the ports (2,000 runs, 3.9 million windows) found the
+mended design's worst write latency at 13 cycles, for a column's last window
+whose last length is taken with or after its beat and whose last byte
+spills, and 12 cycles when every closing length is taken first. The old
+design gives the same 13 for that trace, so the reserve cycle that the
+encoder specification gave was not there. The throughput is unchanged: the
+workload keeps 0.9997 windows per cycle and strings of 1 to 7 bytes 0.998
+strings per cycle.
+
+Not mended: a beat that ends more than eight strings (zero-length strings)
+sends its extra ends in ends-only windows, and their lengths leave m_len one
+per cycle before the next window finds room in the length path. The window
+after them then exceeds 13 cycles: 14 with 8 zero-length strings in one
+beat, 16 with 16 and 91 with 100 in directed runs, and 26 at worst in random
+traffic with runs of them. Mending it needs string ends carried as runs or
+windows issued out of order, a change of the length path's architecture.
+The documents state the exception.
