@@ -586,77 +586,6 @@ proc move_slowest_load {inst net} {
   return 1
 }
 
-# Splits a clock net whose driver has no larger size: a copy of the driver,
-# fed from the same inputs, takes the loads on the half of the net that lies
-# farther from the driver along its wider spread, and stands at their centre
-# until the round's legalisation. Taps and other kept cells stay on the net.
-# Returns 0 for a net of fewer than four such loads or one split before.
-proc split_clock_net {inst net} {
-  set block [ord::get_db_block]
-  set name  "[$inst getName]_split"
-  if {[$block findInst $name] ne "NULL"} {
-    return 0
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if {[llength $loads] < 4} {
-    return 0
-  }
-
-  # Wider spread and the far half along it
-  set xs    [lmap load $loads {lindex $load 1}]
-  set ys    [lmap load $loads {lindex $load 2}]
-  set axis  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                   >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set order [lsort -integer -index $axis $loads]
-  set half  [expr {[llength $order] / 2}]
-  set low   [lrange $order 0 [expr {$half - 1}]]
-  set high  [lrange $order $half end]
-  lassign [$inst getLocation] driver_x driver_y
-  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
-  set low_far   [expr {abs([tcl::mathfunc::double [tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]]] / [llength $low] - $driver_at)}]
-  set high_far  [expr {abs([tcl::mathfunc::double [tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]]] / [llength $high] - $driver_at)}]
-  set far       [expr {$low_far > $high_far ? $low : $high}]
-
-  # Copy of the driver on a net of its own. The extracted wires lack the new
-  # pins, so timing reads placement estimates until the round extracts again.
-  estimate_parasitics -placement
-  set copy [odb::dbInst_create $block [$inst getMaster] $name]
-  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
-  $copy_net setSigType CLOCK
-  foreach iterm [$inst getITerms] {
-    set input_net [$iterm getNet]
-    if {$input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pin [$copy findITerm [[$iterm getMTerm] getName]]
-    if {[$iterm isOutputSignal]} {
-      $pin connect $copy_net
-    } else {
-      $pin connect $input_net
-    }
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    lassign $load iterm x y
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  global_connect
-  puts [format "Clock: %s split, %d of %d loads to %s" [$net getName] [llength $far] [llength $loads] $name]
-  return 1
-}
-
 # A0's tree is built and its taps are placed on placement estimates, which
 # read the transitions of long clock wires some 20 ps lower than the
 # extracted routes do; the 5600 grade's tree is built on estimates from the
@@ -666,8 +595,7 @@ proc split_clock_net {inst net} {
 # extracted anew before the next round. A clock gate copy (ICGx1 to ICGx4)
 # steps up one drive in its own threshold voltage, since the tree builder
 # leaves some copies at x2 on a wide bank. Where the driver has no larger size,
-# a build may split its net once (CLOCK_SPLIT_NETS=1), and otherwise the
-# buffer at the slowest load pin moves towards the driver instead. Two
+# the buffer at the slowest load pin moves towards the driver instead. Two
 # other steps were tried on the jump chain's gate net, after sizing: wires of
 # twice the width and spacing (85 ps once routed again) and moving the driver
 # towards the slowest load (no gain, 60.6 ps). The caller extracts first.
@@ -705,9 +633,6 @@ proc repair_clock_slew {aim sizes rounds route_script extract_script} {
     foreach change $changes {
       lassign $change inst next net slew name
       if {$next eq ""} {
-        if {[info exists ::env(CLOCK_SPLIT_NETS)] && $::env(CLOCK_SPLIT_NETS) eq "1" && [split_clock_net $inst $net]} {
-          continue
-        }
         if {![move_slowest_load $inst $net]} {
           set changes [lsearch -all -inline -not -exact $changes $change]
         }
