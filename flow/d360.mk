@@ -75,6 +75,7 @@ PNR_FLOORPLAN_SETTINGS = FLOORPLAN_SETTINGS=flow/d360_floorplan.tcl POST_FLOORPL
 # margin, with the tree built on the extraction rules' estimate. The macro
 # leads stay A0's 60 ps, since the period is A0's.
 PNR_CTS_SETTINGS = \
+  CLOCK_TREE_SLEW=40 \
   CLOCK_ESTIMATE_TCL=$(PNR_CLOCK_ESTIMATE_HOOK) \
   PORT_LEAD=8 \
   PORT_TAP_REACH=30 \
@@ -89,7 +90,7 @@ PNR_CTS_SETTINGS = \
 # the last repair holding data nets 10% under the 90 ps limit
 PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=12 \
   ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=10 \
-  CLOCK_MOVE_SINKS=1 CLOCK_SPLIT_NETS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1
+  CLOCK_MOVE_SINKS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1
 
 # ------------------------------------------------------------------------------
 # Picture

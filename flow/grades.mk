@@ -71,6 +71,7 @@ PNR_VT    := R L SL
 # that clock-net transition meets 60 ps as built and the route stage's sizing
 # is a guard only (run g5600-clock-estimate).
 PNR_CTS_SETTINGS = \
+  CLOCK_TREE_SLEW=40 \
   CLOCK_ESTIMATE_TCL=$(PNR_CLOCK_ESTIMATE_HOOK) \
   MACRO_LEADS="fakeram_256x128 60 fakeram_256x64 60 fakeram7_256x32 30" \
   PORT_LEAD=8 \
@@ -93,7 +94,7 @@ ROUTE_SLACK_FLOOR := -71
 # sign-off read 91.3 ps (run g5600-4).
 PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=12 \
   ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=10 \
-  CLOCK_MOVE_SINKS=1 CLOCK_SPLIT_NETS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1
+  CLOCK_MOVE_SINKS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1
 
 # ------------------------------------------------------------------------------
 # Own checks
