@@ -158,8 +158,8 @@ report_clock_taps [file join $::env(REPORTS_DIR) 3_cts_clock.rpt] $macro_clocks
 repair_design_scan
 
 # An input that meets logic directly gets a buffer at its pin. The buffers
-# on every input are kept from the later repairs, which may remove a buffer
-# that timing does not need.
+# are kept from the later repairs, which may remove a buffer that timing
+# does not need.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -181,15 +181,15 @@ foreach port [all_inputs] {
   if {$bare} {
     insert_buffer -net [get_full_name $port] -buffer_cell $port_buffer_cell \
       -buffer_name port_buffer_[incr port_buffer_count] -net_name port_net_$port_buffer_count
+    foreach iterm [[$block findNet [get_full_name $port]] getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
   }
 
   # The port's net is kept too, since a later repair that rebuffers it would
-  # otherwise hang logic on the pin again (cfg_rst_n's acknowledge gate on D0)
-  set net [$block findNet [get_full_name $port]]
-  foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch 1
-  }
-  $net setDoNotTouch 1
+  # otherwise hang logic on the pin again (cfg_rst_n's acknowledge gate on
+  # D0). Buffers that were there before stay free to be sized.
+  [$block findNet [get_full_name $port]] setDoNotTouch 1
 }
 puts "Ports: $port_buffer_count input buffers inserted"
 
