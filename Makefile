@@ -143,11 +143,10 @@ C1_CHECKS  = CHECK_DIR=build/own-c1 CHECK_LAYOUT_DIR=$(C1_ECO_DIR) CHECK_CHAINS=
   CHECK_BASE_CHAINS=$(C0_CHAINS)
 
 # Levels run side by side: four make jobs at a time build the layouts and run
-# the proofs, own checks and hand-off views, and at most two sign-off runs
+# the proofs, own checks and hand-off views, and at most three sign-off runs
 # go at once, each with four jobs, in the slot of its level (build/slots,
-# one lock file a slot). A sign-off run takes up to about 11 GB in its own
-# process and 2.4 GB for each timing job beside it, so two at four jobs fit
-# in 48 GB with the rest; four at eight jobs ran out of memory. Each stage
+# one lock file a slot). Two such runs took at most 23.3 GB of the 48 GB in
+# run release-12, and four at eight jobs ran out of memory. Each stage
 # keeps the thread count of the released layouts: the stages that route run
 # at ROUTE_THREADS (8) whatever THREADS is, and the others give the same
 # layout at any count (run d0-3). The sources, syntheses and A0's
@@ -161,8 +160,9 @@ SIGNOFF_SLOT     ?=
 SIGNOFF_RUN_JOBS ?= $(THREADS)
 SIGNOFF_RUN       = $(if $(SIGNOFF_SLOT),flock build/slots/$(SIGNOFF_SLOT).lock )signoff run
 
-level_a0 level_b1 level_c1 level_360:  SIGNOFF_SLOT = 1
-level_b0 level_c0 level_5600 level_d0: SIGNOFF_SLOT = 2
+level_a0 level_b1 level_c1: SIGNOFF_SLOT = 1
+level_b0 level_c0 level_360: SIGNOFF_SLOT = 2
+level_5600 level_d0:         SIGNOFF_SLOT = 3
 
 signoff: FORCE
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff_inputs

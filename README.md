@@ -283,7 +283,7 @@ Python 3 with pytest. All tool-specific files are in [tools/](tools/).
 | `make spare_ties_probe` | Places the derivative without the spares' dont_touch in `build/d360-nodt/`, and passes only if the spare tie check fails there |
 | `make power_sources_360_check` | Generates the derivative's IR sources again from its floorplan and compares them with `signoff/linosa_sce_360.power.toml` |
 | `make handoff` | Writes the hand-off views of the six revisions, the grade and the derivative into `build/handoff/a0/`, `b0/`, `b1/`, `c0/`, `c1/`, `d0/`, `5600/` and `360/` |
-| `make signoff` | Builds the six revisions, the grade and the derivative side by side (`SIGNOFF_JOBS`, four; two sign-off runs at a time), signs all eight levels off, proves B0 equal to A0 and B1, C0, C1, the derivative and D0 equal to their patched synthesis and RTL, runs the project's own checks and D0's idle power check on each layout, writes the hand-off views and checks the pin order files |
+| `make signoff` | Builds the six revisions, the grade and the derivative side by side (`SIGNOFF_JOBS`, four; three sign-off runs at a time), signs all eight levels off, proves B0 equal to A0 and B1, C0, C1, the derivative and D0 equal to their patched synthesis and RTL, runs the project's own checks and D0's idle power check on each layout, writes the hand-off views and checks the pin order files |
 | `make own_checks` | Scan flush, four-state reset check, white-box bench, clock slew and port skew, SLVT and hold-buffer share, latency, latency trace; on C0 also the spare distance and chain lengths, on C1 the chain comparison with C0, on the derivative the floorplan and scan check with its own targets, the spare distance, the spare ties and the pin places against A0, on D0 the floorplan and scan check, the spare distance, the spare ties, the pin places and the macro gate distance |
 
 `build/` should be a link to a cache folder. Every stage is redone when the
