@@ -157,9 +157,11 @@ report_clock_taps [file join $::env(REPORTS_DIR) 3_cts_clock.rpt] $macro_clocks
 # The repair sees the tree behind the port only with scan_en free.
 repair_design_scan
 
-# An input that meets logic directly gets a buffer at its pin. The buffers
-# are kept from the later repairs, which may remove a buffer that timing
-# does not need.
+# Every input but the clocks gets a buffer at its pin, kept from the later
+# repairs together with the port's own net. A repair may otherwise remove a
+# buffer that timing does not need, or rebuffer the port's net and hang
+# logic on the pin again (cfg_rst_n's acknowledge gate on D0). The buffers
+# that were on the net before stay free to be sized and buffered.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -172,24 +174,13 @@ foreach port [all_inputs] {
   if {$net eq "NULL" || [get_full_name $port] in $clock_ports} {
     continue
   }
-  set bare 0
+  insert_buffer -net [get_full_name $port] -buffer_cell $port_buffer_cell \
+    -buffer_name port_buffer_[incr port_buffer_count] -net_name port_net_$port_buffer_count
+  set net [$block findNet [get_full_name $port]]
   foreach iterm [$net getITerms] {
-    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
+    [$iterm getInst] setDoNotTouch 1
   }
-  if {$bare} {
-    insert_buffer -net [get_full_name $port] -buffer_cell $port_buffer_cell \
-      -buffer_name port_buffer_[incr port_buffer_count] -net_name port_net_$port_buffer_count
-    foreach iterm [[$block findNet [get_full_name $port]] getITerms] {
-      [$iterm getInst] setDoNotTouch 1
-    }
-  }
-
-  # The port's net is kept too, since a later repair that rebuffers it would
-  # otherwise hang logic on the pin again (cfg_rst_n's acknowledge gate on
-  # D0). Buffers that were there before stay free to be sized.
-  [$block findNet [get_full_name $port]] setDoNotTouch 1
+  $net setDoNotTouch 1
 }
 puts "Ports: $port_buffer_count input buffers inserted"
 
