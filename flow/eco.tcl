@@ -163,6 +163,31 @@ detailed_route \
 report_route_markers
 
 # ------------------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------------------
+# The design repair above reads the wires of the last route, and the cells
+# that it adds are routed afterwards. Two more rounds read the new wires with
+# the scan enable free: on the mended RTL's B0 sign-off read a scan enable
+# buffer that the repair had added at 118.6 ps and the gate pin behind it at
+# 133.4 ps once routed.
+for {set round 1} {$round <= 2} {incr round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[tool_options extract_parasitics]
+  remove_fillers
+  global_route -start_incremental
+  repair_design_scan -slew_margin $slew_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route \
+    -output_drc           [file join $::env(REPORTS_DIR) eco_route_drc.rpt] \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -verbose              1 \
+    {*}[tool_options detailed_route]
+  report_route_markers
+}
+
+# ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 # A0's fillers return under their own names wherever no new, sized or moved

@@ -195,6 +195,48 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
     set_max_transition $guarded_limit [current_design]
   }
   run_hook ROUTED_REPAIR_TCL
+
+  # That repair holds scan_en by case analysis and so leaves the scan
+  # enable's tree alone. Two rounds repair that tree alone on the routed
+  # wires with scan_en free, every other net kept for the while: on the
+  # mended RTL's grade sign-off read three pins of the tree at up to
+  # 122.9 ps, and a repair of every net there cost 70 ps of setup.
+  set enable_nets [dict create]
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    dict set enable_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} $master]} {
+        continue
+      }
+      set out [[$iterm getInst] findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL" && ![dict exists $enable_nets [[$out getNet] getName]]} {
+        lappend queue [$out getNet]
+      }
+    }
+  }
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $enable_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend kept_nets $net
+    }
+  }
+  puts [format "Route: scan enable tree of %d nets repaired on routed wires" [dict size $enable_nets]]
+  for {set round 1} {$round <= 2} {incr round} {
+    {*}$extraction
+    global_route -start_incremental
+    repair_design_scan -slew_margin $routed_slew_margin
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    route_in_detail
+  }
+  foreach net $kept_nets {
+    $net setDoNotTouch 0
+  }
   if {$slew_guard > 0} {
     set_max_transition $data_slew_limit [current_design]
   }
