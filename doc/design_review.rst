@@ -283,8 +283,8 @@ findings are listed below.
        by a comparison of registers and clock-gate enables, small cones are
        patched by hand, and the size is held to the requirement's 5%.
      - run b1-patch (40 changed points, 756 instances for a full regraft,
-       plan of 387) against the ECO stage's size report (570 touched,
-       1.30% of B0's 44,009, run b1-eco)
+       plan of 387) against the ECO stage's size report (567 touched,
+       1.27% of B0's 44,566, run mends-1)
    * - E3
      - Grafting registers alone misses clock-gate enables whose data inputs
        do not change. With u_reg_port.u_gate_request left as it was, a read
@@ -484,5 +484,5 @@ layout runs. The layout runs gave the following results.
   inputs without a repair after routing (finding P3).
 - IR drop: 1.63% on the worse rail (run release-5), against the block's
   share of 2%.
-- B0 ECO size: the ECO touched 352 instances by the frozen check's count,
-  0.80% of A0's 43,872, against the 5% bound (runs b0-eco and release-5).
+- B0 ECO size: the ECO touched 226 instances by its size report,
+  0.51% of A0's 44,505, against the 5% bound (run mends-1).

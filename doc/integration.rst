@@ -171,9 +171,10 @@ given in the interface specification (Revision B1): ID reads 0x5CE00101,
 ESCAPES reads at 0x0040, and a read of 0x0040 during a core reset ends with
 RESET_ERROR. Latency, throughput, resets, modes and port budgets are B0's.
 
-The ECO added 543 instances, sized 10 and moved 17 of B0's, and removed
-none, 1.30% of B0's 44,009 instances. The scan chains keep their ports, and
-the 64 new flip-flops joined six of them, so their lengths change (Scan).
+The ECO added 524 instances, sized 21 and moved 22 of B0's, and removed
+none, 1.27% of B0's 44,566 instances (run mends-1). The scan chains keep
+their ports, and the 64 new flip-flops joined four of them, so their lengths
+change (Scan).
 Test must load B1's chain list, ``linosa_sce_scan_chains.txt`` in the b1
 hand-off folder, and not B0's.
 
@@ -238,49 +239,49 @@ The groups, their places (the mean of their cells' centres) and the clock
 leaf of each flip-flop are listed below. Groups 0 and 1 are clocked by
 cfg_clk, the others by core_clk, each from a leaf of the port's tree and
 never behind a clock gate. Groups 30 to 35 stand where no such leaf passes
-within reach and have no flip-flop. Every standard cell lies within 33.5 um
-(Manhattan) of a spare cell, against the specification's 40 um (run
-c0-eco).
+within reach and have no flip-flop. The ECO placed the groups with every
+standard cell within 36.5 um (Manhattan) of a group, against the
+specification's 40 um (run mends-1).
 
 =====  =======  =======  =====  ========================================
 Group  x (um)   y (um)   Cells  Flip-flop clock and leaf
 =====  =======  =======  =====  ========================================
-0      3.50     61.56    14     cfg_clk port_clock_tap_wire_20
-1      131.41   84.78    14     cfg_clk clknet_leaf_15_cfg_clk
-2      76.29    37.39    14     core_clk clknet_leaf_102_core_clk
-3      11.64    18.50    14     core_clk port_clock_tap_wire_3
-4      81.36    61.56    14     core_clk clknet_leaf_95_core_clk
-5      337.11   82.75    14     core_clk clknet_leaf_126_core_clk
-6      159.73   23.22    14     core_clk clknet_leaf_108_core_clk
-7      104.80   77.90    14     core_clk clknet_leaf_109_core_clk
-8      133.72   47.11    14     core_clk clknet_leaf_110_core_clk
-9      104.25   44.14    14     core_clk clknet_leaf_97_core_clk
-10     47.37    84.11    14     core_clk clknet_leaf_100_core_clk
-11     214.77   81.14    14     core_clk clknet_leaf_123_core_clk
-12     214.53   24.98    14     core_clk clknet_leaf_120_core_clk
-13     379.07   73.98    14     core_clk clknet_leaf_133_core_clk
-14     75.61    88.29    14     core_clk clknet_leaf_107_core_clk
-15     241.12   15.39    14     core_clk clknet_leaf_121_core_clk
-16     159.73   67.09    14     core_clk clknet_leaf_116_core_clk
-17     409.81   40.77    14     core_clk clknet_leaf_134_core_clk
-18     267.54   79.25    14     core_clk clknet_leaf_124_core_clk
-19     186.77   64.80    14     core_clk clknet_leaf_117_core_clk
-20     73.13    11.21    14     core_clk clknet_leaf_101_core_clk
-21     244.84   45.63    14     core_clk clknet_leaf_120_core_clk
-22     39.92    32.53    14     core_clk clknet_leaf_87_core_clk
-23     338.19   55.62    14     core_clk clknet_leaf_125_core_clk
-24     127.84   10.12    14     core_clk clknet_leaf_108_core_clk
-25     273.79   17.01    14     core_clk clknet_leaf_121_core_clk
-26     187.11   19.58    14     core_clk clknet_leaf_117_core_clk
-27     28.89    69.53    14     core_clk port_clock_tap_wire_6
-28     364.95   37.94    14     core_clk clknet_leaf_130_core_clk
-29     444.66   59.13    14     core_clk port_clock_tap_wire_11
-30     389.03   3.10     13     -
-31     334.00   20.93    13     -
-32     299.86   42.52    13     -
-33     438.93   16.34    13     -
-34     417.76   78.44    13     -
-35     301.12   68.72    13     -
+0         3.25    62.10  14     cfg_clk port_clock_tap_wire_17
+1        84.55    87.52  14     cfg_clk clknet_leaf_9_cfg_clk
+2       352.81    76.20  14     core_clk clknet_leaf_108_core_clk
+3       215.69    86.67  14     core_clk clknet_leaf_101_core_clk
+4       267.82    84.78  14     core_clk clknet_leaf_103_core_clk
+5        47.67    68.37  14     core_clk clknet_leaf_88_core_clk
+6       106.72    47.21  14     core_clk clknet_leaf_93_core_clk
+7        72.30    47.48  14     core_clk clknet_leaf_77_core_clk
+8         6.35    17.45  14     core_clk port_clock_tap_wire_4
+9       333.01    17.57  14     core_clk clknet_leaf_105_core_clk
+10      125.87    87.21  14     core_clk clknet_leaf_96_core_clk
+11      380.91    44.05  14     core_clk clknet_leaf_111_core_clk
+12       44.63    15.04  14     core_clk clknet_leaf_72_core_clk
+13      104.85    74.21  14     core_clk clknet_leaf_90_core_clk
+14      186.19    84.74  14     core_clk clknet_leaf_100_core_clk
+15      312.55    83.03  14     core_clk clknet_leaf_103_core_clk
+16      426.43    49.24  14     core_clk port_clock_tap_wire_10
+17      181.30    35.02  14     core_clk clknet_leaf_98_core_clk
+18      213.15     2.24  14     core_clk clknet_leaf_99_core_clk
+19      138.04    65.71  14     core_clk clknet_leaf_94_core_clk
+20      137.40    15.62  14     core_clk clknet_leaf_95_core_clk
+21      247.02    76.31  14     core_clk clknet_leaf_102_core_clk
+22       82.76    10.74  14     core_clk clknet_leaf_71_core_clk
+23      278.02    17.86  14     core_clk clknet_leaf_106_core_clk
+24      306.75    40.13  14     core_clk clknet_leaf_106_core_clk
+25       28.72    75.43  14     core_clk port_clock_tap_wire_6
+26       19.53    33.90  14     core_clk port_clock_tap_wire_2
+27      392.30    76.87  14     core_clk clknet_leaf_109_core_clk
+28      247.36    78.72  14     core_clk clknet_leaf_102_core_clk
+29      367.20    16.20  14     core_clk clknet_leaf_104_core_clk
+30      444.30    17.98  13     -
+31      409.66    19.55  13     -
+32      215.42    52.25  13     -
+33      438.38    78.66  13     -
+34      341.31    58.00  13     -
+35      241.90    23.44  13     -
 =====  =======  =======  =====  ========================================
 
 ID bits
@@ -311,12 +312,12 @@ reports no port fault on C1. A counter read already sent to the core when a
 core reset comes still ends with RESET_ERROR, and so does a TABLE_CMD write
 of 1 or 2 during a core reset.
 
-The change took two spares of group 14, ``g_spare[14].u_group.u_nand_1`` and
-``g_spare[14].u_group.u_and``, which gate the register port's needs-core
+The change took two spares of group 1, ``g_spare[1].u_group.u_nand_1`` and
+``g_spare[1].u_group.u_and``, which gate the register port's needs-core
 decode, and moved ID bits 0 and 1 between their tie cells. Eight nets were
-routed again and no other net's wiring changed. Every other spare, 34 of the
-36 groups whole and group 14 less those two gates, is free for later
-changes.
+routed again and no other net's wiring changed (run mends-1). Every other
+spare, 35 of the 36 groups whole and group 1 less those two gates, is free
+for later changes.
 
 Derivative 360
 ==============
@@ -653,58 +654,58 @@ The block has eight scan chains on scan_in[7:0] and scan_out[7:0], with
 scan_en on the west edge. Chains 0 to 6 hold core_clk flops and chain 7 holds
 cfg_clk flops. The scan flop (SDFHx1) has an inverting output, so a chain may
 invert its data, and the table below records the inversion with each chain's
-length. Both are read from the stitched layout of run release-5, where the
-scan flush check pushed 96 bits through every chain. B0's ECO leaves the
-chains as they are, so the table holds for B0 as well. B1's are given after
-it.
+length. Both are read from the chain list and the routed netlist of run
+mends-1, with each scan path traced from scan_in to scan_out. B0's ECO
+leaves the chains as they are, so the table holds for B0 as well. B1's are
+given after it.
 
 =====  ========  ===========  ===========  ==================  ==============
 Chain  Clock     Input        Output       Length (flops)      Inverts
 =====  ========  ===========  ===========  ==================  ==============
-0      core_clk  scan_in[0]   scan_out[0]  888                 no
-1      core_clk  scan_in[1]   scan_out[1]  888                 no
-2      core_clk  scan_in[2]   scan_out[2]  888                 no
-3      core_clk  scan_in[3]   scan_out[3]  888                 no
-4      core_clk  scan_in[4]   scan_out[4]  888                 no
-5      core_clk  scan_in[5]   scan_out[5]  888                 no
-6      core_clk  scan_in[6]   scan_out[6]  889                 yes
+0      core_clk  scan_in[0]   scan_out[0]  906                 no
+1      core_clk  scan_in[1]   scan_out[1]  907                 yes
+2      core_clk  scan_in[2]   scan_out[2]  906                 no
+3      core_clk  scan_in[3]   scan_out[3]  907                 yes
+4      core_clk  scan_in[4]   scan_out[4]  906                 no
+5      core_clk  scan_in[5]   scan_out[5]  907                 yes
+6      core_clk  scan_in[6]   scan_out[6]  907                 yes
 7      cfg_clk   scan_in[7]   scan_out[7]  240                 no
 =====  ========  ===========  ===========  ==================  ==============
 
 B1's 64 new flip-flops joined the chains of their clocks between existing
 members, so the ports and the order of B0's members stay, and the chains'
-lengths and inversions are those below, as the scan flush check found them
-on B1's netlist (run b1-eco).
+lengths and inversions are those below, read in the same way from B1's
+routed netlist (run mends-1).
 
 =====  ========  ==================  ==============
 Chain  Clock     Length (flops)      Inverts
 =====  ========  ==================  ==============
-0      core_clk  888                 no
-1      core_clk  888                 no
-2      core_clk  896                 no
-3      core_clk  916                 no
-4      core_clk  911                 yes
-5      core_clk  890                 no
-6      core_clk  891                 yes
+0      core_clk  906                 no
+1      core_clk  907                 yes
+2      core_clk  906                 no
+3      core_clk  907                 yes
+4      core_clk  945                 yes
+5      core_clk  914                 no
+6      core_clk  924                 no
 7      cfg_clk   241                 yes
 =====  ========  ==================  ==============
 
 C0's 30 spare flip-flops joined the chains of their clocks in the same way,
-and C1 keeps C0's chains exactly. Their lengths and inversions are below, as
-the scan flush check found them on C0's and C1's netlists (runs c0-eco and
-c1-eco). Test must load the chain list of the c0 or c1 hand-off folder for
-these revisions.
+and C1 keeps C0's chains exactly. Their lengths and inversions are below,
+read in the same way from C0's and C1's routed netlists (run mends-1). Test
+must load the chain list of the c0 or c1 hand-off folder for these
+revisions.
 
 =====  ========  ==================  ==============
 Chain  Clock     Length (flops)      Inverts
 =====  ========  ==================  ==============
-0      core_clk  889                 yes
-1      core_clk  893                 yes
-2      core_clk  901                 yes
-3      core_clk  920                 no
-4      core_clk  913                 yes
-5      core_clk  897                 yes
-6      core_clk  895                 yes
+0      core_clk  907                 yes
+1      core_clk  913                 yes
+2      core_clk  908                 no
+3      core_clk  912                 no
+4      core_clk  946                 no
+5      core_clk  918                 no
+6      core_clk  933                 yes
 7      cfg_clk   243                 yes
 =====  ========  ==================  ==============
 

@@ -1032,9 +1032,9 @@ those behind clock gates. The flop stands within 6 um of a pin of such a leaf
 that stays under 54 ps of transition with the new sink, and at most 12 um
 from its group's site, and every pin of that leaf is checked after routing.
 The sites nearest such leaves take the groups with a flop. The port trees do
-not reach the middle of the chain zone and parts of the buffer zone, so six
-groups stand there without a flop, which the layout record lists. B1's cells,
-macros, taps and clock cells stay where they are, and only fillers give way.
+not reach every site of the strip, so six groups stand without a flop, which
+the integration notes list. B1's cells, macros, taps and clock cells stay
+where they are, and only fillers give way.
 
 Metal-programmable ID bits
 --------------------------
@@ -1164,14 +1164,14 @@ from C1's synthesized netlist with the LEF sizes of its cells, as below.
 ==============================================================  ==========
 Term                                                            Area (um2)
 ==============================================================  ==========
-Standard cells of the netlist (26,293)                          3,872.0
-6,521 DFFHQNx1 (1.08 x 0.27 um) to SDFHx1 (1.35 x 0.27 um)      475.4
+Standard cells of the netlist (26,653)                          3,940.9
+6,650 DFFHQNx1 (1.08 x 0.27 um) to SDFHx1 (1.35 x 0.27 um)      484.8
 End caps, two for each of 3,715 row spans (0.108 x 0.27 um)     216.7
-Taps, 343 (run d360-floorplan)                                  10.0
+Taps, 343 (run mends-1)                                         10.0
 Macros (8 x 16.72 x 84, 4 x 16.72 x 42 and 8.36 x 42 um)        14,395.9
-Total                                                           18,970.0
+Total                                                           19,048.3
 Core (357.48 x 87.75 um)                                        31,368.9
-Utilization                                                     60.5%
+Utilization                                                     60.7%
 ==============================================================  ==========
 
 The netlist's other flops keep their cells. These are the 30 spare flops,
@@ -1180,9 +1180,8 @@ which are SDFHx1 already, and the four reset synchronizer flops
 spans. A row beside the south buffer pair has 11 spans, a row beside the
 north pair and the length store has 12, and each of the nine rows between
 the two pairs has 9. Each span takes an end cap at both ends. The starting
-utilization is therefore 60.5%, about 61%, against 48.1% on A0 at the same
-stage. The figure of the derivative's floorplan run is given in run record
-d360-floorplan.
+utilization is therefore 60.7%, about 61%, against 48.3% on A0 at the same
+stage. The floorplans of run mends-1 report the same two figures.
 
 Zones
 -----
