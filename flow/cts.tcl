@@ -209,6 +209,50 @@ report_hold_causes [file join $::env(REPORTS_DIR) 3_cts_hold.rpt]
 # The platform's hold cells give several times a small buffer's delay for its area
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $hold_margin
+
+# Large clock buffers keep one M5 strap pitch from a macro's east and west
+# edges. The straps over a macro are cut, so the rail segment beside it is
+# fed from the first strap past the halo, and on the mended RTL's A0 a
+# BUFx12f at 1.6 um from a lookup macro gave the block's worst VSS drop
+# (2.12%, against 1.71% before).
+set strap_pitch [expr {round(5.4 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set kept_away 0
+foreach inst [$block getInsts] {
+  if {![regexp {^BUFx(12f|16f|24)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+      || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+    continue
+  }
+  set out [$inst findITerm Y]
+  if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_min [$box xMin]
+  set x_max [$box xMax]
+  set y_mid [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach macro $macro_boxes {
+    lassign $macro macro_x_min macro_y_min macro_x_max macro_y_max
+    if {$y_mid < $macro_y_min || $y_mid > $macro_y_max} {
+      continue
+    }
+    if {$x_min >= $macro_x_max && $x_min - $macro_x_max < $strap_pitch} {
+      $inst setLocation [expr {$macro_x_max + $strap_pitch}] [$box yMin]
+      incr kept_away
+    } elseif {$x_max <= $macro_x_min && $macro_x_min - $x_max < $strap_pitch} {
+      $inst setLocation [expr {$macro_x_min - $strap_pitch - ($x_max - $x_min)}] [$box yMin]
+      incr kept_away
+    }
+  }
+}
+puts "Clock: $kept_away large clock buffers moved a strap pitch from a macro edge"
+
 detailed_placement
 check_placement -verbose
 run_hook POST_CTS_TCL
