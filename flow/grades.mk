@@ -94,7 +94,8 @@ ROUTE_SLACK_FLOOR := -71
 # sign-off read 91.3 ps (run g5600-4).
 PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=12 \
   ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=10 \
-  CLOCK_MOVE_SINKS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1
+  CLOCK_MOVE_SINKS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1 \
+  ROUTED_SETUP_MARGIN=10
 
 # ------------------------------------------------------------------------------
 # Own checks
