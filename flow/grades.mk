@@ -93,7 +93,7 @@ ROUTE_SLACK_FLOOR := -71
 # limit, since the router's extraction read one detoured net at 86.9 ps where
 # sign-off read 91.3 ps (run g5600-4).
 PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=12 \
-  ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=10 \
+  ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=5 \
   CLOCK_MOVE_SINKS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1 \
   ROUTED_SETUP_MARGIN=10
 

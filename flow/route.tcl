@@ -194,6 +194,20 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
       $guarded_limit $slew_guard $data_slew_limit]
     set_max_transition $guarded_limit [current_design]
   }
+  # A build may repair setup on the routed wires first, to a margin in ps
+  # (ROUTED_SETUP_MARGIN): after the repairs below the grade's sign-off read
+  # one path at -0.5 ps on the mended RTL, and a setup repair after them left
+  # 21 data pins over the transition limit
+  if {[info exists ::env(ROUTED_SETUP_MARGIN)] && $::env(ROUTED_SETUP_MARGIN) ne ""} {
+    {*}$extraction
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    route_in_detail
+  }
+
   run_hook ROUTED_REPAIR_TCL
 
   # That repair holds scan_en by case analysis and so leaves the scan
@@ -236,19 +250,6 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
   }
   foreach net $kept_nets {
     $net setDoNotTouch 0
-  }
-
-  # A build may repair setup once more on the routed wires, to a margin in ps
-  # (ROUTED_SETUP_MARGIN): after the repairs above the grade's sign-off read
-  # one path at -0.5 ps on the mended RTL
-  if {[info exists ::env(ROUTED_SETUP_MARGIN)] && $::env(ROUTED_SETUP_MARGIN) ne ""} {
-    {*}$extraction
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental
-    route_in_detail
   }
   if {$slew_guard > 0} {
     set_max_transition $data_slew_limit [current_design]
