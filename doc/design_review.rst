@@ -211,10 +211,10 @@ findings are listed below.
        extracted wires are sized up, or the slowest load buffer is moved
        towards its driver, and the touched nets are routed again. The
        project's clock check reads every input pin of a clock net.
-     - run clock-nets, the clock check of release-5 (57.9 ps on A0, 58.0 ps
-       on B0); for the 5600 grade, whose tree is built on estimates from the
-       extraction rules, runs g5600-clock-estimate and g5600-4 (no clock net
-       over 56 ps at the first extraction, nothing sized)
+     - run clock-nets, the clock check of run mends-1 (54.6 ps on A0,
+       54.9 ps on B0); for the 5600 grade, whose tree is built on estimates
+       from the extraction rules, runs g5600-clock-estimate and g5600-4 (no
+       clock net over 56 ps at the first extraction, nothing sized)
    * - G1
      - The 5600 grade's plan listed ten path classes, but on A0's SS timing
        892 of 15,097 setup end points keep under 119 ps, and groups that
@@ -256,8 +256,8 @@ findings are listed below.
        repaired again after the move.
      - run g5600-closure (14.6 ps by sign-off and 17.0 ps by the project's
        check in g5600-3; 27.8 ps and 23.0 ps in g5600-5, whose tree is built
-       on the extraction rules' estimate), sign-off's clocks check at every
-       corner
+       on the extraction rules' estimate; 22.8 ps and 23.3 ps in run
+       mends-1), sign-off's clocks check at every corner
    * - E1
      - Every released test reads ID and expects 0x5CE00100, and the
        registers test builds its unmapped list by flipping one address bit,
@@ -283,8 +283,8 @@ findings are listed below.
        by a comparison of registers and clock-gate enables, small cones are
        patched by hand, and the size is held to the requirement's 5%.
      - run b1-patch (40 changed points, 756 instances for a full regraft,
-       plan of 387) against the ECO stage's size report (567 touched,
-       1.27% of B0's 44,566, run mends-1)
+       plan of 387) against the ECO stage's size report (536 touched,
+       1.20% of B0's 44,554, run mends-1)
    * - E3
      - Grafting registers alone misses clock-gate enables whose data inputs
        do not change. With u_reg_port.u_gate_request left as it was, a read
@@ -473,16 +473,16 @@ budgets and pin pitch fitting the short edges, and the 60 ps clock slew
 reachable. It left IR drop and the instance count of the B0 ECO to the first
 layout runs. The layout runs gave the following results.
 
-- Stage timing: setup at SS closed with +45.0 ps on A0 (run release-5),
-  on the length scanner's spare-end counters and not on the SRAM read or the
-  carried-offset recurrence, whose worst paths keep +71.7 ps and +262.4 ps
-  (record worst-paths, release-5).
+- Stage timing: setup at SS closed with +58.5 ps on A0 (run mends-1), on a
+  path from the length input register into the length scanner's end queue.
+  The SRAM read and the carried-offset recurrence kept +71.7 ps and
+  +262.4 ps in run release-5 (record worst-paths).
 - Macro-input hold at B0: the B0 limits left no hold miss on the macro
   inputs at 10 ps uncertainty, before or after the ECO (runs b0-start and
   b0-eco).
 - Clock slew: reachable at the sinks, but not at the tree's own buffer
   inputs without a repair after routing (finding P3).
-- IR drop: 1.63% on the worse rail (run release-5), against the block's
+- IR drop: 1.62% on the worse rail (run mends-1), against the block's
   share of 2%.
-- B0 ECO size: the ECO touched 226 instances by its size report,
-  0.51% of A0's 44,505, against the 5% bound (run mends-1).
+- B0 ECO size: the ECO touched 240 instances by its size report,
+  0.54% of A0's 44,489, against the 5% bound (run mends-1).

@@ -50,21 +50,21 @@ Max transition, clock nets      60 ps       60 ps
 A chip at the B0 stepping must use B0, and one at the A0 stepping can use
 either. Every B0 limit is equal to or tighter than the A0 one and setup is
 timed against the same constraints, so B0 is built to meet the A0 limits as
-well. The sign-off figures of both revisions from one clean rebuild are
-given below.
+well. The sign-off figures of both revisions from one clean rebuild (run
+mends-1) are given below.
 
-====================================  ==============  ==============
-Figure at SS unless named             A0              B0
-====================================  ==============  ==============
-Setup WNS, func                       +45.0 ps        +45.0 ps
-Hold WNS at FF, own uncertainty       +7.9 ps (5 ps)  +6.3 ps (10 ps)
-Hold WNS at FF, 10 ps uncertainty     +2.9 ps         +6.3 ps
-Worst data-net transition             117.2 ps        82.5 ps
-Worst clock-net transition            57.9 ps         58.0 ps
-core_clk port-register skew           40.2 ps         39.9 ps
-====================================  ==============  ==============
+====================================  ================  ================
+Figure at SS unless named             A0                B0
+====================================  ================  ================
+Setup WNS, func                       +58.5 ps          +58.5 ps
+Hold WNS at FF, own uncertainty       +16.5 ps (5 ps)   +11.5 ps (10 ps)
+Hold WNS at FF, 10 ps uncertainty     +11.5 ps          +11.5 ps
+Worst data-net transition             95.0 ps           81.9 ps
+Worst clock-net transition            54.6 ps           54.9 ps
+core_clk port-register skew           26.6 ps           26.7 ps
+====================================  ================  ================
 
-At 10 ps hold uncertainty A0 keeps +2.9 ps, so it meets the B0 hold limit
+At 10 ps hold uncertainty A0 keeps +11.5 ps, so it meets the B0 hold limit
 too. Its data nets exceed 90 ps, so it does not meet B0's transition
 limit. The port-register skew is the project's own check on the sign-off's
 parasitics.
@@ -137,16 +137,16 @@ unless named.
 ======================================  ==================
 Figure                                  5600
 ======================================  ==================
-Setup WNS, func                         +13.8 ps
-Hold WNS at FF, 10 ps uncertainty       +12.8 ps
-Worst data-net transition               81.5 ps of 90 ps
-Port-register skew, sign-off            27.8 ps of 35.7 ps
-Port-register skew, own check           23.0 ps of 35.7 ps
-Worst clock-net transition, own check   57.5 ps
-SLVT share of cells                     10.29%
-Hold buffers, of cell area              1.17%
-Static IR drop, worse rail              1.77%
-Power at the workload (714 ps)          95.0 mW
+Setup WNS, func                         +16.0 ps
+Hold WNS at FF, 10 ps uncertainty       +4.3 ps
+Worst data-net transition               119.2 ps of 90 ps
+Port-register skew, sign-off            22.8 ps of 35.7 ps
+Port-register skew, own check           23.3 ps of 35.7 ps
+Worst clock-net transition, own check   54.4 ps
+SLVT share of cells                     15.20%
+Hold buffers, of cell area              0.85%
+Static IR drop, worse rail              1.79%
+Power at the sustained rate (714 ps)    112.8 mW
 ======================================  ==================
 
 A top at 1.4 GHz must take the grade's views from ``build/handoff/5600/``.
@@ -155,8 +155,10 @@ keeps the same delays, in a shorter period. The flow's crosstalk reading of
 the grade's routed layout, given as information for A0 and B0, was not
 taken: the grade's route stage reads its routed wires by the tables alone.
 The grade's clock tree is built on estimates from the extraction rules, and
-its last routed repair holds data nets 10% under their limit (run
-g5600-closure). The figures come from run release-7.
+its last routed repair aims data nets 10% under their limit (run
+g5600-closure). The figures come from run mends-1, in which 21 pins at SS
+exceed the 90 ps data-net limit, the worst at 119.2 ps (load_slew36857/A),
+so the grade does not pass sign-off.
 
 Revision B1
 ===========
@@ -171,8 +173,8 @@ given in the interface specification (Revision B1): ID reads 0x5CE00101,
 ESCAPES reads at 0x0040, and a read of 0x0040 during a core reset ends with
 RESET_ERROR. Latency, throughput, resets, modes and port budgets are B0's.
 
-The ECO added 524 instances, sized 21 and moved 22 of B0's, and removed
-none, 1.27% of B0's 44,566 instances (run mends-1). The scan chains keep
+The ECO added 510 instances, sized 17 and moved 9 of B0's, and removed
+none, 1.20% of B0's 44,554 instances (run mends-1). The scan chains keep
 their ports, and the 64 new flip-flops joined four of them, so their lengths
 change (Scan).
 Test must load B1's chain list, ``linosa_sce_scan_chains.txt`` in the b1
@@ -183,16 +185,16 @@ B1's sign-off figures are given below against B0's, at SS unless named.
 ======================================  ==============  ==============
 Figure                                  B0              B1
 ======================================  ==============  ==============
-Setup WNS, func                         +45.0 ps        +33.5 ps
-Setup WNS, func, TT and FF              +175.3, +221.5  +175.0, +221.3
-Hold WNS at FF, 10 ps uncertainty       +6.3 ps         +6.6 ps
-Worst data-net transition               82.5 ps         81.0 ps
-Worst clock-net transition, own check   58.0 ps         58.0 ps
-Port-register skew, sign-off            31.9 ps         31.9 ps
-Port-register skew, own check           39.9 ps         39.6 ps
-Static IR drop, worse rail              1.63%           1.63%
-Power at the workload                   82.0 mW         82.2 mW
-Hold buffers, of cell area              0.63%           0.65%
+Setup WNS, func                         +58.5 ps        +33.5 ps
+Setup WNS, func, TT and FF              +176.5, +220.3  +175.0, +221.3
+Hold WNS at FF, 10 ps uncertainty       +11.5 ps        +6.6 ps
+Worst data-net transition               81.9 ps         81.0 ps
+Worst clock-net transition, own check   54.9 ps         58.0 ps
+Port-register skew, sign-off            26.7 ps         31.9 ps
+Port-register skew, own check           26.7 ps         39.6 ps
+Static IR drop, worse rail              1.62%           1.63%
+Power at the sustained rate             95.0 mW         82.2 mW
+Hold buffers, of cell area              0.86%           0.65%
 ======================================  ==============  ==============
 
 B1's worst setup path runs from the core's request synchronizer through the
@@ -240,7 +242,7 @@ leaf of each flip-flop are listed below. Groups 0 and 1 are clocked by
 cfg_clk, the others by core_clk, each from a leaf of the port's tree and
 never behind a clock gate. Groups 30 to 35 stand where no such leaf passes
 within reach and have no flip-flop. The ECO placed the groups with every
-standard cell within 36.5 um (Manhattan) of a group, against the
+standard cell within 34.4 um (Manhattan) of a group, against the
 specification's 40 um (run mends-1).
 
 =====  =======  =======  =====  ========================================
@@ -248,40 +250,40 @@ Group  x (um)   y (um)   Cells  Flip-flop clock and leaf
 =====  =======  =======  =====  ========================================
 0         3.25    62.10  14     cfg_clk port_clock_tap_wire_17
 1        84.55    87.52  14     cfg_clk clknet_leaf_9_cfg_clk
-2       352.81    76.20  14     core_clk clknet_leaf_108_core_clk
-3       215.69    86.67  14     core_clk clknet_leaf_101_core_clk
-4       267.82    84.78  14     core_clk clknet_leaf_103_core_clk
-5        47.67    68.37  14     core_clk clknet_leaf_88_core_clk
-6       106.72    47.21  14     core_clk clknet_leaf_93_core_clk
-7        72.30    47.48  14     core_clk clknet_leaf_77_core_clk
-8         6.35    17.45  14     core_clk port_clock_tap_wire_4
-9       333.01    17.57  14     core_clk clknet_leaf_105_core_clk
-10      125.87    87.21  14     core_clk clknet_leaf_96_core_clk
-11      380.91    44.05  14     core_clk clknet_leaf_111_core_clk
-12       44.63    15.04  14     core_clk clknet_leaf_72_core_clk
-13      104.85    74.21  14     core_clk clknet_leaf_90_core_clk
-14      186.19    84.74  14     core_clk clknet_leaf_100_core_clk
-15      312.55    83.03  14     core_clk clknet_leaf_103_core_clk
-16      426.43    49.24  14     core_clk port_clock_tap_wire_10
-17      181.30    35.02  14     core_clk clknet_leaf_98_core_clk
-18      213.15     2.24  14     core_clk clknet_leaf_99_core_clk
-19      138.04    65.71  14     core_clk clknet_leaf_94_core_clk
-20      137.40    15.62  14     core_clk clknet_leaf_95_core_clk
-21      247.02    76.31  14     core_clk clknet_leaf_102_core_clk
-22       82.76    10.74  14     core_clk clknet_leaf_71_core_clk
-23      278.02    17.86  14     core_clk clknet_leaf_106_core_clk
-24      306.75    40.13  14     core_clk clknet_leaf_106_core_clk
-25       28.72    75.43  14     core_clk port_clock_tap_wire_6
-26       19.53    33.90  14     core_clk port_clock_tap_wire_2
-27      392.30    76.87  14     core_clk clknet_leaf_109_core_clk
+2       215.67    86.52  14     core_clk clknet_leaf_101_core_clk
+3       267.82    84.78  14     core_clk clknet_leaf_103_core_clk
+4         5.02    19.30  14     core_clk port_clock_tap_wire_3
+5       333.82    17.65  14     core_clk clknet_leaf_105_core_clk
+6        72.84    46.17  14     core_clk clknet_leaf_77_core_clk
+7       104.45    50.07  14     core_clk clknet_leaf_80_core_clk
+8       309.34    81.29  14     core_clk clknet_leaf_103_core_clk
+9        44.80    11.90  14     core_clk clknet_leaf_73_core_clk
+10      131.26    63.58  14     core_clk clknet_leaf_94_core_clk
+11      186.03    83.85  14     core_clk clknet_leaf_100_core_clk
+12      365.76    57.86  14     core_clk clknet_leaf_108_core_clk
+13      431.62    45.76  14     core_clk port_clock_tap_wire_10
+14       52.12    58.20  14     core_clk clknet_leaf_88_core_clk
+15      106.64    77.84  14     core_clk clknet_leaf_90_core_clk
+16      187.63     6.25  14     core_clk clknet_leaf_95_core_clk
+17      389.20    39.71  14     core_clk clknet_leaf_110_core_clk
+18      158.48    44.18  14     core_clk clknet_leaf_95_core_clk
+19      398.93    77.09  14     core_clk clknet_leaf_109_core_clk
+20       32.97    85.18  14     core_clk clknet_leaf_85_core_clk
+21      236.88    19.98  14     core_clk clknet_leaf_99_core_clk
+22      247.02    76.31  14     core_clk clknet_leaf_102_core_clk
+23      303.37    36.31  14     core_clk clknet_leaf_106_core_clk
+24      344.86    83.55  14     core_clk clknet_leaf_108_core_clk
+25       81.17    21.72  14     core_clk clknet_leaf_92_core_clk
+26      278.02    17.86  14     core_clk clknet_leaf_106_core_clk
+27      126.05     8.10  14     core_clk clknet_leaf_92_core_clk
 28      247.36    78.72  14     core_clk clknet_leaf_102_core_clk
-29      367.20    16.20  14     core_clk clknet_leaf_104_core_clk
+29       26.99    31.71  14     core_clk clknet_leaf_66_core_clk
 30      444.30    17.98  13     -
-31      409.66    19.55  13     -
-32      215.42    52.25  13     -
-33      438.38    78.66  13     -
-34      341.31    58.00  13     -
-35      241.90    23.44  13     -
+31      411.90    22.03  13     -
+32      331.31    49.52  13     -
+33      438.11    76.01  13     -
+34      212.89    53.87  13     -
+35      367.49    14.40  13     -
 =====  =======  =======  =====  ========================================
 
 ID bits
@@ -314,10 +316,11 @@ of 1 or 2 during a core reset.
 
 The change took two spares of group 1, ``g_spare[1].u_group.u_nand_1`` and
 ``g_spare[1].u_group.u_and``, which gate the register port's needs-core
-decode, and moved ID bits 0 and 1 between their tie cells. Eight nets were
-routed again and no other net's wiring changed (run mends-1). Every other
-spare, 35 of the 36 groups whole and group 1 less those two gates, is free
-for later changes.
+decode, and moved ID bits 0 and 1 between their tie cells. Nine nets were
+routed again, one of them a neighbouring net (net10049) that the change
+does not connect, and no other net's wiring changed (run mends-1). Every
+other spare, 35 of the 36 groups whole and group 1 less those two gates, is
+free for later changes.
 
 Derivative 360
 ==============
@@ -560,16 +563,13 @@ top.
 Power
 =====
 
-The static IR drop limit of 3% per rail is divided between the levels, because
-their drops add. The block keeps its own drop, from its M7 pins to its cells,
-within 2% (1.63% was measured on A0 and B0 in run release-5). The top must keep its
-drop, from the bumps to the block's M7 pins, within 1%.
+The static IR drop limit of 3% per rail is divided between the levels,
+because their drops add. The block keeps its own drop, from its M7 pins to
+its cells, within 2% (1.62% on A0 and on B0 in run mends-1). The top must
+keep its drop, from the bumps to the block's M7 pins, within 1%.
 
-Since release 1.5 the power and IR figures of every revision are taken at
-the sustained rate, over the traffic window of the sign-off workload. The
-earlier figures, such as the 1.63% above and the power at the workload in
-the tables of the revisions, covered the whole workload run, of which 85% is
-table load and idle time.
+The power and IR figures of every revision are taken at the sustained rate,
+over the traffic window of the sign-off workload.
 
 The block's analysis assumes that the top's M8 straps of each net cross every
 M7 pin strap at least every 20 um, and it feeds the grid at those crossings.
@@ -684,9 +684,9 @@ Chain  Clock     Length (flops)      Inverts
 1      core_clk  907                 yes
 2      core_clk  906                 no
 3      core_clk  907                 yes
-4      core_clk  945                 yes
+4      core_clk  944                 no
 5      core_clk  914                 no
-6      core_clk  924                 no
+6      core_clk  925                 yes
 7      cfg_clk   241                 yes
 =====  ========  ==================  ==============
 
@@ -699,13 +699,13 @@ revisions.
 =====  ========  ==================  ==============
 Chain  Clock     Length (flops)      Inverts
 =====  ========  ==================  ==============
-0      core_clk  907                 yes
+0      core_clk  908                 no
 1      core_clk  913                 yes
 2      core_clk  908                 no
 3      core_clk  912                 no
-4      core_clk  946                 no
-5      core_clk  918                 no
-6      core_clk  933                 yes
+4      core_clk  947                 yes
+5      core_clk  915                 yes
+6      core_clk  934                 no
 7      cfg_clk   243                 yes
 =====  ========  ==================  ==============
 
@@ -800,16 +800,16 @@ release-7 are all by the tables. A0's slow view from release-7 is the same,
 arc for arc, as a trial view written from the same A0 layout under the
 tables aim before the change.
 
-Each corner's view carries that corner's delays. In run release-7, the
-clock-to-output of m_code_tvalid from core_clk, at the smallest load and
-input transition of its table, reads as follows.
+Each corner's view carries that corner's delays. In run mends-1, the longer
+of the two core_clk arcs of m_code_tvalid, at the smallest load and input
+transition of its tables, reads as follows.
 
 ============  ========  ========  ========
 Revision      SS        TT        FF
 ============  ========  ========  ========
-A0            426.2 ps  307.9 ps  241.6 ps
-B0            426.3 ps  308.0 ps  241.6 ps
-5600          416.8 ps  303.7 ps  240.9 ps
+A0            521.0 ps  373.8 ps  291.2 ps
+B0            521.0 ps  373.8 ps  291.2 ps
+5600          481.2 ps  349.6 ps  276.0 ps
 ============  ========  ========  ========
 
 ============================  ==================================================

@@ -750,9 +750,10 @@ The block's own analysis feeds the grid at the points of its M7 pins where
 the top's M8 straps cross. It assumes M8 straps of each net crossing every M7
 pin strap at least every 20 um, which gives four or more feed points on each
 strap, and the top's drop held to its share at those points. Both are
-integration requirements. The block's drop was 1.63% (11.4 mV) at the
-sign-off workload's power in run release-3. The macro power for the analysis is 3.0 mW for each
-256x128, 1.8 mW for each 256x64 and 0.6 mW for the 256x32, 31.8 mW in all.
+integration requirements. The block's drop is 1.62% (11.4 mV) on A0 at the
+sustained rate of the sign-off workload (run mends-1). The macro power for
+the analysis is 3.0 mW for each 256x128, 1.8 mW for each 256x64 and 0.6 mW
+for the 256x32, 31.8 mW in all.
 
 Budgets
 =======
@@ -863,11 +864,11 @@ port-register skew, the SLVT and hold-buffer shares, latency, and the
 floorplan check. The A0 limits are the specification's and are included in
 the sign-off configuration unchanged.
 
-Since release 1.5 every level's power and IR figures are taken at the
-sustained rate, over the traffic window of the workload run. The window runs
-from the bench's FIGURE traffic_start_ns to its traffic_end_ns, about
-5,983 ns of the 40,113 ns run. The earlier figures covered the whole run, of
-which 85% is table load and idle time.
+Every level's power and IR figures are taken at the sustained rate, over
+the traffic window of the workload run. The window runs from the bench's
+FIGURE traffic_start_ns to its traffic_end_ns, about 5,983 ns of the
+40,113 ns run (run mends-1). The rest of the run, 85% of it, is table load
+and idle time.
 
 Revision B1
 ===========
@@ -1416,31 +1417,31 @@ leakage, 0.129 mW each and 1.68 mW for the 13. Neither of these depends on
 the clock.
 
 A0's power at the sustained rate (section 14), by group, is given below from
-sign-off on release 1.4's layout. The groups include their leakage.
+sign-off of run mends-1. The groups include their leakage.
 
 ==============================  ==========
 Group                           mW
 ==============================  ==========
-Macros                          76.91
-Clock                           4.72
-Sequential                      7.62
-Combinational                   6.17
-Total                           95.41
+Macros                          76.93
+Clock                           4.42
+Sequential                      7.65
+Combinational                   6.02
+Total                           95.03
 Leakage, included above         1.69
 ==============================  ==========
 
-Over the whole workload run the same layout gives 82.04 mW, of which
-75.68 mW is in the macros, and 1.63% of static IR drop against 1.71% at the
-sustained rate. The sustained figures of the released layouts that D0 is
-compared with are given below.
+Over the whole workload run, most of which is table load and idle time,
+release 1.4's layout gave 82.04 mW, of which 75.68 mW was in the macros.
+The sustained figures of the released layouts that D0 is compared with are
+given below.
 
 ==============================  ==========  ============
 Level                           Power (mW)  Static IR
                                             drop
 ==============================  ==========  ============
-A0                              95.41       1.71%
+A0                              95.03       1.62%
 C1                              95.65       1.71%
-5600 grade (714 ps)             111.42      1.79%
+5600 grade (714 ps)             112.82      1.79%
 Derivative 360                  95.73       1.71%
 ==============================  ==========  ============
 
