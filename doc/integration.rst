@@ -180,7 +180,9 @@ change (Scan).
 Test must load B1's chain list, ``linosa_sce_scan_chains.txt`` in the b1
 hand-off folder, and not B0's.
 
-B1's sign-off figures are given below against B0's, at SS unless named.
+B1's sign-off figures are given below against B0's, at SS unless named. The
+B0 column is from run mends-1 and the B1 column from B1's layout before that
+run.
 
 ======================================  ==============  ==============
 Figure                                  B0              B1
@@ -216,10 +218,11 @@ way. The spare flip-flops join B1's clock trees as sinks only. C0 needs new
 base-layer masks, and every later change that its spares can carry needs
 metal masks only.
 
-C0's and C1's sign-off figures are B1's, with setup +33.5 ps at SS on the
-same worst path, hold +6.6 ps at FF, 81.0 ps on the worst data net, 58.0 ps
-at the worst clock pin and 32.0 ps of port-register skew by sign-off (runs
-c0-eco and c1-eco). A top that takes C0 or C1 must take its views from
+On their layouts of runs c0-eco and c1-eco, C0's and C1's sign-off figures
+were those of B1's layout of that time, with setup +33.5 ps at SS on the same
+worst path, hold +6.6 ps at FF, 81.0 ps on the worst data net, 58.0 ps at
+the worst clock pin and 32.0 ps of port-register skew by sign-off. Their
+figures on the layouts of run mends-1 are not yet given here. A top that takes C0 or C1 must take its views from
 ``build/handoff/c0/`` or ``build/handoff/c1/``, whose netlists and
 parasitics differ from B1's.
 

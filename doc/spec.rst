@@ -1442,8 +1442,11 @@ Level                           Power (mW)  Static IR
 A0                              95.03       1.62%
 C1                              95.65       1.71%
 5600 grade (714 ps)             112.82      1.79%
-Derivative 360                  95.73       1.71%
+Derivative 360                  96.01       1.71%
 ==============================  ==========  ============
+
+The A0, 5600 and derivative rows are from run mends-1. The C1 row is from
+C1's layout before that run.
 
 The share of the traffic window in which each macro's ce is high is taken
 from sign-off's activity on C1 and given below.
