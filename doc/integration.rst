@@ -180,28 +180,28 @@ change (Scan).
 Test must load B1's chain list, ``linosa_sce_scan_chains.txt`` in the b1
 hand-off folder, and not B0's.
 
-B1's sign-off figures are given below against B0's, at SS unless named. The
-B0 column is from run mends-1 and the B1 column from B1's layout before that
-run.
+B1's sign-off figures are given below against B0's, at SS unless named
+(run mends-1). The two rows of the project's own checks on B1 are from B1's
+layout before that run.
 
 ======================================  ==============  ==============
 Figure                                  B0              B1
 ======================================  ==============  ==============
-Setup WNS, func                         +58.5 ps        +33.5 ps
-Setup WNS, func, TT and FF              +176.5, +220.3  +175.0, +221.3
-Hold WNS at FF, 10 ps uncertainty       +11.5 ps        +6.6 ps
-Worst data-net transition               81.9 ps         81.0 ps
+Setup WNS, func                         +58.5 ps        +29.0 ps
+Setup WNS, func, TT and FF              +176.5, +220.3  +174.1, +220.1
+Hold WNS at FF, 10 ps uncertainty       +11.5 ps        +10.5 ps
+Worst data-net transition               81.9 ps         81.9 ps
 Worst clock-net transition, own check   54.9 ps         58.0 ps
-Port-register skew, sign-off            26.7 ps         31.9 ps
+Port-register skew, sign-off            26.7 ps         26.4 ps
 Port-register skew, own check           26.7 ps         39.6 ps
-Static IR drop, worse rail              1.62%           1.63%
-Power at the sustained rate             95.0 mW         82.2 mW
-Hold buffers, of cell area              0.86%           0.65%
+Static IR drop, worse rail              1.62%           1.66%
+Power at the sustained rate             95.0 mW         95.2 mW
+Hold buffers, of cell area              0.86%           0.86%
 ======================================  ==============  ==============
 
-B1's worst setup path runs from the core's request synchronizer through the
-capture decode to the count select in front of ``core_rdata``, which the
-ECO added. A top that takes B1 must take its views from
+B1's worst setup path runs from the register core's state register
+(``u_reg_core.state[0]``) to ``core_rdata[3]``, through the read select that
+the ECO extended for ESCAPES. A top that takes B1 must take its views from
 ``build/handoff/b1/``: its netlist, parasitics and Liberty views differ from
 B0's, although its ports, pins and budgets do not.
 
