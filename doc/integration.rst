@@ -181,8 +181,7 @@ Test must load B1's chain list, ``linosa_sce_scan_chains.txt`` in the b1
 hand-off folder, and not B0's.
 
 B1's sign-off figures are given below against B0's, at SS unless named
-(run mends-1). The two rows of the project's own checks on B1 are from B1's
-layout before that run.
+(run mends-1).
 
 ======================================  ==============  ==============
 Figure                                  B0              B1
@@ -191,9 +190,9 @@ Setup WNS, func                         +58.5 ps        +29.0 ps
 Setup WNS, func, TT and FF              +176.5, +220.3  +174.1, +220.1
 Hold WNS at FF, 10 ps uncertainty       +11.5 ps        +10.5 ps
 Worst data-net transition               81.9 ps         81.9 ps
-Worst clock-net transition, own check   54.9 ps         58.0 ps
+Worst clock-net transition, own check   54.9 ps         54.9 ps
 Port-register skew, sign-off            26.7 ps         26.4 ps
-Port-register skew, own check           26.7 ps         39.6 ps
+Port-register skew, own check           26.7 ps         23.0 ps
 Static IR drop, worse rail              1.62%           1.66%
 Power at the sustained rate             95.0 mW         95.2 mW
 Hold buffers, of cell area              0.86%           0.86%
