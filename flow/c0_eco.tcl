@@ -318,7 +318,7 @@ foreach group $spare_groups {
   set reach [expr {($leaf_radius + $group_reach) * $dbu}]
   if {$has_flop && $leaf ne "" && [lindex $leaf 3] > $reach} {
     lassign $leaf - pin_x pin_y far
-    set pull [expr {($reach - $dbu) / double($far)}]
+    set pull [expr {($reach - $dbu / 10) / double($far)}]
     set x    [expr {round($pin_x + ($x - $pin_x) * $pull)}]
     set y    [expr {round($pin_y + ($y - $pin_y) * $pull)}]
     set leaf [nearest_leaf $clock $x $y]

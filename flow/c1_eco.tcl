@@ -169,12 +169,64 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Counter reads in a core reset
 # ------------------------------------------------------------------------------
-# Run c1-patch found the register port's needs-core decode as one net, the
-# output of u_reg_port._0517_, which reads only addr_seen, wdata_seen and
-# we_seen, and three loads behind it. A read while the core-running level is
-# low no longer needs the core: the decode is ANDed with the NAND of
-# we_seen's and the level's complements (QN), from two spares.
-set decode        [pin_net [find_inst u_reg_port._0517_] Y]
+# Run c1-patch found the register port's needs-core decode as one net with
+# three loads, driven by the one gate of the register port (no buffer or
+# inverter) whose inputs trace back through logic to exactly the 49
+# flip-flops of addr_seen, wdata_seen and we_seen. The gate is found by that
+# cone, since synthesis names it anew on every netlist. A read while the
+# core-running level is low no longer needs the core: the decode is ANDed
+# with the NAND of we_seen's and the level's complements (QN), from two
+# spares.
+set cone_cache [dict create]
+proc cone_registers {net} {
+  set name [$net getName]
+  if {[dict exists $::cone_cache $name]} {
+    return [dict get $::cone_cache $name]
+  }
+  dict set ::cone_cache $name {}
+  set driver [output_iterm $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    set registers [list [$inst getName]]
+  } else {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lappend registers {*}[cone_registers [$iterm getNet]]
+    }
+    set registers [lsort -unique $registers]
+  }
+  dict set ::cone_cache $name $registers
+  return $registers
+}
+
+set decode_gates {}
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![string match {u_reg_port.*} $name] || [regexp {^(BUF|INV|HB)} $master] || [$inst findITerm CLK] ne "NULL"} {
+    continue
+  }
+  set out [$inst findITerm Y]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+    continue
+  }
+  set registers [cone_registers [$out getNet]]
+  set kinds [lsort -unique [lmap register $registers {regsub {^u_reg_port\.([a-z_]+).*$} $register {\1}}]]
+  if {[llength $registers] == 49 && $kinds eq {addr_seen wdata_seen we_seen}} {
+    lappend decode_gates $inst
+  }
+}
+if {[llength $decode_gates] != 1} {
+  error "C1: [llength $decode_gates] gates read exactly addr_seen, wdata_seen and we_seen, not one"
+}
+puts "C1: needs-core decode driven by [[lindex $decode_gates 0] getName]"
+set decode        [pin_net [lindex $decode_gates 0] Y]
 set read_qn       [pin_net [register u_reg_port.we_seen] QN]
 set in_reset_qn   [pin_net [register "u_reg_port.u_sync_status.sync_second\[0\]"] QN]
 set decode_loads  {}
@@ -187,7 +239,7 @@ if {[llength $decode_loads] != 3} {
   error "C1: the needs-core decode has [llength $decode_loads] loads, not 3"
 }
 
-set aim [points_center [concat [list [find_inst u_reg_port._0517_]] [lmap iterm $decode_loads {$iterm getInst}]]]
+set aim [points_center [concat $decode_gates [lmap iterm $decode_loads {$iterm getInst}]]]
 set gate_nand [nearest_spare NAND2* {*}$aim]
 set gate_and  [nearest_spare AND2* {*}$aim]
 set running   [new_net core_running_read]
