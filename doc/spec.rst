@@ -1441,7 +1441,7 @@ Level                           Power (mW)  Static IR
 ==============================  ==========  ============
 A0                              95.03       1.62%
 C1                              95.65       1.71%
-5600 grade (714 ps)             112.82      1.79%
+5600 grade (714 ps)             112.90      1.79%
 Derivative 360                  96.01       1.71%
 ==============================  ==========  ============
 

@@ -1,0 +1,88 @@
+.. ============================================================================
+.. release-1.6.rst
+.. Release 1.6: every level laid out again from the mended RTL
+.. ============================================================================
+
+Run mends-1: release candidate 1.6 on the mended RTL
+====================================================
+
+The four mends of run port-defects change A0's netlist, and with it every
+level, so every level was laid out again: A0 by the full flow, B0, B1, C0
+and C1 by their scripted ECOs on the new routed databases in turn, and the
+grade, the derivative and D0 by their own runs. The layouts that the
+released settings gave on the mended netlists did not pass, and the flow was
+changed in the steps below before run mends-1, one ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on the development build that renewed
+runs/signoff.csv. No release run on a clean checkout was made of the
+candidate.
+
+1. Flow changes
+---------------
+
+=====================================  ======================================  ==========================================
+Seen on the mended netlists            Cause                                   Change
+=====================================  ======================================  ==========================================
+A0's die sized 450.90 x 90.18 um, and  the outline was sized from the cell     A0 keeps release 1.0's outline from a
+the grade's frozen check failed on     area, which grew by a row               committed file (flow/a0_outline.tcl)
+its outline and all 394 pins
+A0's clock pins at 77.3 ps and its     A0's released tree settings             A0 takes the later levels' port clock
+port-register skew at 42.1 ps (own                                             plan and routed repair (flow/a0.mk):
+check), one data pin at 137.6 ps                                               21.1 ps of skew, 54.4 ps of clock pin
+lookup gate copies at 62 to 64 ps      the tree builder left copies at ICGx2   the clock repair steps a gate copy up one
+after eight repair rounds              and the repair could only move loads    drive in its own threshold voltage
+the grade's routed trunk at 74.7 ps,   clock leaves built to 50 ps came out    the grade and the derivative build their
+the derivative's leaves at 61 to 64    slower once routed                      leaves to 40 ps; a net split that was
+ps                                                                             tried loaded the trunk above it (86 ps)
+                                                                               and was dropped
+cfg_rst_n met logic with no buffer on  a rebuffering hung the acknowledge      every input gets a kept buffer at its
+D0 (sign-off's port buffer check)      gate on the pin                         pin, with the pin's net kept; keeping
+                                                                               the loads that were there instead froze
+                                                                               the scan enable's tree (grade 97 to
+                                                                               119 ps)
+B1's ECO found no scan enable tap,     the kept port net, and a tree with      the ECOs walk the tree through inverter
+C0's ECO no clock leaf within 18 um    inverter pairs; a register-port cell    pairs; C0's cfg_clk sites need a leaf in
+of two sites                           52.8 um from any cfg_clk leaf           reach and near sites move towards it
+scan enable pins at up to 122.9 ps     the routed repair holds scan_en by      the route stage repairs the scan enable
+(grade) and 133.4 ps (B0)              case analysis; the ECO's last cells     tree alone on routed wires, and the ECO
+                                       were routed after its repair            repairs twice more after its last route
+one D0 scan enable pin at 93.0 ps      a net read lighter by the flow          D0's ECO holds data nets 20% under
+                                                                               the limit
+the grade's setup at -0.5 ps (one      a tight path after the routed repair    the grade repairs setup on its routed
+path), then 21 data pins at up to      undid its slew rounds, each of which    wires first, to a 10 ps margin, and its
+119.2 ps                               cost 0.5 to 2.3 ps of setup             routed repair holds data nets 5% under
+                                                                               the limit, where its rounds are kept
+C1's sign-off found 36 registers'       C1's change took its decode gate by     the decode is found by its cone, the 49
+next states unequal to the RTL          release 1.5's synthesis name, which     flip-flops of addr_seen, wdata_seen and
+                                        the mended netlist gave another gate    we_seen
+=====================================  ======================================  ==========================================
+
+C0's spare distance was then measured at 40.74 um for 16 cells, against
+40 um; it is left open.
+
+Runs a0-try, grade-try and grade-try6 were layouts of single levels whose
+sign-off was run in part (``signoff run --only`` with the checks named in the
+table's first column, each with its own output folder), to judge a change
+before the full run. Two full sign-offs of all levels were stopped when their
+first levels showed the failures above, and their layouts replaced.
+
+2. Run mends-1
+--------------
+
+Run mends-1 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on the
+development build at commit 0806ae6, for all eight levels, and the grade's
+``make GRADE=5600 grade_signoff SIGNOFF_ARGS=--record`` at commit 0999b58,
+after its last change. Its verdicts were::
+
+@DEVVERDICTS@
+
+The figures are those of the README's table, and runs/signoff.csv holds
+them as the record.
+
+3. Not run
+----------
+
+The release run, one ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of the candidate, was not made, so the candidate is not signed off
+at the release bars. Run mends-1's layouts come from the committed scripts
+at the commits above, and the stages give the same layout at any thread
+count but for routing, which keeps eight threads.
