@@ -216,11 +216,10 @@ way. The spare flip-flops join B1's clock trees as sinks only. C0 needs new
 base-layer masks, and every later change that its spares can carry needs
 metal masks only.
 
-On their layouts of runs c0-eco and c1-eco, C0's and C1's sign-off figures
-were those of B1's layout of that time, with setup +33.5 ps at SS on the same
-worst path, hold +6.6 ps at FF, 81.0 ps on the worst data net, 58.0 ps at
-the worst clock pin and 32.0 ps of port-register skew by sign-off. Their
-figures on the layouts of run mends-1 are not yet given here. A top that takes C0 or C1 must take its views from
+On their layouts of run mends-1, C0's and C1's sign-off figures are the
+same, with setup +28.9 ps at SS, hold +10.3 ps at FF, 81.9 ps on the worst
+data net, 54.9 ps at the worst clock pin by the own check and 26.3 ps of
+port-register skew by sign-off. A top that takes C0 or C1 must take its views from
 ``build/handoff/c0/`` or ``build/handoff/c1/``, whose netlists and
 parasitics differ from B1's.
 

@@ -1440,16 +1440,16 @@ Level                           Power (mW)  Static IR
                                             drop
 ==============================  ==========  ============
 A0                              95.03       1.62%
-C1                              95.65       1.71%
+C1                              95.24       1.66%
 5600 grade (714 ps)             112.90      1.79%
 Derivative 360                  96.01       1.71%
 ==============================  ==========  ============
 
-The A0, 5600 and derivative rows are from run mends-1. The C1 row is from
-C1's layout before that run.
+The rows are from run mends-1.
 
-The share of the traffic window in which each macro's ce is high is taken
-from sign-off's activity on C1 and given below.
+The share of the traffic window in which each macro's ce is high was taken
+from sign-off's activity on C1's layout of release 1.5 (run sustained-power)
+and is given below. It was not taken again on the mended RTL.
 
 ==============================  ==========  ================================
 Macros                          Count       ce high

@@ -69,11 +69,34 @@ first levels showed the failures above, and their layouts replaced.
 --------------
 
 Run mends-1 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on the
-development build at commit 0806ae6, for all eight levels, and the grade's
-``make GRADE=5600 grade_signoff SIGNOFF_ARGS=--record`` at commit 0999b58,
-after its last change. Its verdicts were::
+development build at commit 0806ae6, for all eight levels, then the grade's
+``make GRADE=5600 grade_signoff SIGNOFF_ARGS=--record`` at commit 0999b58
+and ``make level_c0 level_c1 SIGNOFF_ARGS=--record`` at commit b0868c2,
+after their last changes. The verdicts that stand were::
 
-@DEVVERDICTS@
+   SIGNOFF PASS linosa_sce: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS linosa_sce_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS linosa_sce_b1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS linosa_sce_360: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS linosa_sce_d0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS linosa_sce_5600: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS linosa_sce_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS linosa_sce_c1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   PASS own_checks: 7 checks passed      (A0, and the grade)
+   PASS own_checks: 8 checks passed      (B0)
+   PASS own_checks: 9 checks passed      (B1, and C1)
+   FAIL own_checks: 1 of 11 checks failed (C0: spare_distance, worst 40.74 um)
+   PASS own_checks: 11 checks passed     (derivative)
+   PASS own_checks: 12 checks passed     (D0)
+   PASS macro_idle_power: none of the 13 macros draws internal power in the idle window
+
+The record check is not applicable in a run with ``--record``. The lock
+check is not applicable on the development build, whose checkout has no
+locked copy beside it; the committed project passes ``signoff lock``. The
+earlier verdicts of the same run on the grade (setup -0.5 ps, then 21 data
+pins over 90 ps) and on C1 (36 registers unequal) were replaced by the runs
+after the fixes in section 1. The hand-off folders were written by the same
+targets.
 
 The figures are those of the README's table, and runs/signoff.csv holds
 them as the record.

@@ -80,11 +80,11 @@ release-12, C1                6092df9   release    +33.5     0         +6.6 (10 
 release-12, 5600              6092df9   release    +13.8     0         +12.8 (10 ps)  0         0        5,532
 release-12, 360               6092df9   release    +40.1     0         +12.1 (10 ps)  2         0        5,767
 release-12, D0                6092df9   release    +52.7     0         +10.5 (10 ps)  8         0        5,832
-`mends-1 <release-1.6.rst>`_   0806ae6   sign-off   +58.5     0         +11.5 (10 ps)  n/a       0        5,305
+mends-1_                      0806ae6   sign-off   +58.5     0         +11.5 (10 ps)  n/a       0        5,305
 mends-1, B1                   0806ae6   B1 sign.   +29.0     0         +10.5 (10 ps)  n/a       0        n/a
-mends-1, C0                   0806ae6   C0 sign.   @C0S@     0         @C0H@          n/a       0        n/a
-mends-1, C1                   0806ae6   C1 sign.   @C1S@     0         @C1H@          n/a       0        n/a
-mends-1, 5600                 0999b58   grade      @GS@      0         @GH@           n/a       0        n/a
+mends-1, C0                   b0868c2   C0 sign.   +28.9     0         +10.3 (10 ps)  n/a       0        n/a
+mends-1, C1                   b0868c2   C1 sign.   +28.9     0         +10.3 (10 ps)  n/a       0        n/a
+mends-1, 5600                 0999b58   grade      +2.3      0         +13.6 (10 ps)  n/a       0        n/a
 mends-1, 360                  0806ae6   360 sign.  +15.4     0         +14.5 (10 ps)  n/a       0        n/a
 mends-1, D0                   0806ae6   D0 sign.   +30.6     0         +13.7 (10 ps)  n/a       0        n/a
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
@@ -96,6 +96,7 @@ mends-1, D0                   0806ae6   D0 sign.   +30.6     0         +13.7 (10
 .. _g5600-4: g5600-closure.rst
 .. _g5600-5: g5600-closure.rst
 .. _d360-floorplan: d360-floorplan.rst
+.. _mends-1: release-1.6.rst
 
 route-2 used the RTL as it stood between commits 4846f68 and ee91c1d and the
 layout scripts of commit 9ed067b. DRC and LVS were not run on route-1 or
@@ -130,8 +131,8 @@ is recorded in `release-1.0 <release-1.0.rst>`_.
 
 mends-1 is the development sign-off of all eight levels laid out again
 from the mended RTL, with ``--record``: one ``make signoff`` at commit
-0806ae6 for seven levels and the grade's sign-off at commit 0999b58, after
-its last fix. Its first row is A0 and B0 (B0's hold at 10 ps; A0's is
+0806ae6 for all eight levels, then the grade's sign-off at commit 0999b58
+and C0's and C1's at commit b0868c2, after their last fixes. Its first row is A0 and B0 (B0's hold at 10 ps; A0's is
 +16.5 ps at 5 ps). The flow changes that the mended netlists needed, the
 runs that showed them, and the release run are recorded in `release-1.6
 <release-1.6.rst>`_; the mends themselves in `port-defects

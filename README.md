@@ -87,9 +87,9 @@ Runs are described in [runs/](runs/runs.rst).
 | Static IR drop per rail, at the sustained rate (traffic window) | 3% (locked), 2% block share (goal); grade with macro power scaled by 1.4/1.2 | 1.62% | 1.62% | 1.79% | 1.66% | ? | ? | 1.71% | 1.50% | mends-1 |
 | ECO size, instances added, resized, moved or removed | 5% of the start: A0's 44,489 for B0, B0's 44,554 for B1, B1's 45,064 for C0 without spares; C1: none | n/a | 240, 0.54% (frozen check) | n/a | 536, 1.20% (frozen check) | 40 and the 498 spares, 0.09% without the spares (frozen check) | 0 added, removed, resized and moved; 9 nets rerouted (frozen check) | n/a (laid out from the netlist) | 7 added and 15 resized, 0.04% (its ECO on its own routed layout) | mends-1 |
 | Spare groups (C0, C1, 360, D0) | every standard cell within 40 um of a spare | n/a | n/a | n/a | n/a | 36 groups, 498 cells, 30 flip-flops, 6 groups without one; 40.74 um worst, 16 cells beyond 40 um (missed) | 2 spares used, 496 free | 36 groups, 498 cells, 30 flip-flops, all free; 29.2 um worst | 36 groups, 498 cells, 30 flip-flops, all free; 32.1 um worst | mends-1, own check |
-| Hold buffers | 8% of standard-cell area | 0.86% | 0.86% | 1.04% | 0.86% | @C0HB@ | @C1HB@ | 1.23% | 1.13% | mends-1, own check |
+| Hold buffers | 8% of standard-cell area | 0.86% | 0.86% | 1.04% | 0.86% | 0.87% | 0.87% | 1.23% | 1.13% | mends-1, own check |
 | SLVT share | 35% of cells | 0% | 0% | 15.12% | 0% | 0% | 0% | 0% | 0% | mends-1, own check |
-| Frozen parts against A0 (B1: against B0; C0: against B1; C1: against C0) | B0: outline, pins, pin order, ports, clock tree, logic; grade: outline, pins, pin order, ports; B1: outline, pins, pin order, ports, clock tree but new sinks; C0: as B1, and placement; C1: outline, pins, pin order, ports, clock tree, base layers; 360 and D0: pin order, ports | n/a | 0 changes | 0 changes | 0 changes but the new clock-tree sinks | 0 changes but 30 new clock-tree sinks (the spare flip-flops) | @C1FROZEN@ | 0 changes (pin order and ports against A0) | 0 changes (pin order and ports against A0) | mends-1 |
+| Frozen parts against A0 (B1: against B0; C0: against B1; C1: against C0) | B0: outline, pins, pin order, ports, clock tree, logic; grade: outline, pins, pin order, ports; B1: outline, pins, pin order, ports, clock tree but new sinks; C0: as B1, and placement; C1: outline, pins, pin order, ports, clock tree, base layers; 360 and D0: pin order, ports | n/a | 0 changes | 0 changes | 0 changes but the new clock-tree sinks | 0 changes but 30 new clock-tree sinks (the spare flip-flops) | 0 changes, base layers included | 0 changes (pin order and ports against A0) | 0 changes (pin order and ports against A0) | mends-1 |
 | Equivalence to A0's netlist or the RTL | proved | to RTL | B0 to A0: EQUIVALENT | to RTL | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to C1's patched synthesis and RTL: EQUIVALENT | to D0's patched synthesis and RTL: EQUIVALENT | mends-1 |
 | Latency, input beat to output-buffer write, without back-pressure | 13 cycles | 13 cycles at worst for strings of 1 byte or more (12 with every closing length taken first); zero-length strings excepted | same | same (in cycles) | same | same | same | same | same | port-defects, latency-trace, mends-1 bench |
 | Throughput | one 8-byte window per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | ? windows per cycle | ? windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | mends-1 |
@@ -108,16 +108,16 @@ sign-off runs go at once, four jobs each, since a sign-off run takes up to
 about 11 GB in its own process and 2.4 GB for each timing job beside it.
 The stages that route keep eight threads whatever the job count, and the
 other stages give the same layouts at any count. CI (`.ci/run`, empty HOME,
-clean clone) passed on commit @CICOMMIT@.
+clean clone) passed on commit 8acd113 (29 steps in 17.5 minutes); the commits after it change only the README, the documents, the run records and runs/signoff.csv.
 
 ## Status
 
 The release candidate of release 1.6 is commit @REL@, which holds every
 level laid out again from the mended RTL. Its sign-off is run mends-1, on the
-development build: @VERDICTS@. B0 was proved equivalent to A0, and B1, C0,
+development build: `SIGNOFF PASS linosa_sce: 27 passed`, `SIGNOFF PASS linosa_sce_b0: 28 passed`, `SIGNOFF PASS linosa_sce_b1: 28 passed`, `SIGNOFF PASS linosa_sce_c0: 28 passed`, `SIGNOFF PASS linosa_sce_c1: 28 passed`, `SIGNOFF PASS linosa_sce_5600: 28 passed`, `SIGNOFF PASS linosa_sce_360: 28 passed` and `SIGNOFF PASS linosa_sce_d0: 28 passed`, each with `--record` (which puts the record check out of the run). B0 was proved equivalent to A0, and B1, C0,
 C1, the derivative and D0 each to its patched synthesis and patched RTL,
 with scan_en at 0. The project's own checks passed on every layout but one
-(@OWN@), and C0's spare distance is missed by 0.74 um (see Open). No release
+(7 on A0 and the grade, 8 on B0, 9 on B1 and C1, 10 of 11 on C0, 11 on the derivative, 12 on D0, and D0's idle power check), and C0's spare distance is missed by 0.74 um (see Open). No release
 run (a clean checkout of the candidate built and signed off by one `make
 signoff SIGNOFF_ARGS=--release`) was made of it yet, so release 1.6 is not
 signed off at the release bars. Release 1.5 was commit 6092df9, release 1.4
