@@ -112,7 +112,7 @@ clean clone) passed on commit 8acd113 (29 steps in 17.5 minutes); the commits af
 
 ## Status
 
-The release candidate of release 1.6 is commit @REL@, which holds every
+The release candidate of release 1.6 is commit 14ff17c, which holds every
 level laid out again from the mended RTL. Its sign-off is run mends-1, on the
 development build: `SIGNOFF PASS linosa_sce: 27 passed`, `SIGNOFF PASS linosa_sce_b0: 28 passed`, `SIGNOFF PASS linosa_sce_b1: 28 passed`, `SIGNOFF PASS linosa_sce_c0: 28 passed`, `SIGNOFF PASS linosa_sce_c1: 28 passed`, `SIGNOFF PASS linosa_sce_5600: 28 passed`, `SIGNOFF PASS linosa_sce_360: 28 passed` and `SIGNOFF PASS linosa_sce_d0: 28 passed`, each with `--record` (which puts the record check out of the run). B0 was proved equivalent to A0, and B1, C0,
 C1, the derivative and D0 each to its patched synthesis and patched RTL,
