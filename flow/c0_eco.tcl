@@ -288,6 +288,7 @@ for {set site $cfg_count} {$site < [llength $sites]} {incr site} {
 set free_sites [lsort -real -index 1 $free_sites]
 
 set group_sites [dict create]
+set group_site_index [dict create]
 set group_leaf  [dict create]
 set group_flop  [dict create]
 set flopless    {}
@@ -325,6 +326,7 @@ foreach group $spare_groups {
     puts [format "C0: group %d site pulled to %.1f %.1f um, within reach of its leaf" $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   dict set group_sites $index [list $x $y]
+  dict set group_site_index $index $site
   if {$has_flop} {
     if {$leaf eq "" || [lindex $leaf 3] > $reach} {
       error [format "C0: group %d has a flip-flop but no leaf within %.0f um of its site at %.1f %.1f um (nearest %s)" $index \
@@ -332,13 +334,107 @@ foreach group $spare_groups {
         [expr {$leaf eq "" ? "none" : [format "%.1f um" [expr {[lindex $leaf 3] / double($dbu)}]]}]]
     }
     lassign $leaf net pin_x pin_y far
-    set share [expr {$far > $leaf_radius * $dbu ? ($leaf_radius * $dbu) / $far : 1.0}]
-    dict set group_flop $index [list [expr {round($pin_x + ($x - $pin_x) * $share)}] [expr {round($pin_y + ($y - $pin_y) * $share)}]]
     dict set group_leaf $index $net
     dict incr leaf_load [$net getName]
   }
   puts [format "C0: group %d on %s at %.1f %.1f um, %s" $index $clock [expr {$x / double($dbu)}] \
     [expr {$y / double($dbu)}] [expr {$has_flop ? [format "%s %.1f um away" [$net getName] [expr {$far / double($dbu)}]] : "no flip-flop"}]]
+}
+
+# The pulls above move sites off the places that the rounds found, which can
+# leave the cells that a pulled site served beyond the bound. More rounds
+# therefore move every core_clk group's site to the middle of the cells that
+# it serves while a flip-flop group's site stays within reach of its leaf.
+# The best round is kept, and the farthest cell is read on these sites.
+proc pull_to_leaf {x y net} {
+  set reach [expr {($::leaf_radius + $::group_reach) * $::dbu}]
+  set best  ""
+  foreach point [leaf_pins $net] {
+    lassign $point pin_x pin_y
+    set far [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $far < [lindex $best 2]} {
+      set best [list $pin_x $pin_y $far]
+    }
+  }
+  lassign $best pin_x pin_y far
+  if {$far <= $reach} {
+    return [list $x $y]
+  }
+  set pull [expr {($reach - $::dbu / 10) / double($far)}]
+  return [list [expr {round($pin_x + ($x - $pin_x) * $pull)}] [expr {round($pin_y + ($y - $pin_y) * $pull)}]]
+}
+
+set movable {}
+foreach group $spare_groups {
+  lassign $group index clock cells
+  if {$clock ne "cfg_clk" && [dict exists $group_site_index $index] && [dict get $group_site_index $index] < $base_count} {
+    lappend movable $index
+  }
+}
+set order      [dict keys $group_sites]
+set best_sites $group_sites
+set best_worst 1e18
+for {set round 0} {$round <= $site_rounds} {incr round} {
+  lassign [site_distances [lmap index $order {dict get $group_sites $index}]] nearest owner
+  set worst [tcl::mathfunc::max {*}$nearest]
+  if {$worst < $best_worst} {
+    set best_worst $worst
+    set best_sites $group_sites
+  }
+  if {$round == $site_rounds} {
+    break
+  }
+  set spans [dict create]
+  foreach x $cell_x y $cell_y site $owner {
+    set sum        [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    if {![dict exists $spans $site]} {
+      dict set spans $site [list $sum $sum $difference $difference]
+    } else {
+      lassign [dict get $spans $site] sum_low sum_high difference_low difference_high
+      dict set spans $site [list [expr {min($sum_low, $sum)}] [expr {max($sum_high, $sum)}] \
+        [expr {min($difference_low, $difference)}] [expr {max($difference_high, $difference)}]]
+    }
+  }
+  foreach index $movable {
+    set site [lsearch -exact $order $index]
+    if {![dict exists $spans $site]} {
+      continue
+    }
+    lassign [dict get $spans $site] sum_low sum_high difference_low difference_high
+    set sum        [expr {($sum_low + $sum_high) / 2.0}]
+    set difference [expr {($difference_low + $difference_high) / 2.0}]
+    set point [nearest_cell [expr {($sum + $difference) / 2.0}] [expr {($sum - $difference) / 2.0}]]
+    if {[dict exists $group_leaf $index]} {
+      set point [pull_to_leaf {*}$point [dict get $group_leaf $index]]
+    }
+    dict set group_sites $index $point
+  }
+}
+set group_sites   $best_sites
+set worst_planned [expr {$best_worst / double($dbu)}]
+
+# Each flip-flop stands within the leaf radius of its leaf's nearest pin, on
+# the way to its group's site
+set reach [expr {($leaf_radius + $group_reach) * $dbu}]
+dict for {index net} $group_leaf {
+  lassign [dict get $group_sites $index] x y
+  set best ""
+  foreach point [leaf_pins $net] {
+    lassign $point pin_x pin_y
+    set far [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $far < [lindex $best 2]} {
+      set best [list $pin_x $pin_y $far]
+    }
+  }
+  lassign $best pin_x pin_y far
+  if {$far > $reach} {
+    error [format "C0: group %d lies %.1f um from its leaf %s after the rounds" $index [expr {$far / double($dbu)}] [$net getName]]
+  }
+  set share [expr {$far > $leaf_radius * $dbu ? ($leaf_radius * $dbu) / $far : 1.0}]
+  dict set group_flop $index [list [expr {round($pin_x + ($x - $pin_x) * $share)}] [expr {round($pin_y + ($y - $pin_y) * $share)}]]
+  puts [format "C0: group %d at %.1f %.1f um after the rounds, %s %.1f um away" $index \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$net getName] [expr {$far / double($dbu)}]]
 }
 puts [format "C0: %d groups, %d without a flip-flop, farthest cell %.1f um" \
   [dict size $group_sites] [llength $flopless] $worst_planned]

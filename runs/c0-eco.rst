@@ -28,14 +28,18 @@ clock figures after each of them (``build/c0/eco/reports/``).
    middle of the cells that it serves (the centre of their span in the
    rotated axes x + y and x - y, which is the Manhattan middle). The last
    four groups go where the cells of the register port and register core
-   lie farthest from a site. The stage stops if a cell is left over 40 um
-   from every site.
+   lie farthest from a site.
 2. Clock leaves. The sites nearest a pin of an ungated leaf of core_clk
    (leaf under 54 ps with 1.5 ps for each new sink) take the groups with a
    flip-flop, and the rest the six groups without one. A flip-flop stands
-   within 6 um of its leaf's pin and within 12 um of its group's site. Only
-   the port trees serve, since a flip-flop behind a clock gate would not be
-   clocked as the RTL clocks it.
+   within 6 um of its leaf's pin and within 12 um of its group's site, and a
+   site beyond that reach is pulled towards the pin. Only the port trees
+   serve, since a flip-flop behind a clock gate would not be clocked as the
+   RTL clocks it. Ten more rounds then move every core_clk site to the
+   middle of the cells that it serves, each flip-flop group's site held
+   within reach of its leaf, and the round with the smallest farthest
+   distance is kept. The stage stops if a cell is left over 40 um from
+   every site.
 3. Cells. The spares are made under their synthesis names, every input on
    the group's tie cell and every output open. Each ID bit's tie pair stands
    at its reg_rdata flop. Bit 0 reaches reg_rdata[0] through a new AND of
