@@ -57,7 +57,7 @@ next states unequal to the RTL          release 1.5's synthesis name, which     
 =====================================  ======================================  ==========================================
 
 C0's spare distance was then measured at 40.74 um for 16 cells, against
-40 um; it is left open.
+40 um. Run mends-2 (section 3) mends it.
 
 Runs a0-try, grade-try and grade-try6 were layouts of single levels whose
 sign-off was run in part (``signoff run --only`` with the checks named in the
@@ -101,11 +101,45 @@ targets.
 The figures are those of the README's table, and runs/signoff.csv holds
 them as the record.
 
-3. Not run
-----------
+3. Run mends-2: C0's spare sites
+--------------------------------
+
+In run mends-1 the stage pulled the sites of groups 27 and 28 towards
+their clock leaves after its site rounds, and read its own figure for the
+farthest cell (34.4 um) before those pulls. The cell that lay farthest from
+a spare (u_string_ctrl.u_len_path._5124_ at 285.9, 60.9 um) was 40.74 um
+from group 23 and about 47 um from the pulled site of group 28.
+C0's stage now moves every core_clk site again after the pulls, holding
+each flip-flop group within reach of its leaf, and reads the farthest cell
+on the sites that it places (``flow/c0_eco.tcl``, commit f70c549). C1 was
+laid out again on the new C0 database by its unchanged script.
+
+Run mends-2 is ``make level_c0 level_c1 SIGNOFF_ARGS=--record`` on the
+development build at commit f70c549::
+
+   SIGNOFF PASS linosa_sce_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS linosa_sce_c1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   PASS own_checks: 11 checks passed      (C0)
+   PASS own_checks: 9 checks passed       (C1)
+
+======================================  ==================  ==================
+C0 (C1 where it differs)                Run mends-1         Run mends-2
+======================================  ==================  ==================
+Farthest cell from a spare (own check)  40.74 um, 16 over   33.83 um, 0 over
+Cells added besides the spares          40                  46
+Setup at SS                             +28.9 ps            +28.9 ps
+Hold at FF                              +10.3 ps            +10.3 ps
+Worst clock pin (own check)             54.9 ps             54.9 ps
+Nets C1 routed again                    9                   9
+======================================  ==================  ==================
+
+runs/signoff.csv holds C0's and C1's figures from this run.
+
+4. Release run
+--------------
 
 The release run, one ``make signoff SIGNOFF_ARGS=--release`` on a clean
-checkout of the candidate, was not made, so the candidate is not signed off
-at the release bars. Run mends-1's layouts come from the committed scripts
-at the commits above, and the stages give the same layout at any thread
-count but for routing, which keeps eight threads.
+checkout of the candidate, was not made yet. Run mends-1's and mends-2's
+layouts come from the committed scripts at the commits above, and the
+stages give the same layout at any thread count but for routing, which
+keeps eight threads.

@@ -87,6 +87,8 @@ mends-1, C1                   b0868c2   C1 sign.   +28.9     0         +10.3 (10
 mends-1, 5600                 0999b58   grade      +2.3      0         +13.6 (10 ps)  n/a       0        n/a
 mends-1, 360                  0806ae6   360 sign.  +15.4     0         +14.5 (10 ps)  n/a       0        n/a
 mends-1, D0                   0806ae6   D0 sign.   +30.6     0         +13.7 (10 ps)  n/a       0        n/a
+mends-2, C0                   f70c549   C0 sign.   +28.9     0         +10.3 (10 ps)  n/a       0        n/a
+mends-2, C1                   f70c549   C1 sign.   +28.9     0         +10.3 (10 ps)  n/a       0        n/a
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst
@@ -136,7 +138,9 @@ and C0's and C1's at commit b0868c2, after their last fixes. Its first row is A0
 +16.5 ps at 5 ps). The flow changes that the mended netlists needed, the
 runs that showed them, and the release run are recorded in `release-1.6
 <release-1.6.rst>`_; the mends themselves in `port-defects
-<port-defects.rst>`_.
+<port-defects.rst>`_. mends-2 signed C0 and C1 off again, with
+``--record``, after C0's spare sites were moved; the same record gives the
+cause.
 
 Other records are listed below.
 

@@ -112,43 +112,43 @@ linosa_sce_c0,bench_latency_cycles,15
 linosa_sce_c0,bench_traffic_end_ns,39726.2
 linosa_sce_c0,bench_traffic_start_ns,33743.6
 linosa_sce_c0,bench_window_bytes,8
-linosa_sce_c0,cell_area_um2,5431.33
+linosa_sce_c0,cell_area_um2,5431.76
 linosa_sce_c0,core_area_um2,39258.5
 linosa_sce_c0,die_area_um2,40419
 linosa_sce_c0,die_aspect,5
-linosa_sce_c0,eco_share,0.000887626
+linosa_sce_c0,eco_share,0.00102077
 linosa_sce_c0,excepted_endpoints,1296
 linosa_sce_c0,exceptions,18
-linosa_sce_c0,hold_slack_ns,0.010268
+linosa_sce_c0,hold_slack_ns,0.010272
 linosa_sce_c0,max_delays_ns,17.499
 linosa_sce_c0,period_ns,0.833
-linosa_sce_c0,power_mw,95.2423
-linosa_sce_c0,setup_slack_ns,0.028919
+linosa_sce_c0,power_mw,95.2428
+linosa_sce_c0,setup_slack_ns,0.028859
 linosa_sce_c0,synth_cells,26672
 linosa_sce_c0,timed_endpoints,30350
 linosa_sce_c0,window_rate,0.999687
-linosa_sce_c0,wire_length_um,425874
+linosa_sce_c0,wire_length_um,425878
 linosa_sce_c1,bench_bytes_per_cycle,7.9975
 linosa_sce_c1,bench_cycles,7183
 linosa_sce_c1,bench_latency_cycles,15
 linosa_sce_c1,bench_traffic_end_ns,39726.2
 linosa_sce_c1,bench_traffic_start_ns,33743.6
 linosa_sce_c1,bench_window_bytes,8
-linosa_sce_c1,cell_area_um2,5431.33
+linosa_sce_c1,cell_area_um2,5431.76
 linosa_sce_c1,core_area_um2,39258.5
 linosa_sce_c1,die_area_um2,40419
 linosa_sce_c1,die_aspect,5
 linosa_sce_c1,excepted_endpoints,1296
 linosa_sce_c1,exceptions,18
-linosa_sce_c1,hold_slack_ns,0.010268
+linosa_sce_c1,hold_slack_ns,0.010272
 linosa_sce_c1,max_delays_ns,17.499
 linosa_sce_c1,period_ns,0.833
-linosa_sce_c1,power_mw,95.2423
-linosa_sce_c1,setup_slack_ns,0.028919
+linosa_sce_c1,power_mw,95.2428
+linosa_sce_c1,setup_slack_ns,0.028859
 linosa_sce_c1,synth_cells,26653
 linosa_sce_c1,timed_endpoints,30350
 linosa_sce_c1,window_rate,0.999687
-linosa_sce_c1,wire_length_um,425921
+linosa_sce_c1,wire_length_um,425925
 linosa_sce_d0,bench_bytes_per_cycle,7.9975
 linosa_sce_d0,bench_cycles,7183
 linosa_sce_d0,bench_idle_end_ns,40532.6

@@ -69,38 +69,39 @@ outline at B0's limits. B1, C0, C1 and D0 are held to B0's limits. Every
 level was laid out again from the mended RTL. Figures come from run
 mends-1, one `make signoff SIGNOFF_ARGS=--record` of all eight levels on the
 development build at commit 0806ae6, with the grade's sign-off at commit
-0999b58 after its last setup and transition fix and C0's and C1's at commit
-b0868c2 after their ECO fixes, unless the row names another run. Power and
+0999b58 after its last setup and transition fix, and C0's and C1's from run
+mends-2 (`make level_c0 level_c1 SIGNOFF_ARGS=--record` at commit f70c549,
+after C0's spare sites were moved), unless the row names another run. Power and
 IR drop are taken over the workload run's
 traffic window, from the bench's traffic_start_ns to its traffic_end_ns.
 Runs are described in [runs/](runs/runs.rst).
 
 | Target (specification) | Limit | A0 | B0 | 5600 grade | B1 | C0 | C1 | 360 | D0 | Run |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | 833 ps; grade: 714 ps; slack >= 0 | +58.5 ps (TT +177.1, FF +220.5) | +58.5 ps (TT +176.5, FF +220.3) | +2.3 ps (TT +81.6, FF +118.0) | +29.0 ps (TT +174.1, FF +220.1) | ? ps (TT ?, FF ?) | ? ps (TT ?, FF ?) | +15.4 ps (TT +156.3, FF +212.5) | +30.6 ps (TT +140.1, FF +204.0) | mends-1 |
-| Setup in shift mode at SS (100 MHz) | slack >= 0 | +5.16 ns | +5.16 ns | +5.30 ns | +5.16 ns | ? ns | ? ns | +5.29 ns | +5.07 ns | mends-1 |
-| Hold at SS and FF | A0: 5 ps uncertainty; the others: 10 ps | +43.3 ps SS, +16.5 ps FF (5 ps) | +42.6 ps SS, +11.5 ps FF (10 ps) | +41.8 ps SS, +13.6 ps FF (10 ps) | +40.4 ps SS, +10.5 ps FF (10 ps) | ? ps SS, ? ps FF (10 ps) | ? ps SS, ? ps FF (10 ps) | +44.3 ps SS, +14.5 ps FF (10 ps) | +44.6 ps SS, +13.7 ps FF (10 ps) | mends-1 |
-| Data-net transition at SS | A0 120 ps, the others 90 ps | 95.0 ps worst, 0 over 120 | 81.9 ps worst, 0 over 90 | 78.3 ps worst, 0 over 90 | 81.9 ps worst, 0 over 90 | ? | ? | 73.5 ps worst, 0 over 90 | 73.8 ps worst, 0 over 90 | mends-1 |
-| Clock-net transition at SS, every input pin of a clock net | 60 ps | 54.6 ps | 54.9 ps | ? | 54.9 ps | 54.9 ps | 54.9 ps | 55.9 ps | 58.4 ps | mends-1, own check |
-| Port budgets (300 / 320 / 450 ps, 2.5 ns) | as stated | met in func and shift | met in func and shift | met in func and shift | met in func and shift | ? | ? | met in func and shift | met in func and shift | mends-1 |
-| Port-register skew, core_clk | 5% of the period: 41.6 ps, grade 35.7 ps | 26.6 ps (own), 26.6 ps (sign-off) | 26.7 ps (own), 26.7 ps (sign-off) | ? ps (own), 22.7 ps (sign-off) | 23.0 ps (own), 26.4 ps (sign-off) | 23.1 ps (own), ? ps (sign-off) | 23.1 ps (own), ? ps (sign-off) | 32.7 ps (own), 28.4 ps (sign-off) | 30.3 ps (own), 36.5 ps (sign-off) | mends-1 |
-| Static IR drop per rail, at the sustained rate (traffic window) | 3% (locked), 2% block share (goal); grade with macro power scaled by 1.4/1.2 | 1.62% | 1.62% | 1.79% | 1.66% | ? | ? | 1.71% | 1.50% | mends-1 |
-| ECO size, instances added, resized, moved or removed | 5% of the start: A0's 44,489 for B0, B0's 44,554 for B1, B1's 45,064 for C0 without spares; C1: none | n/a | 240, 0.54% (frozen check) | n/a | 536, 1.20% (frozen check) | 40 and the 498 spares, 0.09% without the spares (frozen check) | 0 added, removed, resized and moved; 9 nets rerouted (frozen check) | n/a (laid out from the netlist) | 7 added and 15 resized, 0.04% (its ECO on its own routed layout) | mends-1 |
-| Spare groups (C0, C1, 360, D0) | every standard cell within 40 um of a spare | n/a | n/a | n/a | n/a | 36 groups, 498 cells, 30 flip-flops, 6 groups without one; 40.74 um worst, 16 cells beyond 40 um (missed) | 2 spares used, 496 free | 36 groups, 498 cells, 30 flip-flops, all free; 29.2 um worst | 36 groups, 498 cells, 30 flip-flops, all free; 32.1 um worst | mends-1, own check |
+| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | 833 ps; grade: 714 ps; slack >= 0 | +58.5 ps (TT +177.1, FF +220.5) | +58.5 ps (TT +176.5, FF +220.3) | +2.3 ps (TT +81.6, FF +118.0) | +29.0 ps (TT +174.1, FF +220.1) | +28.9 ps (TT +174.7, FF +219.9) | +28.9 ps (TT +174.7, FF +219.9) | +15.4 ps (TT +156.3, FF +212.5) | +30.6 ps (TT +140.1, FF +204.0) | mends-1 |
+| Setup in shift mode at SS (100 MHz) | slack >= 0 | +5.16 ns | +5.16 ns | +5.30 ns | +5.16 ns | +5.16 ns | +5.16 ns | +5.29 ns | +5.07 ns | mends-1 |
+| Hold at SS and FF | A0: 5 ps uncertainty; the others: 10 ps | +43.3 ps SS, +16.5 ps FF (5 ps) | +42.6 ps SS, +11.5 ps FF (10 ps) | +41.8 ps SS, +13.6 ps FF (10 ps) | +40.4 ps SS, +10.5 ps FF (10 ps) | +41.1 ps SS, +10.3 ps FF (10 ps) | +41.1 ps SS, +10.3 ps FF (10 ps) | +44.3 ps SS, +14.5 ps FF (10 ps) | +44.6 ps SS, +13.7 ps FF (10 ps) | mends-1 |
+| Data-net transition at SS | A0 120 ps, the others 90 ps | 95.0 ps worst, 0 over 120 | 81.9 ps worst, 0 over 90 | 78.3 ps worst, 0 over 90 | 81.9 ps worst, 0 over 90 | 81.9 ps worst, 0 over 90 | 81.9 ps worst, 0 over 90 | 73.5 ps worst, 0 over 90 | 73.8 ps worst, 0 over 90 | mends-1 |
+| Clock-net transition at SS, every input pin of a clock net | 60 ps | 54.6 ps | 54.9 ps | 54.4 ps | 54.9 ps | 54.9 ps | 54.9 ps | 55.9 ps | 58.4 ps | mends-1, own check |
+| Port budgets (300 / 320 / 450 ps, 2.5 ns) | as stated | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | mends-1 |
+| Port-register skew, core_clk | 5% of the period: 41.6 ps, grade 35.7 ps | 26.6 ps (own), 26.6 ps (sign-off) | 26.7 ps (own), 26.7 ps (sign-off) | 23.1 ps (own), 22.7 ps (sign-off) | 23.0 ps (own), 26.4 ps (sign-off) | 23.1 ps (own), 26.3 ps (sign-off) | 23.1 ps (own), 26.3 ps (sign-off) | 32.7 ps (own), 28.4 ps (sign-off) | 30.3 ps (own), 36.5 ps (sign-off) | mends-1 |
+| Static IR drop per rail, at the sustained rate (traffic window) | 3% (locked), 2% block share (goal); grade with macro power scaled by 1.4/1.2 | 1.62% | 1.62% | 1.79% | 1.66% | 1.66% | 1.66% | 1.71% | 1.50% | mends-1 |
+| ECO size, instances added, resized, moved or removed | 5% of the start: A0's 44,489 for B0, B0's 44,554 for B1, B1's 45,064 for C0 without spares; C1: none | n/a | 240, 0.54% (frozen check) | n/a | 536, 1.20% (frozen check) | 46 and the 498 spares, 0.10% without the spares (frozen check) | 0 added, removed, resized and moved; 9 nets rerouted (frozen check) | n/a (laid out from the netlist) | 7 added and 15 resized, 0.04% (its ECO on its own routed layout) | mends-1 |
+| Spare groups (C0, C1, 360, D0) | every standard cell within 40 um of a spare | n/a | n/a | n/a | n/a | 36 groups, 498 cells, 30 flip-flops, 6 groups without one; 33.8 um worst | 2 spares used, 496 free | 36 groups, 498 cells, 30 flip-flops, all free; 29.2 um worst | 36 groups, 498 cells, 30 flip-flops, all free; 32.1 um worst | mends-1, own check |
 | Hold buffers | 8% of standard-cell area | 0.86% | 0.86% | 1.04% | 0.86% | 0.87% | 0.87% | 1.23% | 1.13% | mends-1, own check |
 | SLVT share | 35% of cells | 0% | 0% | 15.12% | 0% | 0% | 0% | 0% | 0% | mends-1, own check |
 | Frozen parts against A0 (B1: against B0; C0: against B1; C1: against C0) | B0: outline, pins, pin order, ports, clock tree, logic; grade: outline, pins, pin order, ports; B1: outline, pins, pin order, ports, clock tree but new sinks; C0: as B1, and placement; C1: outline, pins, pin order, ports, clock tree, base layers; 360 and D0: pin order, ports | n/a | 0 changes | 0 changes | 0 changes but the new clock-tree sinks | 0 changes but 30 new clock-tree sinks (the spare flip-flops) | 0 changes, base layers included | 0 changes (pin order and ports against A0) | 0 changes (pin order and ports against A0) | mends-1 |
 | Equivalence to A0's netlist or the RTL | proved | to RTL | B0 to A0: EQUIVALENT | to RTL | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to C1's patched synthesis and RTL: EQUIVALENT | to D0's patched synthesis and RTL: EQUIVALENT | mends-1 |
 | Latency, input beat to output-buffer write, without back-pressure | 13 cycles | 13 cycles at worst for strings of 1 byte or more (12 with every closing length taken first); zero-length strings excepted | same | same (in cycles) | same | same | same | same | same | port-defects, latency-trace, mends-1 bench |
-| Throughput | one 8-byte window per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | ? windows per cycle | ? windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | mends-1 |
+| Throughput | one 8-byte window per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | mends-1 |
 | Outline | die area at most 40,420 um2, aspect 4.99 to 5.01; 360: 32,336 um2, 3.99 to 4.01 | 449.55 x 89.91 um, 40,419 um2, 5.00 | same (frozen) | same (frozen) | same (frozen) | same (frozen) | same (frozen) | 359.64 x 89.91 um, 32,335 um2, 4.00 | A0's, by query | mends-1 |
 | Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | same | same | same | same | same | same | same | mends-1 |
-| Size | locked ceiling 96,000 cells | 25,905 synthesized, 35,962 placed | 25,905 synthesized, 36,027 placed | 26,152 synthesized, 42,672 placed | 26,363 synthesized, 36,537 placed | ? synthesized, ? placed | ? synthesized, ? placed | 26,653 synthesized, 41,788 placed | 26,641 synthesized, 41,548 placed | mends-1 |
-| Power at the sustained rate (the workload run's traffic window) | not limited | 95.0 mW, of it 76.9 mW in the macro models | 95.0 mW, of it 76.9 mW in the macro models | 112.9 mW, of it 89.4 mW in the macro models | 95.2 mW, of it 76.9 mW in the macro models | ? mW, of it ? mW in the macro models | ? mW, of it ? mW in the macro models | 96.0 mW, of it 76.8 mW in the macro models | 88.9 mW, of it 69.6 mW in the macro models | mends-1 |
+| Size | locked ceiling 96,000 cells | 25,905 synthesized, 35,962 placed | 25,905 synthesized, 36,027 placed | 26,152 synthesized, 42,672 placed | 26,363 synthesized, 36,537 placed | 26,672 synthesized, 37,081 placed | 26,653 synthesized, 37,081 placed | 26,653 synthesized, 41,788 placed | 26,641 synthesized, 41,548 placed | mends-1 |
+| Power at the sustained rate (the workload run's traffic window) | not limited | 95.0 mW, of it 76.9 mW in the macro models | 95.0 mW, of it 76.9 mW in the macro models | 112.9 mW, of it 89.4 mW in the macro models | 95.2 mW, of it 76.9 mW in the macro models | 95.2 mW, of it 76.9 mW in the macro models | 95.2 mW, of it 76.9 mW in the macro models | 96.0 mW, of it 76.8 mW in the macro models | 88.9 mW, of it 69.6 mW in the macro models | mends-1 |
 | Power at idle (D0's idle phase, tables loaded, no traffic) | not limited; D0: no macro clocked | n/a | n/a | n/a | n/a | n/a | n/a | n/a | 37.5 mW, every macro's internal power 0 (own check) | mends-1 |
 | Macro clock gates (D0) | each within 10 um of its macro's clock pin; enables met at SS | n/a | n/a | n/a | n/a | n/a | n/a | n/a | 2.5 um farthest (own check); setup met at SS | mends-1 |
-| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | ?, ?, ? | ?, ?, ? | 0, 0, clean | 0, 0, clean | mends-1 |
-| Bench, coverage, mutants | 100% lines and branches; mutants 85% all, 70% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | ?%, ?%; ?% all, ?% control | ?%, ?%; ?% all, ?% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | mends-1 |
+| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | mends-1 |
+| Bench, coverage, mutants | 100% lines and branches; mutants 85% all, 70% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | mends-1 |
 
 Run mends-1 signed the levels off three at a time: four make jobs build the
 layouts and run the proofs, own checks and hand-off views, and at most three
@@ -178,19 +179,14 @@ Closed:
   repaired on routed wires in the route stage and after the ECOs' last
   route; D0's ECO holds data nets 20% under the limit; B1's and C0's ECOs
   find scan enable taps through inverter pairs, and C0 places its spare
-  sites within reach of a clock leaf; C1's metal-only change finds the
+  sites within reach of a clock leaf and then moves them again to the middle
+  of the cells that they serve, which brings the farthest cell from 40.74 to
+  33.8 um from a spare (run mends-2); C1's metal-only change finds the
   needs-core decode by its logic cone, since synthesis renamed the gate
   that it took by name.
 
 Open:
 
-- C0's spare distance: 16 standard cells lie more than 40 um from a spare
-  cell, the worst 40.74 um (u_string_ctrl.u_len_path._5124_, to group 23),
-  against the specification's 40 um, on C0 and so on C1. The ECO's plan on
-  sampled cells gave 34.4 um; the groups' cells stand off their planned
-  sites where the filler space lies, which the plan does not foresee. Two
-  core_clk sites were moved towards their clock leaf, since the port trees
-  of the mended layout reach fewer sites. Not mended in this run.
 - The grade's setup keeps 2.3 ps at SS, its hold 13.6 ps at FF, and D0's
   clock pins 1.6 ps (58.4 of 60 ps by the own check).
 - Zero-length strings: a beat that ends more than eight strings sends its
