@@ -3661,6 +3661,58 @@ package sce_bench_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Beats held back behind a short string
+    // -------------------------------------------------------------------------
+    // A long string, a short one and four strings of 8 to 16 bytes, with the
+    // length after the short one offered 20 cycles late. The short length is
+    // held while the long string is scanned, so beats may not run ahead of the
+    // scan, and no beat is taken before the closing length of the window
+    // before. Only the column's first beats may come before their lengths.
+    task short_behind_long();
+      sce_column   column;
+      byte_queue_t text;
+      int          beat_base;
+      int          len_base;
+      int          closing;
+      int          pairs;
+      int          early;
+      set_ready(READY_ON, 100, READY_ON, 100);
+      set_gaps(0, 1, 0, 1);
+      early = 0;
+      pairs = 0;
+      for (int count = 0; count < 30; count++) begin
+        column = new();
+        text   = word_text(test_random, test_random.range(48, 96));
+        column.add_string(text);
+        text = word_text(test_random, test_random.range(1, 7));
+        column.add_string(text);
+        repeat (4) begin
+          text = word_text(test_random, test_random.range(8, 16));
+          column.add_string(text);
+        end
+        beat_base = next_serial;
+        len_base  = next_len_serial;
+        send_column(column, dut_table);
+        len_queue[len_queue.size() - 4].gap = 20;
+        wait_drained(4000, "short string behind a long one");
+        for (int beat = 1; beat < column.beat_count(); beat++) begin
+          closing = len_base + closing_string(column, beat - 1);
+          pairs++;
+          if (accept_cycle[beat_base + beat] <= len_accept_cycle[closing]) begin
+            early++;
+            if (early <= 3) begin
+              fail($sformatf("short string behind a long one: beat %0d of column %0d taken at edge %0d, the closing length of the window before at edge %0d",
+                             beat, column_serial - 1, accept_cycle[beat_base + beat], len_accept_cycle[closing]));
+            end
+          end
+        end
+      end
+      note($sformatf("short string behind a long one: %0d of %0d beats taken before the closing length of the window before",
+                     early, pairs));
+      check_counters("short string behind a long one");
+    endtask
+
+    // -------------------------------------------------------------------------
     // Latency of every line with short strings
     // -------------------------------------------------------------------------
     // Columns of 2 to 8 beats with no more strings than beats, so that the
@@ -3833,58 +3885,6 @@ package sce_bench_pkg;
       check_counters("short latency");
     endtask
 
-
-    // -------------------------------------------------------------------------
-    // Beats held back behind a short string
-    // -------------------------------------------------------------------------
-    // A long string, a short one and four strings of 8 to 16 bytes, with the
-    // length after the short one offered 20 cycles late. The short length is
-    // held while the long string is scanned, so beats may not run ahead of the
-    // scan, and no beat is taken before the closing length of the window
-    // before. Only the column's first beats may come before their lengths.
-    task short_behind_long();
-      sce_column   column;
-      byte_queue_t text;
-      int          beat_base;
-      int          len_base;
-      int          closing;
-      int          pairs;
-      int          early;
-      set_ready(READY_ON, 100, READY_ON, 100);
-      set_gaps(0, 1, 0, 1);
-      early = 0;
-      pairs = 0;
-      for (int count = 0; count < 30; count++) begin
-        column = new();
-        text   = word_text(test_random, test_random.range(48, 96));
-        column.add_string(text);
-        text = word_text(test_random, test_random.range(1, 7));
-        column.add_string(text);
-        repeat (4) begin
-          text = word_text(test_random, test_random.range(8, 16));
-          column.add_string(text);
-        end
-        beat_base = next_serial;
-        len_base  = next_len_serial;
-        send_column(column, dut_table);
-        len_queue[len_queue.size() - 4].gap = 20;
-        wait_drained(4000, "short string behind a long one");
-        for (int beat = 1; beat < column.beat_count(); beat++) begin
-          closing = len_base + closing_string(column, beat - 1);
-          pairs++;
-          if (accept_cycle[beat_base + beat] <= len_accept_cycle[closing]) begin
-            early++;
-            if (early <= 3) begin
-              fail($sformatf("short string behind a long one: beat %0d of column %0d taken at edge %0d, the closing length of the window before at edge %0d",
-                             beat, column_serial - 1, accept_cycle[beat_base + beat], len_accept_cycle[closing]));
-            end
-          end
-        end
-      end
-      note($sformatf("short string behind a long one: %0d of %0d beats taken before the closing length of the window before",
-                     early, pairs));
-      check_counters("short string behind a long one");
-    endtask
 
     // =========================================================================
     // White-box probes
