@@ -109,19 +109,27 @@ sign-off runs go at once, four jobs each, since a sign-off run takes up to
 about 11 GB in its own process and 2.4 GB for each timing job beside it.
 The stages that route keep eight threads whatever the job count, and the
 other stages give the same layouts at any count. CI (`.ci/run`, empty HOME,
-clean clone) passed on commit 8acd113 (29 steps in 17.5 minutes); the commits after it change only the README, the documents, the run records and runs/signoff.csv.
+clean clone) passed on commit c425355 (29 steps in 15.7 minutes); the
+commits after it add the bench's short-behind-long phase, move the
+revisions' bench patches with it, and change the README.
 
 ## Status
 
-The release candidate of release 1.6 is commit 14ff17c, which holds every
-level laid out again from the mended RTL. Its sign-off is run mends-1, on the
-development build: `SIGNOFF PASS linosa_sce: 27 passed`, `SIGNOFF PASS linosa_sce_b0: 28 passed`, `SIGNOFF PASS linosa_sce_b1: 28 passed`, `SIGNOFF PASS linosa_sce_c0: 28 passed`, `SIGNOFF PASS linosa_sce_c1: 28 passed`, `SIGNOFF PASS linosa_sce_5600: 28 passed`, `SIGNOFF PASS linosa_sce_360: 28 passed` and `SIGNOFF PASS linosa_sce_d0: 28 passed`, each with `--record` (which puts the record check out of the run). B0 was proved equivalent to A0, and B1, C0,
-C1, the derivative and D0 each to its patched synthesis and patched RTL,
-with scan_en at 0. The project's own checks passed on every layout but one
-(7 on A0 and the grade, 8 on B0, 9 on B1 and C1, 10 of 11 on C0, 11 on the derivative, 12 on D0, and D0's idle power check), and C0's spare distance is missed by 0.74 um (see Open). No release
-run (a clean checkout of the candidate built and signed off by one `make
-signoff SIGNOFF_ARGS=--release`) was made of it yet, so release 1.6 is not
-signed off at the release bars. Release 1.5 was commit 6092df9, release 1.4
+Release 1.6 holds every level laid out again from the mended RTL. Its
+development sign-off is run mends-1, with C0 and C1 signed off again in run
+mends-2 after C0's spare sites were moved: `SIGNOFF PASS linosa_sce: 27
+passed`, `SIGNOFF PASS linosa_sce_b0: 28 passed`, `SIGNOFF PASS
+linosa_sce_b1: 28 passed`, `SIGNOFF PASS linosa_sce_c0: 28 passed`,
+`SIGNOFF PASS linosa_sce_c1: 28 passed`, `SIGNOFF PASS linosa_sce_5600: 28
+passed`, `SIGNOFF PASS linosa_sce_360: 28 passed` and `SIGNOFF PASS
+linosa_sce_d0: 28 passed`, each with `--record` (which puts the record
+check out of the run). B0 was proved equivalent to A0, and B1, C0, C1, the
+derivative and D0 each to its patched synthesis and patched RTL, with
+scan_en at 0. The project's own checks passed on every layout (7 on A0 and
+the grade, 8 on B0, 9 on B1 and C1, 11 on C0 and the derivative, 12 on D0,
+and D0's idle power check). No release run (a clean checkout built and
+signed off by one `make signoff SIGNOFF_ARGS=--release`) has been made of
+it yet. Release 1.5 was commit 6092df9, release 1.4
 commit 3c48d23, release 1.3 commit 3d9f8e2, release 1.2 commit 58770e1,
 release 1.1 commit 8ddb436, and release 1.0 commit 7f88b1f.
 
@@ -187,6 +195,8 @@ Closed:
 
 Open:
 
+- The release run of release 1.6, one `make signoff SIGNOFF_ARGS=--release`
+  on a clean checkout, has not been made yet.
 - The grade's setup keeps 2.3 ps at SS, its hold 13.6 ps at FF, and D0's
   clock pins 1.6 ps (58.4 of 60 ps by the own check).
 - Zero-length strings: a beat that ends more than eight strings sends its
@@ -203,10 +213,18 @@ Open:
   of lengths and beats.
 - Mutants 31 and 103 of sign-off's draw, in the new logic, survive on every
   level besides 9 and 11. Mutant 31 (the scanned windows' ends limit at 17
-  instead of 16) only makes the block faster, and no documented rule at the
-  ports tells it apart; mutant 103, one slot's term of the long-lengths flag
-  forced, was not caught by the new phase that catches all three slots
-  forced. Mutant 11, an always-open clock gate, changes no port output in
+  instead of 16) took beats at the same edges as the design in every
+  traffic mix tried, and no documented rule at the ports was found that
+  tells it apart. Mutant 103 forces the long-lengths term of the third
+  held length. The bench's short_columns run now checks, in its
+  short-behind-long phase, that no beat is taken before the closing length
+  of the window before while a short length waits behind a long string
+  (the encoder specification, section 4.2); that phase catches the same
+  mutation in the first held length (12 of 446 beats early) but not in the
+  third, where the two long lengths ahead of it keep every early beat
+  within the documented allowance. Line-by-line latency sweeps of the
+  third-slot form found no line over the port limit. Neither is proved
+  equivalent. Mutant 11, an always-open clock gate, changes no port output in
   normal operation (run bench-1.3), but its effect at the first edge of a
   core reset is argued and simulated, not proved. Mutant 9, the carry into
   bits 31:24 of BYTES_OUT, needs 2^24 code bytes, which do not fit the
