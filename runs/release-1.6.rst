@@ -13,8 +13,9 @@ grade, the derivative and D0 by their own runs. The layouts that the
 released settings gave on the mended netlists did not pass, and the flow was
 changed in the steps below before run mends-1, one ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` on the development build that renewed
-runs/signoff.csv. No release run on a clean checkout was made of the
-candidate.
+runs/signoff.csv. C0 and C1 were signed off again in run mends-2, and the
+release run, release-13, built and signed off every level from a clean
+checkout (sections 3 and 4).
 
 1. Flow changes
 ---------------
@@ -138,8 +139,53 @@ runs/signoff.csv holds C0's and C1's figures from this run.
 4. Release run
 --------------
 
-The release run, one ``make signoff SIGNOFF_ARGS=--release`` on a clean
-checkout of the candidate, was not made yet. Run mends-1's and mends-2's
-layouts come from the committed scripts at the commits above, and the
-stages give the same layout at any thread count but for routing, which
-keeps eight threads.
+Run release-13 was one ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on
+a clean checkout of commit 861bea9, in a checkout that holds the locked
+copy beside it, so the lock check ran. It took 1 h 21 min, and the
+machine had at most 36.1 GB of 48 GB in use (sampled every 30 s, with a CI
+run beside it for its first 18 minutes). The verdicts were::
+
+   SIGNOFF PASS linosa_sce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_c1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_5600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_360: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_d0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS own_checks: 7, 8, 9, 11, 9, 7, 11 and 12 checks passed (A0, B0, B1, C0, C1, grade, 360, D0)
+   PASS macro_idle_power: none of the 13 macros draws internal power in the idle window
+   PASS pin_order_check: pin order of A0, B0, 5600, b1, c0, c1, d0, 360 identical
+
+The eleven proofs were EQUIVALENT: B0 to A0, and B1, C0, C1, the derivative
+and D0 each to its patched synthesis and that synthesis to its patched RTL.
+The record check passed on every level, so every recorded figure of
+runs/signoff.csv was measured again. All eight hand-off folders were
+written. The DEFs are byte for byte those of runs mends-1 and mends-2:
+
+========  ============  ========  ============
+Level     DEF md5       Level     DEF md5
+========  ============  ========  ============
+A0        53760ed5...   C1        16836aa2...
+B0        11633aac...   grade     8a987484...
+B1        3c03746b...   360       151b4d4a...
+C0        64f27128...   D0        7afa2a9d...
+========  ============  ========  ============
+
+Mutants stood at 90% of all and 95% of control on every level, with 9, 11,
+31 and 103 surviving (31 is drawn as 32 on D0). Line and branch coverage
+were 100%. CI (``.ci/run``, clean clone, empty HOME) passed on the same
+commit, 29 steps in 18.4 minutes.
+
+5. Bench
+--------
+
+The release adds the short-behind-long phase to the bench's short_columns
+run: 30 columns of a long string, a short one and four strings of 8 to 16
+bytes, with the length after the short one offered 20 cycles late. Every
+beat after a column's first must be taken after the closing length of the
+window before (the encoder specification, section 4.2). On the RTL, 0 of
+446 beats came early. With the held-length queue's long term forced in its
+first slot, 12 of 446 did, and the bench failed. The same term forced in
+the third slot, which is sign-off's mutant 103, and mutant 31 were not
+caught, and both stay open.

@@ -89,6 +89,14 @@ mends-1, 360                  0806ae6   360 sign.  +15.4     0         +14.5 (10
 mends-1, D0                   0806ae6   D0 sign.   +30.6     0         +13.7 (10 ps)  n/a       0        n/a
 mends-2, C0                   f70c549   C0 sign.   +28.9     0         +10.3 (10 ps)  n/a       0        n/a
 mends-2, C1                   f70c549   C1 sign.   +28.9     0         +10.3 (10 ps)  n/a       0        n/a
+release-13, A0                861bea9   release    +58.5     0         +16.5          n/a       0        5,305
+release-13, B0                861bea9   release    +58.5     0         +11.5 (10 ps)  n/a       0        5,310
+release-13, B1                861bea9   release    +29.0     0         +10.5 (10 ps)  n/a       0        5,373
+release-13, C0                861bea9   release    +28.9     0         +10.3 (10 ps)  n/a       0        5,432
+release-13, C1                861bea9   release    +28.9     0         +10.3 (10 ps)  n/a       0        5,432
+release-13, 5600              861bea9   release    +2.3      0         +13.6 (10 ps)  n/a       0        5,818
+release-13, 360               861bea9   release    +15.4     0         +14.5 (10 ps)  n/a       0        5,882
+release-13, D0                861bea9   release    +30.6     0         +13.7 (10 ps)  n/a       0        5,852
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst
@@ -140,7 +148,9 @@ runs that showed them, and the release run are recorded in `release-1.6
 <release-1.6.rst>`_; the mends themselves in `port-defects
 <port-defects.rst>`_. mends-2 signed C0 and C1 off again, with
 ``--record``, after C0's spare sites were moved; the same record gives the
-cause.
+cause. release-13 is the release run of release 1.6, one ``make signoff``
+with ``--release`` on a clean checkout of commit 861bea9 that built and
+signed off all eight levels, recorded in the same file.
 
 Other records are listed below.
 

@@ -37,10 +37,10 @@ the lookup zone.
 ![B1 ECO cells](doc/images/b1_eco.png)
 
 The next picture marks C0's 36 spare groups in blue and the ID and repair
-cells that its ECO added in red (run mends-1). The one after it shows the
+cells that its ECO added in red (run mends-2). The one after it shows the
 register port of C1 (x = 45 to 100 um, y = 62 to 90 um): the two spares
 and the four ID tie cells that the metal-only change uses in blue, and the
-nets that it routed again in magenta (run mends-1).
+nets that it routed again in magenta (run mends-2).
 
 ![C0 spare groups](doc/images/c0_eco.png)
 
@@ -74,7 +74,9 @@ mends-2 (`make level_c0 level_c1 SIGNOFF_ARGS=--record` at commit f70c549,
 after C0's spare sites were moved), unless the row names another run. Power and
 IR drop are taken over the workload run's
 traffic window, from the bench's traffic_start_ns to its traffic_end_ns.
-Runs are described in [runs/](runs/runs.rst).
+Run release-13, the release run on a clean checkout of commit 861bea9,
+built the same DEFs byte for byte and its record check measured every
+recorded figure again. Runs are described in [runs/](runs/runs.rst).
 
 | Target (specification) | Limit | A0 | B0 | 5600 grade | B1 | C0 | C1 | 360 | D0 | Run |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -109,28 +111,25 @@ sign-off runs go at once, four jobs each, since a sign-off run takes up to
 about 11 GB in its own process and 2.4 GB for each timing job beside it.
 The stages that route keep eight threads whatever the job count, and the
 other stages give the same layouts at any count. CI (`.ci/run`, empty HOME,
-clean clone) passed on commit c425355 (29 steps in 15.7 minutes); the
-commits after it add the bench's short-behind-long phase, move the
-revisions' bench patches with it, and change the README.
+clean clone) passed on commit 861bea9 (29 steps in 18.4 minutes); the
+commits after it change only the README and the run records.
 
 ## Status
 
-Release 1.6 holds every level laid out again from the mended RTL. Its
-development sign-off is run mends-1, with C0 and C1 signed off again in run
-mends-2 after C0's spare sites were moved: `SIGNOFF PASS linosa_sce: 27
-passed`, `SIGNOFF PASS linosa_sce_b0: 28 passed`, `SIGNOFF PASS
-linosa_sce_b1: 28 passed`, `SIGNOFF PASS linosa_sce_c0: 28 passed`,
-`SIGNOFF PASS linosa_sce_c1: 28 passed`, `SIGNOFF PASS linosa_sce_5600: 28
-passed`, `SIGNOFF PASS linosa_sce_360: 28 passed` and `SIGNOFF PASS
-linosa_sce_d0: 28 passed`, each with `--record` (which puts the record
-check out of the run). B0 was proved equivalent to A0, and B1, C0, C1, the
-derivative and D0 each to its patched synthesis and patched RTL, with
-scan_en at 0. The project's own checks passed on every layout (7 on A0 and
-the grade, 8 on B0, 9 on B1 and C1, 11 on C0 and the derivative, 12 on D0,
-and D0's idle power check). No release run (a clean checkout built and
-signed off by one `make signoff SIGNOFF_ARGS=--release`) has been made of
-it yet. Release 1.5 was commit 6092df9, release 1.4
-commit 3c48d23, release 1.3 commit 3d9f8e2, release 1.2 commit 58770e1,
+Release 1.6 is commit 861bea9, which holds every level laid out again from
+the mended RTL. It is signed off by run release-13, one `make signoff
+THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of that commit, which
+built every level and gave `SIGNOFF PASS linosa_sce: 29 passed` and
+`SIGNOFF PASS` with 30 passed for linosa_sce_b0, linosa_sce_b1,
+linosa_sce_c0, linosa_sce_c1, linosa_sce_5600, linosa_sce_360 and
+linosa_sce_d0, the lock and record checks included. B0 was proved
+equivalent to A0, and B1, C0, C1, the derivative and D0 each to its patched
+synthesis and patched RTL, with scan_en at 0. The project's own checks
+passed on every layout (7 on A0 and the grade, 8 on B0, 9 on B1 and C1, 11
+on C0 and the derivative, 12 on D0, and D0's idle power check), and all
+eight hand-off folders were written. Its DEFs are byte for byte those of
+runs mends-1 and mends-2, whose figures the table gives (runs/release-1.6.rst).
+Release 1.5 was commit 6092df9, release 1.4 commit 3c48d23, release 1.3 commit 3d9f8e2, release 1.2 commit 58770e1,
 release 1.1 commit 8ddb436, and release 1.0 commit 7f88b1f.
 
 The RTL was mended at commits edeb244, 139fe51 and 453c68d for four
@@ -192,11 +191,14 @@ Closed:
   33.8 um from a spare (run mends-2); C1's metal-only change finds the
   needs-core decode by its logic cone, since synthesis renamed the gate
   that it took by name.
+- The bench's short_columns run checks, in its short-behind-long phase,
+  that no beat is taken before the closing length of the window before
+  while a short length waits behind a long string.
+- Release 1.6 signed off at the release bars on a clean checkout (run
+  release-13).
 
 Open:
 
-- The release run of release 1.6, one `make signoff SIGNOFF_ARGS=--release`
-  on a clean checkout, has not been made yet.
 - The grade's setup keeps 2.3 ps at SS, its hold 13.6 ps at FF, and D0's
   clock pins 1.6 ps (58.4 of 60 ps by the own check).
 - Zero-length strings: a beat that ends more than eight strings sends its
@@ -212,7 +214,7 @@ Open:
   bench's, seen to hold in seven cases; it is not proved for every pattern
   of lengths and beats.
 - Mutants 31 and 103 of sign-off's draw, in the new logic, survive on every
-  level besides 9 and 11. Mutant 31 (the scanned windows' ends limit at 17
+  level besides 9 and 11 (31 is drawn as 32 on D0). Mutant 31 (the scanned windows' ends limit at 17
   instead of 16) took beats at the same edges as the design in every
   traffic mix tried, and no documented rule at the ports was found that
   tells it apart. Mutant 103 forces the long-lengths term of the third
