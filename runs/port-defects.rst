@@ -147,3 +147,18 @@ beat, 16 with 16 and 91 with 100 in directed runs, and 26 at worst in random
 traffic with runs of them. Mending it needs string ends carried as runs or
 windows issued out of order, a change of the length path's architecture.
 The documents state the exception.
+
+The cause was read again in the RTL for release 1.6. String control counts
+a window's ends beyond its eighth by position (sce_len_scanner) and issues
+them after the window in ends-only windows of up to eight ends, each
+followed by a free cycle. Each needs a free entry of the 32-entry length
+FIFO for every end (sce_len_path), and the FIFO empties at one entry per
+cycle, the rate of m_len, so the window behind them waits about one cycle
+for each end once the FIFO is full. Its closing length was taken before
+they were scanned, so the wait counts in its latency. Zero-length strings
+at a window's start go ahead in ends-only windows while scanning goes on,
+and each such window takes an issue cycle, which the 13-cycle worst case,
+with no cycle in reserve, cannot absorb. A bound therefore needs each
+position's ends to take one FIFO entry with a count that m_len expands, and
+ends-only windows to issue beside a window with bytes; neither was
+attempted.
