@@ -16,6 +16,12 @@ module sce_len_input
   output logic        s_len_ready,
   input  logic        stop,
 
+  // Length credit while zero-length strings wait
+  input  logic        zeros_ahead,
+  input  logic        zero_taken,
+  input  logic        entry_popped,
+  input  logic        wide_released,
+
   // Oldest length, taken by the scanner
   output logic        head_valid,
   output logic [30:0] head_length,
@@ -25,6 +31,7 @@ module sce_len_input
   output logic        head_select,
   output logic [5:0]  head_low_held,
   output logic [5:0]  head_low_input,
+  output logic        head_zero,
   output logic        queue_long,
   input  logic        take
 );
@@ -58,7 +65,7 @@ module sce_len_input
   // --------------------------------------------------------------------------
   // Length queue
   // --------------------------------------------------------------------------
-  logic [32:0]            held [INPUT_DEPTH];
+  logic [33:0]            held [INPUT_DEPTH];
   logic [INPUT_DEPTH-1:0] held_valid;
   logic [2:0]             held_count;
   logic [2:0]             kept_count;
@@ -70,8 +77,8 @@ module sce_len_input
   logic                   pop;
   logic                   push;
   logic [30:5]            head_high;
-  logic [6:0]             head_fast;
-  logic [32:0]            in_entry;
+  logic [7:0]             head_fast;
+  logic [33:0]            in_entry;
 
   always_comb begin
     held_count = 3'd0;
@@ -80,9 +87,9 @@ module sce_len_input
     end
   end
 
-  // Each length carries the flag of a short string, which the scanner's low
-  // five bits of arithmetic rely on
-  assign in_entry = {in_data[30:0] < 31'(LONG_STRING), in_data};
+  // Each length carries the flags of a zero-length and a short string, which
+  // the scanner's decisions and its low five bits of arithmetic rely on
+  assign in_entry = {in_data[30:0] == '0, in_data[30:0] < 31'(LONG_STRING), in_data};
 
   // The scanner takes straight from the input register when the queue is
   // empty. The bits that its decisions wait for have a select flop of their
@@ -96,7 +103,7 @@ module sce_len_input
   end
 
   assign head_high  = held_valid[0] ? held[0][30:5] : in_entry[30:5];
-  assign head_fast      = head_select ? {held[0][32:31], held[0][4:0]} : {in_entry[32:31], in_entry[4:0]};
+  assign head_fast      = head_select ? {held[0][33:31], held[0][4:0]} : {in_entry[33:31], in_entry[4:0]};
   assign head_low_held  = {held[0][32], held[0][4:0]};
   assign head_low_input = {in_entry[32], in_entry[4:0]};
   assign head_valid = held_valid[0] | in_valid;
@@ -114,6 +121,7 @@ module sce_len_input
   assign head_length = {head_high, head_fast[4:0]};
   assign head_last   = head_fast[5];
   assign head_short  = head_fast[6];
+  assign head_zero   = head_fast[7];
 
   // Every length held is 8 bytes or more, so no window ahead has two ends
   always_comb begin
@@ -144,8 +152,8 @@ module sce_len_input
     logic        load;
     logic        from_input;
     logic        gated_clk;
-    logic [32:0] source;
-    logic [32:0] value;
+    logic [33:0] source;
+    logic [33:0] value;
 
     assign from_input = 3'(slot) >= kept_count;
     assign load       = from_input ? (push & 3'(slot) == kept_count) : pop;
@@ -179,11 +187,51 @@ module sce_len_input
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Length credit
+  // --------------------------------------------------------------------------
+  // A zero-length string's lengths leave on m_len when the next string end
+  // leaves the staging queue, which then stops for them. While such strings
+  // wait, a length is taken only if it and every length taken before it and
+  // not yet out of the queue fit the queue and the long store, so that no
+  // window waits for length credit after its beats and lengths are taken.
+  // A zero-length string gives its claim back when string control counts it.
+  logic [6:0] claims;
+  logic [4:0] wide_claims;
+  logic       zeros_waiting;
+  logic       claims_full;
+  logic       held_zero;
+  logic       in_long;
+
+  always_comb begin
+    held_zero = in_valid & in_entry[33];
+    for (int slot = 0; slot < INPUT_DEPTH; slot++) begin
+      held_zero = held_zero | (held_valid[slot] & held[slot][33]);
+    end
+  end
+
+  assign in_long = in_valid & ~in_entry[32];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claims        <= '0;
+      wide_claims   <= '0;
+      zeros_waiting <= 1'b0;
+    end else begin
+      claims        <= claims + 7'(in_valid) - 7'(zero_taken) - 7'(entry_popped);
+      wide_claims   <= wide_claims + 5'(in_long) - 5'(wide_released);
+      zeros_waiting <= held_zero | zeros_ahead;
+    end
+  end
+
+  assign claims_full = zeros_waiting & ((claims + 7'(in_valid) + 7'(ready) >= 7'(LEN_FIFO))
+                                      | (wide_claims + 5'(in_valid) + 5'(ready) >= 5'(WIDE_DEPTH)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= ~stop & (take ? room_take : room_keep);
+      ready <= ~stop & ~claims_full & (take ? room_take : room_keep);
     end
   end
 

@@ -20,6 +20,14 @@ module sce_len_path
   input  logic        store_hold,
   output logic        credit_ok,
 
+  // Zero-length strings ahead of string ends
+  input  logic                run_push,
+  input  logic [RUN_BITS-1:0] run_count,
+  input  logic                zero_taken,
+  output logic                zeros_queued,
+  output logic                entry_popped,
+  output logic                wide_released,
+
   // Select stage result at E8
   /* verilator lint_off UNUSEDSIGNAL */
   input  select_t     sel,
@@ -43,6 +51,7 @@ module sce_len_path
   typedef struct packed {
     logic                  last;
     logic                  wide;
+    logic                  zeros;
     logic [SHORT_BITS-1:0] length;
   } entry_t;
 
@@ -235,6 +244,7 @@ module sce_len_path
     for (int slot = 0; slot < OFFSETS; slot++) begin
       slot_entry[slot].last   = ends.col_last & (ends.count == 4'(slot + 1));
       slot_entry[slot].wide   = (slot == 0) & ends.long_first;
+      slot_entry[slot].zeros  = ends.zeros[slot];
       slot_entry[slot].length = lengths[slot];
     end
   end
@@ -266,7 +276,8 @@ module sce_len_path
   // The long length is added up after E9, on its way into the long store
   assign new_long_length = new_long_base + 31'(new_long_delta);
 
-  assign strings_added = new_valid ? new_count : 4'd0;
+  // A zero-length string counts when string control takes it
+  assign strings_added = (new_valid ? new_count : 4'd0) + 4'(zero_taken);
 
   // --------------------------------------------------------------------------
   // Length FIFO, up to eight writes per cycle
@@ -384,18 +395,87 @@ module sce_len_path
   end
 
   // --------------------------------------------------------------------------
+  // Zero-length string counts
+  // --------------------------------------------------------------------------
+  // Each count belongs to the next entry marked with zeros, in order. Every
+  // such entry holds a length credit, so the store needs no more places than
+  // the FIFO.
+  localparam int RUN_PLACES = LEN_FIFO;
+  localparam int RUN_INDEX  = $clog2(RUN_PLACES);
+
+  logic [RUN_BITS-1:0] runs [RUN_PLACES];
+  logic [RUN_INDEX:0]  run_write;
+  logic [RUN_INDEX:0]  run_read;
+  logic                run_pop;
+  logic [RUN_BITS-1:0] run_head;
+
+  for (genvar index = 0; index < RUN_PLACES; index++) begin : g_run
+    logic                gated_clk;
+    logic [RUN_BITS-1:0] value;
+
+    sce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (run_push & (run_write[RUN_INDEX-1:0] == RUN_INDEX'(index))),
+      .scan_en   (scan_en),
+      .rst_n     (rst_n),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= run_count;
+    end
+
+    assign runs[index] = value;
+  end
+
+  assign run_head = runs[run_read[RUN_INDEX-1:0]];
+  assign run_pop  = fifo_pop & head.zeros;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_write <= '0;
+      run_read  <= '0;
+    end else begin
+      if (run_push) begin
+        run_write <= run_write + 1'b1;
+      end
+      if (run_pop) begin
+        run_read <= run_read + 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Head register
   // --------------------------------------------------------------------------
-  logic head_clk;
+  // An entry marked with zeros sends its zero-length strings' lengths first,
+  // one per exit, and then its own.
+  logic                head_clk;
+  logic                count_clk;
+  logic                in_zeros;
+  logic                zeros_one;
+  logic [RUN_BITS-1:0] zeros_left;
+  logic                zero_exit;
+  logic                word_exit;
+  logic                kept_last;
+  logic [30:0]         kept_length;
 
+  assign zero_exit  = head_exit & in_zeros;
+  assign word_exit  = head_exit & ~in_zeros;
   assign fifo_valid = write_pointer != read_pointer;
-  assign fifo_pop   = fifo_valid & (~head_valid | head_exit);
+  assign fifo_pop   = fifo_valid & (~head_valid | word_exit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      in_zeros   <= 1'b0;
     end else begin
-      head_valid <= fifo_pop | (head_valid & ~head_exit);
+      head_valid <= fifo_pop | (head_valid & ~word_exit);
+      if (fifo_pop) begin
+        in_zeros <= head.zeros;
+      end else if (zero_exit) begin
+        in_zeros <= ~zeros_one;
+      end
     end
   end
 
@@ -408,9 +488,32 @@ module sce_len_path
   );
 
   always_ff @(posedge head_clk) begin
-    head_last   <= head.last;
-    head_length <= head.wide ? long_lengths[wide_read[WIDE_BITS-1:0]] : 31'(head.length);
+    kept_last   <= head.last;
+    kept_length <= head.wide ? long_lengths[wide_read[WIDE_BITS-1:0]] : 31'(head.length);
   end
+
+  sce_clock_gate u_gate_count (
+    .clk       (clk),
+    .enable    (run_pop | zero_exit),
+    .scan_en   (scan_en),
+    .rst_n     (rst_n),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (run_pop) begin
+      zeros_left <= run_head;
+      zeros_one  <= run_head == RUN_BITS'(1);
+    end else begin
+      zeros_left <= zeros_left - 1'b1;
+      zeros_one  <= zeros_left == RUN_BITS'(2);
+    end
+  end
+
+  assign head_last     = kept_last & ~in_zeros;
+  assign head_length   = in_zeros ? '0 : kept_length;
+  assign zeros_queued  = (run_write != run_read) | in_zeros;
+  assign entry_popped  = fifo_pop;
 
   // --------------------------------------------------------------------------
   // Credit: every string end reserves its FIFO entry at window issue
@@ -419,7 +522,6 @@ module sce_len_path
   logic [WIDE_BITS:0] wide_reserved;
   logic [FIFO_BITS:0] free;
   logic [WIDE_BITS:0] wide_free;
-  logic               wide_released;
 
   // Less than a window's credit left in the FIFO, or none in the long store,
   // moves the FIFO's oldest lengths into the overflow store. Without the long

@@ -19,8 +19,15 @@ module sce_len_scanner
   input  logic         head_select,
   input  logic [5:0]   head_low_held,
   input  logic [5:0]   head_low_input,
+  input  logic         head_zero,
   input  logic         queue_long,
   output logic         take,
+
+  // Zero-length strings ahead of each string end
+  output logic                run_push,
+  output logic [RUN_BITS-1:0] run_count,
+  output logic                zero_taken,
+  output logic                zeros_held,
 
   // Next window and its string ends
   output next_window_t offer,
@@ -35,13 +42,6 @@ module sce_len_scanner
   output logic         keeping_pace
 );
 
-  // Bit 1 alone marks the drain
-  typedef enum logic [1:0] {
-    SPARE_IDLE  = 2'b00,
-    SPARE_HELD  = 2'b01,
-    SPARE_DRAIN = 2'b10
-  } spare_state_t;
-
   // --------------------------------------------------------------------------
   // Window being scanned
   // --------------------------------------------------------------------------
@@ -53,7 +53,9 @@ module sce_len_scanner
   logic [3:0]              list_count;
   logic [OFFSETS:1]        mask;
   logic                    long_first;
-  logic                    spare_used;
+  logic [OFFSETS-1:0]      list_zeros;
+  logic                    list_zero_head;
+  logic [OFFSETS-1:1]      list_zero_tail;
 
   // End of a string that lies beyond the window being scanned
   logic                    pend_valid;
@@ -169,59 +171,54 @@ module sce_len_scanner
   // --------------------------------------------------------------------------
   // Step decisions
   // --------------------------------------------------------------------------
-  spare_state_t spare_state;
-  logic         have;
-  logic         place_here;
-  logic         place_next;
-  logic         skip;
-  logic         at_start;
-  logic         into_list;
-  logic         spare_free;
-  logic         chunk_full;
-  logic         close_here;
-  logic         emit;
-  logic         record_full;
-  logic         stall;
-  logic         advance;
-  logic         closes_window;
+  logic have;
+  logic zero_step;
+  logic place_here;
+  logic place_next;
+  logic skip;
+  logic at_start;
+  logic close_here;
+  logic emit;
+  logic record_full;
+  logic advance;
 
+  // A zero-length string other than a column's last is only counted, and the
+  // next string end carries the count. Its end lies at the scan position, so
+  // it never closes a window.
   assign have       = pend_valid | head_valid;
-  assign place_here = have & in_window;
+  assign zero_step  = ~pend_valid & head_zero & ~head_last;
+  assign place_here = have & in_window & ~zero_step;
   assign place_next = have & ~in_window & next_window & ~end_last;
   assign skip       = have & ~in_window & ~place_next;
 
-  // Zero-length strings at a window's start are sent ahead in ends-only windows
   assign at_start   = pend_valid ? (pend_distance[3:0] == 4'd0) : head_at_start;
-  assign into_list  = ~list_count[3];
-  assign spare_free = spare_state == SPARE_IDLE;
-  assign chunk_full = at_start & (list_count == 4'd7) & ~end_last;
   assign close_here = (pend_valid ? (pend_distance[3:0] == 4'd8) : head_at_close) | end_last;
 
-  // Stall on registered state alone: a full record queue, or a full list while
-  // the spare counts still belong to an earlier window
-  assign emit          = (place_here & (close_here | chunk_full)) | place_next | skip;
-  assign stall         = record_full | (~into_list & ~spare_free);
-  assign advance       = have & ~stall;
-  assign take          = advance & ~pend_valid;
-  assign closes_window = advance & ((place_here & close_here) | place_next | skip);
+  // Stall on registered state alone
+  assign emit    = (place_here & close_here) | place_next | skip;
+  assign advance = have & ~record_full;
+  assign take    = advance & ~pend_valid;
 
   // --------------------------------------------------------------------------
   // Record of the window being closed
   // --------------------------------------------------------------------------
   record_t                 record;
   logic [OFFSETS-1:0][3:0] list_added;
+  logic [OFFSETS-1:0]      zeros_added;
   logic [OFFSETS:1]        mask_added;
   logic [OFFSETS:1]        mask_beyond;
   logic                    long_added;
 
-  // A stored end is never at position 8, which closes the window
+  // A stored end is never at position 8, which closes the window. Only
+  // positions 1 to 8 hold an end of a string of 1 byte or more, so a window
+  // never has more than eight ends.
   always_comb begin
     for (int slot = 0; slot < OFFSETS; slot++) begin
       list_added[slot] = {1'b0, list[slot]};
     end
-    if (into_list) begin
-      list_added[list_count[2:0]] = end_position;
-    end
+    list_added[list_count[2:0]]  = end_position;
+    zeros_added                  = list_zeros;
+    zeros_added[list_count[2:0]] = zeros_held;
     mask_added  = mask;
     mask_beyond = '0;
     for (int slot = 1; slot <= OFFSETS; slot++) begin
@@ -238,26 +235,24 @@ module sce_len_scanner
   always_comb begin
     record               = '0;
     record.first         = first;
-    record.overflow      = spare_used;
     record.long_first    = long_first;
     record.count         = list_count;
     record.position      = list_added;
+    record.zeros         = zeros_added;
     record.mask          = mask;
     record.next_end      = end_clip;
     if (place_here) begin
-      if (at_start & (chunk_full | ~first)) begin
-        // Zero-length strings at the window's start: eight of them, or the
-        // column's last ones after a string that ended on the beat boundary.
-        // Their position counts from the window before, where they end.
+      if (at_start & ~first) begin
+        // The column's last string, empty, after a string that ended on the
+        // beat boundary. Its position counts from the window before.
         record.ends_only = 1'b1;
         record.col_last  = end_last;
         record.count     = list_count + 4'd1;
         record.position  = {OFFSETS{4'(BEAT_BYTES)}};
       end else begin
         record.col_last      = end_last;
-        record.overflow      = spare_used | ~into_list;
         record.long_first    = long_added;
-        record.count         = list_count + 4'(into_list);
+        record.count         = list_count + 4'd1;
         record.mask          = mask_added;
         record.last_position = end_position;
       end
@@ -283,19 +278,22 @@ module sce_len_scanner
 
   always_ff @(posedge clk) begin
     if ((list_count == 4'd0) | (advance & place_next)) begin
-      list_head <= end_position[2:0];
+      list_head      <= end_position[2:0];
+      list_zero_head <= zeros_held;
     end
   end
 
   always_ff @(posedge list_clk) begin
     for (int slot = 1; slot < OFFSETS; slot++) begin
       if (list_count == 4'(slot)) begin
-        list_tail[slot] <= end_position[2:0];
+        list_tail[slot]      <= end_position[2:0];
+        list_zero_tail[slot] <= zeros_held;
       end
     end
   end
 
-  assign list = {list_tail, list_head};
+  assign list       = {list_tail, list_head};
+  assign list_zeros = {list_zero_tail, list_zero_head};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -304,35 +302,60 @@ module sce_len_scanner
       list_count <= '0;
       mask       <= '0;
       long_first <= 1'b0;
-      spare_used <= 1'b0;
       pend_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (advance & ~zero_step) begin
       pend_valid <= skip;
-      if (place_here & chunk_full) begin
-        list_count <= '0;
-      end else if (place_here & ~close_here) begin
+      if (place_here & ~close_here) begin
         position   <= end_position;
-        list_count <= list_count + 4'(into_list);
+        list_count <= list_count + 4'd1;
         mask       <= mask_added;
         long_first <= long_added;
-        spare_used <= spare_used | ~into_list;
       end else if (place_next) begin
         position   <= {1'b0, end_beyond};
         first      <= 1'b0;
         list_count <= 4'd1;
         mask       <= mask_beyond;
         long_first <= end_long;
-        spare_used <= 1'b0;
       end else begin
         position   <= '0;
         first      <= place_here & end_last;
         list_count <= '0;
         mask       <= '0;
         long_first <= 1'b0;
-        spare_used <= 1'b0;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Zero-length strings
+  // --------------------------------------------------------------------------
+  // The count restarts at the first zero-length string after a string end, so
+  // it needs no clear. Each count goes to the length path when the next end
+  // is placed, in string order.
+  logic [RUN_BITS-1:0] zeros;
+
+  always_ff @(posedge clk) begin
+    if (advance & zero_step) begin
+      zeros <= zeros_held ? zeros + 1'b1 : RUN_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zeros_held <= 1'b0;
+      zero_taken <= 1'b0;
+    end else begin
+      if (advance & zero_step) begin
+        zeros_held <= 1'b1;
+      end else if (advance & (place_here | place_next)) begin
+        zeros_held <= 1'b0;
+      end
+      zero_taken <= advance & zero_step;
+    end
+  end
+
+  assign run_push  = advance & (place_here | place_next) & zeros_held;
+  assign run_count = zeros;
 
   sce_clock_gate u_gate_pend (
     .clk       (clk),
@@ -355,7 +378,6 @@ module sce_len_scanner
   logic [RECORD_DEPTH-1:0] record_valid;
   logic [RECORD_DEPTH-1:0] record_kept;
   logic [RECORD_DEPTH-1:0] record_next;
-  logic                    draining;
   logic                    record_pop;
   logic                    record_push;
   logic                    ends_full;
@@ -363,7 +385,7 @@ module sce_len_scanner
 
   assign head        = records[0];
   assign record_full = record_valid[RECORD_DEPTH-1] | ends_full;
-  assign record_pop  = issue & ~draining;
+  assign record_pop  = issue;
   assign record_push = advance & emit;
   assign record_kept = record_pop ? {1'b0, record_valid[RECORD_DEPTH-1:1]} : record_valid;
   assign record_next = record_push ? {record_kept[RECORD_DEPTH-2:0], 1'b1} : record_kept;
@@ -439,10 +461,9 @@ module sce_len_scanner
   // --------------------------------------------------------------------------
   // Scan progress for the window former
   // --------------------------------------------------------------------------
-  // Windows with bytes at the head of the queue. The count stops after a
-  // window with spare ends and before an ends-only record, since either one
-  // delays the windows behind it, and it is zero during a drain. Registered
-  // state only.
+  // Windows with bytes at the head of the queue. The count stops before an
+  // ends-only record, which delays the windows behind it. Registered state
+  // only.
   logic [RECORD_DEPTH:0] plain;
   logic                  stopped;
 
@@ -451,7 +472,7 @@ module sce_len_scanner
     scanned_ahead = '0;
     stopped       = 1'b0;
     for (int slot = 0; slot < RECORD_DEPTH; slot++) begin
-      plain[slot+1] = plain[slot] & record_valid[slot] & ~records[slot].ends_only & ~records[slot].overflow;
+      plain[slot+1] = plain[slot] & record_valid[slot] & ~records[slot].ends_only;
       if (plain[slot] & record_valid[slot]) begin
         stopped = stopped | ~plain[slot+1];
         if (!records[slot].ends_only) begin
@@ -459,188 +480,12 @@ module sce_len_scanner
         end
       end
     end
-    if (draining) begin
-      scanned_ahead = '0;
-    end
   end
 
   // More windows will join the count without a window issue, and with only
   // strings of 8 bytes or more ahead each step adds one
-  assign scanning     = draining | (have & ~stopped);
-  assign keeping_pace = have & queue_long & ~stopped & ~draining;
-
-  // --------------------------------------------------------------------------
-  // Spare ends: a window's ends beyond its eighth, counted by position
-  // --------------------------------------------------------------------------
-  logic [RUN_BITS-1:0]  spare [1:OFFSETS-1];
-  logic                 spare_end;
-  logic                 spare_col_last;
-  logic [OFFSETS:1]     spare_nonzero;
-  logic [3:0]           lowest;
-  logic [2:0]           lowest_low;
-  logic                 lowest_long;
-  logic                 lowest_more;
-  logic [3:0]           chunk_position;
-  logic [3:0]           chunk_count;
-  logic                 chunk_last;
-  logic                 chunk_stale;
-  logic                 spare_add;
-  logic                 spare_take;
-
-  assign draining   = spare_state[1];
-  assign spare_add  = advance & place_here & ~into_list;
-  assign spare_take = issue & draining;
-
-  logic [OFFSETS-1:1]   spare_long;
-  logic [OFFSETS-1:1]   spare_more;
-
-  assign spare_nonzero[OFFSETS] = spare_end;
-
-  // Lowest position with spare ends, up to eight of them per window. The
-  // choice is registered, so a drained window is followed by a free cycle.
-  always_comb begin
-    lowest = 4'(OFFSETS);
-    for (int slot = OFFSETS - 1; slot >= 1; slot--) begin
-      if (spare_nonzero[slot]) begin
-        lowest = 4'(slot);
-      end
-    end
-  end
-
-  always_comb begin
-    lowest_low  = '0;
-    lowest_long = 1'b0;
-    lowest_more = 1'b0;
-    for (int slot = 1; slot < OFFSETS; slot++) begin
-      if (lowest == 4'(slot)) begin
-        lowest_low  = spare[slot][2:0];
-        lowest_long = spare_long[slot];
-        lowest_more = spare_more[slot];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      chunk_stale <= 1'b0;
-    end else begin
-      chunk_stale <= spare_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    chunk_position <= lowest;
-    chunk_count    <= (lowest == 4'(OFFSETS)) ? 4'd1 : (lowest_long ? 4'd8 : {1'b0, lowest_low});
-    chunk_last     <= ((spare_nonzero >> lowest) == '0) & ~lowest_more;
-  end
-
-  for (genvar slot = 1; slot < OFFSETS; slot++) begin : g_spare
-    logic                gated_clk;
-    logic                add_here;
-    logic                take_here;
-    logic [RUN_BITS-1:0] run;
-    logic                run_nonzero;
-    logic                run_long;
-    logic                run_more;
-    logic                run_full;
-    logic                upper_one;
-    logic                upper_two;
-    logic                upper_three_up;
-    logic [RUN_BITS-1:0] below;
-    logic [RUN_BITS-1:0] run_up;
-    logic [RUN_BITS-4:0] upper_down;
-
-    // Each carry and borrow is its own reduction of the bits below, which
-    // keeps synthesis from rippling them through the whole count
-    always_comb begin
-      for (int index = 0; index < RUN_BITS; index++) begin
-        below         = (RUN_BITS'(1) << index) - 1'b1;
-        run_up[index] = run[index] ^ (&(run | ~below));
-      end
-      for (int index = 0; index < RUN_BITS - 3; index++) begin
-        below             = (RUN_BITS'(1) << index) - 1'b1;
-        upper_down[index] = run[index+3] ^ ~(|({3'd0, run[RUN_BITS-1:3]} & below));
-      end
-    end
-
-    assign add_here  = spare_add & (end_position == 4'(slot));
-    assign take_here = spare_take & (chunk_position == 4'(slot));
-
-    sce_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (add_here | take_here),
-      .scan_en   (scan_en),
-      .rst_n     (rst_n),
-      .gated_clk (gated_clk)
-    );
-
-    // Compares on the counter as it stands
-    assign run_full       = &run;
-    assign upper_one      = run[RUN_BITS-1:3] == (RUN_BITS-3)'(1);
-    assign upper_two      = run[RUN_BITS-1:3] == (RUN_BITS-3)'(2);
-    assign upper_three_up = (run[RUN_BITS-1:5] != '0) | (run[4:3] == 2'd3);
-
-    // The flags are worked out from the counter before its step and kept
-    // beside it, so neither the step nor the drain waits on a wide compare.
-    // They stand for a nonzero count, above seven and above eight. Ends are
-    // added only while no window drains, so the registered drain state picks
-    // the step and the late issue reaches the clock gate alone.
-    always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
-        run         <= '0;
-        run_nonzero <= 1'b0;
-        run_long    <= 1'b0;
-        run_more    <= 1'b0;
-      end else if (draining) begin
-        run         <= run_long ? {upper_down, run[2:0]} : '0;
-        run_nonzero <= run_long & ~(upper_one & (run[2:0] == 3'd0));
-        run_long    <= run_long & ~upper_one;
-        run_more    <= upper_three_up | (upper_two & (run[2:0] != 3'd0));
-      end else begin
-        run         <= run_up;
-        run_nonzero <= ~run_full;
-        run_long    <= (run_long | (run[2:0] == 3'd7)) & ~run_full;
-        run_more    <= run_long & ~run_full;
-      end
-    end
-
-    assign spare[slot]         = run;
-    assign spare_long[slot]    = run_long;
-    assign spare_more[slot]    = run_more;
-    assign spare_nonzero[slot] = run_nonzero;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spare_state    <= SPARE_IDLE;
-      spare_end      <= 1'b0;
-      spare_col_last <= 1'b0;
-    end else begin
-      if (spare_add & (end_position == 4'(OFFSETS))) begin
-        spare_end <= 1'b1;
-      end else if (spare_take & (chunk_position == 4'(OFFSETS))) begin
-        spare_end <= 1'b0;
-      end
-      case (spare_state)
-        SPARE_IDLE: begin
-          if (closes_window & (spare_used | spare_add)) begin
-            spare_state    <= SPARE_HELD;
-            spare_col_last <= place_here & end_last;
-          end
-        end
-        SPARE_HELD: begin
-          if (record_pop & head.overflow) begin
-            spare_state <= SPARE_DRAIN;
-          end
-        end
-        default: begin
-          if (spare_take & chunk_last) begin
-            spare_state <= SPARE_IDLE;
-          end
-        end
-      endcase
-    end
-  end
+  assign scanning     = have & ~stopped;
+  assign keeping_pace = have & queue_long & ~stopped;
 
   // --------------------------------------------------------------------------
   // Offer to the window former
@@ -677,10 +522,10 @@ module sce_len_scanner
 
   always_comb begin
     offer               = '0;
-    offer.bytes_ready   = record_valid[0] & ~head.ends_only & ~draining;
-    offer.ends_ready    = (draining & ~chunk_stale) | (~draining & record_valid[0] & head.ends_only);
-    offer.closes        = draining ? (chunk_last & spare_col_last) : (head.col_last & ~head.overflow);
-    offer.needs_tlast   = ~draining & head.ends_only & head.col_last;
+    offer.bytes_ready   = record_valid[0] & ~head.ends_only;
+    offer.ends_ready    = record_valid[0] & head.ends_only;
+    offer.closes        = head.col_last;
+    offer.needs_tlast   = head.ends_only & head.col_last;
     offer.first         = head.first;
     offer.col_last      = head.col_last;
     offer.at_end        = head.mask[OFFSETS];
@@ -688,17 +533,18 @@ module sce_len_scanner
     offer.limit         = limit;
   end
 
-  assign offer_count = draining ? chunk_count : head.count;
-  assign offer_long  = ~draining & head.long_first;
+  assign offer_count = head.count;
+  assign offer_long  = head.long_first;
 
   always_comb begin
     offer_ends            = '0;
     offer_ends.valid      = 1'b1;
-    offer_ends.ends_only  = draining | head.ends_only;
+    offer_ends.ends_only  = head.ends_only;
     offer_ends.col_last   = offer.closes;
     offer_ends.long_first = offer_long;
     offer_ends.count      = offer_count;
-    offer_ends.position   = draining ? {OFFSETS{chunk_position}} : head.position;
+    offer_ends.zeros      = head.zeros;
+    offer_ends.position   = head.position;
   end
 
 endmodule

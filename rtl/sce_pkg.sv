@@ -90,7 +90,7 @@ package sce_pkg;
   localparam int WIDE_DEPTH    = 8;    // long compressed lengths in flops
   localparam int SHORT_BITS    = 6;    // compressed length of a string under LONG_STRING bytes
   localparam int LONG_STRING   = 32;
-  localparam int RUN_BITS      = 32;   // string ends at one position beyond the eighth
+  localparam int RUN_BITS      = 32;   // zero-length strings ahead of one string end
   localparam int COUNTER_BITS  = 32;
   localparam int READ_STAGES   = 2;    // registers on the table read-back chain
 
@@ -117,6 +117,7 @@ package sce_pkg;
     logic                    long_first;
     logic [3:0]              count;
     logic [3:0]              last_position;
+    logic [OFFSETS-1:0]      zeros;
     logic [OFFSETS-1:0][3:0] position;
   } ends_t;
 
@@ -125,9 +126,9 @@ package sce_pkg;
     logic                    ends_only;
     logic                    first;
     logic                    col_last;
-    logic                    overflow;
     logic                    long_first;
     logic [3:0]              count;
+    logic [OFFSETS-1:0]      zeros;
     logic [OFFSETS-1:0][3:0] position;
     logic [OFFSETS:1]        mask;
     logic [4:0]              next_end;
@@ -139,6 +140,7 @@ package sce_pkg;
     logic                    bytes_ready;
     logic                    ends_ready;
     logic                    credit_ok;
+    logic                    store_drain;
     logic                    closes;
     logic                    needs_tlast;
     logic                    first;

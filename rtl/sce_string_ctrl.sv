@@ -47,8 +47,18 @@ module sce_string_ctrl
   logic        length_select;
   logic [5:0]  length_low_held;
   logic [5:0]  length_low_input;
+  logic        length_zero;
   logic        length_take;
   logic        length_queue_long;
+
+  // Zero-length strings and length credit
+  logic                run_push;
+  logic [RUN_BITS-1:0] run_count;
+  logic                zero_taken;
+  logic                zeros_held;
+  logic                zeros_queued;
+  logic                entry_popped;
+  logic                wide_released;
 
   sce_len_input u_len_input (
     .clk             (clk),
@@ -58,6 +68,10 @@ module sce_string_ctrl
     .s_len_valid     (s_len_valid),
     .s_len_ready     (s_len_ready),
     .stop            (len_error),
+    .zeros_ahead     (zeros_held | zeros_queued),
+    .zero_taken      (zero_taken),
+    .entry_popped    (entry_popped),
+    .wide_released   (wide_released),
     .head_valid      (length_valid),
     .head_length     (length_value),
     .head_last       (length_last),
@@ -66,6 +80,7 @@ module sce_string_ctrl
     .head_select     (length_select),
     .head_low_held   (length_low_held),
     .head_low_input  (length_low_input),
+    .head_zero       (length_zero),
     .queue_long      (length_queue_long),
     .take            (length_take)
   );
@@ -91,8 +106,13 @@ module sce_string_ctrl
     .head_select     (length_select),
     .head_low_held   (length_low_held),
     .head_low_input  (length_low_input),
+    .head_zero       (length_zero),
     .queue_long      (length_queue_long),
     .take            (length_take),
+    .run_push        (run_push),
+    .run_count       (run_count),
+    .zero_taken      (zero_taken),
+    .zeros_held      (zeros_held),
     .offer           (offer),
     .offer_count     (offer_count),
     .offer_long      (offer_long),
@@ -104,8 +124,9 @@ module sce_string_ctrl
   );
 
   always_comb begin
-    next           = offer;
-    next.credit_ok = credit_ok;
+    next             = offer;
+    next.credit_ok   = credit_ok;
+    next.store_drain = store_hold;
   end
 
   // --------------------------------------------------------------------------
@@ -128,6 +149,12 @@ module sce_string_ctrl
     .offer_long      (offer_long),
     .store_hold      (store_hold),
     .credit_ok       (credit_ok),
+    .run_push        (run_push),
+    .run_count       (run_count),
+    .zero_taken      (zero_taken),
+    .zeros_queued    (zeros_queued),
+    .entry_popped    (entry_popped),
+    .wide_released   (wide_released),
     .sel             (sel),
     .head_valid      (head_valid),
     .head_length     (head_length),

@@ -183,7 +183,8 @@ module sce_window_former
   // beat on its way. With only strings of 8 bytes or more ahead the scanner
   // closes a window per cycle, and beats may run up to three windows ahead.
   // With the scanner idle or stopped, one more beat may come in as the
-  // lookahead of the last scanned window or as a column's first.
+  // lookahead of the last scanned window or as a column's first. No beat is
+  // taken while the overflow store drains, since window issue waits for it.
   logic [2:0] beats_kept;
   logic       newest_last;
   logic       window_scanned;
@@ -283,7 +284,7 @@ module sce_window_former
                         & ~(issue_ends & next.needs_tlast);
       len_error        <= len_error | error_now;
       ready            <= ~(len_error | error_now) & ~(ready ? valid_next[INPUT_DEPTH-2] : valid_next[INPUT_DEPTH-1])
-                        & window_scanned;
+                        & window_scanned & ~next.store_drain;
       idle             <= ~enable & ~column_open & ~granted_waiting & ~win_valid & ~dp_busy;
     end
   end

@@ -46,7 +46,7 @@ diff -ruN a/rtl/linosa_sce.sv b/rtl/linosa_sce.sv
 diff -ruN a/rtl/sce_len_path.sv b/rtl/sce_len_path.sv
 --- a/rtl/sce_len_path.sv
 +++ b/rtl/sce_len_path.sv
-@@ -24,6 +24,7 @@
+@@ -32,6 +32,7 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  select_t     sel,
    /* verilator lint_on UNUSEDSIGNAL */
@@ -54,7 +54,7 @@ diff -ruN a/rtl/sce_len_path.sv b/rtl/sce_len_path.sv
  
    // Oldest compressed length, registered
    output logic        head_valid,
-@@ -34,7 +35,8 @@
+@@ -42,7 +43,8 @@
  
    // Counts
    output logic [3:0]  strings_added,
@@ -64,7 +64,7 @@ diff -ruN a/rtl/sce_len_path.sv b/rtl/sce_len_path.sv
  );
  
    localparam int FIFO_BITS = $clog2(LEN_FIFO);
-@@ -218,6 +220,10 @@
+@@ -227,6 +229,10 @@
  
    assign bytes_out_added = (ends.valid & ~ends.ends_only) ? window_total : 5'd0;
  
@@ -242,9 +242,9 @@ diff -ruN a/rtl/sce_string_ctrl.sv b/rtl/sce_string_ctrl.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -129,13 +131,15 @@
-     .store_hold      (store_hold),
-     .credit_ok       (credit_ok),
+@@ -156,13 +158,15 @@
+     .entry_popped    (entry_popped),
+     .wide_released   (wide_released),
      .sel             (sel),
 +    .escape          (escape),
      .head_valid      (head_valid),
