@@ -1608,6 +1608,7 @@ package sce_bench_pkg;
       // latency of short strings at full rate
       short_string_latency();
       short_behind_long();
+      zero_length_latency();
     endtask
 
     // -------------------------------------------------------------------------
@@ -3883,6 +3884,197 @@ package sce_bench_pkg;
                        LATENCY_LIMIT, DRAIN_CYCLES, worst));
       end
       check_counters("short latency");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Latency of every line with zero-length strings
+    // -------------------------------------------------------------------------
+    // send_column times a line from the last length that ends in or before its
+    // window, which puts a run of empty strings on a beat boundary into the
+    // window before. That window can be written before the run's lengths are
+    // taken, so these lines are timed from the closing length instead.
+    function void add_words(sce_column column, int count, int shortest, int longest);
+      byte_queue_t text;
+      repeat (count) begin
+        text = word_text(test_random, test_random.range(shortest, longest));
+        column.add_string(text);
+      end
+    endfunction
+
+    function string zero_place_name(int place);
+      case (place)
+        0:       return "at the column start";
+        1:       return "in the middle of a beat";
+        2:       return "on a beat boundary";
+        3:       return "before the last string";
+        4:       return "as the last strings";
+        5:       return "as the last strings after a beat boundary";
+        6:       return "before strings of 32 bytes or more";
+        default: return "before strings of 1 to 7 bytes";
+      endcase
+    endfunction
+
+    function sce_column zero_run_column(int place, int run);
+      sce_column   column;
+      byte_queue_t text;
+      column = new();
+      case (place)
+        0: begin
+          column.add_empty(run);
+          add_words(column, 3, 1, 20);
+        end
+        1: begin
+          text = word_text(test_random, BEAT_BYTES * test_random.range(0, 2) + test_random.range(1, 7));
+          column.add_string(text);
+          column.add_empty(run);
+          add_words(column, 3, 1, 20);
+        end
+        2: begin
+          text = word_text(test_random, BEAT_BYTES * test_random.range(1, 3));
+          column.add_string(text);
+          column.add_empty(run);
+          add_words(column, 3, 1, 20);
+        end
+        3: begin
+          add_words(column, 3, 1, 20);
+          column.add_empty(run);
+          add_words(column, 1, 1, 20);
+        end
+        4: begin
+          add_words(column, 3, 1, 20);
+          column.add_empty(run);
+        end
+        5: begin
+          text = word_text(test_random, BEAT_BYTES * test_random.range(1, 3));
+          column.add_string(text);
+          column.add_empty(run);
+        end
+        6: begin
+          add_words(column, 1, 1, 20);
+          column.add_empty(run);
+          add_words(column, 4, 32, 64);
+        end
+        default: begin
+          add_words(column, 1, 1, 20);
+          column.add_empty(run);
+          add_words(column, 12, 1, 7);
+        end
+      endcase
+      return column;
+    endfunction
+
+    // Runs of 0 to 40 empty strings between strings of 0 to 40 bytes
+    function sce_column zero_mix_column();
+      sce_column   column;
+      byte_queue_t text;
+      column = new();
+      repeat (test_random.range(1, 6)) begin
+        if (test_random.chance(50)) begin
+          column.add_empty(test_random.range(0, 40));
+        end else begin
+          text = word_text(test_random, test_random.range(0, 40));
+          column.add_string(text);
+        end
+      end
+      if (column.string_count() == 0) begin
+        column.add_empty(1);
+      end
+      return column;
+    endfunction
+
+    // Neither stream ahead, the lengths ahead or the beats ahead, in turn
+    function int zero_lead(int count);
+      case (count % 3)
+        0:       return 0;
+        1:       return test_random.range(2, 12);
+        default: return -test_random.range(2, 12);
+      endcase
+    endfunction
+
+    // A positive lead holds the column's first beat back and a negative one its
+    // first length. Returns the column's lines.
+    function int send_zero_column(sce_column column, int lead);
+      int first_line;
+      int beat_base;
+      int len_base;
+      int window;
+      first_line = code_expect.size();
+      beat_base  = next_serial;
+      len_base   = next_len_serial;
+      send_column(column, dut_table, (lead > 0) ? lead : 0, 1'b1);
+      if (lead < 0) begin
+        len_queue[len_queue.size() - column.string_count()].gap = -lead;
+      end
+      for (int index = first_line; index < code_expect.size(); index++) begin
+        window                           = code_expect[index].window_serial - beat_base;
+        code_expect[index].length_serial = len_base + closing_string(column, window);
+      end
+      return code_expect.size() - first_line;
+    endfunction
+
+    task zero_length_latency();
+      int        runs [] = '{1, 7, 8, 9, 16, 33, 100, 300};
+      sce_column column;
+      int        lines;
+      int        measured;
+      int        timed;
+      int        worst;
+      string     spread;
+      set_ready(READY_ON, 100, READY_ON, 100);
+      set_gaps(0, 1, 0, 1);
+      latency_lengths = 1'b1;
+      latency_tally   = 1'b1;
+      lines           = 0;
+      measured        = latency_count;
+      timed           = latency_by_length;
+      latency_over    = 0;
+      worst           = 0;
+      latency_lines.delete();
+
+      // every place and run back to back
+      for (int place = 0; place < 8; place++) begin
+        foreach (runs[index]) begin
+          column = zero_run_column(place, runs[index]);
+          lines += send_zero_column(column, zero_lead(place + index));
+        end
+      end
+      wait_drained(40000, "zero-length runs back to back");
+      spread = latency_spread(worst);
+      note($sformatf("zero-length runs back to back: cycles to m_code:lines%s", spread));
+
+      // one column at a time into an empty block
+      for (int place = 0; place < 8; place++) begin
+        foreach (runs[index]) begin
+          column = zero_run_column(place, runs[index]);
+          lines += send_zero_column(column, (index % 2 == 0) ? 16 : -16);
+          wait_drained(4000, "zero-length runs one column at a time");
+        end
+        spread = latency_spread(worst);
+        note($sformatf("zero-length runs %s: cycles to m_code:lines%s", zero_place_name(place), spread));
+      end
+
+      // random columns back to back
+      for (int count = 0; count < 300; count++) begin
+        column = zero_mix_column();
+        lines += send_zero_column(column, zero_lead(count));
+      end
+      wait_drained(40000, "zero-length runs mixed with strings");
+      latency_tally   = 1'b0;
+      latency_lengths = 1'b0;
+      spread          = latency_spread(worst);
+      note($sformatf("zero-length runs mixed with strings: cycles to m_code:lines%s", spread));
+
+      measured = latency_count - measured;
+      note($sformatf("zero-length strings: %0d of %0d lines measured, %0d timed from a length taken after the beats",
+                     measured, lines, latency_by_length - timed));
+      if (measured != lines) begin
+        fail($sformatf("zero-length strings: %0d of %0d lines measured", measured, lines));
+      end
+      if (latency_over > 0) begin
+        fail($sformatf("zero-length strings: %0d of %0d lines above %0d + %0d cycles, worst %0d", latency_over,
+                       lines, LATENCY_LIMIT, DRAIN_CYCLES, worst));
+      end
+      check_counters("zero-length latency");
     endtask
 
 

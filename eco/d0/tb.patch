@@ -48,8 +48,8 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        note($sformatf("workload stream: %0d beats in %0d cycles, %0d cycles without a beat, %0d string ends in %0d columns",
                       stream_beats, stream_last - stream_first + 1, stream_gaps, stream_ends, stream_columns));
        note($sformatf("workload stream: %0d partial last beats short by %0d bytes", stream_partial, stream_short));
-@@ -4467,6 +4481,32 @@
-       check_counters("short latency");
+@@ -4659,6 +4673,32 @@
+       check_counters("zero-length latency");
      endtask
  
 +    // -------------------------------------------------------------------------
@@ -81,7 +81,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
  
      // =========================================================================
      // White-box probes
-@@ -4495,6 +4535,21 @@
+@@ -4687,6 +4727,21 @@
        if (table_macros != 8 || table_replicas != 8'hFF) begin
          fail($sformatf("table probes in %0d macros, replicas %08b", table_macros, table_replicas));
        end
@@ -103,7 +103,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endtask
  
      // =========================================================================
-@@ -4526,6 +4581,9 @@
+@@ -4718,6 +4773,9 @@
        if (traffic_pending()) begin
          fail("traffic left at the end");
        end
