@@ -515,7 +515,7 @@ set cause_classes {
   "ports, m_code_tready"                   m_code_tready                           *
   "ports, length streams"                  {[ms]_len_*}                            *
   "string control, clock-gate enables"     *                                       u_string_ctrl.*u_icg
-  "string control, spare-end counters"     u_string_ctrl.u_len_scanner.g_spare.*   u_string_ctrl.u_len_scanner.*
+  "length path, zero-length run counts"    u_string_ctrl.u_len_path.g_run.*        u_string_ctrl.u_len_path.*
   "output buffer, side-table read pointer" u_out_buffer.last_read_ptr              u_out_buffer.*
   "compactor, from the prefix sums"        u_jump_chain.prefix_e8                  u_compactor.*
   "compactor, from the place registers"    u_jump_chain.place                      u_compactor.*
