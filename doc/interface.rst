@@ -176,10 +176,15 @@ Throughput and latency
 
 With ENABLE set and neither east stream held, the block takes one s_str beat
 per cycle while the strings are 8 bytes or longer, with no bubble at a string
-boundary. Shorter strings pass at one string per cycle. While string control
-has not yet scanned the windows of the beats already taken, as happens with
-strings shorter than 8 bytes, s_str_tready is held low, so that beats wait at
-the port.
+boundary. Shorter strings, zero-length ones included, pass at one string per
+cycle, which is the rate of both length streams. While string control has not
+yet scanned the windows of the beats already taken, as happens with strings
+shorter than 8 bytes, s_str_tready is held low, so that beats wait at the
+port. The lengths of zero-length strings leave on m_len just ahead of the
+next string's length. While they wait, s_len_ready is held low whenever the
+lengths taken and not yet passed on would exceed what the block can hold
+without stopping window issue, so that a length waits at the port rather
+than in the block.
 
 Latency is counted from the core_clk edge that accepts the later of beat n and
 beat n+1, which supplies the seven lookahead bytes of window n, to the edge at
@@ -189,11 +194,9 @@ the closing length of window n is taken after those beats, latency counts
 from that length instead. The closing length is the length of the first
 string that ends at or beyond the last byte of window n, or the column's last
 length when the column ends first. Without back-pressure the latency is 13
-cycles or less for strings of 1 byte or more. Zero-length strings that put
-more than eight string ends into one beat delay the windows after them beyond
-that bound, by about one cycle for each such string, with no bound. The figures below give the limit, the worst case when
-every closing length is taken before the later beat, and the further delay to
-the m_code port.
+cycles or less, for strings of every length, zero-length ones included. The
+figures below give the limit, the worst case when every closing length is
+taken before the later beat, and the further delay to the m_code port.
 
 ==================================================  =========================
 Figure                                              Cycles
@@ -224,6 +227,9 @@ Window issue then stops in the same way. The table below gives the
 compressed lengths made (the rise of STRINGS) from an empty block before
 window issue stops, with one string per column. Three of them wait in the
 m_len output and skid registers and the head register of the staging queue.
+While zero-length strings wait to leave, the lengths that string control has
+taken and not yet passed to the staging queue count against its 32 places, so
+s_len stops somewhat earlier.
 
 ==============================  ===================
 Strings                         Compressed lengths
@@ -233,8 +239,8 @@ Shorter than 32 bytes           291
 ==============================  ===================
 
 After a stall that has put lengths into the overflow store, window issue
-stays stopped until the store is empty again, while m_len passes one length
-per cycle. With both east streams held, window issue stops at whichever of
+stays stopped, and s_str takes no beat, until the store is empty again, while
+m_len passes one length per cycle. With both east streams held, window issue stops at whichever of
 these limits, or the side table's column limit, is reached first.
 
 No byte or length is lost or reordered under any pattern of back-pressure.
@@ -334,7 +340,8 @@ error of that kind leaves the bit set.
 The counters are 32 bits wide and wrap. They are read through the crossing,
 and each read returns one count taken in one core_clk cycle. COLUMNS counts a
 column when its last window is issued, STRINGS counts each compressed length
-as it enters the length path, BYTES_IN counts the valid bytes of each beat
+as it enters the length path (a zero-length string's, other than a column's
+last, when string control counts the string), BYTES_IN counts the valid bytes of each beat
 taken on s_str, BYTES_OUT counts the code, escape and literal bytes written
 into the output buffer, and ESCAPES counts the escape codes among them
 (section 5.2). BYTES_IN includes a beat from the second core_clk edge after

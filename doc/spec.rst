@@ -193,9 +193,11 @@ the block. The beat stream keeps one beat per cycle through three exceptions:
   cycle closes a window, and beats may run up to three windows ahead of the
   scan.
 - An empty block takes a column's first beats before their lengths.
-- While string control has no length to scan, or waits behind a window with
-  more than eight ends or an ends-only window, one more beat is taken as the
-  lookahead of the last scanned window.
+- While string control has no length to scan, or waits behind an ends-only
+  window, one more beat is taken as the lookahead of the last scanned window.
+
+No beat is taken while the overflow store drains after an m_len stall,
+because window issue waits for the drain (section 7.3).
 
 In continuous traffic beat n+1 is accepted one edge before the window is
 registered, which is E1. The line that holds the window's last byte is written
@@ -213,13 +215,14 @@ length is taken with or after its beat and whose last byte spills. When every
 closing length is taken before the later beat of its window, the worst case
 is 12 cycles. No cycle of the limit is in reserve.
 
-The bound holds for strings of 1 byte or more. Zero-length strings can put
-more than eight ends into one beat. The extra ends are issued in ends-only
-windows (section 7.2), one cycle each, and m_len passes one length per cycle,
-so the windows that follow them wait and can exceed 13 cycles. The wait has
-no bound. Beyond about 40 zero-length strings in one beat it grows by about
-one cycle for each of them, since their lengths must leave on m_len before
-the length path has room for the next window's ends.
+Zero-length strings keep the same bound. String control counts a run of
+them in one scan cycle each, the rate of the length stream, and they take no
+place in a window (section 7.2). Their lengths leave on m_len ahead of the
+next string's, one per cycle, and while they wait string control takes a
+length only when the staging queue and the long store can hold it together
+with every length taken before it. A window therefore never waits for length
+credit once its beats and lengths are taken, and a length that the block
+cannot yet hold waits at the port.
 
 The edges below were traced in RTL simulation by ``make latency_trace`` in
 run latency-trace, with m_code_tready and m_len_ready high. Each column gives
@@ -441,18 +444,30 @@ at the column end, and with ENABLE at 0 no column that is neither open nor
 granted starts. Beats and lengths of such a column wait in the input buffers
 or the length queue, open no column and do not count against idle.
 
-String ends and ends-only windows
----------------------------------
+String ends and zero-length strings
+-----------------------------------
 
-A window carries at most eight string ends. When more strings end within the
-bytes of one beat, as with a run of zero-length strings, the extra ends are
-issued in windows that carry only ends, in string order. An ends-only window
-emits no byte, and its per-position counts are zero. A column of empty strings
-is issued as ends-only windows.
+A window carries at most eight string ends, one at each of its byte
+positions 1 to 8 at most. A zero-length string other than the column's last
+takes no place in the list. String control counts it, and the next string
+end carries the count of zero-length strings ahead of it. The count goes
+into a 32-place count store beside the staging queue, in string order, and
+the end's queue entry is marked. When the marked entry reaches the head of
+the staging queue, the head sends a compressed length of 0 for each counted
+string and then the entry's own length. A run may hold up to 2^32 - 1
+zero-length strings between two other strings.
+
+The column's last string goes into the list even when it is empty. When it
+lies at a window's start after a string that ended on the last byte of the
+tlast beat, it is issued in a window that carries only that end. Such an
+ends-only window emits no byte, and its per-position counts are zero. A
+column of empty strings is one window, on its beat with tkeep 0, that holds
+the last string's end and the count of the others.
 
 Strings of 8 bytes or more pass at one window per cycle with no bubble at a
-string boundary. Shorter strings pass at one string per cycle, the rate of
-the length stream.
+string boundary. Shorter strings, zero-length ones included, pass at one
+string per cycle, the rate of the length stream, while m_len keeps up with
+them.
 
 Length path
 -----------
@@ -473,12 +488,23 @@ macro, one per cycle, whenever fewer than 8 FIFO entries, or no long store
 entry, remain unreserved. The second condition lets strings of 32 bytes or
 more fill the overflow store, because their eight long entries stop window
 issue long before the FIFO fills. While the overflow store holds any length,
-every length passes through it in order. Window issue is held from the first
-read of the store until the store is empty. A write
+every length passes through it in order. Window issue, and with it the
+taking of beats, is held from the first read of the store until the store is
+empty. A write
 from the staging queue into the store takes priority over a read from the
 store, because the store has one port. Every string end reserves its FIFO
 entry, and a long string its long store entry, when its window is issued, so
 no length is lost and the select stage never waits.
+
+The zero lengths of a marked entry leave the head one per cycle, and the
+staging queue does not move meanwhile. So that no window then waits for
+credit, string control keeps a count of the lengths taken on s_len and not
+yet out of the staging queue, less the zero-length strings already counted,
+and a count of the long ones among them. While a zero-length string is
+queued, counted or waiting at the head, s_len_ready is held low whenever
+either count, with the lengths still arriving, would exceed the staging queue
+(32) or the long store (8). Every marked entry holds such a claim, so the
+count store needs no more places than the staging queue.
 
 The m_code and m_len outputs are AXI4-Stream register slices with a skid
 register. Their ready inputs hold or advance the output registers directly.
@@ -495,7 +521,8 @@ Input bytes                      8 per cycle (one beat per window)
 Output bytes, worst case         16 per cycle (escape and literal
                                  for every byte), one m_code line
 Lengths in and out               at most 1 per cycle each
-String ends per window           at most 8
+String ends per window           at most 8, besides counted
+                                 zero-length strings
 ===============================  ==================================
 
 Clocks, resets and modes

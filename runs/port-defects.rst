@@ -139,26 +139,41 @@ encoder specification gave was not there. The throughput is unchanged: the
 workload keeps 0.9997 windows per cycle and strings of 1 to 7 bytes 0.998
 strings per cycle.
 
-Not mended: a beat that ends more than eight strings (zero-length strings)
-sends its extra ends in ends-only windows, and their lengths leave m_len one
-per cycle before the next window finds room in the length path. The window
-after them then exceeds 13 cycles: 14 with 8 zero-length strings in one
-beat, 16 with 16 and 91 with 100 in directed runs, and 26 at worst in random
-traffic with runs of them. Mending it needs string ends carried as runs or
-windows issued out of order, a change of the length path's architecture.
-The documents state the exception.
+Zero-length strings were mended in a second step (run mends-3). Before it,
+a beat that ended more than eight strings sent its extra ends in ends-only
+windows after its own, each needing a free entry of the 32-entry staging
+queue for every end, while the queue emptied at one entry per cycle, the
+rate of m_len. The window behind them waited about one cycle for each such
+string: 14 cycles with 8 zero-length strings in one beat, 91 with 100 in
+directed runs, and 26 at worst in random traffic.
 
-The cause was read again in the RTL for release 1.6. String control counts
-a window's ends beyond its eighth by position (sce_len_scanner) and issues
-them after the window in ends-only windows of up to eight ends, each
-followed by a free cycle. Each needs a free entry of the 32-entry length
-FIFO for every end (sce_len_path), and the FIFO empties at one entry per
-cycle, the rate of m_len, so the window behind them waits about one cycle
-for each end once the FIFO is full. Its closing length was taken before
-they were scanned, so the wait counts in its latency. Zero-length strings
-at a window's start go ahead in ends-only windows while scanning goes on,
-and each such window takes an issue cycle, which the 13-cycle worst case,
-with no cycle in reserve, cannot absorb. A bound therefore needs each
-position's ends to take one FIFO entry with a count that m_len expands, and
-ends-only windows to issue beside a window with bytes; neither was
-attempted.
+String control now counts a zero-length string other than a column's last
+instead of placing it in a window, and the next string end carries the
+count, through a 32-place count store, to the head of the staging queue,
+which sends the zero lengths ahead of that end's own. A window never has
+more than eight ends, so the ends-only windows of extra ends and the
+spare-end counters are gone. Because the staging queue stands still while
+its head sends zero lengths, string control holds s_len_ready low, while such
+strings wait, whenever the lengths taken and not yet out of the queue would
+exceed its 32 entries or the long store's 8. No beat is taken while the
+overflow store drains, since the bench's long-stall phase otherwise saw a
+beat taken 6 m_len words into the drain once lengths could again be taken.
+
+The bench's short_columns run got a phase, zero_length_latency, that sends
+runs of 1 to 300 zero-length strings at each kind of place in a column, and
+300 random columns that mix them with strings of 0 to 40 bytes, and measures
+every line. Before the mend::
+
+   zero-length strings: 47 of 1150 lines above 13 + 3 cycles, worst 293
+
+After it::
+
+   zero-length runs mixed with strings: cycles to m_code:lines 13:367 14:295 15:41
+   zero-length strings: 1150 of 1150 lines measured, 32 timed from a length taken after the beats
+
+A random search at the ports (the latency search of the short-string mend,
+800 runs of 250 columns with zero-length strings in every traffic mode) found
+the worst write latency at 13 cycles after the mend. The same search on the
+unmended RTL, on the first 200 of those seeds, found 50. Strings pass at
+0.998 per cycle with one zero-length string between one-byte strings (0.812
+before), and a run of 200 zero-length strings at 0.999.
