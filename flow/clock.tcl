@@ -519,12 +519,17 @@ proc report_hold_causes {file} {
 # Clock-net transition on extracted wires
 # ------------------------------------------------------------------------------
 # Clock nets with an input pin over the aim (ps), each with its worst
-# transition at the slow corner
-proc slow_clock_nets {aim} {
+# transition at the slow corner. The nets of the tree's top three levels
+# (clknet_0_* to clknet_2_*) may be held trunk_margin ps lower.
+proc slow_clock_nets {aim {trunk_margin 0}} {
   set nets [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [driver_iterm $net] eq ""} {
       continue
+    }
+    set net_aim $aim
+    if {[regexp {^clknet_[0-2]_} [$net getName]]} {
+      set net_aim [expr {$aim - $trunk_margin}]
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -535,7 +540,7 @@ proc slow_clock_nets {aim} {
         error "clock net pin [pin_name $iterm] not found by the timer"
       }
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > $aim && (![dict exists $nets $net] || $slew > [dict get $nets $net])} {
+      if {$slew > $net_aim && (![dict exists $nets $net] || $slew > [dict get $nets $net])} {
         dict set nets $net $slew
       }
     }
@@ -586,6 +591,81 @@ proc move_slowest_load {inst net} {
   return 1
 }
 
+# A gate that the tree builder left with leaf buffers on both sides of a wide
+# bank (the jump chain's E6 gate, 80 um across), or a tap that drives the way
+# from its tree net to a macro's clock pin, drives more wire than its largest
+# size can, and moving either end only lengthens another wire. The wire from
+# such a driver to its slowest load, a buffer or a macro pin more than reach
+# um away, is split by a repeater half-way, which adds some 15 ps to the
+# arrival behind it. The load is picked on the extracted wires before the round
+# changes any net, and the repeater is added on placement estimates, since
+# the timer refuses a net whose extracted parasitics lack a pin.
+# A macro's pin stands far from the macro's origin
+proc load_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc repeater_load {inst net reach} {
+  set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
+  set slowest -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin  [get_pins [pin_name $iterm]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $slowest} {
+      set slowest $slew
+      set load    $iterm
+    }
+  }
+  if {$slowest < 0 || [string match clock_repeater_* [[$load getInst] getName]]} {
+    return ""
+  }
+  set gate_to_buffer [expr {[string match ICG* [[$inst getMaster] getName]]
+                            && [string match BUF* [[[$load getInst] getMaster] getName]]}]
+  if {!$gate_to_buffer && ![[[$load getInst] getMaster] isBlock]} {
+    return ""
+  }
+  lassign [$inst getLocation] from_x from_y
+  lassign [load_point $load] to_x to_y
+  if {hypot($to_x - $from_x, $to_y - $from_y) / $dbu <= $reach} {
+    return ""
+  }
+  return $load
+}
+
+proc insert_clock_repeater {inst net load cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set index 0
+  while {[$block findInst clock_repeater_$index] ne "NULL"} {
+    incr index
+  }
+  lassign [$inst getLocation] from_x from_y
+  lassign [load_point $load] to_x to_y
+  set master   [[ord::get_db] findMaster $cell]
+  set repeater [odb::dbInst_create $block $master clock_repeater_$index]
+  set wire     [odb::dbNet_create $block clock_repeater_wire_$index]
+  $wire setSigType CLOCK
+  set kept [[$load getInst] isDoNotTouch]
+  [$load getInst] setDoNotTouch 0
+  $load disconnect
+  $load connect $wire
+  [$load getInst] setDoNotTouch $kept
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $wire
+  $repeater setLocation [expr {round(($from_x + $to_x) / 2.0)}] [expr {round(($from_y + $to_y) / 2.0)}]
+  $repeater setPlacementStatus PLACED
+  $repeater setDoNotTouch 1
+  puts [format "Clock: %s, repeater %s half-way to %s, %.0f um away" [$net getName] [$repeater getName] \
+    [[$load getInst] getName] [expr {hypot($to_x - $from_x, $to_y - $from_y) / $dbu}]]
+}
+
 # A0's tree is built and its taps are placed on placement estimates, which
 # read the transitions of long clock wires some 20 ps lower than the
 # extracted routes do; the 5600 grade's tree is built on estimates from the
@@ -595,21 +675,26 @@ proc move_slowest_load {inst net} {
 # extracted anew before the next round. A clock gate copy (ICGx1 to ICGx4)
 # steps up one drive in its own threshold voltage, since the tree builder
 # leaves some copies at x2 on a wide bank. Where the driver has no larger size,
-# the buffer at the slowest load pin moves towards the driver instead. Two
-# other steps were tried on the jump chain's gate net, after sizing: wires of
-# twice the width and spacing (85 ps once routed again) and moving the driver
-# towards the slowest load (no gain, 60.6 ps). The caller extracts first.
+# once per driver a repeater splits a wire of more than 30 um from a gate to
+# a buffer or from any driver to a macro pin at its slowest load, and after
+# that the buffer at the slowest load pin moves towards the driver.
+# Wires of twice the width and spacing were tried on the jump chain's gate net
+# (85 ps once routed again). Moving that gate to the middle of its two leaf
+# buffers left it at 76.6 ps, and moving the derivative's tap 42.6 um towards
+# its macro took the tree net behind it from 56.6 to 75.3 ps. The caller
+# extracts first.
 # route_script routes in detail and extract_script extracts, both at global
 # level. Returns the number of drivers sized or moved; where it is not 0, the last
 # step was a route.
 proc repair_clock_slew {aim sizes rounds route_script extract_script} {
   set db    [ord::get_db]
   set sized 0
+  set moved [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     if {$round > 1} {
       uplevel #0 $extract_script
     }
-    set slow [slow_clock_nets $aim]
+    set slow [slow_clock_nets $aim $::clock_trunk_margin]
     puts [format "Clock: round %d, %d clock nets over %.0f ps" $round [dict size $slow] $aim]
     set changes {}
     dict for {net slew} $slow {
@@ -621,7 +706,14 @@ proc repair_clock_slew {aim sizes rounds route_script extract_script} {
         continue
       }
       if {$at < 0 || $at == [llength $sizes] - 1} {
-        lappend changes [list $inst "" $net $slew $name]
+        set plan ""
+        if {![dict exists $moved [$inst getName]]} {
+          set load [repeater_load $inst $net 30.0]
+          if {$load ne ""} {
+            set plan [list repeater $load]
+          }
+        }
+        lappend changes [list $inst "" $net $slew $name $plan]
         continue
       }
       lappend changes [list $inst [lindex $sizes [expr {$at + 1}]] $net $slew $name]
@@ -630,9 +722,15 @@ proc repair_clock_slew {aim sizes rounds route_script extract_script} {
       break
     }
     global_route -start_incremental
+    set net_changes {}
     foreach change $changes {
-      lassign $change inst next net slew name
+      lassign $change inst next net slew name plan
       if {$next eq ""} {
+        if {$plan ne ""} {
+          dict set moved [$inst getName] 1
+          lappend net_changes $change
+          continue
+        }
         if {![move_slowest_load $inst $net]} {
           set changes [lsearch -all -inline -not -exact $changes $change]
         }
@@ -643,6 +741,16 @@ proc repair_clock_slew {aim sizes rounds route_script extract_script} {
       $inst swapMaster [$db findMaster $next]
       $inst setDoNotTouch $kept
       puts [format "Clock: %s at %.1f ps, driver %s from %s to %s" [$net getName] $slew [$inst getName] $name $next]
+    }
+    if {[llength $net_changes]} {
+      estimate_parasitics -placement
+    }
+    foreach change $net_changes {
+      lassign $change inst next net slew name plan
+      insert_clock_repeater $inst $net [lindex $plan 1] BUFx12f_ASAP7_75t_L
+    }
+    if {[llength $net_changes]} {
+      estimate_parasitics -placement
     }
     detailed_placement
     check_placement -verbose
@@ -655,7 +763,7 @@ proc repair_clock_slew {aim sizes rounds route_script extract_script} {
 
 # Clock nets still over the aim, on the wires extracted last
 proc report_clock_slew {aim} {
-  set slow [slow_clock_nets $aim]
+  set slow [slow_clock_nets $aim $::clock_trunk_margin]
   dict for {net slew} $slow {
     puts [format "Clock: %s at %.1f ps" [$net getName] $slew]
   }
@@ -700,8 +808,11 @@ proc port_register_pins {inputs outputs} {
 # their clock's port registers, less the lead, is fed from a later tree net
 # within reach. The tree nets' arrivals are read on the wires extracted last,
 # and the tap keeps its place among its registers. Taps are only moved later,
-# so that the hold repair made on global routes still holds.
-proc repair_port_skew {inputs outputs lead aim reach rounds route_script extract_script} {
+# so that the hold repair made on global routes still holds. With
+# taps_per_net, a net takes no more port taps than that, since on D0's mended
+# layout five taps moved onto one leaf net and their registers then came out
+# 45 ps late.
+proc repair_port_skew {inputs outputs lead aim reach rounds route_script extract_script {taps_per_net 0}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set moved 0
@@ -757,6 +868,17 @@ proc repair_port_skew {inputs outputs lead aim reach rounds route_script extract
         set driver [driver_iterm $net]
         if {$driver eq "" || $net eq $input || [string match *_clock_tap_* [[$driver getInst] getName]]} {
           continue
+        }
+        if {$taps_per_net > 0} {
+          set taps [llength [lsearch -all -index 2 -exact $changes $net]]
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [string match port_clock_tap_* [[$iterm getInst] getName]]} {
+              incr taps
+            }
+          }
+          if {$taps >= $taps_per_net} {
+            continue
+          }
         }
         set distance 1e9
         foreach iterm [$net getITerms] {

@@ -58,8 +58,13 @@ PNR_FLOORPLAN_SETTINGS = POST_FLOORPLAN_TCL=flow/d0_floorplan.tcl
 # the registers). Within A0's 60 um reach and at two taps a tree net, the
 # east macros found no such net (run d0-1), so the macro taps reach 80 um
 # and share a tree net without bound (runs d0-3 and d0-6: at 100 um the
-# trunk net that fed four taps ended at 60.6 ps).
+# trunk net that fed four taps ended at 60.6 ps). As on the grade and the
+# derivative, the leaves are built to 40 ps: on the netlist with the
+# zero-length string counts the tree built to 50 ps came out some 70 ps later
+# at the port registers than its estimate, with trunk nets at 66 to 82 ps
+# (run mends-3).
 PNR_CTS_SETTINGS = \
+  CLOCK_TREE_SLEW=40 \
   CLOCK_ESTIMATE_TCL=$(PNR_CLOCK_ESTIMATE_HOOK) \
   MACRO_TAP_REACH=80 \
   MACRO_TAPS_PER_NET=0 \
@@ -81,10 +86,12 @@ PNR_CTS_SETTINGS = \
 # eight rounds, and runs again after the port taps move, which load their
 # new tree nets: run d0-3 ended with a register gate's copy at 63.8 ps and
 # a trunk net at 60.6 ps, and run d0-6 with a leaf net at 60.3 ps after
-# the port taps moved.
+# the port taps moved. The port skew repair feeds at most two port taps from
+# one tree net, as the tree stage does (run mends-3: five taps on one leaf
+# net left their registers 45 ps late).
 PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=12 \
   ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=10 \
-  CLOCK_MOVE_SINKS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1
+  CLOCK_MOVE_SINKS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1 PORT_REPAIR_TAPS_PER_NET=2
 
 # ------------------------------------------------------------------------------
 # ECO on the routed layout

@@ -32,7 +32,7 @@ run_hook PRE_ECO_TCL
 # Settings
 # ------------------------------------------------------------------------------
 set data_slew_limit  90
-set slew_margin      10
+set slew_margin      15
 if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
   set slew_margin $::env(ECO_SLEW_MARGIN)
 }
@@ -125,8 +125,9 @@ proc report_route_markers {} {
 }
 
 # Fillers give way to the new cells and come back where they still fit. Data
-# nets are repaired against the B0 transition limit with a margin, since the
-# flow's extraction and sign-off's differ by a few ps on long wires. scan_en
+# nets are repaired against the B0 transition limit with a 15% margin, since
+# the flow's extraction and sign-off's differ on long wires (a scan enable
+# buffer read 93.0 ps at sign-off after a repair to 10% under). scan_en
 # is held by case analysis in both modes but switches between them, so its
 # tree is repaired as a data net too. The repair of a routed layout is the
 # tool's own and stands in the hook; it routes and extracts after each round.

@@ -27,6 +27,14 @@ if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
 # Clock nets are held to 60 ps at SS; the flow's extraction read their
 # transitions up to 1.5 ps below sign-off's on the routed layout.
 set clock_slew_aim    56
+
+# A build may hold the nets of the tree's top levels lower (CLOCK_TRUNK_MARGIN,
+# ps): on A0's mended layout sign-off read such a net 6.2 ps above the flow's
+# extraction (60.6 against 54.4 ps).
+set ::clock_trunk_margin 0
+if {[info exists ::env(CLOCK_TRUNK_MARGIN)] && $::env(CLOCK_TRUNK_MARGIN) ne ""} {
+  set ::clock_trunk_margin $::env(CLOCK_TRUNK_MARGIN)
+}
 set clock_sizes       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                        BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
@@ -144,7 +152,12 @@ report_clock_slew $clock_slew_aim
 if {[info exists ::env(PORT_SKEW_AIM)] && $::env(PORT_SKEW_AIM) ne ""} {
   set port_inputs  {s_str_* s_len_data* s_len_valid reg_req reg_we reg_addr* reg_wdata* m_code_tready m_len_ready}
   set port_outputs {s_str_tready s_len_ready reg_ack reg_rdata* m_code_* m_len_data* m_len_valid}
-  if {[repair_port_skew $port_inputs $port_outputs $::env(PORT_LEAD) $::env(PORT_SKEW_AIM) 30 3 route_in_detail $extraction]} {
+  set port_taps_per_net 0
+  if {[info exists ::env(PORT_REPAIR_TAPS_PER_NET)] && $::env(PORT_REPAIR_TAPS_PER_NET) ne ""} {
+    set port_taps_per_net $::env(PORT_REPAIR_TAPS_PER_NET)
+  }
+  if {[repair_port_skew $port_inputs $port_outputs $::env(PORT_LEAD) $::env(PORT_SKEW_AIM) 30 3 route_in_detail $extraction \
+         $port_taps_per_net]} {
     save_stage 5_route
     {*}$extraction
   }
