@@ -97,6 +97,14 @@ release-13, C1                861bea9   release    +28.9     0         +10.3 (10
 release-13, 5600              861bea9   release    +2.3      0         +13.6 (10 ps)  n/a       0        5,818
 release-13, 360               861bea9   release    +15.4     0         +14.5 (10 ps)  n/a       0        5,882
 release-13, D0                861bea9   release    +30.6     0         +13.7 (10 ps)  n/a       0        5,852
+mends-3_                      467d981   sign-off   +21.2     0         +9.4           n/a       0        5,776
+mends-3, B0                   467d981   B0 sign.   +20.7     0         +10.1 (10 ps)  n/a       0        5,799
+mends-3, B1                   467d981   B1 sign.   +22.9     0         +10.1 (10 ps)  n/a       0        5,857
+mends-3, C0                   467d981   C0 sign.   +24.7     0         +9.9 (10 ps)   n/a       0        5,922
+mends-3, C1                   467d981   C1 sign.   +24.7     0         +9.9 (10 ps)   n/a       0        5,922
+mends-3, 5600                 467d981   grade      +9.9      0         +13.4 (10 ps)  n/a       0        6,228
+mends-3, 360                  467d981   360 sign.  +30.2     0         +13.7 (10 ps)  n/a       0        6,334
+mends-3, D0                   467d981   D0 sign.   +0.2      0         +14.1 (10 ps)  n/a       0        6,393
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst
@@ -107,6 +115,7 @@ release-13, D0                861bea9   release    +30.6     0         +13.7 (10
 .. _g5600-5: g5600-closure.rst
 .. _d360-floorplan: d360-floorplan.rst
 .. _mends-1: release-1.6.rst
+.. _mends-3: mends-3.rst
 
 route-2 used the RTL as it stood between commits 4846f68 and ee91c1d and the
 layout scripts of commit 9ed067b. DRC and LVS were not run on route-1 or
@@ -151,6 +160,16 @@ runs that showed them, and the release run are recorded in `release-1.6
 cause. release-13 is the release run of release 1.6, one ``make signoff``
 with ``--release`` on a clean checkout of commit 861bea9 that built and
 signed off all eight levels, recorded in the same file.
+
+mends-3 is the development sign-off of all eight levels laid out again from
+the RTL that counts zero-length strings, with ``--record``: one ``make
+signoff`` at commit 467d981. Its first row is A0 (hold at 5 ps). It signed
+off A0, B0, B1, C0, C1, the grade and the derivative, and failed D0 on
+port skew, and the own clock check failed on port-register skew on every
+level but the grade and the derivative. A first pass at commit 8285c89, the
+causes of its faults and the flow changes that followed are recorded in
+`mends-3 <mends-3.rst>`_; the RTL mend itself in `port-defects
+<port-defects.rst>`_, section 4.
 
 Other records are listed below.
 

@@ -25,8 +25,8 @@ places at B0's limits.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed A0 layout of run mends-1, laid out from the
-mended RTL: the eight lookup macros in facing pairs across the west half,
+The picture shows the routed A0 layout of run mends-3, laid out from the
+RTL that counts zero-length strings: the eight lookup macros in facing pairs across the west half,
 the chain and compactor logic in the middle, and the four output-buffer
 macros in one row at the south-east. The picture below marks in red the
 cells that B1's ECO added in the same run: the counter in the register core
@@ -37,23 +37,23 @@ the lookup zone.
 ![B1 ECO cells](doc/images/b1_eco.png)
 
 The next picture marks C0's 36 spare groups in blue and the ID and repair
-cells that its ECO added in red (run mends-2). The one after it shows the
+cells that its ECO added in red (run mends-3). The one after it shows the
 register port of C1 (x = 45 to 100 um, y = 62 to 90 um): the two spares
 and the four ID tie cells that the metal-only change uses in blue, and the
-nets that it routed again in magenta (run mends-2).
+nets that it routed again in magenta (run mends-3).
 
 ![C0 spare groups](doc/images/c0_eco.png)
 
 ![C1 change](doc/images/c1_eco.png)
 
-The derivative's routed layout (run mends-1), at the scale of A0's picture
+The derivative's routed layout (run mends-3), at the scale of A0's picture
 above: the lookup pairs as on A0, 21.6 um further west, the chain zone after
 them, and the two output-buffer pairs stacked in one column with the length
 store east of its north pair.
 
 ![Derivative 360 layout](doc/images/d360_layout.png)
 
-D0's layout after its ECO (run mends-1), at the scale of A0's picture: A0's
+D0's layout after its ECO (run mends-3), at the scale of A0's picture: A0's
 macro places, with each macro's clock gate fixed within 2.5 um of the
 macro's clock pin.
 
@@ -66,71 +66,68 @@ measured results of the six revisions, the 5600 speed grade, which runs
 core_clk at 714 ps in A0's outline and pin order at B0's limits, and the
 derivative 360, which lays C1's netlist out in its own 359.64 x 89.91 um
 outline at B0's limits. B1, C0, C1 and D0 are held to B0's limits. Every
-level was laid out again from the mended RTL. Figures come from run
-mends-1, one `make signoff SIGNOFF_ARGS=--record` of all eight levels on the
-development build at commit 0806ae6, with the grade's sign-off at commit
-0999b58 after its last setup and transition fix, and C0's and C1's from run
-mends-2 (`make level_c0 level_c1 SIGNOFF_ARGS=--record` at commit f70c549,
-after C0's spare sites were moved), unless the row names another run. Power and
-IR drop are taken over the workload run's
-traffic window, from the bench's traffic_start_ns to its traffic_end_ns.
-Run release-13, the release run on a clean checkout of commit 861bea9,
-built the same DEFs byte for byte and its record check measured every
-recorded figure again. Runs are described in [runs/](runs/runs.rst).
+level was laid out again from the RTL that counts zero-length strings.
+Figures come from run mends-3, one `make signoff THREADS=8
+SIGNOFF_ARGS=--record` of all eight levels on the development build at
+commit 467d981 (the commits after it change only the floorplan check's
+utilization band, the README and the run records), unless the row names
+another run. Power and IR drop are taken over the workload run's traffic
+window, from the bench's traffic_start_ns to its traffic_end_ns. No release
+run was made of these layouts. Runs are described in [runs/](runs/runs.rst).
 
 | Target (specification) | Limit | A0 | B0 | 5600 grade | B1 | C0 | C1 | 360 | D0 | Run |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | 833 ps; grade: 714 ps; slack >= 0 | +58.5 ps (TT +177.1, FF +220.5) | +58.5 ps (TT +176.5, FF +220.3) | +2.3 ps (TT +81.6, FF +118.0) | +29.0 ps (TT +174.1, FF +220.1) | +28.9 ps (TT +174.7, FF +219.9) | +28.9 ps (TT +174.7, FF +219.9) | +15.4 ps (TT +156.3, FF +212.5) | +30.6 ps (TT +140.1, FF +204.0) | mends-1 |
-| Setup in shift mode at SS (100 MHz) | slack >= 0 | +5.16 ns | +5.16 ns | +5.30 ns | +5.16 ns | +5.16 ns | +5.16 ns | +5.29 ns | +5.07 ns | mends-1 |
-| Hold at SS and FF | A0: 5 ps uncertainty; the others: 10 ps | +43.3 ps SS, +16.5 ps FF (5 ps) | +42.6 ps SS, +11.5 ps FF (10 ps) | +41.8 ps SS, +13.6 ps FF (10 ps) | +40.4 ps SS, +10.5 ps FF (10 ps) | +41.1 ps SS, +10.3 ps FF (10 ps) | +41.1 ps SS, +10.3 ps FF (10 ps) | +44.3 ps SS, +14.5 ps FF (10 ps) | +44.6 ps SS, +13.7 ps FF (10 ps) | mends-1 |
-| Data-net transition at SS | A0 120 ps, the others 90 ps | 95.0 ps worst, 0 over 120 | 81.9 ps worst, 0 over 90 | 78.3 ps worst, 0 over 90 | 81.9 ps worst, 0 over 90 | 81.9 ps worst, 0 over 90 | 81.9 ps worst, 0 over 90 | 73.5 ps worst, 0 over 90 | 73.8 ps worst, 0 over 90 | mends-1 |
-| Clock-net transition at SS, every input pin of a clock net | 60 ps | 54.6 ps | 54.9 ps | 54.4 ps | 54.9 ps | 54.9 ps | 54.9 ps | 55.9 ps | 58.4 ps | mends-1, own check |
-| Port budgets (300 / 320 / 450 ps, 2.5 ns) | as stated | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | mends-1 |
-| Port-register skew, core_clk | 5% of the period: 41.6 ps, grade 35.7 ps | 26.6 ps (own), 26.6 ps (sign-off) | 26.7 ps (own), 26.7 ps (sign-off) | 23.1 ps (own), 22.7 ps (sign-off) | 23.0 ps (own), 26.4 ps (sign-off) | 23.1 ps (own), 26.3 ps (sign-off) | 23.1 ps (own), 26.3 ps (sign-off) | 32.7 ps (own), 28.4 ps (sign-off) | 30.3 ps (own), 36.5 ps (sign-off) | mends-1 |
-| Static IR drop per rail, at the sustained rate (traffic window) | 3% (locked), 2% block share (goal); grade with macro power scaled by 1.4/1.2 | 1.62% | 1.62% | 1.79% | 1.66% | 1.66% | 1.66% | 1.71% | 1.50% | mends-1 |
-| ECO size, instances added, resized, moved or removed | 5% of the start: A0's 44,489 for B0, B0's 44,554 for B1, B1's 45,064 for C0 without spares; C1: none | n/a | 240, 0.54% (frozen check) | n/a | 536, 1.20% (frozen check) | 46 and the 498 spares, 0.10% without the spares (frozen check) | 0 added, removed, resized and moved; 9 nets rerouted (frozen check) | n/a (laid out from the netlist) | 7 added and 15 resized, 0.04% (its ECO on its own routed layout) | mends-1 |
-| Spare groups (C0, C1, 360, D0) | every standard cell within 40 um of a spare | n/a | n/a | n/a | n/a | 36 groups, 498 cells, 30 flip-flops, 6 groups without one; 33.8 um worst | 2 spares used, 496 free | 36 groups, 498 cells, 30 flip-flops, all free; 29.2 um worst | 36 groups, 498 cells, 30 flip-flops, all free; 32.1 um worst | mends-1, own check |
-| Hold buffers | 8% of standard-cell area | 0.86% | 0.86% | 1.04% | 0.86% | 0.87% | 0.87% | 1.23% | 1.13% | mends-1, own check |
-| SLVT share | 35% of cells | 0% | 0% | 15.12% | 0% | 0% | 0% | 0% | 0% | mends-1, own check |
-| Frozen parts against A0 (B1: against B0; C0: against B1; C1: against C0) | B0: outline, pins, pin order, ports, clock tree, logic; grade: outline, pins, pin order, ports; B1: outline, pins, pin order, ports, clock tree but new sinks; C0: as B1, and placement; C1: outline, pins, pin order, ports, clock tree, base layers; 360 and D0: pin order, ports | n/a | 0 changes | 0 changes | 0 changes but the new clock-tree sinks | 0 changes but 30 new clock-tree sinks (the spare flip-flops) | 0 changes, base layers included | 0 changes (pin order and ports against A0) | 0 changes (pin order and ports against A0) | mends-1 |
-| Equivalence to A0's netlist or the RTL | proved | to RTL | B0 to A0: EQUIVALENT | to RTL | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to C1's patched synthesis and RTL: EQUIVALENT | to D0's patched synthesis and RTL: EQUIVALENT | mends-1 |
-| Latency, input beat to output-buffer write, without back-pressure | 13 cycles | 13 cycles at worst for strings of 1 byte or more (12 with every closing length taken first); zero-length strings excepted | same | same (in cycles) | same | same | same | same | same | port-defects, latency-trace, mends-1 bench |
-| Throughput | one 8-byte window per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | mends-1 |
-| Outline | die area at most 40,420 um2, aspect 4.99 to 5.01; 360: 32,336 um2, 3.99 to 4.01 | 449.55 x 89.91 um, 40,419 um2, 5.00 | same (frozen) | same (frozen) | same (frozen) | same (frozen) | same (frozen) | 359.64 x 89.91 um, 32,335 um2, 4.00 | A0's, by query | mends-1 |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | same | same | same | same | same | same | same | mends-1 |
-| Size | locked ceiling 96,000 cells | 25,905 synthesized, 35,962 placed | 25,905 synthesized, 36,027 placed | 26,152 synthesized, 42,672 placed | 26,363 synthesized, 36,537 placed | 26,672 synthesized, 37,081 placed | 26,653 synthesized, 37,081 placed | 26,653 synthesized, 41,788 placed | 26,641 synthesized, 41,548 placed | mends-1 |
-| Power at the sustained rate (the workload run's traffic window) | not limited | 95.0 mW, of it 76.9 mW in the macro models | 95.0 mW, of it 76.9 mW in the macro models | 112.9 mW, of it 89.4 mW in the macro models | 95.2 mW, of it 76.9 mW in the macro models | 95.2 mW, of it 76.9 mW in the macro models | 95.2 mW, of it 76.9 mW in the macro models | 96.0 mW, of it 76.8 mW in the macro models | 88.9 mW, of it 69.6 mW in the macro models | mends-1 |
-| Power at idle (D0's idle phase, tables loaded, no traffic) | not limited; D0: no macro clocked | n/a | n/a | n/a | n/a | n/a | n/a | n/a | 37.5 mW, every macro's internal power 0 (own check) | mends-1 |
-| Macro clock gates (D0) | each within 10 um of its macro's clock pin; enables met at SS | n/a | n/a | n/a | n/a | n/a | n/a | n/a | 2.5 um farthest (own check); setup met at SS | mends-1 |
-| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | mends-1 |
-| Bench, coverage, mutants | 100% lines and branches; mutants 85% all, 70% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | 100%, 100%; 90% all, 95% control | mends-1 |
+| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | 833 ps; grade: 714 ps; slack >= 0 | +21.2 ps (TT +148.2, FF +206.6) | +20.7 ps (TT +148.2, FF +206.6) | +9.9 ps (TT +82.0, FF +120.5) | +22.9 ps (TT +148.2, FF +206.6) | +24.7 ps (TT +149.3, FF +205.8) | +24.7 ps (TT +149.3, FF +205.8) | +30.2 ps (TT +143.2, FF +204.6) | +0.2 ps (TT +119.8, FF +186.3) | mends-3 |
+| Setup in shift mode at SS (100 MHz) | slack >= 0 | +5.15 ns | +5.15 ns | +5.33 ns | +5.15 ns | +5.14 ns | +5.14 ns | +5.10 ns | +5.12 ns | mends-3 |
+| Hold at SS and FF | A0: 5 ps uncertainty; the others: 10 ps | +21.0 ps SS, +9.4 ps FF (5 ps) | +34.1 ps SS, +10.1 ps FF (10 ps) | +39.9 ps SS, +13.4 ps FF (10 ps) | +34.3 ps SS, +10.1 ps FF (10 ps) | +34.3 ps SS, +9.9 ps FF (10 ps) | +34.3 ps SS, +9.9 ps FF (10 ps) | +41.2 ps SS, +13.7 ps FF (10 ps) | +40.2 ps SS, +14.1 ps FF (10 ps) | mends-3 |
+| Data-net transition at SS | A0 120 ps, the others 90 ps | 99.2 ps worst, 0 over 120 | 77.6 ps worst, 0 over 90 | 77.5 ps worst, 0 over 90 | 77.8 ps worst, 0 over 90 | 78.4 ps worst, 0 over 90 | 78.4 ps worst, 0 over 90 | 73.3 ps worst, 0 over 90 | 73.1 ps worst, 0 over 90 | mends-3 |
+| Clock-net transition at SS, every input pin of a clock net | 60 ps | 57.3 ps | 57.3 ps | 56.1 ps | 57.3 ps | 57.3 ps | 57.3 ps | 59.1 ps | 56.6 ps | mends-3, own check |
+| Port budgets (300 / 320 / 450 ps, 2.5 ns) | as stated | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | mends-3 |
+| Port-register skew, core_clk | 5% of the period: 41.6 ps, grade 35.7 ps | 50.7 ps (own), 38.0 ps (sign-off) | 50.8 ps (own), 38.0 ps (sign-off) | 31.7 ps (own), 31.0 ps (sign-off) | 50.8 ps (own), 37.8 ps (sign-off) | 50.8 ps (own), 37.8 ps (sign-off) | 50.8 ps (own), 37.8 ps (sign-off) | 37.6 ps (own), 37.7 ps (sign-off) | 45.4 ps (own), 42.8 ps (sign-off) | mends-3 |
+| Static IR drop per rail, at the sustained rate (traffic window) | 3% (locked), 2% block share (goal); grade with macro power scaled by 1.4/1.2 | 1.54% | 1.54% | 1.79% | 1.54% | 1.54% | 1.54% | 1.72% | 1.21% | mends-3 |
+| ECO size, instances added, resized, moved or removed | 5% of the start: A0's 45,851 for B0, B0's 46,128 for B1, B1's 46,598 for C0 without spares; C1: none | n/a | 601, 1.31% (frozen check) | n/a | 500, 1.08% (frozen check) | 120 and the 498 spares, 0.26% without the spares (frozen check) | 0 added, removed, resized and moved; 8 nets rerouted | n/a (laid out from the netlist) | 3 added and 7 resized, 0.02% (its ECO on its own routed layout) | mends-3 |
+| Spare groups (C0, C1, 360, D0) | every standard cell within 40 um of a spare | n/a | n/a | n/a | n/a | 36 groups, 498 cells, 30 flip-flops, 6 groups without one; 34.2 um worst | 2 spares used, 496 free | 36 groups, 498 cells, 30 flip-flops, all free; 28.6 um worst | 36 groups, 498 cells, 30 flip-flops, all free; 32.5 um worst | mends-3, own check |
+| Hold buffers | 8% of standard-cell area | 0.88% | 1.08% | 1.12% | 1.07% | 1.17% | 1.17% | 1.24% | 1.74% | mends-3, own check |
+| SLVT share | 35% of cells | 0% | 0% | 14.34% | 0% | 0% | 0% | 0% | 0% | mends-3, own check |
+| Frozen parts against A0 (B1: against B0; C0: against B1; C1: against C0) | B0: outline, pins, pin order, ports, clock tree, logic; grade: outline, pins, pin order, ports; B1: outline, pins, pin order, ports, clock tree but new sinks; C0: as B1, and placement; C1: outline, pins, pin order, ports, clock tree, base layers; 360 and D0: pin order, ports | n/a | 0 changes | 0 changes | 0 changes but the new clock-tree sinks | 0 changes but 30 new clock-tree sinks (the spare flip-flops) | 0 changes, base layers included | 0 changes (pin order and ports against A0) | 0 changes (pin order and ports against A0) | mends-3 |
+| Equivalence to A0's netlist or the RTL | proved | to RTL | B0 to A0: EQUIVALENT | to RTL | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to C1's patched synthesis and RTL: EQUIVALENT | to D0's patched synthesis and RTL: EQUIVALENT | mends-3 |
+| Latency, input beat to output-buffer write, without back-pressure | 13 cycles | 13 cycles at worst for strings of every length, zero-length ones included (12 with every closing length taken first) | same | same (in cycles) | same | same | same | same | same | port-defects, latency-trace, mends-3 bench |
+| Throughput | one 8-byte window per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | mends-3 |
+| Outline | die area at most 40,420 um2, aspect 4.99 to 5.01; 360: 32,336 um2, 3.99 to 4.01 | 449.55 x 89.91 um, 40,419 um2, 5.00 | same (frozen) | same (frozen) | same (frozen) | same (frozen) | same (frozen) | 359.64 x 89.91 um, 32,335 um2, 4.00 | A0's, by query | mends-3 |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | same | same | same | same | same | same | same | mends-3 |
+| Size | locked ceiling 96,000 cells | 26,700 synthesized, 37,324 placed | 26,700 synthesized, 37,601 placed | 26,900 synthesized, 43,798 placed | 27,017 synthesized, 38,071 placed | 27,646 synthesized, 38,689 placed | 27,746 synthesized, 38,689 placed | 27,746 synthesized, 43,429 placed | 27,686 synthesized, 43,923 placed | mends-3 |
+| Power at the sustained rate (the workload run's traffic window) | not limited | 95.6 mW, of it 76.8 mW in the macro models | 95.7 mW, of it 76.8 mW in the macro models | 112.3 mW, of it 89.2 mW in the macro models | 95.8 mW, of it 76.8 mW in the macro models | 95.9 mW, of it 76.8 mW in the macro models | 95.9 mW, of it 76.8 mW in the macro models | 96.6 mW, of it 76.7 mW in the macro models | 89.6 mW, of it 69.5 mW in the macro models | mends-3 |
+| Power at idle (D0's idle phase, tables loaded, no traffic) | not limited; D0: no macro clocked | n/a | n/a | n/a | n/a | n/a | n/a | n/a | every macro's internal power 0 (own check) | mends-3 |
+| Macro clock gates (D0) | each within 10 um of its macro's clock pin; enables met at SS | n/a | n/a | n/a | n/a | n/a | n/a | n/a | 2.5 um farthest (own check); setup met at SS | mends-3 |
+| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | mends-3 |
+| Bench, coverage, mutants | 100% lines and branches; mutants 85% all, 70% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | mends-3 |
 
-Run mends-1 signed the levels off three at a time: four make jobs build the
-layouts and run the proofs, own checks and hand-off views, and at most three
-sign-off runs go at once, four jobs each, since a sign-off run takes up to
-about 11 GB in its own process and 2.4 GB for each timing job beside it.
-The stages that route keep eight threads whatever the job count, and the
-other stages give the same layouts at any count. CI (`.ci/run`, empty HOME,
-clean clone) passed on commit 861bea9 (29 steps in 18.4 minutes); the
-commits after it change only the README and the run records.
+Run mends-3 signed the levels off three at a time: four make jobs build
+the layouts and run the proofs, own checks and hand-off views, and at most
+three sign-off runs go at once, four jobs each. The stages that route keep
+eight threads whatever the job count, and the other stages give the same
+layouts at any count. CI (`.ci/run`, empty HOME, clean clone) passed on
+commit ab66314 (29 steps in 17.4 minutes); the commits after it change
+only the README, the pictures and the run records.
 
 ## Status
 
-Release 1.6 is commit 861bea9, which holds every level laid out again from
-the mended RTL. It is signed off by run release-13, one `make signoff
-THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of that commit, which
-built every level and gave `SIGNOFF PASS linosa_sce: 29 passed` and
-`SIGNOFF PASS` with 30 passed for linosa_sce_b0, linosa_sce_b1,
-linosa_sce_c0, linosa_sce_c1, linosa_sce_5600, linosa_sce_360 and
-linosa_sce_d0, the lock and record checks included. B0 was proved
-equivalent to A0, and B1, C0, C1, the derivative and D0 each to its patched
-synthesis and patched RTL, with scan_en at 0. The project's own checks
-passed on every layout (7 on A0 and the grade, 8 on B0, 9 on B1 and C1, 11
-on C0 and the derivative, 12 on D0, and D0's idle power check), and all
-eight hand-off folders were written. Its DEFs are byte for byte those of
-runs mends-1 and mends-2, whose figures the table gives (runs/release-1.6.rst).
-Release 1.5 was commit 6092df9, release 1.4 commit 3c48d23, release 1.3 commit 3d9f8e2, release 1.2 commit 58770e1,
-release 1.1 commit 8ddb436, and release 1.0 commit 7f88b1f.
+Release 1.6 is commit 861bea9, the last release. It is signed off by run
+release-13, one `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean
+checkout of that commit, with `SIGNOFF PASS` on all eight levels
+(runs/release-1.6.rst). Release 1.5 was commit 6092df9, release 1.4 commit
+3c48d23, release 1.3 commit 3d9f8e2, release 1.2 commit 58770e1, release
+1.1 commit 8ddb436, and release 1.0 commit 7f88b1f.
+
+The main branch now holds the RTL that counts zero-length strings (commit
+d4c482c) and every level laid out again from it (run mends-3,
+runs/mends-3.rst). That run gave `SIGNOFF PASS` for linosa_sce (27 passed), linosa_sce_b0, linosa_sce_b1, linosa_sce_c0, linosa_sce_c1, linosa_sce_5600 and linosa_sce_360 (28 passed each), and `SIGNOFF FAIL linosa_sce_d0` on its clocks check (27 passed). B0 was proved equivalent to A0,
+and B1, C0, C1, the derivative and D0 each to its patched synthesis and
+patched RTL, with scan_en at 0. The own checks passed on the grade (7) and
+the derivative (11). On A0, B0, B1, C0 and C1 the own clock check fails on
+port-register skew alone (50.7 ps against 41.6 ps, at the s_str_tready
+register, where sign-off reads 38.0 ps), and on D0 as well (45.4 ps). These
+layouts are therefore not a release, and no release run was made of them.
 
 The RTL was mended at commits edeb244, 139fe51 and 453c68d for four
 defects seen at the ports (run port-defects), and every revision carries
@@ -196,29 +193,54 @@ Closed:
   while a short length waits behind a long string.
 - Release 1.6 signed off at the release bars on a clean checkout (run
   release-13).
+- Layout flow on the netlist with zero-length run counts (run mends-3): the
+  clock-net repair splits, once per driver, a wire of more than 30 um from a
+  gate to a leaf buffer or from any driver to a macro pin with a repeater
+  half-way (the jump chain's E6 gate had read 73.8 ps and a derivative
+  macro pin 64.8 ps); A0 holds the tree's top three levels 6 ps lower; B0's
+  repair holds data nets 15% under the limit; D0 builds its leaves to 40 ps
+  and its port skew repair feeds at most two taps from one tree net.
+- Zero-length strings keep the 13-cycle latency limit: string control
+  counts a zero-length string other than a column's last instead of giving
+  it a place in a window, the next string end carries the count through a
+  32-place count store to the head of the staging queue, which sends the
+  zero lengths ahead of that end's own, and s_len_ready is held low while
+  such strings wait whenever the lengths taken would not fit the staging
+  queue and the long store. The bench's short_columns run measures every
+  line of a phase of zero-length runs (zero_length_latency): before the mend
+  47 of 1,150 lines were over 13 + 3 cycles (worst 293), after it none
+  (worst 15 to the m_code transfer). A random search at the ports found 13
+  cycles at worst after the mend, against 50 before (runs/port-defects.rst,
+  section 4). The interface specification, sections 2.4 to 2.6, and the
+  encoder specification, sections 4.2, 7.2 and 7.3, state the design.
 
 Open:
 
-- The grade's setup keeps 2.3 ps at SS, its hold 13.6 ps at FF, and D0's
-  clock pins 1.6 ps (58.4 of 60 ps by the own check).
-- Zero-length strings: a beat that ends more than eight strings sends its
-  extra ends in ends-only windows, and their lengths leave m_len one per
-  cycle before the next window finds room in the length path, so that
-  window exceeds the 13-cycle latency limit by about one cycle for each such
-  string, without bound (14 cycles with 8 in one beat, 91 with 100, in
-  directed runs; 26 in random traffic). The interface specification,
-  section 2.5, states the exception. Mending it needs ends carried as runs
-  or windows issued out of order, a change of the length path's
-  architecture (run port-defects).
+- The grade's setup keeps 9.9 ps at SS and its hold 13.4 ps at FF; the
+  derivative's clock pins keep 0.9 ps (59.1 of 60 ps by the own check).
+- Port-register skew of the mended layouts: the own clock check reads
+  50.7 ps on A0, 50.8 ps on B0 and B1 and 50.8 ps on C0 and C1, against
+  41.6 ps, at the register that drives s_str_tready, where sign-off's port
+  skew reads 38.0 ps and passes. On D0 both fail: 45.4 ps by the own check
+  and 42.8 ps at SS by sign-off, at the m_code output registers, so D0's
+  sign-off fails its clocks check. D0's setup keeps 0.2 ps at SS. The
+  changes tried on D0 are in runs/mends-3.rst. No release run was made of
+  these layouts.
+- Utilization in the frozen outline: the zero-length run counts take A0's
+  netlist to 49.3% (the derivative 62.0%, D0 49.6%) against the 48% from
+  which the outline was fixed at the RTL freeze. The floorplan check now
+  allows two points above its target.
 - The bound of 8 core_clk cycles from a column in error to LEN_ERROR is the
   bench's, seen to hold in seven cases; it is not proved for every pattern
   of lengths and beats.
-- Mutants 31 and 103 of sign-off's draw, in the new logic, survive on every
-  level besides 9 and 11 (31 is drawn as 32 on D0). Mutant 31 (the scanned windows' ends limit at 17
-  instead of 16) took beats at the same edges as the design in every
+- In run mends-3's draw on A0, mutants 28 and 104 survive besides 9 (93%
+  of all mutants and 95% of control ones caught). Mutant 28, the scanned
+  windows' ends limit at 17 instead of 16, is the earlier draws' 31, and
+  mutant 104, a held length's term of the long-lengths flag forced, has the
+  form of their 103. The earlier draws' mutant 31 took beats at the same edges as the design in every
   traffic mix tried, and no documented rule at the ports was found that
-  tells it apart. Mutant 103 forces the long-lengths term of the third
-  held length. The bench's short_columns run now checks, in its
+  tells it apart. Their mutant 103 forced the long-lengths term of the
+  third held length. The bench's short_columns run now checks, in its
   short-behind-long phase, that no beat is taken before the closing length
   of the window before while a short length waits behind a long string
   (the encoder specification, section 4.2); that phase catches the same
@@ -226,9 +248,10 @@ Open:
   third, where the two long lengths ahead of it keep every early beat
   within the documented allowance. Line-by-line latency sweeps of the
   third-slot form found no line over the port limit. Neither is proved
-  equivalent. Mutant 11, an always-open clock gate, changes no port output in
-  normal operation (run bench-1.3), but its effect at the first edge of a
-  core reset is argued and simulated, not proved. Mutant 9, the carry into
+  equivalent. The earlier draws' mutant 11, an always-open clock gate,
+  changes no port output in normal operation (run bench-1.3), but its
+  effect at the first edge of a core reset is argued and simulated, not
+  proved. Mutant 9, the carry into
   bits 31:24 of BYTES_OUT, needs 2^24 code bytes, which do not fit the
   bench's time.
 - On C1, the derivative and D0 the first counter read served after a core
@@ -252,9 +275,9 @@ Open:
 - Paths through the SRAM macros rest on their typical-only timing view with
   a 10% derate, so their slack is an estimate; so do the macros' power
   figures.
-- The planned size of about 48,000 cells is not reached (35,962 placed on
-  A0, 42,672 on the grade, 41,788 on the derivative and 41,548 on D0, by
-  sign-off's count), and
+- The planned size of about 48,000 cells is not reached (37,324 placed on
+  A0, 43,798 on the grade, 43,429 on the derivative and 43,923 on D0, by
+  sign-off's count, run mends-3), and
   nothing was added to reach it.
 
 ## Using the repository
