@@ -21,6 +21,7 @@ module sce_len_input
   input  logic        zero_taken,
   input  logic        entry_popped,
   input  logic        wide_released,
+  output logic        claims_hold,
 
   // Oldest length, taken by the scanner
   output logic        head_valid,
@@ -196,6 +197,8 @@ module sce_len_input
   // not yet out of the queue fit the queue and the long store, so that no
   // window waits for length credit after its beats and lengths are taken.
   // A zero-length string gives its claim back when string control counts it.
+  // While the claims hold s_len, the oldest lengths spill into the overflow
+  // store, because the window that would make room may wait for a held length.
   logic [6:0] claims;
   logic [4:0] wide_claims;
   logic       zeros_waiting;
@@ -229,9 +232,11 @@ module sce_len_input
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 1'b0;
+      ready       <= 1'b0;
+      claims_hold <= 1'b0;
     end else begin
-      ready <= ~stop & ~claims_full & (take ? room_take : room_keep);
+      ready       <= ~stop & ~claims_full & (take ? room_take : room_keep);
+      claims_hold <= claims_full;
     end
   end
 

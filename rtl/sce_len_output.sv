@@ -13,6 +13,7 @@ module sce_len_output (
   input  logic [30:0] head_length,
   input  logic        head_last,
   input  logic        fifo_tight,
+  input  logic        claims_hold,
   output logic        head_exit,
   output logic        store_hold,
 
@@ -43,14 +44,15 @@ module sce_len_output (
   assign store_empty = store_count == '0;
   assign store_full  = store_count[8];
 
-  // A FIFO with less than a window's credit left spills into the store, and
-  // while the store holds a length every length passes through it in order.
+  // A FIFO with less than a window's credit left spills into the store, as
+  // does a FIFO whose length claims hold s_len, and while the store holds a
+  // length every length passes through it in order.
   // A write takes the port before a read. The store is read only when the
   // slice has room, which during a stall it has not, so window issue goes on
   // until the store is full. From the first read window issue is held until
   // the store is empty, so that it drains at one length per cycle.
   assign to_slice    = head_valid & store_empty & ~read_held & slice_ready;
-  assign to_store    = head_valid & ~to_slice & ~store_full & (fifo_tight | ~store_empty | read_held);
+  assign to_store    = head_valid & ~to_slice & ~store_full & (fifo_tight | claims_hold | ~store_empty | read_held);
   assign read_take   = read_held & slice_ready;
   assign store_fetch = ~store_empty & ~to_store & slice_ready;
   assign head_exit   = to_slice | to_store;

@@ -59,6 +59,7 @@ module sce_string_ctrl
   logic                zeros_queued;
   logic                entry_popped;
   logic                wide_released;
+  logic                claims_hold;
 
   sce_len_input u_len_input (
     .clk             (clk),
@@ -72,6 +73,7 @@ module sce_string_ctrl
     .zero_taken      (zero_taken),
     .entry_popped    (entry_popped),
     .wide_released   (wide_released),
+    .claims_hold     (claims_hold),
     .head_valid      (length_valid),
     .head_length     (length_value),
     .head_last       (length_last),
@@ -172,7 +174,8 @@ module sce_string_ctrl
     .head_valid  (head_valid),
     .head_length (head_length),
     .head_last   (head_last),
-    .fifo_tight (fifo_tight),
+    .fifo_tight  (fifo_tight),
+    .claims_hold (claims_hold),
     .head_exit   (head_exit),
     .store_hold  (store_hold),
     .m_len_data  (m_len_data),

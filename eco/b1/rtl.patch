@@ -242,7 +242,7 @@ diff -ruN a/rtl/sce_string_ctrl.sv b/rtl/sce_string_ctrl.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -156,13 +158,15 @@
+@@ -158,13 +160,15 @@
      .entry_popped    (entry_popped),
      .wide_released   (wide_released),
      .sel             (sel),

@@ -48,7 +48,7 @@ diff -ruN a/rtl/linosa_sce.sv b/rtl/linosa_sce.sv
 diff -ruN a/rtl/sce_len_output.sv b/rtl/sce_len_output.sv
 --- a/rtl/sce_len_output.sv
 +++ b/rtl/sce_len_output.sv
-@@ -38,6 +38,7 @@
+@@ -39,6 +39,7 @@
    logic        slice_ready;
    logic        draining;
    logic [31:0] store_data;
@@ -56,7 +56,7 @@ diff -ruN a/rtl/sce_len_output.sv b/rtl/sce_len_output.sv
  
    assign store_count = store_write - store_read;
    assign store_empty = store_count == '0;
-@@ -56,13 +57,19 @@
+@@ -58,13 +59,19 @@
    assign head_exit   = to_slice | to_store;
    assign store_hold  = draining;
  
