@@ -21,6 +21,7 @@ package sce_bench_pkg;
   localparam real RESET_MINIMUM_NS = 40.0;
   localparam int  REG_TIMEOUT      = 2000;   // cfg_clk cycles per handshake phase
   localparam int  OVERFLOW_ENTRIES = 256;    // lengths the overflow store holds
+  localparam int  LENGTH_REGISTERS = 3;      // m_len output, m_len skid and staging queue head
   localparam int  PAIR_LINES       = 256;    // lines of one output buffer pair
   localparam int  ERROR_LIMIT      = 12;
   localparam int  READ_EDGES       = 4;      // beat taken at E0, its window's table read at E4
@@ -1733,6 +1734,9 @@ package sce_bench_pkg;
 
       // long strings behind a long stall
       long_string_stalls();
+
+      // zero-length strings behind a long stall
+      zero_length_stalls();
     endtask
 
     // -------------------------------------------------------------------------
@@ -3527,6 +3531,102 @@ package sce_bench_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Long m_len stall with zero-length strings
+    // -------------------------------------------------------------------------
+    typedef int size_list_t [$];
+
+    task test_zero_length_stall();
+      start_run(word_table());
+      zero_length_stalls();
+    endtask
+
+    function sce_column shaped_column(size_list_t sizes);
+      sce_column column;
+      column = new();
+      foreach (sizes[index]) begin
+        column.add_string(word_text(test_random, sizes[index]));
+      end
+      return column;
+    endfunction
+
+    function string shape_text(size_list_t sizes);
+      string text;
+      text = "";
+      foreach (sizes[index]) begin
+        text = {text, (index == 0) ? "" : ",", $sformatf("%0d", sizes[index])};
+      end
+      return text;
+    endfunction
+
+    // Columns of one shape back to back, with m_len held from the start. The
+    // lengths of zero-length strings wait in string control for the next
+    // string's length, and the overflow store and the registers in front of
+    // m_len must still fill before the west ports stop.
+    task zero_length_stalls();
+      size_list_t  shapes [$];
+      size_list_t  sizes;
+      string       shape;
+      int          columns;
+      int          made;
+      int          held;
+      int          idle;
+      int          str_before;
+      int          len_before;
+      logic [31:0] value;
+      set_gaps(0, 1, 0, 1);
+
+      // fixed shapes, then random ones with an empty string anywhere
+      shapes.push_back({0, 41, 7});
+      shapes.push_back({41, 0, 41, 3});
+      shapes.push_back({33, 0, 0, 0, 5});
+      shapes.push_back({100, 0, 0, 0, 5});
+      repeat (4) begin
+        sizes.delete();
+        repeat (test_random.range(2, 6)) begin
+          sizes.push_back(test_random.chance(40) ? 0 : test_random.range(1, 64));
+        end
+        sizes[test_random.below(sizes.size())] = 0;
+        shapes.push_back(sizes);
+      end
+
+      foreach (shapes[index]) begin
+        shape = shape_text(shapes[index]);
+        set_ready(READY_ON, 100, READY_OFF, 0);
+        made    = total_strings;
+        columns = 2 * OVERFLOW_ENTRIES / shapes[index].size() + 1;
+        repeat (columns) begin
+          send_column(shaped_column(shapes[index]), dut_table);
+        end
+
+        // both west ports stopped, with input still offered
+        idle = 0;
+        while (idle < 300) begin
+          str_before = str_transfers;
+          len_before = len_transfers;
+          wait_core_edge();
+          idle = (str_transfers == str_before && len_transfers == len_before) ? idle + 1 : 0;
+        end
+        reg_read(ADDR_STRINGS, value);
+        held = int'(value) - made;
+        note($sformatf("columns of %s bytes: %0d compressed lengths made behind m_len when the west ports stopped",
+                       shape, held));
+        if (ports.s_str_tvalid !== 1'b1 || ports.s_len_valid !== 1'b1) begin
+          fail($sformatf("columns of %s bytes: the west ports did not stop with input offered (%0d beats and %0d lengths queued)",
+                         shape, str_queue.size(), len_queue.size()));
+        end
+        if (held < OVERFLOW_ENTRIES + LENGTH_REGISTERS) begin
+          fail($sformatf("columns of %s bytes: west ports stopped with %0d compressed lengths made behind m_len, below %0d + %0d",
+                         shape, held, OVERFLOW_ENTRIES, LENGTH_REGISTERS));
+        end
+
+        // every length and code after the release
+        len_ready_mode = READY_ON;
+        wait_drained(60000, $sformatf("columns of %s bytes after the m_len stall", shape));
+      end
+      check_counters("zero-length stall");
+    endtask
+
+    // -------------------------------------------------------------------------
     // Table reload behind a column taken while ENABLE was 1
     // -------------------------------------------------------------------------
     task test_table_before_disable();
@@ -4126,6 +4226,7 @@ package sce_bench_pkg;
         "cases":                test_cases();
         "len_error_full_beat":  test_len_error_full_beat();
         "long_length_stall":    test_long_length_stall();
+        "zero_length_stall":    test_zero_length_stall();
         "table_before_disable": test_table_before_disable();
         "short_latency":        test_short_latency();
         default:                fail($sformatf("unknown test %s", test_name));

@@ -1,7 +1,7 @@
 diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
 --- a/tb/sce_bench_pkg.sv
 +++ b/tb/sce_bench_pkg.sv
-@@ -46,8 +46,9 @@
+@@ -47,8 +47,9 @@
    localparam logic [15:0] ADDR_STRINGS     = 16'h0034;
    localparam logic [15:0] ADDR_BYTES_IN    = 16'h0038;
    localparam logic [15:0] ADDR_BYTES_OUT   = 16'h003C;
@@ -12,7 +12,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
    localparam logic [31:0] COMMAND_WRITE    = 32'd1;
    localparam logic [31:0] COMMAND_READ     = 32'd2;
  
-@@ -264,6 +265,11 @@
+@@ -265,6 +266,11 @@
      int total_strings   = 0;
      int total_bytes_in  = 0;
      int total_bytes_out = 0;
@@ -24,7 +24,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
  
      bit ignore_extra = 1'b0;
  
-@@ -555,6 +561,7 @@
+@@ -556,6 +562,7 @@
        int         start;
        int         latency;
        code_transfers++;
@@ -32,7 +32,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        if (code_expect.size() == 0) begin
          if (!ignore_extra) begin
            fail($sformatf("m_code beat with nothing expected: tkeep %04h tlast %b tdata %s", seen.m_code_tkeep,
-@@ -607,6 +614,37 @@
+@@ -608,6 +615,37 @@
        end
      endfunction
  
@@ -70,7 +70,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      function void check_len_word();
        len_expect_t item;
        mlen_transfers++;
-@@ -1009,6 +1047,7 @@
+@@ -1010,6 +1048,7 @@
        total_strings   += column.string_count();
        total_bytes_in  += column.payload.size();
        total_bytes_out += column.codes.size();
@@ -78,7 +78,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endfunction
  
      // Expected output of a column sent earlier
-@@ -1038,6 +1077,7 @@
+@@ -1039,6 +1078,7 @@
        total_strings   += column.string_count();
        total_bytes_in  += column.payload.size();
        total_bytes_out += column.codes.size();
@@ -86,7 +86,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endfunction
  
      // Input alone, output unchecked
-@@ -1184,6 +1224,75 @@
+@@ -1185,6 +1225,75 @@
        expect_read(ADDR_STRINGS,   32'(total_strings),   {what, ": STRINGS"});
        expect_read(ADDR_BYTES_IN,  32'(total_bytes_in),  {what, ": BYTES_IN"});
        expect_read(ADDR_BYTES_OUT, 32'(total_bytes_out), {what, ": BYTES_OUT"});
@@ -162,7 +162,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endtask
  
      function void measure_begin();
-@@ -1222,6 +1331,9 @@
+@@ -1223,6 +1332,9 @@
        total_strings   = 0;
        total_bytes_in  = 0;
        total_bytes_out = 0;
@@ -172,7 +172,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        core_resets++;
      endfunction
  
-@@ -1513,9 +1625,30 @@
+@@ -1514,9 +1626,30 @@
        end
        wait_drained(20000, "escape columns back to back");
  
@@ -203,7 +203,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 60; count++) begin
          column = new();
          repeat (test_random.range(1, 5)) begin
-@@ -1529,6 +1662,8 @@
+@@ -1530,6 +1663,8 @@
          send_column(column, dut_table);
        end
        wait_drained(30000, "escape columns with stalls");
@@ -212,7 +212,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_ready(READY_ON, 100, READY_ON, 100);
        check_counters("escape");
      endtask
-@@ -1913,6 +2048,9 @@
+@@ -1917,6 +2052,9 @@
        wait_drained(40000, "full output buffer");
        set_gaps(5, 6, 5, 6);
  
@@ -222,7 +222,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // m_code held: lengths keep moving
        set_ready(READY_OFF, 0, READY_ON, 100);
        earlier = mlen_transfers;
-@@ -1933,6 +2071,8 @@
+@@ -1937,6 +2075,8 @@
        keep_traffic(2500);
        set_ready(READY_RANDOM, 50, READY_BURSTS, 20);
        keep_traffic(1500);
@@ -231,7 +231,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_ready(READY_ON, 100, READY_ON, 100);
        wait_drained(40000, "east stalls");
        check_counters("east stalls");
-@@ -2197,6 +2337,14 @@
+@@ -2201,6 +2341,14 @@
          note("replica reads skipped: the white-box probes are not loaded");
        end
  
@@ -246,7 +246,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 5; count++) begin
          send_column(random_column(), dut_table);
        end
-@@ -2207,6 +2355,63 @@
+@@ -2211,6 +2359,63 @@
        table_before_disable();
      endtask
  
@@ -310,7 +310,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // Row of one replica changed behind the port, read from all eight, then written back
      task read_replicas(input int replica, input int index);
        logic [127:0] changed;
-@@ -2255,7 +2460,7 @@
+@@ -2259,7 +2464,7 @@
        logic [15:0]  mapped   [] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_TABLE_INDEX, ADDR_TABLE_CMD,
                                      ADDR_TABLE_DATA, ADDR_TABLE_DATA + 16'd4, ADDR_TABLE_DATA + 16'd8,
                                      ADDR_TABLE_DATA + 16'd12, ADDR_COLUMNS, ADDR_STRINGS, ADDR_BYTES_IN,
@@ -319,7 +319,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        logic [15:0]  unmapped [$];
        bit           listed   [logic [15:0]];
        code_table = word_table(6000, 1'b1);
-@@ -2427,6 +2632,17 @@
+@@ -2431,6 +2636,17 @@
        wait_drained(20000, "more columns");
        check_counters("counters after traffic");
  
@@ -337,7 +337,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // core held in reset
        wait_core_edge();
        #(0.3);
-@@ -2450,6 +2666,11 @@
+@@ -2454,6 +2670,11 @@
        if (status[STATUS_RESET_ERROR] !== 1'b0) begin
          fail("RESET_ERROR not cleared by writing 1");
        end
@@ -349,7 +349,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        set_enable(1'b0);
        write_row('h55, ~code_table.rows['h55] & {1'b0, {127{1'b1}}});
        expect_errors(1'b0, 1'b1, "table write in core reset");
-@@ -2500,6 +2721,19 @@
+@@ -2504,6 +2725,19 @@
        check_counters("final counters");
      endtask
  
@@ -369,7 +369,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // -------------------------------------------------------------------------
      // Resets alone and together, in mid-traffic, from random states
      // -------------------------------------------------------------------------
-@@ -2551,6 +2785,11 @@
+@@ -2555,6 +2789,11 @@
          note($sformatf("reset round %0d: core %0b cfg %0b", round, core, cfg));
          reset_pulses(core, cfg, core_delay, cfg_delay, RESET_MINIMUM_NS);
  
@@ -381,7 +381,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
          // first cycle after the reset
          if (core) begin
            send_column(random_column(), dut_table);
-@@ -2596,6 +2835,7 @@
+@@ -2600,6 +2839,7 @@
        end
  
        release_counts();
@@ -389,7 +389,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 5; count++) begin
          send_column(random_column(), dut_table);
        end
-@@ -2603,6 +2843,105 @@
+@@ -2607,6 +2847,105 @@
        check_counters("release counts");
      endtask
  
@@ -495,7 +495,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // -------------------------------------------------------------------------
      // Edges from each reset's release until the ports take transfers
      // -------------------------------------------------------------------------
-@@ -2989,6 +3328,51 @@
+@@ -2993,6 +3332,51 @@
        endcase
      endtask
  
@@ -547,7 +547,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // Outcomes of row write, row read, counter read
      int ended_by_reset [3] = '{0, 0, 0};
      int ended_normally [3] = '{0, 0, 0};
-@@ -3051,6 +3435,19 @@
+@@ -3055,6 +3439,19 @@
        set_enable(1'b0);
        wait_idle("handshake resets");
  
@@ -567,7 +567,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        // core reset in each core cycle
        for (int delay = 0; delay < 60; delay++) begin
          for (int command = 0; command < 3; command++) begin
-@@ -3190,12 +3587,40 @@
+@@ -3194,12 +3591,40 @@
        end
      endtask
  
@@ -608,7 +608,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        folder = {"tests/cases/", name, "/"};
        $readmemh({folder, "table.hex"}, case_rows);
        $readmemh({folder, "s_str.hex"}, case_beats);
-@@ -3224,6 +3649,7 @@
+@@ -3228,6 +3653,7 @@
        reg_read(ADDR_STRINGS, earlier[1]);
        reg_read(ADDR_BYTES_IN, earlier[2]);
        reg_read(ADDR_BYTES_OUT, earlier[3]);
@@ -616,7 +616,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        if (name == "workload") begin
          set_ready(READY_ON, 100, READY_ON, 100);
          set_gaps(0, 1, 0, 1);
-@@ -3269,6 +3695,11 @@
+@@ -3273,6 +3699,11 @@
        reg_read(ADDR_STRINGS, later[1]);
        reg_read(ADDR_BYTES_IN, later[2]);
        reg_read(ADDR_BYTES_OUT, later[3]);

@@ -1,7 +1,7 @@
 diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
 --- a/tb/sce_bench_pkg.sv
 +++ b/tb/sce_bench_pkg.sv
-@@ -48,7 +48,7 @@
+@@ -49,7 +49,7 @@
    localparam logic [15:0] ADDR_BYTES_OUT   = 16'h003C;
    localparam logic [15:0] ADDR_ESCAPES     = 16'h0040;
  
@@ -10,7 +10,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
    localparam logic [31:0] COMMAND_WRITE    = 32'd1;
    localparam logic [31:0] COMMAND_READ     = 32'd2;
  
-@@ -2653,9 +2653,11 @@
+@@ -2657,9 +2657,11 @@
          fail($sformatf("STATUS %08h in core reset, expected CORE_IN_RESET 1 and IDLE 0", status));
        end
        expect_read(ADDR_COLUMNS, 32'd0, "COLUMNS in core reset");
@@ -23,7 +23,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        reg_write(ADDR_STATUS, 32'h0000_0004);
        read_status(status);
        if (status[STATUS_RESET_ERROR] !== 1'b1) begin
-@@ -2667,7 +2669,7 @@
+@@ -2671,7 +2673,7 @@
          fail("RESET_ERROR not cleared by writing 1");
        end
        expect_read(ADDR_ESCAPES, 32'd0, "ESCAPES in core reset");
@@ -32,7 +32,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        reg_write(ADDR_ESCAPES, 32'h0000_5CE0);
        expect_errors(1'b0, 1'b0, "ESCAPES write in core reset");
        escape_neighbours("in core reset");
-@@ -2836,6 +2838,7 @@
+@@ -2840,6 +2842,7 @@
  
        release_counts();
        escape_release_counts();
@@ -40,7 +40,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        for (int count = 0; count < 5; count++) begin
          send_column(random_column(), dut_table);
        end
-@@ -2899,7 +2902,7 @@
+@@ -2903,7 +2906,7 @@
          ports.core_rst_n = 1'b1;
          read_at_edge(edge_number, ADDR_ESCAPES, value);
          read_status(status);
@@ -49,7 +49,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
            fail($sformatf("core reset alone: ESCAPES %08h and STATUS %08h for a read first sampled at cfg_clk edge %0d",
                           value, status, edge_number));
          end
-@@ -2926,6 +2929,154 @@
+@@ -2930,6 +2933,154 @@
        check_counters("ESCAPES after the releases");
      endtask
  
@@ -204,7 +204,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      // A column that holds escapes, drained
      task escape_traffic();
        sce_column   column;
-@@ -3059,7 +3210,7 @@
+@@ -3063,7 +3214,7 @@
            end
          end else begin
            read_status(status);

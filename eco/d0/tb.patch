@@ -1,7 +1,7 @@
 diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
 --- a/tb/sce_bench_pkg.sv
 +++ b/tb/sce_bench_pkg.sv
-@@ -26,6 +26,8 @@
+@@ -27,6 +27,8 @@
    localparam int  READ_EDGES       = 4;      // beat taken at E0, its window's table read at E4
    localparam int  LEN_ERROR_CYCLES = 8;      // column end to LEN_ERROR and both west readies low
    localparam int  STAGING_ENTRIES  = 8;      // lengths of one window, which the staging queue takes at once
@@ -10,7 +10,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
  
    // Edges from a reset release until a port can take a transfer
    localparam int  CORE_READY_EDGES = 3;      // core_clk, s_str_tready and s_len_ready high
-@@ -48,7 +50,7 @@
+@@ -49,7 +51,7 @@
    localparam logic [15:0] ADDR_BYTES_OUT   = 16'h003C;
    localparam logic [15:0] ADDR_ESCAPES     = 16'h0040;
  
@@ -19,7 +19,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
    localparam logic [31:0] COMMAND_WRITE    = 32'd1;
    localparam logic [31:0] COMMAND_READ     = 32'd2;
  
-@@ -93,6 +95,16 @@
+@@ -94,6 +96,16 @@
    int           door_row;
    logic [127:0] door_value;
  
@@ -36,7 +36,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
    // Replica number from an instance path such as dut.g_lookup[3].u_lookup.u_table.u_macro,
    // which the flattened and synthesized netlists keep as an escaped name
    function automatic int replica_of(string path);
-@@ -1498,9 +1510,11 @@
+@@ -1499,9 +1511,11 @@
          send_column(word_column(counts[index], 8, 64, 0), dut_table, 0, 1'b1);
        end
        wait_cycles(2);
@@ -48,7 +48,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
        note($sformatf("workload stream: %0d beats in %0d cycles, %0d cycles without a beat, %0d string ends in %0d columns",
                       stream_beats, stream_last - stream_first + 1, stream_gaps, stream_ends, stream_columns));
        note($sformatf("workload stream: %0d partial last beats short by %0d bytes", stream_partial, stream_short));
-@@ -4659,6 +4673,32 @@
+@@ -4759,6 +4773,32 @@
        check_counters("zero-length latency");
      endtask
  
@@ -81,7 +81,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
  
      // =========================================================================
      // White-box probes
-@@ -4687,6 +4727,21 @@
+@@ -4787,6 +4827,21 @@
        if (table_macros != 8 || table_replicas != 8'hFF) begin
          fail($sformatf("table probes in %0d macros, replicas %08b", table_macros, table_replicas));
        end
@@ -103,7 +103,7 @@ diff -ruN a/tb/sce_bench_pkg.sv b/tb/sce_bench_pkg.sv
      endtask
  
      // =========================================================================
-@@ -4718,6 +4773,9 @@
+@@ -4819,6 +4874,9 @@
        if (traffic_pending()) begin
          fail("traffic left at the end");
        end
