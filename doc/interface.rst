@@ -223,20 +223,24 @@ With m_len_ready low, m_len holds its word. Encoding goes on, and m_code keeps
 flowing, until the 256-entry overflow store is full and the staging queue
 has no room for the string ends of the next window. The staging queue holds
 32 lengths, of which at most 8 may belong to strings of 32 bytes or more.
-Window issue then stops in the same way. The table below gives the
-compressed lengths made (the rise of STRINGS) from an empty block before
-window issue stops, with one string per column. Three of them wait in the
-m_len output and skid registers and the head register of the staging queue.
-While zero-length strings wait to leave, the lengths that string control has
-taken and not yet passed to the staging queue count against its 32 places, so
-s_len stops somewhat earlier.
+Window issue then stops in the same way. While zero-length strings wait to
+leave, the lengths that string control has taken and not yet passed out of the
+staging queue count against its 32 places and the 8 long ones. Once they hold
+s_len, the oldest lengths move into the overflow store, so that window issue
+again stops only when the store is full. The table below gives the compressed
+lengths made (the rise of STRINGS) from an empty block before window issue
+stops. Three of them wait in the m_len output and skid registers and the head
+register of the staging queue. With zero-length strings the figure depends on
+how many queue places the held lengths leave unused, and it is never below the
+store's 256 lengths and those three.
 
-==============================  ===================
-Strings                         Compressed lengths
-==============================  ===================
-Shorter than 32 bytes           291
-32 bytes or more                267
-==============================  ===================
+========================================  ===================
+Columns                                   Compressed lengths
+========================================  ===================
+One string shorter than 32 bytes          291
+One string of 32 bytes or more            267
+Any, with zero-length strings waiting     259 or more
+========================================  ===================
 
 After a stall that has put lengths into the overflow store, window issue
 stays stopped, and s_str takes no beat, until the store is empty again, while

@@ -485,9 +485,12 @@ entry is marked to be read from there. In normal traffic the lengths go from
 the staging queue to the m_len output register at one per cycle. During a
 long m_len stall the oldest lengths move into the overflow store, the 256x32
 macro, one per cycle, whenever fewer than 8 FIFO entries, or no long store
-entry, remain unreserved. The second condition lets strings of 32 bytes or
-more fill the overflow store, because their eight long entries stop window
-issue long before the FIFO fills. While the overflow store holds any length,
+entry, remain unreserved, or the length claims described below hold s_len.
+The second condition lets strings of 32 bytes or more fill the overflow
+store, because their eight long entries stop window issue long before the
+FIFO fills. The third does the same while zero-length strings wait, because
+the window that would reserve the last entries may then wait for a length
+that the claims hold at the port. While the overflow store holds any length,
 every length passes through it in order. Window issue, and with it the
 taking of beats, is held from the first read of the store until the store is
 empty. A write
@@ -504,7 +507,8 @@ and a count of the long ones among them. While a zero-length string is
 queued, counted or waiting at the head, s_len_ready is held low whenever
 either count, with the lengths still arriving, would exceed the staging queue
 (32) or the long store (8). Every marked entry holds such a claim, so the
-count store needs no more places than the staging queue.
+count store needs no more places than the staging queue. A length that moves
+into the overflow store gives its claim back.
 
 The m_code and m_len outputs are AXI4-Stream register slices with a skid
 register. Their ready inputs hold or advance the output registers directly.
