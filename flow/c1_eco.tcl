@@ -169,14 +169,15 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Counter reads in a core reset
 # ------------------------------------------------------------------------------
-# Run c1-patch found the register port's needs-core decode as one net with
-# three loads, driven by the one gate of the register port (no buffer or
-# inverter) whose inputs trace back through logic to exactly the 49
-# flip-flops of addr_seen, wdata_seen and we_seen. The gate is found by that
-# cone, since synthesis names it anew on every netlist. A read while the
-# core-running level is low no longer needs the core: the decode is ANDed
-# with the NAND of we_seen's and the level's complements (QN), from two
-# spares.
+# Run c1-patch found the register port's needs-core decode as one net,
+# driven by the one gate of the register port (no buffer or inverter) whose
+# inputs trace back through logic to exactly the 49 flip-flops of addr_seen,
+# wdata_seen and we_seen. The gate is found by that cone, since synthesis
+# names it anew on every netlist, and every load of its net moves, since
+# their number changes too (three on release 1.6, two with the claim spill
+# of the length input). A read while the core-running level is low no
+# longer needs the core: the decode is ANDed with the NAND of we_seen's and
+# the level's complements (QN), from two spares.
 set cone_cache [dict create]
 proc cone_registers {net} {
   set name [$net getName]
@@ -235,9 +236,10 @@ foreach iterm [$decode getITerms] {
     lappend decode_loads $iterm
   }
 }
-if {[llength $decode_loads] != 3} {
-  error "C1: the needs-core decode has [llength $decode_loads] loads, not 3"
+if {[llength $decode_loads] == 0} {
+  error "C1: the needs-core decode has no loads"
 }
+puts "C1: the needs-core decode has [llength $decode_loads] loads"
 
 set aim [points_center [concat $decode_gates [lmap iterm $decode_loads {$iterm getInst}]]]
 set gate_nand [nearest_spare NAND2* {*}$aim]

@@ -259,27 +259,33 @@ proc macro_tap_groups {macro_clocks leads} {
   return $groups
 }
 
-# Registers behind input ports: their clock about lead ahead of the mean of
-# their clock's registers. Ports under a false hold path or case analysis are
-# left out, and so are registers behind a clock gate, which would lose it.
-proc port_tap_groups {ports lead} {
+# Registers behind input ports, and those that drive output ports: their
+# clock about lead ahead of the mean of their clock's registers. Ports under
+# a false hold path or case analysis are left out, and so are registers
+# behind a clock gate, which would lose it.
+proc port_tap_groups {ports lead {outputs {}}} {
   set block  [ord::get_db_block]
   set groups {}
   set by_net {}
+  set cells  {}
   foreach port $ports {
-    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
-      set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
-      if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set pin [$inst findITerm CLK]
-      set net [$pin getNet]
-      set driver [driver_iterm $net]
-      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      dict set by_net $net $pin 1
+    lappend cells {*}[get_fanout -from $port -endpoints_only -only_cells]
+  }
+  foreach port $outputs {
+    lappend cells {*}[get_fanin -to $port -startpoints_only -only_cells]
+  }
+  foreach cell $cells {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
     }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict set by_net $net $pin 1
   }
   dict for {net pins} $by_net {
     set pins [dict keys $pins]
@@ -596,8 +602,11 @@ proc move_slowest_load {inst net} {
 # from its tree net to a macro's clock pin, drives more wire than its largest
 # size can, and moving either end only lengthens another wire. The wire from
 # such a driver to its slowest load, a buffer or a macro pin more than reach
-# um away, is split by a repeater half-way, which adds some 15 ps to the
-# arrival behind it. The load is picked on the extracted wires before the round
+# um away, is split by a repeater, which adds some 15 ps to the arrival
+# behind it. The repeater stands half-way from a tap, and at 35% of the way
+# from a gate: on A0's layout of the claim-spill netlist, the E6 gate drove
+# its repeater half-way across 85 um at 56.7 ps, and sign-off read 61.0 ps
+# there after the moves of the slew repair. The load is picked on the extracted wires before the round
 # changes any net, and the repeater is added on placement estimates, since
 # the timer refuses a net whose extracted parasitics lack a pin.
 # A macro's pin stands far from the macro's origin
@@ -659,11 +668,89 @@ proc insert_clock_repeater {inst net load cell} {
   [$load getInst] setDoNotTouch $kept
   [$repeater findITerm A] connect $net
   [$repeater findITerm Y] connect $wire
-  $repeater setLocation [expr {round(($from_x + $to_x) / 2.0)}] [expr {round(($from_y + $to_y) / 2.0)}]
+  # A gate drives less than the repeater, so it gets the shorter part
+  set part 0.5
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set part 0.35
+  }
+  $repeater setLocation [expr {round($from_x + $part * ($to_x - $from_x))}] [expr {round($from_y + $part * ($to_y - $from_y))}]
   $repeater setPlacementStatus PLACED
   $repeater setDoNotTouch 1
-  puts [format "Clock: %s, repeater %s half-way to %s, %.0f um away" [$net getName] [$repeater getName] \
-    [[$load getInst] getName] [expr {hypot($to_x - $from_x, $to_y - $from_y) / $dbu}]]
+  puts [format "Clock: %s, repeater %s at %.2f of the way to %s, %.0f um away" [$net getName] [$repeater getName] \
+    $part [[$load getInst] getName] [expr {hypot($to_x - $from_x, $to_y - $from_y) / $dbu}]]
+}
+
+# A tree buffer at its largest size whose loads lie on both sides of it, far
+# apart, hands the side of its slowest load to a second buffer on its own
+# input net, placed among those loads. On the 5600 grade's layout of the
+# claim-spill netlist a BUFx24 drove loads 80 um apart at 70.6 ps, and moving
+# its slowest load 9.4 um towards it, five times, left it there. Loads within
+# 10 um of the driver in x stay.
+set ::clock_split [expr {[info exists ::env(CLOCK_SPLIT)] && $::env(CLOCK_SPLIT) eq "1"}]
+
+proc split_loads {inst net} {
+  set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
+  set slowest -1
+  set loads   {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    set pin  [get_pins [pin_name $iterm]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $slowest} {
+      set slowest $slew
+      set far     $iterm
+    }
+  }
+  if {$slowest < 0 || ![string match BUF* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  lassign [$inst getLocation] from_x from_y
+  set side [expr {[lindex [load_point $far] 0] > $from_x ? 1 : -1}]
+  set moved {}
+  foreach iterm $loads {
+    if {$side * ([lindex [load_point $iterm] 0] - $from_x) > 10.0 * $dbu} {
+      lappend moved $iterm
+    }
+  }
+  if {[llength $moved] == [llength $loads]} {
+    return {}
+  }
+  return $moved
+}
+
+proc split_clock_driver {inst net cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set loads [split_loads $inst $net]
+  set index 0
+  while {[$block findInst clock_split_$index] ne "NULL"} {
+    incr index
+  }
+  set master [[ord::get_db] findMaster $cell]
+  set buffer [odb::dbInst_create $block $master clock_split_$index]
+  set wire   [odb::dbNet_create $block clock_split_wire_$index]
+  $wire setSigType CLOCK
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [load_point $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set kept [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $wire
+    [$iterm getInst] setDoNotTouch $kept
+  }
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $wire
+  $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  puts [format "Clock: %s, %d of its loads moved to %s" [$net getName] [llength $loads] [$buffer getName]]
 }
 
 # A0's tree is built and its taps are placed on placement estimates, which
@@ -711,6 +798,8 @@ proc repair_clock_slew {aim sizes rounds route_script extract_script} {
           set load [repeater_load $inst $net 30.0]
           if {$load ne ""} {
             set plan [list repeater $load]
+          } elseif {$::clock_split && $at >= 0 && [llength [split_loads $inst $net]] > 0} {
+            set plan [list split]
           }
         }
         lappend changes [list $inst "" $net $slew $name $plan]
@@ -747,7 +836,11 @@ proc repair_clock_slew {aim sizes rounds route_script extract_script} {
     }
     foreach change $net_changes {
       lassign $change inst next net slew name plan
-      insert_clock_repeater $inst $net [lindex $plan 1] BUFx12f_ASAP7_75t_L
+      if {[lindex $plan 0] eq "split"} {
+        split_clock_driver $inst $net BUFx12f_ASAP7_75t_L
+      } else {
+        insert_clock_repeater $inst $net [lindex $plan 1] BUFx12f_ASAP7_75t_L
+      }
     }
     if {[llength $net_changes]} {
       estimate_parasitics -placement
@@ -812,7 +905,16 @@ proc port_register_pins {inputs outputs} {
 # taps_per_net, a net takes no more port taps than that, since on D0's mended
 # layout five taps moved onto one leaf net and their registers then came out
 # 45 ps late.
-proc repair_port_skew {inputs outputs lead aim reach rounds route_script extract_script {taps_per_net 0}} {
+#
+# Two options serve the 5600 grade, whose limit is 35.7 ps. With late_limit,
+# a move that would leave the tap more than that after its aim is not made,
+# since a late tap is never moved back: on the claim-spill netlist the s_len
+# tap went from 16.5 ps early to 23.6 ps late, 46.3 ps at sign-off. With
+# delay_cell, a tap that no tree net within reach serves gets one buffer of
+# that cell in front of its input in each round, some 15 ps: the m_len_ready
+# tap stayed 47.7 ps early (run mends-4).
+proc repair_port_skew {inputs outputs lead aim reach rounds route_script extract_script {taps_per_net 0}
+                       {late_limit ""} {delay_cell ""}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set moved 0
@@ -827,6 +929,7 @@ proc repair_port_skew {inputs outputs lead aim reach rounds route_script extract
     }
 
     set changes {}
+    set delays  {}
     foreach inst [$block getInsts] {
       if {![string match port_clock_tap_* [$inst getName]]} {
         continue
@@ -866,7 +969,8 @@ proc repair_port_skew {inputs outputs lead aim reach rounds route_script extract
       }
       foreach net [tree_nets $root] {
         set driver [driver_iterm $net]
-        if {$driver eq "" || $net eq $input || [string match *_clock_tap_* [[$driver getInst] getName]]} {
+        if {$driver eq "" || $net eq $input || [string match *_clock_tap_* [[$driver getInst] getName]]
+            || [string match port_clock_delay_* [[$driver getInst] getName]]} {
           continue
         }
         if {$taps_per_net > 0} {
@@ -894,18 +998,24 @@ proc repair_port_skew {inputs outputs lead aim reach rounds route_script extract
         # The wire to the new net adds about 0.3 ps per um
         set shift [expr {[late_arrival [pin_name $driver]] + 0.3 * $distance - $here}]
         set miss  [expr {abs($offset + $shift)}]
+        if {$late_limit ne "" && $offset + $shift > $late_limit} {
+          continue
+        }
         if {$shift > 0 && ($best eq "" || $miss < [lindex $best 0])} {
           set best [list $miss $net $shift $distance]
         }
       }
       if {$best eq "" || [lindex $best 0] >= abs($offset)} {
         puts [format "Clock: %s at %.1f ps from its aim, no later tree net within %.0f um" [$inst getName] $offset $reach]
+        if {$delay_cell ne ""} {
+          lappend delays [list $inst $offset]
+        }
         continue
       }
       lappend changes [list $inst {*}$best $offset]
     }
     puts [format "Clock: port skew round %d, %d port taps more than %.0f ps early" $round [llength $changes] $aim]
-    if {![llength $changes]} {
+    if {![llength $changes] && ![llength $delays]} {
       break
     }
 
@@ -913,6 +1023,33 @@ proc repair_port_skew {inputs outputs lead aim reach rounds route_script extract
     # estimated until the next extraction
     estimate_parasitics -placement
     global_route -start_incremental
+    foreach delay $delays {
+      lassign $delay inst offset
+      set index 0
+      while {[$block findInst port_clock_delay_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] port_clock_delay_$index]
+      set wire   [odb::dbNet_create $block port_clock_delay_wire_$index]
+      $wire setSigType CLOCK
+      set input [[$inst findITerm A] getNet]
+      set kept  [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $wire
+      $inst setDoNotTouch $kept
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $wire
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      puts [format "Clock: %s at %.1f ps from its aim, delayed by %s" [$inst getName] $offset [$buffer getName]]
+    }
+    if {[llength $delays]} {
+      detailed_placement
+      check_placement -verbose
+    }
     foreach change $changes {
       lassign $change inst miss net shift distance offset
       set kept [$inst isDoNotTouch]
@@ -925,7 +1062,7 @@ proc repair_port_skew {inputs outputs lead aim reach rounds route_script extract
     }
     global_route -end_incremental
     uplevel #0 $route_script
-    incr moved [llength $changes]
+    incr moved [expr {[llength $changes] + [llength $delays]}]
   }
   return $moved
 }

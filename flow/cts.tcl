@@ -124,7 +124,12 @@ set macro_groups [macro_tap_groups $macro_clocks $macro_lead]
 # 20 ps early, within the port skew limit, it needs about a third of that.
 # Resets (false for hold) and scan_en (held by case analysis) are left out.
 set tap_ports [get_ports {s_str_t* s_len_data* s_len_valid m_code_tready m_len_ready reg_req reg_we reg_addr* reg_wdata* scan_in*}]
-set port_groups [port_tap_groups $tap_ports $port_lead]
+
+# The ready registers of the west ports take no port, and on ordinary leaves
+# near the root they came out 42 to 51 ps ahead of the mean of the port
+# registers (run mends-3), so the core_clk outputs get taps as well.
+set tap_outputs [get_ports {s_str_tready s_len_ready m_code_tdata* m_code_tkeep* m_code_tlast m_code_tvalid m_len_data* m_len_valid}]
+set port_groups [port_tap_groups $tap_ports $port_lead $tap_outputs]
 
 place_clock_taps $macro_groups $tap_cell $macro_tap_reach macro_clock_tap $macro_taps_per_net
 foreach gate $macro_gates {

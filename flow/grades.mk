@@ -92,10 +92,17 @@ ROUTE_SLACK_FLOOR := -71
 # The last repair on extracted wires holds data nets 10% under the 90 ps
 # limit, since the router's extraction read one detoured net at 86.9 ps where
 # sign-off read 91.3 ps (run g5600-4).
+#
+# A tree buffer at its largest size that is still over the aim hands the far
+# side of its loads to a second buffer (CLOCK_SPLIT): on the claim-spill
+# netlist a BUFx24 drove loads 80 um apart at 70.6 ps (run mends-4). The
+# port skew repair moves no tap to more than 12 ps after its aim, and puts a
+# BUFx4 in front of a tap that no tree net within reach serves (flow/clock.tcl,
+# repair_port_skew).
 PNR_ROUTE_SETTINGS = HOLD_MARGIN=8 ROUTED_AIM=tables PORT_LEAD=8 PORT_SKEW_AIM=12 \
   ROUTED_REPAIR_TCL=tools/pnr_routed_repair_hook.tcl ROUTED_SLEW_GUARD=5 \
   CLOCK_MOVE_SINKS=1 CLOCK_SLEW_ROUNDS=8 CLOCK_SLEW_AFTER_SKEW=1 \
-  ROUTED_SETUP_MARGIN=10
+  ROUTED_SETUP_MARGIN=10 CLOCK_SPLIT=1 PORT_SKEW_LATE_LIMIT=12 PORT_DELAY_CELL=BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Own checks

@@ -77,6 +77,23 @@ global_route -congestion_report_file [file join $::env(REPORTS_DIR) 4_groute_con
 global_connect
 
 estimate_parasitics -global_routing
+
+# The full route after the hold repair can detour a long net that the setup
+# repair had just closed. On A0 with the output port taps the table
+# read-back chain (u_reg_core.replica to g_read[7]) went from -0.2 ps on the
+# repair's estimate to -86.1 ps on the new routes. Below the floor the setup
+# repair runs once more on those routes, and the layout is routed again.
+set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$slack < $route_slack_floor} {
+  puts [format "Route: worst setup slack %.1f ps on global routes, below the floor of %.1f ps; setup repair again" \
+    $slack $route_slack_floor]
+  repair_timing -setup
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file [file join $::env(REPORTS_DIR) 4_groute_congestion.rpt]
+  global_connect
+  estimate_parasitics -global_routing
+}
 report_stage_timing 4_groute
 run_hook POST_GLOBAL_ROUTE_TCL
 save_stage 4_groute
@@ -156,8 +173,16 @@ if {[info exists ::env(PORT_SKEW_AIM)] && $::env(PORT_SKEW_AIM) ne ""} {
   if {[info exists ::env(PORT_REPAIR_TAPS_PER_NET)] && $::env(PORT_REPAIR_TAPS_PER_NET) ne ""} {
     set port_taps_per_net $::env(PORT_REPAIR_TAPS_PER_NET)
   }
+  set port_late_limit ""
+  if {[info exists ::env(PORT_SKEW_LATE_LIMIT)]} {
+    set port_late_limit $::env(PORT_SKEW_LATE_LIMIT)
+  }
+  set port_delay_cell ""
+  if {[info exists ::env(PORT_DELAY_CELL)]} {
+    set port_delay_cell $::env(PORT_DELAY_CELL)
+  }
   if {[repair_port_skew $port_inputs $port_outputs $::env(PORT_LEAD) $::env(PORT_SKEW_AIM) 30 3 route_in_detail $extraction \
-         $port_taps_per_net]} {
+         $port_taps_per_net $port_late_limit $port_delay_cell]} {
     save_stage 5_route
     {*}$extraction
   }
