@@ -38,7 +38,7 @@ reason = "B0 is a repair of the signed-off A0 layout, whose outline, pins, macro
 # Repair size
 # ------------------------------------------------------------------------------
 # The repair may add, size, move or remove at most 5% of A0's instances. The
-# base is A0's 45,851 instances without fillers (macros, taps and the clock
+# base is A0's 46,430 instances without fillers (macros, taps and the clock
 # trees included), as the repair stage counts them. No figure of the run
 # gives the start DEF's count, so the base stands here as a number. Where A0
 # is built anew with another count, the number is renewed from the base line
@@ -46,5 +46,5 @@ reason = "B0 is a repair of the signed-off A0 layout, whose outline, pins, macro
 # own checks, fails.
 [[goal]]
 figure = "eco_share"
-value  = "(cells_added + cells_resized + cells_moved + cells_removed) / 45851"
+value  = "(cells_added + cells_resized + cells_moved + cells_removed) / 46430"
 max    = 0.05

@@ -51,10 +51,10 @@ except = [
 # ECO size
 # ------------------------------------------------------------------------------
 # The ECO may add, size, move or remove at most 5% of B0's instances. The base
-# is B0's 46,128 instances without fillers (A0's 45,851 and B0's 277 added),
+# is B0's 46,651 instances without fillers (A0's 46,430 and B0's 221 added),
 # as the B1 stage counts them from B0's DEF; `make b1_eco_base`, one of B1's
 # own checks, fails when the stage's base line differs.
 [[goal]]
 figure = "eco_share"
-value  = "(cells_added + cells_resized + cells_moved + cells_removed) / 46128"
+value  = "(cells_added + cells_resized + cells_moved + cells_removed) / 46651"
 max    = 0.05

@@ -54,7 +54,7 @@ except = ["g_spare[*].u_group.g_flop.u_flop"]
 # ECO size
 # ------------------------------------------------------------------------------
 # The ECO may add, size, move or remove at most 5% of B1's instances. The
-# base is B1's 46,598 instances without fillers, as counted from B1's DEF;
+# base is B1's 47,158 instances without fillers, as counted from B1's DEF;
 # `make eco_base`, one of C0's own checks, fails when it differs. Spare cells
 # serve later changes and not the function, so the cells of the spare
 # groups are taken off the count that the figures give: 498, in 36 groups of
@@ -63,5 +63,5 @@ except = ["g_spare[*].u_group.g_flop.u_flop"]
 # cells.
 [[goal]]
 figure = "eco_share"
-value  = "(cells_added + cells_resized + cells_moved + cells_removed - 498) / 46598"
+value  = "(cells_added + cells_resized + cells_moved + cells_removed - 498) / 47158"
 max    = 0.05
