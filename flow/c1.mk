@@ -19,7 +19,7 @@ $(C1_PICTURE): $(C1_DIR)/eco/final.def $(C0_DIR)/eco/final.def flow/eco_picture.
 	  -rd lef_files="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(strip $(PNR_LEFS))" \
 	  -rd mark_cells="$$(sed -n 's/^spares used: //p' $(C1_DIR)/eco/reports/c1_change.rpt | sed 's/\\//g; s/\[/\\[/g; s/\]/\\]/g; s/, /$$|^/g; s/^/^/; s/$$/$$/')|g_id\\[[01]\\]" \
 	  -rd mark_nets="$$(sed -n 's/^  \([^ ]*\).*/\1/p' $(C1_DIR)/eco/reports/c1_change.rpt)" \
-	  -rd window="45 62 100 90" -rd picture=$@ -rd picture_width=1200 -r flow/eco_picture.py
+	  -rd window="20 22 75 50" -rd picture=$@ -rd picture_width=1200 -r flow/eco_picture.py
 
 .PHONY: c1_picture
 c1_picture: $(C1_PICTURE)
