@@ -242,48 +242,49 @@ leaf of each flip-flop are listed below. Groups 0 and 1 are clocked by
 cfg_clk, the others by core_clk, each from a leaf of the port's tree and
 never behind a clock gate. Groups 30 to 35 stand where no such leaf passes
 within reach and have no flip-flop. The ECO placed the groups with every
-standard cell within 34.4 um (Manhattan) of a group, against the
-specification's 40 um (run mends-1).
+standard cell within 34.6 um (Manhattan) of a group by its own count, and
+the project's spare check reads 33.8 um, against the specification's 40 um
+(run mends-4).
 
 =====  =======  =======  =====  ========================================
 Group  x (um)   y (um)   Cells  Flip-flop clock and leaf
 =====  =======  =======  =====  ========================================
-0         3.25    62.10  14     cfg_clk port_clock_tap_wire_17
-1        84.55    87.52  14     cfg_clk clknet_leaf_9_cfg_clk
-2       215.67    86.52  14     core_clk clknet_leaf_101_core_clk
-3       267.82    84.78  14     core_clk clknet_leaf_103_core_clk
-4         5.02    19.30  14     core_clk port_clock_tap_wire_3
-5       333.82    17.65  14     core_clk clknet_leaf_105_core_clk
-6        72.84    46.17  14     core_clk clknet_leaf_77_core_clk
-7       104.45    50.07  14     core_clk clknet_leaf_80_core_clk
-8       309.34    81.29  14     core_clk clknet_leaf_103_core_clk
-9        44.80    11.90  14     core_clk clknet_leaf_73_core_clk
-10      131.26    63.58  14     core_clk clknet_leaf_94_core_clk
-11      186.03    83.85  14     core_clk clknet_leaf_100_core_clk
-12      365.76    57.86  14     core_clk clknet_leaf_108_core_clk
-13      431.62    45.76  14     core_clk port_clock_tap_wire_10
-14       52.12    58.20  14     core_clk clknet_leaf_88_core_clk
-15      106.64    77.84  14     core_clk clknet_leaf_90_core_clk
-16      187.63     6.25  14     core_clk clknet_leaf_95_core_clk
-17      389.20    39.71  14     core_clk clknet_leaf_110_core_clk
-18      158.48    44.18  14     core_clk clknet_leaf_95_core_clk
-19      398.93    77.09  14     core_clk clknet_leaf_109_core_clk
-20       32.97    85.18  14     core_clk clknet_leaf_85_core_clk
-21      236.88    19.98  14     core_clk clknet_leaf_99_core_clk
-22      247.02    76.31  14     core_clk clknet_leaf_102_core_clk
-23      303.37    36.31  14     core_clk clknet_leaf_106_core_clk
-24      344.86    83.55  14     core_clk clknet_leaf_108_core_clk
-25       81.17    21.72  14     core_clk clknet_leaf_92_core_clk
-26      278.02    17.86  14     core_clk clknet_leaf_106_core_clk
-27      126.05     8.10  14     core_clk clknet_leaf_92_core_clk
-28      247.36    78.72  14     core_clk clknet_leaf_102_core_clk
-29       26.99    31.71  14     core_clk clknet_leaf_66_core_clk
-30      444.30    17.98  13     -
-31      411.90    22.03  13     -
-32      331.31    49.52  13     -
-33      438.11    76.01  13     -
-34      212.89    53.87  13     -
-35      367.49    14.40  13     -
+0        42.30    35.00  14     cfg_clk clknet_leaf_14_cfg_clk
+1         2.60    62.60  14     cfg_clk port_clock_tap_wire_17
+2        52.10    88.20  14     core_clk clknet_leaf_93_core_clk
+3       267.90    84.90  14     core_clk clknet_leaf_120_core_clk
+4       187.00    84.50  14     core_clk clknet_leaf_116_core_clk
+5       312.30    20.50  14     core_clk clknet_leaf_122_core_clk
+6       386.60    85.20  14     core_clk clknet_leaf_132_core_clk
+7         6.40    25.80  14     core_clk port_clock_tap_wire_2
+8       216.10    86.00  14     core_clk clknet_leaf_120_core_clk
+9        42.50    66.10  14     core_clk clknet_leaf_97_core_clk
+10       41.30    13.10  14     core_clk clknet_leaf_86_core_clk
+11       72.40    45.40  14     core_clk clknet_leaf_110_core_clk
+12      426.30    47.50  14     core_clk port_clock_tap_wire_11
+13       83.60    79.20  14     core_clk clknet_leaf_107_core_clk
+14      133.50     5.30  14     core_clk clknet_leaf_108_core_clk
+15      215.00    31.70  14     core_clk clknet_leaf_117_core_clk
+16      286.70    74.50  14     core_clk clknet_leaf_121_core_clk
+17      106.60    41.20  14     core_clk clknet_leaf_92_core_clk
+18      187.70     4.20  14     core_clk clknet_leaf_114_core_clk
+19      338.60    47.80  14     core_clk clknet_leaf_122_core_clk
+20      327.60    78.90  14     core_clk clknet_leaf_124_core_clk
+21      240.50    22.30  14     core_clk clknet_leaf_118_core_clk
+22       82.60    11.00  14     core_clk clknet_leaf_92_core_clk
+23       18.90    47.80  14     core_clk port_clock_tap_wire_6
+24      366.30    59.00  14     core_clk clknet_leaf_128_core_clk
+25      410.00    20.80  14     core_clk clknet_leaf_130_core_clk
+26      237.20    58.90  14     core_clk clknet_leaf_118_core_clk
+27      388.80    32.50  14     core_clk clknet_leaf_131_core_clk
+28      135.70    74.70  14     core_clk clknet_leaf_113_core_clk
+29      273.20    18.80  14     core_clk clknet_leaf_119_core_clk
+30      438.30    78.90  13     -
+31      443.60    20.40  13     -
+32      161.00    39.60  13     -
+33      363.00    15.90  13     -
+34      290.80    53.00  13     -
+35      186.30    44.40  13     -
 =====  =======  =======  =====  ========================================
 
 ID bits
@@ -314,13 +315,12 @@ reports no port fault on C1. A counter read already sent to the core when a
 core reset comes still ends with RESET_ERROR, and so does a TABLE_CMD write
 of 1 or 2 during a core reset.
 
-The change took two spares of group 1, ``g_spare[1].u_group.u_nand_1`` and
-``g_spare[1].u_group.u_and``, which gate the register port's needs-core
-decode, and moved ID bits 0 and 1 between their tie cells. Nine nets were
-routed again, one of them a neighbouring net (net10049) that the change
-does not connect, and no other net's wiring changed (run mends-1). Every
-other spare, 35 of the 36 groups whole and group 1 less those two gates, is
-free for later changes.
+The change took two spares of group 0, ``g_spare[0].u_group.u_nand_1`` and
+``g_spare[0].u_group.u_and``, which gate the register port's needs-core
+decode, and moved ID bits 0 and 1 between their tie cells. Eight nets were
+routed again, and no other net's wiring changed (run mends-4). Every other
+spare, 35 of the 36 groups whole and group 0 less those two gates, is free
+for later changes.
 
 Derivative 360
 ==============

@@ -13,7 +13,8 @@ run on the unmended RTL, and then a mend in the RTL, run with the whole
 bench. The revisions' patch sets carry no line that any mend touches, so
 B1, C0, C1, the derivative and D0 take the mends through rtl/. The bench
 allows at most 12 runs, so each test is a phase at the end of an existing
-run and can also be run alone by its own name.
+run and can also be run alone by its own name. A fifth defect, which the
+zero-length mend of section 4 brought in, is in section 5.
 
 =========  ======================  ===================  ================================
 Defect     Test (run, phase)       RTL                  Documents
@@ -27,6 +28,9 @@ Defect     Test (run, phase)       RTL                  Documents
 4          short_columns,          sce_len_scanner,     interface 2.4 and 2.5, encoder
            short_latency           sce_window_former,   4.2, 7.1 and 7.2
                                    sce_len_input
+5          length_stalls,          sce_len_input,       interface 2.6, encoder 7.3
+           zero_length_stall       sce_len_output,
+                                   sce_string_ctrl
 =========  ======================  ===================  ================================
 
 1. Length error after a full last beat
@@ -177,3 +181,60 @@ the worst write latency at 13 cycles after the mend. The same search on the
 unmended RTL, on the first 200 of those seeds, found 50. Strings pass at
 0.998 per cycle with one zero-length string between one-byte strings (0.812
 before), and a run of 200 zero-length strings at 0.999.
+
+5. Zero-length strings under an m_len stall
+-------------------------------------------
+
+The zero-length mend holds s_len_ready low, while such strings wait,
+whenever the lengths taken and not yet out of the staging queue would
+exceed its 32 entries or the long store's 8. The staging queue spilled into
+the overflow store only when fewer than 8 of its entries, or no long-store
+entry, were left unreserved at window issue. With m_len held, the window of
+the eighth long string waited for a length that the claim check held at the
+port, so the reservations stopped one short of the spill, the overflow store
+was never written, and the west ports stopped after a few columns.
+
+The length input now registers its claim check, and the overflow store
+takes the head of the staging queue while the check holds s_len, as it does
+when the queue is tight. Each spilled length gives its claim back, so s_len
+opens again and window issue goes on until the store is full (commit
+b24e41c, 16 lines).
+
+The bench's length_stalls run got a phase, zero_length_stalls, also run
+alone as zero_length_stall. It holds m_len from an empty block and offers
+columns of one shape back to back, four fixed shapes and four random ones
+with a zero-length string anywhere, and once both west ports have taken
+nothing for 300 cycles with input offered it requires STRINGS to have risen
+by at least the store's 256 lengths and the three registers in front of
+m_len. It then releases m_len and checks every code and length. Before the
+mend::
+
+   columns of 0,41,7 bytes: west ports stopped with 25 compressed lengths made behind m_len, below 256 + 3
+   columns of 41,0,41,3 bytes: west ports stopped with 18 compressed lengths made behind m_len, below 256 + 3
+   columns of 33,0,0,0,5 bytes: west ports stopped with 40 compressed lengths made behind m_len, below 256 + 3
+   columns of 100,0,0,0,5 bytes: west ports stopped with 40 compressed lengths made behind m_len, below 256 + 3
+
+In the length_stalls run a random shape of 0,0,49,0,0 bytes failed as well,
+with 42. The table gives the lengths made before and after the mend. The
+other random shapes made 290 to 388 after it, and those that were run on the
+unmended RTL passed there too.
+
+========================  ==========  ==========
+Columns (bytes)           Before      After
+========================  ==========  ==========
+0, 41, 7                  25          283
+41, 0, 41, 3              18          274
+33, 0, 0, 0, 5            40          295
+100, 0, 0, 0, 5           40          295
+0, 0, 49, 0, 0 (random)   42          297
+one string of 20          291         291
+one string of 40 to 200   267         267
+========================  ==========  ==========
+
+The one-string rows come from a port bench outside the project's bench,
+which held m_len for 3,000 cycles (9,000 for the long strings). No length or
+code was lost after m_len rose, before or after the mend. The latency and
+rate of zero-length strings do not change, since the spill needs m_len held:
+the short_columns run's zero_length_latency phase measured the same 1,150
+lines after the mend, none over 13 + 3 cycles.
+

@@ -105,6 +105,14 @@ mends-3, C1                   467d981   C1 sign.   +24.7     0         +9.9 (10 
 mends-3, 5600                 467d981   grade      +9.9      0         +13.4 (10 ps)  n/a       0        6,228
 mends-3, 360                  467d981   360 sign.  +30.2     0         +13.7 (10 ps)  n/a       0        6,334
 mends-3, D0                   467d981   D0 sign.   +0.2      0         +14.1 (10 ps)  n/a       0        6,393
+mends-4_                      a7a9ba5   sign-off   +60.3     0         +14.9          n/a       0        5,823
+mends-4, B0                   a7a9ba5   B0 sign.   +14.5     0         +9.9 (10 ps)   n/a       0        5,841
+mends-4, B1                   a7a9ba5   B1 sign.   +23.4     0         +9.7 (10 ps)   n/a       0        5,902
+mends-4, C0                   a7a9ba5   C0 sign.   +23.4     0         +8.4 (10 ps)   n/a       0        5,961
+mends-4, C1                   a7a9ba5   C1 sign.   +23.4     0         +8.4 (10 ps)   n/a       0        5,961
+mends-4, 5600                 a7a9ba5   grade      +29.4     0         +2.0 (10 ps)   n/a       0        6,218
+mends-4, 360                  a7a9ba5   360 sign.  +42.4     0         +13.7 (10 ps)  n/a       0        6,349
+mends-4, D0                   a7a9ba5   D0 sign.   +14.0     0         +12.9 (10 ps)  n/a       0        6,474
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst
@@ -116,6 +124,7 @@ mends-3, D0                   467d981   D0 sign.   +0.2      0         +14.1 (10
 .. _d360-floorplan: d360-floorplan.rst
 .. _mends-1: release-1.6.rst
 .. _mends-3: mends-3.rst
+.. _mends-4: mends-4.rst
 
 route-2 used the RTL as it stood between commits 4846f68 and ee91c1d and the
 layout scripts of commit 9ed067b. DRC and LVS were not run on route-1 or
@@ -170,6 +179,15 @@ level but the grade and the derivative. A first pass at commit 8285c89, the
 causes of its faults and the flow changes that followed are recorded in
 `mends-3 <mends-3.rst>`_; the RTL mend itself in `port-defects
 <port-defects.rst>`_, section 4.
+
+mends-4 is the development sign-off of all eight levels laid out again from
+the RTL whose length claims spill into the overflow store, with
+``--record``: one ``make signoff`` at commit a7a9ba5. Its first row is A0
+(hold at 5 ps). It signed off all eight levels, and every own check passed.
+The trials before it, the flow changes that they led to, and release-14,
+the release run of release 1.7 on a clean checkout of commit 0e9999d, are
+recorded in `mends-4 <mends-4.rst>`_; the RTL mend itself in `port-defects
+<port-defects.rst>`_, section 5.
 
 Other records are listed below.
 
