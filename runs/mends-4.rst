@@ -106,3 +106,41 @@ the mean clock arrival, and the port skew repair moved three s_str taps
 about 11 ps later, towards that mean, which leaves their registers less
 hold from the port. The slack stays positive, and the grade is listed as
 open with it.
+
+3. Release run
+--------------
+
+Run release-14 was one ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on
+a clean checkout of commit 0e9999d, in a checkout that holds the locked
+copy beside it, so the lock check ran. It took 1 h 29 min, with a CI run
+beside it for its first 20 minutes. The verdicts were::
+
+   SIGNOFF PASS linosa_sce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_c1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_5600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_360: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS linosa_sce_d0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS own_checks: 7, 8, 9, 11, 9, 7, 11 and 12 checks passed (A0, B0, B1, C0, C1, grade, 360, D0)
+   PASS macro_idle_power: none of the 13 macros draws internal power in the idle window
+   PASS pin_order_check: pin order of A0, B0, 5600, b1, c0, c1, d0, 360 identical
+
+The eleven proofs were EQUIVALENT. The record check passed on every level,
+so every recorded figure of runs/signoff.csv was measured again, and all
+eight hand-off folders were written. The DEFs are byte for byte those of run
+mends-4:
+
+========  ============  ========  ============
+Level     DEF md5       Level     DEF md5
+========  ============  ========  ============
+A0        a47dd8c6...   C1        f9c32f08...
+B0        5c1a32ca...   grade     ee4a6c6f...
+B1        6a4df9b7...   360       308bb658...
+C0        7b86c00b...   D0        9d3bbf81...
+========  ============  ========  ============
+
+CI (``.ci/run``, clean clone, empty HOME) passed on commit 95a708a, which
+changes only run records, pictures and the integration notes against
+0e9999d: 29 steps in 19.7 minutes, beside the release run.

@@ -113,6 +113,14 @@ mends-4, C1                   a7a9ba5   C1 sign.   +23.4     0         +8.4 (10 
 mends-4, 5600                 a7a9ba5   grade      +29.4     0         +2.0 (10 ps)   n/a       0        6,218
 mends-4, 360                  a7a9ba5   360 sign.  +42.4     0         +13.7 (10 ps)  n/a       0        6,349
 mends-4, D0                   a7a9ba5   D0 sign.   +14.0     0         +12.9 (10 ps)  n/a       0        6,474
+release-14, A0                0e9999d   release    +60.3     0         +14.9          n/a       0        5,823
+release-14, B0                0e9999d   release    +14.5     0         +9.9 (10 ps)   n/a       0        5,841
+release-14, B1                0e9999d   release    +23.4     0         +9.7 (10 ps)   n/a       0        5,902
+release-14, C0                0e9999d   release    +23.4     0         +8.4 (10 ps)   n/a       0        5,961
+release-14, C1                0e9999d   release    +23.4     0         +8.4 (10 ps)   n/a       0        5,961
+release-14, 5600              0e9999d   release    +29.4     0         +2.0 (10 ps)   n/a       0        6,218
+release-14, 360               0e9999d   release    +42.4     0         +13.7 (10 ps)  n/a       0        6,349
+release-14, D0                0e9999d   release    +14.0     0         +12.9 (10 ps)  n/a       0        6,474
 ============================  ========  =========  ========  ========  =============  ========  =======  ===========
 
 .. _g5600-start: g5600-start.rst

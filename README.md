@@ -25,8 +25,8 @@ places at B0's limits.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed A0 layout of run mends-3, laid out from the
-RTL that counts zero-length strings: the eight lookup macros in facing pairs across the west half,
+The picture shows the routed A0 layout of run mends-4, laid out from the
+RTL whose length claims spill into the overflow store: the eight lookup macros in facing pairs across the west half,
 the chain and compactor logic in the middle, and the four output-buffer
 macros in one row at the south-east. The picture below marks in red the
 cells that B1's ECO added in the same run: the counter in the register core
@@ -37,23 +37,23 @@ the lookup zone.
 ![B1 ECO cells](doc/images/b1_eco.png)
 
 The next picture marks C0's 36 spare groups in blue and the ID and repair
-cells that its ECO added in red (run mends-3). The one after it shows the
-register port of C1 (x = 45 to 100 um, y = 62 to 90 um): the two spares
+cells that its ECO added in red (run mends-4). The one after it shows the
+register port of C1 (x = 20 to 75 um, y = 22 to 50 um): the two spares
 and the four ID tie cells that the metal-only change uses in blue, and the
-nets that it routed again in magenta (run mends-3).
+nets that it routed again in magenta (run mends-4).
 
 ![C0 spare groups](doc/images/c0_eco.png)
 
 ![C1 change](doc/images/c1_eco.png)
 
-The derivative's routed layout (run mends-3), at the scale of A0's picture
+The derivative's routed layout (run mends-4), at the scale of A0's picture
 above: the lookup pairs as on A0, 21.6 um further west, the chain zone after
 them, and the two output-buffer pairs stacked in one column with the length
 store east of its north pair.
 
 ![Derivative 360 layout](doc/images/d360_layout.png)
 
-D0's layout after its ECO (run mends-3), at the scale of A0's picture: A0's
+D0's layout after its ECO (run mends-4), at the scale of A0's picture: A0's
 macro places, with each macro's clock gate fixed within 2.5 um of the
 macro's clock pin.
 
@@ -66,76 +66,77 @@ measured results of the six revisions, the 5600 speed grade, which runs
 core_clk at 714 ps in A0's outline and pin order at B0's limits, and the
 derivative 360, which lays C1's netlist out in its own 359.64 x 89.91 um
 outline at B0's limits. B1, C0, C1 and D0 are held to B0's limits. Every
-level was laid out again from the RTL that counts zero-length strings.
-Figures come from run mends-3, one `make signoff THREADS=8
-SIGNOFF_ARGS=--record` of all eight levels on the development build at
-commit 467d981 (the commits after it change only the floorplan check's
-utilization band, the README and the run records), unless the row names
-another run. Power and IR drop are taken over the workload run's traffic
-window, from the bench's traffic_start_ns to its traffic_end_ns. No release
-run was made of these layouts. Runs are described in [runs/](runs/runs.rst).
+level was laid out again from the RTL whose length claims spill into the
+overflow store (commit b24e41c). Figures come from run mends-4, one `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` of all eight levels on the
+development build at commit a7a9ba5, unless the row names another run; the
+commits after it change only the C1 picture's window, the README and the
+run records, and the release run of the Status section below gave the same
+verdicts from a clean checkout. Power and IR drop are taken over the
+workload run's traffic window, from the bench's traffic_start_ns to its
+traffic_end_ns. Runs are described in [runs/](runs/runs.rst).
 
 | Target (specification) | Limit | A0 | B0 | 5600 grade | B1 | C0 | C1 | 360 | D0 | Run |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | 833 ps; grade: 714 ps; slack >= 0 | +21.2 ps (TT +148.2, FF +206.6) | +20.7 ps (TT +148.2, FF +206.6) | +9.9 ps (TT +82.0, FF +120.5) | +22.9 ps (TT +148.2, FF +206.6) | +24.7 ps (TT +149.3, FF +205.8) | +24.7 ps (TT +149.3, FF +205.8) | +30.2 ps (TT +143.2, FF +204.6) | +0.2 ps (TT +119.8, FF +186.3) | mends-3 |
-| Setup in shift mode at SS (100 MHz) | slack >= 0 | +5.15 ns | +5.15 ns | +5.33 ns | +5.15 ns | +5.14 ns | +5.14 ns | +5.10 ns | +5.12 ns | mends-3 |
-| Hold at SS and FF | A0: 5 ps uncertainty; the others: 10 ps | +21.0 ps SS, +9.4 ps FF (5 ps) | +34.1 ps SS, +10.1 ps FF (10 ps) | +39.9 ps SS, +13.4 ps FF (10 ps) | +34.3 ps SS, +10.1 ps FF (10 ps) | +34.3 ps SS, +9.9 ps FF (10 ps) | +34.3 ps SS, +9.9 ps FF (10 ps) | +41.2 ps SS, +13.7 ps FF (10 ps) | +40.2 ps SS, +14.1 ps FF (10 ps) | mends-3 |
-| Data-net transition at SS | A0 120 ps, the others 90 ps | 99.2 ps worst, 0 over 120 | 77.6 ps worst, 0 over 90 | 77.5 ps worst, 0 over 90 | 77.8 ps worst, 0 over 90 | 78.4 ps worst, 0 over 90 | 78.4 ps worst, 0 over 90 | 73.3 ps worst, 0 over 90 | 73.1 ps worst, 0 over 90 | mends-3 |
-| Clock-net transition at SS, every input pin of a clock net | 60 ps | 57.3 ps | 57.3 ps | 56.1 ps | 57.3 ps | 57.3 ps | 57.3 ps | 59.1 ps | 56.6 ps | mends-3, own check |
-| Port budgets (300 / 320 / 450 ps, 2.5 ns) | as stated | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | mends-3 |
-| Port-register skew, core_clk | 5% of the period: 41.6 ps, grade 35.7 ps | 50.7 ps (own), 38.0 ps (sign-off) | 50.8 ps (own), 38.0 ps (sign-off) | 31.7 ps (own), 31.0 ps (sign-off) | 50.8 ps (own), 37.8 ps (sign-off) | 50.8 ps (own), 37.8 ps (sign-off) | 50.8 ps (own), 37.8 ps (sign-off) | 37.6 ps (own), 37.7 ps (sign-off) | 45.4 ps (own), 42.8 ps (sign-off) | mends-3 |
-| Static IR drop per rail, at the sustained rate (traffic window) | 3% (locked), 2% block share (goal); grade with macro power scaled by 1.4/1.2 | 1.54% | 1.54% | 1.79% | 1.54% | 1.54% | 1.54% | 1.72% | 1.21% | mends-3 |
-| ECO size, instances added, resized, moved or removed | 5% of the start: A0's 45,851 for B0, B0's 46,128 for B1, B1's 46,598 for C0 without spares; C1: none | n/a | 601, 1.31% (frozen check) | n/a | 500, 1.08% (frozen check) | 120 and the 498 spares, 0.26% without the spares (frozen check) | 0 added, removed, resized and moved; 8 nets rerouted | n/a (laid out from the netlist) | 3 added and 7 resized, 0.02% (its ECO on its own routed layout) | mends-3 |
-| Spare groups (C0, C1, 360, D0) | every standard cell within 40 um of a spare | n/a | n/a | n/a | n/a | 36 groups, 498 cells, 30 flip-flops, 6 groups without one; 34.2 um worst | 2 spares used, 496 free | 36 groups, 498 cells, 30 flip-flops, all free; 28.6 um worst | 36 groups, 498 cells, 30 flip-flops, all free; 32.5 um worst | mends-3, own check |
-| Hold buffers | 8% of standard-cell area | 0.88% | 1.08% | 1.12% | 1.07% | 1.17% | 1.17% | 1.24% | 1.74% | mends-3, own check |
-| SLVT share | 35% of cells | 0% | 0% | 14.34% | 0% | 0% | 0% | 0% | 0% | mends-3, own check |
-| Frozen parts against A0 (B1: against B0; C0: against B1; C1: against C0) | B0: outline, pins, pin order, ports, clock tree, logic; grade: outline, pins, pin order, ports; B1: outline, pins, pin order, ports, clock tree but new sinks; C0: as B1, and placement; C1: outline, pins, pin order, ports, clock tree, base layers; 360 and D0: pin order, ports | n/a | 0 changes | 0 changes | 0 changes but the new clock-tree sinks | 0 changes but 30 new clock-tree sinks (the spare flip-flops) | 0 changes, base layers included | 0 changes (pin order and ports against A0) | 0 changes (pin order and ports against A0) | mends-3 |
-| Equivalence to A0's netlist or the RTL | proved | to RTL | B0 to A0: EQUIVALENT | to RTL | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to C1's patched synthesis and RTL: EQUIVALENT | to D0's patched synthesis and RTL: EQUIVALENT | mends-3 |
-| Latency, input beat to output-buffer write, without back-pressure | 13 cycles | 13 cycles at worst for strings of every length, zero-length ones included (12 with every closing length taken first) | same | same (in cycles) | same | same | same | same | same | port-defects, latency-trace, mends-3 bench |
-| Throughput | one 8-byte window per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | mends-3 |
-| Outline | die area at most 40,420 um2, aspect 4.99 to 5.01; 360: 32,336 um2, 3.99 to 4.01 | 449.55 x 89.91 um, 40,419 um2, 5.00 | same (frozen) | same (frozen) | same (frozen) | same (frozen) | same (frozen) | 359.64 x 89.91 um, 32,335 um2, 4.00 | A0's, by query | mends-3 |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | same | same | same | same | same | same | same | mends-3 |
-| Size | locked ceiling 96,000 cells | 26,700 synthesized, 37,324 placed | 26,700 synthesized, 37,601 placed | 26,900 synthesized, 43,798 placed | 27,017 synthesized, 38,071 placed | 27,646 synthesized, 38,689 placed | 27,746 synthesized, 38,689 placed | 27,746 synthesized, 43,429 placed | 27,686 synthesized, 43,923 placed | mends-3 |
-| Power at the sustained rate (the workload run's traffic window) | not limited | 95.6 mW, of it 76.8 mW in the macro models | 95.7 mW, of it 76.8 mW in the macro models | 112.3 mW, of it 89.2 mW in the macro models | 95.8 mW, of it 76.8 mW in the macro models | 95.9 mW, of it 76.8 mW in the macro models | 95.9 mW, of it 76.8 mW in the macro models | 96.6 mW, of it 76.7 mW in the macro models | 89.6 mW, of it 69.5 mW in the macro models | mends-3 |
-| Power at idle (D0's idle phase, tables loaded, no traffic) | not limited; D0: no macro clocked | n/a | n/a | n/a | n/a | n/a | n/a | n/a | every macro's internal power 0 (own check) | mends-3 |
-| Macro clock gates (D0) | each within 10 um of its macro's clock pin; enables met at SS | n/a | n/a | n/a | n/a | n/a | n/a | n/a | 2.5 um farthest (own check); setup met at SS | mends-3 |
-| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | mends-3 |
-| Bench, coverage, mutants | 100% lines and branches; mutants 85% all, 70% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | mends-3 |
+| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | 833 ps; grade: 714 ps; slack >= 0 | +60.3 ps (TT +167.0, FF +217.2) | +14.5 ps (TT +154.8, FF +208.9) | +29.4 ps (TT +93.3, FF +125.8) | +23.4 ps (TT +154.2, FF +207.0) | +23.4 ps (TT +155.5, FF +208.0) | +23.4 ps (TT +155.5, FF +208.0) | +42.4 ps (TT +161.5, FF +218.0) | +14.0 ps (TT +134.1, FF +194.2) | mends-4 |
+| Setup in shift mode at SS (100 MHz) | slack >= 0 | +5.20 ns | +5.19 ns | +5.21 ns | +5.19 ns | +5.19 ns | +5.19 ns | +5.23 ns | +5.21 ns | mends-4 |
+| Hold at SS and FF | A0: 5 ps uncertainty; the others: 10 ps | +38.1 ps SS, +14.9 ps FF (5 ps) | +33.1 ps SS, +9.9 ps FF (10 ps) | +19.0 ps SS, +2.0 ps FF (10 ps) | +33.1 ps SS, +9.7 ps FF (10 ps) | +33.1 ps SS, +8.4 ps FF (10 ps) | +33.1 ps SS, +8.4 ps FF (10 ps) | +40.9 ps SS, +13.7 ps FF (10 ps) | +40.3 ps SS, +12.9 ps FF (10 ps) | mends-4 |
+| Data-net transition at SS | A0 120 ps, the others 90 ps | 106.0 ps worst, 0 over 120 | 79.7 ps worst, 0 over 90 | 84.2 ps worst, 0 over 90 | 79.7 ps worst, 0 over 90 | 80.6 ps worst, 0 over 90 | 81.6 ps worst, 0 over 90 | 73.5 ps worst, 0 over 90 | 73.3 ps worst, 0 over 90 | mends-4 |
+| Clock-net transition at SS, every input pin of a clock net | 60 ps | 55.6 ps | 55.6 ps | 57.8 ps | 55.6 ps | 55.6 ps | 55.6 ps | 58.2 ps | 57.2 ps | mends-4, own check |
+| Port budgets (300 / 320 / 450 ps, 2.5 ns) | as stated | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met in func and shift | mends-4 |
+| Port-register skew, core_clk | 5% of the period: 41.6 ps, grade 35.7 ps | 12.5 ps (own), 29.9 ps (sign-off) | 12.5 ps (own), 29.9 ps (sign-off) | 30.8 ps (own), 32.0 ps (sign-off) | 12.4 ps (own), 29.7 ps (sign-off) | 12.4 ps (own), 29.6 ps (sign-off) | 12.4 ps (own), 29.6 ps (sign-off) | 20.0 ps (own), 28.0 ps (sign-off) | 21.3 ps (own), 35.3 ps (sign-off) | mends-4 |
+| Static IR drop per rail, at the sustained rate (traffic window) | 3% (locked), 2% block share (goal); grade with macro power scaled by 1.4/1.2 | 1.54% | 1.54% | 1.79% | 1.54% | 1.54% | 1.54% | 1.72% | 1.27% | mends-4 |
+| ECO size, instances added, resized, moved or removed | 5% of the start: A0's 46,430 for B0, B0's 46,651 for B1, B1's 47,158 for C0 without spares; C1: none | n/a | 944, 2.03% (frozen check) | n/a | 538, 1.15% (frozen check) | 41 and the 498 spares, 0.09% without the spares (frozen check) | 0 added, removed, resized and moved; 8 nets rerouted | n/a (laid out from the netlist) | 13 added, 23 resized and 1 moved, 0.07% (its ECO on its own routed layout) | mends-4 |
+| Spare groups (C0, C1, 360, D0) | every standard cell within 40 um of a spare | n/a | n/a | n/a | n/a | 36 groups, 498 cells, 30 flip-flops, 6 groups without one; 33.8 um worst | 2 spares used, 496 free | 36 groups, 498 cells, 30 flip-flops, all free; 29.2 um worst | 36 groups, 498 cells, 30 flip-flops, all free; 33.2 um worst | mends-4, own check |
+| Hold buffers | 8% of standard-cell area | 1.26% | 1.30% | 0.81% | 1.31% | 1.31% | 1.31% | 1.22% | 1.23% | mends-4, own check |
+| SLVT share | 35% of cells | 0% | 0% | 13.37% | 0% | 0% | 0% | 0% | 0% | mends-4, own check |
+| Frozen parts against A0 (B1: against B0; C0: against B1; C1: against C0) | B0: outline, pins, pin order, ports, clock tree, logic; grade: outline, pins, pin order, ports; B1: outline, pins, pin order, ports, clock tree but new sinks; C0: as B1, and placement; C1: outline, pins, pin order, ports, clock tree, base layers; 360 and D0: pin order, ports | n/a | 0 changes | 0 changes | 0 changes but the new clock-tree sinks | 0 changes but 30 new clock-tree sinks (the spare flip-flops) | 0 changes, base layers included | 0 changes (pin order and ports against A0) | 0 changes (pin order and ports against A0) | mends-4 |
+| Equivalence to A0's netlist or the RTL | proved | to RTL | B0 to A0: EQUIVALENT | to RTL | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to the patched synthesis and RTL: EQUIVALENT | to C1's patched synthesis and RTL: EQUIVALENT | to D0's patched synthesis and RTL: EQUIVALENT | mends-4 |
+| Latency, input beat to output-buffer write, without back-pressure | 13 cycles | 13 cycles at worst for strings of every length, zero-length ones included (12 with every closing length taken first) | same | same (in cycles) | same | same | same | same | same | port-defects, latency-trace, mends-4 bench |
+| Throughput | one 8-byte window per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | 0.9997 windows per cycle | mends-4 |
+| Outline | die area at most 40,420 um2, aspect 4.99 to 5.01; 360: 32,336 um2, 3.99 to 4.01 | 449.55 x 89.91 um, 40,419 um2, 5.00 | same (frozen) | same (frozen) | same (frozen) | same (frozen) | same (frozen) | 359.64 x 89.91 um, 32,335 um2, 4.00 | A0's, by query | mends-4 |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | same | same | same | same | same | same | same | mends-4 |
+| Size | locked ceiling 96,000 cells | 26,856 synthesized, 37,903 placed | 26,856 synthesized, 38,124 placed | 26,766 synthesized, 44,067 placed | 26,923 synthesized, 38,631 placed | 27,556 synthesized, 39,170 placed | 27,543 synthesized, 39,170 placed | 27,543 synthesized, 43,550 placed | 27,890 synthesized, 44,885 placed | mends-4 |
+| Power at the sustained rate (the workload run's traffic window) | not limited | 95.7 mW, of it 76.8 mW in the macro models | 95.7 mW, of it 76.8 mW in the macro models | 112.9 mW, of it 89.6 mW in the macro models | 95.9 mW, of it 76.8 mW in the macro models | 95.9 mW, of it 76.8 mW in the macro models | 95.9 mW, of it 76.8 mW in the macro models | 96.5 mW, of it 76.7 mW in the macro models | 90.7 mW, of it 70.0 mW in the macro models | mends-4 |
+| Power at idle (D0's idle phase, tables loaded, no traffic) | not limited; D0: no macro clocked | n/a | n/a | n/a | n/a | n/a | n/a | n/a | every macro's internal power 0 (own check) | mends-4 |
+| Macro clock gates (D0) | each within 10 um of its macro's clock pin; enables met at SS | n/a | n/a | n/a | n/a | n/a | n/a | n/a | 2.5 um farthest (own check); setup met at SS | mends-4 |
+| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | mends-4 |
+| Bench, coverage, mutants | 100% lines and branches; mutants 85% all, 70% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | 100%, 100%; 93% all, 95% control | mends-4 |
 
-Run mends-3 signed the levels off three at a time: four make jobs build
+Run mends-4 signed the levels off three at a time: four make jobs build
 the layouts and run the proofs, own checks and hand-off views, and at most
 three sign-off runs go at once, four jobs each. The stages that route keep
 eight threads whatever the job count, and the other stages give the same
 layouts at any count. CI (`.ci/run`, empty HOME, clean clone) passed on
-commit ab66314 (29 steps in 17.4 minutes); the commits after it change
-only the README, the pictures and the run records.
+commit 95a708a (29 steps in 19.7 minutes, beside the release run); the
+commits after it change only the README and the run records.
 
 ## Status
 
-Release 1.6 is commit 861bea9, the last release. It is signed off by run
-release-13, one `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean
-checkout of that commit, with `SIGNOFF PASS` on all eight levels
-(runs/release-1.6.rst). Release 1.5 was commit 6092df9, release 1.4 commit
-3c48d23, release 1.3 commit 3d9f8e2, release 1.2 commit 58770e1, release
-1.1 commit 8ddb436, and release 1.0 commit 7f88b1f.
+Release 1.7 is commit 0e9999d, the last release. It is signed off by run
+release-14, one `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean
+checkout of that commit, with `SIGNOFF PASS` on all eight levels and every
+own check passed (runs/mends-4.rst, section 3). Release 1.6 was commit
+861bea9, release 1.5 commit 6092df9, release 1.4 commit 3c48d23, release
+1.3 commit 3d9f8e2, release 1.2 commit 58770e1, release 1.1 commit
+8ddb436, and release 1.0 commit 7f88b1f.
 
-The main branch now holds the RTL that counts zero-length strings (commit
-d4c482c) and every level laid out again from it (run mends-3,
-runs/mends-3.rst). That run gave `SIGNOFF PASS` for linosa_sce (27 passed), linosa_sce_b0, linosa_sce_b1, linosa_sce_c0, linosa_sce_c1, linosa_sce_5600 and linosa_sce_360 (28 passed each), and `SIGNOFF FAIL linosa_sce_d0` on its clocks check (27 passed). B0 was proved equivalent to A0,
-and B1, C0, C1, the derivative and D0 each to its patched synthesis and
-patched RTL, with scan_en at 0. The own checks passed on the grade (7) and
-the derivative (11). On A0, B0, B1, C0 and C1 the own clock check fails on
-port-register skew alone (50.7 ps against 41.6 ps, at the s_str_tready
-register, where sign-off reads 38.0 ps), and on D0 as well (45.4 ps). These
-layouts are therefore not a release, and no release run was made of them.
+Release 1.7 holds the RTL that counts zero-length strings (commit d4c482c)
+and lets the length claims that then hold s_len spill the staging queue
+into the overflow store (commit b24e41c), and every level laid out again
+from it (run mends-4). B0 was proved equivalent to A0, and B1, C0, C1, the
+derivative and D0 each to its patched synthesis and patched RTL, with
+scan_en at 0.
 
-The RTL was mended at commits edeb244, 139fe51 and 453c68d for four
-defects seen at the ports (run port-defects), and every revision carries
-the mends: B1's, C0's, C1's and D0's RTL, reference model and bench are
-`rtl/`, `model/` and `tb/` with the patches of `eco/b1/`, then `eco/c0/`,
-`eco/c1/` and `eco/d0/`, applied in `build/b1/`, `build/c0/`, `build/c1/`
-and `build/d0/`, and the derivative takes C1's. The patch sets touch none
-of the mended lines. Every level was laid out again from the mended
+The RTL was mended at commits edeb244, 139fe51, 453c68d, d4c482c and
+b24e41c for five defects seen at the ports (run port-defects), and every
+revision, the grade and the derivative carry the mends. A0, B0 and the
+grade are built from `rtl/`. B1's, C0's, C1's and D0's RTL, reference model
+and bench are `rtl/`, `model/` and `tb/` with the patches of `eco/b1/`, then
+`eco/c0/`, `eco/c1/` and `eco/d0/`, applied in `build/b1/`, `build/c0/`,
+`build/c1/` and `build/d0/`, and the derivative takes C1's. The patch sets
+touch none of the mended lines; B1's and D0's moved with them, offsets
+only. Every level was laid out again from the mended
 netlists: A0 by the full flow, B0, B1, C0 and C1 by their scripted ECOs on
 the new routed databases in turn, and the grade, the derivative and D0 by
 their own runs. A0's outline stays at 449.55 x 89.91 um (die area 40,419
@@ -213,27 +214,45 @@ Closed:
   cycles at worst after the mend, against 50 before (runs/port-defects.rst,
   section 4). The interface specification, sections 2.4 to 2.6, and the
   encoder specification, sections 4.2, 7.2 and 7.3, state the design.
+- Zero-length strings under an m_len stall: while zero-length strings
+  wait, the length claims that hold s_len_ready low now also let the oldest
+  lengths spill from the staging queue into the overflow store, so window
+  issue stops only once the store is full. The bench's length_stalls run
+  has a phase for it (zero_length_stalls, alone zero_length_stall). Before
+  the mend the west ports stopped after 25, 18, 40 and 40 compressed
+  lengths on columns of 0,41,7; 41,0,41,3; 33,0,0,0,5 and 100,0,0,0,5 bytes;
+  after it 283, 274, 295 and 295, against at least 259. The interface
+  specification, section 2.6, gives 259 or more in its table, and the
+  encoder specification, section 7.3, the spill.
+- Port-register skew of the layouts: the registers that drive s_str_tready
+  and s_len_ready had no port tap and sat on ordinary leaves 42 to 51 ps
+  ahead of the mean of the port registers. Every core_clk output port's
+  registers now get taps, and the own clock check reads 12.4 to 30.8 ps
+  on every level, sign-off 28.0 to 35.3 ps (limits 41.6 ps, grade 35.7 ps).
+- Layout flow on the claim-spill netlist (run mends-4): a second setup
+  repair on global routes when the route after the hold repair leaves slack
+  below the floor (A0: -86.1 ps, then +15.9 ps); a gate's clock repeater at
+  35% of the way rather than half-way (A0's worst clock pin 61.0 to 55.6
+  ps); on the grade, a split of a tree buffer at its largest size that
+  stays over the aim (70.6 ps), no port tap moved more than 12 ps past its
+  aim, and a buffer in front of a tap that no tree net within reach serves
+  (port skew 46.3 to 32.0 ps at sign-off); C1's change moves every load of
+  its decode, of which synthesis now gives two; the ECO share bases are
+  A0's 46,430, B0's 46,651 and B1's 47,158 instances.
+- Release 1.7 signed off at the release bars on a clean checkout (run
+  release-14).
 
 Open:
 
-- The grade's setup keeps 9.9 ps at SS and its hold 13.4 ps at FF; the
-  derivative's clock pins keep 0.9 ps (59.1 of 60 ps by the own check).
-- Port-register skew of the mended layouts: the own clock check reads
-  50.7 ps on A0, 50.8 ps on B0 and B1 and 50.8 ps on C0 and C1, against
-  41.6 ps, at the register that drives s_str_tready, where sign-off's port
-  skew reads 38.0 ps and passes. On D0 both fail: 45.4 ps by the own check
-  and 42.8 ps at SS by sign-off, at the m_code output registers, so D0's
-  sign-off fails its clocks check. D0's setup keeps 0.2 ps at SS. The
-  changes tried on D0 are in runs/mends-3.rst. No release run was made of
-  these layouts.
+- The grade's hold keeps 2.0 ps at FF (setup 29.4 ps at SS); the
+  derivative's clock pins keep 1.8 ps (58.2 of 60 ps by the own check).
 - Utilization in the frozen outline: the zero-length run counts take A0's
-  netlist to 49.3% (the derivative 62.0%, D0 49.6%) against the 48% from
-  which the outline was fixed at the RTL freeze. The floorplan check now
-  allows two points above its target.
+  netlist to 49.3% against the 48% from which the outline was fixed at the
+  RTL freeze. The floorplan check allows two points above its target.
 - The bound of 8 core_clk cycles from a column in error to LEN_ERROR is the
   bench's, seen to hold in seven cases; it is not proved for every pattern
   of lengths and beats.
-- In run mends-3's draw on A0, mutants 28 and 104 survive besides 9 (93%
+- In run mends-4's draw on A0, mutants 28 and 104 survive besides 9 (93%
   of all mutants and 95% of control ones caught). Mutant 28, the scanned
   windows' ends limit at 17 instead of 16, is the earlier draws' 31, and
   mutant 104, a held length's term of the long-lengths flag forced, has the
@@ -275,10 +294,9 @@ Open:
 - Paths through the SRAM macros rest on their typical-only timing view with
   a 10% derate, so their slack is an estimate; so do the macros' power
   figures.
-- The planned size of about 48,000 cells is not reached (37,324 placed on
-  A0, 43,798 on the grade, 43,429 on the derivative and 43,923 on D0, by
-  sign-off's count, run mends-3), and
-  nothing was added to reach it.
+- The planned size of about 48,000 cells is not reached (37,903 placed on
+  A0, 44,067 on the grade, 43,550 on the derivative and 44,885 on D0, by
+  sign-off's count, run mends-4), and nothing was added to reach it.
 
 ## Using the repository
 
